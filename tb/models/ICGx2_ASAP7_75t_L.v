@@ -1,0 +1,23 @@
+// ============================================================================
+// ICGx2_ASAP7_75t_L.v
+// Simulation model of the kit's clock gate cell
+// ============================================================================
+
+module ICGx2_ASAP7_75t_L (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latched;
+
+    always @(*) begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule

@@ -1,0 +1,30 @@
+// ============================================================================
+// fakeram_256x64.v
+// Simulation model of the 256 x 64 bank macro
+// ============================================================================
+
+// The kit's model ORs write data into the old word, so this one stands in
+// for it with a plain write. A read returns the old word; a write or an idle
+// cycle leaves the output as it was.
+module fakeram_256x64 (
+    input  wire        clk,
+    input  wire        ce_in,
+    input  wire        we_in,
+    input  wire [7:0]  addr_in,
+    input  wire [63:0] wd_in,
+    output reg  [63:0] rd_out
+);
+
+    reg [63:0] mem [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                mem[addr_in] <= wd_in;
+            end else begin
+                rd_out <= mem[addr_in];
+            end
+        end
+    end
+
+endmodule
