@@ -1,0 +1,164 @@
+.. ============================================================================
+.. design_review.rst
+.. Design review findings and their covers
+.. ============================================================================
+
+==================================
+GIFU-FDG Design Review
+==================================
+
+1. Findings
+===========
+
+The plan of GIFU-FDG was reviewed before design work, first the architecture
+and then the specification. Each finding was shown by a concrete failing
+case, and the plan was changed to fix it. The findings are given in the
+following table with the test or run that covers each. Testbench runs are
+named by their ``+test=`` name in the top-level testbench, and covers that do
+not exist yet are marked as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 36 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A stream that holds 16 words in a long run receives one more beat. The
+       beat waits in the lane's landing buffer, the lane's credits run out,
+       the next beat for the lane blocks the skid buffer, and ``rf_tready``
+       stays low for all 32 lanes until the run ends.
+     - serious
+     - A beat is never held. A beat whose stream has fewer than two free
+       slots is dropped and sets ``STATUS.DROP_FULL``, and the memory fabric
+       sends only into free slots.
+     - full_stream
+   * - R2
+     - A run of 200 samples that ends its word leaves the buffer empty. Every
+       following visit counted as an underrun and kept the run count, so the
+       run ended 100 samples late and the next line began with the old
+       delay.
+     - serious
+     - A visit reads the bank only at a run count of zero, and an underrun is
+       a run count of zero with an empty buffer.
+     - long_run
+   * - R3
+     - One underrun in the middle of a line made every later code of the
+       stream one sample late, and the next line's header was taken one
+       sample late as well.
+     - serious
+     - Every line group starts on a new word with a header. A stream that is
+       early holds at its header until the line start, and a stream that is
+       late drops the rest of its old group there.
+     - underrun, line_edges
+   * - R4
+     - With a fixed visit in every cycle, a B1 refill that takes a read
+       cycle loses that stream's sample. Moving the visit to a later cycle
+       needs far more than 30 gates and cannot be done in metal.
+     - serious
+     - All lanes step on one slice-level visit strobe, which the output
+       valid follows. B1 stalls every lane for the displaced cycle with one
+       added gate, and the nine cycles without visits absorb the stalls.
+     - planned: B1 testbench run, planned: B1 sign-off
+   * - R5
+     - The core acknowledged an APB read, and a ``core`` reset cleared the
+       read data before the bridge sampled it. The read ended with zero data
+       and no error, and the first access after the reset failed while the
+       bridge still saw the reset.
+     - serious
+     - An access that a ``core`` reset interrupts ends with
+       ``apb_pslverr``. The core side clears its acknowledge and read data
+       only while the synchronized request is low, and the end of each reset
+       is a fixed cycle count at the ports.
+     - apb_core_reset, reset_core, reset_apb, reset_both
+   * - R6
+     - The B1 underrun flags had no clear path. A clear written at the west
+       end reaches slice 7 over about 850 um (about 2 ns of repeated wire),
+       and the nearest clock leaf in a lane often belongs to gated stream
+       state.
+     - serious
+     - The B1 flags are spare flops on ungated leaves beside the register
+       file, which clears them locally. Each slice's reserved ``spare_out``
+       reaches them through the status pipeline, already in A0.
+     - planned: B1 testbench run, planned: B1 sign-off
+   * - R7
+     - The flop count had no landing buffers. Buffers that sustain one lane's
+       full refill rate over the credit loop of about 23 cycles to slice 7
+       need 2,640 flops a slice, beyond the basis of 6,300.
+     - serious
+     - Two beats for each lane (about 1,060 flops) carry 64 beats a sample
+       period over 32 lanes against the port's 25. A burst to one lane runs
+       at two beats a credit loop. The flop basis is 6,500.
+     - workload, port_rate, planned: first synthesis cell count
+   * - R8
+     - The 150 ps of setup slack kept for the B1 grant logic is too little.
+       Five levels of x1 spare gates with 15 um wires take about 170 ps at
+       the slow corner, and about 255 ps with the smallest gates.
+     - serious
+     - The A0 grant and visit-strobe paths keep 300 ps of setup slack at the
+       slow corner. The figure is an estimate on the typical-only SRAM
+       view.
+     - planned: placed timing report of the grant and visit-strobe paths,
+       planned: B1 sign-off
+   * - R9
+     - On a 20 um spare grid the centre of a square is 20 um of wire from
+       the nearest group, beyond the 15 um reach, and the north port-buffer
+       rows had no group.
+     - minor
+     - The grid is about 14 um, aligned to the bank edges, with groups in
+       the north rows and the south strip.
+     - planned: spare-distance check
+   * - R10
+     - The strip's east-west buses were planned on M7, which is a vertical
+       layer in the kit.
+     - minor
+     - The buses run on M4 and M6, and M5 and M7 carry the branches into the
+       slices and the power straps.
+     - planned: floorplan check (routing layers), planned: strip congestion
+       map at global route
+   * - S1
+     - After an underrun the fabric counts a word as free that the late
+       stream has not read, so its next beat is dropped. When that beat held
+       a header, the stream takes the following line's header at the line
+       start and stays a line ahead.
+     - serious
+     - Headers carry a 2-bit line tag that the line start matches. The
+       fabric counts late words as occupied until the next line start and
+       sends no word of line N + 2 before line N + 1 starts.
+     - underrun, line_edges
+   * - S2
+     - The port can deliver 16 refill writes to one slice in a sample
+       period. Under the B1 refill priority they stall the slice's visits for
+       more than the nine cycles without visits.
+     - serious
+     - The refill scheduler spaces beats to one slice at least seven cycles
+       apart, so a slice takes at most eight refill writes a sample period.
+     - port_rate, planned: B1 testbench run
+   * - S3
+     - Visits delayed by B1 stalls run after the next strobe and would take
+       that sample's aperture scale and line centres. At a line start, the
+       old line's write-back of a stream could overwrite the new line's
+       state.
+     - serious
+     - The scale, the centres and the line start of a sample travel with its
+       first visit, and each stream handles the line start at its own visit.
+     - line_edges, planned: B1 testbench run
+   * - S4
+     - The plan did not say which two channels a stream drives, so the
+       slice, the north neighbour and the testbench could each pair them
+       differently.
+     - minor
+     - Pair p of slice s drives channels 16s + p and 255 - 16s - p as words
+       2l and 2l + 1, and each slice receives its own index.
+     - workload
+   * - S5
+     - The underrun pulse also fired after reset and after a line's last
+       code, when a stream has nothing left to read, so the B1 flag would
+       report underruns that did not happen.
+     - serious
+     - Every line group ends with an end-of-line code, and the pulse is
+       raised only between a line start and that code.
+     - long_run, planned: B1 testbench run

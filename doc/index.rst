@@ -1,0 +1,21 @@
+.. ============================================================================
+.. index.rst
+.. GIFU-FDG documents
+.. ============================================================================
+
+=========================
+GIFU-FDG Documents
+=========================
+
+GIFU-FDG is the receive focusing-delay and aperture generator of a
+256-channel ultrasound beamformer, built in ASAP7 for a 1.0 GHz core clock.
+The specification defines its function, floorplan and clocking, the interface
+document gives everything seen at its ports and registers, and the design
+review keeps the faults found in the plan with the tests that cover them.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review

@@ -1,0 +1,606 @@
+.. ============================================================================
+.. interface.rst
+.. GIFU-FDG ports, transfers and registers
+.. ============================================================================
+
+=========================================
+GIFU-FDG Interface
+=========================================
+
+1. Design
+=========
+
+GIFU-FDG turns compressed delay streams from the memory fabric into one
+focusing delay and one aperture weight for each of 256 channels and four
+receive lines in every 25-cycle sample period. The acquisition sequencer
+paces it with a sample strobe and line starts on the south edge, the memory
+fabric refills it through an AXI4-Stream port on the west edge, and an APB3
+port on the west edge holds its configuration and status. The delays and
+weights leave on the north edge, within the footprint of the slice that makes
+them. The east edge has no pins.
+
+The ``core`` clock (``core_clk``) runs at 1.0 GHz, 25 times the ADC sample
+clock, and the ``apb`` clock (``apb_pclk``) runs at 100 MHz, asynchronous to
+it. Every port except the APB port and ``apb_presetn`` belongs to ``core``.
+
+Cycles are counted at the ports. Cycle ``u`` is the clock period in which an
+input is high, and the rising edge that ends it samples it. A valid/ready
+transfer takes place at a rising edge at which both are high. Reset timing
+counts rising edges from an edge of the reset pin, in the clock named.
+
+This document gives ``LANES = 4``, so ``W = 2 x LANES = 8`` north words for
+each slice. Widths that follow ``LANES`` are written with ``W``.
+
+2. Ports
+========
+
+2.1 North, beam-summing neighbour
+---------------------------------
+
+The north ports are given in the following table. Slice ``s`` drives its own
+bits, which lie within its footprint.
+
+================  ====  ================  ============================================
+Port              Dir   Width             Function
+================  ====  ================  ============================================
+``nb_valid``      out   8                 bit ``s`` for slice ``s``
+``nb_delay``      out   8 x W x 13        slice ``s`` word ``w`` at bits ``(sW + w) x 13`` up
+``nb_weight``     out   8 x W x 12        slice ``s`` word ``w`` at bits ``(sW + w) x 12`` up
+================  ====  ================  ============================================
+
+2.2 West, refill stream
+-----------------------
+
+The refill port is an AXI4-Stream slave with the signals in the following
+table. It has no ``TLAST``, ``TKEEP``, ``TSTRB``, ``TID`` or ``TUSER``.
+
+================  ====  ======  ================================================
+Port              Dir   Width   Function
+================  ====  ======  ================================================
+``rf_tdata``      in    128     two code words for one stream
+``rf_tdest``      in    10      ``{slice[2:0], lane[2:0], stream[3:0]}``
+``rf_tvalid``     in    1       beat valid
+``rf_tready``     out   1       beat accepted, from a register
+================  ====  ======  ================================================
+
+2.3 West, APB
+-------------
+
+The APB port is an APB3 slave in the ``apb`` domain. Its signals are given
+in the following table.
+
+================  ====  ======  ================================================
+Port              Dir   Width   Function
+================  ====  ======  ================================================
+``apb_pclk``      in    1       APB clock, 100 MHz
+``apb_presetn``   in    1       APB reset, low active, asynchronous
+``apb_psel``      in    1       select
+``apb_penable``   in    1       access phase
+``apb_pwrite``    in    1       1 for a write
+``apb_paddr``     in    12      byte address
+``apb_pwdata``    in    32      write data
+``apb_prdata``    out   32      read data
+``apb_pready``    out   1       transfer ends
+``apb_pslverr``   out   1       transfer failed
+================  ====  ======  ================================================
+
+2.4 South, acquisition sequencer, clock, reset and scan
+-------------------------------------------------------
+
+The south ports are given in the following table. ``core_clk`` and
+``core_rst_n`` sit at the centre of the edge.
+
+====================  ====  ======  ============================================
+Port                  Dir   Width   Function
+====================  ====  ======  ============================================
+``sq_sample``         in    1       sample strobe, one cycle in 25
+``sq_line_valid``     in    1       line start offered
+``sq_line_ready``     out   1       line start accepted, from a register
+``sq_line_params``    in    64      line centres and tag (section 3.2)
+``core_clk``          in    1       core clock, 1.0 GHz
+``core_rst_n``        in    1       core reset, low active, asynchronous
+``scan_en``           in    1       1 in scan shift, 0 in function
+``scan_in``           in    35      chain inputs
+``scan_out``          out   35      chain outputs
+====================  ====  ======  ============================================
+
+Bits ``4s + 3`` to ``4s`` of ``scan_in`` and ``scan_out`` carry the four
+chains of slice ``s``. Bits 32 and 33 carry the top's two ``core`` chains and
+bit 34 its ``apb`` chain. No chain mixes the two clock domains.
+
+2.5 Port timing
+---------------
+
+The port budgets are given in the following table. Each budget counts from
+the mean clock arrival at the port registers, and every minimum delay is 0.
+Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
+4 fF.
+
+=================  =====  ============  ============  =====================
+Ports              Mode   Input delay   Output delay  Clock
+=================  =====  ============  ============  =====================
+``nb_*``           func                 400 ps        ``core``
+``rf_t*``          func   550 ps        550 ps        ``core``
+``sq_*``           func   450 ps        450 ps        ``core``
+``apb_*``          func   4 ns          4 ns          ``apb``
+every port         shift  3 ns          3 ns          both at 100 MHz
+=================  =====  ============  ============  =====================
+
+``scan_en`` is constant in each mode (0 in ``func``, 1 in ``shift``) and has
+no budget. The reset pins are asynchronous and are synchronized inside the
+block.
+
+3. Acquisition sequencer
+========================
+
+3.1 Sample strobe
+-----------------
+
+``sq_sample`` must be high for exactly one cycle in every 25. A strobe in
+cycle ``u`` starts one sample, in which every slice emits its 16 pairs on the
+north port (section 4). A strobe that comes 1 to 17 cycles after the last
+strobe that started a sample is ignored. It starts no visits, the sample
+count does not advance, and a pending line start waits for the next strobe.
+
+3.2 Line start
+--------------
+
+A line start is a transfer on ``sq_line_valid`` and ``sq_line_ready`` with
+``sq_line_params``. ``sq_line_valid`` and ``sq_line_params`` must stay
+unchanged from the cycle in which ``sq_line_valid`` rises until the transfer.
+``sq_line_ready`` does not depend on ``sq_line_valid``.
+
+A line start transferred in cycle ``t`` applies at the first strobe in a
+cycle ``u > t``, and that sample becomes sample 0 of the new line. A transfer
+in the same cycle as a strobe therefore applies at the next strobe.
+``sq_line_ready`` is low from cycle ``t + 1`` until that strobe, and rises
+again 1 to 4 cycles after it. The sequencer holds one line start, so a second
+line start waits for ``sq_line_ready``, and each strobe applies at most one
+line start. The shortest line is one sample.
+
+The fields of ``sq_line_params`` are given in the following table.
+
+=========  =================================================================
+Bits       Field
+=========  =================================================================
+9:0        centre of line 0, quarter element pitches, unsigned
+19:10      centre of line 1
+29:20      centre of line 2
+39:30      centre of line 3
+41:40      line tag, which the headers of the line's code groups carry
+63:42      reserved, ignored
+=========  =================================================================
+
+With ``LANES`` above 4 the centres extend upward by 10 bits a line and the
+tag follows the last centre. Centres of lines at or above ``LANES`` are
+ignored.
+
+The sample count ``n`` is 0 at the strobe that applies a line start and
+advances by one at every strobe that starts a sample, up to 16,383. The
+aperture of sample ``n`` follows the specification's aperture rule from
+``n``, ``FNUM``, ``DEPTH_STEP`` and the line's centres.
+
+4. North output
+===============
+
+In every sample, slice ``s`` emits 16 pairs ``p = 0`` to 15 on 16 cycles of
+``nb_valid[s]``. In the ``k``-th cycle of a sample in which ``nb_valid[s]``
+is high, the slice carries pair ``p = k`` (counting from 0). Its words are
+given in the following table.
+
+===========  ==============================  ===============================
+Word         Channel                         Line
+===========  ==============================  ===============================
+``2l``       ``16s + p``                     ``l``
+``2l + 1``   ``255 - 16s - p`` (mirror)      ``l``
+===========  ==============================  ===============================
+
+A delay is unsigned in eighths of a sample period. A weight is unsigned and
+is 0 for a channel outside the aperture. ``nb_delay`` and ``nb_weight`` carry
+no meaning while ``nb_valid`` is low.
+
+For a strobe in cycle ``u``, pair ``p`` is valid in cycle ``u + 14 + p`` in
+every slice, so all eight slices emit in the same cycles and ``nb_valid`` is
+low for the 9 cycles before the next sample. The north neighbour must still
+take words by ``nb_valid`` and not by their cycle, because the B1 stepping
+may insert up to eight idle cycles into a slice's 16 valid cycles, each slice
+on its own.
+
+5. Refill stream
+================
+
+5.1 Transfers
+-------------
+
+A beat carries two consecutive code words for one stream. ``rf_tdata[63:0]``
+is the earlier word and ``rf_tdata[127:64]`` the later one. ``rf_tdest``
+selects slice, lane and stream, where stream ``p`` of lane ``l`` of slice
+``s`` belongs to pair ``p`` and line ``l``. ``rf_tdata`` and ``rf_tdest``
+must stay unchanged from the cycle in which ``rf_tvalid`` rises until the
+transfer.
+
+The fabric sees no credits. A two-beat skid buffer takes the port, and
+``rf_tready`` is high whenever it has room. The beat at its head moves on
+only while its lane holds a credit and no beat has moved on to the same slice
+in the previous six cycles, so ``rf_tready`` falls when the head waits for
+either. Beats of one stream keep their order. The order of the bank writes
+of different streams is free.
+
+The port takes at most one beat a cycle, 25 beats a sample period. It keeps
+that rate only when the fabric interleaves its beats, as the following
+table gives.
+
+==============================  ============================================
+Traffic                         Highest rate
+==============================  ============================================
+beats to one slice              one beat in 7 cycles
+beats to one lane               two beats in one credit loop (about 23
+                                cycles for slice 7, fewer for nearer slices)
+beats over all 32 lanes         one beat a cycle
+==============================  ============================================
+
+A beat is in time for a visit of its stream when it has been written to the
+stream's buffer before the visit. The cycle from which a beat at the port is
+in time is not fixed, because the beat may wait for a credit, for the
+spacing to its slice and for a bank cycle without a read. The fabric keeps
+each stream ahead of its visits by the rules of section 5.2.
+
+5.2 Memory fabric rules
+-----------------------
+
+Each stream has a buffer of 16 words. After a ``core`` reset every stream's
+buffer is empty. The fabric keeps its own count of each stream's free slots,
+and a word counts as free from the strobe of the sample after the one in
+which the stream consumes its last code. The fabric
+
+* sends a beat only into two free slots,
+* counts a word that it sent after the sample in which the stream was due to
+  read it as occupied until the next line start,
+* sends no word of line ``N + 2`` before the strobe that starts line
+  ``N + 1``,
+* starts every line group of a stream on a new word with a header, which may
+  be either word of a beat.
+
+A beat that breaks the first rule is dropped as section 8 gives. The delays
+of a stream whose beats break the other rules are undefined until its next
+line start that finds its header in the buffer.
+
+6. APB
+======
+
+6.1 Transfers
+-------------
+
+An access is an APB3 transfer of one 32-bit word. Its setup phase is one
+cycle with ``apb_psel`` high and ``apb_penable`` low, and its access phase
+follows with ``apb_penable`` high until ``apb_pready`` is high at a rising
+edge. ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` must stay unchanged
+through both phases. ``apb_prdata`` and ``apb_pslverr`` are valid only in the
+cycle in which ``apb_pready`` is high. A read that ends with ``apb_pslverr``
+carries no data.
+
+6.2 Wait states
+---------------
+
+The bridge passes one access at a time to the ``core`` domain by a
+four-phase request and acknowledge, each through a two-flop synchronizer.
+The number of wait states is therefore not fixed. Its bound is derived in the
+following table, with edge 0 the rising ``apb_pclk`` edge that ends the setup
+phase.
+
+================================================  ============================
+Step                                              Time
+================================================  ============================
+request raised, address and data held             edge 0
+request synchronizer in ``core``                  2 to 3 ``core`` cycles
+core access, acknowledge and read data held       at most 5 ``core`` cycles
+acknowledge at the first synchronizer flop        edge 1, as 8 ns < 10 ns
+acknowledge out of the second flop                edge 2
+``apb_pready`` high                               edge 3 at the latest
+transfer ends                                     edge 4 at the latest
+================================================  ============================
+
+An access therefore has 2 to 3 wait states when ``apb_psel`` was low for at
+least one cycle before its setup phase. An access whose setup phase follows
+the end of the previous access directly can find the previous acknowledge
+still falling through its synchronizer. It then starts one cycle later and
+has at most 4 wait states. These bounds hold while ``core_clk`` runs at
+1.0 GHz and neither domain is in reset. An access that a ``core`` reset meets
+follows section 9.2.
+
+7. Registers
+============
+
+The registers are 32 bits wide at byte addresses. They are given in the
+following table. Unused bits read as zero, and writes to them have no effect.
+
+==============  ================  ======  ==============  ========================================
+Address         Name              Access  Reset           Fields
+==============  ================  ======  ==============  ========================================
+``0x000``       ``ID``            RO      ``0x46440004``  31:16 block identifier, 15:0 ``LANES``
+``0x004``       ``STATUS``        RW1C    0               0 ``DROP_FULL``, 1 ``DROP_LANE``, 31:16 ``SPARE``
+``0x008``       ``FNUM``          RW      0               7:0 f-number, 4 fraction bits
+``0x00C``       ``DEPTH_STEP``    RW      0               15:0 depth a sample in element pitches, 16 fraction bits
+``0x100-1FC``   ``WINDOW``        WO      0               11:0 weight of entry ``(address - 0x100) / 4``
+==============  ================  ======  ==============  ========================================
+
+The accesses behave as the following table gives. Every access listed ends
+without ``apb_pslverr``.
+
+==============  ===============================  ================================================
+Register        Read                             Write
+==============  ===============================  ================================================
+``ID``          ``0x46440000 + LANES``           no effect
+``STATUS``      sticky bits and ``SPARE``        1 clears ``DROP_FULL`` or ``DROP_LANE``, 0 keeps it
+``FNUM``        value written                    sets the f-number
+``DEPTH_STEP``  value written                    sets the depth step
+``WINDOW``      zero                             sets the entry in every slice
+==============  ===============================  ================================================
+
+An access to any other address, including one that is not a multiple of 4,
+ends with ``apb_pslverr`` and has no effect.
+
+``DROP_FULL`` is set when a slice drops a beat for a full stream, and
+``DROP_LANE`` when the top drops a beat for a lane at or above ``LANES``.
+Each is set within 64 ``core`` cycles after the beat's transfer at the port
+when no beat ahead of it waits for a credit. ``SPARE`` shows ``spare_out`` of
+slice ``s`` in bits ``17 + 2s`` and ``16 + 2s``. It reads as zero in A0. In
+B1 these bits hold each slice's sticky refill-underrun flag.
+
+A write to ``WINDOW`` has reached the table of every slice when its access
+ends, and all eight slices take it in the same cycle. A write to ``FNUM`` or
+``DEPTH_STEP`` has reached the aperture-scale divider when its access ends.
+
+8. Meeting requests
+===================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource, and where the order between them is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Requests
+     - Outcome
+   * - Refill write and a visit's read on one bank in the same cycle
+     - The read wins and the write waits in the lane's landing buffer for a
+       cycle without a read. The ports see only a later credit return and a
+       lower ``rf_tready``. In B1 the refill wins once its stream holds two
+       words or fewer, and the slice's visits stall for that cycle.
+   * - A beat to a stream with fewer than two free slots
+     - The whole beat is dropped when it reaches the head of its lane's
+       landing buffer, ``DROP_FULL`` is set and the lane's credit returns.
+       Every other stream and lane goes on undisturbed.
+   * - A beat to a lane at or above ``LANES``
+     - The beat is dropped at the head of the skid buffer without a credit,
+       and ``DROP_LANE`` is set. Nothing else changes.
+   * - A ``STATUS`` clear and a drop event in the same ``core`` cycle
+     - The event wins and the bit stays 1. A drop is never lost. Whether a
+       drop during the clear's access phase is cleared is free.
+   * - A ``FNUM`` or ``DEPTH_STEP`` write during a line
+     - The divider takes the new value at its next start. A write whose
+       access ends before the strobe of sample ``n`` sets ``A(n + 1)`` and
+       later scales. One that ends after it sets ``A(n + 1)`` or
+       ``A(n + 2)``, and which of the two is free.
+   * - A ``WINDOW`` write during a line
+     - A table read of the same entry in the same cycle gets the old value.
+       The weights of the sample in which the write lands can mix old and
+       new values, so the table is written between lines.
+   * - Line start against a late stream
+     - A stream that has not reached its end-of-line code drops the rest of
+       the old group. If the new line's header is in its buffer, the stream
+       starts at the header and is exact from sample 0.
+   * - Line start against an underrun
+     - If the header has not arrived, the stream drops its buffer and emits
+       its held delay until the header arrives. It then follows the line
+       from the header on, late by the samples it missed, until the next
+       line start.
+   * - Underrun during a line
+     - The stream emits its held delay and steering offset, and is one
+       more sample late from then until the next line start. Weights are not
+       affected.
+   * - A stream that reaches the next line's header before the line start
+     - The stream holds at its header and emits its held delay until the
+       line start, and is exact from sample 0 of the new line.
+   * - Two line starts
+     - The second waits for ``sq_line_ready``, which returns only after the
+       strobe that applies the first (section 3.2).
+   * - A line start transfer and a strobe in the same cycle
+     - The line start applies at the next strobe.
+   * - A strobe 1 to 17 cycles after a strobe that started a sample
+     - Ignored (section 3.1).
+   * - An APB access and a ``core`` reset
+     - The access ends with ``apb_pslverr`` and no effect, or, when the
+       ``core`` side had finished it before the reset reached it, normally
+       with correct data. It never ends normally with stale data
+       (section 9.2).
+   * - An APB access and an ``apb`` reset
+     - The access is abandoned (section 9.3).
+   * - A beat or line start in flight and a ``core`` reset
+     - It is lost. The credits restart at two for each lane.
+
+9. Resets
+=========
+
+9.1 Reset rules
+---------------
+
+Each reset pin is asynchronous and passes through a two-flop synchronizer of
+its own domain. The rules of each reset are given in the following table.
+Edges are counted from the rising edge of the reset pin, in the clock named.
+
+==================  ==============================  ==============================================
+Reset               Minimum length                  Ports accept again
+==================  ==============================  ==============================================
+``core_rst_n``      5 ``apb_pclk`` periods and      ``rf_tready`` and ``sq_line_ready`` high after
+                    32 ``core_clk`` periods         the 6th ``core_clk`` edge, a strobe after that
+                                                    edge starts a sample, and an APB access whose
+                                                    setup phase follows the 4th ``apb_pclk`` edge
+                                                    ends normally
+``apb_presetn``     4 ``apb_pclk`` periods          an APB access whose setup phase follows the 3rd
+                                                    ``apb_pclk`` edge ends normally
+==================  ==============================  ==============================================
+
+The ``core`` reset is long enough for the bridge to see it through its
+synchronizer and end an access in flight, and for the reset to reach every
+slice through its distribution stages. When both resets are applied, each
+keeps its own rules, and an APB access ends normally once both allow it.
+
+9.2 Core reset
+--------------
+
+A ``core`` reset clears the slices, the refill scheduler, the sequencer, the
+divider and the register file. After it every stream is empty and waits for
+a line start, with delay and steering offset 0, every lane holds two credits,
+no line start is pending, ``n`` is 0, and every register and window entry
+holds its reset value. The bank contents are not cleared, but no stream
+reads them. The ``apb`` side keeps running.
+
+``rf_tready`` and ``sq_line_ready`` are low from the 4th ``core_clk`` edge
+after ``core_rst_n`` falls at the latest, and ``nb_valid`` from the 10th.
+A beat or line start transferred in between is lost, and a sample that is
+running is cut short. After the reset ``nb_valid`` stays low until the first
+sample that a strobe starts.
+
+An APB access meets a ``core`` reset as the following table gives. Edges are
+``apb_pclk`` edges counted from the falling or the rising edge of
+``core_rst_n``.
+
+================================================  ======================================
+Setup phase of the access                         Outcome
+================================================  ======================================
+before the 4th edge after the fall                normal with correct data, or
+                                                  ``apb_pslverr`` and no effect (free)
+from the 4th edge after the fall to the rise      ``apb_pslverr`` and no effect
+from the rise to the 4th edge after it            normal, or ``apb_pslverr`` and no
+                                                  effect (free)
+after the 4th edge after the rise                 normal
+================================================  ======================================
+
+An access in progress when ``core_rst_n`` falls ends no later than the 4th
+``apb_pclk`` edge after the fall, or earlier within its bound of
+section 6.2. A write that ends with ``apb_pslverr`` may have reached its
+register before the reset, which then clears it.
+
+9.3 APB reset
+-------------
+
+An ``apb`` reset clears only the APB side of the bridge. The ``core`` side
+sees the request fall and clears its acknowledge, and the registers keep
+their values. Refill, sequencer and north traffic go on undisturbed.
+
+From the 2nd ``apb_pclk`` edge after ``apb_presetn`` falls, ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` are low. An access in progress when the
+pin falls either ends within those two edges or is abandoned, and a write
+that it carried may or may not reach its register. A master must begin no
+access before the 3rd ``apb_pclk`` edge after the rise, because one that
+begins earlier may never end.
+
+10. Slice ports
+===============
+
+10.1 Ports
+----------
+
+Every port of ``fdg_slice`` is registered inside the slice, and none is
+combinational to another. All but the ``nb_`` ports sit at the centre of the
+slice's south edge, and the ``nb_`` ports sit on its north edge. The ports
+are given in the following table.
+
+=========================  ====  ==============  ================================
+Port                       Dir   Width           Function
+=========================  ====  ==============  ================================
+``core_clk``               in    1               core clock
+``rst_n``                  in    1               synchronous reset, low active
+``fill_valid``             in    1               a beat for this slice
+``fill_lane``              in    3               lane
+``fill_stream``            in    4               stream
+``fill_data``              in    128             two words, ``[63:0]`` first
+``fill_credit``            out   ``LANES``       one pulse per beat leaving a lane
+``seq_sample``             in    1               sample strobe
+``seq_line_start``         in    1               the sample starts a line
+``seq_line_tag``           in    2               tag of the current line
+``seq_centre``             in    ``10 x LANES``  line centres
+``seq_scale``              in    16              aperture scale ``A(n)``
+``cfg_valid``              in    1               window write
+``cfg_addr``               in    6               window entry
+``cfg_data``               in    12              window value
+``cfg_slice_index``        in    3               static slice index
+``stat_drop_full``         out   1               pulse per dropped beat
+``nb_valid``               out   1               north valid
+``nb_delay``               out   ``W x 13``      north delays
+``nb_weight``              out   ``W x 12``      north weights
+``scan_en``                in    1               scan shift enable
+``scan_in``                in    4               chains
+``scan_out``               out   4               chains
+``spare_out``              out   2               reserved, low in A0
+=========================  ====  ==============  ================================
+
+10.2 Slice transfers
+--------------------
+
+The top drives ``seq_sample`` high in cycle ``v = u + 4`` for a strobe in
+cycle ``u``, with ``seq_line_start``, ``seq_line_tag``, ``seq_centre`` and
+``seq_scale`` of that sample in the same cycle. The first visit's grant falls
+in cycle ``v + 2``, and pair ``p`` leaves on ``nb_`` in cycle ``v + 10 + p``.
+A ``seq_sample`` that arrives while the slice's visits run is ignored.
+
+The top sends ``fill_valid`` only to a lane that holds a credit, never for a
+lane at or above ``LANES``, and at least 7 cycles after the slice's previous
+beat. ``fill_credit[l]`` pulses for one cycle for each beat that leaves lane
+``l``'s landing buffer, written or dropped, and ``stat_drop_full`` pulses for
+each dropped beat. A ``cfg_valid`` cycle writes one window entry. It reaches
+every slice in the same cycle, through as many stages as ``seq_sample``.
+``cfg_slice_index`` is tied at the top to the instance number.
+
+10.3 Slice port budgets
+-----------------------
+
+The top has one register stage beside each slice at its south edge, so every
+south slice input is launched by a top register and every south slice output
+is captured by one, about 100 um of wire away. The top's side of such a path
+is estimated in the following table for the slow corner (SS, 0.63 V,
+100 C, LVT cells), from the kit's Liberty and its signal-wire resistance and
+capacitance (32 ohm and 0.17 fF per um). These figures are estimates until the
+placed layout is timed.
+
+==========================================================  ========
+Item                                                        Delay
+==========================================================  ========
+clock to Q of an ``SDFHx1`` into a buffer (20 ps clock
+slew, 2.9 fF)                                               73 ps
+``BUFx4f`` driving 100 um of wire and a register (18 fF)    42 ps
+100 um of wire, distributed (0.38 RC)                       21 ps
+top's side of a slice input, with 5% OCV                    143 ps
+top's side of a slice output (buffer, wire, 35 ps setup),
+with 5% OCV                                                 103 ps
+``BUFx4f`` of the north port row driving 4 fF and the pin   27 ps
+==========================================================  ========
+
+The slice constraints leave the top 40% of the period (400 ps), well above
+its estimated need. The margin covers the skew between the top's stage and
+the slice's port registers and a detour around the channel between slices.
+The ``nb_`` outputs reach the top's north ports through one buffer and no
+register, so their delay is the top's own 400 ps budget plus 50 ps for that
+buffer and its wire. The resulting delays are given in the following table.
+Each counts from the mean clock arrival at the slice's port registers, and
+every minimum delay is 0.
+
+====================================================  ============  ============  ============
+Ports                                                 Direction     ``func``      ``shift``
+====================================================  ============  ============  ============
+``rst_n``, ``fill_valid``, ``fill_lane``              input         400 ps        4,000 ps
+``fill_stream``, ``fill_data``, ``seq_*``, ``cfg_*``  input         400 ps        4,000 ps
+``scan_in``                                           input         400 ps        4,000 ps
+``fill_credit``, ``stat_drop_full``, ``spare_out``    output        400 ps        4,000 ps
+``scan_out``                                          output        400 ps        4,000 ps
+``nb_valid``, ``nb_delay``, ``nb_weight``             output        450 ps        4,000 ps
+====================================================  ============  ============  ============
+
+A slice input thus has 570 ps after the 30 ps uncertainty for the wire from
+its pin to its port register and that register's setup, and a south output
+has the same for clock to Q and the wire to its pin. A ``nb_`` output has
+520 ps. In ``shift`` the delays are 40% of the 10 ns period, which covers the
+top's 30% scan budget and its wire to the slice. ``scan_en`` is constant in
+each mode and has no delay.
