@@ -1,0 +1,110 @@
+# ==============================================================================
+# tools.mk
+# Command lines of the synthesis, layout, simulation and equivalence tools
+# ==============================================================================
+
+SYNTH_TOOL   = gatesyn
+LAYOUT_TOOL  = laypnr
+SIM_TOOL     = poppy
+EQUIV_TOOL   = eqcheck
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+
+# LVT first, so that it gives the flops and clock buffers, then RVT. SLVT is
+# left to timing repair in the layout, which counts it against its 25% share.
+CELL_VTS      = LVT RVT
+cell_libs     = $(foreach vt,$(CELL_VTS), \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+MACRO_LIBS    = $(LIB_DIR)/fakeram_256x64.lib
+SLOW_LIBS     = $(strip $(call cell_libs,SS) $(MACRO_LIBS))
+TYPICAL_LIBS  = $(strip $(call cell_libs,TT) $(MACRO_LIBS))
+FAST_LIBS     = $(strip $(call cell_libs,FF) $(MACRO_LIBS))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# $(1): level; $(2): modules kept as black boxes
+synthesize = mkdir -p build/$(1) && \
+             $(SYNTH_TOOL) tools/synth.tcl $(1) build/$(1) constraints/$(1)/func.sdc $(THREADS) \
+               $(SLOW_LIBS) -- $(2) > build/$(1)/synth.log 2>&1 || \
+             { tail -n 30 build/$(1)/synth.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# Each step is flow/LEVEL/STEP.tcl, run from the project's root. It finds its
+# inputs and writes its results in build/LEVEL/pnr by these variables. The
+# layout may use SLVT where timing repair needs it.
+LAYOUT_VTS = $(CELL_VTS) SLVT
+
+# $(1): level; $(2): step
+layout_step = mkdir -p build/$(1)/pnr && \
+              DESIGN_NAME=$(1) \
+              PLATFORM_DIR=$(PLATFORM_DIR) \
+              RESULTS_DIR=build/$(1)/pnr \
+              NETLIST=build/$(1)/synth.v \
+              SDC_FILE=constraints/$(1)/func.sdc \
+              SHIFT_SDC_FILE=constraints/$(1)/shift.sdc \
+              ASAP7_USE_VT="$(LAYOUT_VTS)" \
+              NUM_CORES=$(THREADS) \
+              $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit \
+                -log build/$(1)/pnr/$(2).log flow/$(1)/$(2).tcl > /dev/null || \
+              { tail -n 30 build/$(1)/pnr/$(2).log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------------------
+
+# $(1): level; $(2): netlist. The checker refuses inputs in its working folder
+# and paths through links, so it runs in the real folder with its inputs one
+# folder below. Scan outputs leave both sides, and scan_en is held at 0.
+equiv_check = rm -rf build/$(1)/equiv && mkdir -p build/$(1)/equiv/in && \
+              $(SYNTH_TOOL) ref --top $(1) -I rtl --remove-port scan_out \
+                -o build/$(1)/equiv/in/ref.v $(RTL_FILES) > build/$(1)/equiv/ref.log 2>&1 && \
+              sed -e '/^ *output .*scan_out;/d' -e 's/\.scan_out([^)]*)//' \
+                -e 's/\(^module [^(]*(.*\), *scan_out\(.*\)/\1\2/' \
+                -e 's/\(^module [^(]*(\) *scan_out, */\1/' $(2) > build/$(1)/equiv/in/netlist.v && \
+              printf '%s\n' \
+                "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/netlist.v', 'in/ref.v.boxes']]" \
+                "verilog_design1_top: '$(1)'" \
+                "verilog_design2_top: '$(1)'" \
+                "liberty_files: [$(foreach lib,$(SLOW_LIBS),'$(lib)',)]" \
+                "mode: replace" \
+                "golden_x: free" \
+                "coarse_cells: true" \
+                "clock: [$(CLOCK_PORTS_$(1))]" \
+                "constants: {scan_en: 0}" \
+                "report_json: report.json" \
+                "log_file: equiv.log" \
+                "budget_wall_s: 900" > build/$(1)/equiv/job.yaml && \
+              cd $$(realpath build/$(1)/equiv) && \
+              $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || \
+              { tail -n 30 run.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# $(1): file list; $(2): testbench top; $(3): plusargs
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) $(3)
+
+# ------------------------------------------------------------------------------
+# Tool check
+# ------------------------------------------------------------------------------
+
+tool_versions = for tool in $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL); do \
+                  command -v $$tool > /dev/null || { echo "missing: $$tool"; exit 1; }; \
+                done && \
+                $(SYNTH_TOOL) --version && $(LAYOUT_TOOL) --version && \
+                $(SIM_TOOL) --version && $(EQUIV_TOOL) --version
