@@ -1,0 +1,105 @@
+# ==============================================================================
+# Makefile
+# Synthesis, layout, checks and sign-off of both levels
+# ==============================================================================
+
+SHELL   := /bin/bash
+THREADS ?= 4
+LEVELS   = fdg_slice gifu_fdg
+
+RTL_FILES     = $(sort $(wildcard rtl/*.v))
+RTL_INCLUDES  = $(wildcard rtl/*.vh)
+
+# Per level
+BLACK_BOXES_fdg_slice =
+BLACK_BOXES_gifu_fdg  = fdg_slice
+CLOCK_PORTS_fdg_slice = core_clk
+CLOCK_PORTS_gifu_fdg  = core_clk, apb_pclk
+
+include tools/tools.mk
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+
+.PHONY: all synth $(addprefix synth-,$(LEVELS)) \
+        $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
+        $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
+        $(addprefix checks-,$(LEVELS)) $(addprefix floorplan-check-,$(LEVELS)) \
+        ci signoff lock tools clean
+
+all: synth
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synth: $(foreach level,$(LEVELS),build/$(level)/synth.v)
+
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/synth.v
+
+build/%/synth.v: $(RTL_FILES) $(RTL_INCLUDES) $$(wildcard constraints/$$*/*.sdc) tools/synth.tcl tools/tools.mk
+	$(call synthesize,$*,$(BLACK_BOXES_$*))
+	@cat build/$*/synth_counts.rpt
+
+# ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+FLOW_COMMON = $(wildcard flow/common/*.tcl)
+
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: build/%/pnr/floorplan.def
+$(addprefix place-,$(LEVELS)):     place-%:     build/%/pnr/place.def
+
+build/%/pnr/floorplan.def: build/%/synth.v flow/%/floorplan.tcl $$(wildcard flow/$$*/settings.tcl) $(FLOW_COMMON) $$(wildcard constraints/$$*/*.sdc)
+	$(call layout_step,$*,floorplan)
+
+build/%/pnr/place.def: build/%/pnr/floorplan.def flow/%/place.tcl
+	$(call layout_step,$*,place)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# The placed netlist against the RTL
+$(addprefix equiv-,$(LEVELS)): equiv-%: build/%/pnr/place.def
+	$(call equiv_check,$*,build/$*/pnr/place.v)
+
+# Constraints and taps on the placed design of the slice, and on the
+# synthesized netlist of the top until it is placed
+EARLY_fdg_slice = build/fdg_slice/pnr/place.def
+EARLY_gifu_fdg  = build/gifu_fdg/synth.v
+
+$(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
+	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(THREADS)
+
+# Lock, design and bench at each level, each in its own folder
+SIGNOFF_CHECKS ?= lock,design,bench
+
+$(addprefix checks-,$(LEVELS)): checks-%:
+	signoff run signoff/$*.toml --only $(SIGNOFF_CHECKS) --out build/ci/$*-checks -j $(THREADS)
+
+# Floorplan and scan targets on the placed design
+$(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%: build/%/pnr/place.def
+	DESIGN_NAME=$* DEF_FILE=build/$*/pnr/place.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+ci:
+	scripts/ci_checks.sh
+
+lock:
+	signoff lock
+
+tools:
+	@$(tool_versions)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every level from the checkout, the slice first
+signoff: synth
+	signoff run signoff/fdg_slice.toml -j $(THREADS)
+	signoff run signoff/gifu_fdg.toml -j $(THREADS)
+
+clean:
+	rm -rf $(addprefix build/,$(LEVELS)) build/ci build/signoff

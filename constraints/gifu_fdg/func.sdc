@@ -1,0 +1,24 @@
+# ==============================================================================
+# func.sdc
+# Top level, functional mode
+# ==============================================================================
+
+# Mode
+set core_period       1000.0
+set apb_period        10000.0
+set scan_enable       0
+
+# Port budgets (ps)
+set north_output      400.0
+set refill_delay      550.0
+set sequencer_delay   450.0
+set apb_delay         4000.0
+
+# The scan ports carry nothing in this mode, so they keep no time outside the
+# block, and their paths are held to one period.
+set core_scan_delay   0.0
+set apb_scan_delay    0.0
+
+source [file join [file dirname [info script]] clocks.sdc]
+source [file join [file dirname [info script]] ports.sdc]
+source [file join [file dirname [info script]] crossings.sdc]

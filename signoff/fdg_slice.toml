@@ -1,0 +1,77 @@
+# ==============================================================================
+# fdg_slice.toml
+# Slice partition sign-off configuration
+# ==============================================================================
+
+include = "signoff/fdg_slice.limits.toml"
+design  = "designs/fdg_slice.json"
+
+[files]
+synth = "build/fdg_slice/synth.v"
+def   = "build/fdg_slice/pnr/final.def"
+gds   = "build/fdg_slice/pnr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fdg_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fdg_slice/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Refill, sequencer, configuration and reset inputs from the top's strip
+[[timing.port]]
+name     = ["rst_n", "fill_valid", "fill_lane", "fill_stream", "fill_data", "seq_*", "cfg_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.50]
+
+# Credits, status and spare outputs to the top's strip
+[[timing.port]]
+name      = ["fill_credit", "stat_*", "spare_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.50]
+
+# North outputs through the top's port-buffer rows
+[[timing.port]]
+name      = ["nb_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.55]
+
+# Scan shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"

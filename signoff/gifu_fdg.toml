@@ -1,0 +1,58 @@
+# ==============================================================================
+# gifu_fdg.toml
+# Top-level sign-off configuration
+# ==============================================================================
+
+include = "signoff/gifu_fdg.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/gifu_fdg/synth.v"
+def   = "build/gifu_fdg/pnr/final.def"
+gds   = "build/gifu_fdg/pnr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gifu_fdg/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gifu_fdg/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fdg_slice"
+lef  = "build/fdg_slice/pnr/fdg_slice.lef"
+gds  = "build/fdg_slice/pnr/final.gds"
+lib  = { slow = "build/fdg_slice/pnr/fdg_slice_slow.lib", typical = "build/fdg_slice/pnr/fdg_slice_typical.lib", fast = "build/fdg_slice/pnr/fdg_slice_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement; the RTL ties the top's scan_out bits low"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain"
