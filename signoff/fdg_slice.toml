@@ -31,19 +31,19 @@ sdc  = ["constraints/fdg_slice/shift.sdc"]
 [[timing.port]]
 name     = ["rst_n", "fill_valid", "fill_lane", "fill_stream", "fill_data", "seq_*", "cfg_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.50]
+input_ns = [0.0, 0.40]
 
 # Credits, status and spare outputs to the top's strip
 [[timing.port]]
 name      = ["fill_credit", "stat_*", "spare_out"]
 modes     = ["func"]
-output_ns = [0.0, 0.50]
+output_ns = [0.0, 0.40]
 
 # North outputs through the top's port-buffer rows
 [[timing.port]]
 name      = ["nb_*"]
 modes     = ["func"]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.45]
 
 # Scan shift
 [[timing.port]]

@@ -3,12 +3,10 @@
 # Slice port delays by interface
 # ==============================================================================
 
-# Every slice port meets a register of the top at the slice's south edge, so
-# the period is shared: the top takes the input delay from its register's
-# clock to the slice pin, wires and the clock skew between the levels
-# included, and the slice takes the rest to its own register. North outputs
-# cross only the top's port-buffer rows to its pins, whose 400 ps outside
-# leave 150 ps for those buffers and the skew.
+# Every south port meets a register of the top's strip, which takes 40% of
+# the period for its side of the path, the skew between the levels included.
+# North outputs reach the top's pins through one buffer, so they take the
+# top's 400 ps budget and 50 ps for that buffer.
 
 # Budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
