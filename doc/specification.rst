@@ -95,8 +95,15 @@ A code may start only at bit offsets 0 to 58. After each code the bit offset
 advances by the code's length. The word ends, and the next code is read from
 bit 0 of the next word, when
 
-* the code was an end-of-word or end-of-line code, or
-* the new bit offset is greater than 58.
+* the code was an end-of-word or end-of-line code,
+* the new bit offset is greater than 58, or
+* the six bits at the new offset are an end-of-word code.
+
+The last case lets a visit consume the end-of-word code together with the
+code before it, so that padding never costs a sample. The decoder therefore
+sees 39 bits from the offset (a header and the six bits after it). The
+encoder never starts a word with an end-of-word code; a decoder that meets
+one there treats it as a delta of 0.
 
 Codes never straddle a word. The encoder places an end-of-word code when the
 next code does not fit in the rest of the word, and fills unused bits with
@@ -108,8 +115,8 @@ ones. A header always starts at bit 0, so a word whose bits 4:0 are
 
 The codes of one stream for one receive line form a line group. A group
 starts on a new word with a header and ends with an end-of-line code. The
-header's tag is the line's tag modulo 4, as given with the line start
-(section 6.2). Every sample of the line consumes exactly one code or one
+header's tag is the line's tag, as given with the line start (section 6.2).
+The tag advances by 1 modulo 4 at every line start. Every sample of the line consumes exactly one code or one
 step of a run. A group for a line of ``N`` samples therefore holds the header
 (sample 0), codes and run steps for samples 1 to ``N - 1``, and the end-of-
 line code, which is consumed in sample ``N`` or later, while the stream
@@ -151,7 +158,9 @@ The fill level is ``wr_ptr - rd_ptr`` (0 to 16) and the free slots are
 ``16 - fill``. The buffer of stream ``p`` lies at bank addresses
 ``16p + slot``.
 
-After reset every stream is in ``WAIT`` with all fields zero.
+After reset every stream is in ``WAIT`` with all fields zero. Every
+clock gate in front of stream state or the window table is open during
+reset, so that the synchronous reset reaches its registers.
 
 4.2 Visits
 ----------
@@ -211,6 +220,11 @@ sends no word of line ``N + 2`` before line ``N + 1`` has started (section
 7.3), so a buffer never holds two headers that the stream has not reached,
 and one record suffices.
 
+A visit that drops words moves the read pointer to the write pointer as it
+stood at the visit's grant, so a word written between the grant and the
+write-back stays in the buffer, and a header among such words is recorded
+once the record is free.
+
 An underrun therefore costs at most the rest of its own line: at the next
 line start the stream jumps to the next header, or seeks it until it
 arrives.
@@ -257,7 +271,8 @@ Cycle    Stage
 8        Output register at the north port
 =======  ====================================================================
 
-The read latency is therefore 9 cycles, against a limit of 12 with no
+A pair is at the north port in cycle 8 of its visit, so the read latency,
+from the grant to the port, is 8 cycles against a limit of 12 with no
 refill contention. A stream's write-back in cycle 3 lands long before its
 next visit, 25 cycles later. The line centres and the aperture scale of a
 sample travel with the sample's first visit, so a sample's visits all use
@@ -344,7 +359,9 @@ Between line starts the sample count ``n`` increments at each strobe. The
 sequencer broadcasts the strobe, the line start flag, the tag, the centres
 and ``A(n)`` to all slices through the same number of register stages, so
 all eight slices emit in the same cycle. ``sq_sample`` must be high for one
-cycle every 25 cycles.
+cycle every 25 cycles. The sequencer ignores a strobe that comes less than
+25 cycles after the last one it accepted: it starts no visits, the count
+holds, and a pending line start waits.
 
 6.3 Aperture-scale divider
 --------------------------
@@ -444,15 +461,19 @@ Port                       Dir   Width           Function
 7.3 Memory fabric rules
 -----------------------
 
-The fabric keeps its own count of each stream's free slots. A word counts as
-free from the strobe of the sample after the one in which its last code is
-consumed. The fabric
+The fabric keeps its own count of each stream's free slots. A word whose
+last code is consumed in sample ``j`` counts as free from the strobe of
+sample ``j + 2``. A word that the start of line ``N + 1`` drops counts as
+free from the strobe of sample 2 of line ``N + 1``. The second sample of
+margin covers the refill path and the stalls of the B1 refill priority.
+A word is late when it is sent at or after the strobe of the sample before
+the one in which its first code is due. The fabric
 
 * sends a beat only into two free slots,
-* counts a word that it sent after the sample in which the stream was due to
-  read it as occupied until the next line start,
-* sends no word of line ``N + 2`` before the strobe that starts line ``N +
-  1``.
+* counts a late word as occupied until the next line start,
+* sends no word of line ``N + 2`` before the strobe of sample 2 of line
+  ``N + 1``, nor before the strobe two samples after the one in which it
+  sent the header of line ``N + 1``.
 
 A beat that breaks the first rule is dropped as section 4.5 says, and the
 other streams are not disturbed.
@@ -500,6 +521,9 @@ The core reset reaches the slices through registered stages. The rules of
 each reset are given in the following table. Edges are counted from the
 rising edge of the reset pin, in the reset's own clock.
 
+The counts hold when the pin rises outside the synchronizer's setup window,
+and are one edge more otherwise.
+
 ==================  ============================  =============================================
 Reset               Minimum length                Ports accept again
 ==================  ============================  =============================================
@@ -515,12 +539,15 @@ A ``core`` reset clears the slices, the scheduler, the sequencer, the
 divider and the register file, and drops every beat and line start in
 flight. While it lasts, ``rf_tready``, ``sq_line_ready`` and ``nb_valid``
 are low, and an APB access completes with ``apb_pslverr`` and no effect. An
-access that a ``core`` reset interrupts completes with ``apb_pslverr``,
-never with stale read data. The core side clears its acknowledge and read
-data only while its synchronized request is low.
+access that a ``core`` reset interrupts completes with ``apb_pslverr``, or
+normally with the correct read data when the core side had finished it
+before the reset reached it, and never with stale or zero data. The core
+side clears its acknowledge and read data only while its synchronized
+request is low, and its read-data register takes no reset.
 
 An ``apb`` reset clears only the bridge's APB side. The core side sees the
-request fall and clears its acknowledge. The registers keep their values.
+request fall and clears its acknowledge. The registers keep their values,
+and a write that the reset interrupts may or may not take effect.
 
 9.3 Modes
 ---------
