@@ -1,0 +1,201 @@
+# ==============================================================================
+# floorplan.tcl
+# Slice outline, banks, lane fences, taps and pins
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/floorplan_utils.tcl
+
+read_verilog $netlist
+link_design  $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Outline from the netlist's area
+# ------------------------------------------------------------------------------
+
+set banks      {}
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        if {[$master getName] eq $bank_master} {
+            lappend banks [$inst getName]
+        }
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set banks [lsort -dictionary $banks]
+
+set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $width_grid) * $width_grid}]
+set core_height [expr {ceil($core_area / $core_width / $height_grid) * $height_grid}]
+
+lassign $core_margin margin_bottom margin_top margin_left margin_right
+set die_width  [expr {$margin_left + $core_width + $margin_right}]
+set die_height [expr {$margin_bottom + $core_height + $margin_top}]
+set core_lx    $margin_left
+set core_ly    $margin_bottom
+set core_ux    [expr {$core_lx + $core_width}]
+set core_uy    [expr {$core_ly + $core_height}]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_lx $core_ly $core_ux $core_uy] \
+    -site      asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Banks
+# ------------------------------------------------------------------------------
+
+# The first half of the lanes stands in the west column, the rest in the east,
+# lowest lane to the south. The pins lie on the macro's west edge, so the west
+# column is mirrored to face them to the centre.
+set bank_width     [expr {double([[[$block findInst [lindex $banks 0]] getMaster] getWidth]) / $dbu}]
+set bank_height    [expr {double([[[$block findInst [lindex $banks 0]] getMaster] getHeight]) / $dbu}]
+set banks_per_side [expr {([llength $banks] + 1) / 2}]
+set stack_height   [expr {$banks_per_side * $bank_height}]
+set stack_ly       [row_and_track_grid [expr {$core_ly + ($core_height - $stack_height) / 2}] \
+                        $core_ly 0.27 0.048]
+
+set lane_prefixes {}
+set index 0
+foreach bank $banks {
+    set column [expr {$index / $banks_per_side}]
+    set row    [expr {$index % $banks_per_side}]
+    set y      [expr {$stack_ly + $row * $bank_height}]
+    if {$column == 0} {
+        place_macro -macro_name $bank -location [list $core_lx $y] -orientation MY -exact
+    } else {
+        place_macro -macro_name $bank -location [list [expr {$core_ux - $bank_width}] $y] \
+            -orientation R0 -exact
+    }
+    [$block findInst $bank] setPlacementStatus FIRM
+    lappend lane_prefixes [join [lrange [split $bank ./] 0 end-2] .]
+    incr index
+}
+
+# ------------------------------------------------------------------------------
+# Rows and taps
+# ------------------------------------------------------------------------------
+
+tapcell \
+    -distance       $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master  $tap_master \
+    -halo_width_x   $bank_halo \
+    -halo_width_y   $bank_halo
+
+# ------------------------------------------------------------------------------
+# Lane fences
+# ------------------------------------------------------------------------------
+
+# Each lane's grant, stream state and decode sit in a box against its bank's
+# pin edge, as wide as its cells need at the lane density. The box is
+# inclusive: other cells may share it.
+if {$lane_fence} {
+    foreach bank $banks prefix $lane_prefixes {
+        set lane_cells {}
+        set lane_area  0.0
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[string first "$prefix." $name] == 0 || [string first "$prefix/" $name] == 0} {
+                set master [$inst getMaster]
+                if {![$master isBlock]} {
+                    lappend lane_cells $inst
+                    set lane_area [expr {$lane_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+                }
+            }
+        }
+        set box       [[$block findInst $bank] getBBox]
+        set box_ly    [expr {double([$box yMin]) / $dbu}]
+        set box_uy    [expr {double([$box yMax]) / $dbu}]
+        set box_width [expr {$lane_area / $lane_density / ($box_uy - $box_ly)}]
+        if {[[$block findInst $bank] getOrient] eq "MY"} {
+            set fence_lx [expr {double([$box xMax]) / $dbu + $bank_halo}]
+            set fence_ux [expr {$fence_lx + $box_width}]
+        } else {
+            set fence_ux [expr {double([$box xMin]) / $dbu - $bank_halo}]
+            set fence_lx [expr {$fence_ux - $box_width}]
+        }
+        set name   "fence_[string map {. _ / _ [ _ ] _} $prefix]"
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region \
+            [expr {round($fence_lx * $dbu)}] [expr {round($box_ly * $dbu)}] \
+            [expr {round($fence_ux * $dbu)}] [expr {round($box_uy * $dbu)}]
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $lane_cells {
+            $group addInst $inst
+        }
+        puts [format "floorplan: %s, %d cells, %.1f um2 in %.2f x %.2f um" $prefix \
+            [llength $lane_cells] $lane_area [expr {$fence_ux - $fence_lx}] [expr {$box_uy - $box_ly}]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# The north outputs are spread evenly over the width in word order, so that
+# the top's port buffers above them line up with the slices' own pins.
+set north_names {}
+foreach pattern $north_ports {
+    foreach port [get_ports $pattern] {
+        lappend north_names [get_full_name $port]
+    }
+}
+spread_pins [order_by_bus_position $north_names] $pin_layer_north \
+    [expr {$core_lx + $north_pin_margin}] [expr {$core_ux - $north_pin_margin}] $die_height
+
+# The clock enters at the centre of the south edge, the other inputs and
+# outputs beside it.
+set centre_x [expr {$die_width / 2}]
+place_pin -pin_name $clock_port -layer $pin_layer_south \
+    -location [list $centre_x 0] -force_to_die_boundary
+
+set south_names {}
+foreach pattern $south_ports {
+    foreach port [get_ports $pattern] {
+        set name [get_full_name $port]
+        if {$name ne $clock_port} {
+            lappend south_names $name
+        }
+    }
+}
+set south_span [expr {1.2 * [llength $south_names] * $south_pin_tracks * 0.048}]
+set_io_pin_constraint -pin_names $south_names \
+    -region [format "bottom:%.3f-%.3f" [expr {$centre_x - $south_span / 2}] [expr {$centre_x + $south_span / 2}]]
+place_pins \
+    -hor_layers    M4 \
+    -ver_layers    $pin_layer_south \
+    -min_distance  $south_pin_tracks \
+    -min_distance_in_tracks \
+    -exclude       left:* \
+    -exclude       right:* \
+    -exclude       top:*
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+source $flow_dir/$design/pdn.tcl
+
+save_stage floorplan

@@ -1,0 +1,62 @@
+# ==============================================================================
+# place.tcl
+# Slice global placement, repair and legalization
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/report.tcl
+
+load_stage floorplan
+read_constraints
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+run_hook PRE_GLOBAL_PLACE_TCL
+
+global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage place
+
+# The grant ends at the bank's address and enable pins, and the visit strobe
+# starts at its register; both keep room for the late-change logic.
+set bank_cells [get_cells -hierarchical -filter "ref_name == $bank_master"]
+set grant_ends {}
+foreach pin [get_pins -of_objects $bank_cells] {
+    foreach pattern $grant_pins {
+        if {[string match $pattern [get_property $pin lib_pin_name]]} {
+            lappend grant_ends $pin
+        }
+    }
+}
+set visit_registers [lsearch -all -inline -glob \
+    [lmap cell [all_registers -cells] {get_full_name $cell}] $visit_pattern]
+
+set summary [open $results_dir/reports/place.summary w]
+puts $summary [format "wns_ps              %.1f" [worst_negative_slack -max]]
+puts $summary [format "tns_ps              %.1f" [total_negative_slack -max]]
+puts $summary [format "grant_slack_ps      %s" [worst_slack_to $grant_ends]]
+puts $summary [format "visit_slack_ps      %s" [worst_slack_from [get_cells $visit_registers]]]
+close $summary
+
+# Equivalence reads the placed netlist without the taps, which have no logic.
+write_verilog -remove_cells [list $tap_master] $results_dir/place.v
+save_stage place

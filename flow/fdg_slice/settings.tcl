@@ -1,0 +1,94 @@
+# ==============================================================================
+# settings.tcl
+# Slice floorplan, grid and placement settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+set bank_master  fakeram_256x64
+set macro_views  [list [list $platform_dir/lef/$bank_master.lef \
+                             $platform_dir/lib/NLDM/$bank_master.lib]]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Cells and banks over the core; the aspect is the first outline's 104 x 128 um.
+set target_utilization  0.53
+set aspect_ratio        [expr {104.0 / 128.0}]
+
+# Core margins: bottom top left right, in um. The banks stand flush with the
+# west and east die edges, and the north and south margins keep the M5 straps
+# clear of the pins.
+set core_margin         {0.54 0.54 0.0 0.0}
+
+# Width on the M5 track and site grid, height in row pairs, so that the top's
+# rails and tracks run on through every copy.
+set width_grid          0.432
+set height_grid         0.54
+
+# ------------------------------------------------------------------------------
+# Banks and keep-outs
+# ------------------------------------------------------------------------------
+
+# Rows stop this far from a bank: room for the router to reach the pin edge.
+set bank_halo           1.08
+
+# Each lane's logic is held beside its bank's pin edge at this density.
+set lane_fence          1
+set lane_density        0.70
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set tap_master          TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# ------------------------------------------------------------------------------
+# Routing and pins
+# ------------------------------------------------------------------------------
+
+set signal_layers       M2-M6
+set clock_layers        M4-M6
+set top_routing_layer   M6
+set pin_layer_north     M5
+set pin_layer_south     M5
+
+set clock_port          core_clk
+set north_ports         {nb_*}
+set south_ports         {fill_* seq_* cfg_* stat_* scan_* spare_* rst_n core_clk}
+
+# Pitch of the south group, in M5 tracks, and the corner keep-out of the north row.
+set south_pin_tracks    3
+set north_pin_margin    4.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width          0.018
+set m5_strap            {-width 0.12  -spacing 0.072 -pitch 2.592 -offset 1.296}
+set m6_strap            {-width 0.288 -spacing 0.096 -pitch 5.12  -offset 2.56}
+set bank_m5_strap       {-width 0.12  -spacing 0.072 -pitch 2.592 -offset 0.6}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density       0.62
+
+# Weak xp cells crowd the pins; scan flops and clock gates come only from the
+# netlist.
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+set grant_pins          {ce_in we_in addr_in*}
+set visit_pattern       *visit*
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+set picture_layers      {M6}
+set picture_resolution  0.1

@@ -1,0 +1,46 @@
+# ==============================================================================
+# place.tcl
+# Top global placement, repair and legalization
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/report.tcl
+
+load_stage floorplan
+read_constraints
+set_dont_use $dont_use_cells
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+run_hook PRE_GLOBAL_PLACE_TCL
+
+global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Repair and legalization
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_stage place
+
+set summary [open $results_dir/reports/place.summary w]
+puts $summary [format "wns_ps              %.1f" [worst_negative_slack -max]]
+puts $summary [format "tns_ps              %.1f" [total_negative_slack -max]]
+close $summary
+
+# Equivalence reads the placed netlist without the taps, which have no logic.
+write_verilog -remove_cells [list $tap_master] $results_dir/place.v
+save_stage place

@@ -1,0 +1,91 @@
+# ==============================================================================
+# settings.tcl
+# Top floorplan, grid and placement settings
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+set slice_master  fdg_slice
+set slice_dir     [env_or SLICE_DIR $project_dir/build/$slice_master/pnr]
+set macro_views   [list [list $slice_dir/$slice_master.lef $slice_dir/${slice_master}_$corner.lib]]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Heights in row pairs: the north port-buffer rows, then the slice row, then
+# the south strip for the top logic and its east-west buses.
+set north_rows_height   3.24
+set south_strip_height  22.14
+set slice_channel_max   10.0
+
+# Core margins: bottom top left right, in um. The west margin keeps the first
+# slice on the M5 tracks of the top.
+set core_margin         {0.54 0.54 0.864 0.864}
+
+# Slices stand on this pitch grid, so that their M5 pins meet the top's tracks.
+set slice_grid          0.432
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set tap_master          TAPCELL_ASAP7_75t_L
+set tap_distance        25
+
+# One row is left free above and below the slices: the abstract blocks M1 and
+# M2 up to the slice edge, on which the boundary rail would otherwise lie.
+set slice_row_gap       0.27
+
+# ------------------------------------------------------------------------------
+# Routing and pins
+# ------------------------------------------------------------------------------
+
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set top_routing_layer   M7
+set pin_layer_north     M5
+set pin_layers_south    M5
+set pin_layers_west     {M4 M6}
+
+set clock_port          core_clk
+set north_ports         {nb_*}
+set west_ports          {rf_* apb_*}
+set centre_ports        {sq_* core_*}
+set south_ports         {scan_*}
+
+# Width of the centre group on the south edge, in um, and pin spacing in tracks.
+set centre_span         60.0
+set pin_tracks          2
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width          0.018
+set m5_strap            {-width 0.12  -spacing 0.072 -pitch 5.184 -offset 2.592}
+set m6_strap            {-width 0.288 -spacing 0.096 -pitch 10.24 -offset 2.56}
+set m7_strap            {-width 0.544 -spacing 0.256 -pitch 8.64  -offset 4.32}
+set m8_strap            {-width 1.6   -spacing 1.0   -pitch 24.0  -offset 6.0}
+set m9_strap            {-width 1.6   -spacing 1.0   -pitch 24.0  -offset 12.0}
+
+# Cut pitches that keep pdngen's via arrays within the deck's cut spacing.
+set v6_cut_pitch        0.078
+set v7_cut_pitch        0.078
+set v8_cut_pitch        0.114
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density       0.55
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+set picture_layers      {M7}
+set picture_resolution  0.5
