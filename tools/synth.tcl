@@ -76,7 +76,10 @@ set counts [dict create cells 0 flops 0 clock_gates 0 macros 0 buffers 0]
 set area   0.0
 foreach cell $cells {
     set master [get_property $cell ref_name]
-    set area   [expr {$area + [get_property $cell area]}]
+    set cell_area [get_property $cell area]
+    if {$cell_area ne ""} {
+        set area [expr {$area + $cell_area}]
+    }
     dict incr counts cells
     if {[string match DFF* $master]} {
         dict incr counts flops
