@@ -27,15 +27,15 @@ sdc  = ["constraints/fdg_slice/shift.sdc"]
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# Refill, sequencer, configuration and reset inputs from the top's strip
+# Inputs from the top's strip, and scan inputs
 [[timing.port]]
-name     = ["rst_n", "fill_valid", "fill_lane", "fill_stream", "fill_data", "seq_*", "cfg_*"]
+name     = ["rst_n", "fill_valid", "fill_lane", "fill_stream", "fill_data", "seq_*", "cfg_*", "scan_in"]
 modes    = ["func"]
 input_ns = [0.0, 0.40]
 
-# Credits, status and spare outputs to the top's strip
+# Outputs to the top's strip, and scan outputs
 [[timing.port]]
-name      = ["fill_credit", "stat_*", "spare_out"]
+name      = ["fill_credit", "stat_*", "spare_out", "scan_out"]
 modes     = ["func"]
 output_ns = [0.0, 0.40]
 

@@ -24,6 +24,17 @@ name = "shift"
 sdc  = ["constraints/gifu_fdg/shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Scan ports outside shift, where they carry nothing and keep the shift share
+[[timing.port]]
+name       = ["scan_in", "scan_out"]
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

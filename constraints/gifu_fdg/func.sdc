@@ -14,10 +14,10 @@ set refill_delay      550.0
 set sequencer_delay   450.0
 set apb_delay         4000.0
 
-# The scan ports carry nothing in this mode, so they keep no time outside the
-# block, and their paths are held to one period.
-set core_scan_delay   0.0
-set apb_scan_delay    0.0
+# The scan ports carry nothing in this mode and keep the shift share of the
+# period, so the chains' end paths close in both modes.
+set core_scan_delay   [expr {0.30 * $core_period}]
+set apb_scan_delay    [expr {0.30 * $apb_period}]
 
 source [file join [file dirname [info script]] clocks.sdc]
 source [file join [file dirname [info script]] ports.sdc]
