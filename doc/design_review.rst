@@ -162,3 +162,140 @@ not exist yet are marked as planned.
      - Every line group ends with an end-of-line code, and the pulse is
        raised only between a line start and that code.
      - long_run, planned: B1 testbench run
+
+2. Later findings
+=================
+
+A second review of the specification, by reviewers who had no part in it,
+worked the following cases through the refill, line-start, reset and budget
+rules. The specification and the interface document carry every fix, and the
+findings are given in the following table with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 36 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - N1
+     - The fabric sent the header of line N + 2 between the strobe that
+       starts line N + 1 and the write-back of that line-start visit, which
+       still held the record of the line N + 1 header. The new header was
+       never recorded, and the stream lost line N + 2.
+     - serious
+     - No word of line N + 2 is sent before sample 2 of line N + 1, nor
+       within two samples of the line N + 1 header. A visit that drops words
+       moves the read pointer only to the write pointer as it stood at the
+       grant, so a header written after the grant stays and is recorded.
+     - line_edges, underrun
+   * - N2
+     - A line of exactly N samples never consumes its end-of-line code, so
+       the line start drops that word. The fabric had no rule that freed a
+       dropped word, and every stream lost one slot a line until its refill
+       stopped.
+     - serious
+     - A word that a line start drops counts as free from sample 2 of the
+       new line.
+     - workload, line_edges
+   * - N3
+     - A beat sent inside the sample in which its word was due could be
+       written after the stream's visit. The fabric still counted the slot
+       as free, so its next beat found the slot full and was dropped.
+     - serious
+     - A word is late when sent at or after the strobe of the sample before
+       its first code is due, and a consumed word counts as free from the
+       strobe two samples after the one that consumed it.
+     - port_rate, full_stream, underrun
+   * - N4
+     - An APB read interrupted by a ``core`` reset could end without error
+       and with zero data. The acknowledge had already crossed to the APB
+       side when the reset cleared the held read data.
+     - serious
+     - The read-data register of the ``core`` side takes no reset. An
+       interrupted access ends with ``apb_pslverr``, or normally with the
+       correct data, and never with stale or zero data.
+     - apb_core_reset, reset_core
+   * - N5
+     - With eight B1 refill stalls in a sample, a slice's last write-back
+       falls in cycle 32 after the strobe, beyond the one sample of margin
+       in the fabric's free-slot count.
+     - serious
+     - The free-slot rules keep two samples of margin (N3). The north-port
+       timing of B1, with idle cycles between pairs and slices no longer in
+       step, is stated with the B1 change.
+     - port_rate, planned: B1 testbench run
+   * - N6
+     - The stream state holds 57 flops for each of 64 streams, 3,648 a slice
+       against 2,800 in the flop basis. The slice outline of 104 um by
+       128 um was sized for 53% utilization, and the corrected count gives
+       about 55%.
+     - minor
+     - The outline is set again from the cell count of the first synthesis.
+     - planned: first synthesis cell count
+   * - N7
+     - The pipeline table gave 9 cycles of read latency, which puts the
+       first pair at the port 15 cycles after the strobe, against 14 in the
+       port timing.
+     - minor
+     - A pair is at the north port in cycle 8 of its visit, so the read
+       latency is 8 cycles and the first pair leaves 14 cycles after the
+       strobe.
+     - workload
+   * - N8
+     - The slice had no port budgets, and no port group had a budget for
+       clock insertion delay, so the slice and top constraints could not be
+       checked against each other.
+     - minor
+     - The slice port budgets are derived from the top's register stage
+       beside each slice. The insertion-delay budget of each port group is
+       set with the clock tree.
+     - planned: slice timing at sign-off, planned: clock tree insertion
+       delay report
+   * - N9
+     - The address, data and read data that the APB bridge holds across the
+       clock domains had no maximum delay, so nothing bounded them below the
+       two synchronizer stages of the request that releases them.
+     - minor
+     - The held buses get a maximum delay below the two synchronizer stages
+       of the request.
+     - planned: crossing paths in the sign-off timing report
+   * - N10
+     - A register behind a clock gate that is closed in reset never sees its
+       synchronous reset, so stream state and window entries could start
+       with stale values.
+     - minor
+     - Every clock gate in front of stream state or the window table is open
+       during reset.
+     - reset_core, reset_both
+   * - N11
+     - Nothing required the sequencer to advance the line tag, so a tag that
+       jumps by two makes every stream drop the new line's header as stale.
+     - minor
+     - The tag advances by 1 modulo 4 at every line start, as a requirement
+       on the acquisition sequencer.
+     - line_edges, underrun
+   * - N12
+     - A write interrupted by an ``apb`` reset had no stated outcome, so a
+       testbench could not check the register after it.
+     - minor
+     - Such a write may or may not take effect, and the register holds
+       either its old or its new value.
+     - reset_apb, registers
+   * - N13
+     - The reset release counts were stated as exact, but a pin that rises
+       inside the synchronizer's setup window is seen one edge later.
+     - minor
+     - The counts hold outside the setup window and are one edge more
+       inside it.
+     - reset_core, reset_apb, reset_both
+   * - N14
+     - An end-of-word code took a whole visit with a delta of 0, so the
+       delay was held for a sample at every word end, and a change due in
+       that sample could exceed the largest delta of the code after it.
+     - minor
+     - A visit consumes an end-of-word code together with the code before
+       it, so the decoder sees 39 bits from the offset.
+     - workload

@@ -138,9 +138,11 @@ block.
 
 ``sq_sample`` must be high for exactly one cycle in every 25. A strobe in
 cycle ``u`` starts one sample, in which every slice emits its 16 pairs on the
-north port (section 4). A strobe that comes 1 to 17 cycles after the last
-strobe that started a sample is ignored. It starts no visits, the sample
+north port (section 4). A strobe that comes less than 25 cycles after the
+last strobe that started a sample is ignored. It starts no visits, the sample
 count does not advance, and a pending line start waits for the next strobe.
+Elsewhere in this document a strobe is one that starts a sample, and samples
+are counted by such strobes.
 
 3.2 Line start
 --------------
@@ -174,6 +176,10 @@ Bits       Field
 With ``LANES`` above 4 the centres extend upward by 10 bits a line and the
 tag follows the last centre. Centres of lines at or above ``LANES`` are
 ignored.
+
+A stream tells the next line's header from a stale one by its tag, so the
+tag must advance by 1 modulo 4 at every line start. The first line start
+after a ``core`` reset may carry any tag.
 
 The sample count ``n`` is 0 at the strobe that applies a line start and
 advances by one at every strobe that starts a sample, up to 16,383. The
@@ -249,17 +255,33 @@ each stream ahead of its visits by the rules of section 5.2.
 -----------------------
 
 Each stream has a buffer of 16 words. After a ``core`` reset every stream's
-buffer is empty. The fabric keeps its own count of each stream's free slots,
-and a word counts as free from the strobe of the sample after the one in
-which the stream consumes its last code. The fabric
+buffer is empty. The fabric keeps its own count of each stream's free slots
+by the following rules, in which sample 2 of a line is the second strobe
+after the strobe that starts the line, even when a later line has started
+by then.
+
+* A word whose last code the stream consumes in sample ``j`` counts as free
+  from the strobe of sample ``j + 2``. An end-of-word code is consumed in the
+  same sample as the code before it.
+* A word that the start of line ``N + 1`` drops counts as free from the
+  strobe of sample 2 of line ``N + 1``.
+* A word of line ``N`` is late when its beat is transferred at or after the
+  strobe of the sample before the one in which its first code is due. It
+  counts as occupied until the strobe of sample 2 of line ``N + 1``.
+
+The second sample of margin covers the refill path and the visit stalls of
+the B1 refill priority. The fabric
 
 * sends a beat only into two free slots,
-* counts a word that it sent after the sample in which the stream was due to
-  read it as occupied until the next line start,
-* sends no word of line ``N + 2`` before the strobe that starts line
-  ``N + 1``,
+* sends no word of line ``N + 2`` before the strobe of sample 2 of line
+  ``N + 1``, nor before the strobe two samples after the one in which it sent
+  the header of line ``N + 1``,
 * starts every line group of a stream on a new word with a header, which may
   be either word of a beat.
+
+After a line of fewer than four samples the fabric can send the next line's
+header only when it is already late, so the next line can start with an
+underrun.
 
 A beat that breaks the first rule is dropped as section 8 gives. The delays
 of a stream whose beats break the other rules are undefined until its next
@@ -408,15 +430,16 @@ address or resource, and where the order between them is free.
        strobe that applies the first (section 3.2).
    * - A line start transfer and a strobe in the same cycle
      - The line start applies at the next strobe.
-   * - A strobe 1 to 17 cycles after a strobe that started a sample
+   * - A strobe less than 25 cycles after a strobe that started a sample
      - Ignored (section 3.1).
    * - An APB access and a ``core`` reset
      - The access ends with ``apb_pslverr`` and no effect, or, when the
        ``core`` side had finished it before the reset reached it, normally
-       with correct data. It never ends normally with stale data
-       (section 9.2).
+       with correct data. It never ends normally with stale data or with
+       data that the reset cleared (section 9.2).
    * - An APB access and an ``apb`` reset
-     - The access is abandoned (section 9.3).
+     - The access ends within two ``apb_pclk`` edges or is abandoned. A write
+       that it carried may or may not take effect (section 9.3).
    * - A beat or line start in flight and a ``core`` reset
      - It is lost. The credits restart at two for each lane.
 
@@ -429,6 +452,8 @@ address or resource, and where the order between them is free.
 Each reset pin is asynchronous and passes through a two-flop synchronizer of
 its own domain. The rules of each reset are given in the following table.
 Edges are counted from the rising edge of the reset pin, in the clock named.
+Every edge count in section 9 holds when the pin changes outside the setup
+window of the flop that first samples it, and is one edge more otherwise.
 
 ==================  ==============================  ==============================================
 Reset               Minimum length                  Ports accept again
@@ -480,7 +505,9 @@ after the 4th edge after the rise                 normal
 
 An access in progress when ``core_rst_n`` falls ends no later than the 4th
 ``apb_pclk`` edge after the fall, or earlier within its bound of
-section 6.2. A write that ends with ``apb_pslverr`` may have reached its
+section 6.2. A read that ends normally carries the value that the ``core``
+side read before the reset reached it, never stale data or data that the
+reset cleared. A write that ends with ``apb_pslverr`` may have reached its
 register before the reset, which then clears it.
 
 9.3 APB reset
@@ -543,7 +570,8 @@ Port                       Dir   Width           Function
 The top drives ``seq_sample`` high in cycle ``v = u + 4`` for a strobe in
 cycle ``u``, with ``seq_line_start``, ``seq_line_tag``, ``seq_centre`` and
 ``seq_scale`` of that sample in the same cycle. The first visit's grant falls
-in cycle ``v + 2``, and pair ``p`` leaves on ``nb_`` in cycle ``v + 10 + p``.
+in cycle ``v + 2``, and pair ``p`` leaves on ``nb_`` in cycle ``v + 10 + p``,
+8 cycles after the grant of its visit.
 A ``seq_sample`` that arrives while the slice's visits run is ignored.
 
 The top sends ``fill_valid`` only to a lane that holds a credit, never for a
