@@ -48,7 +48,7 @@ synthesize = mkdir -p build/$(1) && \
 # layout may use SLVT where timing repair needs it.
 LAYOUT_VTS = $(CELL_VTS) SLVT
 
-# $(1): level; $(2): step
+# $(1): level; $(2): step; $(3): further variables; $(4): log name suffix
 layout_step = mkdir -p build/$(1)/pnr && \
               DESIGN_NAME=$(1) \
               PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -58,9 +58,10 @@ layout_step = mkdir -p build/$(1)/pnr && \
               SHIFT_SDC_FILE=constraints/$(1)/shift.sdc \
               ASAP7_USE_VT="$(LAYOUT_VTS)" \
               NUM_CORES=$(THREADS) \
+              $(3) \
               $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit \
-                -log build/$(1)/pnr/$(2).log flow/$(1)/$(2).tcl > /dev/null || \
-              { tail -n 30 build/$(1)/pnr/$(2).log; exit 1; }
+                -log build/$(1)/pnr/$(2)$(4).log flow/$(1)/$(2).tcl > /dev/null || \
+              { tail -n 30 build/$(1)/pnr/$(2)$(4).log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Equivalence
