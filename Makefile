@@ -25,6 +25,7 @@ include tools/tools.mk
         $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
         $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix checks-,$(LEVELS)) $(addprefix floorplan-check-,$(LEVELS)) \
+        $(addprefix picture-,$(LEVELS)) \
         ci signoff lock tools clean
 
 all: synth
@@ -56,6 +57,23 @@ build/%/pnr/floorplan.def: build/%/synth.v flow/%/floorplan.tcl $$(wildcard flow
 build/%/pnr/place.def: build/%/pnr/floorplan.def flow/%/place.tcl
 	$(call layout_step,$*,place)
 
+# Abstract and timing views of the placed slice, one corner a session
+SLICE_CORNERS = SS TT FF
+slice_views   = build/fdg_slice/pnr/fdg_slice.lef $(foreach corner,$(SLICE_CORNERS),build/fdg_slice/pnr/fdg_slice_$(corner).lib)
+
+.PHONY: views-fdg_slice
+views-fdg_slice: $(slice_views)
+
+build/fdg_slice/pnr/fdg_slice_%.lib: build/fdg_slice/pnr/place.def flow/fdg_slice/abstract.tcl
+	$(call layout_step,fdg_slice,abstract,CORNER=$* SDC_FILE=constraints/fdg_slice/views.sdc,_$*)
+
+build/fdg_slice/pnr/fdg_slice.lef: build/fdg_slice/pnr/fdg_slice_SS.lib
+
+# Layout pictures
+$(addprefix picture-,$(LEVELS)): picture-%: build/%/pnr/place.def
+	QT_QPA_PLATFORM=offscreen DESIGN_NAME=$* ASAP7_USE_VT="$(LAYOUT_VTS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -80,7 +98,7 @@ $(addprefix checks-,$(LEVELS)): checks-%:
 
 # Floorplan and scan targets on the placed design
 $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%: build/%/pnr/place.def
-	DESIGN_NAME=$* DEF_FILE=build/$*/pnr/place.def PLATFORM_DIR=$(PLATFORM_DIR) \
+	DESIGN_NAME=$* DEF_FILE=build/$*/pnr/place.def PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(LAYOUT_VTS)" \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 ci:

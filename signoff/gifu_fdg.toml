@@ -46,7 +46,7 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fdg_slice"
 lef  = "build/fdg_slice/pnr/fdg_slice.lef"
 gds  = "build/fdg_slice/pnr/final.gds"
-lib  = { slow = "build/fdg_slice/pnr/fdg_slice_slow.lib", typical = "build/fdg_slice/pnr/fdg_slice_typical.lib", fast = "build/fdg_slice/pnr/fdg_slice_fast.lib" }
+lib  = { slow = "build/fdg_slice/pnr/fdg_slice_SS.lib", typical = "build/fdg_slice/pnr/fdg_slice_TT.lib", fast = "build/fdg_slice/pnr/fdg_slice_FF.lib" }
 
 # ------------------------------------------------------------------------------
 # Scan

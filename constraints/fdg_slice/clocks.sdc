@@ -1,6 +1,6 @@
 # ==============================================================================
 # clocks.sdc
-# Slice clock, mode, drivers and loads
+# Slice clock, mode and loads
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
@@ -33,8 +33,7 @@ set_timing_derate -late  -cell_delay 1.10 $banks
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
-# Drivers and loads
+# Loads
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4.0 [all_outputs]

@@ -16,4 +16,7 @@ set north_output   450.0
 set scan_delay     400.0
 
 source [file join [file dirname [info script]] clocks.sdc]
+if {![info exists timing_view]} {
+    source [file join [file dirname [info script]] drivers.sdc]
+}
 source [file join [file dirname [info script]] ports.sdc]

@@ -15,4 +15,5 @@ set north_output   [expr {0.40 * $core_period}]
 set scan_delay     [expr {0.40 * $core_period}]
 
 source [file join [file dirname [info script]] clocks.sdc]
+source [file join [file dirname [info script]] drivers.sdc]
 source [file join [file dirname [info script]] ports.sdc]
