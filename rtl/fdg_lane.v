@@ -1,0 +1,511 @@
+// ============================================================================
+// fdg_lane.v
+// Decoder lane: bank grant, stream state and decode
+// ============================================================================
+
+module fdg_lane (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         test_enable,
+
+    // Visit schedule
+    input  wire         start,
+    input  wire         prep_valid,
+    input  wire [3:0]   prep_index,
+    input  wire         prep_line_start,
+    input  wire         visit_strobe,
+    input  wire [3:0]   grant_index,
+    input  wire [3:0]   s1_index,
+    input  wire [3:0]   s2_index,
+    input  wire         s3_valid,
+    input  wire [3:0]   s3_index,
+    input  wire [1:0]   line_tag,
+    input  wire [15:0]  stream_busy_next,
+
+    // Refill beats
+    input  wire         fill_push,
+    input  wire [3:0]   fill_stream,
+    input  wire [127:0] fill_data,
+    output wire         fill_credit,
+    output wire         fill_drop,
+
+    // Bank pins
+    output wire         bank_ce,
+    output wire         bank_we,
+    output wire [7:0]   bank_addr,
+    output wire [63:0]  bank_wdata,
+    input  wire [63:0]  bank_rdata,
+
+    // Decoded pair
+    output reg  [12:0]  decoded_delay,
+    output reg  [12:0]  decoded_steer
+);
+
+    localparam [1:0] MODE_WAIT   = 2'd0;
+    localparam [1:0] MODE_ACTIVE = 2'd1;
+    localparam [1:0] MODE_SEEK   = 2'd2;
+
+    localparam [6:0] LAST_OFFSET = 7'd58;
+
+    // ========================================================================
+    // Stream state
+    // ========================================================================
+
+    wire [16*13-1:0] stream_delay;
+    wire [16*13-1:0] stream_steer;
+    wire [16*8-1:0]  stream_run;
+    wire [16*6-1:0]  stream_offset;
+    wire [16*5-1:0]  stream_rd;
+    wire [16*2-1:0]  stream_mode;
+    wire [16*5-1:0]  stream_wr;
+    wire [16*4-1:0]  stream_header_slot;
+    wire [15:0]      stream_run_zero;
+    reg  [15:0]      stream_header_valid;
+
+    wire [12:0]      writeback_delay;
+    wire [12:0]      writeback_steer;
+    wire [7:0]       writeback_run;
+    wire [5:0]       writeback_offset;
+    wire [4:0]       writeback_rd;
+    wire [1:0]       writeback_mode;
+    wire [15:0]      writeback_select;
+    wire [15:0]      clear_select;
+
+    wire [4:0]       refill_wr;
+    wire [3:0]       refill_slot;
+    wire [15:0]      refill_select;
+    wire [15:0]      record_select;
+
+    // Every gate is open during reset, and the write buses carry zero then.
+    genvar q;
+    generate
+        for (q = 0; q < 16; q = q + 1) begin : gen_stream
+            wire       decode_clk;
+            wire       refill_clk;
+            wire       record_clk;
+            reg [12:0] delay;
+            reg [12:0] steer;
+            reg [7:0]  run;
+            reg [5:0]  offset;
+            reg [4:0]  rd;
+            reg [1:0]  mode;
+            reg [4:0]  wr;
+            reg [3:0]  header_slot;
+
+            fdg_clock_gate u_decode_gate (
+                .clk         (clk),
+                .enable      (writeback_select[q] | ~rst_n),
+                .test_enable (test_enable),
+                .gated_clk   (decode_clk)
+            );
+
+            fdg_clock_gate u_refill_gate (
+                .clk         (clk),
+                .enable      (refill_select[q] | ~rst_n),
+                .test_enable (test_enable),
+                .gated_clk   (refill_clk)
+            );
+
+            fdg_clock_gate u_record_gate (
+                .clk         (clk),
+                .enable      (record_select[q] | ~rst_n),
+                .test_enable (test_enable),
+                .gated_clk   (record_clk)
+            );
+
+            always @(posedge decode_clk) begin
+                delay  <= writeback_delay;
+                steer  <= writeback_steer;
+                run    <= writeback_run;
+                offset <= writeback_offset;
+                rd     <= writeback_rd;
+                mode   <= writeback_mode;
+            end
+
+            always @(posedge refill_clk) begin
+                wr <= refill_wr;
+            end
+
+            always @(posedge record_clk) begin
+                header_slot <= refill_slot;
+            end
+
+            assign stream_delay[q*13 +: 13]      = delay;
+            assign stream_steer[q*13 +: 13]      = steer;
+            assign stream_run[q*8 +: 8]          = run;
+            assign stream_offset[q*6 +: 6]       = offset;
+            assign stream_rd[q*5 +: 5]           = rd;
+            assign stream_mode[q*2 +: 2]         = mode;
+            assign stream_wr[q*5 +: 5]           = wr;
+            assign stream_header_slot[q*4 +: 4]  = header_slot;
+            assign stream_run_zero[q]            = run == 8'd0;
+        end
+    endgenerate
+
+    // Header record
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stream_header_valid <= 16'd0;
+        end else begin
+            stream_header_valid <= (stream_header_valid | record_select) & ~clear_select;
+        end
+    end
+
+    // ========================================================================
+    // Visit preparation (cycle -1)
+    // ========================================================================
+
+    wire [4:0] prep_rd          = stream_rd[prep_index*5 +: 5];
+    wire [4:0] prep_wr          = stream_wr[prep_index*5 +: 5];
+    wire [3:0] prep_header_slot = stream_header_slot[prep_index*4 +: 4];
+    wire [1:0] prep_mode        = stream_mode[prep_index*2 +: 2];
+    wire       prep_header      = stream_header_valid[prep_index];
+    wire       prep_run_zero    = stream_run_zero[prep_index];
+
+    // Visit kind
+    wire prep_line    = prep_line_start | (prep_mode == MODE_SEEK);
+    wire prep_jump    = prep_line & prep_header;
+    wire prep_seek    = prep_line & ~prep_header;
+    wire prep_active  = ~prep_line & (prep_mode == MODE_ACTIVE);
+    wire prep_empty   = prep_rd == prep_wr;
+    wire prep_run     = prep_active & ~prep_run_zero;
+    wire prep_read    = prep_active & prep_run_zero & ~prep_empty;
+    wire prep_starved = prep_active & prep_run_zero & prep_empty;
+
+    // A jump to the recorded header drops the words before it.
+    wire       prep_wraps   = prep_header_slot < prep_rd[3:0];
+    wire [4:0] prep_jump_rd = {prep_rd[4] ^ prep_wraps, prep_header_slot};
+
+    reg  [4:0] prep_rd_base;
+    reg  [1:0] prep_mode_hold;
+
+    always @(*) begin
+        if (prep_jump) begin
+            prep_rd_base = prep_jump_rd;
+        end else if (prep_seek) begin
+            prep_rd_base = prep_wr;
+        end else begin
+            prep_rd_base = prep_rd;
+        end
+
+        if (prep_seek) begin
+            prep_mode_hold = MODE_SEEK;
+        end else begin
+            prep_mode_hold = prep_mode;
+        end
+    end
+
+    wire       prep_at_record = prep_jump | (prep_header & (prep_header_slot == prep_rd[3:0]));
+    wire [3:0] prep_slot      = prep_jump ? prep_header_slot : prep_rd[3:0];
+
+    // Grant stage registers
+    reg       grant_read;
+    reg       grant_jump;
+    reg       grant_run;
+    reg [3:0] grant_slot;
+    reg [4:0] grant_rd_base;
+    reg [1:0] grant_mode_hold;
+    reg       grant_at_record;
+
+    // Held for the metal-only underrun flag, which has no load in this revision
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg       underrun;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            grant_read      <= 1'b0;
+            grant_jump      <= 1'b0;
+            grant_run       <= 1'b0;
+            grant_slot      <= 4'd0;
+            grant_rd_base   <= 5'd0;
+            grant_mode_hold <= MODE_WAIT;
+            grant_at_record <= 1'b0;
+            underrun        <= 1'b0;
+        end else begin
+            grant_read      <= prep_valid & (prep_jump | prep_read);
+            grant_jump      <= prep_valid & prep_jump;
+            grant_run       <= prep_valid & prep_run;
+            grant_slot      <= prep_slot;
+            grant_rd_base   <= prep_rd_base;
+            grant_mode_hold <= prep_mode_hold;
+            grant_at_record <= prep_at_record;
+            underrun        <= prep_valid & (prep_seek | prep_starved);
+        end
+    end
+
+    // ========================================================================
+    // Refill head
+    // ========================================================================
+
+    wire        head_valid;
+    wire [3:0]  head_stream;
+    wire [63:0] head_word;
+    wire        refill_pop;
+
+    reg         head_checked;
+    reg         head_upper;
+    reg  [4:0]  head_fill;
+    reg  [4:0]  head_wptr;
+    reg         head_blocked;
+
+    fdg_refill_buffer u_refill_buffer (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_enable  (test_enable),
+        .push         (fill_push),
+        .push_stream  (fill_stream),
+        .push_data    (fill_data),
+        .pop          (refill_pop),
+        .upper_select (head_upper),
+        .head_valid   (head_valid),
+        .head_stream  (head_stream),
+        .head_word    (head_word),
+        .credit       (fill_credit)
+    );
+
+    // ========================================================================
+    // Bank grant (cycle 0)
+    // ========================================================================
+
+    wire head_room    = ~head_fill[4] & ~&head_fill[3:0];
+    wire head_ready   = head_valid & head_checked & ~head_blocked;
+    wire refill_ready = head_ready & (head_upper | head_room);
+    wire bank_read    = visit_strobe & grant_read;
+
+    // The first cycle of a sample prepares visit 0, so no refill may land then.
+    wire refill_write = refill_ready & ~bank_read & ~start;
+
+    assign fill_drop  = head_ready & ~head_upper & ~head_room;
+    assign refill_pop = fill_drop | (refill_write & head_upper);
+
+    assign bank_ce    = bank_read | refill_write;
+    assign bank_we    = refill_write;
+    assign bank_addr  = bank_read ? {grant_index, grant_slot} : {head_stream, head_wptr[3:0]};
+    assign bank_wdata = head_word;
+
+    // Head stream for the next cycle
+    wire [4:0] head_rd_now   = stream_rd[head_stream*5 +: 5];
+    wire [4:0] head_wr_now   = stream_wr[head_stream*5 +: 5];
+    wire [4:0] head_fill_now = head_wr_now - head_rd_now;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            head_checked <= 1'b0;
+            head_upper   <= 1'b0;
+            head_fill    <= 5'd0;
+            head_wptr    <= 5'd0;
+            head_blocked <= 1'b0;
+        end else begin
+            head_checked <= head_valid & ~refill_pop;
+            head_upper   <= ~refill_pop & (head_upper ^ refill_write);
+            head_fill    <= head_fill_now + {4'd0, refill_write};
+            head_wptr    <= head_wr_now + {4'd0, refill_write};
+            head_blocked <= stream_busy_next[head_stream];
+        end
+    end
+
+    // Refill state updates
+    wire head_is_header = head_word[4:0] == 5'b01111;
+
+    assign refill_wr   = rst_n ? head_wptr + 5'd1 : 5'd0;
+    assign refill_slot = rst_n ? head_wptr[3:0] : 4'd0;
+
+    generate
+        for (q = 0; q < 16; q = q + 1) begin : gen_refill_select
+            assign refill_select[q] = refill_write & (head_stream == q);
+            assign record_select[q] = refill_select[q] & head_is_header & ~stream_header_valid[q];
+        end
+    endgenerate
+
+    // ========================================================================
+    // Bank read (cycle 1)
+    // ========================================================================
+
+    reg       s1_read;
+    reg       s1_jump;
+    reg       s1_run;
+    reg [4:0] s1_rd_base;
+    reg [1:0] s1_mode_hold;
+    reg       s1_at_record;
+
+    always @(posedge clk) begin
+        s1_read      <= grant_read;
+        s1_jump      <= grant_jump;
+        s1_run       <= grant_run;
+        s1_rd_base   <= grant_rd_base;
+        s1_mode_hold <= grant_mode_hold;
+        s1_at_record <= grant_at_record;
+    end
+
+    reg [63:0] s2_word;
+    reg [5:0]  s2_offset;
+    reg        s2_read;
+    reg        s2_run;
+    reg [4:0]  s2_rd_base;
+    reg [1:0]  s2_mode_hold;
+    reg        s2_at_record;
+
+    always @(posedge clk) begin
+        s2_word      <= bank_rdata;
+        s2_offset    <= s1_jump ? 6'd0 : stream_offset[s1_index*6 +: 6];
+        s2_read      <= s1_read;
+        s2_run       <= s1_run;
+        s2_rd_base   <= s1_rd_base;
+        s2_mode_hold <= s1_mode_hold;
+        s2_at_record <= s1_at_record;
+    end
+
+    // ========================================================================
+    // Code extraction (cycle 2)
+    // ========================================================================
+
+    // Bits past the end of the word read as ones, like the encoder's padding.
+    wire [75:0] s2_padded = {12'hfff, s2_word};
+    wire [11:0] s2_code   = s2_padded[{1'b0, s2_offset} +: 12];
+
+    // A header starts at bit 0, so its fields sit at fixed word bits.
+    wire        s2_header       = s2_read & (s2_code[4:0] == 5'b01111);
+    wire [1:0]  s2_header_tag   = s2_word[6:5];
+    wire [12:0] s2_header_delay = s2_word[19:7];
+    wire [12:0] s2_header_steer = s2_word[32:20];
+    wire        s2_tag_current  = s2_header_tag == line_tag;
+    wire        s2_tag_next     = s2_header_tag == line_tag + 2'd1;
+    wire        s2_load         = s2_header & s2_tag_current;
+
+    wire [12:0] s2_delay = stream_delay[s2_index*13 +: 13];
+    wire [12:0] s2_steer = stream_steer[s2_index*13 +: 13];
+    wire [7:0]  s2_run_count = stream_run[s2_index*8 +: 8];
+
+    reg  [11:0] s3_code;
+    reg  [12:0] s3_delay_base;
+    reg  [12:0] s3_steer;
+    reg  [7:0]  s3_run_count;
+    reg  [5:0]  s3_offset;
+    reg         s3_read;
+    reg         s3_run;
+    reg  [4:0]  s3_rd_base;
+    reg  [1:0]  s3_mode_hold;
+    reg         s3_at_record;
+    reg         s3_header_current;
+    reg         s3_header_next;
+    reg         s3_header_other;
+
+    always @(posedge clk) begin
+        s3_code           <= s2_code;
+        s3_delay_base     <= s2_load ? s2_header_delay : s2_delay;
+        s3_steer          <= s2_load ? s2_header_steer : s2_steer;
+        s3_run_count      <= s2_run_count;
+        s3_offset         <= s2_offset;
+        s3_read           <= s2_read;
+        s3_run            <= s2_run;
+        s3_rd_base        <= s2_rd_base;
+        s3_mode_hold      <= s2_mode_hold;
+        s3_at_record      <= s2_at_record;
+        s3_header_current <= s2_load;
+        s3_header_next    <= s2_header & s2_tag_next;
+        s3_header_other   <= s2_header & ~s2_tag_current & ~s2_tag_next;
+    end
+
+    // ========================================================================
+    // Decode and write-back (cycle 3)
+    // ========================================================================
+
+    wire code_delta_one  = s3_code[1:0] == 2'b01;
+    wire code_delta_four = s3_code[2:0] == 3'b011;
+    wire code_run        = s3_code[3:0] == 4'b0111;
+    wire code_line_end   = s3_code[5:0] == 6'b011111;
+    wire code_word_end   = s3_code[5:0] == 6'b111111;
+    wire code_header     = s3_header_current | s3_header_next | s3_header_other;
+
+    // Delta and code length
+    reg [12:0] code_delta;
+    reg [5:0]  code_length;
+
+    always @(*) begin
+        code_delta = 13'd0;
+        if (s3_read & code_delta_one) begin
+            code_delta = s3_code[2] ? 13'h1fff : 13'd1;
+        end else if (s3_read & code_delta_four) begin
+            code_delta = {{9{s3_code[6]}}, s3_code[6:3]};
+        end
+
+        if (~s3_code[0]) begin
+            code_length = 6'd1;
+        end else if (code_delta_one) begin
+            code_length = 6'd3;
+        end else if (code_delta_four) begin
+            code_length = 6'd7;
+        end else if (code_run) begin
+            code_length = 6'd12;
+        end else if (code_header) begin
+            code_length = 6'd33;
+        end else begin
+            code_length = 6'd6;
+        end
+    end
+
+    wire [6:0] offset_sum = {1'b0, s3_offset} + {1'b0, code_length};
+    wire       word_done  = code_line_end | code_word_end | s3_header_other | (offset_sum > LAST_OFFSET);
+    wire       word_end   = s3_read & ~s3_header_next & word_done;
+
+    // New stream state
+    reg [7:0] run_next;
+    reg [5:0] offset_next;
+    reg [1:0] mode_next;
+
+    always @(*) begin
+        run_next    = s3_run_count;
+        offset_next = s3_offset;
+        mode_next   = s3_mode_hold;
+
+        if (s3_run) begin
+            run_next = s3_run_count - 8'd1;
+        end else if (s3_read & code_run) begin
+            run_next = s3_code[11:4];
+        end else if (s3_header_current) begin
+            run_next = 8'd0;
+        end
+
+        if (word_end) begin
+            offset_next = 6'd0;
+        end else if (s3_read & ~s3_header_next) begin
+            offset_next = offset_sum[5:0];
+        end
+
+        if (s3_read) begin
+            if (code_line_end | s3_header_next) begin
+                mode_next = MODE_WAIT;
+            end else if (s3_header_other) begin
+                mode_next = MODE_SEEK;
+            end else begin
+                mode_next = MODE_ACTIVE;
+            end
+        end
+    end
+
+    wire [12:0] delay_next = s3_delay_base + code_delta;
+    wire [4:0]  rd_next    = s3_rd_base + {4'd0, word_end};
+    wire        clear      = s3_at_record & (s3_header_current | s3_header_other);
+
+    assign writeback_delay  = rst_n ? delay_next  : 13'd0;
+    assign writeback_steer  = rst_n ? s3_steer    : 13'd0;
+    assign writeback_run    = rst_n ? run_next    : 8'd0;
+    assign writeback_offset = rst_n ? offset_next : 6'd0;
+    assign writeback_rd     = rst_n ? rd_next     : 5'd0;
+    assign writeback_mode   = rst_n ? mode_next   : MODE_WAIT;
+
+    generate
+        for (q = 0; q < 16; q = q + 1) begin : gen_writeback_select
+            assign writeback_select[q] = s3_valid & (s3_index == q);
+            assign clear_select[q]     = writeback_select[q] & clear;
+        end
+    endgenerate
+
+    // Decoded pair to the aperture stage
+    always @(posedge clk) begin
+        decoded_delay <= delay_next;
+        decoded_steer <= s3_steer;
+    end
+
+endmodule

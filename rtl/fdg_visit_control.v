@@ -1,0 +1,89 @@
+// ============================================================================
+// fdg_visit_control.v
+// Visit counter and stage valids of one slice
+// ============================================================================
+
+module fdg_visit_control (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        sample,
+    input  wire        line_start,
+    input  wire        sample_line_start,
+
+    output wire        start,
+    output wire        prep_valid,
+    output wire [3:0]  prep_index,
+    output wire        prep_line_start,
+    output wire        visit_strobe,
+    output reg  [3:0]  grant_index,
+    output reg         s1_valid,
+    output reg  [3:0]  s1_index,
+    output reg  [3:0]  s2_index,
+    output reg         s3_valid,
+    output reg  [3:0]  s3_index,
+    output reg         s4_valid,
+    output reg  [3:0]  s4_index,
+    output wire [15:0] stream_busy_next
+);
+
+    reg grant_valid;
+    reg s2_valid;
+
+    // A strobe is ignored while a visit is granted in its own or the next cycle.
+    assign start = sample & ~grant_valid & ~s1_valid;
+
+    // Every lane's grant and pipeline follow this one strobe.
+    assign visit_strobe = grant_valid;
+
+    wire last_visit = grant_index == 4'd15;
+
+    assign prep_valid      = grant_valid ? (~visit_strobe | ~last_visit) : start;
+    assign prep_index      = grant_valid ? grant_index + {3'd0, visit_strobe} : 4'd0;
+    assign prep_line_start = grant_valid ? sample_line_start : line_start;
+
+    // Visit counter and stage valids
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            grant_valid <= 1'b0;
+            grant_index <= 4'd0;
+            s1_valid    <= 1'b0;
+            s2_valid    <= 1'b0;
+            s3_valid    <= 1'b0;
+            s4_valid    <= 1'b0;
+        end else begin
+            grant_valid <= prep_valid;
+            grant_index <= prep_index;
+            s1_valid    <= visit_strobe;
+            s2_valid    <= s1_valid;
+            s3_valid    <= s2_valid;
+            s4_valid    <= s3_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        s1_index <= grant_index;
+        s2_index <= s1_index;
+        s3_index <= s2_index;
+        s4_index <= s3_index;
+    end
+
+    // Streams in cycles -1 to 4 of a visit in the next cycle take no refill write
+    wire       prep_more  = prep_valid & (prep_index != 4'd15);
+    wire [3:0] prep_after = prep_index + 4'd1;
+
+    genvar n;
+    generate
+        for (n = 0; n < 16; n = n + 1) begin : gen_busy
+            localparam [3:0] STREAM = n;
+
+            assign stream_busy_next[n] = (prep_more & (prep_after == STREAM))
+                                       | (prep_valid & (prep_index == STREAM))
+                                       | (grant_valid & (grant_index == STREAM))
+                                       | (s1_valid & (s1_index == STREAM))
+                                       | (s2_valid & (s2_index == STREAM))
+                                       | (s3_valid & (s3_index == STREAM));
+        end
+    endgenerate
+
+endmodule
