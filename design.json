@@ -1,12 +1,13 @@
 {
   "top": "gifu_fdg",
   "files": [
-    "rtl/fdg_aperture.v",
     "rtl/fdg_apb_bridge.v",
+    "rtl/fdg_aperture.v",
     "rtl/fdg_bank.v",
     "rtl/fdg_clock_gate.v",
     "rtl/fdg_lane.v",
     "rtl/fdg_line_sequencer.v",
+    "rtl/fdg_pipe_stage.v",
     "rtl/fdg_recip.v",
     "rtl/fdg_refill_buffer.v",
     "rtl/fdg_refill_scheduler.v",
@@ -14,24 +15,51 @@
     "rtl/fdg_reset_sync.v",
     "rtl/fdg_slice.v",
     "rtl/fdg_slice_config.v",
+    "rtl/fdg_strip_stage.v",
     "rtl/fdg_sync.v",
+    "rtl/fdg_visit_control.v",
     "rtl/fdg_window_table.v",
     "rtl/gifu_fdg.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "apb_pclk", "period_ns": 10.0, "target_ns": 10.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "apb_presetn", "active": "low", "sync": false}
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "gifu_fdg_tb",
-    "files": ["tb/gifu_fdg_tb.sv"],
-    "inc": ["rtl", "tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/gifu_fdg_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
@@ -48,9 +76,23 @@
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeram_256x64", "fdg_slice"],
+  "macros": [
+    "fakeram_256x64",
+    "fdg_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/gifu_fdg/func.sdc"]},
-  "goal": {"figure": "bench_pairs_per_sample", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/gifu_fdg/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pairs_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -8,28 +8,46 @@
     "rtl/fdg_refill_buffer.v",
     "rtl/fdg_slice.v",
     "rtl/fdg_slice_config.v",
+    "rtl/fdg_visit_control.v",
     "rtl/fdg_window_table.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "gifu_fdg_tb",
     "files": [
       "rtl/fdg_apb_bridge.v",
       "rtl/fdg_line_sequencer.v",
+      "rtl/fdg_pipe_stage.v",
       "rtl/fdg_recip.v",
       "rtl/fdg_refill_scheduler.v",
       "rtl/fdg_regfile.v",
       "rtl/fdg_reset_sync.v",
+      "rtl/fdg_strip_stage.v",
       "rtl/fdg_sync.v",
       "rtl/gifu_fdg.v",
       "tb/gifu_fdg_tb.sv"
     ],
-    "inc": ["rtl", "tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
@@ -47,9 +65,22 @@
   },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/fdg_slice/func.sdc"]},
-  "goal": {"figure": "bench_pairs_per_sample", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/fdg_slice/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pairs_per_sample",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
