@@ -31,12 +31,10 @@ proc report_stage {stage} {
     file mkdir $report_dir
     set file $report_dir/$stage.rpt
 
-    tee -file $file -quiet {
-        report_design_area
-        report_worst_slack -max -digits 1
-        report_tns -digits 1
-        report_check_types -max_slew -max_capacitance -max_fanout -violators
-        report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-            -fields {slew cap input_pins fanout} -digits 1
-    }
+    report_design_area > $file
+    report_worst_slack -max -digits 1 >> $file
+    report_tns -digits 1 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+        -fields {slew cap input_pins fanout} -digits 1 >> $file
 }

@@ -47,14 +47,20 @@ foreach pin [get_pins -of_objects $bank_cells] {
         }
     }
 }
-set visit_registers [lsearch -all -inline -glob \
-    [lmap cell [all_registers -cells] {get_full_name $cell}] $visit_pattern]
+set visit_registers [lmap cell [all_registers -cells] {
+    expr {[string match $visit_pattern [get_full_name $cell]] ? $cell : [continue]}}]
+
+set grant_report $results_dir/reports/place_grant.rpt
+report_checks -to $grant_ends -path_delay max -format full -fields {fanout cap slew} \
+    -digits 1 > $grant_report
+report_checks -from $visit_registers -path_delay max -format full -fields {fanout cap slew} \
+    -digits 1 >> $grant_report
 
 set summary [open $results_dir/reports/place.summary w]
 puts $summary [format "wns_ps              %.1f" [worst_negative_slack -max]]
 puts $summary [format "tns_ps              %.1f" [total_negative_slack -max]]
 puts $summary [format "grant_slack_ps      %s" [worst_slack_to $grant_ends]]
-puts $summary [format "visit_slack_ps      %s" [worst_slack_from [get_cells $visit_registers]]]
+puts $summary [format "visit_slack_ps      %s" [worst_slack_from $visit_registers]]
 close $summary
 
 # Equivalence reads the placed netlist without the taps, which have no logic.

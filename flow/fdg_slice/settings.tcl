@@ -83,8 +83,10 @@ set place_density       0.62
 # Weak xp cells crowd the pins; scan flops and clock gates come only from the
 # netlist.
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# Ends of the bank grant and start of the visit strobe, whose paths keep
+# setup slack for the late-change logic.
 set grant_pins          {ce_in we_in addr_in*}
-set visit_pattern       *visit*
+set visit_pattern       *visit_control*grant_valid*
 
 # ------------------------------------------------------------------------------
 # Picture
