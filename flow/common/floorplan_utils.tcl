@@ -53,3 +53,48 @@ proc spread_pins {names layer x_low x_high edge_y} {
         incr index
     }
 }
+
+# Standard cells whose names start with one of the module instance paths.
+proc cells_under {paths} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set name [$inst getName]
+        foreach path $paths {
+            if {[string first "$path." $name] == 0 || [string first "$path/" $name] == 0} {
+                lappend cells $inst
+                break
+            }
+        }
+    }
+    return $cells
+}
+
+proc cells_area {cells} {
+    set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
+
+# An inclusive region: the cells stay inside the box, and other cells may
+# share it.
+proc fence_cells {name cells lx ly ux uy} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region \
+        [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+        [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts [format "floorplan: fence %s, %d cells, %.1f um2 in %.2f x %.2f um" $name \
+        [llength $cells] [cells_area $cells] [expr {$ux - $lx}] [expr {$uy - $ly}]]
+}

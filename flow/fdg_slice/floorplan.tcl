@@ -102,45 +102,26 @@ tapcell \
 # Lane fences
 # ------------------------------------------------------------------------------
 
-# Each lane's grant, stream state and decode sit in a box against its bank's
-# pin edge, as wide as its cells need at the lane density. The box is
-# inclusive: other cells may share it.
+# The cells that keep a lane's name, its registers, sit in a box against its
+# bank's pin edge, as wide as they need at the lane density. The logic
+# between them follows.
 if {$lane_fence} {
+    set lane 0
     foreach bank $banks prefix $lane_prefixes {
-        set lane_cells {}
-        set lane_area  0.0
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[string first "$prefix." $name] == 0 || [string first "$prefix/" $name] == 0} {
-                set master [$inst getMaster]
-                if {![$master isBlock]} {
-                    lappend lane_cells $inst
-                    set lane_area [expr {$lane_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-                }
-            }
-        }
-        set box       [[$block findInst $bank] getBBox]
-        set box_ly    [expr {double([$box yMin]) / $dbu}]
-        set box_uy    [expr {double([$box yMax]) / $dbu}]
-        set box_width [expr {$lane_area / $lane_density / ($box_uy - $box_ly)}]
+        set lane_cells [cells_under [list $prefix]]
+        set box        [[$block findInst $bank] getBBox]
+        set fence_ly   [expr {double([$box yMin]) / $dbu}]
+        set fence_uy   [expr {double([$box yMax]) / $dbu}]
+        set width      [expr {[cells_area $lane_cells] / $lane_density / ($fence_uy - $fence_ly)}]
         if {[[$block findInst $bank] getOrient] eq "MY"} {
             set fence_lx [expr {double([$box xMax]) / $dbu + $bank_halo}]
-            set fence_ux [expr {$fence_lx + $box_width}]
+            set fence_ux [expr {$fence_lx + $width}]
         } else {
             set fence_ux [expr {double([$box xMin]) / $dbu - $bank_halo}]
-            set fence_lx [expr {$fence_ux - $box_width}]
+            set fence_lx [expr {$fence_ux - $width}]
         }
-        set name   "fence_[string map {. _ / _ [ _ ] _} $prefix]"
-        set region [odb::dbRegion_create $block $name]
-        odb::dbBox_create $region \
-            [expr {round($fence_lx * $dbu)}] [expr {round($box_ly * $dbu)}] \
-            [expr {round($fence_ux * $dbu)}] [expr {round($box_uy * $dbu)}]
-        set group [odb::dbGroup_create $region $name]
-        foreach inst $lane_cells {
-            $group addInst $inst
-        }
-        puts [format "floorplan: %s, %d cells, %.1f um2 in %.2f x %.2f um" $prefix \
-            [llength $lane_cells] $lane_area [expr {$fence_ux - $fence_lx}] [expr {$box_uy - $box_ly}]]
+        fence_cells lane_$lane $lane_cells $fence_lx $fence_ly $fence_ux $fence_uy
+        incr lane
     }
 }
 

@@ -29,6 +29,18 @@ set core_margin         {0.54 0.54 0.864 0.864}
 set slice_grid          0.432
 
 # ------------------------------------------------------------------------------
+# Strip groups
+# ------------------------------------------------------------------------------
+
+# Top modules held at the west end beside the refill and APB pins, and at
+# the centre beside the sequencer pins and the clock entry. The strip stages
+# follow their slices' pins, and the transit stages lie between.
+set west_modules        {u_apb_bridge u_apb_reset_sync u_regfile u_refill_scheduler}
+set centre_modules      {u_line_sequencer u_recip u_config_centre u_core_reset_sync \
+                         u_broadcast_west u_broadcast_east}
+set group_density       0.30
+
+# ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
 
@@ -88,4 +100,4 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # ------------------------------------------------------------------------------
 
 set picture_layers      {M7}
-set picture_resolution  0.5
+set picture_resolution  0.2
