@@ -93,4 +93,4 @@ set visit_pattern       *visit_control*grant_valid*
 # ------------------------------------------------------------------------------
 
 set picture_layers      {M6}
-set picture_resolution  0.1
+set picture_resolution  0.125
