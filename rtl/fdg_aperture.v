@@ -42,6 +42,7 @@ module fdg_aperture #(
 
     reg [LANES*10-1:0] centre;
     reg [15:0]         scale;
+    reg [17:0]         scale_triple;
 
     fdg_clock_gate u_centre_gate (
         .clk         (clk),
@@ -62,7 +63,8 @@ module fdg_aperture #(
     end
 
     always @(posedge scale_clk) begin
-        scale <= sample_scale;
+        scale        <= sample_scale;
+        scale_triple <= {2'b00, sample_scale} + {1'b0, sample_scale, 1'b0};
     end
 
     // ========================================================================
@@ -106,38 +108,68 @@ module fdg_aperture #(
     // Distance times scale (cycles 5 and 6)
     // ========================================================================
 
+    // Cycle 5 forms the product in carry-save form from radix-4 digits of the
+    // distance and keeps only the carry out of bits 11:0. Cycle 6 adds bits
+    // 25:12, which are all that the window rule reads.
     reg                 s6_valid;
     reg [WORDS*13-1:0]  s6_delay;
-    reg [WORDS*18-1:0]  s6_high;
-    reg [WORDS*10-1:0]  s6_low;
+    reg [WORDS*14-1:0]  s6_sum;
+    reg [WORDS*14-1:0]  s6_carry;
+    reg [WORDS-1:0]     s6_carry_in;
 
     reg                 s7_valid;
     reg [WORDS*13-1:0]  s7_delay;
     reg [WORDS*6-1:0]   s7_index;
     reg [WORDS-1:0]     s7_inside;
 
+    wire [25:0] scale_once  = {10'd0, scale};
+    wire [25:0] scale_twice = {9'd0, scale, 1'b0};
+    wire [25:0] scale_three = {8'd0, scale_triple};
+
     genvar w;
     generate
         for (w = 0; w < WORDS; w = w + 1) begin : gen_product
-            wire [9:0]  distance     = s5_distance[w*10 +: 10];
-            wire [17:0] product_high = distance * scale[15:8];
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire [17:0] product_low  = distance * scale[7:0];
-            /* verilator lint_on UNUSEDSIGNAL */
+            wire [9:0] distance = s5_distance[w*10 +: 10];
 
-            always @(posedge clk) begin
-                s6_high[w*18 +: 18] <= product_high;
-                s6_low[w*10 +: 10]  <= product_low[17:8];
+            // Digit multiples
+            wire [25:0] row [0:4];
+
+            genvar j;
+            for (j = 0; j < 5; j = j + 1) begin : gen_row
+                wire [1:0]  digit = distance[2*j +: 2];
+                wire [25:0] multiple = (digit == 2'd3) ? scale_three
+                                     : (digit == 2'd2) ? scale_twice
+                                     : (digit == 2'd1) ? scale_once
+                                     : 26'd0;
+
+                assign row[j] = multiple << (2 * j);
             end
 
-            // Bits 25:8 of the product, which bits 7:0 cannot carry into
+            // Carry-save tree, five rows to two
+            wire [25:0] sum_a   = row[0] ^ row[1] ^ row[2];
+            wire [25:0] carry_a = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+            wire [25:0] sum_b   = sum_a ^ carry_a ^ row[3];
+            wire [25:0] carry_b = ((sum_a & carry_a) | (sum_a & row[3]) | (carry_a & row[3])) << 1;
+            wire [25:0] sum_c   = sum_b ^ carry_b ^ row[4];
+            wire [25:0] carry_c = ((sum_b & carry_b) | (sum_b & row[4]) | (carry_b & row[4])) << 1;
+
+            // Carry out of the low twelve bits
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [17:0] product_top = s6_high[w*18 +: 18] + {8'd0, s6_low[w*10 +: 10]};
+            wire [12:0] low_total = {1'b0, sum_c[11:0]} + {1'b0, carry_c[11:0]};
             /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge clk) begin
-                s7_index[w*6 +: 6] <= product_top[9:4];
-                s7_inside[w]       <= product_top[17:10] == 8'd0;
+                s6_sum[w*14 +: 14]   <= sum_c[25:12];
+                s6_carry[w*14 +: 14] <= carry_c[25:12];
+                s6_carry_in[w]       <= low_total[12];
+            end
+
+            // Bits 25:12 of the product
+            wire [13:0] product_top = s6_sum[w*14 +: 14] + s6_carry[w*14 +: 14] + {13'd0, s6_carry_in[w]};
+
+            always @(posedge clk) begin
+                s7_index[w*6 +: 6] <= product_top[5:0];
+                s7_inside[w]       <= product_top[13:6] == 8'd0;
             end
         end
     endgenerate

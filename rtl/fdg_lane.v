@@ -61,6 +61,7 @@ module fdg_lane (
     wire [16*4-1:0]  stream_header_slot;
     wire [15:0]      stream_run_zero;
     reg  [15:0]      stream_header_valid;
+    reg  [15:0]      stream_pending_valid;
 
     wire [12:0]      writeback_delay;
     wire [12:0]      writeback_steer;
@@ -75,6 +76,7 @@ module fdg_lane (
     wire [3:0]       refill_slot;
     wire [15:0]      refill_select;
     wire [15:0]      record_select;
+    wire [15:0]      pending_select;
 
     // Every gate is open during reset, and the write buses carry zero then.
     genvar q;
@@ -83,6 +85,7 @@ module fdg_lane (
             wire       decode_clk;
             wire       refill_clk;
             wire       record_clk;
+            wire       pending_clk;
             reg [12:0] delay;
             reg [12:0] steer;
             reg [7:0]  run;
@@ -91,6 +94,7 @@ module fdg_lane (
             reg [1:0]  mode;
             reg [4:0]  wr;
             reg [3:0]  header_slot;
+            reg [3:0]  pending_slot;
 
             fdg_clock_gate u_decode_gate (
                 .clk         (clk),
@@ -108,9 +112,16 @@ module fdg_lane (
 
             fdg_clock_gate u_record_gate (
                 .clk         (clk),
-                .enable      (record_select[q] | ~rst_n),
+                .enable      (record_select[q] | clear_select[q] | ~rst_n),
                 .test_enable (test_enable),
                 .gated_clk   (record_clk)
+            );
+
+            fdg_clock_gate u_pending_gate (
+                .clk         (clk),
+                .enable      (pending_select[q] | ~rst_n),
+                .test_enable (test_enable),
+                .gated_clk   (pending_clk)
             );
 
             always @(posedge decode_clk) begin
@@ -126,8 +137,13 @@ module fdg_lane (
                 wr <= refill_wr;
             end
 
+            // A clear promotes the pending header to the record.
             always @(posedge record_clk) begin
-                header_slot <= refill_slot;
+                header_slot <= clear_select[q] ? pending_slot : refill_slot;
+            end
+
+            always @(posedge pending_clk) begin
+                pending_slot <= refill_slot;
             end
 
             assign stream_delay[q*13 +: 13]      = delay;
@@ -143,11 +159,17 @@ module fdg_lane (
     endgenerate
 
     // Header record
+    //
+    // The next line's header may land after the strobe that starts a line
+    // but before the visit that consumes this line's header, so a second
+    // header waits as pending until the record is cleared.
     always @(posedge clk) begin
         if (!rst_n) begin
-            stream_header_valid <= 16'd0;
+            stream_header_valid  <= 16'd0;
+            stream_pending_valid <= 16'd0;
         end else begin
-            stream_header_valid <= (stream_header_valid | record_select) & ~clear_select;
+            stream_header_valid  <= record_select | (clear_select & stream_pending_valid) | (~clear_select & stream_header_valid);
+            stream_pending_valid <= pending_select | (stream_pending_valid & ~clear_select);
         end
     end
 
@@ -314,7 +336,8 @@ module fdg_lane (
     generate
         for (q = 0; q < 16; q = q + 1) begin : gen_refill_select
             assign refill_select[q] = refill_write & (head_stream == q);
-            assign record_select[q] = refill_select[q] & head_is_header & ~stream_header_valid[q];
+            assign record_select[q]  = refill_select[q] & head_is_header & ~stream_header_valid[q];
+            assign pending_select[q] = refill_select[q] & head_is_header & stream_header_valid[q] & ~stream_pending_valid[q];
         end
     endgenerate
 
@@ -364,8 +387,9 @@ module fdg_lane (
     wire [75:0] s2_padded = {12'hfff, s2_word};
     wire [11:0] s2_code   = s2_padded[{1'b0, s2_offset} +: 12];
 
-    // A header starts at bit 0, so its fields sit at fixed word bits.
-    wire        s2_header       = s2_read & (s2_code[4:0] == 5'b01111);
+    // A header starts at bit 0, so it is found and its fields read at fixed
+    // word bits, beside the extraction rather than behind it.
+    wire        s2_header       = s2_read & (s2_offset == 6'd0) & (s2_word[4:0] == 5'b01111);
     wire [1:0]  s2_header_tag   = s2_word[6:5];
     wire [12:0] s2_header_delay = s2_word[19:7];
     wire [12:0] s2_header_steer = s2_word[32:20];

@@ -15,7 +15,7 @@ module fdg_refill_buffer (
     input  wire         pop,
     input  wire         upper_select,
     output wire         head_valid,
-    output wire [3:0]   head_stream,
+    output reg  [3:0]   head_stream,
     output wire [63:0]  head_word,
 
     output reg          credit
@@ -54,6 +54,9 @@ module fdg_refill_buffer (
     endgenerate
 
     // Pointers and credit
+    wire next_read_entry = read_entry ^ pop;
+    wire next_from_push  = push & (write_entry == next_read_entry);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             count       <= 2'd0;
@@ -68,11 +71,16 @@ module fdg_refill_buffer (
         end
     end
 
+    // The head's stream is kept in its own register, since the lane's
+    // pointer multiplexers hang on it.
+    always @(posedge clk) begin
+        head_stream <= next_from_push ? push_stream : entry_stream[next_read_entry];
+    end
+
     // Head beat
     wire [127:0] head_data = entry_data[read_entry];
 
     assign head_valid  = count != 2'd0;
-    assign head_stream = entry_stream[read_entry];
     assign head_word   = upper_select ? head_data[127:64] : head_data[63:0];
 
 endmodule
