@@ -72,6 +72,53 @@ proc cells_under {paths} {
     return $cells
 }
 
+# The cells plus the logic in the fan-in cones of their inputs, up to
+# registers, clock gates, blocks and ports. A cell already claimed by an
+# earlier group stays with it.
+proc with_fanin_logic {cells} {
+    if {![info exists ::sequential_masters]} {
+        set ::sequential_masters [dict create]
+        foreach register [all_registers -cells] {
+            dict set ::sequential_masters [get_property $register ref_name] 1
+        }
+    }
+    set group {}
+    set queue {}
+    foreach inst $cells {
+        if {![dict exists $::claimed_cells [$inst getName]]} {
+            dict set ::claimed_cells [$inst getName] 1
+            lappend group $inst
+            lappend queue $inst
+        }
+    }
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal]} {
+                    continue
+                }
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {[dict exists $::claimed_cells [$source getName]] || [$master isBlock] ||
+                    [dict exists $::sequential_masters [$master getName]] ||
+                    [string match ICG* [$master getName]]} {
+                    continue
+                }
+                dict set ::claimed_cells [$source getName] 1
+                lappend group $source
+                lappend queue $source
+            }
+        }
+    }
+    return $group
+}
+set claimed_cells [dict create]
+
 proc cells_area {cells} {
     set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
     set area 0.0

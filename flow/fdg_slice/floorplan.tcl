@@ -102,13 +102,13 @@ tapcell \
 # Lane fences
 # ------------------------------------------------------------------------------
 
-# The cells that keep a lane's name, its registers, sit in a box against its
-# bank's pin edge, as wide as they need at the lane density. The logic
-# between them follows.
+# Each lane's registers, which keep its name, and the logic that feeds them
+# sit in a box against the bank's pin edge, as wide as they need at the lane
+# density.
 if {$lane_fence} {
     set lane 0
     foreach bank $banks prefix $lane_prefixes {
-        set lane_cells [cells_under [list $prefix]]
+        set lane_cells [with_fanin_logic [cells_under [list $prefix]]]
         set box        [[$block findInst $bank] getBBox]
         set fence_ly   [expr {double([$box yMin]) / $dbu}]
         set fence_uy   [expr {double([$box yMax]) / $dbu}]

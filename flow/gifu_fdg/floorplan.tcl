@@ -86,11 +86,11 @@ set strip_ly     $core_ly
 set strip_uy     [expr {$core_ly + $south_strip_height - $slice_row_gap}]
 set strip_height [expr {$strip_uy - $strip_ly}]
 
-set west_cells [cells_under $west_modules]
+set west_cells [with_fanin_logic [cells_under $west_modules]]
 set west_ux    [expr {$core_lx + [cells_area $west_cells] / $group_density / $strip_height}]
 fence_cells west $west_cells $core_lx $strip_ly $west_ux $strip_uy
 
-set centre_cells [cells_under $centre_modules]
+set centre_cells [with_fanin_logic [cells_under $centre_modules]]
 set centre_half  [expr {[cells_area $centre_cells] / $group_density / $strip_height / 2}]
 set centre_x     [expr {$die_width / 2}]
 fence_cells centre $centre_cells [expr {$centre_x - $centre_half}] $strip_ly \

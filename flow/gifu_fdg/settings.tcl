@@ -92,7 +92,9 @@ set v8_cut_pitch        0.114
 # Placement
 # ------------------------------------------------------------------------------
 
-set place_density       0.55
+# The strip is mostly wires: a low density keeps the cells from crowding the
+# buses' tracks.
+set place_density       0.35
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # ------------------------------------------------------------------------------
