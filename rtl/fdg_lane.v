@@ -14,6 +14,7 @@ module fdg_lane (
     input  wire [3:0]   prep_index,
     input  wire         prep_line_start,
     input  wire         visit_strobe,
+    input  wire         advance,
     input  wire [3:0]   grant_index,
     input  wire [3:0]   s1_index,
     input  wire [3:0]   s2_index,
@@ -229,8 +230,10 @@ module fdg_lane (
     reg [1:0] grant_mode_hold;
     reg       grant_at_record;
 
-    // Held for the metal-only underrun flag, which has no load in this revision
+    // Kept for the metal-only underrun flag, which has no load in this
+    // revision
     /* verilator lint_off UNUSEDSIGNAL */
+    (* keep *)
     reg       underrun;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -244,7 +247,7 @@ module fdg_lane (
             grant_mode_hold <= MODE_WAIT;
             grant_at_record <= 1'b0;
             underrun        <= 1'b0;
-        end else begin
+        end else if (advance) begin
             grant_read      <= prep_valid & (prep_jump | prep_read);
             grant_jump      <= prep_valid & prep_jump;
             grant_run       <= prep_valid & prep_run;
@@ -268,7 +271,7 @@ module fdg_lane (
     reg         head_checked;
     reg         head_upper;
     reg  [4:0]  head_fill;
-    reg  [4:0]  head_wptr;
+    reg  [4:0]  head_base;
     reg         head_blocked;
 
     fdg_refill_buffer u_refill_buffer (
@@ -301,28 +304,35 @@ module fdg_lane (
     assign fill_drop  = head_ready & ~head_upper & ~head_room;
     assign refill_pop = fill_drop | (refill_write & head_upper);
 
+    // The beat's two words go to the write pointer taken before its first
+    // write and the slot after it.
+    wire [4:0] head_wptr = head_base + {4'd0, head_upper};
+
     assign bank_ce    = bank_read | refill_write;
     assign bank_we    = refill_write;
     assign bank_addr  = bank_read ? {grant_index, grant_slot} : {head_stream, head_wptr[3:0]};
     assign bank_wdata = head_word;
 
-    // Head stream for the next cycle
-    wire [4:0] head_rd_now   = stream_rd[head_stream*5 +: 5];
-    wire [4:0] head_wr_now   = stream_wr[head_stream*5 +: 5];
-    wire [4:0] head_fill_now = head_wr_now - head_rd_now;
+    // Head stream state for the next cycle
+    //
+    // The fill level is taken from the pointers alone, so it trails the
+    // head's own first word by a cycle. The drop check reads it only before
+    // that word, and the grant's late write term stays off these registers.
+    wire [4:0] head_rd_now = stream_rd[head_stream*5 +: 5];
+    wire [4:0] head_wr_now = stream_wr[head_stream*5 +: 5];
 
     always @(posedge clk) begin
         if (!rst_n) begin
             head_checked <= 1'b0;
             head_upper   <= 1'b0;
             head_fill    <= 5'd0;
-            head_wptr    <= 5'd0;
+            head_base    <= 5'd0;
             head_blocked <= 1'b0;
         end else begin
             head_checked <= head_valid & ~refill_pop;
             head_upper   <= ~refill_pop & (head_upper ^ refill_write);
-            head_fill    <= head_fill_now + {4'd0, refill_write};
-            head_wptr    <= head_wr_now + {4'd0, refill_write};
+            head_fill    <= head_wr_now - head_rd_now;
+            head_base    <= head_checked ? head_base : head_wr_now;
             head_blocked <= stream_busy_next[head_stream];
         end
     end

@@ -54,9 +54,6 @@ module fdg_refill_buffer (
     endgenerate
 
     // Pointers and credit
-    wire next_read_entry = read_entry ^ pop;
-    wire next_from_push  = push & (write_entry == next_read_entry);
-
     always @(posedge clk) begin
         if (!rst_n) begin
             count       <= 2'd0;
@@ -72,9 +69,13 @@ module fdg_refill_buffer (
     end
 
     // The head's stream is kept in its own register, since the lane's
-    // pointer multiplexers hang on it.
+    // pointer multiplexers hang on it. Both candidates are formed ahead of
+    // the pop, which comes late from the bank grant.
+    wire [3:0] stay_stream = (push & (write_entry == read_entry)) ? push_stream : entry_stream[read_entry];
+    wire [3:0] next_stream = (push & (write_entry != read_entry)) ? push_stream : entry_stream[~read_entry];
+
     always @(posedge clk) begin
-        head_stream <= next_from_push ? push_stream : entry_stream[next_read_entry];
+        head_stream <= pop ? next_stream : stay_stream;
     end
 
     // Head beat

@@ -94,6 +94,7 @@ module fdg_slice #(
     wire [3:0]  prep_index;
     wire        prep_line_start;
     wire        visit_strobe;
+    wire        advance;
     wire [3:0]  grant_index;
     wire        s1_valid;
     wire [3:0]  s1_index;
@@ -121,6 +122,7 @@ module fdg_slice #(
         .prep_index        (prep_index),
         .prep_line_start   (prep_line_start),
         .visit_strobe      (visit_strobe),
+        .advance           (advance),
         .grant_index       (grant_index),
         .s1_valid          (s1_valid),
         .s1_index          (s1_index),
@@ -202,6 +204,7 @@ module fdg_slice #(
                 .prep_index       (prep_index),
                 .prep_line_start  (prep_line_start),
                 .visit_strobe     (visit_strobe),
+                .advance          (advance),
                 .grant_index      (grant_index),
                 .s1_index         (s1_index),
                 .s2_index         (s2_index),

@@ -16,6 +16,7 @@ module fdg_visit_control (
     output wire [3:0]  prep_index,
     output wire        prep_line_start,
     output wire        visit_strobe,
+    output wire        advance,
     output reg  [3:0]  grant_index,
     output reg         s1_valid,
     output reg  [3:0]  s1_index,
@@ -29,17 +30,24 @@ module fdg_visit_control (
 
     reg grant_valid;
     reg s2_valid;
+    reg strobe;
 
-    // A strobe is ignored while a visit is granted in its own or the next cycle.
+    // A strobe is ignored if a visit is granted in the cycle it reaches the
+    // port or in the next one.
     assign start = sample & ~grant_valid & ~s1_valid;
 
-    // Every lane's grant and pipeline follow this one strobe.
-    assign visit_strobe = grant_valid;
+    // Every lane's grant and pipeline follow this one strobe. It is a
+    // register of its own, equal to grant_valid in this revision, so that a
+    // single gate on it can stall every lane for a cycle: the grant stage
+    // and the counter then hold, and the preparation of the next visit is
+    // repeated.
+    assign visit_strobe = strobe;
+    assign advance      = visit_strobe | ~grant_valid;
 
     wire last_visit = grant_index == 4'd15;
 
-    assign prep_valid      = grant_valid ? (~visit_strobe | ~last_visit) : start;
-    assign prep_index      = grant_valid ? grant_index + {3'd0, visit_strobe} : 4'd0;
+    assign prep_valid      = grant_valid ? ~last_visit : start;
+    assign prep_index      = grant_valid ? grant_index + 4'd1 : 4'd0;
     assign prep_line_start = grant_valid ? sample_line_start : line_start;
 
     // Visit counter and stage valids
@@ -47,17 +55,21 @@ module fdg_visit_control (
         if (!rst_n) begin
             grant_valid <= 1'b0;
             grant_index <= 4'd0;
+            strobe      <= 1'b0;
             s1_valid    <= 1'b0;
             s2_valid    <= 1'b0;
             s3_valid    <= 1'b0;
             s4_valid    <= 1'b0;
         end else begin
-            grant_valid <= prep_valid;
-            grant_index <= prep_index;
-            s1_valid    <= visit_strobe;
-            s2_valid    <= s1_valid;
-            s3_valid    <= s2_valid;
-            s4_valid    <= s3_valid;
+            if (advance) begin
+                grant_valid <= prep_valid;
+                grant_index <= prep_index;
+                strobe      <= prep_valid;
+            end
+            s1_valid <= visit_strobe;
+            s2_valid <= s1_valid;
+            s3_valid <= s2_valid;
+            s4_valid <= s3_valid;
         end
     end
 
