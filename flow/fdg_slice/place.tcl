@@ -10,6 +10,20 @@ load_stage floorplan
 read_constraints
 set_dont_use $dont_use_cells
 
+# The grant ends at the bank's address and enable pins, and the visit strobe
+# starts at its register; both keep room for the late-change logic.
+set bank_cells [get_cells -hierarchical -filter "ref_name == $bank_master"]
+set grant_ends {}
+foreach pin [get_pins -of_objects $bank_cells] {
+    foreach pattern $grant_pins {
+        if {[string match $pattern [get_property $pin lib_pin_name]]} {
+            lappend grant_ends $pin
+        }
+    }
+}
+set visit_registers [lmap cell [all_registers -cells] {
+    expr {[string match $visit_pattern [get_full_name $cell]] ? $cell : [continue]}}]
+
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
@@ -33,22 +47,12 @@ check_placement -verbose
 # Reports
 # ------------------------------------------------------------------------------
 
+# A hook that added path margins for the repair takes them back here, so
+# that the reports give the slack itself.
+run_hook PRE_REPORT_TCL
+
 estimate_parasitics -placement
 report_stage place
-
-# The grant ends at the bank's address and enable pins, and the visit strobe
-# starts at its register; both keep room for the late-change logic.
-set bank_cells [get_cells -hierarchical -filter "ref_name == $bank_master"]
-set grant_ends {}
-foreach pin [get_pins -of_objects $bank_cells] {
-    foreach pattern $grant_pins {
-        if {[string match $pattern [get_property $pin lib_pin_name]]} {
-            lappend grant_ends $pin
-        }
-    }
-}
-set visit_registers [lmap cell [all_registers -cells] {
-    expr {[string match $visit_pattern [get_full_name $cell]] ? $cell : [continue]}}]
 
 set grant_report $results_dir/reports/place_grant.rpt
 report_checks -to $grant_ends -path_delay max -format full -fields {fanout cap slew} \

@@ -86,7 +86,7 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # Ends of the bank grant and start of the visit strobe, whose paths keep
 # setup slack for the late-change logic.
 set grant_pins          {ce_in we_in addr_in*}
-set visit_pattern       *visit_control*grant_valid*
+set visit_pattern       *visit_control?strobe*
 
 # ------------------------------------------------------------------------------
 # Picture

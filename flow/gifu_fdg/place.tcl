@@ -33,6 +33,10 @@ check_placement -verbose
 # Reports
 # ------------------------------------------------------------------------------
 
+# A hook that added path margins for the repair takes them back here, so
+# that the reports give the slack itself.
+run_hook PRE_REPORT_TCL
+
 estimate_parasitics -placement
 report_stage place
 
