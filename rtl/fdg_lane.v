@@ -46,8 +46,6 @@ module fdg_lane (
     localparam [1:0] MODE_ACTIVE = 2'd1;
     localparam [1:0] MODE_SEEK   = 2'd2;
 
-    localparam [6:0] LAST_OFFSET = 7'd58;
-
     // ========================================================================
     // Stream state
     // ========================================================================
@@ -407,6 +405,16 @@ module fdg_lane (
     wire        s2_tag_next     = s2_header_tag == line_tag + 2'd1;
     wire        s2_load         = s2_header & s2_tag_current;
 
+    // The word ends after a code of each length when the offset passes 58.
+    wire [5:0] s2_passes;
+
+    assign s2_passes[0] = s2_offset > 6'd57;
+    assign s2_passes[1] = s2_offset > 6'd55;
+    assign s2_passes[2] = s2_offset > 6'd51;
+    assign s2_passes[3] = s2_offset > 6'd46;
+    assign s2_passes[4] = s2_offset > 6'd25;
+    assign s2_passes[5] = s2_offset > 6'd52;
+
     wire [12:0] s2_delay = stream_delay[s2_index*13 +: 13];
     wire [12:0] s2_steer = stream_steer[s2_index*13 +: 13];
     wire [7:0]  s2_run_count = stream_run[s2_index*8 +: 8];
@@ -419,6 +427,8 @@ module fdg_lane (
     reg         s3_read;
     reg         s3_run;
     reg  [4:0]  s3_rd_base;
+    reg  [4:0]  s3_rd_after;
+    reg  [5:0]  s3_passes;
     reg  [1:0]  s3_mode_hold;
     reg         s3_at_record;
     reg         s3_header_current;
@@ -434,6 +444,8 @@ module fdg_lane (
         s3_read           <= s2_read;
         s3_run            <= s2_run;
         s3_rd_base        <= s2_rd_base;
+        s3_rd_after       <= s2_rd_base + 5'd1;
+        s3_passes         <= s2_passes;
         s3_mode_hold      <= s2_mode_hold;
         s3_at_record      <= s2_at_record;
         s3_header_current <= s2_load;
@@ -452,9 +464,10 @@ module fdg_lane (
     wire code_word_end   = s3_code[5:0] == 6'b111111;
     wire code_header     = s3_header_current | s3_header_next | s3_header_other;
 
-    // Delta and code length
+    // Delta, code length and end of word
     reg [12:0] code_delta;
     reg [5:0]  code_length;
+    reg        code_passes;
 
     always @(*) begin
         code_delta = 13'd0;
@@ -466,21 +479,27 @@ module fdg_lane (
 
         if (~s3_code[0]) begin
             code_length = 6'd1;
+            code_passes = s3_passes[0];
         end else if (code_delta_one) begin
             code_length = 6'd3;
+            code_passes = s3_passes[1];
         end else if (code_delta_four) begin
             code_length = 6'd7;
+            code_passes = s3_passes[2];
         end else if (code_run) begin
             code_length = 6'd12;
+            code_passes = s3_passes[3];
         end else if (code_header) begin
             code_length = 6'd33;
+            code_passes = s3_passes[4];
         end else begin
             code_length = 6'd6;
+            code_passes = s3_passes[5];
         end
     end
 
-    wire [6:0] offset_sum = {1'b0, s3_offset} + {1'b0, code_length};
-    wire       word_done  = code_line_end | code_word_end | s3_header_other | (offset_sum > LAST_OFFSET);
+    wire [5:0] offset_sum = s3_offset + code_length;
+    wire       word_done  = code_line_end | code_word_end | s3_header_other | code_passes;
     wire       word_end   = s3_read & ~s3_header_next & word_done;
 
     // New stream state
@@ -504,7 +523,7 @@ module fdg_lane (
         if (word_end) begin
             offset_next = 6'd0;
         end else if (s3_read & ~s3_header_next) begin
-            offset_next = offset_sum[5:0];
+            offset_next = offset_sum;
         end
 
         if (s3_read) begin
@@ -519,7 +538,7 @@ module fdg_lane (
     end
 
     wire [12:0] delay_next = s3_delay_base + code_delta;
-    wire [4:0]  rd_next    = s3_rd_base + {4'd0, word_end};
+    wire [4:0]  rd_next    = word_end ? s3_rd_after : s3_rd_base;
     wire        clear      = s3_at_record & (s3_header_current | s3_header_other);
 
     assign writeback_delay  = rst_n ? delay_next  : 13'd0;
