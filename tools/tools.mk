@@ -69,29 +69,43 @@ layout_step = mkdir -p build/$(1)/pnr && \
 
 # $(1): level; $(2): netlist. The checker refuses inputs in its working folder
 # and paths through links, so it runs in the real folder with its inputs one
-# folder below. Scan outputs leave both sides, and scan_en is held at 0.
+# folder below. Scan outputs leave both sides (the netlist's become plain
+# wires), and scan_en is held at 0.
+EQUIV_DROP_SCAN = perl -0pe 's{^(module\s+\S+\s*\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . $$3}mse; \
+                  s{^(\s*)output(\s+\[[^\]]*\])?\s+scan_out\s*;}{$$1wire$$2 scan_out;}m'
+
 equiv_check = rm -rf build/$(1)/equiv && mkdir -p build/$(1)/equiv/in && \
-              $(SYNTH_TOOL) ref --top $(1) -I rtl --remove-port scan_out \
-                -o build/$(1)/equiv/in/ref.v $(RTL_FILES) > build/$(1)/equiv/ref.log 2>&1 && \
-              sed -e '/^ *output .*scan_out;/d' -e 's/\.scan_out([^)]*)//' \
-                -e 's/\(^module [^(]*(.*\), *scan_out\(.*\)/\1\2/' \
-                -e 's/\(^module [^(]*(\) *scan_out, */\1/' $(2) > build/$(1)/equiv/in/netlist.v && \
+              { $(SYNTH_TOOL) ref --top $(1) -I rtl $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+                  -o build/$(1)/equiv/in/ref.v $(RTL_FILES) > build/$(1)/equiv/ref.log 2>&1 || \
+                { tail -n 20 build/$(1)/equiv/ref.log; exit 1; }; } && \
+              $(EQUIV_DROP_SCAN) $(2) > build/$(1)/equiv/in/netlist.v && \
+              cp -r build/$(1)/stages build/$(1)/equiv/in/stages && \
               printf '%s\n' \
-                "input_paths: [['in/ref.v', 'in/ref.v.boxes'], ['in/netlist.v', 'in/ref.v.boxes']]" \
+                "input_paths:" \
+                "  - ['in/ref.v', 'in/ref.v.boxes']" \
+                "  - ['in/netlist.v', 'in/ref.v.boxes']" \
                 "verilog_design1_top: '$(1)'" \
                 "verilog_design2_top: '$(1)'" \
-                "liberty_files: [$(foreach lib,$(SLOW_LIBS),'$(lib)',)]" \
+                "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
                 "mode: replace" \
                 "golden_x: free" \
                 "coarse_cells: true" \
                 "clock: [$(CLOCK_PORTS_$(1))]" \
+                "reset: {$(RESET_PORTS_$(1))}" \
+                "reset_cycles: $(RESET_CYCLES_$(1))" \
                 "constants: {scan_en: 0}" \
+                "hints: [in/stages]" \
                 "report_json: report.json" \
                 "log_file: equiv.log" \
-                "budget_wall_s: 900" > build/$(1)/equiv/job.yaml && \
+                "budget_wall_s: 900" \
+                "threads: $(THREADS)" > build/$(1)/equiv/job.yaml && \
               cd $$(realpath build/$(1)/equiv) && \
-              $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || \
-              { tail -n 30 run.log; exit 1; }
+              { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || \
+                { tail -n 30 run.log; exit 1; }; }
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
 
 # ------------------------------------------------------------------------------
 # Simulation
