@@ -4,7 +4,7 @@
 # ==============================================================================
 
 SHELL   := /bin/bash
-THREADS ?= 4
+THREADS  = 4
 LEVELS   = fdg_slice gifu_fdg
 
 RTL_FILES     = $(sort $(wildcard rtl/*.v))
@@ -15,11 +15,16 @@ BLACK_BOXES_fdg_slice =
 BLACK_BOXES_gifu_fdg  = fdg_slice
 CLOCK_PORTS_fdg_slice = core_clk
 CLOCK_PORTS_gifu_fdg  = core_clk, apb_pclk
+RESET_PORTS_fdg_slice = rst_n: 0
+RESET_PORTS_gifu_fdg  = core_rst_n: 0, apb_presetn: 0
+RESET_CYCLES_fdg_slice = 4
+RESET_CYCLES_gifu_fdg  = 32
 
 include tools/tools.mk
 
 .SECONDEXPANSION:
 .DELETE_ON_ERROR:
+.SECONDARY:
 
 .PHONY: all synth $(addprefix synth-,$(LEVELS)) \
         $(addprefix floorplan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) \
