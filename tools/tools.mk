@@ -97,7 +97,7 @@ equiv_check = rm -rf build/$(1)/equiv && mkdir -p build/$(1)/equiv/in && \
                 "hints: [in/stages]" \
                 "report_json: report.json" \
                 "log_file: equiv.log" \
-                "budget_wall_s: 900" \
+                "budget_wall_s: 600" \
                 "threads: $(THREADS)" > build/$(1)/equiv/job.yaml && \
               cd $$(realpath build/$(1)/equiv) && \
               { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 || \
