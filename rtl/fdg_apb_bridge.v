@@ -8,7 +8,9 @@ module fdg_apb_bridge (
     input  wire        apb_clk,
     input  wire        apb_rst_n,
     input  wire        apb_psel,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire        apb_penable,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire        apb_pwrite,
     input  wire [11:0] apb_paddr,
     input  wire [31:0] apb_pwdata,
@@ -64,6 +66,8 @@ module fdg_apb_bridge (
     );
 
     // Access control
+    // An access starts on psel alone, in its setup phase, so penable is not
+    // needed.
     wire access_waiting = apb_psel & !apb_pready & !request;
     wire refuse         = access_waiting & !core_up_apb;
     wire start          = access_waiting & core_up_apb & !acknowledge_apb;

@@ -15,7 +15,9 @@ module fdg_line_sequencer #(
     input  wire                  sq_sample,
     input  wire                  sq_line_valid,
     output reg                   sq_line_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [63:0]           sq_line_params,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // divider
     input  wire [15:0]           scale_next,

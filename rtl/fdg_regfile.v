@@ -15,7 +15,9 @@ module fdg_regfile #(
     input  wire        access_valid,
     input  wire        access_write,
     input  wire [11:0] access_address,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [31:0] access_write_data,
+    /* verilator lint_on UNUSEDSIGNAL */
     output reg  [31:0] access_read_data,
     output wire        access_error,
 

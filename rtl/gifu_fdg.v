@@ -43,7 +43,9 @@ module gifu_fdg #(
 
     // scan
     input  wire                     scan_en,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [34:0]              scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [34:0]              scan_out
 );
 
