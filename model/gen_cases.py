@@ -1,0 +1,807 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py
+# Testbench stimulus and model checksums for every run
+# ============================================================================
+
+import argparse
+import math
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from fdg_codes import (PAD_WORD, delta_code, end_of_line_code, encode_line_group, header_code,
+                       line_group_codes, pack_codes, run_code, word_due_samples)
+from fdg_model import (LANES, SLICES, STREAMS, Block, pair_channels, sample_checksum,
+                       split_dest, stream_index)
+from fdg_profiles import focusing_profile
+
+STREAM_COUNT = SLICES * LANES * STREAMS
+
+# ----------------------------------------------------------------------------
+# Command file layout
+# ----------------------------------------------------------------------------
+
+OP_BEAT = 0x1
+OP_LINE = 0x2
+OP_WRITE = 0x3
+OP_READ = 0x4
+OP_CHECK = 0x5
+OP_RESET = 0x6
+OP_STROBE = 0x7
+OP_ACTION = 0x8
+OP_HEADER = 0xE
+OP_END = 0xF
+
+RESET_CORE = 1
+RESET_APB = 2
+RESET_BOTH = 3
+RESET_ALIGNED = 4
+
+CHECK_OUTPUTS = 1 << 32
+CHECK_WEIGHTS = 1 << 33
+CHECK_ALTERNATE = 1 << 34
+
+# Measurement groups of port_rate beats
+GROUP_INTERLEAVED = 1
+GROUP_BURST = 2
+GROUP_SPACING = 3
+
+# Directed actions carried out by the testbench
+ACTION_APB_RESET_SWEEP = 1
+ACTION_STATUS_SWEEP = 2
+ACTION_DROP_LANE = 3
+ACTION_FIGURES = 4
+
+# Longest APB access with the idle cycle before it: six apb_pclk periods, in
+# core cycles, against 25 core cycles a sample period
+APB_ACCESS_CYCLES = 60
+SAMPLE_CYCLES = 25
+
+# A word is padded to a beat of its own only this many samples before it is due
+PAD_MARGIN = 40
+
+REG_ID = 0x000
+REG_STATUS = 0x004
+REG_FNUM = 0x008
+REG_DEPTH_STEP = 0x00C
+REG_WINDOW = 0x100
+
+
+def command(op, sample, arg=0, data=0):
+    return (op << 156) | ((sample & 0xFFFF) << 140) | ((arg & 0xFFF) << 128) | data
+
+
+def dest_of(slice_index, lane, stream):
+    return (slice_index << 7) | (lane << 4) | stream
+
+
+def line_params(centres, tag):
+    params = 0
+    for lane, centre in enumerate(centres):
+        params |= (centre & 0x3FF) << (10 * lane)
+    return params | ((tag & 3) << 40)
+
+
+def hann_window(entries=64):
+    return [max(1, round(4095 * math.cos(math.pi / 2 * index / entries) ** 2))
+            for index in range(entries)]
+
+
+# ----------------------------------------------------------------------------
+# Scenario
+# ----------------------------------------------------------------------------
+
+class Line:
+    def __init__(self, index, start, length, centres, tag, angle, depth):
+        self.index = index
+        self.start = start
+        self.length = length
+        self.centres = centres
+        self.tag = tag
+        self.angle = angle
+        self.depth = depth
+
+    def params(self):
+        return line_params(self.centres, self.tag)
+
+
+class Word:
+    """One code word on its way through the fabric."""
+
+    def __init__(self, value, line, due=None, not_before=0):
+        self.value = value
+        self.line = line
+        self.due = due
+        self.not_before = not_before
+        self.late = False
+        self.freed = None
+
+
+class Scenario:
+    """Stimulus of one run, played through the model sample by sample."""
+
+    def __init__(self, name, samples, apply_delay=4, accept_deadline=2):
+        self.name = name
+        self.samples = samples
+        self.apply_delay = apply_delay
+        self.accept_deadline = accept_deadline
+        self.lines = []
+        self.queues = [[] for _ in range(STREAM_COUNT)]
+        self.extra_beats = {}
+        self.apb_ops = []
+        self.resets = {}
+        self.strobes = {}
+        self.actions = {}
+        self.per_sample = SAMPLE_CYCLES - 3
+        self.position = -1
+        self.slice_last = {}
+        self.lane_last = {}
+        self.group_marks = {}
+        self.steady_start = 0
+        self.group_bits = 0
+        self.group_samples = 0
+        self.apb_end = 0
+
+    # Lines and groups
+
+    def add_line(self, start, length, centres, tag=None, angle=0.0, depth=45.0):
+        index = len(self.lines)
+        line = Line(index, start, length, centres, index & 3 if tag is None else tag, angle,
+                    depth)
+        self.lines.append(line)
+        return line
+
+    def profile(self, line, stream, samples=None):
+        slice_index, lane, pair = stream // 64, (stream // 16) % 4, stream % 16
+        channel, mirror = pair_channels(slice_index, pair)
+        return focusing_profile(channel, mirror, line.centres[lane], line.angle, line.depth,
+                                samples or line.length)
+
+    def add_group(self, line, stream, words, not_before=0):
+        due = word_due_samples(words)
+        for value, sample in zip(words, due):
+            self.queues[stream].append(Word(value, line.index,
+                                            None if sample is None else line.start + sample,
+                                            not_before))
+
+    def add_profile_groups(self, line, streams=None, length=None, tag=None, end_of_line=True):
+        for stream in range(STREAM_COUNT) if streams is None else streams:
+            delays, steer = self.profile(line, stream, length)
+            codes = line_group_codes(line.tag if tag is None else tag, delays, steer)
+            if not end_of_line:
+                codes = codes[:-1]
+            words = pack_codes(codes)
+            self.group_bits += 64 * len(words)
+            self.group_samples += len(delays)
+            self.add_group(line, stream, words)
+
+    # Other stimulus
+
+    def beat(self, sample, dest, data, group=0, stream=None):
+        """A beat outside the fabric; stream names it when its words count as sent."""
+        self.extra_beats.setdefault(sample, []).append((dest, data, group, stream))
+
+    def write(self, sample, address, value, error=False):
+        self.apb_ops.append([sample, OP_WRITE, address, value, 0, error])
+
+    def read(self, sample, address, value, mask=0xFFFFFFFF, error=False):
+        self.apb_ops.append([sample, OP_READ, address, value, mask, error])
+
+    def program(self, sample, fnum, depth_step, window, entries=None):
+        self.write(sample, REG_FNUM, fnum)
+        self.write(sample, REG_DEPTH_STEP, depth_step)
+        for entry in range(64) if entries is None else entries:
+            self.write(sample, REG_WINDOW + 4 * entry, window[entry])
+
+    def apb_schedule(self):
+        """Deadlines of the APB accesses, which run one at a time in list order."""
+        end = 0
+        schedule = []
+        for sample, code, address, value, mask, error in self.apb_ops:
+            end = max(sample * SAMPLE_CYCLES, end) + APB_ACCESS_CYCLES
+            deadline = -(-end // SAMPLE_CYCLES)
+            schedule.append((sample, code, address, value, mask, deadline, error))
+        self.apb_end = -(-end // SAMPLE_CYCLES)
+        return schedule
+
+    def apb_schedule_end(self):
+        self.apb_schedule()
+        return self.apb_end
+
+    # Fabric
+
+    def _line_start(self, index):
+        if 0 <= index < len(self.lines):
+            return self.lines[index].start
+        return None
+
+    def _may_send(self, stream, word, sample, epoch):
+        """Rule on the lines of a beat, with the header record of the line before."""
+        if word.not_before > sample:
+            return False
+        previous = word.line - 1
+        if previous < epoch:
+            return True
+        start = self._line_start(previous)
+        if start is None or sample < start + 2:
+            return False
+        header = self.header_sent.get((stream, previous))
+        return header is None or sample >= header + 2
+
+    def _free_slots(self, stream, sample):
+        occupied = 0
+        for word in self.sent[stream]:
+            free = word.freed is not None and sample >= word.freed + 2
+            if free and word.late:
+                following = self._line_start(word.line + 1)
+                free = following is not None and sample >= following + 2
+            if not free:
+                occupied += 1
+        return 16 - occupied
+
+    def _fabric(self, sample, epoch, blocked):
+        """Beats for one sample, most urgent first, spaced as the port takes them."""
+        beats = []
+        if blocked:
+            return beats
+        free = {stream: self._free_slots(stream, sample) for stream in range(STREAM_COUNT)
+                if self.queues[stream]}
+        rotation = sample * 37
+
+        lane_gap, pair_gap = self.lane_spacing(sample)
+
+        # A lane takes two beats in a credit loop, so a lane with much to send starts early
+        backlog = {}
+        for stream in free:
+            words = sum(1 for word in self.queues[stream] if self._may_send(stream, word, sample, epoch))
+            backlog[stream // 16] = backlog.get(stream // 16, 0) + (words + 1) // 2
+        lane_samples = max(pair_gap, 2 * lane_gap) / 2 / SAMPLE_CYCLES
+
+        def urgency(stream):
+            head = self.queues[stream][0]
+            due = head.due if head.due is not None else 1 << 30
+            return (due - backlog.get(stream // 16, 0) * lane_samples, -free[stream],
+                    (stream + rotation) % STREAM_COUNT)
+
+        order = sorted(free, key=urgency)
+        limit = SAMPLE_CYCLES if lane_gap else self.per_sample
+        position = max(self.position + 1, sample * SAMPLE_CYCLES)
+        while position < (sample + 1) * SAMPLE_CYCLES and len(beats) < limit:
+            chosen = None
+            for stream in order:
+                queue = self.queues[stream]
+                if not queue or free[stream] < 2:
+                    continue
+                slice_index, lane = stream // 64, stream // 16
+                if position - self.slice_last.get(slice_index, -100) < 7:
+                    continue
+                history = self.lane_last.get(lane, [-1000, -1000])
+                if position - history[-1] < lane_gap or position - history[-2] < pair_gap:
+                    continue
+                if not self._may_send(stream, queue[0], sample, epoch):
+                    continue
+                # The last word of a group waits for the next header unless it is due soon;
+                # a word inside a group always waits for its partner
+                if len(queue) > 1 and not self._may_send(stream, queue[1], sample, epoch):
+                    if queue[1].line == queue[0].line:
+                        continue
+                    if queue[0].due is not None and queue[0].due - sample > PAD_MARGIN:
+                        continue
+                chosen = stream
+                break
+            if chosen is None:
+                position += 1
+                continue
+            queue = self.queues[chosen]
+            first = queue.pop(0)
+            if queue and self._may_send(chosen, queue[0], sample, epoch):
+                second = queue.pop(0)
+            else:
+                second = Word(PAD_WORD, first.line)
+            for word in (first, second):
+                word.late = word.due is not None and sample >= word.due - 1
+                if word.value & 0x1F == 0x0F:
+                    self.header_sent.setdefault((chosen, word.line), sample)
+                self.sent[chosen].append(word)
+            free[chosen] -= 2
+            slice_index, lane, pair = chosen // 64, (chosen // 16) % 4, chosen % 16
+            self.slice_last[slice_index] = position
+            self.lane_last[chosen // 16] = self.lane_last.get(chosen // 16, [-1000, -1000])[-1:] + [position]
+            self.position = position
+            position += 1
+            beats.append((dest_of(slice_index, lane, pair), first.value | (second.value << 64),
+                          self.group_marks.get(sample, 0)))
+        return beats
+
+    def lane_spacing(self, sample):
+        """Closest beats to one lane, and to one lane two beats apart, in port cycles."""
+        if self.group_marks.get(sample) == GROUP_INTERLEAVED:
+            return 32, 64
+        return 0, 36
+
+    # Play
+
+    def play(self):
+        main = Block()
+        early = Block()
+        self.sent = [[] for _ in range(STREAM_COUNT)]
+        self.header_sent = {}
+        consumed = [0] * STREAM_COUNT
+        in_flight = []
+        commands = []
+        line_at = {line.start: line for line in self.lines}
+        epoch = 0
+        blackout = set()
+        unchecked = set()
+        for sample, kind in self.resets.items():
+            if kind & RESET_CORE:
+                blackout.update((sample, sample + 1))
+                unchecked.update(range(sample, sample + (4 if kind & RESET_ALIGNED else 3)))
+        apb_schedule = self.apb_schedule()
+        alternate = set()
+        for op in apb_schedule:
+            if op[1] == OP_WRITE:
+                alternate.update(range(op[0], op[5] + 2))
+        blind = True
+        race_errors = []
+        underruns = 0
+        beats_total = 0
+
+        for sample in range(self.samples):
+            kind = self.resets.get(sample, 0)
+            if kind:
+                commands.append(command(OP_RESET, sample, kind, 8))
+
+            # Beats offered in this sample
+            beats = []
+            for dest, data, group, stream in self.extra_beats.get(sample, []):
+                beats.append((dest, data, group))
+                if stream is not None:
+                    for word in stream:
+                        if word.value & 0x1F == 0x0F:
+                            self.header_sent.setdefault((stream_index(*split_dest(dest)),
+                                                         word.line), sample)
+                        self.sent[stream_index(*split_dest(dest))].append(word)
+            beats += self._fabric(sample, epoch, sample in blackout)
+            for dest, data, group in beats:
+                commands.append(command(OP_BEAT, sample, dest | (group << 10), data))
+                early.beat(dest, data)
+                in_flight.append((sample, dest, data))
+            beats_total += len(beats)
+
+            # Beats that have landed by the visits of this sample
+            for _, dest, data in [beat for beat in in_flight
+                                  if beat[0] <= sample - self.apply_delay]:
+                main.beat(dest, data)
+            in_flight = [beat for beat in in_flight if beat[0] > sample - self.apply_delay]
+
+            # Line start, register accesses and directed actions
+            line = line_at.get(sample)
+            if line is not None:
+                commands.append(command(OP_LINE, sample, 0, line.params()))
+                main.line_transfer(line.params())
+                early.line_transfer(line.params())
+                blind = False
+            for start, code, address, value, mask, deadline, error in apb_schedule:
+                if start != sample:
+                    continue
+                flags = (int(error) << 80) | (deadline << 64) | ((mask & 0xFFFFFFFF) << 32)
+                commands.append(command(code, sample, address, flags | (value & 0xFFFFFFFF)))
+                if code == OP_WRITE and not error:
+                    main.write_register(address, value)
+                    early.write_register(address, value)
+            if sample in self.strobes:
+                commands.append(command(OP_STROBE, sample, 0, self.strobes[sample]))
+            for action in self.actions.get(sample, []):
+                commands.append(command(OP_ACTION, sample, action, 0))
+
+            # Visits, and the same visits with every beat landed at once
+            result = main.strobe()
+            early.strobe()
+            busy = {stream_index(*split_dest(dest)) for _, dest, _ in in_flight
+                    if split_dest(dest)[1] < LANES}
+            for index in range(STREAM_COUNT):
+                mine = main.streams[index]
+                other = early.streams[index]
+                if mine.outputs() != other.outputs():
+                    race_errors.append(f"sample {sample} stream {index}: outputs depend on "
+                                       f"refill latency")
+                elif index not in busy and vars(mine) != vars(other):
+                    race_errors.append(f"sample {sample} stream {index}: state depends on "
+                                       f"refill latency")
+            for event in result["events"]:
+                index = event["index"]
+                for position in range(consumed[index], consumed[index] + event["freed"]):
+                    self.sent[index][position].freed = sample
+                consumed[index] += event["freed"]
+                underruns += int(bool(event.get("underrun")))
+
+            # Checksum and flags
+            outputs_checked = sample not in unchecked
+            weights_checked = outputs_checked and result["weights_known"] and not blind
+            flags = CHECK_OUTPUTS if outputs_checked else 0
+            if weights_checked:
+                flags |= CHECK_WEIGHTS
+            if sample in alternate:
+                flags |= CHECK_ALTERNATE
+            with_weights = weights_checked and sample not in alternate
+            checksum = sample_checksum(result["outputs"], with_weights) if outputs_checked else 0
+            commands.append(command(OP_CHECK, sample, 0, flags | checksum))
+
+            # A core reset clears the model after this sample's visits
+            if kind & RESET_CORE:
+                main.reset_core()
+                early.reset_core()
+                in_flight = []
+                self.sent = [[] for _ in range(STREAM_COUNT)]
+                consumed = [0] * STREAM_COUNT
+                blind = True
+                later = [line.index for line in self.lines if line.start > sample]
+                epoch = min(later) if later else len(self.lines)
+                for queue in self.queues:
+                    queue[:] = [word for word in queue if word.line >= epoch]
+
+        header = (LANES | (self.apply_delay << 8) | (self.accept_deadline << 16) |
+                  (self.samples << 32) | (self.steady_start << 48))
+        commands.insert(0, command(OP_HEADER, 0, 0, header))
+        commands.append(command(OP_END, self.samples))
+        leftover = sum(len(queue) for queue in self.queues)
+        return {"commands": commands, "race_errors": race_errors, "underruns": underruns,
+                "beats": beats_total, "leftover": leftover}
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+WINDOW = hann_window()
+SPARSE_ENTRIES = list(range(0, 64, 4))
+
+# First line start, once every stream holds its first words
+FIRST_LINE = 44
+
+
+def standard_lines(scenario, first, count, length, depth=30.0):
+    lines = []
+    for number in range(count):
+        base = 200 + 150 * number
+        centres = [(base + 2 * lane) & 0x3FF for lane in range(LANES)]
+        lines.append(scenario.add_line(first + number * length, length, centres,
+                                       angle=-12 + 8 * number, depth=depth + 5 * number))
+    return lines
+
+
+def code_positions(words):
+    """(kind, word index, end offset) of every code, as a stream would read them."""
+    from fdg_codes import LAST_START, decode_code
+    positions = []
+    for index, word in enumerate(words):
+        offset = 0
+        while True:
+            kind, _, length = decode_code(word, offset)
+            offset += length
+            positions.append((kind, index, offset))
+            if kind in ("end_of_word", "end_of_line") or offset > LAST_START:
+                break
+    return positions
+
+
+def run_at_word_end(header, word_index, run):
+    """Codes that place a run code last in the given word, ending past bit 58."""
+    for ones in range(0, 80):
+        for zeros in range(0, 60):
+            codes = [header] + [delta_code(1 - 2 * (step & 1)) for step in range(ones)]
+            codes += [delta_code(0)] * zeros + [run_code(run)]
+            positions = code_positions(pack_codes(codes))
+            kind, index, offset = positions[-1]
+            if (kind == "run" and index == word_index and offset > 58 and
+                    all(code[0] != "end_of_word" for code in positions)):
+                return codes
+    raise ValueError("no placement found")
+
+
+def run_workload():
+    scenario = Scenario("workload", samples=0)
+    scenario.program(0, 0x10, 0x8000, WINDOW)
+    lines = standard_lines(scenario, FIRST_LINE, 4, 56)
+    for line in lines:
+        scenario.add_profile_groups(line)
+    tail = scenario.add_line(FIRST_LINE + 4 * 56, 40, [500, 502, 504, 506], angle=5.0)
+    scenario.add_profile_groups(tail)
+    scenario.steady_start = FIRST_LINE
+    scenario.samples = FIRST_LINE + 4 * 56 + 8
+    scenario.actions[scenario.samples - 2] = [ACTION_FIGURES]
+    return scenario
+
+
+def run_reset(name, kind):
+    scenario = Scenario(name, samples=0)
+    scenario.program(0, 0x0C, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
+    lines = standard_lines(scenario, FIRST_LINE, 2, 40, depth=60.0)
+    for line in lines:
+        scenario.add_profile_groups(line)
+    if not kind & RESET_CORE:
+        # APB resets in every cycle of a transfer while the lines run
+        later = scenario.add_line(FIRST_LINE + 80, 50, [640, 642, 644, 646], angle=3.0,
+                                  depth=60.0)
+        scenario.add_profile_groups(later)
+        scenario.actions[FIRST_LINE + 2] = [ACTION_APB_RESET_SWEEP]
+        scenario.samples = FIRST_LINE + 134
+        return scenario
+    reset_sample = FIRST_LINE + 60
+    scenario.resets[reset_sample] = kind
+    # First cycle after the reset: a beat to a missing lane, the line transfer and the first
+    # APB access. The line that it starts has no data, so every stream seeks its header.
+    scenario.beat(reset_sample + 2, dest_of(2, 6, 1), 0x1234)
+    scenario.add_line(reset_sample + 3, 50, [300, 302, 304, 306])
+    scenario.write(reset_sample + 2, REG_FNUM, 0x14)
+    scenario.read(reset_sample + 2, REG_STATUS, 0x2, mask=0x3)
+    scenario.program(reset_sample + 2, 0x14, 0x6000, WINDOW, entries=SPARSE_ENTRIES[:4])
+    first = scenario.add_line(reset_sample + 53, 50, [600, 602, 604, 606], angle=8.0, depth=60.0)
+    scenario.add_profile_groups(first)
+    if kind == RESET_CORE:
+        second = scenario.add_line(reset_sample + 103, 30, [400, 402, 404, 406], angle=-6.0,
+                                   depth=60.0)
+        scenario.add_profile_groups(second)
+        scenario.samples = reset_sample + 136
+    else:
+        scenario.samples = reset_sample + 106
+    return scenario
+
+
+def run_apb_core_reset():
+    steps = 14
+    spacing = 16
+    scenario = Scenario("apb_core_reset", samples=12 + spacing * steps + 24)
+    for step in range(steps):
+        scenario.resets[12 + spacing * step] = RESET_CORE | RESET_ALIGNED | (step << 4)
+    # A longer reset with accesses inside it
+    scenario.resets[12 + spacing * steps] = RESET_CORE | RESET_ALIGNED | (0xF << 8)
+    return scenario
+
+
+def run_full_stream():
+    scenario = Scenario("full_stream", samples=FIRST_LINE + 80)
+    scenario.program(0, 0x10, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
+    line = scenario.add_line(FIRST_LINE, 75, [480, 482, 484, 486], angle=-4.0)
+    full = [stream_index(4, 1, 5), stream_index(0, 3, 9)]
+    for stream in range(STREAM_COUNT):
+        if stream not in full:
+            scenario.add_profile_groups(line, [stream])
+            continue
+        # A run early in the line keeps the head word, so the buffer stays full
+        delays, steer = scenario.profile(line, stream)
+        codes = [header_code(line.tag, delays[0], steer), run_code(40)]
+        codes += [delta_code(4 - 8 * (step & 1)) for step in range(150)]
+        codes += [end_of_line_code()]
+        scenario.add_group(line, stream, pack_codes(codes))
+    # Broken rule: a beat into a full stream, in the middle of the run
+    junk = 0x5555555555555555 | (0x5555555555555555 << 64)
+    drop_sample = FIRST_LINE + 25
+    for stream in full:
+        scenario.beat(drop_sample, dest_of(stream // 64, (stream // 16) % 4, stream % 16), junk)
+    scenario.read(FIRST_LINE + 5, REG_STATUS, 0x0, mask=0x3)
+    scenario.read(drop_sample + 6, REG_STATUS, 0x1, mask=0x3)
+    scenario.write(drop_sample + 10, REG_STATUS, 0x1)
+    scenario.read(drop_sample + 10, REG_STATUS, 0x0, mask=0x3)
+    return scenario
+
+
+def run_long_run():
+    scenario = Scenario("long_run", samples=FIRST_LINE + 150)
+    scenario.program(0, 0x10, 0x4000, WINDOW, entries=SPARSE_ENTRIES)
+    line = scenario.add_line(FIRST_LINE, 145, [520, 522, 524, 526], angle=2.0)
+    long_streams = {stream_index(slice_index, slice_index % 4, 3 + slice_index)
+                    for slice_index in range(SLICES)}
+    for stream in range(STREAM_COUNT):
+        if stream not in long_streams:
+            scenario.add_profile_groups(line, [stream], length=80)
+            continue
+        delays, steer = scenario.profile(line, stream, 1)
+        codes = run_at_word_end(header_code(line.tag, delays[0], steer), 1, 110)
+        run_sample = len(codes) - 1
+        codes += [delta_code(1)] * 8 + [delta_code(-3)] * 8 + [end_of_line_code()]
+        # The words behind the run come in its middle, while the buffer is empty
+        scenario.add_group(line, stream, pack_codes(codes))
+        for word in scenario.queues[stream][2:]:
+            word.not_before = line.start + run_sample + 55
+    return scenario
+
+
+def run_underrun():
+    scenario = Scenario("underrun", samples=FIRST_LINE + 160)
+    scenario.program(0, 0x10, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
+    lines = [scenario.add_line(FIRST_LINE, 60, [330, 332, 334, 336], angle=-10.0, depth=20.0),
+             scenario.add_line(FIRST_LINE + 60, 50, [700, 702, 704, 706], angle=10.0),
+             scenario.add_line(FIRST_LINE + 110, 45, [450, 452, 454, 456], angle=0.0)]
+    groups = {(line.index, stream): encode_line_group(line.tag, *scenario.profile(line, stream))
+              for line in lines for stream in range(STREAM_COUNT)}
+    # Starve the eight longest line-0 groups
+    starved = sorted(range(STREAM_COUNT), key=lambda stream: -len(groups[(0, stream)]))[:8]
+    headless = [next(stream for stream in range(64 * slice_index + 16 * (slice_index % 4),
+                                                STREAM_COUNT) if stream not in starved)
+                for slice_index in range(SLICES)]
+    for line in lines:
+        for stream in range(STREAM_COUNT):
+            words = groups[(line.index, stream)]
+            if line.index == 0 and stream in starved:
+                # Starved: the group stops after its first beat
+                assert len(words) > 2
+                words = words[:2]
+            if line.index == 1 and stream in headless:
+                # Lost header: the first beat of the group never arrives
+                words = words[2:]
+            scenario.add_group(line, stream, words)
+    return scenario
+
+
+def run_port_rate():
+    scenario = Scenario("port_rate", samples=FIRST_LINE + 80, apply_delay=8,
+                        accept_deadline=6)
+    scenario.program(0, 0x10, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
+    line = scenario.add_line(FIRST_LINE + 35, 45, [560, 562, 564, 566], angle=-3.0)
+    burst_streams = [stream_index(7, 3, pair) for pair in range(8)]
+    spacing_streams = [stream_index(3, pair % 4, 8 + pair // 4) for pair in range(12)]
+    burst_sample = FIRST_LINE
+    spacing_sample = FIRST_LINE + 12
+    for sample in range(2, 12):
+        scenario.group_marks[sample] = GROUP_INTERLEAVED
+    for stream in range(STREAM_COUNT):
+        delays, steer = scenario.profile(line, stream)
+        words = encode_line_group(line.tag, delays, steer)
+        if stream not in burst_streams and stream not in spacing_streams:
+            scenario.add_group(line, stream, words)
+            continue
+        # The first beat of these streams goes in a measured group
+        if len(words) < 2:
+            words = words + [PAD_WORD]
+        group = GROUP_BURST if stream in burst_streams else GROUP_SPACING
+        sample = burst_sample if group == GROUP_BURST else spacing_sample
+        scenario.add_group(line, stream, words)
+        head = scenario.queues[stream][:2]
+        del scenario.queues[stream][:2]
+        scenario.beat(sample, dest_of(stream // 64, (stream // 16) % 4, stream % 16),
+                      words[0] | (words[1] << 64), group, head)
+        for word in scenario.queues[stream]:
+            word.not_before = spacing_sample + 8
+    return scenario
+
+
+def run_registers():
+    scenario = Scenario("registers", samples=0)
+    scenario.read(0, REG_ID, 0x46440000 | LANES)
+    scenario.read(0, REG_STATUS, 0x0)
+    scenario.read(0, REG_FNUM, 0x0)
+    scenario.read(0, REG_DEPTH_STEP, 0x0)
+    scenario.program(0, 0x10, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
+    lines = [scenario.add_line(FIRST_LINE + 50 * number, 50,
+                               [380 + 8 * number + 2 * lane for lane in range(LANES)],
+                               angle=-7.0 + 4 * number) for number in range(4)]
+    for line in lines:
+        scenario.add_profile_groups(line)
+    # Register map while the lines run; the weights follow every FNUM, DEPTH_STEP and
+    # WINDOW write from the end of its access
+    start = FIRST_LINE + 2
+    scenario.write(start, REG_FNUM, 0xFFFFFFFF)
+    scenario.read(start, REG_FNUM, 0xFF)
+    scenario.write(start, REG_DEPTH_STEP, 0xFFFFFFFF)
+    scenario.read(start, REG_DEPTH_STEP, 0xFFFF)
+    scenario.write(start, REG_ID, 0xFFFFFFFF)
+    scenario.read(start, REG_ID, 0x46440000 | LANES)
+    scenario.write(start, REG_WINDOW + 4 * 63, 0xFFFFFFFF)
+    scenario.read(start, REG_WINDOW + 4 * 63, 0x0)
+    for address in (0x001, 0x002, 0x00B, 0x010, 0x014, 0x0FC, 0x101, 0x200, 0x204, 0x7FC, 0xFFC):
+        scenario.write(start, address, 0xA5A5A5A5, error=True)
+        scenario.read(start, address, 0x0, mask=0x0, error=True)
+    scenario.read(start, REG_FNUM, 0xFF)
+    scenario.read(start, REG_DEPTH_STEP, 0xFFFF)
+    scenario.read(start, REG_STATUS, 0x0)
+    scenario.write(start, REG_FNUM, 0x20)
+    scenario.write(start, REG_DEPTH_STEP, 0xC000)
+    scenario.write(start, REG_WINDOW + 4 * 0, 0x7FF)
+    scenario.write(start, REG_WINDOW + 4 * 5, 0xABC)
+    done = scenario.apb_schedule_end()
+    scenario.actions[done + 1] = [ACTION_DROP_LANE]
+    scenario.read(done + 4, REG_STATUS, 0x2, mask=0xFFFF0003)
+    scenario.write(done + 4, REG_STATUS, 0x2)
+    scenario.read(done + 4, REG_STATUS, 0x0, mask=0xFFFF0003)
+    sweep = scenario.apb_schedule_end() + 1
+    scenario.actions[sweep] = [ACTION_STATUS_SWEEP]
+    scenario.samples = FIRST_LINE + 200 + 4
+    return scenario
+
+
+def run_line_edges():
+    scenario = Scenario("line_edges", samples=FIRST_LINE + 180)
+    scenario.program(0, 0x10, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
+    first = FIRST_LINE
+    lines = [scenario.add_line(first, 45, [420, 422, 424, 426], angle=6.0),
+             scenario.add_line(first + 45, 45, [430, 432, 434, 436], angle=-6.0),
+             scenario.add_line(first + 90, 45, [440, 442, 444, 446], angle=0.0),
+             scenario.add_line(first + 135, 40, [450, 452, 454, 456], angle=9.0)]
+    late = {stream_index(s, 0, p) for s in range(SLICES) for p in range(0, 16, 3)}
+    early = {stream_index(s, 1, p) for s in range(SLICES) for p in range(1, 16, 3)}
+    no_end = {stream_index(s, 2, p) for s in range(SLICES) for p in range(2, 16, 3)}
+    bad_tag = {stream_index(s, 3, p) for s in range(SLICES) for p in range(0, 16, 4)}
+    for line in lines:
+        for stream in range(STREAM_COUNT):
+            length = line.length
+            tag = line.tag
+            end_of_line = True
+            if line.index == 0 and stream in late:
+                length += 25
+            if line.index == 0 and stream in early:
+                length -= 20
+            if line.index == 0 and stream in no_end:
+                # Three or more words, an odd number, so the last one shares a beat with the
+                # next header
+                length -= 12
+                end_of_line = False
+                while True:
+                    codes = line_group_codes(line.tag, *scenario.profile(line, stream, length))
+                    count = len(pack_codes(codes[:-1]))
+                    if count >= 3 and count % 2 == 1:
+                        break
+                    length += 1 if count < 3 else -1
+            if line.index == 1 and stream in bad_tag:
+                tag = (line.tag + 2) & 3
+            scenario.add_profile_groups(line, [stream], length=length, tag=tag,
+                                        end_of_line=end_of_line)
+            if line.index == 0 and stream in no_end:
+                scenario.queues[stream][-1].not_before = line.start + 2
+    # A strobe eight cycles after a regular one, while the visits run and a line start waits
+    scenario.strobes[lines[2].start - 1] = 8
+    return scenario
+
+
+RUNS = {
+    "workload": run_workload,
+    "reset_core": lambda: run_reset("reset_core", RESET_CORE),
+    "reset_apb": lambda: run_reset("reset_apb", RESET_APB),
+    "reset_both": lambda: run_reset("reset_both", RESET_BOTH),
+    "apb_core_reset": run_apb_core_reset,
+    "full_stream": run_full_stream,
+    "long_run": run_long_run,
+    "underrun": run_underrun,
+    "port_rate": run_port_rate,
+    "registers": run_registers,
+    "line_edges": run_line_edges,
+}
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def write_case(path, name, commands):
+    with open(path, "w") as handle:
+        handle.write(f"// Generated by model/gen_cases.py for run {name}; do not edit\n")
+        for value in commands:
+            handle.write(f"{value:040x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests",
+                                                      "cases"))
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+    failed = False
+    for name in arguments.runs:
+        scenario = RUNS[name]()
+        result = scenario.play()
+        write_case(os.path.join(arguments.out, f"{name}.hex"), name, result["commands"])
+        bits = (scenario.group_bits / scenario.group_samples) if scenario.group_samples else 0
+        print(f"{name:16s} samples {scenario.samples:4d}  beats {result['beats']:5d}  "
+              f"underrun visits {result['underruns']:6d}  unsent words {result['leftover']:5d}  "
+              f"bits per sample {bits:.2f}")
+        for error in result["race_errors"][:10]:
+            print(f"  race: {error}")
+        failed |= bool(result["race_errors"])
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
