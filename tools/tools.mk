@@ -15,19 +15,23 @@ EQUIV_TOOL   = eqcheck
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
 
-# LVT first, so that it gives the flops and clock buffers, then RVT. SLVT is
-# left to timing repair in the layout, which counts it against its 25% share.
+# Synthesis chooses between LVT and RVT by delay and leakage. SLVT is left to
+# timing repair in the layout, which counts it against its 25% share.
 CELL_VTS      = LVT RVT
-cell_libs     = $(foreach vt,$(CELL_VTS), \
+cell_libs     = $(foreach vt,$(2), \
                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
 MACRO_LIBS    = $(LIB_DIR)/fakeram_256x64.lib
-SLOW_LIBS     = $(strip $(call cell_libs,SS) $(MACRO_LIBS))
-TYPICAL_LIBS  = $(strip $(call cell_libs,TT) $(MACRO_LIBS))
-FAST_LIBS     = $(strip $(call cell_libs,FF) $(MACRO_LIBS))
+
+# The layout may also use SLVT where timing repair needs it.
+LAYOUT_VTS    = $(CELL_VTS) SLVT
+LAYOUT_LIBS   = $(strip $(call cell_libs,SS,$(LAYOUT_VTS)) $(MACRO_LIBS))
+SLOW_LIBS     = $(strip $(call cell_libs,SS,$(CELL_VTS)) $(MACRO_LIBS))
+TYPICAL_LIBS  = $(strip $(call cell_libs,TT,$(CELL_VTS)) $(MACRO_LIBS))
+FAST_LIBS     = $(strip $(call cell_libs,FF,$(CELL_VTS)) $(MACRO_LIBS))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -44,9 +48,7 @@ synthesize = mkdir -p build/$(1) && \
 # ------------------------------------------------------------------------------
 
 # Each step is flow/LEVEL/STEP.tcl, run from the project's root. It finds its
-# inputs and writes its results in build/LEVEL/pnr by these variables. The
-# layout may use SLVT where timing repair needs it.
-LAYOUT_VTS = $(CELL_VTS) SLVT
+# inputs and writes its results in build/LEVEL/pnr by these variables.
 
 # $(1): level; $(2): step; $(3): further variables; $(4): log name suffix
 layout_step = mkdir -p build/$(1)/pnr && \
@@ -75,7 +77,7 @@ EQUIV_DROP_SCAN = perl -0pe 's{^(module\s+\S+\s*\()(.*?)(\);)}{$$1 . join(",", g
                   s{^(\s*)output(\s+\[[^\]]*\])?\s+scan_out\s*;}{$$1wire$$2 scan_out;}m'
 
 equiv_check = rm -rf build/$(1)/equiv && mkdir -p build/$(1)/equiv/in && \
-              { $(SYNTH_TOOL) ref --top $(1) -I rtl $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+              { $(SYNTH_TOOL) ref --top $(1) -I rtl $(foreach lib,$(LAYOUT_LIBS),--lib $(lib)) --remove-port scan_out \
                   -o build/$(1)/equiv/in/ref.v $(RTL_FILES) > build/$(1)/equiv/ref.log 2>&1 || \
                 { tail -n 20 build/$(1)/equiv/ref.log; exit 1; }; } && \
               $(EQUIV_DROP_SCAN) $(2) > build/$(1)/equiv/in/netlist.v && \
@@ -86,7 +88,7 @@ equiv_check = rm -rf build/$(1)/equiv && mkdir -p build/$(1)/equiv/in && \
                 "  - ['in/netlist.v', 'in/ref.v.boxes']" \
                 "verilog_design1_top: '$(1)'" \
                 "verilog_design2_top: '$(1)'" \
-                "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]" \
+                "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(LAYOUT_LIBS),'$(lib)'))]" \
                 "mode: replace" \
                 "golden_x: free" \
                 "coarse_cells: true" \
