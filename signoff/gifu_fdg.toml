@@ -67,3 +67,13 @@ scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*", "u_apb_bridge.core_up*"]
+reason = "the APB bridge's four-phase request and acknowledge and the core's up flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.hold_*", "u_apb_bridge.core_read_data*", "u_apb_bridge.core_error*"]
+reason = "the held access and the read data and error, stable while the request or acknowledge that enables their capture crosses"
