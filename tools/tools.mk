@@ -50,6 +50,10 @@ synthesize = mkdir -p build/$(1) && \
 # Each step is flow/LEVEL/STEP.tcl, run from the project's root. It finds its
 # inputs and writes its results in build/LEVEL/pnr by these variables.
 
+# Commands that only this router has
+layout_hooks_fdg_slice = PRE_GLOBAL_PLACE_TCL=tools/hooks/reserve_late_change.tcl \
+                         PRE_REPORT_TCL=tools/hooks/release_late_change.tcl
+
 # $(1): level; $(2): step; $(3): further variables; $(4): log name suffix
 layout_step = mkdir -p build/$(1)/pnr && \
               DESIGN_NAME=$(1) \
@@ -60,6 +64,7 @@ layout_step = mkdir -p build/$(1)/pnr && \
               SHIFT_SDC_FILE=constraints/$(1)/shift.sdc \
               ASAP7_USE_VT="$(LAYOUT_VTS)" \
               NUM_CORES=$(THREADS) \
+              $(layout_hooks_$(1)) \
               $(3) \
               $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit \
                 -log build/$(1)/pnr/$(2)$(4).log flow/$(1)/$(2).tcl > /dev/null || \
