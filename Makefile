@@ -59,7 +59,7 @@ $(addprefix place-,$(LEVELS)):     place-%:     build/%/pnr/place.def
 build/%/pnr/floorplan.def: build/%/synth.v flow/%/floorplan.tcl $$(wildcard flow/$$*/settings.tcl) $(FLOW_COMMON) $$(wildcard constraints/$$*/*.sdc)
 	$(call layout_step,$*,floorplan)
 
-build/%/pnr/place.def: build/%/pnr/floorplan.def flow/%/place.tcl
+build/%/pnr/place.def: build/%/pnr/floorplan.def flow/%/place.tcl $(wildcard tools/hooks/*.tcl)
 	$(call layout_step,$*,place)
 
 # Abstract and timing views of the placed slice, one corner a session
