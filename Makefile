@@ -74,6 +74,9 @@ build/fdg_slice/pnr/fdg_slice_%.lib: build/fdg_slice/pnr/place.def flow/fdg_slic
 
 build/fdg_slice/pnr/fdg_slice.lef: build/fdg_slice/pnr/fdg_slice_SS.lib
 
+# The top places the slice by its views
+build/gifu_fdg/pnr/floorplan.def: $(slice_views)
+
 # Layout pictures
 $(addprefix picture-,$(LEVELS)): picture-%: build/%/pnr/place.def
 	QT_QPA_PLATFORM=offscreen DESIGN_NAME=$* ASAP7_USE_VT="$(LAYOUT_VTS)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -119,10 +122,14 @@ tools:
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every level from the checkout, the slice first
-signoff: synth
-	signoff run signoff/fdg_slice.toml -j $(THREADS)
-	signoff run signoff/gifu_fdg.toml -j $(THREADS)
+# Every level from the checkout, the slice first; the top takes the slice's
+# views. A level whose layout stops short fails the checks that need it.
+signoff: synth views-fdg_slice place-gifu_fdg
+	signoff run signoff/fdg_slice.toml -j $(THREADS); \
+	slice=$$?; \
+	signoff run signoff/gifu_fdg.toml -j $(THREADS); \
+	top=$$?; \
+	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/ci build/signoff
