@@ -90,10 +90,9 @@ $(addprefix picture-,$(LEVELS)): picture-%: build/%/pnr/place.def
 $(addprefix equiv-,$(LEVELS)): equiv-%: build/%/pnr/place.def
 	$(call equiv_check,$*,build/$*/pnr/place.v)
 
-# Constraints and taps on the placed design of the slice, and on the
-# synthesized netlist of the top until it is placed
+# Constraints and taps on the placed design of each level
 EARLY_fdg_slice = build/fdg_slice/pnr/place.def
-EARLY_gifu_fdg  = build/gifu_fdg/synth.v
+EARLY_gifu_fdg  = build/gifu_fdg/pnr/place.def
 
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(THREADS)
