@@ -19,6 +19,8 @@ checks=(
     floorplan-check-fdg_slice
     equiv-fdg_slice
     early-fdg_slice
+    place-gifu_fdg
+    floorplan-check-gifu_fdg
     early-gifu_fdg
 )
 
