@@ -57,6 +57,10 @@ ACTION_FIGURES = 4
 # Longest APB access with the idle cycle before it: six apb_pclk periods, in
 # core cycles, against 25 core cycles a sample period
 APB_ACCESS_CYCLES = 60
+
+# From a core reset's strobe to the first APB access after it: 8 cycles, 50 of reset
+# and four APB periods
+RESET_APB_CYCLES = 100
 SAMPLE_CYCLES = 25
 
 # A word is padded to a beat of its own only this many samples before it is due
@@ -70,7 +74,7 @@ REG_WINDOW = 0x100
 
 
 def command(op, sample, arg=0, data=0):
-    return (op << 156) | ((sample & 0xFFFF) << 140) | ((arg & 0xFFF) << 128) | data
+    return (op << 172) | ((sample & 0xFFFF) << 156) | ((arg & 0xFFFFFFF) << 128) | data
 
 
 def dest_of(slice_index, lane, stream):
@@ -200,7 +204,11 @@ class Scenario:
         end = 0
         schedule = []
         for sample, code, address, value, mask, error in self.apb_ops:
-            end = max(sample * SAMPLE_CYCLES, end) + APB_ACCESS_CYCLES
+            # After a core reset the first access waits for its release and four APB edges
+            hold = max([reset * SAMPLE_CYCLES + RESET_APB_CYCLES
+                        for reset, kind in self.resets.items()
+                        if kind & RESET_CORE and reset <= sample], default=0)
+            end = max(sample * SAMPLE_CYCLES, end, hold) + APB_ACCESS_CYCLES
             deadline = -(-end // SAMPLE_CYCLES)
             schedule.append((sample, code, address, value, mask, deadline, error))
         self.apb_end = -(-end // SAMPLE_CYCLES)
@@ -255,7 +263,8 @@ class Scenario:
         # A lane takes two beats in a credit loop, so a lane with much to send starts early
         backlog = {}
         for stream in free:
-            words = sum(1 for word in self.queues[stream] if self._may_send(stream, word, sample, epoch))
+            words = sum(1 for word in self.queues[stream]
+                        if self._may_send(stream, word, sample, epoch))
             backlog[stream // 16] = backlog.get(stream // 16, 0) + (words + 1) // 2
         lane_samples = max(pair_gap, 2 * lane_gap) / 2 / SAMPLE_CYCLES
 
@@ -308,11 +317,12 @@ class Scenario:
             free[chosen] -= 2
             slice_index, lane, pair = chosen // 64, (chosen // 16) % 4, chosen % 16
             self.slice_last[slice_index] = position
-            self.lane_last[chosen // 16] = self.lane_last.get(chosen // 16, [-1000, -1000])[-1:] + [position]
+            lane_history = self.lane_last.get(chosen // 16, [-1000, -1000])
+            self.lane_last[chosen // 16] = lane_history[-1:] + [position]
             self.position = position
             position += 1
             beats.append((dest_of(slice_index, lane, pair), first.value | (second.value << 64),
-                          self.group_marks.get(sample, 0)))
+                          self.group_marks.get(sample, 0), position - sample * SAMPLE_CYCLES))
         return beats
 
     def lane_spacing(self, sample):
@@ -338,7 +348,12 @@ class Scenario:
         for sample, kind in self.resets.items():
             if kind & RESET_CORE:
                 blackout.update((sample, sample + 1))
-                unchecked.update(range(sample, sample + (4 if kind & RESET_ALIGNED else 3)))
+                if (kind >> 8) & 15 == 15:
+                    # The long reset spans 12 sample periods
+                    unchecked.update(range(sample, sample + 16))
+                    blackout.update(range(sample, sample + 14))
+                else:
+                    unchecked.update(range(sample, sample + (4 if kind & RESET_ALIGNED else 3)))
         apb_schedule = self.apb_schedule()
         alternate = set()
         for op in apb_schedule:
@@ -357,7 +372,7 @@ class Scenario:
             # Beats offered in this sample
             beats = []
             for dest, data, group, stream in self.extra_beats.get(sample, []):
-                beats.append((dest, data, group))
+                beats.append((dest, data, group, 0))
                 if stream is not None:
                     for word in stream:
                         if word.value & 0x1F == 0x0F:
@@ -365,8 +380,9 @@ class Scenario:
                                                          word.line), sample)
                         self.sent[stream_index(*split_dest(dest))].append(word)
             beats += self._fabric(sample, epoch, sample in blackout)
-            for dest, data, group in beats:
-                commands.append(command(OP_BEAT, sample, dest | (group << 10), data))
+            for dest, data, group, offset in beats:
+                argument = dest | (group << 10) | (offset << 12)
+                commands.append(command(OP_BEAT, sample, argument, data))
                 early.beat(dest, data)
                 in_flight.append((sample, dest, data))
             beats_total += len(beats)
@@ -554,7 +570,7 @@ def run_reset(name, kind):
 def run_apb_core_reset():
     steps = 14
     spacing = 16
-    scenario = Scenario("apb_core_reset", samples=12 + spacing * steps + 24)
+    scenario = Scenario("apb_core_reset", samples=12 + spacing * steps + 30)
     for step in range(steps):
         scenario.resets[12 + spacing * step] = RESET_CORE | RESET_ALIGNED | (step << 4)
     # A longer reset with accesses inside it
@@ -648,10 +664,13 @@ def run_port_rate():
     spacing_sample = FIRST_LINE + 12
     for sample in range(2, 12):
         scenario.group_marks[sample] = GROUP_INTERLEAVED
-    for stream in range(STREAM_COUNT):
+    # The measured beats go out in list order, lanes in turn
+    measured = burst_streams + spacing_streams
+    order = measured + [stream for stream in range(STREAM_COUNT) if stream not in measured]
+    for stream in order:
         delays, steer = scenario.profile(line, stream)
         words = encode_line_group(line.tag, delays, steer)
-        if stream not in burst_streams and stream not in spacing_streams:
+        if stream not in measured:
             scenario.add_group(line, stream, words)
             continue
         # The first beat of these streams goes in a measured group
@@ -779,7 +798,7 @@ def write_case(path, name, commands):
     with open(path, "w") as handle:
         handle.write(f"// Generated by model/gen_cases.py for run {name}; do not edit\n")
         for value in commands:
-            handle.write(f"{value:040x}\n")
+            handle.write(f"{value:044x}\n")
 
 
 def main():

@@ -210,7 +210,7 @@ module gifu_fdg_tb;
     // Case file
     // ------------------------------------------------------------------------
 
-    logic [159:0] commands [COMMAND_LIMIT];
+    logic [175:0] commands [COMMAND_LIMIT];
     int           command_count;
     int           sample_first [SAMPLE_LIMIT + 1];
     int           total_samples;
@@ -221,15 +221,15 @@ module gifu_fdg_tb;
     string        case_file;
 
     function automatic int op_code(input int index);
-        return int'(commands[index][159:156]);
+        return int'(commands[index][175:172]);
     endfunction
 
     function automatic int op_sample(input int index);
-        return int'(commands[index][155:140]);
+        return int'(commands[index][171:156]);
     endfunction
 
     function automatic int op_argument(input int index);
-        return int'(commands[index][139:128]);
+        return int'(commands[index][155:128]);
     endfunction
 
     function automatic logic [127:0] op_data(input int index);
@@ -449,6 +449,7 @@ module gifu_fdg_tb;
     bit          model_line_pending;
     logic [63:0] model_line_params;
 
+    // Stream and sequencer state, cleared with the sample that the reset cuts
     function automatic void model_reset();
         for (int index = 0; index < STREAM_COUNT; index++) begin
             model_delay[index] = '0;
@@ -462,12 +463,7 @@ module gifu_fdg_tb;
             model_mode[index] = MODE_WAIT;
         end
         for (int candidate = 0; candidate < 2; candidate++) begin
-            config_fnum[candidate] = 0;
-            config_depth[candidate] = 0;
             next_scale[candidate] = 65535;
-            for (int entry = 0; entry < 64; entry++) begin
-                config_window[candidate][entry] = '0;
-            end
         end
         line_sample = 0;
         line_known = 1'b0;
@@ -476,6 +472,17 @@ module gifu_fdg_tb;
             line_centre[lane] = 0;
         end
         model_line_pending = 1'b0;
+    endfunction
+
+    // Registers, cleared when the reset pin falls, since the pairs before it still use them
+    function automatic void config_reset();
+        for (int candidate = 0; candidate < 2; candidate++) begin
+            config_fnum[candidate] = 0;
+            config_depth[candidate] = 0;
+            for (int entry = 0; entry < 64; entry++) begin
+                config_window[candidate][entry] = '0;
+            end
+        end
     endfunction
 
     function automatic void config_write(input int candidate, input logic [11:0] address, input logic [31:0] value);
@@ -510,7 +517,8 @@ module gifu_fdg_tb;
         return (quotient > 65535) ? 65535 : int'(quotient);
     endfunction
 
-    function automatic logic [11:0] channel_weight(input int channel, input int centre, input int scale, input int candidate);
+    // Window entry of a channel, or 64 outside the aperture
+    function automatic int window_index(input int channel, input int centre, input int scale);
         int distance = 4 * channel - centre;
         longint product;
         if (distance < 0) begin
@@ -518,9 +526,13 @@ module gifu_fdg_tb;
         end
         product = longint'(distance) * longint'(scale);
         if (product >= (64'd1 << 18)) begin
-            return '0;
+            return 64;
         end
-        return config_window[candidate][int'(product >> 12) & 63];
+        return int'(product >> 12) & 63;
+    endfunction
+
+    function automatic logic [11:0] window_weight(input int index, input int candidate);
+        return (index == 64) ? 12'd0 : config_window[candidate][index];
     endfunction
 
     // ------------------------------------------------------------------------
@@ -528,12 +540,12 @@ module gifu_fdg_tb;
     // ------------------------------------------------------------------------
 
     logic [12:0] expect_delay  [RING][SLICES][STREAMS][WORDS];
-    logic [11:0] expect_weight [RING][SLICES][STREAMS][WORDS][2];
+    logic [11:0] expect_weight [RING][SLICES][STREAMS][WORDS];
+    logic [6:0]  expect_index  [RING][SLICES][STREAMS][WORDS][2];
     int          ring_sample   [RING];
     longint      ring_strobe   [RING];
     bit          ring_checked  [RING];
     bit          ring_weights  [RING];
-    bit          ring_alternate[RING];
     bit          ring_open     [RING];
     int          ring_count    [RING][SLICES];
 
@@ -579,15 +591,17 @@ module gifu_fdg_tb;
                     for (int side = 0; side < 2; side++) begin
                         channel = (side != 0) ? 255 - 16 * slice_index - pair : 16 * slice_index + pair;
                         for (int candidate = 0; candidate < 2; candidate++) begin
-                            expect_weight[ring][slice_index][pair][2 * lane + side][candidate] =
-                                channel_weight(channel, line_centre[lane], scale[candidate], candidate);
+                            expect_index[ring][slice_index][pair][2 * lane + side][candidate] =
+                                7'(window_index(channel, line_centre[lane], scale[candidate]));
                         end
+                        expect_weight[ring][slice_index][pair][2 * lane + side] =
+                            window_weight(int'(expect_index[ring][slice_index][pair][2 * lane + side][0]), 0);
                     end
                 end
                 for (int word = 0; word < WORDS; word++) begin
                     checksum = (checksum ^ 32'(expect_delay[ring][slice_index][pair][word])) * 32'h01000193;
                     if (with_weights) begin
-                        checksum = (checksum ^ 32'(expect_weight[ring][slice_index][pair][word][0])) * 32'h01000193;
+                        checksum = (checksum ^ 32'(expect_weight[ring][slice_index][pair][word])) * 32'h01000193;
                     end
                 end
             end
@@ -597,7 +611,6 @@ module gifu_fdg_tb;
         ring_strobe[ring] = strobe_cycle;
         ring_checked[ring] = check[32];
         ring_weights[ring] = check[33];
-        ring_alternate[ring] = check[34];
         ring_open[ring] = 1'b1;
         for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
             ring_count[ring][slice_index] = 0;
@@ -616,6 +629,7 @@ module gifu_fdg_tb;
         logic [127:0] data;
         int           sample;
         int           group;
+        longint       earliest;
         bit           late_reported;
     } refill_beat;
 
@@ -676,6 +690,7 @@ module gifu_fdg_tb;
         refill_beat beat;
         int reset_kind = 0;
         int reset_argument = 0;
+        int offset;
 
         current_sample = sample;
 
@@ -697,7 +712,9 @@ module gifu_fdg_tb;
                         beat.dest = 10'(op_argument(index));
                         beat.data = data;
                         beat.sample = sample;
-                        beat.group = op_argument(index) >> 10;
+                        beat.group = (op_argument(index) >> 10) & 3;
+                        offset = (op_argument(index) >> 12) & 31;
+                        beat.earliest = cycle + longint'(offset);
                         beat.late_reported = 1'b0;
                         refill_queue.push_back(beat);
                     end
@@ -769,7 +786,7 @@ module gifu_fdg_tb;
         if ((reset_kind & RESET_CORE) != 0) begin
             last_core_reset_sample = sample;
             model_reset();
-            if ((reset_kind & RESET_ALIGNED) == 0) begin
+            if ((reset_kind & RESET_ALIGNED) == 0 || ((reset_argument >> 8) & 15) == 15) begin
                 reset_requests.push_back(reset_argument);
             end
         end else if ((reset_kind & RESET_APB) != 0) begin
@@ -806,7 +823,7 @@ module gifu_fdg_tb;
             sq_sample <= 1'b0;
         end
 
-        if (refill_queue.size() > 0) begin
+        if (refill_queue.size() > 0 && cycle >= refill_queue[0].earliest) begin
             rf_tvalid <= 1'b1;
             rf_tdata <= refill_queue[0].data;
             rf_tdest <= refill_queue[0].dest;
@@ -837,7 +854,7 @@ module gifu_fdg_tb;
         logic [11:0] weight;
         logic [12:0] wanted_delay;
         logic [11:0] wanted_weight;
-        logic [11:0] other_weight;
+        bit          matched;
 
         if (ring < 0 || !ring_open[ring]) begin
             fail($sformatf("nb_valid[%0d] in cycle %0d outside any sample", slice_index, cycle));
@@ -865,7 +882,8 @@ module gifu_fdg_tb;
         if (slice_index == trace_slice && pair == trace_pair) begin
             $write("trace sample %0d slice %0d pair %0d:", ring_sample[ring], slice_index, pair);
             for (int word = 0; word < WORDS; word++) begin
-                $write(" %0d/%0d", nb_delay[(slice_index * WORDS + word) * 13 +: 13], expect_delay[ring][slice_index][pair][word]);
+                $write(" %0d/%0d w%0d/%0d", nb_delay[(slice_index * WORDS + word) * 13 +: 13], expect_delay[ring][slice_index][pair][word],
+                       nb_weight[(slice_index * WORDS + word) * 12 +: 12], expect_weight[ring][slice_index][pair][word]);
             end
             $display("");
         end
@@ -873,8 +891,7 @@ module gifu_fdg_tb;
             delay = nb_delay[(slice_index * WORDS + word) * 13 +: 13];
             weight = nb_weight[(slice_index * WORDS + word) * 12 +: 12];
             wanted_delay = expect_delay[ring][slice_index][pair][word];
-            wanted_weight = expect_weight[ring][slice_index][pair][word][0];
-            other_weight = expect_weight[ring][slice_index][pair][word][1];
+            wanted_weight = expect_weight[ring][slice_index][pair][word];
             if (delay !== wanted_delay) begin
                 value_failures++;
                 if (value_failures <= failure_limit / 2) begin
@@ -882,7 +899,18 @@ module gifu_fdg_tb;
                                    ring_sample[ring], slice_index, pair, word, delay, wanted_delay));
                 end
             end
-            if (ring_weights[ring] && weight !== wanted_weight && !(ring_alternate[ring] && weight === other_weight)) begin
+
+            // The scale may be before or after an FNUM or DEPTH_STEP write that meets the
+            // sample, and the table read before or after a WINDOW write that meets it
+            matched = 1'b0;
+            for (int scale_candidate = 0; scale_candidate < 2; scale_candidate++) begin
+                for (int window_candidate = 0; window_candidate < 2; window_candidate++) begin
+                    if (weight === window_weight(int'(expect_index[ring][slice_index][pair][word][scale_candidate]), window_candidate)) begin
+                        matched = 1'b1;
+                    end
+                end
+            end
+            if (ring_weights[ring] && !matched) begin
                 value_failures++;
                 if (value_failures <= failure_limit / 2) begin
                     fail($sformatf("sample %0d slice %0d pair %0d word %0d: weight %0d, expected %0d",
@@ -897,6 +925,9 @@ module gifu_fdg_tb;
         line_fire = (sq_line_valid === 1'b1) && (sq_line_ready === 1'b1);
         if (rf_tvalid === 1'b1 && rf_tready !== 1'b1 && refill_queue.size() > 0 && refill_queue[0].group == GROUP_INTERLEAVED) begin
             interleaved_stalls++;
+            if (trace_refill) begin
+                $display("refill stall cycle %0d head %03h", cycle, refill_queue[0].dest);
+            end
         end
 
         if (monitor_on) begin
@@ -958,6 +989,7 @@ module gifu_fdg_tb;
     // ------------------------------------------------------------------------
 
     longint core_fall_cycle = -1;
+    int     core_falls = 0;
     longint core_fall_apb_edge = -1;
     longint core_rise_apb_edge = -1;
     longint apb_fall_edge = -1;
@@ -1036,6 +1068,8 @@ module gifu_fdg_tb;
         bit apb = (kind & RESET_APB) != 0;
         if (core) begin
             core_rst_n = 1'b0;
+            config_reset();
+            core_falls++;
             core_fall_cycle = cycle;
             core_fall_apb_edge = apb_edges;
             refill_queue.delete();
@@ -1341,6 +1375,7 @@ module gifu_fdg_tb;
         beat.data = '0;
         beat.sample = 1 << 20;
         beat.group = 0;
+        beat.earliest = 0;
         beat.late_reported = 1'b0;
         for (int offset = -75; offset <= 105; offset += 15) begin
             if (offset < 0) begin
@@ -1390,6 +1425,7 @@ module gifu_fdg_tb;
         logic [31:0] fnum = 32'h30 + 32'(step);
         longint target = first_strobe + longint'(sample) * SAMPLE_SPAN + 6;
         int id;
+        int falls;
 
         if (((argument >> 8) & 15) == 15) begin
             long_core_reset(sample);
@@ -1403,8 +1439,10 @@ module gifu_fdg_tb;
             fail("aligned core reset: setup accesses too slow");
         end
         wait (cycle >= target - cycles_of((reset_cycle + 0.37) * APB_PERIOD));
+        falls = core_falls;
         access(write, write ? REG_FNUM : REG_ID, ~fnum, read_data, error, aborted, reset_cycle, RESET_CORE, 1'b1);
         id = last_id;
+        wait (core_falls > falls);
         if (aborted) begin
             fail("APB access abandoned at a core reset");
         end else if (!write && !error && read_data !== ID_VALUE) begin
@@ -1472,6 +1510,7 @@ module gifu_fdg_tb;
                         beat.data = '0;
                         beat.sample = sample;
                         beat.group = 0;
+                        beat.earliest = 0;
                         beat.late_reported = 1'b0;
                         refill_queue.push_back(beat);
                     end
@@ -1538,6 +1577,7 @@ module gifu_fdg_tb;
         outcomes[0] = 0;
         outcomes[1] = 0;
         model_reset();
+        config_reset();
         load_case();
         #(0.01ns);
         core_reset_length = (5.0 * APB_PERIOD > 32.0 * core_period) ? 5.0 * APB_PERIOD : 32.0 * core_period;
