@@ -63,6 +63,8 @@ class Stream:
         self.wr_ptr = 0
         self.hdr_valid = False
         self.hdr_slot = 0
+        self.pend_valid = False
+        self.pend_slot = 0
         self.mode = WAIT
         self.slots = [0] * SLOTS
 
@@ -75,10 +77,20 @@ class Stream:
     def write_word(self, word):
         slot = self.wr_ptr & 15
         self.slots[slot] = word
-        if is_header_word(word) and not self.hdr_valid:
-            self.hdr_valid = True
-            self.hdr_slot = slot
+        if is_header_word(word):
+            if not self.hdr_valid:
+                self.hdr_valid = True
+                self.hdr_slot = slot
+            elif not self.pend_valid:
+                self.pend_valid = True
+                self.pend_slot = slot
         self.wr_ptr = (self.wr_ptr + 1) & 31
+
+    def _clear_record(self):
+        """The pending header, if any, becomes the record."""
+        self.hdr_valid = self.pend_valid
+        self.hdr_slot = self.pend_slot
+        self.pend_valid = False
 
     def write_beat(self, words):
         """Write a beat, or drop it when fewer than two slots are free."""
@@ -141,13 +153,13 @@ class Stream:
             if header_tag == tag:
                 self.delay = delay
                 self.steer = steer
-                self.hdr_valid = False
+                self._clear_record()
                 self.run = 0
             elif header_tag == (tag + 1) & 3:
                 self.mode = WAIT
                 return
             else:
-                self.hdr_valid = False
+                self._clear_record()
                 self.mode = SEEK
                 self._advance()
                 return

@@ -300,6 +300,8 @@ module gifu_fdg_tb;
     int          model_write_ptr   [STREAM_COUNT];
     bit          model_record      [STREAM_COUNT];
     int          model_record_slot [STREAM_COUNT];
+    bit          model_pending      [STREAM_COUNT];
+    int          model_pending_slot [STREAM_COUNT];
     int          model_mode        [STREAM_COUNT];
     logic [63:0] model_slots       [STREAM_COUNT][16];
 
@@ -319,6 +321,9 @@ module gifu_fdg_tb;
         if (word[4:0] == 5'b01111 && !model_record[index]) begin
             model_record[index] = 1'b1;
             model_record_slot[index] = slot;
+        end else if (word[4:0] == 5'b01111 && !model_pending[index]) begin
+            model_pending[index] = 1'b1;
+            model_pending_slot[index] = slot;
         end
         model_write_ptr[index] = (model_write_ptr[index] + 1) & 31;
     endfunction
@@ -336,6 +341,13 @@ module gifu_fdg_tb;
         end
         model_write_word(index, data[63:0]);
         model_write_word(index, data[127:64]);
+    endfunction
+
+    // The pending header, if any, becomes the record
+    function automatic void model_clear_record(input int index);
+        model_record[index] = model_pending[index];
+        model_record_slot[index] = model_pending_slot[index];
+        model_pending[index] = 1'b0;
     endfunction
 
     function automatic void model_advance(input int index);
@@ -378,13 +390,13 @@ module gifu_fdg_tb;
                     length = 33;
                     model_delay[index] = 13'(word_bits(word, offset + 7, 13));
                     model_steer[index] = 13'(word_bits(word, offset + 20, 13));
-                    model_record[index] = 1'b0;
+                    model_clear_record(index);
                     model_run[index] = 0;
                 end else if (header_tag == tag + 2'd1) begin
                     model_mode[index] = MODE_WAIT;
                     return;
                 end else begin
-                    model_record[index] = 1'b0;
+                    model_clear_record(index);
                     model_mode[index] = MODE_SEEK;
                     model_advance(index);
                     return;
@@ -460,6 +472,8 @@ module gifu_fdg_tb;
             model_write_ptr[index] = 0;
             model_record[index] = 1'b0;
             model_record_slot[index] = 0;
+            model_pending[index] = 1'b0;
+            model_pending_slot[index] = 0;
             model_mode[index] = MODE_WAIT;
         end
         for (int candidate = 0; candidate < 2; candidate++) begin
