@@ -24,7 +24,7 @@ module gifu_fdg_tb;
     localparam int RING          = 8;
     localparam int REQUEST_LIMIT = 8192;
     localparam int SAMPLE_CYCLES = 25;
-    localparam longint SAMPLE_SPAN = 25;
+    localparam longint SAMPLE_SPAN   = 25;
 
     localparam int OP_BEAT   = 1;
     localparam int OP_LINE   = 2;
@@ -661,17 +661,14 @@ module gifu_fdg_tb;
     int         current_sample = -1;
     longint     extra_strobe = -1;
     int         last_core_reset_sample = -1000;
-    bit         run_done = 1'b0;
 
     longint     group_first [4];
     longint     group_last  [4];
     int         group_count [4];
     longint     group_accepts [4][$];
     int         interleaved_stalls = 0;
-    int         beats_accepted = 0;
     int         steady_beats = 0;
 
-    event       directed_event;
     int         directed_actions [$];
     int         directed_samples [$];
     bit         directed_busy = 1'b0;
@@ -682,7 +679,6 @@ module gifu_fdg_tb;
             $display("refill cycle %0d sample %0d dest %03h (slice %0d lane %0d stream %0d) offered in sample %0d",
                      cycle - 1, current_sample, beat.dest, beat.dest[9:7], beat.dest[6:4], beat.dest[3:0], beat.sample);
         end
-        beats_accepted++;
         if (current_sample >= steady_start) begin
             steady_beats++;
         end
@@ -755,7 +751,6 @@ module gifu_fdg_tb;
                     OP_ACTION: begin
                         directed_actions.push_back(op_argument(index));
                         directed_samples.push_back(sample);
-                        -> directed_event;
                     end
                     default: begin
                     end
@@ -781,7 +776,6 @@ module gifu_fdg_tb;
                 if (op_code(index) == OP_RESET && (op_argument(index) & RESET_ALIGNED) != 0) begin
                     directed_actions.push_back(ACTION_ALIGNED_RESET | (op_argument(index) << 8));
                     directed_samples.push_back(sample + 10);
-                    -> directed_event;
                 end
             end
         end
@@ -1002,7 +996,6 @@ module gifu_fdg_tb;
     // Resets
     // ------------------------------------------------------------------------
 
-    longint core_fall_cycle = -1;
     int     core_falls = 0;
     longint core_fall_apb_edge = -1;
     longint core_rise_apb_edge = -1;
@@ -1017,7 +1010,6 @@ module gifu_fdg_tb;
     // Port checks after the core reset pin falls
     task automatic watch_core_fall();
         longint edges = 0;
-        longint fall = cycle;
         while (core_rst_n === 1'b0) begin
             @(posedge core_clk or posedge core_rst_n);
             if (core_rst_n !== 1'b0) begin
@@ -1084,7 +1076,6 @@ module gifu_fdg_tb;
             core_rst_n = 1'b0;
             config_reset();
             core_falls++;
-            core_fall_cycle = cycle;
             core_fall_apb_edge = apb_edges;
             refill_queue.delete();
             line_pending = 1'b0;
