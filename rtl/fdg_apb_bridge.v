@@ -7,6 +7,7 @@ module fdg_apb_bridge (
     // APB side
     input  wire        apb_clk,
     input  wire        apb_rst_n,
+    input  wire        core_reset_pin_n,
     input  wire        apb_psel,
     /* verilator lint_off UNUSEDSIGNAL */
     input  wire        apb_penable,
@@ -14,9 +15,9 @@ module fdg_apb_bridge (
     input  wire        apb_pwrite,
     input  wire [11:0] apb_paddr,
     input  wire [31:0] apb_pwdata,
-    output reg  [31:0] apb_prdata,
-    output reg         apb_pready,
-    output reg         apb_pslverr,
+    output wire [31:0] apb_prdata,
+    output wire        apb_pready,
+    output wire        apb_pslverr,
 
     // core side
     input  wire        core_clk,
@@ -34,12 +35,14 @@ module fdg_apb_bridge (
     // ------------------------------------------------------------------------
 
     reg        request;
+    reg        response_ready;
+    reg        response_error;
+    reg [31:0] response_data;
     reg        hold_write;
     reg [11:0] hold_address;
     reg [31:0] hold_write_data;
 
     reg        acknowledge;
-    reg        core_up;
     reg [31:0] core_read_data;
     reg        core_error;
 
@@ -53,22 +56,19 @@ module fdg_apb_bridge (
         .q     (acknowledge_apb)
     );
 
-    // Resets to up, so that an access in the first cycle after an APB reset
-    // is not refused. A core that is really down never acknowledges it, and
-    // the access ends with an error two cycles later.
-    fdg_sync #(
-        .RESET_VALUE (1'b1)
-    ) u_core_up_sync (
-        .clk   (apb_clk),
-        .rst_n (apb_rst_n),
-        .d     (core_up),
-        .q     (core_up_apb)
+    // The core reset pin is synchronized here as well, so that the APB side
+    // learns of a core reset two edges after the pin falls, well before the
+    // core's own reset has run its distribution stages.
+    fdg_reset_sync u_core_reset_apb_sync (
+        .clk       (apb_clk),
+        .rst_pin_n (core_reset_pin_n),
+        .rst_n     (core_up_apb)
     );
 
     // Access control
     // An access starts on psel alone, in its setup phase, so penable is not
     // needed.
-    wire access_waiting = apb_psel & !apb_pready & !request;
+    wire access_waiting = apb_psel & !response_ready & !request;
     wire refuse         = access_waiting & !core_up_apb;
     wire start          = access_waiting & core_up_apb & !acknowledge_apb;
     wire finish         = request & (acknowledge_apb | !core_up_apb);
@@ -78,19 +78,25 @@ module fdg_apb_bridge (
     // Handshake and response
     always @(posedge apb_clk) begin
         if (!apb_rst_n) begin
-            request     <= 1'b0;
-            apb_pready  <= 1'b0;
-            apb_pslverr <= 1'b0;
-            apb_prdata  <= 32'd0;
+            request        <= 1'b0;
+            response_ready <= 1'b0;
+            response_error <= 1'b0;
+            response_data  <= 32'd0;
         end else begin
-            request    <= start | (request & !finish);
-            apb_pready <= complete;
+            request        <= start | (request & !finish);
+            response_ready <= complete;
             if (complete) begin
-                apb_pslverr <= failed;
-                apb_prdata  <= failed ? 32'd0 : core_read_data;
+                response_error <= failed;
+                response_data  <= failed ? 32'd0 : core_read_data;
             end
         end
     end
+
+    // The outputs fall with the synchronized reset itself, one edge before
+    // the response registers clear.
+    assign apb_pready  = response_ready & apb_rst_n;
+    assign apb_pslverr = response_error & apb_rst_n;
+    assign apb_prdata  = response_data & {32{apb_rst_n}};
 
     // Held access
     always @(posedge apb_clk) begin
@@ -130,17 +136,12 @@ module fdg_apb_bridge (
         .q     (request_core)
     );
 
-    // Core up and access strobe
-    // After a core reset the core side reports itself up only once the
-    // request is low, so that a request left over from before the reset is
-    // never served.
+    // Access strobe
     always @(posedge core_clk) begin
         if (!reset_n) begin
-            core_up      <= 1'b0;
             access_valid <= 1'b0;
         end else begin
-            core_up      <= core_up | !request_core;
-            access_valid <= request_core & core_up & !acknowledge & !access_valid;
+            access_valid <= request_core & !acknowledge & !access_valid;
         end
     end
 

@@ -10,6 +10,7 @@ module fdg_line_sequencer #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  early_rst_n,
 
     // sequencer port
     input  wire                  sq_sample,
@@ -35,6 +36,7 @@ module fdg_line_sequencer #(
     localparam TAG_LSB      = (LANES > 4) ? CENTRE_WIDTH : 40;
     localparam [13:0] COUNT_LAST = 14'd16383;
     localparam [15:0] SCALE_FULL = 16'hFFFF;
+    localparam [4:0]  SPACING    = 5'd24;
 
     reg reset_n;
 
@@ -49,28 +51,52 @@ module fdg_line_sequencer #(
     reg                    line_held;
     reg                    sample_in;
     reg                    line_start_in;
+    reg [4:0]              strobe_spacing;
     reg [1:0]              tag_in;
     reg [CENTRE_WIDTH-1:0] centre_in;
+
+    // A strobe less than 25 cycles after the last one taken is ignored.
+    wire strobe = sq_sample & (strobe_spacing == 5'd0);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            strobe_spacing <= 5'd0;
+        end else if (strobe) begin
+            strobe_spacing <= SPACING;
+        end else if (strobe_spacing != 5'd0) begin
+            strobe_spacing <= strobe_spacing - 5'd1;
+        end
+    end
 
     // A line start is held from its transfer to the first strobe in a later
     // cycle, and the port takes no other meanwhile.
     wire transfer       = sq_line_valid & sq_line_ready;
-    wire line_held_next = line_held ? !sq_sample : transfer;
+    wire line_held_next = line_held ? !strobe : transfer;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             line_held     <= 1'b0;
-            sq_line_ready <= 1'b0;
             sample_in     <= 1'b0;
             line_start_in <= 1'b0;
         end else begin
             line_held     <= line_held_next;
-            sq_line_ready <= !line_held_next;
-            sample_in     <= sq_sample;
-            line_start_in <= sq_sample & line_held;
+            sample_in     <= strobe;
+            line_start_in <= strobe & line_held;
         end
     end
 
+    // Port ready
+    // The early reset, straight from the synchronizer, takes the port out of
+    // service within four edges of the reset pin falling.
+    always @(posedge clk) begin
+        if (!reset_n || !early_rst_n) begin
+            sq_line_ready <= 1'b0;
+        end else begin
+            sq_line_ready <= !line_held_next;
+        end
+    end
+
+    // Line parameters
     always @(posedge clk) begin
         if (!reset_n) begin
             tag_in    <= 2'd0;

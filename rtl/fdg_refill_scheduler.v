@@ -10,6 +10,7 @@ module fdg_refill_scheduler #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 early_rst_n,
     input  wire                 scan_en,
 
     // refill port
@@ -63,11 +64,20 @@ module fdg_refill_scheduler #(
         if (!reset_n) begin
             head_valid <= 1'b0;
             tail_valid <= 1'b0;
-            rf_tready  <= 1'b0;
         end else begin
             head_valid <= head_valid_next;
             tail_valid <= tail_valid_next;
-            rf_tready  <= !tail_valid_next;
+        end
+    end
+
+    // Port ready
+    // The early reset, two stages ahead of the scheduler's own, takes the
+    // port out of service within four edges of the reset pin falling.
+    always @(posedge clk) begin
+        if (!reset_n || !early_rst_n) begin
+            rf_tready <= 1'b0;
+        end else begin
+            rf_tready <= !tail_valid_next;
         end
     end
 

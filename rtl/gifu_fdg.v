@@ -125,6 +125,7 @@ module gifu_fdg #(
     fdg_apb_bridge u_apb_bridge (
         .apb_clk           (apb_pclk),
         .apb_rst_n         (apb_reset_n),
+        .core_reset_pin_n  (core_rst_n),
         .apb_psel          (apb_psel),
         .apb_penable       (apb_penable),
         .apb_pwrite        (apb_pwrite),
@@ -181,6 +182,7 @@ module gifu_fdg #(
     ) u_refill_scheduler (
         .clk             (core_clk),
         .rst_n           (reset_west_end_n),
+        .early_rst_n     (reset_west_n),
         .scan_en         (scan_en),
         .rf_tdata        (rf_tdata),
         .rf_tdest        (rf_tdest),
@@ -247,6 +249,7 @@ module gifu_fdg #(
     ) u_line_sequencer (
         .clk            (core_clk),
         .rst_n          (reset_centre_n),
+        .early_rst_n    (reset_sync_n),
         .sq_sample      (sq_sample),
         .sq_line_valid  (sq_line_valid),
         .sq_line_ready  (sq_line_ready),
