@@ -183,9 +183,9 @@ class Scenario:
 
     # Other stimulus
 
-    def beat(self, sample, dest, data, group=0, stream=None):
-        """A beat outside the fabric; stream names it when its words count as sent."""
-        self.extra_beats.setdefault(sample, []).append((dest, data, group, stream))
+    def beat(self, sample, dest, data, group=0, words=None):
+        """A beat outside the fabric; words, when given, count as sent to its stream."""
+        self.extra_beats.setdefault(sample, []).append((dest, data, group, words))
 
     def write(self, sample, address, value, error=False):
         self.apb_ops.append([sample, OP_WRITE, address, value, 0, error])
@@ -371,10 +371,10 @@ class Scenario:
 
             # Beats offered in this sample
             beats = []
-            for dest, data, group, stream in self.extra_beats.get(sample, []):
+            for dest, data, group, words in self.extra_beats.get(sample, []):
                 beats.append((dest, data, group, 0))
-                if stream is not None:
-                    for word in stream:
+                if words is not None:
+                    for word in words:
                         if word.value & 0x1F == 0x0F:
                             self.header_sent.setdefault((stream_index(*split_dest(dest)),
                                                          word.line), sample)
@@ -801,21 +801,37 @@ def write_case(path, name, commands):
             handle.write(f"{value:044x}\n")
 
 
+def density():
+    """Encoder bits per sample over whole lines of 1,000 samples, headers and padding in."""
+    for depth in (10.0, 20.0, 30.0, 40.0):
+        scenario = Scenario("density", samples=0)
+        line = scenario.add_line(0, 1000, [508, 510, 512, 514], angle=10.0, depth=depth)
+        scenario.add_profile_groups(line)
+        print(f"start depth {depth:4.0f} mm: "
+              f"{scenario.group_bits / scenario.group_samples:.2f} bits per sample")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the testbench cases")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests",
                                                       "cases"))
+    parser.add_argument("--density", action="store_true",
+                        help="print the encoder's density on long lines instead")
     parser.add_argument("runs", nargs="*", default=list(RUNS))
     arguments = parser.parse_args()
+    if arguments.density:
+        density()
+        return 0
     failed = False
     for name in arguments.runs:
         scenario = RUNS[name]()
         result = scenario.play()
         write_case(os.path.join(arguments.out, f"{name}.hex"), name, result["commands"])
-        bits = (scenario.group_bits / scenario.group_samples) if scenario.group_samples else 0
+        bits = (f"{scenario.group_bits / scenario.group_samples:.2f}"
+                if scenario.group_samples else "-")
         print(f"{name:16s} samples {scenario.samples:4d}  beats {result['beats']:5d}  "
               f"underrun visits {result['underruns']:6d}  unsent words {result['leftover']:5d}  "
-              f"bits per sample {bits:.2f}")
+              f"bits per sample {bits}")
         for error in result["race_errors"][:10]:
             print(f"  race: {error}")
         failed |= bool(result["race_errors"])
