@@ -186,10 +186,11 @@ findings are given in the following table with the same columns.
        still held the record of the line N + 1 header. The new header was
        never recorded, and the stream lost line N + 2.
      - serious
-     - No word of line N + 2 is sent before sample 2 of line N + 1, nor
-       within two samples of the line N + 1 header. A visit that drops words
-       moves the read pointer only to the write pointer as it stood at the
-       grant, so a header written after the grant stays and is recorded.
+     - A second header word written while one is recorded is held as
+       pending and becomes the record when the record clears. A visit that
+       drops words moves the read pointer only to the write pointer as it
+       stood at the grant, so a header written after the grant stays and is
+       recorded.
      - line_edges, underrun
    * - N2
      - A line of exactly N samples never consumes its end-of-line code, so

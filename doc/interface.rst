@@ -273,15 +273,15 @@ The second sample of margin covers the refill path and the visit stalls of
 the B1 refill priority. The fabric
 
 * sends a beat only into two free slots,
-* sends no word of line ``N + 2`` before the strobe of sample 2 of line
-  ``N + 1``, nor before the strobe two samples after the one in which it sent
-  the header of line ``N + 1``,
+* sends no word of line ``N + 2`` before the strobe that starts line
+  ``N + 1``,
 * starts every line group of a stream on a new word with a header, which may
   be either word of a beat.
 
-After a line of fewer than four samples the fabric can send the next line's
-header only when it is already late, so the next line can start with an
-underrun.
+Every line start needs a header beat for each of the 512 streams, which is
+at least 21 sample periods of port time beside the read load. A line shorter
+than about 40 sample periods can therefore leave the next line's headers
+late, and the next line starts with underruns.
 
 A beat that breaks the first rule is dropped as section 8 gives. The delays
 of a stream whose beats break the other rules are undefined until its next

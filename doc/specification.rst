@@ -129,7 +129,7 @@ The port carries 128 bits a cycle, 3,200 bits a sample period, shared by
 512 streams, so a stream may use 6.25 bits per sample period on average.
 Focusing delays move by less than one sample per sample, which at 1/8-sample
 resolution gives deltas of 0 and +-1 on most samples (1 to 3 bits). The
-reference model's encoder reaches 1.4 to 3.0 bits per sample on the test
+reference model's encoder reaches 1.5 to 3.5 bits per sample on the test
 profiles, headers and padding included.
 
 4. Decoding
@@ -151,6 +151,8 @@ Field             Bits    Meaning
 ``wr_ptr``        5       write pointer with wrap bit
 ``hdr_valid``     1       a header word is recorded
 ``hdr_slot``      4       slot of the recorded header word
+``pend_valid``    1       a second header word is pending
+``pend_slot``     4       slot of the pending header word
 ``mode``          2       ``WAIT``, ``ACTIVE`` or ``SEEK``
 ================  ======  ===============================================
 
@@ -214,11 +216,15 @@ none.
 
 When a refill writes a header word (section 3.1) into a stream's buffer
 while no header is recorded, its slot is recorded. A header word written
-while one is recorded is not recorded. The record is cleared when the
-stream consumes the recorded header or drops the word. The memory fabric
-sends no word of line ``N + 2`` before line ``N + 1`` has started (section
-7.3), so a buffer never holds two headers that the stream has not reached,
-and one record suffices.
+while one is recorded is held as pending (4-bit slot and a valid bit), and
+becomes the record when the record clears. A header word written while one
+is recorded and one is pending is neither. The record is cleared when the
+stream consumes the recorded header or drops the word.
+
+The pending header covers the cycles between a line start and the visit
+that consumes the new line's header. The memory fabric may send the next
+line's header in that time (section 7.3), and with one record it would be
+lost together with its line.
 
 A visit that drops words moves the read pointer to the write pointer as it
 stood at the visit's grant, so a word written between the grant and the
@@ -471,9 +477,8 @@ the one in which its first code is due. The fabric
 
 * sends a beat only into two free slots,
 * counts a late word as occupied until the next line start,
-* sends no word of line ``N + 2`` before the strobe of sample 2 of line
-  ``N + 1``, nor before the strobe two samples after the one in which it
-  sent the header of line ``N + 1``.
+* sends no word of line ``N + 2`` before the strobe that starts line
+  ``N + 1``.
 
 A beat that breaks the first rule is dropped as section 4.5 says, and the
 other streams are not disturbed.
