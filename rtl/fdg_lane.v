@@ -392,8 +392,9 @@ module fdg_lane (
     // ========================================================================
 
     // Bits past the end of the word read as ones, like the encoder's padding.
-    wire [75:0] s2_padded = {12'hfff, s2_word};
-    wire [11:0] s2_code   = s2_padded[{1'b0, s2_offset} +: 12];
+    wire [81:0] s2_padded = {18'h3ffff, s2_word};
+    wire [17:0] s2_window = s2_padded[{1'b0, s2_offset} +: 18];
+    wire [11:0] s2_code   = s2_window[11:0];
 
     // A header starts at bit 0, so it is found and its fields read at fixed
     // word bits, beside the extraction rather than behind it.
@@ -405,15 +406,19 @@ module fdg_lane (
     wire        s2_tag_next     = s2_header_tag == line_tag + 2'd1;
     wire        s2_load         = s2_header & s2_tag_current;
 
-    // The word ends after a code of each length when the offset passes 58.
-    wire [5:0] s2_passes;
+    // Word end after a code of each length
+    //
+    // The word ends when the offset passes 58 or an end-of-word code follows
+    // the code. Both are found here for every length, so the decode only
+    // selects one. A header starts at bit 0 and never passes 58.
+    wire [5:0] s2_ends;
 
-    assign s2_passes[0] = s2_offset > 6'd57;
-    assign s2_passes[1] = s2_offset > 6'd55;
-    assign s2_passes[2] = s2_offset > 6'd51;
-    assign s2_passes[3] = s2_offset > 6'd46;
-    assign s2_passes[4] = s2_offset > 6'd25;
-    assign s2_passes[5] = s2_offset > 6'd52;
+    assign s2_ends[0] = (s2_offset > 6'd57) | (&s2_window[6:1]);
+    assign s2_ends[1] = (s2_offset > 6'd55) | (&s2_window[8:3]);
+    assign s2_ends[2] = (s2_offset > 6'd51) | (&s2_window[12:7]);
+    assign s2_ends[3] = (s2_offset > 6'd46) | (&s2_window[17:12]);
+    assign s2_ends[4] = &s2_word[38:33];
+    assign s2_ends[5] = s2_offset > 6'd52;
 
     wire [12:0] s2_delay = stream_delay[s2_index*13 +: 13];
     wire [12:0] s2_steer = stream_steer[s2_index*13 +: 13];
@@ -428,7 +433,7 @@ module fdg_lane (
     reg         s3_run;
     reg  [4:0]  s3_rd_base;
     reg  [4:0]  s3_rd_after;
-    reg  [5:0]  s3_passes;
+    reg  [5:0]  s3_ends;
     reg  [1:0]  s3_mode_hold;
     reg         s3_at_record;
     reg         s3_header_current;
@@ -445,7 +450,7 @@ module fdg_lane (
         s3_run            <= s2_run;
         s3_rd_base        <= s2_rd_base;
         s3_rd_after       <= s2_rd_base + 5'd1;
-        s3_passes         <= s2_passes;
+        s3_ends           <= s2_ends;
         s3_mode_hold      <= s2_mode_hold;
         s3_at_record      <= s2_at_record;
         s3_header_current <= s2_load;
@@ -464,10 +469,10 @@ module fdg_lane (
     wire code_word_end   = s3_code[5:0] == 6'b111111;
     wire code_header     = s3_header_current | s3_header_next | s3_header_other;
 
-    // Delta, code length and end of word
+    // Delta, code length and word end
     reg [12:0] code_delta;
     reg [5:0]  code_length;
-    reg        code_passes;
+    reg        code_ends;
 
     always @(*) begin
         code_delta = 13'd0;
@@ -479,27 +484,27 @@ module fdg_lane (
 
         if (~s3_code[0]) begin
             code_length = 6'd1;
-            code_passes = s3_passes[0];
+            code_ends   = s3_ends[0];
         end else if (code_delta_one) begin
             code_length = 6'd3;
-            code_passes = s3_passes[1];
+            code_ends   = s3_ends[1];
         end else if (code_delta_four) begin
             code_length = 6'd7;
-            code_passes = s3_passes[2];
+            code_ends   = s3_ends[2];
         end else if (code_run) begin
             code_length = 6'd12;
-            code_passes = s3_passes[3];
+            code_ends   = s3_ends[3];
         end else if (code_header) begin
             code_length = 6'd33;
-            code_passes = s3_passes[4];
+            code_ends   = s3_ends[4];
         end else begin
             code_length = 6'd6;
-            code_passes = s3_passes[5];
+            code_ends   = s3_ends[5];
         end
     end
 
     wire [5:0] offset_sum = s3_offset + code_length;
-    wire       word_done  = code_line_end | code_word_end | s3_header_other | code_passes;
+    wire       word_done  = code_line_end | code_word_end | s3_header_other | code_ends;
     wire       word_end   = s3_read & ~s3_header_next & word_done;
 
     // New stream state
