@@ -116,8 +116,8 @@ ones. A header always starts at bit 0, so a word whose bits 4:0 are
 The codes of one stream for one receive line form a line group. A group
 starts on a new word with a header and ends with an end-of-line code. The
 header's tag is the line's tag, as given with the line start (section 6.2).
-The tag advances by 1 modulo 4 at every line start. Every sample of the line consumes exactly one code or one
-step of a run. A group for a line of ``N`` samples therefore holds the header
+The tag advances by 1 modulo 4 at every line start. Every sample of the
+line consumes exactly one code or one step of a run. A group for a line of ``N`` samples therefore holds the header
 (sample 0), codes and run steps for samples 1 to ``N - 1``, and the end-of-
 line code, which is consumed in sample ``N`` or later, while the stream
 waits for the next line start.
@@ -188,7 +188,8 @@ of its stream with the resulting delay.
    lane raises its underrun pulse for one cycle. The stream tries again at
    its next visit.
 #. **Read.** In ``ACTIVE`` with ``run = 0`` and a word in the buffer, the
-   visit reads the head word and consumes exactly one code at the offset:
+   visit reads the head word and consumes one code at the offset, with a
+   trailing end-of-word code (section 3.1):
 
    * delta: ``delay = (delay + delta) mod 8192``;
    * run ``R``: ``run = R``, delay kept;
@@ -200,7 +201,8 @@ of its stream with the resulting delay.
    * header with another tag: the word is dropped, the recorded header is
      cleared, and the mode becomes ``SEEK``;
    * end of line: the mode becomes ``WAIT``;
-   * end of word: nothing else.
+   * end of word at bit 0: a delta of 0;
+   * a header prefix at another offset: its first six bits, as a delta of 0.
 
    Then the offset advances and the word ends as section 3.1 says. When the
    word ends the read pointer advances and a slot is freed.
