@@ -17,14 +17,14 @@ module fdg_recip (
     output reg  [15:0] scale_next
 );
 
-    localparam [13:0] COUNT_LAST = 14'd16383;
+    localparam [13:0] COUNT_LAST    = 14'd16383;
+    localparam [16:0] QUOTIENT_FULL = 17'h10000;
 
     // Phases
-    localparam [4:0] PHASE_IDLE    = 5'd0;
-    localparam [4:0] PHASE_PRODUCT = 5'd1;
-    localparam [4:0] PHASE_DIVISOR = 5'd2;
-    localparam [4:0] PHASE_FIRST   = 5'd3;
-    localparam [4:0] PHASE_RESULT  = 5'd20;
+    localparam [4:0] PHASE_IDLE     = 5'd0;
+    localparam [4:0] PHASE_PRODUCT  = 5'd1;
+    localparam [4:0] PHASE_DIVISION = 5'd6;
+    localparam [4:0] PHASE_LAST     = 5'd22;
 
     reg reset_n;
 
@@ -33,14 +33,14 @@ module fdg_recip (
     end
 
     reg [4:0]  phase;
-    reg [13:0] count_operand;
-    reg [7:0]  fnum_operand;
+    reg [14:0] count_digits;
     reg [15:0] depth_operand;
-    reg [22:0] product_low;
-    reg [22:0] product_high;
     reg [29:0] divisor;
-    reg [29:0] remainder;
+    reg [31:0] remainder;
     reg [16:0] quotient;
+
+    wire multiply = phase >= PHASE_PRODUCT && phase < PHASE_DIVISION;
+    wire divide   = phase >= PHASE_DIVISION;
 
     // Phase sequence
     always @(posedge clk) begin
@@ -48,67 +48,56 @@ module fdg_recip (
             phase <= PHASE_IDLE;
         end else if (start) begin
             phase <= PHASE_PRODUCT;
-        end else if (phase == PHASE_RESULT) begin
+        end else if (phase == PHASE_LAST) begin
             phase <= PHASE_IDLE;
         end else if (phase != PHASE_IDLE) begin
             phase <= phase + 5'd1;
         end
     end
 
-    // Operands at the strobe
+    // Divisor, count times depth step, three count bits a cycle from the top
     always @(posedge clk) begin
         if (!reset_n) begin
-            count_operand <= 14'd0;
-            fnum_operand  <= 8'd0;
+            count_digits  <= 15'd0;
             depth_operand <= 16'd0;
+            divisor       <= 30'd0;
         end else if (start) begin
-            count_operand <= (sample_count == COUNT_LAST) ? COUNT_LAST : sample_count + 14'd1;
-            fnum_operand  <= fnum;
+            count_digits  <= {1'b0, (sample_count == COUNT_LAST) ? COUNT_LAST : sample_count + 14'd1};
             depth_operand <= depth_step;
-        end
-    end
-
-    // Divisor, count times depth step in two halves
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            product_low  <= 23'd0;
-            product_high <= 23'd0;
-        end else if (phase == PHASE_PRODUCT) begin
-            product_low  <= count_operand[6:0] * depth_operand;
-            product_high <= count_operand[13:7] * depth_operand;
+            divisor       <= 30'd0;
+        end else if (multiply) begin
+            count_digits  <= {count_digits[11:0], 3'd0};
+            divisor       <= {divisor[26:0], 3'd0} + count_digits[14:12] * depth_operand;
         end
     end
 
     // Long division of fnum x 2^29, one quotient bit a cycle
     // The dividend's low 17 bits are zero, so the remainder starts at
-    // fnum x 2^12 and shifts in zeros. Quotient bit 16 set means a quotient
-    // of 65536 or more, which saturates; a zero divisor sets it as well.
-    wire [30:0] shifted = {remainder, 1'b0};
-    wire        fits    = shifted >= {1'b0, divisor};
-    wire [29:0] reduced = shifted[29:0] - divisor;
+    // fnum x 2^12 and shifts in zeros. The division does not restore: a
+    // negative remainder adds the divisor back at the next step instead, so
+    // each step is one add or subtract chosen by a register. Quotient bit 16
+    // set means a quotient of 65536 or more, which saturates; a zero divisor
+    // sets it as well.
+    wire [31:0] doubled = {remainder[30:0], 1'b0};
+    wire [31:0] trial   = remainder[31] ? doubled + {2'b00, divisor} : doubled - {2'b00, divisor};
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            divisor   <= 30'd0;
-            remainder <= 30'd0;
-            quotient  <= 17'd0;
-        end else if (phase == PHASE_DIVISOR) begin
-            divisor   <= {7'd0, product_low} + {product_high, 7'd0};
-            remainder <= {10'd0, fnum_operand, 12'd0};
-            quotient  <= 17'd0;
-        end else if (phase >= PHASE_FIRST && phase < PHASE_RESULT) begin
-            remainder <= fits ? reduced : shifted[29:0];
-            quotient  <= {quotient[15:0], fits};
+            remainder <= 32'd0;
+            quotient  <= QUOTIENT_FULL;
+        end else if (start) begin
+            remainder <= {12'd0, fnum, 12'd0};
+        end else if (divide) begin
+            remainder <= trial;
+            quotient  <= {quotient[15:0], !trial[31]};
         end
     end
 
     // Saturated result
-    always @(posedge clk) begin
-        if (!reset_n) begin
-            scale_next <= 16'hFFFF;
-        end else if (phase == PHASE_RESULT) begin
-            scale_next <= quotient[16] ? 16'hFFFF : quotient[15:0];
-        end
+    // The quotient holds from the last step to the next strobe, a cycle
+    // later at the earliest.
+    always @(*) begin
+        scale_next = quotient[16] ? 16'hFFFF : quotient[15:0];
     end
 
 endmodule
