@@ -66,12 +66,12 @@ reason = "the chains are stitched by location after global placement; the RTL ti
 scheme = "reset"
 from   = ["core_rst_n", "apb_presetn"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each into the two-flop reset synchronizer of its own domain"
+reason = "asynchronous reset pins into two-flop reset synchronizers, the core pin one in each domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*", "u_apb_bridge.core_up*"]
-reason = "the APB bridge's four-phase request and acknowledge and the core's up flag, each through a two-flop synchronizer"
+from   = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*"]
+reason = "the APB bridge's four-phase request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

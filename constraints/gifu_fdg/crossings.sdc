@@ -12,9 +12,9 @@ set crossing_bound 1000.0
 # Reset pins
 # ------------------------------------------------------------------------------
 
-# Both reset pins are asynchronous and enter only their own reset
-# synchronizer, so the wire to its first stage is bounded and hold is not
-# checked.
+# Both reset pins are asynchronous and enter only reset synchronizers, the
+# core pin one in each domain, so the wire to each first stage is bounded and
+# hold is not checked.
 set reset_pins [get_ports {core_rst_n apb_presetn}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
@@ -30,9 +30,8 @@ set apb_to_core [get_cells {u_apb_bridge.request* u_apb_bridge.hold_*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $apb_to_core -to [get_clocks core]
 set_false_path -hold -from $apb_to_core -to [get_clocks core]
 
-# The acknowledge, the core-up flag, the read data and the error cross back
-# to apb, where the acknowledge's and the flag's synchronizers qualify the
-# held words.
-set core_to_apb [get_cells {u_apb_bridge.acknowledge* u_apb_bridge.core_up* u_apb_bridge.core_read_data* u_apb_bridge.core_error*}]
+# The acknowledge, the read data and the error cross back to apb, where the
+# acknowledge's synchronizer qualifies the held words.
+set core_to_apb [get_cells {u_apb_bridge.acknowledge* u_apb_bridge.core_read_data* u_apb_bridge.core_error*}]
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_to_apb -to [get_clocks apb]
 set_false_path -hold -from $core_to_apb -to [get_clocks apb]
