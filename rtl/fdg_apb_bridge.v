@@ -57,8 +57,8 @@ module fdg_apb_bridge (
     );
 
     // The core reset pin is synchronized here as well, so that the APB side
-    // learns of a core reset two edges after the pin falls, well before the
-    // core's own reset has run its distribution stages.
+    // sees a core reset two edges after the pin falls and ends or refuses
+    // its accesses while the core is held in reset.
     fdg_reset_sync u_core_reset_apb_sync (
         .clk       (apb_clk),
         .rst_pin_n (core_reset_pin_n),

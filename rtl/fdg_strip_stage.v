@@ -28,7 +28,7 @@ module fdg_strip_stage #(
     output reg  [2:0]                 beat_out_lane,
     output reg  [3:0]                 beat_out_stream,
     output reg  [127:0]               beat_out_data,
-    output wire                       fill_valid,
+    output reg                        fill_valid,
 
     // credits and status, east to west
     input  wire [8*LANES-1:0]         credit_in,
@@ -57,30 +57,25 @@ module fdg_strip_stage #(
     // Beat stage
     // ------------------------------------------------------------------------
 
-    // A beat stops at the stage of its own slice.
-    wire load;
+    // A beat arrives here only for this slice or one further east. It goes
+    // to the slice or on to the next stage, and both take the same payload
+    // registers.
     wire payload_clk;
-
-    generate
-        if (INDEX == 0) begin : gen_first
-            assign load = beat_in_valid;
-        end else begin : gen_later
-            assign load = beat_in_valid & (beat_in_slice >= SLICE);
-        end
-    endgenerate
 
     fdg_clock_gate u_payload_gate (
         .clk         (clk),
-        .enable      (load | !slice_rst_n),
+        .enable      (beat_in_valid | !slice_rst_n),
         .test_enable (scan_en),
         .gated_clk   (payload_clk)
     );
 
     always @(posedge clk) begin
         if (!slice_rst_n) begin
+            fill_valid     <= 1'b0;
             beat_out_valid <= 1'b0;
         end else begin
-            beat_out_valid <= load;
+            fill_valid     <= beat_in_valid & (beat_in_slice == SLICE);
+            beat_out_valid <= beat_in_valid & (beat_in_slice != SLICE);
         end
     end
 
@@ -97,8 +92,6 @@ module fdg_strip_stage #(
             beat_out_data   <= beat_in_data;
         end
     end
-
-    assign fill_valid = beat_out_valid & (beat_out_slice == SLICE);
 
     // ------------------------------------------------------------------------
     // Credit and status stage

@@ -71,7 +71,9 @@ module gifu_fdg #(
 
     // The synchronizer sits at the centre beside the reset pin. Every branch
     // has two registers after it, and every unit and slice registers its
-    // reset once more, so that the whole block leaves reset on one edge.
+    // reset once more, so that the whole block leaves reset on one edge. The
+    // ready of the refill and sequencer ports also takes an earlier tap, so
+    // that the ports close within four edges of the pin falling.
     wire reset_sync_n;
 
     reg  reset_west_n;
