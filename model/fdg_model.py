@@ -178,6 +178,15 @@ class Stream:
     def outputs(self):
         return self.delay, (self.delay + self.steer) & DELAY_MASK
 
+    def state(self):
+        """Fields that decide later visits; a slot without its valid bit is left out."""
+        fields = dict(vars(self))
+        if not self.hdr_valid:
+            fields["hdr_slot"] = None
+        if not self.pend_valid:
+            fields["pend_slot"] = None
+        return fields
+
 
 # ----------------------------------------------------------------------------
 # Block

@@ -39,6 +39,9 @@ RESET_APB = 2
 RESET_BOTH = 3
 RESET_ALIGNED = 4
 
+# Beat argument flag: the beat lands in the model before the visits of its own sample
+BEAT_RUSHED = 1 << 17
+
 CHECK_OUTPUTS = 1 << 32
 CHECK_WEIGHTS = 1 << 33
 CHECK_ALTERNATE = 1 << 34
@@ -111,6 +114,16 @@ class Line:
         return line_params(self.centres, self.tag)
 
 
+def land(block, dest, data):
+    """Write a beat into a model; 1 when it leaves a header pending."""
+    if split_dest(dest)[1] >= LANES:
+        return 0
+    stream = block.streams[stream_index(*split_dest(dest))]
+    held = stream.pend_valid
+    block.beat(dest, data)
+    return int(stream.pend_valid and not held)
+
+
 class Word:
     """One code word on its way through the fabric."""
 
@@ -119,6 +132,7 @@ class Word:
         self.line = line
         self.due = due
         self.not_before = not_before
+        self.rush = 0
         self.late = False
         self.freed = None
 
@@ -225,18 +239,15 @@ class Scenario:
             return self.lines[index].start
         return None
 
-    def _may_send(self, stream, word, sample, epoch):
-        """Rule on the lines of a beat, with the header record of the line before."""
+    def _may_send(self, word, sample, epoch):
+        """No word of a line before the strobe that starts the line before it."""
         if word.not_before > sample:
             return False
         previous = word.line - 1
         if previous < epoch:
             return True
         start = self._line_start(previous)
-        if start is None or sample < start + 2:
-            return False
-        header = self.header_sent.get((stream, previous))
-        return header is None or sample >= header + 2
+        return start is not None and sample >= start
 
     def _free_slots(self, stream, sample):
         occupied = 0
@@ -264,9 +275,16 @@ class Scenario:
         backlog = {}
         for stream in free:
             words = sum(1 for word in self.queues[stream]
-                        if self._may_send(stream, word, sample, epoch))
+                        if self._may_send(word, sample, epoch))
             backlog[stream // 16] = backlog.get(stream // 16, 0) + (words + 1) // 2
         lane_samples = max(pair_gap, 2 * lane_gap) / 2 / SAMPLE_CYCLES
+
+        def rushed_in(stream, when):
+            return any(word.rush and word.not_before == when
+                       for word in self.queues[stream][:2])
+
+        def rank(stream):
+            return min(word.rush for word in self.queues[stream][:2] if word.rush)
 
         def urgency(stream):
             head = self.queues[stream][0]
@@ -274,26 +292,36 @@ class Scenario:
             return (due - backlog.get(stream // 16, 0) * lane_samples, -free[stream],
                     (stream + rotation) % STREAM_COUNT)
 
+        # Rushed beats go first by rank, the eastern slices first within a rank since their
+        # beats travel longest. Their lanes take nothing in the sample before, so that both
+        # credits of the lane are free for them.
+        waiting = {stream for stream in free if rushed_in(stream, sample)}
+        reserved = {stream // 16 for stream in free if rushed_in(stream, sample + 1)}
         order = sorted(free, key=urgency)
         limit = SAMPLE_CYCLES if lane_gap else self.per_sample
         position = max(self.position + 1, sample * SAMPLE_CYCLES)
         while position < (sample + 1) * SAMPLE_CYCLES and len(beats) < limit:
             chosen = None
-            for stream in order:
+            candidates = order
+            if waiting:
+                candidates = sorted(waiting, key=lambda stream: (rank(stream), -stream))
+            for stream in candidates:
                 queue = self.queues[stream]
                 if not queue or free[stream] < 2:
                     continue
                 slice_index, lane = stream // 64, stream // 16
+                if lane in reserved and stream not in waiting:
+                    continue
                 if position - self.slice_last.get(slice_index, -100) < 7:
                     continue
                 history = self.lane_last.get(lane, [-1000, -1000])
                 if position - history[-1] < lane_gap or position - history[-2] < pair_gap:
                     continue
-                if not self._may_send(stream, queue[0], sample, epoch):
+                if not self._may_send(queue[0], sample, epoch):
                     continue
                 # The last word of a group waits for the next header unless it is due soon;
                 # a word inside a group always waits for its partner
-                if len(queue) > 1 and not self._may_send(stream, queue[1], sample, epoch):
+                if len(queue) > 1 and not self._may_send(queue[1], sample, epoch):
                     if queue[1].line == queue[0].line:
                         continue
                     if queue[0].due is not None and queue[0].due - sample > PAD_MARGIN:
@@ -303,17 +331,21 @@ class Scenario:
             if chosen is None:
                 position += 1
                 continue
+            waiting.discard(chosen)
             queue = self.queues[chosen]
             first = queue.pop(0)
-            if queue and self._may_send(chosen, queue[0], sample, epoch):
+            if queue and self._may_send(queue[0], sample, epoch):
                 second = queue.pop(0)
             else:
                 second = Word(PAD_WORD, first.line)
             for word in (first, second):
                 word.late = word.due is not None and sample >= word.due - 1
-                if word.value & 0x1F == 0x0F:
-                    self.header_sent.setdefault((chosen, word.line), sample)
                 self.sent[chosen].append(word)
+            rushed = first.rush or second.rush
+            for word in (first, second):
+                if word.rush and sample != word.not_before:
+                    self.rush_errors.append(f"sample {sample} stream {chosen}: rushed word of "
+                                            f"line {word.line} sent after {word.not_before}")
             free[chosen] -= 2
             slice_index, lane, pair = chosen // 64, (chosen // 16) % 4, chosen % 16
             self.slice_last[slice_index] = position
@@ -322,7 +354,8 @@ class Scenario:
             self.position = position
             position += 1
             beats.append((dest_of(slice_index, lane, pair), first.value | (second.value << 64),
-                          self.group_marks.get(sample, 0), position - sample * SAMPLE_CYCLES))
+                          self.group_marks.get(sample, 0), position - sample * SAMPLE_CYCLES,
+                          rushed))
         return beats
 
     def lane_spacing(self, sample):
@@ -334,10 +367,17 @@ class Scenario:
     # Play
 
     def play(self):
+        # The main model lands a rushed beat before the visits of the sample that offers it
+        # and any other beat apply_delay samples later. The bounds land every beat at once
+        # and, with rushed beats, every beat late.
         main = Block()
         early = Block()
+        late = Block() if any(word.rush for queue in self.queues for word in queue) else None
+        bounds = [model for model in (early, late) if model is not None]
+        models = [main] + bounds
         self.sent = [[] for _ in range(STREAM_COUNT)]
-        self.header_sent = {}
+        self.rush_errors = []
+        pending_headers = 0
         consumed = [0] * STREAM_COUNT
         in_flight = []
         commands = []
@@ -372,33 +412,33 @@ class Scenario:
             # Beats offered in this sample
             beats = []
             for dest, data, group, words in self.extra_beats.get(sample, []):
-                beats.append((dest, data, group, 0))
+                beats.append((dest, data, group, 0, False))
                 if words is not None:
                     for word in words:
-                        if word.value & 0x1F == 0x0F:
-                            self.header_sent.setdefault((stream_index(*split_dest(dest)),
-                                                         word.line), sample)
                         self.sent[stream_index(*split_dest(dest))].append(word)
             beats += self._fabric(sample, epoch, sample in blackout)
-            for dest, data, group, offset in beats:
-                argument = dest | (group << 10) | (offset << 12)
+            for dest, data, group, offset, rushed in beats:
+                argument = dest | (group << 10) | (offset << 12) | (BEAT_RUSHED if rushed else 0)
                 commands.append(command(OP_BEAT, sample, argument, data))
                 early.beat(dest, data)
-                in_flight.append((sample, dest, data))
+                in_flight.append((sample, dest, data, rushed))
             beats_total += len(beats)
 
             # Beats that have landed by the visits of this sample
-            for _, dest, data in [beat for beat in in_flight
-                                  if beat[0] <= sample - self.apply_delay]:
-                main.beat(dest, data)
+            for offered, dest, data, rushed in in_flight:
+                landed = offered <= sample - self.apply_delay
+                if offered == sample and rushed or landed and not rushed:
+                    pending_headers += land(main, dest, data)
+                if landed and late is not None:
+                    late.beat(dest, data)
             in_flight = [beat for beat in in_flight if beat[0] > sample - self.apply_delay]
 
             # Line start, register accesses and directed actions
             line = line_at.get(sample)
             if line is not None:
                 commands.append(command(OP_LINE, sample, 0, line.params()))
-                main.line_transfer(line.params())
-                early.line_transfer(line.params())
+                for model in models:
+                    model.line_transfer(line.params())
                 blind = False
             for start, code, address, value, mask, deadline, error in apb_schedule:
                 if start != sample:
@@ -406,27 +446,29 @@ class Scenario:
                 flags = (int(error) << 80) | (deadline << 64) | ((mask & 0xFFFFFFFF) << 32)
                 commands.append(command(code, sample, address, flags | (value & 0xFFFFFFFF)))
                 if code == OP_WRITE and not error:
-                    main.write_register(address, value)
-                    early.write_register(address, value)
+                    for model in models:
+                        model.write_register(address, value)
             if sample in self.strobes:
                 commands.append(command(OP_STROBE, sample, 0, self.strobes[sample]))
             for action in self.actions.get(sample, []):
                 commands.append(command(OP_ACTION, sample, action, 0))
 
-            # Visits, and the same visits with every beat landed at once
+            # Visits, and the same visits with the beats landed at the bounds
             result = main.strobe()
-            early.strobe()
-            busy = {stream_index(*split_dest(dest)) for _, dest, _ in in_flight
+            for bound in bounds:
+                bound.strobe()
+            busy = {stream_index(*split_dest(dest)) for _, dest, _, _ in in_flight
                     if split_dest(dest)[1] < LANES}
             for index in range(STREAM_COUNT):
                 mine = main.streams[index]
-                other = early.streams[index]
-                if mine.outputs() != other.outputs():
-                    race_errors.append(f"sample {sample} stream {index}: outputs depend on "
-                                       f"refill latency")
-                elif index not in busy and vars(mine) != vars(other):
-                    race_errors.append(f"sample {sample} stream {index}: state depends on "
-                                       f"refill latency")
+                for bound in bounds:
+                    other = bound.streams[index]
+                    if mine.outputs() != other.outputs():
+                        race_errors.append(f"sample {sample} stream {index}: outputs depend "
+                                           f"on refill latency")
+                    elif index not in busy and mine.state() != other.state():
+                        race_errors.append(f"sample {sample} stream {index}: state depends "
+                                           f"on refill latency")
             for event in result["events"]:
                 index = event["index"]
                 for position in range(consumed[index], consumed[index] + event["freed"]):
@@ -448,8 +490,8 @@ class Scenario:
 
             # A core reset clears the model after this sample's visits
             if kind & RESET_CORE:
-                main.reset_core()
-                early.reset_core()
+                for model in models:
+                    model.reset_core()
                 in_flight = []
                 self.sent = [[] for _ in range(STREAM_COUNT)]
                 consumed = [0] * STREAM_COUNT
@@ -464,8 +506,9 @@ class Scenario:
         commands.insert(0, command(OP_HEADER, 0, 0, header))
         commands.append(command(OP_END, self.samples))
         leftover = sum(len(queue) for queue in self.queues)
-        return {"commands": commands, "race_errors": race_errors, "underruns": underruns,
-                "beats": beats_total, "leftover": leftover}
+        return {"commands": commands, "race_errors": self.rush_errors + race_errors,
+                "underruns": underruns, "beats": beats_total, "leftover": leftover,
+                "pending": pending_headers}
 
 
 # ----------------------------------------------------------------------------
@@ -772,6 +815,27 @@ def run_line_edges():
                 scenario.queues[stream][-1].not_before = line.start + 2
     # A strobe eight cycles after a regular one, while the visits run and a line start waits
     scenario.strobes[lines[2].start - 1] = 8
+
+    # Line 3 headers sent right behind the strobe that starts line 2. In one lane of each
+    # slice the first twelve pairs skip line 2 and seek at its start without reading, so the
+    # bank is free to write the header ahead of the later visits, while the line 2 header is
+    # still recorded, and it waits as pending. These beats go first (rank 1), then those to
+    # lanes whose visits all read.
+    rushed = {}
+    for slice_index in range(SLICES):
+        busy_lane = slice_index % 4
+        open_lane = (slice_index + 1) % 4
+        rushed[stream_index(slice_index, open_lane, 12 + slice_index % 4)] = 1
+        rushed[stream_index(slice_index, busy_lane, 15 - slice_index % 3)] = 2
+        if slice_index < 4:
+            rushed[stream_index(slice_index, open_lane, 12 + (slice_index + 2) % 4)] = 3
+        for pair in range(12):
+            queue = scenario.queues[stream_index(slice_index, open_lane, pair)]
+            queue[:] = [word for word in queue if word.line != 2]
+    for stream, rank in rushed.items():
+        header = next(word for word in scenario.queues[stream] if word.line == 3)
+        header.rush = rank
+        header.not_before = lines[2].start
     return scenario
 
 
@@ -831,7 +895,7 @@ def main():
                 if scenario.group_samples else "-")
         print(f"{name:16s} samples {scenario.samples:4d}  beats {result['beats']:5d}  "
               f"underrun visits {result['underruns']:6d}  unsent words {result['leftover']:5d}  "
-              f"bits per sample {bits}")
+              f"pending headers {result['pending']:3d}  bits per sample {bits}")
         for error in result["race_errors"][:10]:
             print(f"  race: {error}")
         failed |= bool(result["race_errors"])

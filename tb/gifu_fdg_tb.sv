@@ -47,6 +47,8 @@ module gifu_fdg_tb;
     localparam int ACTION_FIGURES         = 4;
     localparam int ACTION_ALIGNED_RESET   = 5;
 
+    localparam int BEAT_RUSHED = 1 << 17;
+
     localparam int GROUP_INTERLEAVED = 1;
     localparam int GROUP_BURST       = 2;
     localparam int GROUP_SPACING     = 3;
@@ -781,9 +783,19 @@ module gifu_fdg_tb;
         end
 
         // Beats that have landed by this sample's visits
+        //
+        // A rushed beat lands in the model before the visits of its own sample. The device
+        // may write it after some of them, and its pending header gives the same outputs.
         if (sample - apply_delay >= 0 && sample - apply_delay > last_core_reset_sample) begin
             for (int index = sample_first[sample - apply_delay]; index < sample_first[sample - apply_delay + 1]; index++) begin
-                if (op_code(index) == OP_BEAT) begin
+                if (op_code(index) == OP_BEAT && (op_argument(index) & BEAT_RUSHED) == 0) begin
+                    model_beat(10'(op_argument(index)), op_data(index));
+                end
+            end
+        end
+        if (sample < total_samples && sample < SAMPLE_LIMIT) begin
+            for (int index = sample_first[sample]; index < sample_first[sample + 1]; index++) begin
+                if (op_code(index) == OP_BEAT && (op_argument(index) & BEAT_RUSHED) != 0) begin
                     model_beat(10'(op_argument(index)), op_data(index));
                 end
             end
