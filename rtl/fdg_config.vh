@@ -5,4 +5,4 @@
 
 // Both levels read the lane count here, since the top instantiates the
 // hardened slice without a parameter override.
-`define FDG_LANES 4
+`define FDG_LANES 5
