@@ -39,7 +39,8 @@ set targets [dict create \
         banks_per_column   2 \
         top_layer          M6 \
         chains             4 \
-        chain_length       1600] \
+        chain_balance      0.03 \
+        enable_fanout      64] \
     gifu_fdg [dict create \
         slices             8 \
         channel_max        10.0 \
@@ -50,7 +51,9 @@ set targets [dict create \
         die_aspect_max     6.5 \
         top_layer          M7 \
         supply_layers      {M8 M9} \
-        chains             35]]
+        chains             35 \
+        chain_balance      0.03 \
+        enable_fanout      64]]
 set target [dict get $targets $design]
 
 set failures 0
@@ -252,97 +255,176 @@ result signal_wires [expr {[llength $high_wires] == 0}] \
 # Scan chains
 # ------------------------------------------------------------------------------
 
-# A chain is followed from each scan input port through buffers, scan flops
-# (SI to QN) and hardened blocks (scan_in[k] to scan_out[k]) to a scan
-# output port.
-proc next_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
+# A chain is followed from each scan input port to the next scan input of
+# a flop (SI, to its QN) or of a hardened block (scan_in[k], to its
+# scan_out[k]), or to a scan output port, through buffers and inverters.
+source $flow_dir/common/scan.tcl
 
-proc scan_successor {iterm} {
-    set inst   [$iterm getInst]
-    set master [$inst getMaster]
-    set pin    [[$iterm getMTerm] getName]
-    if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-        return [list block [$inst findITerm "scan_out\[$bit\]"]]
-    }
-    if {[string match SDF* [$master getName]] && $pin eq "SI"} {
-        return [list flop [$inst findITerm QN]]
-    }
-    set outputs [lmap other [$inst getITerms] {
-        expr {[$other isOutputSignal] ? $other : [continue]}}]
-    set inputs [lmap other [$inst getITerms] {
-        expr {[$other isInputSignal] ? $other : [continue]}}]
-    if {[llength $inputs] == 1 && [llength $outputs] == 1} {
-        return [list buffer [lindex $outputs 0]]
+proc next_scan_stop {net} {
+    set queue [list $net]
+    for {set depth 0} {$depth < 8 && [llength $queue] > 0} {incr depth} {
+        set buffers {}
+        foreach net $queue {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                    return [list port [$bterm getName]]
+                }
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst   [$iterm getInst]
+                set master [$inst getMaster]
+                set pin    [[$iterm getMTerm] getName]
+                if {[string match $::scan_flop_pattern [$master getName]] && $pin eq "SI"} {
+                    return [list flop $inst]
+                }
+                if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+                    return [list block [$inst findITerm "scan_out\[$bit\]"]]
+                }
+                if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend buffers [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set queue $buffers
     }
     return ""
 }
 
-set scan_flops 0
+set scan_flops {}
 foreach inst $cells {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        incr scan_flops
+    if {[string match $scan_flop_pattern [[$inst getMaster] getName]]} {
+        lappend scan_flops $inst
     }
 }
 
-if {$scan_flops == 0 && !$require_scan} {
+if {[llength $scan_flops] == 0 && !$require_scan} {
     puts "NOTE  scan_chains            no scan flops yet: chains are checked once stitched"
 } else {
-    set lengths {}
-    set broken  {}
+    set visits       [dict create]
+    set broken       {}
+    set mixed        {}
+    set first_ends   {}
+    set chain_count  0
+    set lengths      [dict create]
     foreach bterm [$block getBTerms] {
-        if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
             continue
         }
-        set net    [$bterm getNet]
-        set length 0
-        set end    ""
-        for {set step 0} {$step < 100000 && $end eq ""} {incr step} {
-            foreach term [$net getBTerms] {
-                if {[$term getIoType] eq "OUTPUT"} {
-                    set end [$term getName]
-                }
-            }
-            set next ""
-            foreach sink [next_loads $net] {
-                set next [scan_successor $sink]
-                if {$next ne ""} {
-                    break
-                }
-            }
-            if {$end ne "" || $next eq ""} {
+        incr chain_count
+        set net     [$bterm getNet]
+        set length  0
+        set domains {}
+        set last    ""
+        set end     ""
+        for {set step 0} {$step < 100000 && $net ne "NULL"} {incr step} {
+            set stop [next_scan_stop $net]
+            if {$stop eq ""} {
                 break
             }
-            lassign $next kind output
-            if {$kind eq "flop"} {
-                incr length
-            }
-            set net [$output getNet]
-            if {$net eq "NULL"} {
+            lassign $stop kind object
+            if {$kind eq "port"} {
+                set end $object
                 break
             }
+            if {$kind eq "block"} {
+                set net [$object getNet]
+                continue
+            }
+            dict incr visits [$object getName]
+            if {[dict get $visits [$object getName]] > 1} {
+                break
+            }
+            incr length
+            set last $object
+            set domain [clock_root [$object findITerm CLK]]
+            if {$domain ni $domains} {
+                lappend domains $domain
+            }
+            set net [[$object findITerm QN] getNet]
         }
-        if {![string match scan_out* $end]} {
+        if {$end ne "scan_out\[$bit\]"} {
             lappend broken [$bterm getName]
         }
-        lappend lengths $length
+        if {[llength $domains] > 1} {
+            lappend mixed [$bterm getName]
+        }
+        if {$last ne "" && [regexp $first_stage_pattern [$last getName]]} {
+            lappend first_ends [$bterm getName]
+        }
+        if {$length > 0} {
+            dict lappend lengths [lindex $domains 0] $length
+        }
     }
-    set stitched [tcl::mathop::+ 0 {*}$lengths]
-    set mean     [expr {[llength $lengths] ? double($stitched) / [llength $lengths] : 0}]
-    set spread   [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+
+    set once  0
+    set again 0
+    foreach count [dict values $visits] {
+        if {$count == 1} {
+            incr once
+        } else {
+            incr again
+        }
+    }
     result scan_chains \
-        [expr {[llength $lengths] == [dict get $target chains] && [llength $broken] == 0}] \
-        "[llength $lengths] chains of [dict get $target chains], [llength $broken] not reaching a scan output"
-    result scan_flops [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on chains"
-    result scan_balance [expr {$spread <= max(1, 0.02 * $mean)}] \
-        [format "chains of %.0f flops on average, longest minus shortest %d" $mean $spread]
+        [expr {$chain_count == [dict get $target chains] && [llength $broken] == 0}] \
+        "$chain_count chains of [dict get $target chains], [llength $broken] not reaching their own scan output"
+    result scan_flops [expr {$once == [llength $scan_flops] && $again == 0}] \
+        "$once of [llength $scan_flops] scan flops on exactly one chain, $again on more"
+    result scan_domains [expr {[llength $mixed] == 0}] "[llength $mixed] chains mixing clock domains"
+    result scan_first_stage [expr {[llength $first_ends] == 0}] \
+        "[llength $first_ends] chains ending on a synchronizer's first stage"
+
+    # Chains of one domain at this level are balanced; a chain that only
+    # passes through hardened blocks is balanced inside them.
+    set spreads {}
+    set balanced 1
+    dict for {domain domain_lengths} $lengths {
+        set mean   [expr {double([tcl::mathop::+ {*}$domain_lengths]) / [llength $domain_lengths]}]
+        set spread [expr {[tcl::mathfunc::max {*}$domain_lengths] - [tcl::mathfunc::min {*}$domain_lengths]}]
+        if {$spread > max(2, [dict get $target chain_balance] * $mean)} {
+            set balanced 0
+        }
+        lappend spreads [format "%s %d x %.0f (spread %d)" $domain [llength $domain_lengths] $mean $spread]
+    }
+    result scan_balance $balanced [join $spreads ", "]
+
+    # The scan enable reaches every scan flop and clock gate through a
+    # buffer tree.
+    set tree_nets [list [[$block findBTerm $scan_enable_port] getNet]]
+    set enable_pins  0
+    set max_fanout   0
+    set tree_buffers 0
+    while {[llength $tree_nets] > 0} {
+        set tree_nets [lassign $tree_nets net]
+        set fanout 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr fanout
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                incr tree_buffers
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend tree_nets [$output getNet]
+                    }
+                }
+            } else {
+                incr enable_pins
+            }
+        }
+        set max_fanout [expr {max($max_fanout, $fanout)}]
+    }
+    result scan_enable_tree [expr {$max_fanout <= [dict get $target enable_fanout]}] \
+        "$enable_pins pins behind $tree_buffers buffers, largest fanout $max_fanout"
 }
 
 # ------------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/report.tcl
+source $flow_dir/common/scan.tcl
 
 load_stage floorplan
 read_constraints
@@ -31,6 +32,13 @@ set visit_registers [lmap cell [all_registers -cells] {
 run_hook PRE_GLOBAL_PLACE_TCL
 
 global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Each chain runs through its flops in the order of their global places.
+stitch_scan_chains $scan_chains $scan_flop_pattern $first_stage_pattern $scan_band $scan_buffer_master
 
 # ------------------------------------------------------------------------------
 # Repair and legalization
@@ -61,6 +69,7 @@ report_checks -from $visit_registers -path_delay max -format full -fields {fanou
     -digits 1 >> $grant_report
 
 set summary [open $results_dir/reports/place.summary w]
+puts $summary [format "worst_slack_ps      %.1f" [worst_slack -max]]
 puts $summary [format "wns_ps              %.1f" [worst_negative_slack -max]]
 puts $summary [format "tns_ps              %.1f" [total_negative_slack -max]]
 puts $summary [format "grant_slack_ps      %s" [worst_slack_to $grant_ends]]

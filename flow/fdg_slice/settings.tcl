@@ -75,6 +75,25 @@ set m6_strap            {-width 0.288 -spacing 0.096 -pitch 5.12  -offset 2.56}
 set bank_m5_strap       {-width 0.12  -spacing 0.072 -pitch 2.592 -offset 0.6}
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Plain flops and their scan twins of the same drive and Vt
+set scan_enable_port    scan_en
+set plain_flop_pattern  {^DFFHQN(x[123]_ASAP7_75t_[A-Z]+)$}
+set scan_flop_prefix    SDFH
+set scan_flop_pattern   SDFH*
+set first_stage_pattern {\.stage_1\$}
+
+# Chains by clock domain, each with its scan input and output ports
+set scan_chains         {{core_clk {scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}
+                                   {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}}
+
+# Band width of the serpentine that orders each chain, in um
+set scan_band           5.0
+set scan_buffer_master  BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 

@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/floorplan_utils.tcl
+source $flow_dir/common/scan.tcl
 
 read_verilog $netlist
 link_design  $design
@@ -12,6 +13,14 @@ read_constraints
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+# Synthesis gives plain flops only. Their scan twins go in ahead of the
+# outline, so that the core and the fences are sized with their area.
+swap_scan_flops $plain_flop_pattern $scan_flop_prefix $scan_enable_port
 
 # ------------------------------------------------------------------------------
 # Outline from the slice row

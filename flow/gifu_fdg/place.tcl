@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/report.tcl
+source $flow_dir/common/scan.tcl
 
 load_stage floorplan
 read_constraints
@@ -17,6 +18,13 @@ set_dont_use $dont_use_cells
 run_hook PRE_GLOBAL_PLACE_TCL
 
 global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Each chain runs through its flops in the order of their global places.
+stitch_scan_chains $scan_chains $scan_flop_pattern $first_stage_pattern $scan_band $scan_buffer_master
 
 # ------------------------------------------------------------------------------
 # Repair and legalization
@@ -41,6 +49,7 @@ estimate_parasitics -placement
 report_stage place
 
 set summary [open $results_dir/reports/place.summary w]
+puts $summary [format "worst_slack_ps      %.1f" [worst_slack -max]]
 puts $summary [format "wns_ps              %.1f" [worst_negative_slack -max]]
 puts $summary [format "tns_ps              %.1f" [total_negative_slack -max]]
 close $summary

@@ -89,6 +89,25 @@ set v7_cut_pitch        0.078
 set v8_cut_pitch        0.114
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# Plain flops and their scan twins of the same drive and Vt
+set scan_enable_port    scan_en
+set plain_flop_pattern  {^DFFHQN(x[123]_ASAP7_75t_[A-Z]+)$}
+set scan_flop_prefix    SDFH
+set scan_flop_pattern   SDFH*
+set first_stage_pattern {\.stage_1\$}
+
+# Chains by clock domain, each with its scan input and output ports
+set scan_chains         {{core_clk {scan_in[32] scan_out[32]} {scan_in[33] scan_out[33]}}
+                         {apb_pclk {scan_in[34] scan_out[34]}}}
+
+# Band width of the serpentine that orders each chain, in um
+set scan_band           5.0
+set scan_buffer_master  BUFx2_ASAP7_75t_R
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
