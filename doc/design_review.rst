@@ -300,3 +300,43 @@ findings are given in the following table with the same columns.
      - A visit consumes an end-of-word code together with the code before
        it, so the decoder sees 39 bits from the offset.
      - workload
+
+3. Lane-count change
+====================
+
+The lane count was raised from four to five after the first synthesis. The
+change was reviewed against the same budgets, and every figure that rests on
+the lane count was worked again. The result is given in the following table
+with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 36 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - With five lanes the figures that rest on four no longer hold as
+       written: 64 beats a sample period over 32 lanes (R7), 3,648 flops of
+       stream state (N6), 6.25 bits a sample period for each of 512 streams
+       and 21 sample periods of header beats at a line start, chains of
+       about 1,600 flops, and the first outline of 104 um by 128 um with two
+       banks in each column. At the area of the first synthesis, a slice
+       only as high as a column of three banks makes the die about 7.5:1
+       against about 6:1.
+     - minor
+     - Worked again at 40 lanes. With interleaved lanes the credits allow 80
+       beats a sample period against the port's 25. The seven-cycle spacing
+       still gives a slice at most four beats, or eight writes, a sample
+       period, so the B1 stalls stay within the nine cycles without visits.
+       Stream state is 4,560 flops and the landing buffers about 1,320. A
+       stream's share of the port is 5.0 bits against the encoder's 1.5 to
+       3.5, header beats take at least 26 sample periods, and a line shorter
+       than about 64 can leave the next line's headers late. The chains stay
+       four a slice, about 2,430 flops each. The slice outline is drawn
+       again from the first synthesis with an aspect that keeps the die near
+       6:1, and is set at RTL freeze.
+     - workload, port_rate, planned: floorplan check at RTL freeze

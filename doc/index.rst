@@ -12,6 +12,8 @@ GIFU-FDG is the receive focusing-delay and aperture generator of a
 The specification defines its function, floorplan and clocking, the interface
 document gives everything seen at its ports and registers, and the design
 review keeps the faults found in the plan with the tests that cover them.
+The integration notes list the views, clocks, power and provisions that the
+chip needs.
 
 .. toctree::
    :maxdepth: 2
@@ -19,3 +21,4 @@ review keeps the faults found in the plan with the tests that cover them.
    specification
    interface
    design_review
+   integration

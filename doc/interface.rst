@@ -11,8 +11,8 @@ GIFU-FDG Interface
 =========
 
 GIFU-FDG turns compressed delay streams from the memory fabric into one
-focusing delay and one aperture weight for each of 256 channels and four
-receive lines in every 25-cycle sample period. The acquisition sequencer
+focusing delay and one aperture weight for each of 256 channels and
+``LANES`` receive lines in every 25-cycle sample period. The acquisition sequencer
 paces it with a sample strobe and line starts on the south edge, the memory
 fabric refills it through an AXI4-Stream port on the west edge, and an APB3
 port on the west edge holds its configuration and status. The delays and
@@ -28,8 +28,9 @@ input is high, and the rising edge that ends it samples it. A valid/ready
 transfer takes place at a rising edge at which both are high. Reset timing
 counts rising edges from an edge of the reset pin, in the clock named.
 
-This document gives ``LANES = 4``, so ``W = 2 x LANES = 8`` north words for
-each slice. Widths that follow ``LANES`` are written with ``W``.
+This document gives ``LANES = 5``, so ``W = 2 x LANES = 10`` north words for
+each slice. Widths that follow ``LANES`` are written with ``W`` or
+``LANES``, and ``LANES`` may be built from 3 to 6.
 
 2. Ports
 ========
@@ -169,13 +170,14 @@ Bits       Field
 19:10      centre of line 1
 29:20      centre of line 2
 39:30      centre of line 3
-41:40      line tag, which the headers of the line's code groups carry
-63:42      reserved, ignored
+49:40      centre of line 4
+51:50      line tag, which the headers of the line's code groups carry
+63:52      reserved, ignored
 =========  =================================================================
 
-With ``LANES`` above 4 the centres extend upward by 10 bits a line and the
-tag follows the last centre. Centres of lines at or above ``LANES`` are
-ignored.
+The centre of line ``l`` lies at bits ``10l + 9`` to ``10l``. With six lanes
+the tag follows the sixth centre at bits 61:60. With three or four lanes
+the tag stays at bits 41:40, and with three the bits of line 3 are ignored.
 
 A stream tells the next line's header from a stale one by its tag, so the
 tag must advance by 1 modulo 4 at every line start. The first line start
@@ -183,8 +185,9 @@ after a ``core`` reset may carry any tag.
 
 The sample count ``n`` is 0 at the strobe that applies a line start and
 advances by one at every strobe that starts a sample, up to 16,383. The
-aperture of sample ``n`` follows the specification's aperture rule from
-``n``, ``FNUM``, ``DEPTH_STEP`` and the line's centres.
+aperture of sample ``n`` follows the aperture rule of GIFU-FDG
+Specification, section 5, from ``n``, ``FNUM``, ``DEPTH_STEP`` and the
+line's centres.
 
 4. North output
 ===============
@@ -242,7 +245,7 @@ Traffic                         Highest rate
 beats to one slice              one beat in 7 cycles
 beats to one lane               two beats in one credit loop (about 23
                                 cycles for slice 7, fewer for nearer slices)
-beats over all 32 lanes         one beat a cycle
+beats over all 40 lanes         one beat a cycle
 ==============================  ============================================
 
 A beat is in time for a visit of its stream when it has been written to the
@@ -278,10 +281,12 @@ the B1 refill priority. The fabric
 * starts every line group of a stream on a new word with a header, which may
   be either word of a beat.
 
-Every line start needs a header beat for each of the 512 streams, which is
-at least 21 sample periods of port time beside the read load. A line shorter
-than about 40 sample periods can therefore leave the next line's headers
-late, and the next line starts with underruns.
+Every line start needs a header beat for each of the 640 streams, which is
+at least 26 sample periods of port time. Beside a read load of 3 bits a
+stream and sample (15 beats a sample period) the port has about 10 beats a
+sample period to spare, so a line shorter than about 64 sample periods can
+leave the next line's headers late, and the next line starts with
+underruns.
 
 A beat that breaks the first rule is dropped as section 8 gives. The delays
 of a stream whose beats break the other rules are undefined until its next
@@ -339,7 +344,7 @@ following table. Unused bits read as zero, and writes to them have no effect.
 ==============  ================  ======  ==============  ========================================
 Address         Name              Access  Reset           Fields
 ==============  ================  ======  ==============  ========================================
-``0x000``       ``ID``            RO      ``0x46440004``  31:16 block identifier, 15:0 ``LANES``
+``0x000``       ``ID``            RO      ``0x46440005``  31:16 block identifier, 15:0 ``LANES``
 ``0x004``       ``STATUS``        RW1C    0               0 ``DROP_FULL``, 1 ``DROP_LANE``, 31:16 ``SPARE``
 ``0x008``       ``FNUM``          RW      0               7:0 f-number, 4 fraction bits
 ``0x00C``       ``DEPTH_STEP``    RW      0               15:0 depth a sample in element pitches, 16 fraction bits
@@ -541,7 +546,7 @@ Port                       Dir   Width           Function
 ``core_clk``               in    1               core clock
 ``rst_n``                  in    1               synchronous reset, low active
 ``fill_valid``             in    1               a beat for this slice
-``fill_lane``              in    3               lane
+``fill_lane``              in    3               lane, 0 to ``LANES - 1``
 ``fill_stream``            in    4               stream
 ``fill_data``              in    128             two words, ``[63:0]`` first
 ``fill_credit``            out   ``LANES``       one pulse per beat leaving a lane

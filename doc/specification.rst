@@ -3,9 +3,9 @@
 .. GIFU-FDG block specification
 .. ============================================================================
 
-======================================
-GIFU-FDG Focusing-Delay Generator
-======================================
+=======================
+GIFU-FDG Specification
+=======================
 
 1. Design
 =========
@@ -14,7 +14,7 @@ GIFU-FDG generates the receive focusing delay and the aperture weight of
 every channel of a 256-channel ultrasound beamformer. The core clock runs at
 1.0 GHz, 25 times the 40 MS/s ADC sample clock. In each 25-cycle sample
 period the block emits one delay and one weight for each of the 256 channels
-on each of four receive lines (1,024 pairs).
+on each of ``LANES`` receive lines, 1,280 pairs with five lanes.
 
 The block is built in ASAP7. Eight copies of one hardened partition, the
 slice (``fdg_slice``, instances ``u_slice_0`` to ``u_slice_7`` from west to
@@ -24,29 +24,42 @@ register file in a strip along the south edge.
 
 Precomputed delays arrive from the memory fabric as compressed code streams,
 one stream for each folded channel pair and receive line. A slice owns 16
-pairs and ``LANES`` receive lines, so it decodes ``16 x LANES`` streams. Each
-stream drives one channel and its mirror across the array centre.
+pairs and ``LANES`` receive lines, so it decodes ``16 x LANES`` streams in
+``LANES`` decoder lanes, each with a bank of its own. Each stream drives one
+channel and its mirror across the array centre.
 
 The main parameters are given in the following table.
 
-==========================  ==============  ================================
+==========================  ==============  ====================================
 Parameter                   Value           Note
-==========================  ==============  ================================
+==========================  ==============  ====================================
 Core clock ``core``         1.0 GHz         port ``core_clk``
 APB clock ``apb``           100 MHz         port ``apb_pclk``, asynchronous
 Sample period               25 cycles       40 MS/s
 Slices                      8               32 channels each
-``LANES``                   4               decoder lanes and receive lines
+``LANES``                   5               decoder lanes and receive lines
 Streams per lane            16              one per channel pair
-Streams per slice           64              ``16 x LANES``
-Bank                        256 x 64        ``fakeram_256x64``, one per lane
+Streams per slice           80              ``16 x LANES``, 640 in the block
+Banks per slice             5               one per lane, 40 in the block
+Bank                        256 x 64        ``fakeram_256x64``
 Buffer per stream           16 words        circular, 64 bits a word
+Pairs per sample period     160 a slice     ``32 x LANES``, 1,280 in the block
+North words per slice       10              ``W = 2 x LANES``
 Delay                       13 bits         unsigned, 1/8 sample
 Weight                      12 bits         unsigned
-==========================  ==============  ================================
+==========================  ==============  ====================================
 
-``LANES`` may be set from 3 to 6. The number of receive lines and the width
-of the north port follow it.
+``LANES`` may be set from 3 to 6, and the receive lines, the banks and the
+width of the north port follow it. The first synthesis of the slice gave
+17,913 cells with three lanes, 23,244 with four and 28,384 with five,
+against a planned 26,000. Five lanes come nearest, so ``LANES`` is 5. A
+slice then emits 160 pairs a sample period, where 128 are the minimum
+required.
+
+The ports and their budgets, the transfer rules, the memory fabric's rules,
+the registers, the outcome of requests that meet, and the reset rules are
+specified in GIFU-FDG Interface. This document refers to that document by
+section and does not repeat it.
 
 2. Channels, pairs and streams
 ==============================
@@ -115,18 +128,19 @@ ones. A header always starts at bit 0, so a word whose bits 4:0 are
 
 The codes of one stream for one receive line form a line group. A group
 starts on a new word with a header and ends with an end-of-line code. The
-header's tag is the line's tag, as given with the line start (section 6.2).
-The tag advances by 1 modulo 4 at every line start. Every sample of the
-line consumes exactly one code or one step of a run. A group for a line of ``N`` samples therefore holds the header
-(sample 0), codes and run steps for samples 1 to ``N - 1``, and the end-of-
-line code, which is consumed in sample ``N`` or later, while the stream
-waits for the next line start.
+header's tag is the line's tag, which comes with the line start
+(GIFU-FDG Interface, section 3.2). Every sample of the line consumes exactly
+one code or one step of a run. A group for a line of ``N`` samples therefore
+holds the header (sample 0), codes and run steps for samples 1 to ``N - 1``,
+and the end-of-line code, which is consumed in sample ``N`` or later, while
+the stream waits for the next line start.
 
 3.3 Density
 -----------
 
 The port carries 128 bits a cycle, 3,200 bits a sample period, shared by
-512 streams, so a stream may use 6.25 bits per sample period on average.
+``8 x 16 x LANES`` = 640 streams, so a stream may use 5.0 bits per sample
+period on average.
 Focusing delays move by less than one sample per sample, which at 1/8-sample
 resolution gives deltas of 0 and +-1 on most samples (1 to 3 bits). The
 reference model's encoder reaches 1.5 to 3.5 bits per sample on the test
@@ -156,6 +170,8 @@ Field             Bits    Meaning
 ``mode``          2       ``WAIT``, ``ACTIVE`` or ``SEEK``
 ================  ======  ===============================================
 
+A stream holds 57 bits of state, so the 80 streams of a slice hold 4,560.
+
 The fill level is ``wr_ptr - rd_ptr`` (0 to 16) and the free slots are
 ``16 - fill``. The buffer of stream ``p`` lies at bank addresses
 ``16p + slot``.
@@ -169,9 +185,8 @@ reset, so that the synchronous reset reaches its registers.
 
 A sample strobe starts 16 visits in every lane of every slice, on 16
 consecutive cycles. Visit ``p`` handles stream ``p`` of every lane at once.
-A strobe that reaches a slice while its visits are still running is
-ignored. Each visit does exactly one of the following, and emits the pair
-of its stream with the resulting delay.
+Each visit does exactly one of the following, and emits the pair of its
+stream with the resulting delay.
 
 #. **Line start.** The visit is the stream's first in a new line. If a
    header word is recorded, the read pointer moves to it (dropping every
@@ -225,8 +240,8 @@ stream consumes the recorded header or drops the word.
 
 The pending header covers the cycles between a line start and the visit
 that consumes the new line's header. The memory fabric may send the next
-line's header in that time (section 7.3), and with one record it would be
-lost together with its line.
+line's header in that time (GIFU-FDG Interface, section 5.2), and with one
+record it would be lost together with its line.
 
 A visit that drops words moves the read pointer to the write pointer as it
 stood at the visit's grant, so a word written between the grant and the
@@ -252,13 +267,12 @@ and a 2:1 address multiplexer in front of the bank, whose pins capture it.
 4.5 Refill
 ----------
 
-A refill beat holds two words for one stream, ``rf_tdata[63:0]`` first. Each
-lane has a landing buffer of two beats. The beat at its head is written as
-two single words in the lane's free bank cycles. When a beat reaches the head
-and its stream has fewer than two free slots, the whole beat is dropped and
-the slice reports it (``STATUS.DROP_FULL``). A beat is never held for space.
-Each beat that leaves the landing buffer, written or dropped, returns one
-credit to the top.
+Each lane has a landing buffer of two beats. The beat at its head is
+written as two single words in the lane's free bank cycles. A beat whose
+stream has fewer than two free slots when it reaches the head is dropped as
+GIFU-FDG Interface, section 8 gives, and is never held for space, so that a
+full stream cannot stop the lane. Each beat that leaves the landing buffer,
+written or dropped, returns one credit to the top.
 
 4.6 Pipeline
 ------------
@@ -284,19 +298,16 @@ from the grant to the port, is 8 cycles against a limit of 12 with no
 refill contention. A stream's write-back in cycle 3 lands long before its
 next visit, 25 cycles later. The line centres and the aperture scale of a
 sample travel with the sample's first visit, so a sample's visits all use
-that sample's values, whatever the top presents meanwhile.
-
-The first visit's grant falls in the 6th cycle after the cycle in which
-``sq_sample`` is high at the top port, in every slice. The first pair of a
-sample is therefore valid at the north port 14 cycles after the strobe, and
-the 16 pairs follow on consecutive cycles.
+that sample's values, whatever the top presents meanwhile. The cycles of
+the slice's inputs and of its pairs at the north port are given in GIFU-FDG
+Interface, sections 4 and 10.2.
 
 5. Aperture
 ===========
 
 The aperture scale ``A`` is an unsigned 16-bit number with 10 fraction bits,
 equal to 64 over the half-width of the aperture in element pitches. For
-sample ``n`` of a line (``n = 0`` at the line start, saturating at 16,383)
+sample ``n`` of a line, counted as GIFU-FDG Interface, section 3.2 gives,
 
 * ``A(0) = 65535``,
 * ``A(n) = min(65535, floor(FNUM x 2^29 / (n x DEPTH_STEP)))`` for
@@ -322,242 +333,359 @@ the half-width is 16.05 pitches.
 6.1 Refill scheduler
 --------------------
 
-``rf_tdest`` is ``{slice[2:0], lane[2:0], stream[3:0]}``. A skid buffer of
-two beats takes the port, so ``rf_tready`` comes from a register. The beat
-at its head leaves when all of the following hold:
+The scheduler takes the refill port through a skid buffer of two beats and
+passes the beat at its head east along the strip under the rules of
+GIFU-FDG Interface, section 5.1. Each lane starts with two credits. Beats
+travel east through one register stage at the south edge of each slice,
+which passes on only beats for slices further east, and credits return west
+the same way. The credit loop to the far slice is about 23 cycles, so each
+lane can receive about two beats a sample period, and the ``8 x LANES`` = 40
+lanes together about 80 beats against the 25 that the port carries.
 
-* its lane has a credit (two per lane after reset),
-* no beat left for the same slice in the previous six cycles.
-
-A beat for a lane at or above ``LANES`` is dropped at the head, takes no
-credit and sets ``STATUS.DROP_LANE``. Beats travel east through one register
-stage at the south edge of each slice, and credits return west the same
-way. The credit loop to the far slice is about 23 cycles, so each lane
-receives about two beats a sample period.
-
-The seven-cycle spacing bounds the refill writes into one slice at eight a
-sample period. The B1 refill priority stalls a slice's visits for each such
-write at most once, which the nine cycles without visits absorb.
+The spacing of seven cycles between beats to one slice lets a slice take at
+most four beats, or eight refill writes, in a sample period. The B1 refill
+priority stalls a slice's visits at most once for each such write, and the
+nine cycles of a sample period without visits absorb the eight stalls.
 
 6.2 Line sequencer
 ------------------
 
-A line start is a transfer on ``sq_line_valid`` and ``sq_line_ready`` with
-``sq_line_params``. It applies at the first ``sq_sample`` strobe in a cycle
-after the transfer. That sample becomes sample 0 of the new line. The
-sequencer holds one line start: ``sq_line_ready`` is low from the transfer
-until the strobe that applies it, and during reset.
-
-=============  =====================================================
-Bits           Field
-=============  =====================================================
-9:0            centre of line 0, quarter pitches
-19:10          centre of line 1
-29:20          centre of line 2
-39:30          centre of line 3
-41:40          line tag
-63:42          reserved, ignored
-=============  =====================================================
-
-Centres of lines at or above ``LANES`` are ignored. With ``LANES`` above 4
-the field list extends upward by 10 bits a line, and the tag follows the
-last centre.
-
-Between line starts the sample count ``n`` increments at each strobe. The
-sequencer broadcasts the strobe, the line start flag, the tag, the centres
-and ``A(n)`` to all slices through the same number of register stages, so
-all eight slices emit in the same cycle. ``sq_sample`` must be high for one
-cycle every 25 cycles. The sequencer ignores a strobe that comes less than
-25 cycles after the last one it accepted: it starts no visits, the count
-holds, and a pending line start waits.
+The sequencer takes sample strobes and line starts as GIFU-FDG Interface,
+sections 3.1 and 3.2 give, and holds one line start until the strobe that
+applies it. At each strobe that starts a sample it counts the sample, starts
+the divider (section 6.3), and broadcasts the strobe, the line start flag,
+the tag, the centres of lines 0 to ``LANES - 1`` and ``A(n)`` to all slices.
+The broadcast leaves the centre of the strip through one register stage to
+each half of the strip and one stage beside each slice, so all eight slices
+start their visits in the same cycle.
 
 6.3 Aperture-scale divider
 --------------------------
 
-``A(n + 1)`` is computed during sample ``n`` by a sequential divider, one
-quotient bit a cycle, from ``n + 1``, ``FNUM`` and ``DEPTH_STEP`` as they
-stand at the strobe of sample ``n``, and broadcast with the next strobe.
+``A(n + 1)`` is computed during sample ``n`` from ``n + 1``, ``FNUM`` and
+``DEPTH_STEP`` as they stand at the strobe of sample ``n``, and is broadcast
+with the next strobe. The divider forms the divisor ``(n + 1) x
+DEPTH_STEP`` three count bits a cycle, then divides without restoring, one
+quotient bit a cycle, within the sample period.
 
 6.4 Register file
 -----------------
 
-The registers are given in section 8. Writes of ``WINDOW`` reach the
-tables of all slices through the configuration bus. A window write that
-meets a table read of the same entry in the same cycle gives the read the
-old value.
+The APB bridge and the register file sit at the west end of the strip. The
+registers are given in GIFU-FDG Interface, section 7. A ``WINDOW`` write
+travels from the register file through two register stages to the centre of
+the strip and leaves with the sequencer's broadcast, so it reaches the
+tables of all slices in the same cycle. ``FNUM`` and ``DEPTH_STEP`` reach the
+divider at the centre through one register stage.
 
-7. Interfaces
-=============
-
-7.1 Ports of ``gifu_fdg``
--------------------------
-
-The top-level ports are given in the following table, with ``W = 2 x
-LANES`` words for each slice.
-
-========================  ====  ============  =========================================
-Port                      Dir   Width         Function
-========================  ====  ============  =========================================
-``core_clk``              in    1             core clock, 1.0 GHz
-``core_rst_n``            in    1             core reset, low active, asynchronous
-``apb_pclk``              in    1             APB clock, 100 MHz
-``apb_presetn``           in    1             APB reset, low active, asynchronous
-``apb_psel``              in    1             APB3
-``apb_penable``           in    1             APB3
-``apb_pwrite``            in    1             APB3
-``apb_paddr``             in    12            APB3, byte address
-``apb_pwdata``            in    32            APB3
-``apb_prdata``            out   32            APB3
-``apb_pready``            out   1             APB3
-``apb_pslverr``           out   1             APB3
-``rf_tdata``              in    128           refill, two words
-``rf_tdest``              in    10            slice, lane, stream
-``rf_tvalid``             in    1             refill
-``rf_tready``             out   1             refill
-``sq_sample``             in    1             sample strobe, one cycle in 25
-``sq_line_valid``         in    1             line start
-``sq_line_ready``         out   1             line start
-``sq_line_params``        in    64            centres and tag
-``nb_valid``              out   8             one per slice
-``nb_delay``              out   8 x W x 13    slice ``s`` word ``w`` at ``(sW + w) x 13``
-``nb_weight``             out   8 x W x 12    slice ``s`` word ``w`` at ``(sW + w) x 12``
-``scan_en``               in    1             scan shift enable
-``scan_in``               in    35            chains: 4 per slice, 2 core and 1 APB at the top
-``scan_out``              out   35            chains
-========================  ====  ============  =========================================
-
-Word ``2l`` of a slice carries line ``l`` of channel ``16s + p`` and word
-``2l + 1`` carries line ``l`` of channel ``255 - 16s - p``. The ``k``-th
-valid cycle of a slice in a sample period carries pair ``p = k``. The north
-neighbour takes words by ``nb_valid``, not by their cycle.
-
-7.2 Ports of ``fdg_slice``
---------------------------
-
-Every slice port is registered inside the slice, and none is combinational
-to another. The ports are given in the following table.
-
-=========================  ====  ==============  ================================
-Port                       Dir   Width           Function
-=========================  ====  ==============  ================================
-``core_clk``               in    1               core clock
-``rst_n``                  in    1               synchronous reset, low active
-``fill_valid``             in    1               a beat for this slice
-``fill_lane``              in    3               lane
-``fill_stream``            in    4               stream
-``fill_data``              in    128             two words
-``fill_credit``            out   ``LANES``       one pulse per beat leaving a lane
-``seq_sample``             in    1               sample strobe
-``seq_line_start``         in    1               the sample starts a line
-``seq_line_tag``           in    2               tag of the current line
-``seq_centre``             in    ``10 x LANES``  line centres
-``seq_scale``              in    16              aperture scale ``A(n)``
-``cfg_valid``              in    1               window write
-``cfg_addr``               in    6               window entry
-``cfg_data``               in    12              window value
-``cfg_slice_index``        in    3               static slice index
-``stat_drop_full``         out   1               pulse per dropped beat
-``nb_valid``               out   1               north valid
-``nb_delay``               out   ``W x 13``      north delays
-``nb_weight``              out   ``W x 12``      north weights
-``scan_en``                in    1               scan shift enable
-``scan_in``                in    4               chains
-``scan_out``               out   4               chains
-``spare_out``              out   2               reserved, low in A0
-=========================  ====  ==============  ================================
-
-7.3 Memory fabric rules
------------------------
-
-The fabric keeps its own count of each stream's free slots. A word whose
-last code is consumed in sample ``j`` counts as free from the strobe of
-sample ``j + 2``. A word that the start of line ``N + 1`` drops counts as
-free from the strobe of sample 2 of line ``N + 1``. The second sample of
-margin covers the refill path and the stalls of the B1 refill priority.
-A word is late when it is sent at or after the strobe of the sample before
-the one in which its first code is due. The fabric
-
-* sends a beat only into two free slots,
-* counts a late word as occupied until the next line start,
-* sends no word of line ``N + 2`` before the strobe that starts line
-  ``N + 1``.
-
-A beat that breaks the first rule is dropped as section 4.5 says, and the
-other streams are not disturbed.
-
-8. Registers
+7. Floorplan
 ============
 
-The APB registers are 32 bits wide at byte addresses. An access to any other
-address completes with ``apb_pslverr`` and has no effect. Unused bits read
-as zero.
+7.1 Outline
+-----------
 
-=============  ===========  ======  ===========  ========================================
-Address        Name         Access  Reset        Fields
-=============  ===========  ======  ===========  ========================================
-``0x000``      ``ID``       RO      ``0x46440000 | LANES``  block identifier and ``LANES``
-``0x004``      ``STATUS``   RW1C    0            0 ``DROP_FULL``, 1 ``DROP_LANE``, 31:16 ``SPARE``
-``0x008``      ``FNUM``     RW      0            7:0 f-number, 4 fraction bits
-``0x00C``      ``DEPTH_STEP`` RW    0            15:0 depth per sample, 16 fraction bits
-``0x100-1FC``  ``WINDOW``   WO      0            11:0 weight of entry ``(addr - 0x100) / 4``
-=============  ===========  ======  ===========  ========================================
+The block is a long, narrow outline of about 6:1 between the beam-summing
+block to the north and the acquisition sequencer to the south. It holds
+three bands, given from north to south in the following table.
 
-``DROP_FULL`` and ``DROP_LANE`` are sticky. Writing 1 clears a bit, and an
-event in the same cycle as the clear sets it again. ``SPARE`` shows
-``spare_out`` of slice ``s`` in bits ``17 + 2s`` and ``16 + 2s``, and reads
-as zero in A0. ``WINDOW`` reads as zero.
+=======================  ==================  ============================================
+Band                     Height              Contents
+=======================  ==================  ============================================
+North port-buffer rows   3.24 um             the top's buffers for the ``nb_`` ports
+Slice row                set at RTL freeze   eight slices, ``u_slice_0`` at the west end
+South strip              22.14 um            the top's logic, register stages and buses
+=======================  ==================  ============================================
 
-9. Clocks, resets and modes
-===========================
+The core keeps a margin of 0.54 um at the north and south edges and
+0.864 um at the west and east edges. The slices stand in one row on a
+0.432 um grid, so that their M5 pins meet the top's tracks, and the channel
+between two slices is the widest that keeps the slice pitch on that grid
+with at most 10 um between slices. The channels hold no rows and carry only
+the top's power straps. One row is left free above and below the slice row,
+because a slice's abstract blocks M1 and M2 up to its edge, where the
+boundary rail would otherwise lie.
 
-9.1 Clocks
-----------
-
-``core`` and ``apb`` are asynchronous. Every crossing goes through a
-two-flop synchronizer (``fdg_sync``) and is bounded by ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold``. The APB bridge passes
-one access at a time by a four-phase request and acknowledge, with the
-address, data and read data held stable while they cross.
-
-9.2 Resets
-----------
-
-Both reset pins are asynchronous at the port and pass through a two-flop
-synchronizer of their own domain. Every flip-flop has a synchronous reset.
-The core reset reaches the slices through registered stages. The rules of
-each reset are given in the following table. Edges are counted from the
-rising edge of the reset pin, in the reset's own clock.
-
-The counts hold when the pin rises outside the synchronizer's setup window,
-and are one edge more otherwise.
-
-==================  ============================  =============================================
-Reset               Minimum length                Ports accept again
-==================  ============================  =============================================
-``core_rst_n``      5 ``apb_pclk`` periods and    ``rf_tready`` and ``sq_line_ready`` high after
-                    32 ``core_clk`` periods       the 6th rising ``core_clk`` edge; an APB access
-                                                  whose setup phase follows the 4th rising
-                                                  ``apb_pclk`` edge completes normally
-``apb_presetn``     4 ``apb_pclk`` periods        an access whose setup phase follows the 3rd
-                                                  rising ``apb_pclk`` edge completes normally
-==================  ============================  =============================================
-
-A ``core`` reset clears the slices, the scheduler, the sequencer, the
-divider and the register file, and drops every beat and line start in
-flight. While it lasts, ``rf_tready``, ``sq_line_ready`` and ``nb_valid``
-are low, and an APB access completes with ``apb_pslverr`` and no effect. An
-access that a ``core`` reset interrupts completes with ``apb_pslverr``, or
-normally with the correct read data when the core side had finished it
-before the reset reached it, and never with stale or zero data. The core
-side clears its acknowledge and read data only while its synchronized
-request is low, and its read-data register takes no reset.
-
-An ``apb`` reset clears only the bridge's APB side. The core side sees the
-request fall and clears its acknowledge. The registers keep their values,
-and a write that the reset interrupts may or may not take effect.
-
-9.3 Modes
+7.2 Slice
 ---------
 
+Each slice holds ``LANES`` banks in two columns, flush with its west and
+east edges. The first ``ceil(LANES / 2)`` lanes stand in the west column and
+the rest in the east, the lowest lane to the south, so with five lanes the
+west column holds lanes 0 to 2 and the east column lanes 3 and 4. A bank's pins lie on its west edge, so the west column is
+mirrored and every pin edge faces the centre of the slice, where the lanes
+are. Rows stop 1.08 um from each bank, which leaves the router room at the
+pin edge.
+
+Each lane's logic, with the logic that feeds its registers, sits in a fence
+against its bank's pin edge at 70% density. The visit control, the aperture
+stage and the window table sit in the centre, and the output registers
+along the north edge below the ``nb_`` pins. The refill, sequencer,
+configuration and status pins enter at the centre of the south edge.
+
+7.3 Top
+-------
+
+At the top, the APB bridge, its reset synchronizer, the register file and
+the refill scheduler sit at the west end of the strip, beside their pins.
+The line sequencer, the divider, the ``core`` reset synchronizer and the
+first broadcast stages sit at the centre of the strip, beside the ``sq_``
+pins and the clock entry. Each slice's strip stage follows that slice's
+south pins, and the transit stages between the west end and the centre lie
+between them. The strip is placed at 35% density, since it is mostly wires.
+
+Each ``nb_`` port has one buffer in the north port-buffer rows, straight
+above the slice pin that drives it.
+
+7.4 Pins
+--------
+
+The pins of both levels are given in the following table. Every pin layer
+is one on which the edge's wires can run straight out.
+
+=============  =======================================  ======  ====================================
+Edge           Ports                                    Layer   Placement
+=============  =======================================  ======  ====================================
+Slice north    ``nb_*``                                 M5      spread evenly over the width in
+                                                                word order, 4 um from the corners
+Slice south    every other port                         M5      a group at the centre, 3 tracks
+                                                                apart, ``core_clk`` at the centre
+Top north      ``nb_*``                                 M5      straight above the driving slice
+                                                                pin, within its slice's footprint
+Top west       ``rf_*``, ``apb_*``                      M4, M6  within the strip's height
+Top south      ``sq_*``, ``core_clk``, ``core_rst_n``   M5      a 60 um span at the centre,
+                                                                ``core_clk`` at the centre
+Top south      ``scan_*``                               M5      along the rest of the edge
+East           none
+=============  =======================================  ======  ====================================
+
+7.5 Routing layers
+------------------
+
+Slices route signals on M2 to M6 and the top on M2 to M7, and M1 carries
+only the cells' own shapes and the rails. Clocks route on M4 and above. M8
+and M9 carry power only. M7 is a vertical layer in the kit, so the strip's
+east-west buses run on M4 and M6, and M5 and M7 carry the branches up into
+the slices.
+
+8. Sizes and margins
+====================
+
+8.1 First synthesis
+-------------------
+
+Both levels were synthesized at the slow corner with plain flops, before
+scan, clock tree and repair. The results are given in the following table.
+The slice's area includes its banks, and the top counts each slice as a
+black box.
+
+==============  =======  ========  =======  ===========  ==========
+Level           LANES    Cells     Flops    Clock gates  Area
+==============  =======  ========  =======  ===========  ==========
+``fdg_slice``   3        17,913
+``fdg_slice``   4        23,244    7,981    332          6,814 um2
+``fdg_slice``   5        28,384    9,718    398          8,414 um2
+``gifu_fdg``    4        9,569     3,135    10           1,408 um2
+==============  =======  ========  =======  ===========  ==========
+
+The slice at five lanes is 9% above the planned 26,000 cells. The top is
+given as measured at four lanes until it is counted at five, and lies below
+its planned 12,000 cells. Eight slices and the top come to about 236,600
+cells and 40 banks before scan, clock tree and spare cells, against about
+220,000 cells and 32 banks planned with four lanes.
+
+8.2 Slice outline
+-----------------
+
+The slice's first synthesis gives 8,414 um2 of cells and banks, of which the
+five banks take 3,511 um2 (16.72 um by 42.0 um each) and the cells 4,903 um2.
+At the starting utilization of 53% the core is 8,414 / 0.53 = about
+15,900 um2. The layout replaces each flop with its scan twin before it draws
+the outline, which adds 0.073 um2 a flop, about 710 um2 for 9,718 flops, so
+the core that the floorplan draws is about 17,200 um2.
+
+The column of three banks needs 126 um of the slice's height. A slice of
+that height is about 136 um wide, and the die then comes to about 1,160 um
+by 154 um, 7.5:1. A slice of about 120 um by 145 um keeps the die at 6:1,
+with room above and below the column of three banks. The outline, the bank
+positions and the die are set at RTL freeze.
+
+8.3 Strip, rows and channels
+----------------------------
+
+The fixed bands are given in the following table with their basis.
+
+=======================  ======================  ============================================
+Item                     Size                    Basis
+=======================  ======================  ============================================
+South strip              22.14 um                about 330 east-west wires at its busiest
+                                                 boundary on 461 M4 and 346 M6 tracks, and
+                                                 223 refill and APB pins on its west edge
+North port-buffer rows   3.24 um                 one buffer for each of a slice's
+                                                 ``25 x W + 1`` = 251 ``nb_`` ports
+Channel between slices   10 um at most           no cells, top power straps only
+Die height               slice + 26.46 um        margins, strip and north rows
+Die width                8 slices + 71.7 um      7 channels at most and the west and east
+                                                 margins
+=======================  ======================  ============================================
+
+The wires at the busiest boundary, between the west end and the centre,
+are the beat chain (139), the credits of the slices further east
+(``7 x LANES``), the drop and spare status (15), the broadcast
+(``39 + 10 x LANES``), the configuration and divider operands on their way
+to the centre (43), and a few reset and scan wires. They take about 40% of
+the strip's horizontal tracks, which leaves the rest to the strip's own
+logic and its power straps. The west edge's 223 pins fit on every second
+M4 and M6 track within the strip's height, about 400 places.
+
+8.4 Margins
+-----------
+
+The main margins are given in the following table. Figures that rest on the
+bank's timing or power rest on its typical-only model and are estimates.
+
+======================================  ================  ==================
+Item                                    Need              Available
+======================================  ================  ==================
+Read latency, grant to north port       8 cycles          12 cycles
+B1 stalls in a sample period            8 cycles          9 cycles
+Code density per stream and sample      1.5 to 3.5 bits   5.0 bits
+Beats a sample period over all lanes    25 at the port    about 80 by credit
+Setup slack kept on the grant paths     about 255 ps      300 ps
+Static IR drop a rail                   2.0% and 1.0%     3%
+======================================  ================  ==================
+
+9. Power grid
+=============
+
+The block has one supply, ``VDD`` and ``VSS``. Each rail may drop 3% in
+static IR at the workload's power, with 5 mW for each bank. The drops of the
+two levels add, so the limit is shared as 2.0% inside the slice and 1.0% at
+the top. Five banks put 25 mW into each slice's grid and 200 mW into the
+block's.
+
+The straps of both levels are given in the following table, with widths
+and pitches in um.
+
+======  ============================================  ============================================
+Layer   Slice                                         Top
+======  ============================================  ============================================
+M1, M2  rails along the rows                          rails along the rows of the strip and
+                                                      the north rows
+M4      the banks' own supply stripes                 none
+M5      0.12 wide, pitch 2.592; straps over each      0.12 wide, pitch 5.184, outside the slices
+        bank take its M4 stripes up
+M6      0.288 wide, pitch 5.12, the slice's supply    0.288 wide, pitch 10.24, outside the slices
+        pins
+M7      none                                          0.544 wide, pitch 8.64, across the whole die
+                                                      and down onto the slices' M6 pins
+M8, M9  none                                          1.6 wide, pitch 24, a mesh whose M9 straps
+                                                      are the block's supply pins
+======  ============================================  ============================================
+
+The slice's drop is measured from its M6 pins and the top's from its M9
+pins to each slice's M6 pins and to its own cells. The bank power and the
+grid's drop rest on the typical-only bank model and are estimates until the
+workload's activity is read on the routed layout.
+
+10. Clocks, resets and modes
+============================
+
+10.1 Clocks
+-----------
+
+``core`` runs at 1.0 GHz from the same PLL as the ADC sample clock, and
+``apb`` at 100 MHz, asynchronous to it. ``core_clk`` enters at the centre of
+the south edge. Its tree runs from there east and west along the strip,
+with one branch up through the strip to the ``core_clk`` pin of each slice
+at the centre of the slice's south edge, and each slice builds its own tree
+from that pin. The branches are balanced to the slice pins, since the slice
+port budgets count from the mean clock arrival at the slice's port
+registers (GIFU-FDG Interface, section 10.3). ``apb_pclk`` enters on the
+west edge and clocks only the APB side of the bridge and its reset
+synchronizer, at the west end.
+
+Clock gates are ``ICGx*`` cells behind ``fdg_clock_gate``, with the test
+enable on ``scan_en``. A slice has 398 at five lanes, in front of stream
+state, the landing buffers, the window table, the line centres and scale,
+and the output registers. The top has 10, in front of the refill skid buffer
+and the beat registers of its strip stages.
+
+Every crossing between the domains goes through a two-flop synchronizer
+(``fdg_sync``) and is bounded by a maximum delay of one ``core`` period,
+ignoring clock latency, with hold not checked. No clock groups are used. The
+APB bridge passes one access at a time by a four-phase request and
+acknowledge. The address, the write data and the read data are held stable
+while they cross, and the synchronized request or acknowledge qualifies
+them, so the bound keeps every held bit ahead of its strobe.
+
+10.2 Resets
+-----------
+
+Both reset pins are asynchronous at the port and pass through a reset
+synchronizer (``fdg_reset_sync``) of their own domain. ``core_rst_n`` has a
+second synchronizer in the ``apb`` domain, through which the bridge sees the
+``core`` reset. Every flip-flop has a synchronous reset. The ``core``
+synchronizer sits at the centre of the strip beside the pin. Every branch
+has two registers after it, and every unit and slice registers its reset
+once more, so the whole block leaves reset on one edge. The ready outputs of
+the refill and sequencer ports take an earlier tap, so that the ports close
+soon after the pin falls.
+
+The ``core`` side of the bridge clears its acknowledge and read data only
+while its synchronized request is low, and its read-data register takes no
+reset. The outcomes of each reset at the ports are given in GIFU-FDG
+Interface, section 9.
+
+10.3 Modes
+----------
+
 In ``func`` ``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and both clocks
-run at 100 MHz. Chains never mix clock domains.
+run at 100 MHz. The constraints set each mode by case analysis on
+``scan_en``.
+
+11. Test and late-change provisions
+===================================
+
+11.1 Scan
+---------
+
+Full scan uses ``SDFHx*`` flops, which have only an inverted output.
+Synthesis maps to their plain twins, and the layout replaces each with its
+scan twin before it draws the outline. The chains are stitched by location
+after a first global placement. Chains never mix clock domains.
+
+Each slice has four chains of about 2,430 flops at five lanes. The first
+plan of 1,600 flops a chain assumed 6,500 flops a slice. The count of
+chains is kept, so a chain shifts in about 24 us at 100 MHz. The top has two
+``core`` chains and one ``apb`` chain of its own, which gives 35 scan inputs
+and 35 scan outputs in all.
+
+11.2 Spare cells
+----------------
+
+Spare groups are placed on a grid of about 14 um aligned to the bank edges,
+so that every standard-cell site lies within 15 um of a group along the
+wires. The north port-buffer rows and the strip get groups on the same rule.
+A group holds x1 inverters, NAND2 and NOR2 gates, an ``AO22`` with an
+inverter as the 2:1 multiplexer (the kit has no mux cell), and scan flops
+with inputs tied, for about 2% of cell area. Spare flops are clocked from
+existing ungated clock leaves and stitched into the chains.
+
+11.3 B1 provisions
+------------------
+
+The B1 changes must fit in metal. The grant stage therefore already holds
+the registered fill level of the refill head's stream and the underrun
+pulse of each lane. The B1 priority adds a compare and a grant term in each
+lane, and one gate on the slice-level visit strobe that stalls every lane
+for the cycle in which a refill displaces a read. The A0 grant and
+visit-strobe paths keep at least 300 ps of setup slack at the slow corner
+for this logic. The figure is an estimate that rests on the typical-only
+bank model and x1 spare gates.
+
+Each slice has the reserved port ``spare_out[1:0]``, tied low in A0. The top
+carries it through the status pipeline into the ``SPARE`` bits of the
+``STATUS`` register, which read as zero in A0. In B1 the sticky
+refill-underrun flags are made from spare flops beside the register file at
+the west end, where the status register's write-one-to-clear decode already
+exists.

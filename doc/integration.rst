@@ -1,0 +1,127 @@
+.. ============================================================================
+.. integration.rst
+.. Notes for placing the block in the chip
+.. ============================================================================
+
+============================
+GIFU-FDG Integration Notes
+============================
+
+1. Design
+=========
+
+GIFU-FDG is delivered as one hard block, ``gifu_fdg``, that holds eight
+placed copies of the hardened slice ``fdg_slice`` in one row above a strip
+of top-level logic. It sits between the beam-summing block to the north and
+the acquisition sequencer to the south, and has no pins on its east edge.
+The block is placed but not yet routed. Its outline is set at RTL freeze,
+and pin positions can move until then.
+
+2. Views
+========
+
+The views and the make targets that build them are given in the following
+table. Every target builds from a clean checkout, and ``make signoff``
+builds both levels in turn, the slice first.
+
+=====================  ===========  ========================  ================================================
+View                   Level        Make target               Path
+=====================  ===========  ========================  ================================================
+Netlist, synthesized   both         ``synth-LEVEL``           ``build/LEVEL/synth.v``
+Netlist, placed        both         ``place-LEVEL``           ``build/LEVEL/pnr/place.v``
+Layout, placed (DEF)   both         ``place-LEVEL``           ``build/LEVEL/pnr/place.def``
+LEF abstract           slice        ``views-fdg_slice``       ``build/fdg_slice/pnr/fdg_slice.lef``
+Liberty SS, TT, FF     slice        ``views-fdg_slice``       ``build/fdg_slice/pnr/fdg_slice_CORNER.lib``
+SDC, ``func``          both         none, source              ``constraints/LEVEL/func.sdc``
+SDC, ``shift``         both         none, source              ``constraints/LEVEL/shift.sdc``
+=====================  ===========  ========================  ================================================
+
+The slice's views are written from its placed layout and serve the top's
+floorplan. The routed netlist, SPEF, GDS, and the LEF and Liberty views of
+``gifu_fdg`` follow from routing, which is open, and have no target yet.
+
+3. Clocks, resets and modes
+===========================
+
+The clocks and resets that the chip provides are given in the following
+table.
+
+================  =====================================================================
+Pin               Provide
+================  =====================================================================
+``core_clk``      1.0 GHz, 25 times the ADC sample clock and from the same PLL
+``apb_pclk``      100 MHz, asynchronous to ``core_clk``
+``core_rst_n``    low active, asynchronous, at least its minimum length
+``apb_presetn``   low active, asynchronous, at least its minimum length
+``scan_en``       0 in function and 1 in scan shift, constant in each mode
+================  =====================================================================
+
+Both clocks run at 100 MHz in scan shift. ``core_clk`` and ``core_rst_n``
+enter at the centre of the south edge, beside the sequencer's pins, and
+``apb_pclk`` and ``apb_presetn`` on the west edge with the APB port. The
+minimum reset lengths, the cycle in which each port accepts again and the
+reset rules are given in GIFU-FDG Interface, section 9.
+
+4. Ports and budgets
+====================
+
+The ports are given in GIFU-FDG Interface, section 2, and their budgets in
+section 2.5 of that document. The block registers every port, so each
+budget leaves the rest of the period to the neighbour's side of the path.
+The sequencer must drive ``sq_sample`` as a one-cycle strobe every 25
+cycles (section 3.1), and the memory fabric must keep the rules of
+section 5.2.
+
+5. North port placement
+=======================
+
+Each ``nb_`` pin lies on M5 at the north edge, straight above the pin of the
+slice that drives it, so the ``25 x W + 1`` = 251 pins of slice ``s`` lie
+within that slice's footprint. Within a slice the pins follow the word
+order, spread evenly over the slice's width and kept 4 um from its corners.
+The beam-summing block should take the pin positions from the block's LEF
+rather than from a fixed pitch, since the slice outline is set at RTL freeze.
+
+6. Power
+========
+
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
+straps of its M8 and M9 mesh. Below them, M7 straps run across the whole
+die and drop onto each slice's M6 straps, which are the slice's own supply
+pins. The block keeps its static IR drop within 3% a rail, 2.0% inside the
+slices and 1.0% at the top, from its M9 pins. The chip's grid above M9 is
+outside that budget. The 40 banks are counted at 5 mW each, 200 mW in all,
+an estimate on the bank's typical-only model.
+
+7. Scan
+=======
+
+The block has 35 chains on ``scan_in`` and ``scan_out``: four for each slice
+and three of the top's own, two ``core`` and one ``apb`` (GIFU-FDG
+Interface, section 2.4). A slice's chain is about 2,430 flops long. No chain
+mixes the clock domains, and every clock gate opens on ``scan_en``. The
+shift budgets are given in section 2.5 of that document.
+
+8. B1 provisions
+================
+
+The B1 stepping changes metal only. It adds no pin and moves no cell, so the
+block's LEF, its pin positions and its supply pins stay as in A0. Each slice
+has the reserved output ``spare_out[1:0]``, low in A0, which the top carries
+into the ``SPARE`` bits 31:16 of ``STATUS``. They read as zero in A0 and hold
+each slice's sticky refill-underrun flag in B1 (GIFU-FDG Interface,
+section 7). The spare cell groups that B1 uses, about 2% of cell area within
+15 um of every standard-cell site, are placed with the A0 layout.
+
+9. Open items
+=============
+
+The following items are not yet delivered:
+
+* the clock trees and routing of both levels,
+* the routed netlists, SPEF and GDS of both levels, and the LEF and Liberty
+  views of ``gifu_fdg``,
+* the spare cell groups in the layout,
+* sign-off of A0, and the B1 database with its equivalence proof and
+  base-layer comparison,
+* the outline of the slice and the block, set at RTL freeze.
