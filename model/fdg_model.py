@@ -3,10 +3,25 @@
 # Sample-level reference model of the delay generator
 # ============================================================================
 
+import os
+import re
+
 from fdg_codes import DELAY_MASK, LAST_START, decode_code, is_header_word, bits_at
 
+CONFIG_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "fdg_config.vh")
+
+
+def configured_lanes(path=CONFIG_FILE):
+    """Lane count from the RTL's FDG_LANES define."""
+    with open(path) as handle:
+        match = re.search(r"^\s*`define\s+FDG_LANES\s+(\d+)", handle.read(), re.MULTILINE)
+    if match is None:
+        raise ValueError(f"{path} defines no FDG_LANES")
+    return int(match.group(1))
+
+
 SLICES = 8
-LANES = 4
+LANES = configured_lanes()
 STREAMS = 16
 SLOTS = 16
 CHANNELS = 256
@@ -248,7 +263,7 @@ class Block:
             params = self.pending_line
             self.pending_line = None
             self.centres = [(params >> (10 * lane)) & 0x3FF for lane in range(LANES)]
-            self.tag = (params >> 40) & 3
+            self.tag = (params >> (10 * LANES)) & 3
             self.sample = 0
             self.line_known = True
             scale = SCALE_MAX

@@ -18,6 +18,7 @@ from fdg_model import (LANES, SLICES, STREAMS, Block, pair_channels, sample_chec
 from fdg_profiles import focusing_profile
 
 STREAM_COUNT = SLICES * LANES * STREAMS
+SLICE_STREAMS = LANES * STREAMS
 
 # ----------------------------------------------------------------------------
 # Command file layout
@@ -84,11 +85,19 @@ def dest_of(slice_index, lane, stream):
     return (slice_index << 7) | (lane << 4) | stream
 
 
+def split_stream(stream):
+    return stream // SLICE_STREAMS, (stream // STREAMS) % LANES, stream % STREAMS
+
+
+def line_centres(base, step=2):
+    return [(base + step * lane) & 0x3FF for lane in range(LANES)]
+
+
 def line_params(centres, tag):
     params = 0
     for lane, centre in enumerate(centres):
         params |= (centre & 0x3FF) << (10 * lane)
-    return params | ((tag & 3) << 40)
+    return params | ((tag & 3) << (10 * LANES))
 
 
 def hann_window(entries=64):
@@ -172,7 +181,7 @@ class Scenario:
         return line
 
     def profile(self, line, stream, samples=None):
-        slice_index, lane, pair = stream // 64, (stream // 16) % 4, stream % 16
+        slice_index, lane, pair = split_stream(stream)
         channel, mirror = pair_channels(slice_index, pair)
         return focusing_profile(channel, mirror, line.centres[lane], line.angle, line.depth,
                                 samples or line.length)
@@ -309,7 +318,7 @@ class Scenario:
                 queue = self.queues[stream]
                 if not queue or free[stream] < 2:
                     continue
-                slice_index, lane = stream // 64, stream // 16
+                slice_index, lane = stream // SLICE_STREAMS, stream // 16
                 if lane in reserved and stream not in waiting:
                     continue
                 if position - self.slice_last.get(slice_index, -100) < 7:
@@ -347,7 +356,7 @@ class Scenario:
                     self.rush_errors.append(f"sample {sample} stream {chosen}: rushed word of "
                                             f"line {word.line} sent after {word.not_before}")
             free[chosen] -= 2
-            slice_index, lane, pair = chosen // 64, (chosen // 16) % 4, chosen % 16
+            slice_index, lane, pair = split_stream(chosen)
             self.slice_last[slice_index] = position
             lane_history = self.lane_last.get(chosen // 16, [-1000, -1000])
             self.lane_last[chosen // 16] = lane_history[-1:] + [position]
@@ -519,15 +528,14 @@ WINDOW = hann_window()
 SPARSE_ENTRIES = list(range(0, 64, 4))
 
 # First line start, once every stream holds its first words
-FIRST_LINE = 44
+FIRST_LINE = 11 * LANES
 
 
 def standard_lines(scenario, first, count, length, depth=30.0):
     lines = []
     for number in range(count):
         base = 200 + 150 * number
-        centres = [(base + 2 * lane) & 0x3FF for lane in range(LANES)]
-        lines.append(scenario.add_line(first + number * length, length, centres,
+        lines.append(scenario.add_line(first + number * length, length, line_centres(base),
                                        angle=-12 + 8 * number, depth=depth + 5 * number))
     return lines
 
@@ -567,7 +575,7 @@ def run_workload():
     lines = standard_lines(scenario, FIRST_LINE, 4, 56)
     for line in lines:
         scenario.add_profile_groups(line)
-    tail = scenario.add_line(FIRST_LINE + 4 * 56, 40, [500, 502, 504, 506], angle=5.0)
+    tail = scenario.add_line(FIRST_LINE + 4 * 56, 40, line_centres(500), angle=5.0)
     scenario.add_profile_groups(tail)
     scenario.steady_start = FIRST_LINE
     scenario.samples = FIRST_LINE + 4 * 56 + 8
@@ -578,30 +586,32 @@ def run_workload():
 def run_reset(name, kind):
     scenario = Scenario(name, samples=0)
     scenario.program(0, 0x0C, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
-    lines = standard_lines(scenario, FIRST_LINE, 2, 40, depth=60.0)
+    # Lines long enough for the port to bring every stream's next header in time
+    length = 10 * LANES
+    lines = standard_lines(scenario, FIRST_LINE, 2, length, depth=60.0)
     for line in lines:
         scenario.add_profile_groups(line)
     if not kind & RESET_CORE:
         # APB resets in every cycle of a transfer while the lines run
-        later = scenario.add_line(FIRST_LINE + 80, 50, [640, 642, 644, 646], angle=3.0,
+        later = scenario.add_line(FIRST_LINE + 2 * length, 50, line_centres(640), angle=3.0,
                                   depth=60.0)
         scenario.add_profile_groups(later)
         scenario.actions[FIRST_LINE + 2] = [ACTION_APB_RESET_SWEEP]
-        scenario.samples = FIRST_LINE + 134
+        scenario.samples = later.start + 54
         return scenario
     reset_sample = FIRST_LINE + 60
     scenario.resets[reset_sample] = kind
     # First cycle after the reset: a beat to a missing lane, the line transfer and the first
     # APB access. The line that it starts has no data, so every stream seeks its header.
-    scenario.beat(reset_sample + 2, dest_of(2, 6, 1), 0x1234)
-    scenario.add_line(reset_sample + 3, 50, [300, 302, 304, 306])
+    scenario.beat(reset_sample + 2, dest_of(2, 7, 1), 0x1234)
+    scenario.add_line(reset_sample + 3, 50, line_centres(300))
     scenario.write(reset_sample + 2, REG_FNUM, 0x14)
     scenario.read(reset_sample + 2, REG_STATUS, 0x2, mask=0x3)
     scenario.program(reset_sample + 2, 0x14, 0x6000, WINDOW, entries=SPARSE_ENTRIES[:4])
-    first = scenario.add_line(reset_sample + 53, 50, [600, 602, 604, 606], angle=8.0, depth=60.0)
+    first = scenario.add_line(reset_sample + 53, 50, line_centres(600), angle=8.0, depth=60.0)
     scenario.add_profile_groups(first)
     if kind == RESET_CORE:
-        second = scenario.add_line(reset_sample + 103, 30, [400, 402, 404, 406], angle=-6.0,
+        second = scenario.add_line(reset_sample + 103, 30, line_centres(400), angle=-6.0,
                                    depth=60.0)
         scenario.add_profile_groups(second)
         scenario.samples = reset_sample + 136
@@ -624,7 +634,7 @@ def run_apb_core_reset():
 def run_full_stream():
     scenario = Scenario("full_stream", samples=FIRST_LINE + 80)
     scenario.program(0, 0x10, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
-    line = scenario.add_line(FIRST_LINE, 75, [480, 482, 484, 486], angle=-4.0)
+    line = scenario.add_line(FIRST_LINE, 75, line_centres(480), angle=-4.0)
     full = [stream_index(4, 1, 5), stream_index(0, 3, 9)]
     for stream in range(STREAM_COUNT):
         if stream not in full:
@@ -640,7 +650,7 @@ def run_full_stream():
     junk = 0x5555555555555555 | (0x5555555555555555 << 64)
     drop_sample = FIRST_LINE + 25
     for stream in full:
-        scenario.beat(drop_sample, dest_of(stream // 64, (stream // 16) % 4, stream % 16), junk)
+        scenario.beat(drop_sample, dest_of(*split_stream(stream)), junk)
     scenario.read(FIRST_LINE + 5, REG_STATUS, 0x0, mask=0x3)
     scenario.read(drop_sample + 6, REG_STATUS, 0x1, mask=0x3)
     scenario.write(drop_sample + 10, REG_STATUS, 0x1)
@@ -651,7 +661,7 @@ def run_full_stream():
 def run_long_run():
     scenario = Scenario("long_run", samples=FIRST_LINE + 150)
     scenario.program(0, 0x10, 0x4000, WINDOW, entries=SPARSE_ENTRIES)
-    line = scenario.add_line(FIRST_LINE, 145, [520, 522, 524, 526], angle=2.0)
+    line = scenario.add_line(FIRST_LINE, 145, line_centres(520), angle=2.0)
     long_streams = {stream_index(slice_index, slice_index % 4, 3 + slice_index)
                     for slice_index in range(SLICES)}
     for stream in range(STREAM_COUNT):
@@ -672,14 +682,14 @@ def run_long_run():
 def run_underrun():
     scenario = Scenario("underrun", samples=FIRST_LINE + 160)
     scenario.program(0, 0x10, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
-    lines = [scenario.add_line(FIRST_LINE, 60, [330, 332, 334, 336], angle=-10.0, depth=20.0),
-             scenario.add_line(FIRST_LINE + 60, 50, [700, 702, 704, 706], angle=10.0),
-             scenario.add_line(FIRST_LINE + 110, 45, [450, 452, 454, 456], angle=0.0)]
+    lines = [scenario.add_line(FIRST_LINE, 60, line_centres(330), angle=-10.0, depth=20.0),
+             scenario.add_line(FIRST_LINE + 60, 50, line_centres(700), angle=10.0),
+             scenario.add_line(FIRST_LINE + 110, 45, line_centres(450), angle=0.0)]
     groups = {(line.index, stream): encode_line_group(line.tag, *scenario.profile(line, stream))
               for line in lines for stream in range(STREAM_COUNT)}
     # Starve the eight longest line-0 groups
     starved = sorted(range(STREAM_COUNT), key=lambda stream: -len(groups[(0, stream)]))[:8]
-    headless = [next(stream for stream in range(64 * slice_index + 16 * (slice_index % 4),
+    headless = [next(stream for stream in range(stream_index(slice_index, slice_index % 4, 0),
                                                 STREAM_COUNT) if stream not in starved)
                 for slice_index in range(SLICES)]
     for line in lines:
@@ -700,7 +710,7 @@ def run_port_rate():
     scenario = Scenario("port_rate", samples=FIRST_LINE + 80, apply_delay=8,
                         accept_deadline=6)
     scenario.program(0, 0x10, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
-    line = scenario.add_line(FIRST_LINE + 35, 45, [560, 562, 564, 566], angle=-3.0)
+    line = scenario.add_line(FIRST_LINE + 35, 45, line_centres(560), angle=-3.0)
     burst_streams = [stream_index(7, 3, pair) for pair in range(8)]
     spacing_streams = [stream_index(3, pair % 4, 8 + pair // 4) for pair in range(12)]
     burst_sample = FIRST_LINE
@@ -724,7 +734,7 @@ def run_port_rate():
         scenario.add_group(line, stream, words)
         head = scenario.queues[stream][:2]
         del scenario.queues[stream][:2]
-        scenario.beat(sample, dest_of(stream // 64, (stream // 16) % 4, stream % 16),
+        scenario.beat(sample, dest_of(*split_stream(stream)),
                       words[0] | (words[1] << 64), group, head)
         for word in scenario.queues[stream]:
             word.not_before = spacing_sample + 8
@@ -739,7 +749,7 @@ def run_registers():
     scenario.read(0, REG_DEPTH_STEP, 0x0)
     scenario.program(0, 0x10, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
     lines = [scenario.add_line(FIRST_LINE + 50 * number, 50,
-                               [380 + 8 * number + 2 * lane for lane in range(LANES)],
+                               line_centres(380 + 8 * number),
                                angle=-7.0 + 4 * number) for number in range(4)]
     for line in lines:
         scenario.add_profile_groups(line)
@@ -779,10 +789,10 @@ def run_line_edges():
     scenario = Scenario("line_edges", samples=FIRST_LINE + 180)
     scenario.program(0, 0x10, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
     first = FIRST_LINE
-    lines = [scenario.add_line(first, 45, [420, 422, 424, 426], angle=6.0),
-             scenario.add_line(first + 45, 45, [430, 432, 434, 436], angle=-6.0),
-             scenario.add_line(first + 90, 45, [440, 442, 444, 446], angle=0.0),
-             scenario.add_line(first + 135, 40, [450, 452, 454, 456], angle=9.0)]
+    lines = [scenario.add_line(first, 45, line_centres(420), angle=6.0),
+             scenario.add_line(first + 45, 45, line_centres(430), angle=-6.0),
+             scenario.add_line(first + 90, 45, line_centres(440), angle=0.0),
+             scenario.add_line(first + 135, 40, line_centres(450), angle=9.0)]
     late = {stream_index(s, 0, p) for s in range(SLICES) for p in range(0, 16, 3)}
     early = {stream_index(s, 1, p) for s in range(SLICES) for p in range(1, 16, 3)}
     no_end = {stream_index(s, 2, p) for s in range(SLICES) for p in range(2, 16, 3)}
@@ -869,7 +879,7 @@ def density():
     """Encoder bits per sample over whole lines of 1,000 samples, headers and padding in."""
     for depth in (10.0, 20.0, 30.0, 40.0):
         scenario = Scenario("density", samples=0)
-        line = scenario.add_line(0, 1000, [508, 510, 512, 514], angle=10.0, depth=depth)
+        line = scenario.add_line(0, 1000, line_centres(508), angle=10.0, depth=depth)
         scenario.add_profile_groups(line)
         print(f"start depth {depth:4.0f} mm: "
               f"{scenario.group_bits / scenario.group_samples:.2f} bits per sample")

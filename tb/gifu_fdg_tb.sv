@@ -1388,7 +1388,7 @@ module gifu_fdg_tb;
         longint drop_cycle;
         refill_beat beat;
 
-        beat.dest = {3'd1, 3'd5, 4'd2};
+        beat.dest = {3'd1, 3'd7, 4'd2};
         beat.data = '0;
         beat.sample = 1 << 20;
         beat.group = 0;
@@ -1441,6 +1441,7 @@ module gifu_fdg_tb;
         bit write = step[0];
         logic [31:0] fnum = 32'h30 + 32'(step);
         longint target = first_strobe + longint'(sample) * SAMPLE_SPAN + 6;
+        longint start;
         int id;
         int falls;
 
@@ -1452,10 +1453,13 @@ module gifu_fdg_tb;
         // The read of FNUM leaves its value in the bridge, which the cut read of ID must not return
         expect_access(1'b1, REG_FNUM, fnum, '0, "setup before a core reset");
         expect_access(1'b0, REG_FNUM, '0, fnum, "setup before a core reset");
-        if (cycle > target - cycles_of((reset_cycle + 0.37) * APB_PERIOD)) begin
+        // The start cycle is held in a variable, since Verilator fails to compile a function
+        // call inside a wait once it splits the generated code
+        start = target - cycles_of((reset_cycle + 0.37) * APB_PERIOD);
+        if (cycle > start) begin
             fail("aligned core reset: setup accesses too slow");
         end
-        wait (cycle >= target - cycles_of((reset_cycle + 0.37) * APB_PERIOD));
+        wait (cycle >= start);
         falls = core_falls;
         access(write, write ? REG_FNUM : REG_ID, ~fnum, read_data, error, aborted, reset_cycle, RESET_CORE, 1'b1);
         id = last_id;
@@ -1523,7 +1527,7 @@ module gifu_fdg_tb;
                     ACTION_FIGURES: print_figures();
                     ACTION_ALIGNED_RESET: aligned_reset(sample, action >> 8);
                     ACTION_DROP_LANE: begin
-                        beat.dest = {3'd1, 3'd5, 4'd2};
+                        beat.dest = {3'd1, 3'd7, 4'd2};
                         beat.data = '0;
                         beat.sample = sample;
                         beat.group = 0;
