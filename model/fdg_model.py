@@ -22,6 +22,8 @@ def configured_lanes(path=CONFIG_FILE):
 
 SLICES = 8
 LANES = configured_lanes()
+# The line tag follows the last centre, and never sits below bit 40
+TAG_LSB = 10 * max(LANES, 4)
 STREAMS = 16
 SLOTS = 16
 CHANNELS = 256
@@ -263,7 +265,7 @@ class Block:
             params = self.pending_line
             self.pending_line = None
             self.centres = [(params >> (10 * lane)) & 0x3FF for lane in range(LANES)]
-            self.tag = (params >> (10 * LANES)) & 3
+            self.tag = (params >> TAG_LSB) & 3
             self.sample = 0
             self.line_known = True
             scale = SCALE_MAX

@@ -13,8 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from fdg_codes import (PAD_WORD, delta_code, end_of_line_code, encode_line_group, header_code,
                        line_group_codes, pack_codes, run_code, word_due_samples)
-from fdg_model import (LANES, SLICES, STREAMS, Block, pair_channels, sample_checksum,
-                       split_dest, stream_index)
+from fdg_model import (LANES, SLICES, STREAMS, TAG_LSB, Block, pair_channels,
+                       sample_checksum, split_dest, stream_index)
 from fdg_profiles import focusing_profile
 
 STREAM_COUNT = SLICES * LANES * STREAMS
@@ -97,7 +97,7 @@ def line_params(centres, tag):
     params = 0
     for lane, centre in enumerate(centres):
         params |= (centre & 0x3FF) << (10 * lane)
-    return params | ((tag & 3) << (10 * LANES))
+    return params | ((tag & 3) << TAG_LSB)
 
 
 def hann_window(entries=64):

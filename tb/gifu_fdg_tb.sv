@@ -16,6 +16,7 @@ module gifu_fdg_tb;
 
     localparam int LANES         = `FDG_LANES;
     localparam int WORDS         = 2 * LANES;
+    localparam int TAG_LSB       = (LANES > 4) ? 10 * LANES : 40;
     localparam int SLICES        = 8;
     localparam int STREAMS       = 16;
     localparam int STREAM_COUNT  = SLICES * LANES * STREAMS;
@@ -580,7 +581,7 @@ module gifu_fdg_tb;
             for (int lane = 0; lane < LANES; lane++) begin
                 line_centre[lane] = int'(model_line_params[10 * lane +: 10]);
             end
-            line_tag = model_line_params[10 * LANES +: 2];
+            line_tag = model_line_params[TAG_LSB +: 2];
             line_sample = 0;
             line_known = 1'b1;
             scale[0] = 65535;
