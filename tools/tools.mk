@@ -50,7 +50,8 @@ synthesize = mkdir -p build/$(1) && \
 # Each step is flow/LEVEL/STEP.tcl, run from the project's root. It finds its
 # inputs and writes its results in build/LEVEL/pnr by these variables.
 
-# Commands that only this router has
+# Commands that only this router has, for every level and for one
+layout_hooks           = WRITE_GDS_TCL=tools/hooks/write_gds.tcl
 layout_hooks_fdg_slice = PRE_GLOBAL_PLACE_TCL=tools/hooks/reserve_late_change.tcl \
                          PRE_REPORT_TCL=tools/hooks/release_late_change.tcl
 
@@ -64,6 +65,7 @@ layout_step = mkdir -p build/$(1)/pnr && \
               SHIFT_SDC_FILE=constraints/$(1)/shift.sdc \
               ASAP7_USE_VT="$(LAYOUT_VTS)" \
               NUM_CORES=$(THREADS) \
+              $(layout_hooks) \
               $(layout_hooks_$(1)) \
               $(3) \
               $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit \
