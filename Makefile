@@ -31,6 +31,7 @@ include tools/tools.mk
         $(addprefix equiv-,$(LEVELS)) $(addprefix early-,$(LEVELS)) \
         $(addprefix checks-,$(LEVELS)) $(addprefix floorplan-check-,$(LEVELS)) \
         $(addprefix picture-,$(LEVELS)) \
+        $(addprefix cts-,$(LEVELS)) $(addprefix route-,$(LEVELS)) $(addprefix finish-,$(LEVELS)) \
         ci signoff lock tools clean
 
 all: synth
@@ -81,6 +82,34 @@ build/gifu_fdg/pnr/floorplan.def: $(slice_views)
 $(addprefix picture-,$(LEVELS)): picture-%: build/%/pnr/place.def
 	QT_QPA_PLATFORM=offscreen DESIGN_NAME=$* ASAP7_USE_VT="$(LAYOUT_VTS)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and finish
+# ------------------------------------------------------------------------------
+
+# Each stage starts from the database of the one before. Detailed routing
+# takes more threads when nothing else heavy runs.
+ROUTE_THREADS = 8
+CLOSURE       = flow/common/closure.tcl
+
+$(addprefix cts-,$(LEVELS)):    cts-%:    build/%/pnr/cts.def
+$(addprefix route-,$(LEVELS)):  route-%:  build/%/pnr/route.def
+$(addprefix finish-,$(LEVELS)): finish-%: build/%/pnr/final.def
+
+build/%/pnr/cts.def: build/%/pnr/place.def flow/%/cts.tcl $(CLOSURE)
+	$(call layout_step,$*,cts)
+
+build/%/pnr/groute.def: build/%/pnr/cts.def flow/%/groute.tcl $(CLOSURE)
+	$(call layout_step,$*,groute)
+
+build/%/pnr/route.def: private THREADS = $(ROUTE_THREADS)
+build/%/pnr/route.def: build/%/pnr/groute.def flow/%/route.tcl $(CLOSURE)
+	$(call layout_step,$*,route)
+
+build/%/pnr/final.def: build/%/pnr/route.def flow/%/finish.tcl $(CLOSURE) $(wildcard tools/hooks/*.tcl)
+	$(call layout_step,$*,finish)
+
+build/%/pnr/final.gds build/%/pnr/final.v: build/%/pnr/final.def ;
 
 # ------------------------------------------------------------------------------
 # Checks

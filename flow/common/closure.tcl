@@ -1,0 +1,222 @@
+# ==============================================================================
+# closure.tcl
+# Corners, bank clocks and stage summaries after placement
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings after placement
+# ------------------------------------------------------------------------------
+
+# The platform prices clock wires at the lower layers' resistance; the tree
+# runs on M5.
+set clock_rc_layer      M5
+
+# Hold is repaired to this much beyond the 10 ps uncertainty, for the top's
+# flat timing, which reads a block's hold a few ps worse. The delay cells,
+# barred with the other weak cells, pad hold with half the cells that
+# buffers take; most of it is on the inputs, whose budget counts from the
+# registers' mean arrival with no credit for the shared clock path.
+set hold_margin         15
+set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# The session holds the slow corner's views from the setup. The fast views
+# are read beside them and each set becomes a scene, so that setup is timed
+# at the slow corner and hold at both. The banks have one view, shared.
+proc load_fast_corner {} {
+    set slow_libraries [lmap library [get_libs *] {get_name $library}]
+    foreach vt $::vt_list {
+        foreach file [kit_liberty_files $::lib_dir $vt FF] {
+            read_liberty $file
+        }
+    }
+    set fast_libraries [lmap library [get_libs *_FF_*] {get_name $library}]
+    foreach library $slow_libraries {
+        if {![string match *_SS_* $library]} {
+            lappend fast_libraries $library
+        }
+    }
+    define_scene slow -liberty $slow_libraries
+    define_scene fast -liberty $fast_libraries
+}
+
+# Constraints as sign-off reads them once the tree stands: the port budgets
+# then count from the registers' mean clock arrival.
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $::clock_rc_layer
+}
+
+# Hold repair to the margin, with the delay cells
+proc repair_hold {} {
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin $::hold_margin
+    set_dont_use [get_lib_cells $::hold_cells]
+}
+
+# ------------------------------------------------------------------------------
+# Bank clocks
+# ------------------------------------------------------------------------------
+
+# The tree builder would give the banks a macro tree of their own, clocked
+# well apart from their registers. Their clock pins leave the net before the
+# tree is built and join the register tree after it.
+proc detach_bank_clocks {bank_master clock_pin} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $bank_master} {
+            continue
+        }
+        set iterm [$inst findITerm $clock_pin]
+        $iterm disconnect
+        lappend detached $iterm
+    }
+    return $detached
+}
+
+proc iterm_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each bank clock pin joins the net ahead of the leaf buffer that stands
+# nearest, among the leaves that clock flops only (clock gates excepted),
+# through a buffer of its own beside the pin, which keeps the edge sharp at
+# the end of the long M4 pin. The bank then takes its edge about when its
+# registers do.
+proc attach_bank_clocks {detached buffer_master} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        set driver NULL
+        set flop_sinks 0
+        set other_sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" &&
+                      ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                incr flop_sinks
+            } else {
+                incr other_sinks
+            }
+        }
+        if {$driver eq "NULL" || $flop_sinks == 0 || $other_sinks > 0} {
+            continue
+        }
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set input [$buffer findITerm A]
+        lappend leaves [list [$input getNet] {*}[iterm_centre $input]]
+    }
+    if {[llength $leaves] == 0} {
+        error "no leaf net of the clock tree found"
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach iterm $detached {
+        lassign [iterm_centre $iterm] x y
+        set best    ""
+        set nearest inf
+        foreach leaf $leaves {
+            lassign $leaf net leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set best    $net
+            }
+        }
+        $iterm connect $best
+        set bank [[$iterm getInst] getName]
+        set pin  [get_pins -of_objects [get_cells $bank] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+        insert_buffer -buffer_cell $buffer_master -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name bank_clock -net_name bank_clock
+        puts [format "clock: %s/%s on %s by its own buffer, %.1f um from the leaf buffer" \
+            $bank [[$iterm getMTerm] getName] [$best getName] [expr {$nearest / double($dbu)}]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Stage summary
+# ------------------------------------------------------------------------------
+
+# Markers in a report of the router's checker
+proc marker_count {report} {
+    set count 0
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[string match "violation type:*" $line]} {
+            incr count
+        }
+    }
+    close $file
+    return $count
+}
+
+# Tracks over the adjusted capacity, summed over the gcell edges of a
+# congestion report.
+proc congestion_overflow {report} {
+    set overflow 0
+    if {![file exists $report]} {
+        return $overflow
+    }
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {[regexp {congestion:(\d+)} $line -> tracks]} {
+            incr overflow $tracks
+        }
+    }
+    close $file
+    return $overflow
+}
+
+proc core_utilization {} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set used  0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    }
+    return [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+}
+
+proc cell_area {} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set area  0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+            continue
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}
+
+# Setup at the slow corner and hold at both, with the figures that a stage
+# adds (overflow, router markers) as name and value pairs.
+proc write_stage_summary {stage {figures {}}} {
+    set file [open $::results_dir/reports/$stage.summary w]
+    puts $file [format "%-20s%.1f" setup_slack_ps   [worst_slack -max -scene slow]]
+    puts $file [format "%-20s%.1f" setup_tns_ps     [total_negative_slack -max]]
+    puts $file [format "%-20s%.1f" hold_slack_slow  [worst_slack -min -scene slow]]
+    puts $file [format "%-20s%.1f" hold_slack_fast  [worst_slack -min -scene fast]]
+    puts $file [format "%-20s%.1f" hold_tns_ps      [total_negative_slack -min]]
+    puts $file [format "%-20s%.1f" cell_area_um2    [cell_area]]
+    puts $file [format "%-20s%.1f" utilization_pct  [core_utilization]]
+    foreach {name value} $figures {
+        puts $file [format "%-20s%s" $name $value]
+    }
+    close $file
+}
