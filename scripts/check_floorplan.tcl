@@ -36,7 +36,7 @@ set targets [dict create \
         utilization_growth 0.08 \
         aspect             [expr {104.0 / 128.0}] \
         aspect_tolerance   0.10 \
-        banks_per_column   2 \
+        bank_columns       {3 2} \
         top_layer          M6 \
         chains             4 \
         chain_balance      0.03 \
@@ -461,9 +461,9 @@ if {$design eq "fdg_slice"} {
             lappend stray [$inst getName]
         }
     }
-    set per_column [dict get $target banks_per_column]
+    lassign [dict get $target bank_columns] west_goal east_goal
     result bank_columns \
-        [expr {[llength $stray] == 0 && [llength $west] == $per_column && [llength $east] == $per_column}] \
+        [expr {[llength $stray] == 0 && [llength $west] == $west_goal && [llength $east] == $east_goal}] \
         "[llength $west] west (MY), [llength $east] east (R0), [llength $stray] elsewhere or facing outwards"
 
     set intrusions {}

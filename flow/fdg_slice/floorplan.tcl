@@ -69,22 +69,26 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Banks
 # ------------------------------------------------------------------------------
 
-# The first half of the lanes stands in the west column, the rest in the east,
-# lowest lane to the south. The pins lie on the macro's west edge, so the west
+# The west column takes the first half of the lanes, and the middle lane too
+# when the count is odd; the east column takes the rest. Lanes count from
+# the south, and each column is centred on the core's height, so that every
+# bank's pin edge lies near the middle rows that lead to the south pins and
+# the north outputs. The pins lie on the macro's west edge, so the west
 # column is mirrored to face them to the centre.
-set bank_width     [expr {double([[[$block findInst [lindex $banks 0]] getMaster] getWidth]) / $dbu}]
-set bank_height    [expr {double([[[$block findInst [lindex $banks 0]] getMaster] getHeight]) / $dbu}]
-set banks_per_side [expr {([llength $banks] + 1) / 2}]
-set stack_height   [expr {$banks_per_side * $bank_height}]
-set stack_ly       [row_and_track_grid [expr {$core_ly + ($core_height - $stack_height) / 2}] \
-                        $core_ly 0.27 0.048]
+set bank_width   [expr {double([[[$block findInst [lindex $banks 0]] getMaster] getWidth]) / $dbu}]
+set bank_height  [expr {double([[[$block findInst [lindex $banks 0]] getMaster] getHeight]) / $dbu}]
+set west_count   [expr {([llength $banks] + 1) / 2}]
+set column_banks [list $west_count [expr {[llength $banks] - $west_count}]]
 
 set lane_prefixes {}
 set index 0
 foreach bank $banks {
-    set column [expr {$index / $banks_per_side}]
-    set row    [expr {$index % $banks_per_side}]
-    set y      [expr {$stack_ly + $row * $bank_height}]
+    set column   [expr {$index < $west_count ? 0 : 1}]
+    set row      [expr {$column == 0 ? $index : $index - $west_count}]
+    set stack_ly [row_and_track_grid \
+                      [expr {$core_ly + ($core_height - [lindex $column_banks $column] * $bank_height) / 2}] \
+                      $core_ly 0.27 0.048]
+    set y        [expr {$stack_ly + $row * $bank_height}]
     if {$column == 0} {
         place_macro -macro_name $bank -location [list $core_lx $y] -orientation MY -exact
     } else {
