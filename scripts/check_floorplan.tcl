@@ -51,6 +51,7 @@ set targets [dict create \
         die_aspect_max     6.5 \
         top_layer          M7 \
         supply_layers      {M8 M9} \
+        quarter_tolerance  0.08 \
         chains             35 \
         chain_balance      0.03 \
         enable_fanout      64]]
@@ -595,6 +596,48 @@ if {$design eq "gifu_fdg"} {
     }
     result north_footprint [expr {[llength $outside] == 0}] \
         "[llength $outside] north pins outside their slice's footprint"
+
+    # Each strip stage lies under its own slice, and each half's broadcast
+    # stage and reset register near its quarter point.
+    set strays {}
+    foreach cell $cells {
+        if {[regexp $strip_stage_pattern [$cell getName] -> prefix index]} {
+            set box       [$cell getBBox]
+            set slice_box [[lindex $slices $index] getBBox]
+            if {[$box xMin] < [$slice_box xMin] || [$box xMax] > [$slice_box xMax]} {
+                lappend strays [$cell getName]
+            }
+        }
+    }
+    result strip_stages [expr {[llength $strays] == 0}] "[llength $strays] strip stage cells outside their slice's span"
+
+    set die_width [expr {$die_ux - $die_lx}]
+    set spans {}
+    set far   0
+    foreach side {west east} point {0.25 0.75} {
+        set xs {}
+        foreach cell $cells {
+            foreach path [set ${side}_quarter_cells] {
+                set name [$cell getName]
+                if {[string first "$path." $name] == 0 || [string first "$path\$" $name] == 0} {
+                    lappend xs [expr {[um [[$cell getBBox] xMin]] / $die_width}]
+                }
+            }
+        }
+        if {[llength $xs] == 0} {
+            incr far
+            lappend spans "$side none"
+            continue
+        }
+        set low  [tcl::mathfunc::min {*}$xs]
+        set high [tcl::mathfunc::max {*}$xs]
+        if {abs($low - $point) > [dict get $target quarter_tolerance] ||
+            abs($high - $point) > [dict get $target quarter_tolerance]} {
+            incr far
+        }
+        lappend spans [format "%s %.2f to %.2f" $side $low $high]
+    }
+    result quarter_stages [expr {$far == 0}] "broadcast stages and reset registers at [join $spans {, }] of the die width"
 
     set misses [edge_misses $west_ports west]
     set high {}

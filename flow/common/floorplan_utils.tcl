@@ -54,7 +54,39 @@ proc spread_pins {names layer x_low x_high edge_y} {
     }
 }
 
-# Standard cells whose names start with one of the module instance paths.
+# Widest part of the span from low to high that none of the taken
+# intervals covers.
+proc widest_free_span {low high taken} {
+    set spans [list [list $low $high]]
+    foreach interval $taken {
+        lassign $interval taken_low taken_high
+        set pieces {}
+        foreach span $spans {
+            lassign $span span_low span_high
+            if {$taken_high <= $span_low || $taken_low >= $span_high} {
+                lappend pieces $span
+                continue
+            }
+            if {$taken_low > $span_low} {
+                lappend pieces [list $span_low $taken_low]
+            }
+            if {$taken_high < $span_high} {
+                lappend pieces [list $taken_high $span_high]
+            }
+        }
+        set spans $pieces
+    }
+    set widest {}
+    foreach span $spans {
+        if {$widest eq "" || [lindex $span 1] - [lindex $span 0] > [lindex $widest 1] - [lindex $widest 0]} {
+            set widest $span
+        }
+    }
+    return $widest
+}
+
+# Standard cells whose names start with one of the module instance paths,
+# and the registers of those names.
 proc cells_under {paths} {
     set cells {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -63,7 +95,8 @@ proc cells_under {paths} {
         }
         set name [$inst getName]
         foreach path $paths {
-            if {[string first "$path." $name] == 0 || [string first "$path/" $name] == 0} {
+            if {[string first "$path." $name] == 0 || [string first "$path/" $name] == 0 ||
+                [string first "$path\$" $name] == 0} {
                 lappend cells $inst
                 break
             }

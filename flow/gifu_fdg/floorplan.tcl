@@ -104,6 +104,44 @@ set centre_half  [expr {[cells_area $centre_cells] / $group_density / $strip_hei
 set centre_x     [expr {$die_width / 2}]
 fence_cells centre $centre_cells [expr {$centre_x - $centre_half}] $strip_ly \
     [expr {$centre_x + $centre_half}] $strip_uy
+set taken [list [list $core_lx $west_ux] \
+               [list [expr {$centre_x - $centre_half}] [expr {$centre_x + $centre_half}]]]
+
+# Each half's broadcast stage and reset register stand halfway between the
+# centre group and the outer slice's strip stage. From the centre, the hop to
+# slice 0 or 7 would exceed what a wire crosses in one cycle.
+set outer_west_x [expr {$core_lx + $slice_width / 2}]
+set outer_east_x [expr {$core_lx + ($slice_count - 1) * $slice_pitch + $slice_width / 2}]
+foreach side {west east} outer_x [list $outer_west_x $outer_east_x] {
+    set cells    [with_fanin_logic [cells_under [set ${side}_quarter_cells]]]
+    set half     [expr {[cells_area $cells] / $group_density / $strip_height / 2}]
+    set quarter  [expr {($centre_x + $outer_x) / 2}]
+    fence_cells ${side}_quarter $cells [expr {$quarter - $half}] $strip_ly \
+        [expr {$quarter + $half}] $strip_uy
+    lappend taken [list [expr {$quarter - $half}] [expr {$quarter + $half}]]
+}
+
+# Each strip stage stays under its slice's south pins, as wide as it needs
+# at the group density, moved into the part of the slice's span that no
+# other group holds. The rest of the strip stays open for the cells that
+# join no group, such as repair buffers.
+set stage_prefixes [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp $strip_stage_pattern [$inst getName] -> prefix index]} {
+        dict set stage_prefixes $index $prefix
+    }
+}
+dict for {index prefix} $stage_prefixes {
+    set slice_box [[$block findInst [lindex $slices $index]] getBBox]
+    set slice_lx  [expr {double([$slice_box xMin]) / $dbu}]
+    set slice_ux  [expr {double([$slice_box xMax]) / $dbu}]
+    lassign [widest_free_span $slice_lx $slice_ux $taken] span_lx span_ux
+    set cells     [with_fanin_logic [cells_under [list $prefix]]]
+    set width     [expr {min([cells_area $cells] / $group_density / $strip_height, $span_ux - $span_lx)}]
+    set stage_lx  [expr {($slice_lx + $slice_ux - $width) / 2}]
+    set stage_lx  [expr {min(max($stage_lx, $span_lx), $span_ux - $width)}]
+    fence_cells strip_stage_$index $cells $stage_lx $strip_ly [expr {$stage_lx + $width}] $strip_uy
+}
 
 # ------------------------------------------------------------------------------
 # Routing layers

@@ -33,11 +33,14 @@ set slice_grid          0.432
 # ------------------------------------------------------------------------------
 
 # Top modules held at the west end beside the refill and APB pins, and at
-# the centre beside the sequencer pins and the clock entry. The strip stages
-# follow their slices' pins, and the transit stages lie between.
+# the centre beside the sequencer pins and the clock entry. The broadcast
+# stage and reset register of each half stand near its quarter point, each
+# strip stage under its own slice, and the transit stages lie between.
 set west_modules        {u_apb_bridge u_apb_reset_sync u_regfile u_refill_scheduler}
-set centre_modules      {u_line_sequencer u_recip u_config_centre u_core_reset_sync \
-                         u_broadcast_west u_broadcast_east}
+set centre_modules      {u_line_sequencer u_recip u_config_centre u_core_reset_sync}
+set west_quarter_cells  {u_broadcast_west reset_west_n}
+set east_quarter_cells  {u_broadcast_east reset_east_n}
+set strip_stage_pattern {^(gen_strip\\\[(\d+)\\\]\.u_strip_stage)\.}
 set group_density       0.30
 
 # ------------------------------------------------------------------------------
