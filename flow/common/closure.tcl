@@ -11,12 +11,11 @@
 # runs on M5.
 set clock_rc_layer      M5
 
-# Hold is repaired to this much beyond the 10 ps uncertainty, for the top's
-# flat timing, which reads a block's hold a few ps worse. The delay cells,
-# barred with the other weak cells, pad hold with half the cells that
-# buffers take; most of it is on the inputs, whose budget counts from the
-# registers' mean arrival with no credit for the shared clock path.
-set hold_margin         15
+# Hold is repaired to this much beyond the 10 ps uncertainty before
+# routing, which took about 5 ps of it back. Most scan links meet hold by 10
+# to 15 ps, so each ps more costs some 300 cells. The delay cells, barred
+# with the other weak cells, pad hold with half the cells that buffers take.
+set hold_margin         10
 set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # ------------------------------------------------------------------------------
@@ -79,14 +78,36 @@ proc detach_bank_clocks {bank_master clock_pin} {
     return $detached
 }
 
+# A net that the clock port reaches through buffers alone, no clock gate
+proc ungated_clock_net {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return 1
+            }
+        }
+        set source NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq "NULL" || ![string match BUF* [[$source getMaster] getName]]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return 0
+}
+
 proc iterm_centre {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Each bank clock pin joins the net ahead of the leaf buffer that stands
-# nearest, among the leaves that clock flops only (clock gates excepted),
-# through a buffer of its own beside the pin, which keeps the edge sharp at
+# nearest, among the ungated leaves that clock flops only, through a buffer
+# of its own beside the pin, which keeps the edge sharp at
 # the end of the long M4 pin. The bank then takes its edge about when its
 # registers do.
 proc attach_bank_clocks {detached buffer_master} {
@@ -113,7 +134,9 @@ proc attach_bank_clocks {detached buffer_master} {
             continue
         }
         set input [$buffer findITerm A]
-        lappend leaves [list [$input getNet] {*}[iterm_centre $input]]
+        if {[ungated_clock_net [$input getNet]]} {
+            lappend leaves [list [$input getNet] {*}[iterm_centre $input]]
+        }
     }
     if {[llength $leaves] == 0} {
         error "no leaf net of the clock tree found"
