@@ -166,6 +166,37 @@ proc attach_bank_clocks {detached buffer_master} {
 }
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every input that switches meets a buffer or a register first, as sign-off
+# asks. Placement buffers the inputs whose loads break a limit; this buffers
+# those that still reach logic, clocks and held mode inputs aside.
+proc buffer_bare_inputs {buffer_master skipped_ports} {
+    set buffered {}
+    foreach port [all_inputs] {
+        set name [get_full_name $port]
+        if {$name in $skipped_ports} {
+            continue
+        }
+        set bare 0
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {![get_property $cell is_sequential] && ![get_property $cell is_buffer] &&
+                ![get_property $cell is_macro]} {
+                set bare 1
+            }
+        }
+        if {$bare} {
+            insert_buffer -buffer_cell $buffer_master -net [get_nets -of_objects $port] \
+                -buffer_name port_buffer -net_name port_net
+            lappend buffered $name
+        }
+    }
+    puts "ports: [llength $buffered] inputs buffered: $buffered"
+}
+
+# ------------------------------------------------------------------------------
 # Stage summary
 # ------------------------------------------------------------------------------
 

@@ -22,6 +22,7 @@ set clock_max_slew      45
 set clock_leaf_sinks    16
 set bank_clock_pin      clk
 set bank_clock_buffer   BUFx8_ASAP7_75t_L
+set port_buffer         BUFx2_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Design
@@ -32,6 +33,12 @@ load_stage place
 read_constraints
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_rc_layer
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+buffer_bare_inputs $port_buffer [list $clock_port $scan_enable_port]
 
 # ------------------------------------------------------------------------------
 # Clock tree
