@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/report.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 
 load_stage floorplan
 read_constraints
@@ -34,6 +35,15 @@ run_hook PRE_GLOBAL_PLACE_TCL
 global_placement -timing_driven -density $place_density
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The groups go in on the global places, ahead of the chains, which then
+# take in their flops.
+insert_spare_groups $spare_prefix $spare_reach $spare_gates $spare_mux $spare_flops $spare_tie \
+    $spare_clock_port $scan_enable_port
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -48,6 +58,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+fix_spare_groups $spare_prefix
 improve_placement
 check_placement -verbose
 
