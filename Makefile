@@ -147,6 +147,19 @@ tools:
 	@$(tool_versions)
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Reach, share and connections of the spare groups; SPARE_STAGE=final reads
+# the finished layout.
+SPARE_STAGE ?= place
+
+.PHONY: $(addprefix spare-check-,$(LEVELS))
+$(addprefix spare-check-,$(LEVELS)): spare-check-%: build/%/pnr/$(SPARE_STAGE).def
+	DESIGN_NAME=$* DEF_FILE=build/$*/pnr/$(SPARE_STAGE).def PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(LAYOUT_VTS)" \
+	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
