@@ -342,7 +342,7 @@ proc source_port {net} {
             return ""
         }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
             return ""
         }
         set net ""

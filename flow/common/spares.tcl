@@ -111,7 +111,7 @@ proc ungated_clock_nets {block clock_port} {
                 continue
             }
             set inst [$iterm getInst]
-            if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 continue
             }
             foreach output [$inst getITerms] {
