@@ -110,7 +110,7 @@ not exist yet are marked as planned.
      - minor
      - The grid is about 14 um, aligned to the bank edges, with groups in
        the north rows and the south strip.
-     - planned: spare-distance check
+     - spare check on the placed layout of each level
    * - R10
      - The strip's east-west buses were planned on M7, which is a vertical
        layer in the kit.

@@ -17,10 +17,12 @@ checks=(
     checks-gifu_fdg
     place-fdg_slice
     floorplan-check-fdg_slice
+    spare-check-fdg_slice
     equiv-fdg_slice
     early-fdg_slice
     place-gifu_fdg
     floorplan-check-gifu_fdg
+    spare-check-gifu_fdg
     early-gifu_fdg
 )
 
