@@ -111,6 +111,9 @@ def decode_code(word, offset):
         return ("delta", raw - 16 if raw & 8 else raw, 7)
     if ones == 3:
         return ("run", bits_at(word, offset + 4, 8), 12)
+    if ones == 4 and offset > 0:
+        # A header prefix away from bit 0 is read as six bits of delta 0
+        return ("delta", 0, 6)
     if ones == 4:
         tag = bits_at(word, offset + 5, 2)
         delay = bits_at(word, offset + 7, 13)

@@ -11,8 +11,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fdg_codes import (PAD_WORD, delta_code, end_of_line_code, encode_line_group, header_code,
-                       line_group_codes, pack_codes, run_code, word_due_samples)
+from fdg_codes import (PAD_WORD, Code, delta_code, end_of_line_code, end_of_word_code,
+                       encode_line_group, header_code, line_group_codes, pack_codes, run_code,
+                       word_due_samples)
 from fdg_model import (LANES, SLICES, STREAMS, TAG_LSB, Block, pair_channels,
                        sample_checksum, split_dest, stream_index)
 from fdg_profiles import focusing_profile
@@ -658,13 +659,47 @@ def run_full_stream():
     return scenario
 
 
+# A header prefix away from bit 0, which a visit reads as six bits of delta 0
+MISPLACED_HEADER = Code("misplaced_header", [1, 1, 1, 1, 0, 0])
+
+
+def directed_codes(pair, header):
+    """Codes of the directed groups that long_run gives pairs 13 to 15 of every lane."""
+    if pair == 13:
+        # Header alone in its word
+        return ([header, end_of_word_code()] + [delta_code(1 + step % 3) for step in range(20)] +
+                [end_of_line_code()])
+    if pair == 14:
+        # Misplaced header prefixes between deltas, packed by word so that none starts a word
+        first = [header, delta_code(1), MISPLACED_HEADER, delta_code(-2), MISPLACED_HEADER,
+                 delta_code(1)]
+        second = [delta_code(-1), MISPLACED_HEADER, delta_code(2), MISPLACED_HEADER,
+                  delta_code(-1), end_of_line_code()]
+        return [first, second]
+    # Runs that last past the last visit of a sample
+    return ([header] + [delta_code(1)] * 3 + [run_code(20)] + [delta_code(-1)] * 3 +
+            [run_code(30)] + [delta_code(2)] * 2 + [end_of_line_code()])
+
+
 def run_long_run():
     scenario = Scenario("long_run", samples=FIRST_LINE + 150)
-    scenario.program(0, 0x10, 0x4000, WINDOW, entries=SPARSE_ENTRIES)
+    # An f-number of 1/16 and a depth step of 1 open the aperture over the whole array
+    # within the line, so that every slice reads most window entries.
+    scenario.program(0, 0x01, 0xFFFF, WINDOW, entries=SPARSE_ENTRIES)
     line = scenario.add_line(FIRST_LINE, 145, line_centres(520), angle=2.0)
     long_streams = {stream_index(slice_index, slice_index % 4, 3 + slice_index)
                     for slice_index in range(SLICES)}
     for stream in range(STREAM_COUNT):
+        pair = stream % STREAMS
+        if pair >= 13:
+            delays, steer = scenario.profile(line, stream, 1)
+            codes = directed_codes(pair, header_code(line.tag, delays[0], steer))
+            if isinstance(codes[0], list):
+                words = [word for part in codes for word in pack_codes(part)]
+            else:
+                words = pack_codes(codes)
+            scenario.add_group(line, stream, words)
+            continue
         if stream not in long_streams:
             scenario.add_profile_groups(line, [stream], length=80)
             continue
@@ -687,8 +722,17 @@ def run_underrun():
              scenario.add_line(FIRST_LINE + 110, 45, line_centres(450), angle=0.0)]
     groups = {(line.index, stream): encode_line_group(line.tag, *scenario.profile(line, stream))
               for line in lines for stream in range(STREAM_COUNT)}
-    # Starve the eight longest line-0 groups
-    starved = sorted(range(STREAM_COUNT), key=lambda stream: -len(groups[(0, stream)]))[:8]
+    # Starve one line-0 group in every lane. Its deltas alternate, so that its first beat
+    # ends well before the end of line.
+    starved = []
+    for slice_index in range(SLICES):
+        for lane in range(LANES):
+            stream = stream_index(slice_index, lane, (5 * slice_index + 3 * lane) % 16)
+            delays, steer = scenario.profile(lines[0], stream, 1)
+            codes = [header_code(lines[0].tag, delays[0], steer)]
+            codes += [delta_code(1 - 2 * (step & 1)) for step in range(lines[0].length - 1)]
+            groups[(0, stream)] = pack_codes(codes + [end_of_line_code()])
+            starved.append(stream)
     headless = [next(stream for stream in range(stream_index(slice_index, slice_index % 4, 0),
                                                 STREAM_COUNT) if stream not in starved)
                 for slice_index in range(SLICES)]

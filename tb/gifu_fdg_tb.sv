@@ -389,7 +389,9 @@ module gifu_fdg_tb;
             end
             4: begin
                 header_tag = 2'(word_bits(word, offset + 5, 2));
-                if (header_tag == tag) begin
+                if (offset != 0) begin
+                    length = 6;
+                end else if (header_tag == tag) begin
                     length = 33;
                     model_delay[index] = 13'(word_bits(word, offset + 7, 13));
                     model_steer[index] = 13'(word_bits(word, offset + 20, 13));
