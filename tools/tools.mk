@@ -51,7 +51,8 @@ synthesize = mkdir -p build/$(1) && \
 # inputs and writes its results in build/LEVEL/pnr by these variables.
 
 # Commands that only this router has, for every level and for one
-layout_hooks           = WRITE_GDS_TCL=tools/hooks/write_gds.tcl
+layout_hooks           = ROUTED_REPAIR_TCL=tools/hooks/repair_routed_hold.tcl \
+                         WRITE_GDS_TCL=tools/hooks/write_gds.tcl
 layout_hooks_fdg_slice = PRE_GLOBAL_PLACE_TCL=tools/hooks/reserve_late_change.tcl \
                          PRE_REPORT_TCL=tools/hooks/release_late_change.tcl
 
