@@ -24,7 +24,9 @@ set hold_cells          {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_7
 
 # The session holds the slow corner's views from the setup. The fast views
 # are read beside them and each set becomes a scene, so that setup is timed
-# at the slow corner and hold at both. The banks have one view, shared.
+# at the slow corner and hold at both. A block's view named for the slow
+# corner has a fast twin beside it; a view without a corner (the banks'
+# typical one) serves both.
 proc load_fast_corner {} {
     set slow_libraries [lmap library [get_libs *] {get_name $library}]
     foreach vt $::vt_list {
@@ -32,10 +34,18 @@ proc load_fast_corner {} {
             read_liberty $file
         }
     }
-    set fast_libraries [lmap library [get_libs *_FF_*] {get_name $library}]
-    foreach library $slow_libraries {
-        if {![string match *_SS_* $library]} {
-            lappend fast_libraries $library
+    foreach view $::macro_views {
+        set file [lindex $view 1]
+        set twin [string map [list _$::corner.lib _FF.lib] $file]
+        if {$twin ne $file} {
+            read_liberty $twin
+        }
+    }
+    set fast_libraries {}
+    foreach library [get_libs *] {
+        set name [get_name $library]
+        if {$name ni $slow_libraries || ![regexp {_SS(_|$)} $name]} {
+            lappend fast_libraries $name
         }
     }
     define_scene slow -liberty $slow_libraries

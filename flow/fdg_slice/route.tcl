@@ -16,6 +16,10 @@ set setup_entry_slack   -20
 
 set extraction_rules    $platform_dir/rcx_patterns.rules
 
+# Hold margin kept on the extracted routes, in ps: the top's flat timing
+# reads the slice's inputs a few ps worse than the slice alone.
+set routed_hold_margin  6
+
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------
@@ -40,6 +44,10 @@ detailed_route \
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer    [lindex [split $signal_layers -] 1] \
     -verbose              1
+
+unset_dont_use [get_lib_cells $hold_cells]
+run_hook ROUTED_REPAIR_TCL
+set_dont_use [get_lib_cells $hold_cells]
 
 detailed_route -check_only -output_drc $results_dir/reports/route_drc_check.rpt
 set router_markers [marker_count $results_dir/reports/route_drc_check.rpt]
