@@ -124,6 +124,12 @@ space := $(empty) $(empty)
 # $(1): file list; $(2): testbench top; $(3): plusargs
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) $(3)
 
+# $(1): file list; $(2): bench top. Four states from all-X, in 1 ns units
+# where a file sets none. A netlist's cells run at zero delay with their
+# specify blocks off.
+simulate_x    = $(SIM_TOOL) sim --timescale 1ns/1ps -f $(1) --top $(2)
+simulate_gate = $(SIM_TOOL) sim --timescale 1ns/1ps -nospecify -f $(1) --top $(2)
+
 # ------------------------------------------------------------------------------
 # Tool check
 # ------------------------------------------------------------------------------
