@@ -160,6 +160,23 @@ $(addprefix spare-check-,$(LEVELS)): spare-check-%: build/%/pnr/$(SPARE_STAGE).d
 	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
 
 # ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# On each level's placed layout, or its finished one with CHECK_STAGE=final
+CHECK_STAGE    ?= place
+CELL_MODEL_DIR  = $(PLATFORM_DIR)/verilog/stdcell
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS))
+
+# Every chain traced from its scan input and shifted at 100 MHz
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%: build/%/pnr/$(CHECK_STAGE).def scripts/scan_shift.tcl
+	tclsh scripts/scan_shift.tcl $* build/$*/pnr/$(CHECK_STAGE).v build/$*/checks/scan $(CELL_MODEL_DIR) tb/models
+	$(call simulate_gate,build/$*/checks/scan/scan_shift.f,scan_shift_bench) > build/$*/checks/scan/shift.log 2>&1 || \
+	  { tail -n 20 build/$*/checks/scan/shift.log; exit 1; }
+	@grep '^scan' build/$*/checks/scan/shift.log
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
