@@ -160,14 +160,17 @@ $(addprefix spare-check-,$(LEVELS)): spare-check-%: build/%/pnr/$(SPARE_STAGE).d
 	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
 
 # ------------------------------------------------------------------------------
-# Scan shift
+# Scan shift and reset
 # ------------------------------------------------------------------------------
 
 # On each level's placed layout, or its finished one with CHECK_STAGE=final
 CHECK_STAGE    ?= place
 CELL_MODEL_DIR  = $(PLATFORM_DIR)/verilog/stdcell
+MODEL_FILES     = $(wildcard tb/models/*.v)
+RESET_BENCH     = tb/reset/gifu_fdg_reset_tb.v
+RESET_DIR       = build/gifu_fdg/checks/reset
 
-.PHONY: $(addprefix scan-shift-,$(LEVELS))
+.PHONY: reset-check reset-check-netlist $(addprefix scan-shift-,$(LEVELS))
 
 # Every chain traced from its scan input and shifted at 100 MHz
 $(addprefix scan-shift-,$(LEVELS)): scan-shift-%: build/%/pnr/$(CHECK_STAGE).def scripts/scan_shift.tcl
@@ -175,6 +178,24 @@ $(addprefix scan-shift-,$(LEVELS)): scan-shift-%: build/%/pnr/$(CHECK_STAGE).def
 	$(call simulate_gate,build/$*/checks/scan/scan_shift.f,scan_shift_bench) > build/$*/checks/scan/shift.log 2>&1 || \
 	  { tail -n 20 build/$*/checks/scan/shift.log; exit 1; }
 	@grep '^scan' build/$*/checks/scan/shift.log
+
+# Both resets at their minimum lengths from all-X, on the RTL and on the
+# top's netlist with the slices in RTL
+reset-check: $(RTL_FILES) $(RESET_BENCH)
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' +incdir+rtl $(RTL_FILES) $(MODEL_FILES) $(RESET_BENCH) > $(RESET_DIR)/rtl.f
+	$(call simulate_x,$(RESET_DIR)/rtl.f,gifu_fdg_reset_tb) > $(RESET_DIR)/rtl.log 2>&1 || \
+	  { tail -n 30 $(RESET_DIR)/rtl.log; exit 1; }
+	@grep '^reset' $(RESET_DIR)/rtl.log
+
+reset-check-netlist: scan-shift-gifu_fdg $(RESET_BENCH)
+	mkdir -p $(RESET_DIR)
+	printf '%s\n' +incdir+rtl $(filter-out rtl/gifu_fdg.v,$(RTL_FILES)) $(MODEL_FILES) \
+	  $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) build/gifu_fdg/checks/scan/cells.v \
+	  build/gifu_fdg/pnr/$(CHECK_STAGE).v $(RESET_BENCH) > $(RESET_DIR)/netlist.f
+	$(call simulate_gate,$(RESET_DIR)/netlist.f,gifu_fdg_reset_tb) > $(RESET_DIR)/netlist.log 2>&1 || \
+	  { tail -n 30 $(RESET_DIR)/netlist.log; exit 1; }
+	@grep '^reset' $(RESET_DIR)/netlist.log
 
 # ------------------------------------------------------------------------------
 # Sign-off
