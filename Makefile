@@ -160,17 +160,22 @@ $(addprefix spare-check-,$(LEVELS)): spare-check-%: build/%/pnr/$(SPARE_STAGE).d
 	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
 
 # ------------------------------------------------------------------------------
-# Scan shift and reset
+# Scan shift, reset and Vt share
 # ------------------------------------------------------------------------------
 
 # On each level's placed layout, or its finished one with CHECK_STAGE=final
 CHECK_STAGE    ?= place
+VT_SHARE_LIMIT  = 25
 CELL_MODEL_DIR  = $(PLATFORM_DIR)/verilog/stdcell
 MODEL_FILES     = $(wildcard tb/models/*.v)
 RESET_BENCH     = tb/reset/gifu_fdg_reset_tb.v
 RESET_DIR       = build/gifu_fdg/checks/reset
 
-.PHONY: reset-check reset-check-netlist $(addprefix scan-shift-,$(LEVELS))
+.PHONY: design-checks reset-check reset-check-netlist \
+        $(addprefix scan-shift-,$(LEVELS)) $(addprefix vt-share-,$(LEVELS))
+
+design-checks: $(addprefix scan-shift-,$(LEVELS)) reset-check reset-check-netlist \
+               $(addprefix vt-share-,$(LEVELS))
 
 # Every chain traced from its scan input and shifted at 100 MHz
 $(addprefix scan-shift-,$(LEVELS)): scan-shift-%: build/%/pnr/$(CHECK_STAGE).def scripts/scan_shift.tcl
@@ -196,6 +201,10 @@ reset-check-netlist: scan-shift-gifu_fdg $(RESET_BENCH)
 	$(call simulate_gate,$(RESET_DIR)/netlist.f,gifu_fdg_reset_tb) > $(RESET_DIR)/netlist.log 2>&1 || \
 	  { tail -n 30 $(RESET_DIR)/netlist.log; exit 1; }
 	@grep '^reset' $(RESET_DIR)/netlist.log
+
+# SLVT share of each level's own cells
+$(addprefix vt-share-,$(LEVELS)): vt-share-%: build/%/pnr/$(CHECK_STAGE).def scripts/check_vt_share.tcl
+	tclsh scripts/check_vt_share.tcl $< $(VT_SHARE_LIMIT)
 
 # ------------------------------------------------------------------------------
 # Sign-off
