@@ -24,6 +24,7 @@ checks=(
     floorplan-check-gifu_fdg
     spare-check-gifu_fdg
     early-gifu_fdg
+    design-checks
 )
 
 log_dir=build/ci/logs
