@@ -270,8 +270,11 @@ class Scenario:
                 occupied += 1
         return 16 - occupied
 
-    def _fabric(self, sample, epoch, blocked):
-        """Beats for one sample, most urgent first, spaced as the port takes them."""
+    def _fabric(self, sample, epoch, blocked, taken=0):
+        """Beats for one sample, most urgent first, spaced as the port takes them.
+
+        taken beats of the sample go outside the fabric and count against its share.
+        """
         beats = []
         if blocked:
             return beats
@@ -308,7 +311,7 @@ class Scenario:
         waiting = {stream for stream in free if rushed_in(stream, sample)}
         reserved = {stream // 16 for stream in free if rushed_in(stream, sample + 1)}
         order = sorted(free, key=urgency)
-        limit = SAMPLE_CYCLES if lane_gap else self.per_sample
+        limit = (SAMPLE_CYCLES if lane_gap else self.per_sample) - taken
         position = max(self.position + 1, sample * SAMPLE_CYCLES)
         while position < (sample + 1) * SAMPLE_CYCLES and len(beats) < limit:
             chosen = None
@@ -368,6 +371,19 @@ class Scenario:
                           rushed))
         return beats
 
+    def _note_extra(self, sample, dest):
+        """Hold the fabric's next beats to the slice and lane of a beat sent outside it."""
+        slice_index, lane, _ = split_dest(dest)
+        if lane >= LANES:
+            return
+        position = max(self.position + 1, sample * SAMPLE_CYCLES,
+                       self.slice_last.get(slice_index, -100) + 7)
+        global_lane = slice_index * LANES + lane
+        self.slice_last[slice_index] = position
+        history = self.lane_last.get(global_lane, [-1000, -1000])
+        self.lane_last[global_lane] = history[-1:] + [position]
+        self.position = position
+
     def lane_spacing(self, sample):
         """Closest beats to one lane, and to one lane two beats apart, in port cycles."""
         if self.group_marks.get(sample) == GROUP_INTERLEAVED:
@@ -426,7 +442,8 @@ class Scenario:
                 if words is not None:
                     for word in words:
                         self.sent[stream_index(*split_dest(dest))].append(word)
-            beats += self._fabric(sample, epoch, sample in blackout)
+                self._note_extra(sample, dest)
+            beats += self._fabric(sample, epoch, sample in blackout, len(beats))
             for dest, data, group, offset, rushed in beats:
                 argument = dest | (group << 10) | (offset << 12) | (BEAT_RUSHED if rushed else 0)
                 commands.append(command(OP_BEAT, sample, argument, data))
@@ -722,31 +739,41 @@ def run_underrun():
              scenario.add_line(FIRST_LINE + 110, 45, line_centres(450), angle=0.0)]
     groups = {(line.index, stream): encode_line_group(line.tag, *scenario.profile(line, stream))
               for line in lines for stream in range(STREAM_COUNT)}
-    # Starve one line-0 group in every lane. Its deltas alternate, so that its first beat
-    # ends well before the end of line.
+    # One stream in every lane runs through more than 16 words of dense delta codes in lines 0
+    # and 1 and is starved in line 2, so that the slot at its read pointer holds an old word.
     starved = []
     for slice_index in range(SLICES):
         for lane in range(LANES):
-            stream = stream_index(slice_index, lane, (5 * slice_index + 3 * lane) % 16)
-            delays, steer = scenario.profile(lines[0], stream, 1)
-            codes = [header_code(lines[0].tag, delays[0], steer)]
-            codes += [delta_code(1 - 2 * (step & 1)) for step in range(lines[0].length - 1)]
-            groups[(0, stream)] = pack_codes(codes + [end_of_line_code()])
+            stream = stream_index(slice_index, lane, 1 + (5 * slice_index + 3 * lane) % 15)
+            for line in lines:
+                delays, steer = scenario.profile(line, stream, 1)
+                codes = [header_code(line.tag, delays[0], steer)]
+                codes += [delta_code((2 + step % 5) * (1 - 2 * (step & 1)))
+                          for step in range(line.length - 1)]
+                groups[(line.index, stream)] = pack_codes(codes + [end_of_line_code()])
             starved.append(stream)
-    headless = [next(stream for stream in range(stream_index(slice_index, slice_index % 4, 0),
-                                                STREAM_COUNT) if stream not in starved)
-                for slice_index in range(SLICES)]
+
+    # Pair 0 of every lane loses its line-1 header and seeks while the line's words arrive
+    headless = [stream_index(slice_index, lane, 0)
+                for slice_index in range(SLICES) for lane in range(LANES)]
     for line in lines:
         for stream in range(STREAM_COUNT):
             words = groups[(line.index, stream)]
-            if line.index == 0 and stream in starved:
-                # Starved: the group stops after its first beat
-                assert len(words) > 2
-                words = words[:2]
             if line.index == 1 and stream in headless:
                 # Lost header: the first beat of the group never arrives
                 words = words[2:]
-            scenario.add_group(line, stream, words)
+            if line.index < 2 or stream not in starved:
+                scenario.add_group(line, stream, words)
+                continue
+
+            # Starved: the group stops after its first beat, which goes out on its own so that
+            # no padding word ends the line early. Four such beats go out a sample.
+            scenario.add_group(line, stream, words[:2])
+            head = scenario.queues[stream][-2:]
+            del scenario.queues[stream][-2:]
+            sample = line.start - 6 - starved.index(stream) % 10
+            scenario.beat(sample, dest_of(*split_stream(stream)), words[0] | (words[1] << 64),
+                          words=head)
     return scenario
 
 
