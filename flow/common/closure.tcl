@@ -182,11 +182,17 @@ proc attach_bank_clocks {detached buffer_master} {
 # Every input that switches meets a buffer or a register first, as sign-off
 # asks. Placement buffers the inputs whose loads break a limit; this buffers
 # those that still reach logic, clocks and held mode inputs aside.
-proc buffer_bare_inputs {buffer_master skipped_ports} {
+proc buffer_bare_inputs {buffer_master held_ports} {
+    set skipped $held_ports
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend skipped [get_full_name $source]
+        }
+    }
     set buffered {}
     foreach port [all_inputs] {
         set name [get_full_name $port]
-        if {$name in $skipped_ports} {
+        if {$name in $skipped} {
             continue
         }
         set bare 0

@@ -38,7 +38,7 @@ set_wire_rc -clock -layer $clock_rc_layer
 # Port buffers
 # ------------------------------------------------------------------------------
 
-buffer_bare_inputs $port_buffer [list $clock_port $scan_enable_port]
+buffer_bare_inputs $port_buffer [list $scan_enable_port]
 
 # ------------------------------------------------------------------------------
 # Clock tree
