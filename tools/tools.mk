@@ -54,6 +54,7 @@ synthesize = mkdir -p build/$(1) && \
 layout_hooks           = ROUTED_REPAIR_TCL=tools/hooks/repair_routed_hold.tcl \
                          WRITE_GDS_TCL=tools/hooks/write_gds.tcl
 layout_hooks_fdg_slice = PRE_GLOBAL_PLACE_TCL=tools/hooks/reserve_late_change.tcl \
+                         PRE_REPAIR_TCL=tools/hooks/reserve_late_change.tcl \
                          PRE_REPORT_TCL=tools/hooks/release_late_change.tcl
 
 # $(1): level; $(2): step; $(3): further variables; $(4): log name suffix
