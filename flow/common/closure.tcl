@@ -69,6 +69,34 @@ proc repair_hold {} {
 }
 
 # ------------------------------------------------------------------------------
+# Late-change paths
+# ------------------------------------------------------------------------------
+
+# The bank grant's ends and the visit strobe's registers, on a level whose
+# settings name them, for the hooks that keep their slack for the
+# late-change logic through every repair.
+proc find_late_change_paths {} {
+    set ::grant_ends      {}
+    set ::visit_registers {}
+    if {![info exists ::grant_pins] || ![info exists ::visit_pattern]} {
+        return
+    }
+    set banks [get_cells -hierarchical -filter "ref_name == $::bank_master"]
+    foreach pin [get_pins -of_objects $banks] {
+        foreach pattern $::grant_pins {
+            if {[string match $pattern [get_property $pin lib_pin_name]]} {
+                lappend ::grant_ends $pin
+            }
+        }
+    }
+    foreach cell [all_registers -cells] {
+        if {[string match $::visit_pattern [get_full_name $cell]]} {
+            lappend ::visit_registers $cell
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Bank clocks
 # ------------------------------------------------------------------------------
 
@@ -274,8 +302,9 @@ proc cell_area {} {
     return $area
 }
 
-# Setup at the slow corner and hold at both, with the figures that a stage
-# adds (overflow, router markers) as name and value pairs.
+# Setup at the slow corner and hold at both, the late-change paths' setup,
+# and the figures that a stage adds (overflow, router markers) as name and
+# value pairs.
 proc write_stage_summary {stage {figures {}}} {
     set file [open $::results_dir/reports/$stage.summary w]
     puts $file [format "%-20s%.1f" setup_slack_ps   [worst_slack -max -scene slow]]
@@ -283,6 +312,10 @@ proc write_stage_summary {stage {figures {}}} {
     puts $file [format "%-20s%.1f" hold_slack_slow  [worst_slack -min -scene slow]]
     puts $file [format "%-20s%.1f" hold_slack_fast  [worst_slack -min -scene fast]]
     puts $file [format "%-20s%.1f" hold_tns_ps      [total_negative_slack -min]]
+    if {[info exists ::grant_ends] && [llength $::grant_ends] > 0} {
+        puts $file [format "%-20s%s" grant_slack_ps [worst_slack_to   $::grant_ends]]
+        puts $file [format "%-20s%s" visit_slack_ps [worst_slack_from $::visit_registers]]
+    }
     puts $file [format "%-20s%.1f" cell_area_um2    [cell_area]]
     puts $file [format "%-20s%.1f" utilization_pct  [core_utilization]]
     foreach {name value} $figures {

@@ -64,11 +64,18 @@ attach_bank_clocks $detached_banks $bank_clock_buffer
 read_built_constraints
 estimate_parasitics -placement
 
+# The late-change reserve on the grant and the visit strobe holds through
+# the repairs, as in placement, and is taken back before the reports.
+find_late_change_paths
+run_hook PRE_REPAIR_TCL
+
 repair_design
 repair_timing -setup
 repair_hold
 detailed_placement
 check_placement -verbose
+
+run_hook PRE_REPORT_TCL
 
 # ------------------------------------------------------------------------------
 # Reports

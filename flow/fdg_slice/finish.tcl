@@ -21,6 +21,7 @@ set extraction_rules    $platform_dir/rcx_patterns.rules
 load_fast_corner
 load_stage route
 read_built_constraints
+find_late_change_paths
 
 # ------------------------------------------------------------------------------
 # Fill

@@ -39,6 +39,9 @@ global_route -congestion_report_file $results_dir/reports/groute_congestion.rpt
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+find_late_change_paths
+run_hook PRE_REPAIR_TCL
+
 repair_design
 repair_timing -setup
 repair_hold
@@ -49,6 +52,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/reports/groute_congestion_repair.rpt
 check_placement -verbose
+
+run_hook PRE_REPORT_TCL
 
 # ------------------------------------------------------------------------------
 # Reports

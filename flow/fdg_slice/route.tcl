@@ -45,9 +45,12 @@ detailed_route \
     -top_routing_layer    [lindex [split $signal_layers -] 1] \
     -verbose              1
 
+find_late_change_paths
+run_hook PRE_REPAIR_TCL
 unset_dont_use [get_lib_cells $hold_cells]
 run_hook ROUTED_REPAIR_TCL
 set_dont_use [get_lib_cells $hold_cells]
+run_hook PRE_REPORT_TCL
 
 detailed_route -check_only -output_drc $results_dir/reports/route_drc_check.rpt
 set router_markers [marker_count $results_dir/reports/route_drc_check.rpt]
