@@ -418,7 +418,7 @@ module fdg_lane (
     assign s2_ends[2] = (s2_offset > 6'd51) | (&s2_window[12:7]);
     assign s2_ends[3] = (s2_offset > 6'd46) | (&s2_window[17:12]);
     assign s2_ends[4] = &s2_word[38:33];
-    assign s2_ends[5] = s2_offset > 6'd52;
+    assign s2_ends[5] = (s2_offset > 6'd52) | (&s2_window[11:6]);
 
     wire [12:0] s2_delay = stream_delay[s2_index*13 +: 13];
     wire [12:0] s2_steer = stream_steer[s2_index*13 +: 13];
