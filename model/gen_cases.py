@@ -681,7 +681,11 @@ MISPLACED_HEADER = Code("misplaced_header", [1, 1, 1, 1, 0, 0])
 
 
 def directed_codes(pair, header):
-    """Codes of the directed groups that long_run gives pairs 13 to 15 of every lane."""
+    """Codes of the directed groups that long_run gives pairs 12 to 15 of every lane."""
+    if pair == 12:
+        # Misplaced header prefix followed by an end-of-word code, which ends the word
+        return ([header, delta_code(1), delta_code(1), MISPLACED_HEADER, end_of_word_code()] +
+                [delta_code(2 - step % 4) for step in range(20)] + [end_of_line_code()])
     if pair == 13:
         # Header alone in its word
         return ([header, end_of_word_code()] + [delta_code(1 + step % 3) for step in range(20)] +
@@ -708,7 +712,7 @@ def run_long_run():
                     for slice_index in range(SLICES)}
     for stream in range(STREAM_COUNT):
         pair = stream % STREAMS
-        if pair >= 13:
+        if pair >= 12:
             delays, steer = scenario.profile(line, stream, 1)
             codes = directed_codes(pair, header_code(line.tag, delays[0], steer))
             if isinstance(codes[0], list):
