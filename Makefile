@@ -52,15 +52,18 @@ build/%/synth.v: $(RTL_FILES) $(RTL_INCLUDES) $$(wildcard constraints/$$*/*.sdc)
 # Layout
 # ------------------------------------------------------------------------------
 
-FLOW_COMMON = $(wildcard flow/common/*.tcl)
+# Scripts that each step sources besides its own
+FLOORPLAN_SOURCES = flow/common/setup.tcl flow/common/floorplan_utils.tcl flow/common/scan.tcl
+PLACE_SOURCES     = flow/common/report.tcl flow/common/scan.tcl flow/common/spares.tcl
 
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: build/%/pnr/floorplan.def
 $(addprefix place-,$(LEVELS)):     place-%:     build/%/pnr/place.def
 
-build/%/pnr/floorplan.def: build/%/synth.v flow/%/floorplan.tcl $$(wildcard flow/$$*/settings.tcl) $(FLOW_COMMON) $$(wildcard constraints/$$*/*.sdc)
+build/%/pnr/floorplan.def: build/%/synth.v flow/%/floorplan.tcl flow/%/settings.tcl flow/%/pdn.tcl \
+                           $(FLOORPLAN_SOURCES) $$(wildcard constraints/$$*/*.sdc)
 	$(call layout_step,$*,floorplan)
 
-build/%/pnr/place.def: build/%/pnr/floorplan.def flow/%/place.tcl $(wildcard tools/hooks/*.tcl)
+build/%/pnr/place.def: build/%/pnr/floorplan.def flow/%/place.tcl $(PLACE_SOURCES) $(wildcard tools/hooks/*.tcl)
 	$(call layout_step,$*,place)
 
 # Abstract and timing views of the placed slice, one corner a session
@@ -212,14 +215,20 @@ $(addprefix vt-share-,$(LEVELS)): vt-share-%: build/%/pnr/$(CHECK_STAGE).def scr
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every level from the checkout, the slice first; the top takes the slice's
-# views. A level whose layout stops short fails the checks that need it.
-signoff: synth views-fdg_slice place-gifu_fdg
-	signoff run signoff/fdg_slice.toml -j $(THREADS); \
-	slice=$$?; \
-	signoff run signoff/gifu_fdg.toml -j $(THREADS); \
-	top=$$?; \
-	[ $$slice -eq 0 ] && [ $$top -eq 0 ]
+# Every level from the checkout to GDS, the slice first, then the sign-off
+# command at each level and the project's own checks on the finished
+# layouts. A level whose layout stops short still gets its run, which then
+# fails the checks that need the layout.
+signoff:
+	-$(MAKE) --no-print-directory synth finish-fdg_slice views-fdg_slice finish-gifu_fdg
+	status=0; \
+	signoff run signoff/fdg_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/gifu_fdg.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory design-checks CHECK_STAGE=final || status=1; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory spare-check-$$level SPARE_STAGE=final || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/ci build/signoff
