@@ -117,8 +117,8 @@ not exist yet are marked as planned.
      - minor
      - The buses run on M4 and M6, and M5 and M7 carry the branches into the
        slices and the power straps.
-     - planned: floorplan check (routing layers), planned: strip congestion
-       map at global route
+     - floorplan check (routing layers), planned: strip congestion map at
+       the top's global route
    * - S1
      - After an underrun the fabric counts a word as free that the late
        stream has not read, so its next beat is dropped. When that beat held
