@@ -114,7 +114,7 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } else {
         lappend cells $inst
-        if {[$master getType] ne "CORE_WELLTAP"} {
+        if {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
             set cell_area [expr {$cell_area + $area}]
         }
     }
@@ -466,6 +466,26 @@ if {$design eq "fdg_slice"} {
     result bank_columns \
         [expr {[llength $stray] == 0 && [llength $west] == $west_goal && [llength $east] == $east_goal}] \
         "[llength $west] west (MY), [llength $east] east (R0), [llength $stray] elsewhere or facing outwards"
+
+    # Stacked banks keep M4 tracks between them for the wires that turn at
+    # their pin-edge corners.
+    set gap_goal [expr {$bank_gap_tracks * [um [[[$block getTech] findLayer M4] getPitch]]}]
+    set narrow   {}
+    set smallest inf
+    foreach column [list $west $east] {
+        set spans [lsort -real -index 0 [lmap inst $column {
+            list [um [[$inst getBBox] yMin]] [um [[$inst getBBox] yMax]]}]]
+        foreach lower [lrange $spans 0 end-1] upper [lrange $spans 1 end] {
+            set gap      [expr {[lindex $upper 0] - [lindex $lower 1]}]
+            set smallest [expr {min($smallest, $gap)}]
+            if {$gap < $gap_goal - 0.0005} {
+                lappend narrow [format %.3f $gap]
+            }
+        }
+    }
+    result bank_spacing [expr {[llength $narrow] == 0}] \
+        [format "%d gaps under %.3f um between stacked banks, smallest %s um" [llength $narrow] $gap_goal \
+            [expr {$smallest eq "inf" ? "none" : [format %.3f $smallest]}]]
 
     set intrusions {}
     foreach inst $macros {

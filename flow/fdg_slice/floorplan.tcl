@@ -79,16 +79,17 @@ set bank_width   [expr {double([[[$block findInst [lindex $banks 0]] getMaster] 
 set bank_height  [expr {double([[[$block findInst [lindex $banks 0]] getMaster] getHeight]) / $dbu}]
 set west_count   [expr {([llength $banks] + 1) / 2}]
 set column_banks [list $west_count [expr {[llength $banks] - $west_count}]]
+set bank_gap     [expr {$bank_gap_tracks * double([[[$block getTech] findLayer M4] getPitch]) / $dbu}]
+set bank_step    [expr {$bank_height + $bank_gap}]
 
 set lane_prefixes {}
 set index 0
 foreach bank $banks {
     set column   [expr {$index < $west_count ? 0 : 1}]
     set row      [expr {$column == 0 ? $index : $index - $west_count}]
-    set stack_ly [row_and_track_grid \
-                      [expr {$core_ly + ($core_height - [lindex $column_banks $column] * $bank_height) / 2}] \
-                      $core_ly 0.27 0.048]
-    set y        [expr {$stack_ly + $row * $bank_height}]
+    set stack    [expr {[lindex $column_banks $column] * $bank_step - $bank_gap}]
+    set stack_ly [row_and_track_grid [expr {$core_ly + ($core_height - $stack) / 2}] $core_ly 0.27 0.048]
+    set y        [expr {$stack_ly + $row * $bank_step}]
     if {$column == 0} {
         place_macro -macro_name $bank -location [list $core_lx $y] -orientation MY -exact
     } else {

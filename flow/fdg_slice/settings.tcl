@@ -36,6 +36,10 @@ set height_grid         0.54
 # Rows stop this far from a bank: room for the router to reach the pin edge.
 set bank_halo           1.08
 
+# Stacked banks stand this many M4 tracks apart. Flush banks left the router
+# M4 wires at their pin-edge corners too close to the bank's obstruction.
+set bank_gap_tracks     3
+
 # Each lane's logic is held beside its bank's pin edge at this density.
 set lane_fence          1
 set lane_density        0.70
