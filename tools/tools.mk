@@ -57,6 +57,9 @@ layout_hooks_fdg_slice = PRE_GLOBAL_PLACE_TCL=tools/hooks/reserve_late_change.tc
                          PRE_REPAIR_TCL=tools/hooks/reserve_late_change.tcl \
                          PRE_REPORT_TCL=tools/hooks/release_late_change.tcl
 
+# $(1): level. The hook scripts that its steps source, for make's rules
+layout_hook_files      = $(sort $(filter %.tcl,$(subst =, ,$(layout_hooks) $(layout_hooks_$(1)))))
+
 # $(1): level; $(2): step; $(3): further variables; $(4): log name suffix
 layout_step = mkdir -p build/$(1)/pnr && \
               DESIGN_NAME=$(1) \
