@@ -63,7 +63,7 @@ build/%/pnr/floorplan.def: build/%/synth.v flow/%/floorplan.tcl flow/%/settings.
                            $(FLOORPLAN_SOURCES) $$(wildcard constraints/$$*/*.sdc)
 	$(call layout_step,$*,floorplan)
 
-build/%/pnr/place.def: build/%/pnr/floorplan.def flow/%/place.tcl $(PLACE_SOURCES) $(wildcard tools/hooks/*.tcl)
+build/%/pnr/place.def: build/%/pnr/floorplan.def flow/%/place.tcl $(PLACE_SOURCES) $$(call layout_hook_files,$$*)
 	$(call layout_step,$*,place)
 
 # Abstract and timing views of the placed slice, one corner a session
@@ -109,7 +109,7 @@ build/%/pnr/route.def: private THREADS = $(ROUTE_THREADS)
 build/%/pnr/route.def: build/%/pnr/groute.def flow/%/route.tcl $(CLOSURE)
 	$(call layout_step,$*,route)
 
-build/%/pnr/final.def: build/%/pnr/route.def flow/%/finish.tcl $(CLOSURE) $(wildcard tools/hooks/*.tcl)
+build/%/pnr/final.def: build/%/pnr/route.def flow/%/finish.tcl $(CLOSURE) $$(call layout_hook_files,$$*)
 	$(call layout_step,$*,finish)
 
 build/%/pnr/final.gds build/%/pnr/final.v: build/%/pnr/final.def ;
