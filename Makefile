@@ -66,21 +66,6 @@ build/%/pnr/floorplan.def: build/%/synth.v flow/%/floorplan.tcl flow/%/settings.
 build/%/pnr/place.def: build/%/pnr/floorplan.def flow/%/place.tcl $(PLACE_SOURCES) $$(call layout_hook_files,$$*)
 	$(call layout_step,$*,place)
 
-# Abstract and timing views of the placed slice, one corner a session
-SLICE_CORNERS = SS TT FF
-slice_views   = build/fdg_slice/pnr/fdg_slice.lef $(foreach corner,$(SLICE_CORNERS),build/fdg_slice/pnr/fdg_slice_$(corner).lib)
-
-.PHONY: views-fdg_slice
-views-fdg_slice: $(slice_views)
-
-build/fdg_slice/pnr/fdg_slice_%.lib: build/fdg_slice/pnr/place.def flow/fdg_slice/abstract.tcl
-	$(call layout_step,fdg_slice,abstract,CORNER=$* SDC_FILE=constraints/fdg_slice/views.sdc,_$*)
-
-build/fdg_slice/pnr/fdg_slice.lef: build/fdg_slice/pnr/fdg_slice_SS.lib
-
-# The top places the slice by its views
-build/gifu_fdg/pnr/floorplan.def: $(slice_views)
-
 # Layout pictures
 $(addprefix picture-,$(LEVELS)): picture-%: build/%/pnr/place.def
 	QT_QPA_PLATFORM=offscreen DESIGN_NAME=$* ASAP7_USE_VT="$(LAYOUT_VTS)" PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -112,7 +97,24 @@ build/%/pnr/route.def: build/%/pnr/groute.def flow/%/route.tcl $(CLOSURE)
 build/%/pnr/final.def: build/%/pnr/route.def flow/%/finish.tcl $(CLOSURE) $$(call layout_hook_files,$$*)
 	$(call layout_step,$*,finish)
 
-build/%/pnr/final.gds build/%/pnr/final.v: build/%/pnr/final.def ;
+build/%/pnr/final.gds build/%/pnr/final.v build/%/pnr/final.spef: build/%/pnr/final.def ;
+
+# Abstract and timing views of the routed slice, one corner a session, with
+# the tree's latency and the extracted wires
+SLICE_CORNERS = SS TT FF
+slice_views   = build/fdg_slice/pnr/fdg_slice.lef $(foreach corner,$(SLICE_CORNERS),build/fdg_slice/pnr/fdg_slice_$(corner).lib)
+
+.PHONY: views-fdg_slice
+views-fdg_slice: $(slice_views)
+
+build/fdg_slice/pnr/fdg_slice_%.lib: build/fdg_slice/pnr/final.def flow/fdg_slice/abstract.tcl \
+                                     $(wildcard constraints/fdg_slice/*.sdc)
+	$(call layout_step,fdg_slice,abstract,CORNER=$* SDC_FILE=constraints/fdg_slice/views.sdc,_$*)
+
+build/fdg_slice/pnr/fdg_slice.lef: build/fdg_slice/pnr/fdg_slice_SS.lib
+
+# The top places the slice by its views
+build/gifu_fdg/pnr/floorplan.def: $(slice_views)
 
 # ------------------------------------------------------------------------------
 # Checks

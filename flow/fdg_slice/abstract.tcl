@@ -5,15 +5,29 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
-load_stage [env_or ABSTRACT_STAGE place]
+# ------------------------------------------------------------------------------
+# Routed slice
+# ------------------------------------------------------------------------------
+
+# Each session loads one corner's views. With several loaded, the fast view
+# took the slow corner's clock-to-output, which hid hold misses at the top.
+load_stage final
 
 # The constraints given here must leave out the input drivers:
 # write_timing_model would count the clock port's driver into every arc.
+set clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results_dir/final.spef
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
 
 write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
+
+report_clock_latency -digits 1 > $results_dir/reports/abstract_$corner.rpt
 
 # Every corner's session writes the same abstract; the rename keeps a reader
 # from seeing a half-written file while the sessions run side by side.
