@@ -67,6 +67,15 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
 # ------------------------------------------------------------------------------
+# Constant outputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["spare_out"]
+reason = "the port is reserved for the B1 change and tied low in A0, as the B1 provisions of the specification say (section 11.3)"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
