@@ -56,6 +56,7 @@ layout_hooks           = ROUTED_REPAIR_TCL=tools/hooks/repair_routed_hold.tcl \
 layout_hooks_fdg_slice = PRE_GLOBAL_PLACE_TCL=tools/hooks/reserve_late_change.tcl \
                          PRE_REPAIR_TCL=tools/hooks/reserve_late_change.tcl \
                          PRE_REPORT_TCL=tools/hooks/release_late_change.tcl
+layout_hooks_gifu_fdg  = PRE_REPAIR_TCL=tools/hooks/skip_noise_cures.tcl
 
 # $(1): level. The hook scripts that its steps source, for make's rules
 layout_hook_files      = $(sort $(filter %.tcl,$(subst =, ,$(layout_hooks) $(layout_hooks_$(1)))))
