@@ -53,6 +53,7 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 
 read_built_constraints
+run_hook PRE_REPAIR_TCL
 estimate_parasitics -placement
 
 repair_design

@@ -12,8 +12,10 @@ source $flow_dir/common/closure.tcl
 # ------------------------------------------------------------------------------
 
 # Share of each layer's tracks held back from global routing for the
-# detailed router's detours and pin access.
-set layer_adjustment    0.25
+# detailed router's detours and pin access. M2 keeps a quarter for the
+# cells' pins; the layers above carry the strip's long straight buses and
+# keep a tenth.
+set layer_adjustments   {M2 0.25 M3-M7 0.10}
 
 # ------------------------------------------------------------------------------
 # Design
@@ -31,13 +33,16 @@ set_dont_use $dont_use_cells
 # Overflow of the real capacity stops the step. Edges over the adjusted
 # capacity alone are counted in the summary.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+}
 global_route -congestion_report_file $results_dir/reports/groute_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Repair on the routes
 # ------------------------------------------------------------------------------
 
+run_hook PRE_REPAIR_TCL
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
