@@ -20,8 +20,6 @@ set clock_max_skew      25
 set clock_max_slew      45
 set clock_leaf_sinks    16
 set port_buffer         BUFx2_ASAP7_75t_R
-set slice_clock_pin     core_clk
-set slice_clock_delay   {BUFx2_ASAP7_75t_R 2}
 
 # ------------------------------------------------------------------------------
 # Design
@@ -49,33 +47,6 @@ clock_tree_synthesis \
     -max_skew  $clock_max_skew \
     -max_slew  $clock_max_slew \
     -sink_clustering_size $clock_leaf_sinks
-
-# ------------------------------------------------------------------------------
-# Slice clock delay
-# ------------------------------------------------------------------------------
-
-# The tree meets each slice's pin ahead of the top's registers by the slice's
-# latency at the slow corner. The slices' trees are all cells and quicken
-# more at the fast corner than the top's long branches, so there the slices
-# clocked some 40 ps ahead of the top, and hold on the paths out of them took
-# about 4,000 delay cells. A short chain of buffers at each slice's clock pin,
-# kept out of the repairs, holds the slices back by about 100 ps at the slow
-# corner, where the top's paths into them had 170 ps to spare, and 40 ps at
-# the fast one.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-lassign $slice_clock_delay delay_cell delay_count
-foreach slice [get_cells -filter "ref_name == $slice_master"] {
-    set name [get_full_name $slice]
-    set box  [[[$block findInst $name] findITerm $slice_clock_pin] getBBox]
-    set x    [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y    [expr {double([$box yMin]) / $dbu - 1.0}]
-    for {set index 0} {$index < $delay_count} {incr index} {
-        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/$slice_clock_pin] \
-            -location [list $x $y] -buffer_name slice_clock_delay -net_name slice_clock_delay
-    }
-}
-set_dont_touch [get_cells slice_clock_delay*]
 
 # ------------------------------------------------------------------------------
 # Repair after the trees
