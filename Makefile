@@ -54,7 +54,7 @@ build/%/synth.v: $(RTL_FILES) $(RTL_INCLUDES) $$(wildcard constraints/$$*/*.sdc)
 
 # Scripts that each step sources besides its own
 FLOORPLAN_SOURCES = flow/common/setup.tcl flow/common/floorplan_utils.tcl flow/common/scan.tcl
-PLACE_SOURCES     = flow/common/report.tcl flow/common/scan.tcl flow/common/spares.tcl
+PLACE_SOURCES     = flow/common/report.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/closure.tcl
 
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: build/%/pnr/floorplan.def
 $(addprefix place-,$(LEVELS)):     place-%:     build/%/pnr/place.def

@@ -61,6 +61,20 @@ proc read_built_constraints {} {
     set_wire_rc -clock -layer $::clock_rc_layer
 }
 
+# Slew and load repair with the held mode inputs free, as pairs of port
+# and value. Their case analysis leaves the nets behind them without a slew,
+# so the repair passed an overloaded scan enable branch that sign-off
+# judges in every mode.
+proc repair_design_unheld {held_values} {
+    foreach {port value} $held_values {
+        unset_case_analysis [get_ports $port]
+    }
+    repair_design
+    foreach {port value} $held_values {
+        set_case_analysis $value [get_ports $port]
+    }
+}
+
 # Hold repair to the margin, with the delay cells
 proc repair_hold {} {
     unset_dont_use [get_lib_cells $::hold_cells]

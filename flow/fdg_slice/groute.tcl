@@ -42,7 +42,7 @@ estimate_parasitics -global_routing
 find_late_change_paths
 run_hook PRE_REPAIR_TCL
 
-repair_design
+repair_design_unheld [list $scan_enable_port 0]
 repair_timing -setup
 repair_hold
 

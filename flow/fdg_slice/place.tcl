@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/report.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/closure.tcl
 
 load_stage floorplan
 read_constraints
@@ -55,7 +56,7 @@ stitch_scan_chains $scan_chains $scan_flop_pattern $first_stage_pattern $scan_ba
 # ------------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design_unheld [list $scan_enable_port 0]
 repair_timing -setup
 detailed_placement
 fix_spare_groups $spare_prefix
