@@ -261,9 +261,11 @@ result signal_wires [expr {[llength $high_wires] == 0}] \
 # scan_out[k]), or to a scan output port, through buffers and inverters.
 source $flow_dir/common/scan.tcl
 
+# Repair strings up to a dozen buffers on a long scan link at the top, so
+# the search goes 64 stages deep.
 proc next_scan_stop {net} {
     set queue [list $net]
-    for {set depth 0} {$depth < 8 && [llength $queue] > 0} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $queue] > 0} {incr depth} {
         set buffers {}
         foreach net $queue {
             foreach bterm [$net getBTerms] {
