@@ -12,4 +12,4 @@ fdg_slice,power_mw,48.2028
 fdg_slice,setup_slack_ns,0.051261
 fdg_slice,synth_cells,28574
 fdg_slice,timed_endpoints,41230
-fdg_slice,wire_length_um,334307
+fdg_slice,wire_length_um,332703
