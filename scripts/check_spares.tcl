@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         continue
     }
-    if {[$master getType] eq "CORE_WELLTAP"} {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
         continue
     }
     set cell_area [expr {$cell_area + [master_area $master]}]
@@ -271,7 +271,7 @@ proc def_cell_areas {def_file prefix} {
             if {$master eq "NULL" && [string match *_ASAP7_* $master_name]} {
                 error "no view of $master_name in $def_file"
             }
-            if {$master eq "NULL" || [$master getType] eq "CORE_WELLTAP" || [$master isBlock]} {
+            if {$master eq "NULL" || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [$master isBlock]} {
                 continue
             }
             set area  [master_area $master]
