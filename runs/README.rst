@@ -1,0 +1,42 @@
+.. ============================================================================
+.. README.rst
+.. Table of layout runs
+.. ============================================================================
+
+===========
+Layout Runs
+===========
+
+Each row is one layout run of a level, named by the commit of the flow and
+RTL that it ran and the stage that it reached. Setup is the worst slack at
+the slow corner and hold the worst at the fast corner, both by the flow's own
+timing (placement or extracted parasitics, 5% derates, 30 ps and 10 ps of
+uncertainty). Overflow counts global-route tracks over the router's reserve,
+and markers count the router's DRC markers. The runs are given in the
+following table, and a record of each run that decided something stands
+beside it.
+
+=======  =========  ===========  =========  ========  =========  =======  ==========  ====================
+Commit   Level      Stage        Setup      Hold      Overflow   Markers  Cell area   Record
+=======  =========  ===========  =========  ========  =========  =======  ==========  ====================
+a38529f  slice, 4   placement    +95 ps     not run   not run    not run  not read    slice-fences
+8057ff8  slice      placement    +86.9 ps   not run   not run    not run  not read    five-lane-floorplan
+8057ff8  top        placement    +100.6 ps  not run   not run    not run  not read    five-lane-floorplan
+7d4a04b  slice      placement    +57.9 ps   not run   not run    not run  not read    none (spares added)
+7d4a04b  top        placement    +175.2 ps  not run   not run    not run  not read    none (spares added)
+c313c83  slice      finish       +68.3 ps   +7.9 ps   152        3        6,473 um2   slice-signoff
+3cfcef0  top        detailed     not        not       3,749      164      not read    top-routing
+                    route        reached    reached
+c1d03b4  slice      finish       +41.7 ps   +6.5 ps   298        0        6,444 um2   slice-signoff
+bf6cafb  top        finish       +1.5 ps    +7.5 ps   18         0        2,996 um2   top-routing
+=======  =========  ===========  =========  ========  =========  =======  ==========  ====================
+
+Every run is at five lanes but the first. The slice's global router keeps a
+quarter of the tracks in reserve and the top's a quarter on M2 and a tenth
+above, so the overflow column counts tracks taken from that reserve; the
+run of commit c313c83 went over no real capacity, and the others were not
+read for it.
+
+Setup TNS and hold TNS were 0 in every run of the table. The sign-off
+command's own figures for a run stand in its record and in
+``runs/signoff.csv``.
