@@ -59,6 +59,25 @@ stage  = "layout"
 reason = "the chains are stitched by location after global placement; the RTL ties the top's scan_out bits low"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the bridge starts an access at its setup phase and ends it with pready, so it needs no penable to find the access phase"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register holds more than 16 bits, so the upper write data bits are ignored, as the register map says"
+
+[[allow]]
+what   = "unread_input"
+names  = ["sq_line_params[52]", "sq_line_params[53]", "sq_line_params[54]", "sq_line_params[55]", "sq_line_params[56]", "sq_line_params[57]", "sq_line_params[58]", "sq_line_params[59]", "sq_line_params[60]", "sq_line_params[61]", "sq_line_params[62]", "sq_line_params[63]"]
+reason = "reserved bits of the line parameters above the tag at five lanes, ignored as the interface says"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
