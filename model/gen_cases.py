@@ -207,9 +207,9 @@ class Scenario:
 
     # Other stimulus
 
-    def beat(self, sample, dest, data, group=0, words=None):
+    def beat(self, sample, dest, data, group=0, words=None, offset=0):
         """A beat outside the fabric; words, when given, count as sent to its stream."""
-        self.extra_beats.setdefault(sample, []).append((dest, data, group, words))
+        self.extra_beats.setdefault(sample, []).append((dest, data, group, words, offset))
 
     def write(self, sample, address, value, error=False):
         self.apb_ops.append([sample, OP_WRITE, address, value, 0, error])
@@ -437,8 +437,8 @@ class Scenario:
 
             # Beats offered in this sample
             beats = []
-            for dest, data, group, words in self.extra_beats.get(sample, []):
-                beats.append((dest, data, group, 0, False))
+            for dest, data, group, words, offset in self.extra_beats.get(sample, []):
+                beats.append((dest, data, group, offset, False))
                 if words is not None:
                     for word in words:
                         self.sent[stream_index(*split_dest(dest))].append(word)
@@ -653,15 +653,20 @@ def run_full_stream():
     scenario = Scenario("full_stream", samples=FIRST_LINE + 80)
     scenario.program(0, 0x10, 0x8000, WINDOW, entries=SPARSE_ENTRIES)
     line = scenario.add_line(FIRST_LINE, 75, line_centres(480), angle=-4.0)
-    full = [stream_index(4, 1, 5), stream_index(0, 3, 9)]
+    # Every lane of the observed slice holds a full stream
+    full = [stream_index(4, 1, 5)] + [stream_index(0, lane, 9) for lane in range(LANES)]
     for stream in range(STREAM_COUNT):
         if stream not in full:
             scenario.add_profile_groups(line, [stream])
             continue
-        # A run early in the line keeps the head word, so the buffer stays full
+        # A run early in the line keeps the head word, so the buffer stays full. Two words
+        # of deltas follow, then words of one delta each, so that the stream reaches every
+        # word the buffer held at the second drop within the line.
         delays, steer = scenario.profile(line, stream)
         codes = [header_code(line.tag, delays[0], steer), run_code(40)]
-        codes += [delta_code(4 - 8 * (step & 1)) for step in range(150)]
+        codes += [delta_code(4 - 8 * (step & 1)) for step in range(11)]
+        for step in range(30):
+            codes += [delta_code(3 - 6 * (step & 1)), end_of_word_code()]
         codes += [end_of_line_code()]
         scenario.add_group(line, stream, pack_codes(codes))
     # Broken rule: a beat into a full stream, in the middle of the run
@@ -673,6 +678,14 @@ def run_full_stream():
     scenario.read(drop_sample + 6, REG_STATUS, 0x1, mask=0x3)
     scenario.write(drop_sample + 10, REG_STATUS, 0x1)
     scenario.read(drop_sample + 10, REG_STATUS, 0x0, mask=0x3)
+
+    # Again with one slot free, once the stream has left the run's word. The beats reach
+    # the lanes after the sample's bank reads, so a lane that writes one instead of
+    # dropping it does so at once.
+    odd_sample = FIRST_LINE + 46
+    for stream in full:
+        scenario.beat(odd_sample, dest_of(*split_stream(stream)), junk, offset=12)
+    scenario.read(odd_sample + 6, REG_STATUS, 0x1, mask=0x3)
     return scenario
 
 
@@ -687,9 +700,11 @@ def directed_codes(pair, header):
         return ([header, delta_code(1), delta_code(1), MISPLACED_HEADER, end_of_word_code()] +
                 [delta_code(2 - step % 4) for step in range(20)] + [end_of_line_code()])
     if pair == 13:
-        # Header alone in its word
-        return ([header, end_of_word_code()] + [delta_code(1 + step % 3) for step in range(20)] +
-                [end_of_line_code()])
+        # Header alone in its word, then a word that starts with an end-of-word code. That
+        # code reads as a delta of 0 and ends the word, so the deltas behind it are never read.
+        unread = [end_of_word_code()] + [delta_code(3)] * 8
+        return [[header, end_of_word_code()], unread,
+                [delta_code(1 + step % 3) for step in range(20)] + [end_of_line_code()]]
     if pair == 14:
         # Misplaced header prefixes between deltas, packed by word so that none starts a word
         first = [header, delta_code(1), MISPLACED_HEADER, delta_code(-2), MISPLACED_HEADER,
@@ -700,6 +715,15 @@ def directed_codes(pair, header):
     # Runs that last past the last visit of a sample
     return ([header] + [delta_code(1)] * 3 + [run_code(20)] + [delta_code(-1)] * 3 +
             [run_code(30)] + [delta_code(2)] * 2 + [end_of_line_code()])
+
+
+def pack_part(codes):
+    """Words of a part; a part that starts with an end-of-word code is one word, as written."""
+    if codes[0].kind != "end_of_word":
+        return pack_codes(codes)
+    bits = [bit for code in codes for bit in code.bits]
+    bits += [1] * (64 - len(bits))
+    return [sum(bit << position for position, bit in enumerate(bits))]
 
 
 def run_long_run():
@@ -716,7 +740,7 @@ def run_long_run():
             delays, steer = scenario.profile(line, stream, 1)
             codes = directed_codes(pair, header_code(line.tag, delays[0], steer))
             if isinstance(codes[0], list):
-                words = [word for part in codes for word in pack_codes(part)]
+                words = [word for part in codes for word in pack_part(part)]
             else:
                 words = pack_codes(codes)
             scenario.add_group(line, stream, words)
