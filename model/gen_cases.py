@@ -679,13 +679,13 @@ def run_full_stream():
     scenario.write(drop_sample + 10, REG_STATUS, 0x1)
     scenario.read(drop_sample + 10, REG_STATUS, 0x0, mask=0x3)
 
-    # Again with one slot free, once the stream has left the run's word. The beats reach
-    # the lanes after the sample's bank reads, so a lane that writes one instead of
-    # dropping it does so at once.
-    odd_sample = FIRST_LINE + 46
+    # Again with one slot free, once the stream has left the run's word, one lane a sample.
+    # The beats reach the lanes after the sample's bank reads, so a lane that writes one
+    # instead of dropping it does so at once.
     for stream in full:
-        scenario.beat(odd_sample, dest_of(*split_stream(stream)), junk, offset=12)
-    scenario.read(odd_sample + 6, REG_STATUS, 0x1, mask=0x3)
+        slice_index, lane, pair = split_stream(stream)
+        scenario.beat(FIRST_LINE + 44 + lane, dest_of(slice_index, lane, pair), junk, offset=17)
+    scenario.read(FIRST_LINE + 44 + LANES + 6, REG_STATUS, 0x1, mask=0x3)
     return scenario
 
 
