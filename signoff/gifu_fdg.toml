@@ -93,6 +93,11 @@ from   = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*"]
 reason = "the APB bridge's four-phase request and acknowledge, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "static"
+from   = ["u_slice_*.spare_out"]
+reason = "the slices' reserved spare outputs are tied low in A0 and carry the B1 underrun flags only after the respin"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_apb_bridge.hold_*", "u_apb_bridge.core_read_data*", "u_apb_bridge.core_error*"]
 reason = "the held access and the read data and error, stable while the request or acknowledge that enables their capture crosses"
