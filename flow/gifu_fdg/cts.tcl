@@ -1,6 +1,6 @@
 # ==============================================================================
 # cts.tcl
-# Top clock trees, repair after the trees and hold
+# Top clock trees and repair after the trees
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
@@ -19,7 +19,6 @@ set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set clock_max_skew      25
 set clock_max_slew      45
 set clock_leaf_sinks    16
-set port_buffer         BUFx2_ASAP7_75t_R
 
 # ------------------------------------------------------------------------------
 # Design
@@ -30,12 +29,6 @@ load_stage place
 read_constraints
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_rc_layer
-
-# ------------------------------------------------------------------------------
-# Port buffers
-# ------------------------------------------------------------------------------
-
-buffer_bare_inputs $port_buffer [list $scan_enable_port]
 
 # ------------------------------------------------------------------------------
 # Clock trees
@@ -56,9 +49,11 @@ read_built_constraints
 run_hook PRE_REPAIR_TCL
 estimate_parasitics -placement
 
-repair_design
+# Hold is left to the repair on the extracted routes. Repaired on the
+# placement's estimate, it padded the refill inputs some 70 ps beyond what
+# the routes needed, out of the setup that their budget leaves.
+repair_design_unheld [list $scan_enable_port 0]
 repair_timing -setup
-repair_hold
 detailed_placement
 check_placement -verbose
 

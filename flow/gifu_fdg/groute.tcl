@@ -48,7 +48,7 @@ global_route -congestion_report_file $results_dir/reports/groute_congestion.rpt
 # that the routes did not need.
 run_hook PRE_REPAIR_TCL
 estimate_parasitics -global_routing
-repair_design
+repair_design_unheld [list $scan_enable_port 0]
 repair_timing -setup
 
 # Cells that the repairs moved or added are legalized and their nets routed

@@ -16,8 +16,9 @@ set setup_entry_slack   -20
 
 set extraction_rules    $platform_dir/rcx_patterns.rules
 
-# Hold margin kept on the extracted routes, in ps, as in the slices
-set routed_hold_margin  6
+# Hold margin kept on the extracted routes, in ps. Sign-off timed the refill
+# inputs' hold some 7 ps below the router's own extraction.
+set routed_hold_margin  10
 
 # ------------------------------------------------------------------------------
 # Design

@@ -110,6 +110,9 @@ set scan_chains         {{core_clk {scan_in[32] scan_out[32]} {scan_in[33] scan_
 set scan_band           5.0
 set scan_buffer_master  BUFx2_ASAP7_75t_R
 
+# Buffer between each port that switches and the logic behind it
+set port_buffer         BUFx2_ASAP7_75t_R
+
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
@@ -133,6 +136,9 @@ set spare_clock_port    core_clk
 # buses' tracks.
 set place_density       0.35
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Largest fanout that the repair after placement leaves on a net
+set max_fanout          48
 
 # ------------------------------------------------------------------------------
 # Picture
