@@ -14,8 +14,8 @@ GIFU-FDG is delivered as one hard block, ``gifu_fdg``, that holds eight
 placed copies of the hardened slice ``fdg_slice`` in one row above a strip
 of top-level logic. It sits between the beam-summing block to the north and
 the acquisition sequencer to the south, and has no pins on its east edge.
-The block is placed but not yet routed. Its outline is set at RTL freeze,
-and pin positions can move until then.
+Both levels are routed and streamed to GDS, but not yet signed off. The
+outline is set at RTL freeze, and pin positions can move until then.
 
 2. Views
 ========
@@ -30,15 +30,19 @@ View                   Level        Make target               Path
 Netlist, synthesized   both         ``synth-LEVEL``           ``build/LEVEL/synth.v``
 Netlist, placed        both         ``place-LEVEL``           ``build/LEVEL/pnr/place.v``
 Layout, placed (DEF)   both         ``place-LEVEL``           ``build/LEVEL/pnr/place.def``
+Netlist, routed        both         ``finish-LEVEL``          ``build/LEVEL/pnr/final.v``
+Layout, routed (DEF)   both         ``finish-LEVEL``          ``build/LEVEL/pnr/final.def``
+SPEF                   both         ``finish-LEVEL``          ``build/LEVEL/pnr/final.spef``
+GDS                    both         ``finish-LEVEL``          ``build/LEVEL/pnr/final.gds``
 LEF abstract           slice        ``views-fdg_slice``       ``build/fdg_slice/pnr/fdg_slice.lef``
 Liberty SS, TT, FF     slice        ``views-fdg_slice``       ``build/fdg_slice/pnr/fdg_slice_CORNER.lib``
 SDC, ``func``          both         none, source              ``constraints/LEVEL/func.sdc``
 SDC, ``shift``         both         none, source              ``constraints/LEVEL/shift.sdc``
 =====================  ===========  ========================  ================================================
 
-The slice's views are written from its placed layout and serve the top's
-floorplan. The routed netlist, SPEF, GDS, and the LEF and Liberty views of
-``gifu_fdg`` follow from routing, which is open, and have no target yet.
+The slice's views are written from its routed layout, one corner at a
+time, with its propagated clock tree and extracted wires. The LEF and
+Liberty views of ``gifu_fdg`` have no target yet.
 
 3. Clocks, resets and modes
 ===========================
@@ -118,10 +122,7 @@ section 7). The spare cell groups that B1 uses, about 2% of cell area within
 
 The following items are not yet delivered:
 
-* the clock trees and routing of both levels,
-* the routed netlists, SPEF and GDS of both levels, and the LEF and Liberty
-  views of ``gifu_fdg``,
-* the spare cell groups in the layout,
+* the LEF and Liberty views of ``gifu_fdg``,
 * sign-off of A0, and the B1 database with its equivalence proof and
   base-layer comparison,
 * the outline of the slice and the block, set at RTL freeze.

@@ -427,11 +427,12 @@ configuration and status pins enter at the centre of the south edge.
 
 At the top, the APB bridge, its reset synchronizer, the register file and
 the refill scheduler sit at the west end of the strip, beside their pins.
-The line sequencer, the divider, the ``core`` reset synchronizer and the
-first broadcast stages sit at the centre of the strip, beside the ``sq_``
-pins and the clock entry. Each slice's strip stage follows that slice's
-south pins, and the transit stages between the west end and the centre lie
-between them. The strip is placed at 35% density, since it is mostly wires.
+The line sequencer, the divider and the ``core`` reset synchronizer sit at
+the centre of the strip, beside the ``sq_`` pins and the clock entry. The
+first broadcast stages and the reset distribution registers of each half
+sit near its quarter point, so that no hop exceeds about 230 um. Each
+slice's strip stage is held under that slice's south pins, and the transit
+stages between the west end and the centre lie between them. The strip is placed at 35% density, since it is mostly wires.
 
 Each ``nb_`` port has one buffer in the north port-buffer rows, straight
 above the slice pin that drives it.
