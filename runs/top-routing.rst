@@ -50,3 +50,33 @@ The last column is the build of commit bf6cafb in the project's own build
 folder. The 18 tracks over the reserve lie at the east edges of the strip
 stages below each slice. The setup slack of 1.5 ps leaves no margin for the
 sign-off command's own extraction, which is the next thing to read.
+
+First Sign-off Run of the Top
+=============================
+
+The top's first whole run started on the layout of commit bf6cafb. While
+it ran, the layout was rebuilt for commit c850195, so only the checks that
+had finished before the rebuild read one layout: structure, electrical,
+slack, crossings, power, routing, LVS and IR among them. The failing ones
+are given in the following table.
+
+===========  =====================================================================
+Check        Report line
+===========  =====================================================================
+structure    29 unread inputs not listed: apb_penable, apb_pwdata[16] and more
+electrical   573 ports meet logic with no buffer or pad between
+slack        setup/func/SS -0.010735 ns, rf_tdata[64] to the scheduler's head
+             register; 52 of 8,821 endpoints miss, by 0.2658 ns in all
+crossings    16 crossings with no entry: the slices' spare_out bits
+===========  =====================================================================
+
+The unread inputs are the APB enable, which the bridge does not need, the
+upper write data bits, which no register holds, and the reserved bits of
+the line parameters; they are now listed. The spare outputs are tied low
+until B1 and are now a static crossing. Every switching port now has a
+buffer at its pin, held against later repairs, and the refill input paths
+lost the six hold buffers that the clock-tree step had put on them from
+placement estimates; hold is repaired on the extracted routes alone, with a
+margin of 10 ps. The electrical and slack checks then passed on the layout
+of commit c850195, with setup +83.2 ps and hold +2.1 ps. That layout has
+not had a whole run.
