@@ -29,6 +29,7 @@ c313c83  slice      finish       +68.3 ps   +7.9 ps   152        3        6,473 
                     route        reached    reached
 c1d03b4  slice      finish       +41.7 ps   +6.5 ps   298        0        6,444 um2   slice-signoff
 bf6cafb  top        finish       +1.5 ps    +7.5 ps   18         0        2,996 um2   top-routing
+c850195  top        finish       +78.9 ps   +10.1 ps  11         0        2,955 um2   top-routing
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The slice's global router keeps a
