@@ -1,14 +1,14 @@
 name,figure,value
 fdg_slice,bench_pairs_per_sample,160
 fdg_slice,bench_read_latency_cycles,8
-fdg_slice,cell_area_um2,6395.85
+fdg_slice,cell_area_um2,6384.95
 fdg_slice,core_area_um2,17385.2
 fdg_slice,die_area_um2,17513.5
 fdg_slice,excepted_endpoints,0
 fdg_slice,exceptions,1
 fdg_slice,hold_slack_ns,0.004983
 fdg_slice,period_ns,1
-fdg_slice,power_mw,48.2028
+fdg_slice,power_mw,48.2004
 fdg_slice,setup_slack_ns,0.051261
 fdg_slice,synth_cells,28574
 fdg_slice,timed_endpoints,41230

@@ -54,3 +54,28 @@ Grant, visit-strobe slack (flow)  385, 371    not read    335, 339
 Run 3 ran the slack, electrical, clocks, routing, DRC and LVS checks only.
 Power (48.2 mW on the workload) and IR drop (0.25% against the slice's
 2.0%) were read in run 2 and not run again.
+
+Whole Run on the Final Slice
+============================
+
+After the mutant tests and the fill-aware spare check, the slice was run
+whole again on the same layout (run 4, commit c850195, 27 minutes, 6 jobs,
+with ``--record``). It ended in SIGNOFF PASS. The report's closing lines
+are given below.
+
+::
+
+    PASS  slack        36 of 36 items passed, 667 s
+    PASS  routing      5 of 5 items passed, 693 s
+    PASS  drc          3 of 3 items passed, 1432 s
+    PASS  gatesim      22 of 22 items passed, 1439 s
+    PASS  ir           2 of 2 items passed, 1537 s
+    PASS  mutants      2 of 2 items passed, 1610 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS fdg_slice: 27 passed; not applicable: frozen, antenna,
+      rebuilt, levels, goals, faults, record
+
+Its figures are setup +51.3 ps and hold +21.5 ps at the slow corner, hold
++5.0 ps at the fast corner, 48.2 mW on the workload, 0.22% IR drop, clock
+latency 209 ps, skew 32 ps, clock slew 36 ps, 28 of 30 mutants (93.3%) and
+18 of 20 in control logic (90%), 100% of lines and 98.2% of branches.
