@@ -116,6 +116,35 @@ build/fdg_slice/pnr/fdg_slice.lef: build/fdg_slice/pnr/fdg_slice_SS.lib
 # The top places the slice by its views
 build/gifu_fdg/pnr/floorplan.def: $(slice_views)
 
+# Abstract and timing views of the routed top, one corner a session. Each
+# session reads the slices' views of its own corner alone.
+TOP_CORNERS = $(SLICE_CORNERS)
+top_views   = build/gifu_fdg/pnr/gifu_fdg.lef $(foreach corner,$(TOP_CORNERS),build/gifu_fdg/pnr/gifu_fdg_$(corner).lib)
+
+.PHONY: views-gifu_fdg views
+views-gifu_fdg: $(top_views)
+views: views-fdg_slice views-gifu_fdg
+
+build/gifu_fdg/pnr/gifu_fdg_%.lib: build/gifu_fdg/pnr/final.def build/fdg_slice/pnr/fdg_slice_%.lib \
+                                   flow/gifu_fdg/abstract.tcl $(wildcard constraints/gifu_fdg/*.sdc)
+	$(call layout_step,gifu_fdg,abstract,CORNER=$* SDC_FILE=constraints/gifu_fdg/views.sdc,_$*)
+
+build/gifu_fdg/pnr/gifu_fdg.lef: build/gifu_fdg/pnr/gifu_fdg_SS.lib
+
+# Hand-off set of each level in one folder: layout, abstract, timing views,
+# routed netlist, parasitics and the mode constraints with the files they
+# source
+.PHONY: handoff $(addprefix handoff-,$(LEVELS))
+handoff: $(addprefix handoff-,$(LEVELS))
+
+$(addprefix handoff-,$(LEVELS)): handoff-%: views-%
+	rm -rf build/handoff/$* && mkdir -p build/handoff/$*/constraints
+	cp build/$*/pnr/final.gds  build/handoff/$*/$*.gds
+	cp build/$*/pnr/final.v    build/handoff/$*/$*.v
+	cp build/$*/pnr/final.spef build/handoff/$*/$*.spef
+	cp build/$*/pnr/$*.lef build/$*/pnr/$*_*.lib build/handoff/$*/
+	cp constraints/$*/*.sdc build/handoff/$*/constraints/
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -233,4 +262,4 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/ci build/signoff
+	rm -rf $(addprefix build/,$(LEVELS)) build/ci build/signoff build/handoff

@@ -34,15 +34,74 @@ Netlist, routed        both         ``finish-LEVEL``          ``build/LEVEL/pnr/
 Layout, routed (DEF)   both         ``finish-LEVEL``          ``build/LEVEL/pnr/final.def``
 SPEF                   both         ``finish-LEVEL``          ``build/LEVEL/pnr/final.spef``
 GDS                    both         ``finish-LEVEL``          ``build/LEVEL/pnr/final.gds``
-LEF abstract           slice        ``views-fdg_slice``       ``build/fdg_slice/pnr/fdg_slice.lef``
-Liberty SS, TT, FF     slice        ``views-fdg_slice``       ``build/fdg_slice/pnr/fdg_slice_CORNER.lib``
+LEF abstract           both         ``views-LEVEL``           ``build/LEVEL/pnr/LEVEL.lef``
+Liberty SS, TT, FF     both         ``views-LEVEL``           ``build/LEVEL/pnr/LEVEL_CORNER.lib``
 SDC, ``func``          both         none, source              ``constraints/LEVEL/func.sdc``
 SDC, ``shift``         both         none, source              ``constraints/LEVEL/shift.sdc``
+Hand-off set           both         ``handoff-LEVEL``         ``build/handoff/LEVEL/``
 =====================  ===========  ========================  ================================================
 
-The slice's views are written from its routed layout, one corner at a
-time, with its propagated clock tree and extracted wires. The LEF and
-Liberty views of ``gifu_fdg`` have no target yet.
+``make views`` builds the LEF and Liberty views of both levels, each from
+its routed layout, one corner at a time, with its propagated clock trees
+and extracted wires. The hand-off set of a level holds its GDS, LEF, Liberty views, routed netlist
+and SPEF under the level's name, and its SDC files in ``constraints/``,
+since the mode files source the others. The port constraints also source
+the sign-off command's ``sdc.tcl``, which places the port budgets at the
+mean clock arrival of the registers, so that file must be at hand where the
+SDC is read.
+
+2.1 Views of the top
+--------------------
+
+The LEF abstract of ``gifu_fdg`` is a ``CLASS BLOCK`` of 1021.68 x
+173.88 um, the die of the routed layout. Its 2,373 pins lie where the
+layout puts them: the 2,008 ``nb_`` pins on M5 at the north edge, the refill
+and APB pins on M4 and M6 at the west edge, and the sequencer, clock, reset
+and scan pins on M5 at the south edge. The east edge has no pins. ``VDD``
+and ``VSS`` are the M9 straps, and every layer from M1 to M9 is blocked over
+the whole die.
+
+The Liberty views time the functional mode at SS (0.63 V, 100 C), TT
+(0.70 V, 25 C) and FF (0.77 V, 0 C). Each is written from the routed top
+with its propagated clock trees, the extracted wires of ``final.spef`` and
+the functional constraints without the input drivers
+(``constraints/gifu_fdg/views.sdc``). Each corner's view is written in a
+session of its own, which loads only that corner's cell libraries and slice
+views, because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold misses in the chip.
+
+The top's arcs include the slices' Liberty views. A path that starts or ends
+in a slice is counted by that slice's port arcs, so the paths inside the
+slices appear in the top's view only as far as the slice ports. Those paths
+are timed in the slice's own sign-off. The view leaves out the shift mode, in
+which ``scan_en`` is held, and the bounds of the clock-domain crossings,
+which lie inside the block.
+
+The arcs count from the block's clock pins, so they hold the insertion
+delay of the block's trees. Each view also gives that delay as the clock
+pins' clock tree paths (470 to 580 ps on ``core_clk`` at SS), which a timer
+with ideal clocks takes as the block's latency. The port budgets count from
+the mean arrival of that tree at the block's registers, so the chip's tree
+should reach the neighbours' port registers at about the same time. Clocked at the
+block's pin instead, the refill stream would have to hold its data 401 ps
+past the edge at SS.
+
+The late clock-to-output, setup and hold figures of a few ports are given
+in the following table. They were read in OpenSTA with the clocks
+propagated, an input slew of 20 ps and a load of 4 fF.
+
+=====================  ==============  ========  ========  ========
+Port                   Arc             SS (ps)   TT (ps)   FF (ps)
+=====================  ==============  ========  ========  ========
+``nb_delay[0]``        clock to out    736       536       421
+``nb_valid[7]``        clock to out    829       593       458
+``sq_line_ready``      clock to out    686       507       404
+``apb_prdata[0]``      clock to out    492       341       257
+``rf_tdata[0]``        setup           -274      -224      -192
+``rf_tdata[0]``        hold            401       316       265
+``sq_sample``          setup           -128      -135      -135
+``apb_paddr[2]``       setup           99        64        46
+=====================  ==============  ========  ========  ========
 
 3. Clocks, resets and modes
 ===========================
@@ -122,7 +181,6 @@ section 7). The spare cell groups that B1 uses, about 2% of cell area within
 
 The following items are not yet delivered:
 
-* the LEF and Liberty views of ``gifu_fdg``,
 * sign-off of A0, and the B1 database with its equivalence proof and
   base-layer comparison,
 * the outline of the slice and the block, set at RTL freeze.

@@ -31,5 +31,7 @@ set_case_analysis $scan_enable [get_ports scan_en]
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists timing_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
