@@ -160,10 +160,10 @@ EARLY_gifu_fdg  = build/gifu_fdg/pnr/place.def
 $(addprefix early-,$(LEVELS)): early-%: $$(EARLY_$$*)
 	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(THREADS)
 
-# Lock, design and bench at each level, each in its own folder. The top's
-# bench covers every module, so the mutants are drawn there once.
-SIGNOFF_CHECKS_fdg_slice ?= lock,design,bench
-SIGNOFF_CHECKS_gifu_fdg  ?= lock,design,bench,mutants
+# Lock, design, bench and coverage at each level, each in its own folder.
+# The top's bench covers every module, so the mutants are drawn there once.
+SIGNOFF_CHECKS_fdg_slice ?= lock,design,bench,coverage
+SIGNOFF_CHECKS_gifu_fdg  ?= lock,design,bench,coverage,mutants
 
 $(addprefix checks-,$(LEVELS)): checks-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_CHECKS_$*) --out build/ci/$*-checks -j $(THREADS)

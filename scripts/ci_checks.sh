@@ -7,14 +7,16 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Checks in order; a check whose inputs failed to build fails too.
+# The top's function checks with the mutant draw take most of the time and
+# need nothing built, so they run beside the rest. Every other check runs in
+# order; a check whose inputs failed to build fails too.
+background=checks-gifu_fdg
 checks=(
     tools
     lock
     synth-fdg_slice
     synth-gifu_fdg
     checks-fdg_slice
-    checks-gifu_fdg
     place-fdg_slice
     floorplan-check-fdg_slice
     spare-check-fdg_slice
@@ -33,21 +35,33 @@ passed=0
 failed=0
 failures=()
 
-for check in "${checks[@]}"; do
-    start=$SECONDS
-    if make --no-print-directory "$check" > "$log_dir/$check.log" 2>&1; then
-        result=PASS
+report() {
+    local check=$1 status=$2 seconds=$3 result=PASS
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
     else
         result=FAIL
         failed=$((failed + 1))
         failures+=("$check")
     fi
-    printf '%-28s %s  %4d s\n' "$check" "$result" $((SECONDS - start))
+    printf '%-28s %s  %4d s\n' "$check" "$result" "$seconds"
     if [ "$result" = FAIL ]; then
         tail -n 15 "$log_dir/$check.log" | sed 's/^/    /'
     fi
+}
+
+background_start=$SECONDS
+make --no-print-directory "$background" > "$log_dir/$background.log" 2>&1 &
+background_pid=$!
+
+for check in "${checks[@]}"; do
+    start=$SECONDS
+    make --no-print-directory "$check" > "$log_dir/$check.log" 2>&1
+    report "$check" $? $((SECONDS - start))
 done
+
+wait "$background_pid"
+report "$background" $? $((SECONDS - background_start))
 
 echo
 if [ "$failed" -gt 0 ]; then
