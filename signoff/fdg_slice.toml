@@ -84,3 +84,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# The outline and utilization were fixed at RTL freeze from the routed A0
+# layout, as the specification's floorplan section gives them.
+[[goal]]
+figure = "die_width_um"
+min    = 118.8
+max    = 118.8
+
+[[goal]]
+figure = "die_height_um"
+min    = 147.42
+max    = 147.42
+
+[[goal]]
+figure = "utilisation_pct"
+min    = 56.0
+max    = 59.0

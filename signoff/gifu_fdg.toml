@@ -101,3 +101,19 @@ reason = "the slices' reserved spare outputs are tied low in A0 and carry the B1
 scheme = "qualified"
 from   = ["u_apb_bridge.hold_*", "u_apb_bridge.core_read_data*", "u_apb_bridge.core_error*"]
 reason = "the held access and the read data and error, stable while the request or acknowledge that enables their capture crosses"
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# The outline was fixed at RTL freeze from the routed A0 layout, as the
+# specification's floorplan section gives it.
+[[goal]]
+figure = "die_width_um"
+min    = 1021.68
+max    = 1021.68
+
+[[goal]]
+figure = "die_height_um"
+min    = 173.88
+max    = 173.88
