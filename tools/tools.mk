@@ -61,11 +61,13 @@ layout_hooks_gifu_fdg  = PRE_REPAIR_TCL=tools/hooks/skip_noise_cures.tcl
 # $(1): level. The hook scripts that its steps source, for make's rules
 layout_hook_files      = $(sort $(filter %.tcl,$(subst =, ,$(layout_hooks) $(layout_hooks_$(1)))))
 
-# $(1): level; $(2): step; $(3): further variables; $(4): log name suffix
-layout_step = mkdir -p build/$(1)/pnr && \
+# $(1): level; $(2): step; $(3): further variables; $(4): log name suffix;
+# $(5): results folder, build/LEVEL/pnr unless given
+layout_dir  = $(if $(2),$(2),build/$(1)/pnr)
+layout_step = mkdir -p $(call layout_dir,$(1),$(5)) && \
               DESIGN_NAME=$(1) \
               PLATFORM_DIR=$(PLATFORM_DIR) \
-              RESULTS_DIR=build/$(1)/pnr \
+              RESULTS_DIR=$(call layout_dir,$(1),$(5)) \
               NETLIST=build/$(1)/synth.v \
               SDC_FILE=constraints/$(1)/func.sdc \
               SHIFT_SDC_FILE=constraints/$(1)/shift.sdc \
@@ -75,8 +77,8 @@ layout_step = mkdir -p build/$(1)/pnr && \
               $(layout_hooks_$(1)) \
               $(3) \
               $(LAYOUT_TOOL) -no_init -no_splash -threads $(THREADS) -exit \
-                -log build/$(1)/pnr/$(2)$(4).log flow/$(1)/$(2).tcl > /dev/null || \
-              { tail -n 30 build/$(1)/pnr/$(2)$(4).log; exit 1; }
+                -log $(call layout_dir,$(1),$(5))/$(2)$(4).log flow/$(1)/$(2).tcl > /dev/null || \
+              { tail -n 30 $(call layout_dir,$(1),$(5))/$(2)$(4).log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Equivalence
