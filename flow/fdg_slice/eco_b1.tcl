@@ -1,0 +1,236 @@
+# ==============================================================================
+# eco_b1.tcl
+# Slice B1 refill priority and underrun output on spares
+# ==============================================================================
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+source $flow_dir/common/report.tcl
+source $flow_dir/common/closure.tcl
+source $flow_dir/common/eco.tcl
+
+# ------------------------------------------------------------------------------
+# ECO settings
+# ------------------------------------------------------------------------------
+
+set start_dir           [env_or START_DIR $project_dir/build/$design/pnr]
+set filler_cells        {FILLER FILLERxp5}
+set extraction_rules    $platform_dir/rcx_patterns.rules
+set lane_count          5
+
+file mkdir $results_dir/reports
+
+# ------------------------------------------------------------------------------
+# A0 database
+# ------------------------------------------------------------------------------
+
+load_fast_corner
+read_db $start_dir/final.odb
+read_built_constraints
+find_late_change_paths
+
+read_spef $start_dir/final.spef
+set slack_before [list [worst_slack_to $grant_ends] [worst_slack_from $visit_registers] \
+                       [format "%.1f" [worst_slack -max -scene slow]]]
+puts "eco: A0 grant, visit strobe and worst setup slack: $slack_before ps"
+
+set places_before [cell_places]
+set wires_before  [wire_signatures]
+
+# ------------------------------------------------------------------------------
+# Signals
+# ------------------------------------------------------------------------------
+
+# Register outputs by their RTL names. The head's ready term and the
+# grant's read bit are taken where A0 already forms them: the AND3 of the
+# checked flag, the blocked flag's complement and the buffer's count, and
+# the inverter on the grant register.
+set signals [dict create]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set path gen_lane\[$lane\].u_lane
+    for {set bit 0} {$bit < 5} {incr bit} {
+        dict set signals lane$lane.fill_n$bit [register_output_n $path.head_fill\[$bit\]]
+    }
+    set checked_n  [register_output_n $path.head_checked]
+    set blocked_n  [register_output_n $path.head_blocked]
+    set count_n    [list [register_output_n $path.u_refill_buffer.count\[0\]] \
+                         [register_output_n $path.u_refill_buffer.count\[1\]]]
+    set checked    [gate_after $checked_n INV* {}]
+    set head_valid [gate_after [lindex $count_n 0] NAND2* [lrange $count_n 1 1]]
+    dict set signals lane$lane.head_ready [gate_after $blocked_n AND3* [list $checked $head_valid]]
+    dict set signals lane$lane.grant_read [gate_after [register_output_n $path.grant_read] INV* {}]
+    dict set signals lane$lane.underrun_n [register_output_n $path.underrun]
+}
+dict set signals strobe_n [register_output_n u_visit_control.strobe]
+
+# ------------------------------------------------------------------------------
+# Gate mapping
+# ------------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# Refill priority in each lane, one group beside the lane's head registers.
+# Each lane forms low_fill_read = grant_read & (head_fill <= 2) from early
+# registers, where head_fill <= 2 is ~f4 & ~f3 & ~f2 | ~f4 & ~f3 & ~f1 & ~f0.
+# Its late head_ready term joins only at the stall logic, so that
+# displace = head_ready & low_fill_read.
+#
+#   role     function  output           inputs
+set lane_gates {
+    mux      AO22      fill_low         {A1 fill_n2 A2 fill_n1 B1 fill_n2 B2 fill_n0}
+    gate_3   NAND2     fill_high_n      {A fill_n4 B fill_n3}
+    gate_4   NAND2     read_low_n       {A grant_read B fill_low}
+    gate_5   NOR2      low_fill_read    {A read_low_n B fill_high_n}
+}
+set lane_groups {17 31 45 35 42}
+
+set gate_count 0
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set table {}
+    foreach {role function output inputs} $lane_gates {
+        set pins {}
+        foreach {pin signal} $inputs {
+            lappend pins $pin lane$lane.$signal
+        }
+        lappend table [lindex $lane_groups $lane] $role $function lane$lane.$output $pins
+    }
+    incr gate_count [build_gates $spare_prefix $table signals]
+}
+
+# Stall: any lane whose refill displaces its read. Lanes 0 and 1, and 3
+# and 4, pair in one gate beside them; lane 2 and both pairs meet in the
+# group beside the strobe register. That register passes through one gate
+# to its loads, which read its complement: visit_strobe_n = strobe_n | stall.
+#
+#   group  role    function  output                  inputs
+set stall_gates {
+    24     mux     AO22      displace_lanes01        {A1 lane0.head_ready A2 lane0.low_fill_read B1 lane1.head_ready B2 lane1.low_fill_read}
+    34     mux     AO22      displace_lanes34        {A1 lane3.head_ready A2 lane3.low_fill_read B1 lane4.head_ready B2 lane4.low_fill_read}
+    38     gate_4  NAND2     displace_lane2_n        {A lane2.head_ready B lane2.low_fill_read}
+    25     gate_5  NOR2      displace_lanes0134_n    {A displace_lanes01 B displace_lanes34}
+    25     gate_3  NAND2     stall                   {A displace_lanes0134_n B displace_lane2_n}
+    25     mux     AO22      visit_strobe_n          {A1 strobe_n A2 strobe_n B1 stall B2 stall}
+}
+set strobe_gate [spare_cell $spare_prefix 25 mux]
+incr gate_count [build_gates $spare_prefix $stall_gates signals]
+
+set moved [move_loads [dict get $signals strobe_n] [dict get $signals visit_strobe_n] \
+               [list [$strobe_gate findITerm A1] [$strobe_gate findITerm A2]]]
+puts "eco: $moved loads of the visit strobe moved behind its gate"
+
+# Underrun output: spare_out[0] = OR of the lanes' underrun registers. The
+# port keeps its A0 buffer, whose input leaves the tie.
+#
+#   group  role    function  output                  inputs
+set underrun_gates {
+    38     gate_3  NAND2     underrun_lanes12        {A lane1.underrun_n B lane2.underrun_n}
+    34     gate_3  NAND2     underrun_lanes34        {A lane3.underrun_n B lane4.underrun_n}
+    32     gate_5  NOR2      underrun_lanes1234_n    {A underrun_lanes12 B underrun_lanes34}
+    6      gate_3  NAND2     underrun_any            {A underrun_lanes1234_n B lane0.underrun_n}
+}
+incr gate_count [build_gates $spare_prefix $underrun_gates signals]
+
+set port_buffer [driver_instance [[[ord::get_db_block] findBTerm spare_out\[0\]] getNet]]
+set port_input  [$port_buffer findITerm A]
+if {![string match BUF* [[$port_buffer getMaster] getName]] ||
+    ![string match TIELO* [[[driver_instance [$port_input getNet]] getMaster] getName]]} {
+    error "spare_out\[0\] is not a buffered tie"
+}
+rewire $port_input [dict get $signals underrun_any]
+puts "eco: $gate_count spare gates in use"
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set held_nets [clear_touched_wires]
+puts "eco: [dict size $touched_nets] nets to route: [dict keys $touched_nets]"
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -end_incremental
+detailed_route \
+    -output_drc           $results_dir/reports/eco_b1_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $signal_layers -] 1] \
+    -verbose              1
+
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
+
+set moved_nets [moved_nets $wires_before [wire_signatures] $touched_nets]
+puts "eco: [llength $moved_nets] other nets rerouted: $moved_nets"
+
+# Antenna faults on the new wires are cured in metal alone, since no cell
+# may be added.
+set antenna_faults [check_antennas]
+if {$antenna_faults > 0} {
+    repair_antennas -jumper_only
+    detailed_route \
+        -output_drc           $results_dir/reports/eco_b1_drc.rpt \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer    [lindex [split $signal_layers -] 1] \
+        -verbose              1
+}
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# The A0 fill stays in place; this only fills a gap that the ECO opened,
+# which the placement check below then reports.
+set filler_masters {}
+foreach vt $vt_list {
+    foreach cell $filler_cells {
+        lappend filler_masters ${cell}_ASAP7_75t_[dict get $vt_tag $vt]
+    }
+}
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+set cell_changes [compare_places $places_before [cell_places]]
+if {$cell_changes > 0} {
+    error "$cell_changes cells added, moved or removed"
+}
+
+# ------------------------------------------------------------------------------
+# Final checks
+# ------------------------------------------------------------------------------
+
+detailed_route -check_only -output_drc $results_dir/reports/final_drc.rpt
+set router_markers [marker_count $results_dir/reports/final_drc.rpt]
+set antenna_faults [check_antennas -report_file $results_dir/reports/final_antennas.rpt]
+
+# ------------------------------------------------------------------------------
+# Database, netlist and stream
+# ------------------------------------------------------------------------------
+
+save_stage final
+
+# The netlist leaves out the taps and fillers, which hold no logic.
+write_verilog -remove_cells [concat [list $tap_master] $filler_masters] $results_dir/final.v
+
+# The stream writer is the router's own; a run without one fails here.
+if {[env_or WRITE_GDS_TCL ""] eq ""} {
+    error "no stream writer given (WRITE_GDS_TCL)"
+}
+run_hook WRITE_GDS_TCL
+
+# ------------------------------------------------------------------------------
+# Extracted timing
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
+
+report_stage final
+report_clock_skew -digits 1 >> $results_dir/reports/final.rpt
+report_checks -through [dict get $signals stall] -path_delay max -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $results_dir/reports/eco_b1_stall.rpt
+
+puts "eco: B1 grant, visit strobe and worst setup slack: [worst_slack_to $grant_ends]\
+      [worst_slack_from $visit_registers] [format %.1f [worst_slack -max -scene slow]] ps"
+write_stage_summary final [list router_markers $router_markers antenna_faults $antenna_faults \
+    spare_gates $gate_count other_nets_rerouted [llength $moved_nets] \
+    a0_grant_slack_ps [lindex $slack_before 0] a0_visit_slack_ps [lindex $slack_before 1]]
