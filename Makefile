@@ -243,6 +243,54 @@ $(addprefix vt-share-,$(LEVELS)): vt-share-%: build/%/pnr/$(CHECK_STAGE).def scr
 	tclsh scripts/check_vt_share.tcl $< $(VT_SHARE_LIMIT)
 
 # ------------------------------------------------------------------------------
+# B1 layout
+# ------------------------------------------------------------------------------
+
+# The B1 stepping rewires spares on the routed A0 databases, the slice first,
+# into build/b1. The A0 layouts are inputs taken as they stand, not rebuilt
+# here, since a change anywhere in the flow's sources would redo them:
+# finish-LEVEL builds them, and B1 follows once its own folder is cleared.
+B1_DIR      = build/b1
+B1_THREADS  = 4
+B1_SOURCES  = flow/common/eco.tcl $(CLOSURE)
+LAYER_MAP   = $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+PYTHON_EXE ?= python3
+
+.PHONY: eco-b1-fdg_slice views-b1-fdg_slice eco-b1-gifu_fdg $(addprefix base-layers-,$(LEVELS))
+
+eco-b1-fdg_slice: $(B1_DIR)/fdg_slice/pnr/final.def
+eco-b1-gifu_fdg:  $(B1_DIR)/gifu_fdg/pnr/final.def
+
+$(B1_DIR)/fdg_slice/pnr/final.def: private THREADS = $(B1_THREADS)
+$(B1_DIR)/fdg_slice/pnr/final.def: flow/fdg_slice/eco_b1.tcl $(B1_SOURCES) $(call layout_hook_files,fdg_slice)
+	$(call layout_step,fdg_slice,eco_b1,START_DIR=build/fdg_slice/pnr,,$(B1_DIR)/fdg_slice/pnr)
+
+# Liberty of each corner from the B1 slice; its abstract must equal A0's.
+b1_slice_views = $(B1_DIR)/fdg_slice/pnr/fdg_slice.lef \
+                 $(foreach corner,$(SLICE_CORNERS),$(B1_DIR)/fdg_slice/pnr/fdg_slice_$(corner).lib)
+
+views-b1-fdg_slice: $(b1_slice_views)
+
+$(B1_DIR)/fdg_slice/pnr/fdg_slice_%.lib: $(B1_DIR)/fdg_slice/pnr/final.def flow/fdg_slice/abstract.tcl \
+                                         $(wildcard constraints/fdg_slice/*.sdc)
+	$(call layout_step,fdg_slice,abstract,CORNER=$* SDC_FILE=constraints/fdg_slice/views.sdc,_$*,$(B1_DIR)/fdg_slice/pnr)
+
+$(B1_DIR)/fdg_slice/pnr/fdg_slice.lef: $(B1_DIR)/fdg_slice/pnr/fdg_slice_SS.lib
+	cmp build/fdg_slice/pnr/fdg_slice.lef $@
+
+$(B1_DIR)/gifu_fdg/pnr/final.def: private THREADS = $(B1_THREADS)
+$(B1_DIR)/gifu_fdg/pnr/final.def: flow/gifu_fdg/eco_b1.tcl constraints/gifu_fdg/status_b1.sdc $(B1_SOURCES) \
+                                  $(b1_slice_views) $(call layout_hook_files,gifu_fdg)
+	$(call layout_step,gifu_fdg,eco_b1,START_DIR=build/gifu_fdg/pnr SLICE_DIR=$(B1_DIR)/fdg_slice/pnr,,$(B1_DIR)/gifu_fdg/pnr)
+
+$(B1_DIR)/%/pnr/final.gds $(B1_DIR)/%/pnr/final.v $(B1_DIR)/%/pnr/final.spef: $(B1_DIR)/%/pnr/final.def ;
+
+# Layers below M1 of each level's A0 and B1 streams, by XOR
+$(addprefix base-layers-,$(LEVELS)): base-layers-%: $(B1_DIR)/%/pnr/final.gds scripts/check_base_layers.py
+	$(PYTHON_EXE) scripts/check_base_layers.py build/$*/pnr/final.gds $(B1_DIR)/$*/pnr/final.gds \
+	  $(LAYER_MAP) $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
