@@ -1,0 +1,120 @@
+# ==============================================================================
+# fdg_slice_b1.toml
+# Slice B1 stepping sign-off configuration
+# ==============================================================================
+
+include = "signoff/fdg_slice.limits.toml"
+design  = "eco/b1/designs/fdg_slice.json"
+
+[files]
+synth = "build/b1/fdg_slice/synth.v"
+def   = "build/b1/fdg_slice/pnr/final.def"
+gds   = "build/b1/fdg_slice/pnr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen A0 layout
+# ------------------------------------------------------------------------------
+
+# B1 rewires spare cells on the routed A0 slice: every cell stays in place
+# and the layers below M1 stay as they are. The A0 layout is given as its
+# DEF, which the sign-off sessions read.
+[frozen]
+start  = "build/fdg_slice/pnr/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "base_layers"]
+except = []
+reason = "the B1 refill priority and underrun output are spare gates wired into the A0 netlist"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fdg_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fdg_slice/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Inputs from the top's strip, and scan inputs
+[[timing.port]]
+name     = ["rst_n", "fill_valid", "fill_lane", "fill_stream", "fill_data", "seq_*", "cfg_*", "scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.40]
+
+# Outputs to the top's strip, and scan outputs
+[[timing.port]]
+name      = ["fill_credit", "stat_*", "spare_out", "scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.40]
+
+# North outputs through the top's port-buffer rows
+[[timing.port]]
+name      = ["nb_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.45]
+
+# Scan shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# Drivers and loads
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Constant outputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["spare_out[1]"]
+reason = "the reserved port's upper bit stays tied low in B1, as the B1 provisions of the specification say (section 11.3)"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# The outline and utilization were fixed at RTL freeze from the routed A0
+# layout, as the specification's floorplan section gives them.
+[[goal]]
+figure = "die_width_um"
+min    = 118.8
+max    = 118.8
+
+[[goal]]
+figure = "die_height_um"
+min    = 147.42
+max    = 147.42
+
+[[goal]]
+figure = "utilisation_pct"
+min    = 56.0
+max    = 59.0

@@ -1,0 +1,137 @@
+# ==============================================================================
+# gifu_fdg_b1.toml
+# Top-level B1 stepping sign-off configuration
+# ==============================================================================
+
+include = "signoff/gifu_fdg.limits.toml"
+design  = "eco/b1/design.json"
+
+[files]
+synth = "build/b1/gifu_fdg/synth.v"
+def   = "build/b1/gifu_fdg/pnr/final.def"
+gds   = "build/b1/gifu_fdg/pnr/final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen A0 layout
+# ------------------------------------------------------------------------------
+
+# B1 rewires spare cells on the routed A0 top: every cell stays in place
+# and the layers below M1 stay as they are. The A0 layout is given as its
+# DEF, which the sign-off sessions read.
+[frozen]
+start  = "build/gifu_fdg/pnr/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "base_layers"]
+except = []
+reason = "the B1 underrun flags are spare gates and flops wired into the A0 netlist"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/gifu_fdg/func.sdc", "constraints/gifu_fdg/status_b1.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/gifu_fdg/shift.sdc", "constraints/gifu_fdg/status_b1.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Scan ports outside shift, where they carry nothing and keep the shift share
+[[timing.port]]
+name       = ["scan_in", "scan_out"]
+modes      = ["func"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fdg_slice"
+lef  = "build/b1/fdg_slice/pnr/fdg_slice.lef"
+gds  = "build/b1/fdg_slice/pnr/final.gds"
+lib  = { slow = "build/b1/fdg_slice/pnr/fdg_slice_SS.lib", typical = "build/b1/fdg_slice/pnr/fdg_slice_TT.lib", fast = "build/b1/fdg_slice/pnr/fdg_slice_FF.lib" }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched by location after global placement; the RTL ties the top's scan_out bits low"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the bridge starts an access at its setup phase and ends it with pready, so it needs no penable to find the access phase"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[17]", "apb_pwdata[19]", "apb_pwdata[21]", "apb_pwdata[23]", "apb_pwdata[25]", "apb_pwdata[27]", "apb_pwdata[29]", "apb_pwdata[31]"]
+reason = "no register holds more than 16 bits and only the even bits 16 to 30 clear the B1 underrun flags, so the other upper write data bits are ignored, as the register map says"
+
+[[allow]]
+what   = "unread_input"
+names  = ["sq_line_params[52]", "sq_line_params[53]", "sq_line_params[54]", "sq_line_params[55]", "sq_line_params[56]", "sq_line_params[57]", "sq_line_params[58]", "sq_line_params[59]", "sq_line_params[60]", "sq_line_params[61]", "sq_line_params[62]", "sq_line_params[63]"]
+reason = "reserved bits of the line parameters above the tag at five lanes, ignored as the interface says"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "apb_presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins into two-flop reset synchronizers, the core pin one in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*"]
+reason = "the APB bridge's four-phase request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["apb_pwdata[16]", "apb_pwdata[18]", "apb_pwdata[20]", "apb_pwdata[22]", "apb_pwdata[24]", "apb_pwdata[26]", "apb_pwdata[28]", "apb_pwdata[30]"]
+reason = "the B1 flags' clear bits, sampled in core every cycle by one flop each; the APB holds the write data from the setup phase until pready, and the flags use a sample only with the access strobe, which follows the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_slice_*.spare_out"]
+reason = "the slices' reserved spare outputs are tied low in A0 and carry the B1 underrun flags only after the respin"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.hold_*", "u_apb_bridge.core_read_data*", "u_apb_bridge.core_error*"]
+reason = "the held access and the read data and error, stable while the request or acknowledge that enables their capture crosses"
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# The outline was fixed at RTL freeze from the routed A0 layout, as the
+# specification's floorplan section gives it.
+[[goal]]
+figure = "die_width_um"
+min    = 1021.68
+max    = 1021.68
+
+[[goal]]
+figure = "die_height_um"
+min    = 173.88
+max    = 173.88
