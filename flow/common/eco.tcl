@@ -229,14 +229,20 @@ proc wire_signatures {} {
     return $signatures
 }
 
+# Nets outside the touched ones whose wires changed, each printed with its
+# wire length before and after, in um.
 proc moved_nets {before after touched} {
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
     set moved {}
     dict for {name signature} $before {
         if {[dict exists $touched $name]} {
             continue
         }
-        if {![dict exists $after $name] || [dict get $after $name] ne $signature} {
+        set now [expr {[dict exists $after $name] ? [dict get $after $name] : {0 0 0 0 0 0}}]
+        if {$now ne $signature} {
             lappend moved $name
+            puts [format "eco: moved %-30s %8.2f to %8.2f um" $name \
+                [expr {double([lindex $signature 0]) / $dbu}] [expr {double([lindex $now 0]) / $dbu}]]
         }
     }
     return $moved
