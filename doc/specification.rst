@@ -579,12 +579,16 @@ M6      0.288 wide, pitch 5.12, the slice's supply    0.288 wide, pitch 10.24, o
         pins
 M7      none                                          0.544 wide, pitch 8.64, across the whole die
                                                       and down onto the slices' M6 pins
-M8, M9  none                                          1.6 wide, pitch 24, a mesh whose M9 straps
+M8, M9  none                                          1.6 wide, pitch 12, a mesh whose M9 straps
                                                       are the block's supply pins
 ======  ============================================  ============================================
 
 The slice's drop is measured from its M6 pins and the top's from its M9
-pins to each slice's M6 pins and to its own cells. The bank power and the
+pins to each slice's M6 pins and to its own cells. Each slice draws about
+70 mA, which reaches its M6 pins through the M7 straps from the nearest M8
+strap. With M8 and M9 at a pitch of 24 um the top dropped 1.17% at a
+slice's centre (sign-off run on the layout of commit c850195), over its
+1.0% share, so both layers were set to a pitch of 12 um. The bank power and the
 grid's drop rest on the typical-only bank model and are estimates until the
 workload's activity is read on the routed layout.
 

@@ -83,8 +83,10 @@ set rail_width          0.018
 set m5_strap            {-width 0.12  -spacing 0.072 -pitch 5.184 -offset 2.592}
 set m6_strap            {-width 0.288 -spacing 0.096 -pitch 10.24 -offset 2.56}
 set m7_strap            {-width 0.544 -spacing 0.256 -pitch 8.64  -offset 4.32}
-set m8_strap            {-width 1.6   -spacing 1.0   -pitch 24.0  -offset 6.0}
-set m9_strap            {-width 1.6   -spacing 1.0   -pitch 24.0  -offset 12.0}
+# M8 and M9 at a pitch of 12 um keep the M7 runs down to the slices short.
+# At 24 um the top's share of the drop was 1.17%, over its 1.0%.
+set m8_strap            {-width 1.6   -spacing 1.0   -pitch 12.0  -offset 6.0}
+set m9_strap            {-width 1.6   -spacing 1.0   -pitch 12.0  -offset 6.0}
 
 # Cut pitches that keep pdngen's via arrays within the deck's cut spacing.
 set v6_cut_pitch        0.078
