@@ -1,0 +1,65 @@
+.. ============================================================================
+.. top-signoff.rst
+.. Whole sign-off runs of the top level
+.. ============================================================================
+
+=======================
+Top Sign-off Runs
+=======================
+
+1. Run on the layout of commit c850195
+======================================
+
+The whole sign-off run of ``gifu_fdg`` on commit 8c799f8, which reads the
+layout built at commit c850195, was started with 12 cores. Every check that
+finished passed except ``ir``. The results are given in the following
+table.
+
+===========================  ========  ==============================================
+Check                        Result    Note
+===========================  ========  ==============================================
+lock, design, size           pass
+structure, crossings         pass      29 listed unread inputs
+equiv, rtl                   pass      rtl compared with ``scan_en`` = 0
+bench, gatesim, coverage     pass
+mutants                      pass      four survivors in the draw over all modules
+                                       and one in control logic
+placement, macros, grid      pass
+routing, lvs                 pass      lvs traced to the slices' pins
+parasitics, corners          pass
+slack, clocks, electrical    pass      timed through the slices' Liberty views
+sdc, constrained, exceptions pass
+power                        pass      each slice at the 48.2 mW of its own run
+ir                           fail      1.17% on VDD, 1.12% on VSS, limit 1.0%
+drc                          not run   stopped after 44 of 371 windows
+levels, goals, record        not run
+===========================  ========  ==============================================
+
+The drop report gave the following lines.
+
+::
+
+    fail drop/VDD: 1.1733 % (at most 1), 8.21 mV at u_slice_2 (342.442, 95.693)
+    fail drop/VSS: 1.1177 % (at most 1), 7.82 mV at u_slice_4 (599.398, 95.626)
+
+The worst points lie at the centres of the slices. Each slice draws about
+70 mA through the top's M7 straps, which run down to the slice's M6 pins
+from the nearest M8 strap. With M8 and M9 at a pitch of 24 um, the current
+of a slice spreads over few M8 straps and long M7 runs. The analysis of the
+floorplan's grid alone, with each slice at 48.2 mW, ranked the remedies. A
+denser M7 (pitch 4.32 um) took a quarter off the drop and wider M9 straps
+less than a tenth. Halving the M8 pitch took about two thirds off and
+halving both the M8 and the M9 pitch about three quarters, without any cost
+in signal tracks, since M8 and M9 carry power only. Both were set to a pitch
+of 12 um (commit 8c2bfd8).
+
+The run was stopped during its DRC, since the grid change rebuilds the top
+and the next whole run repeats every check. The windows that had finished
+held markers only of the classes that the slice's passing run also had,
+and of the via classes ``V6.M7.AUX.2`` and ``V7.M8.AUX.2`` on the top's
+power straps, which the slice does not use. Whether the command counts the
+latter as stock was not seen, since the check did not finish.
+
+The mutant survivors are in the visit control's stream-busy logic (three),
+the decoder's padded code window (one) and the lane's write-back select
+(one). They are taken up by the bench.
