@@ -3,13 +3,14 @@
 # Synthesis of one level at the slow corner
 # ==============================================================================
 
-# Words: top, build folder, mode SDC, thread count, then Liberty files with the
-# macros last, then "--", then modules kept as black boxes.
+# Words: top, build folder, mode SDC, thread count, RTL folder, then Liberty
+# files with the macros last, then "--", then modules kept as black boxes.
 set top     [lindex $argv 0]
 set out_dir [lindex $argv 1]
 set sdc     [lindex $argv 2]
 set threads [lindex $argv 3]
-set rest    [lrange $argv 4 end]
+set rtl_dir [lindex $argv 4]
+set rest    [lrange $argv 5 end]
 set split   [lsearch -exact $rest --]
 set libs    [lrange $rest 0 [expr {$split - 1}]]
 set boxes   [lrange $rest [expr {$split + 1}] end]
@@ -47,7 +48,7 @@ set box_options {}
 foreach box $boxes {
     lappend box_options -blackbox $box
 }
-read_rtl -top $top -include rtl {*}$box_options [lsort [glob rtl/*.v]]
+read_rtl -top $top -include $rtl_dir {*}$box_options [lsort [glob $rtl_dir/*.v]]
 
 # Registers keep their names and their stored polarity, and constant or equal
 # registers stay, so that the sign-off's register-by-register comparison with

@@ -37,11 +37,12 @@ FAST_LIBS     = $(strip $(call cell_libs,FF,$(CELL_VTS)) $(MACRO_LIBS))
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# $(1): level; $(2): modules kept as black boxes
-synthesize = mkdir -p build/$(1) && \
-             $(SYNTH_TOOL) tools/synth.tcl $(1) build/$(1) constraints/$(1)/func.sdc $(THREADS) \
-               $(SLOW_LIBS) -- $(2) > build/$(1)/synth.log 2>&1 || \
-             { tail -n 30 build/$(1)/synth.log; exit 1; }
+# $(1): level; $(2): modules kept as black boxes; $(3): build folder, else
+# build/LEVEL; $(4): RTL folder, else rtl
+synthesize = mkdir -p $(or $(3),build/$(1)) && \
+             $(SYNTH_TOOL) tools/synth.tcl $(1) $(or $(3),build/$(1)) constraints/$(1)/func.sdc $(THREADS) \
+               $(or $(4),rtl) $(SLOW_LIBS) -- $(2) > $(or $(3),build/$(1))/synth.log 2>&1 || \
+             { tail -n 30 $(or $(3),build/$(1))/synth.log; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Layout
