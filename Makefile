@@ -243,6 +243,35 @@ $(addprefix vt-share-,$(LEVELS)): vt-share-%: build/%/pnr/$(CHECK_STAGE).def scr
 	tclsh scripts/check_vt_share.tcl $< $(VT_SHARE_LIMIT)
 
 # ------------------------------------------------------------------------------
+# B1 sources
+# ------------------------------------------------------------------------------
+
+# The B1 stepping's RTL, testbench, model and cases are the checkout's with
+# the patch of eco/b1 applied, in build/b1/src. Its synthesis reads that RTL
+# and writes build/b1/LEVEL/synth.v.
+B1_SOURCE_DIR = build/b1/src
+B1_PATCH      = eco/b1/rtl.patch
+B1_ORIGINALS  = $(RTL_FILES) $(RTL_INCLUDES) $(wildcard tb/*.sv tb/*.f tb/models/*.v tb/reset/*.v model/*.py tests/cases/*)
+
+.PHONY: b1-sources $(addprefix synth-b1-,$(LEVELS))
+
+b1-sources: $(B1_SOURCE_DIR)/.patched
+
+$(B1_SOURCE_DIR)/.patched: $(B1_PATCH) $(B1_ORIGINALS)
+	rm -rf $(B1_SOURCE_DIR)
+	mkdir -p $(B1_SOURCE_DIR)
+	cp -r rtl tb model tests $(B1_SOURCE_DIR)
+	rm -rf $(B1_SOURCE_DIR)/model/__pycache__
+	patch -s -p1 -d $(B1_SOURCE_DIR) < $(B1_PATCH)
+	touch $@
+
+$(addprefix synth-b1-,$(LEVELS)): synth-b1-%: build/b1/%/synth.v
+
+build/b1/%/synth.v: $(B1_SOURCE_DIR)/.patched $$(wildcard constraints/$$*/*.sdc) tools/synth.tcl tools/tools.mk
+	$(call synthesize,$*,$(BLACK_BOXES_$*),build/b1/$*,$(B1_SOURCE_DIR)/rtl)
+	@cat build/b1/$*/synth_counts.rpt
+
+# ------------------------------------------------------------------------------
 # B1 layout
 # ------------------------------------------------------------------------------
 
