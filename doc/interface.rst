@@ -372,7 +372,8 @@ ends with ``apb_pslverr`` and has no effect.
 Each is set within 64 ``core`` cycles after the beat's transfer at the port
 when no beat ahead of it waits for a credit. ``SPARE`` shows ``spare_out`` of
 slice ``s`` in bits ``17 + 2s`` and ``16 + 2s``. It reads as zero in A0. In
-B1 these bits hold each slice's sticky refill-underrun flag.
+B1 bit ``16 + 2s`` holds the sticky underrun flag of slice ``s``
+(section 11.2).
 
 A write to ``WINDOW`` has reached the table of every slice when its access
 ends, and all eight slices take it in the same cycle. A write to ``FNUM`` or
@@ -637,3 +638,47 @@ has the same for clock to Q and the wire to its pin. A ``nb_`` output has
 520 ps. In ``shift`` the delays are 40% of the 10 ns period, which covers the
 top's 30% scan budget and its wire to the slice. ``scan_en`` is constant in
 each mode and has no delay.
+
+11. B1 stepping
+===============
+
+The B1 stepping is made from spare cells on the A0 layout. Its ports, pins,
+budgets and register map are those of A0, and ``ID`` reads the same. It
+changes the bank grant of every lane and the upper half of ``STATUS``.
+
+11.1 Refill priority
+--------------------
+
+In B1 a refill write takes a lane's bank from a visit's read when the
+refill's stream holds two words or fewer. The slice then stalls the visits
+of all its lanes for that cycle, and the displaced visit runs in the next
+one. Each stall delays the slice's later pairs of the sample by one cycle,
+so an idle cycle appears among the 16 ``nb_valid`` cycles of that slice.
+The slices stall each on its own. A slice's visits take at most eight
+stalls in a sample period, so for a strobe in cycle ``u`` pair ``p`` is
+valid in one cycle from ``u + 14 + p`` to ``u + 22 + p``, in the order of
+section 4. The delays and weights are those of A0, and the rules of
+section 5 are unchanged. A stall is seen at the refill port only as an
+earlier credit return.
+
+11.2 Underrun flags
+-------------------
+
+In B1 the upper half of ``STATUS`` holds one sticky underrun flag for each
+slice, as given in the following table.
+
+=============  ================  ======  =====  ================================================
+Bits           Field             Access  Reset  Meaning
+=============  ================  ======  =====  ================================================
+``16 + 2s``    ``UNDERRUN[s]``   RW1C    0      a visit of slice ``s`` counted as an underrun
+``17 + 2s``    reserved          RO      0      reads as zero
+=============  ================  ======  =====  ================================================
+
+A visit counts as an underrun when it finds no recorded header at a line
+start or in ``SEEK``, or when it finds its stream ``ACTIVE`` with run 0 and
+an empty buffer (GIFU-FDG Specification, section 4.2). The flag is set
+within 40 ``core`` cycles after the strobe of that visit's sample. Writing 1
+to the bit clears it and writing 0 keeps it. An underrun in the cycle of a
+clear wins, as a drop does for ``DROP_FULL``, and a stream that keeps
+underrunning sets the flag again in each sample. A ``core`` reset clears
+every flag, and an ``apb`` reset keeps them.

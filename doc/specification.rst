@@ -694,3 +694,90 @@ carries it through the status pipeline into the ``SPARE`` bits of the
 refill-underrun flags are made from spare flops beside the register file at
 the west end, where the status register's write-one-to-clear decode already
 exists.
+
+The B1 logic is given in the following table, in the RTL's names. The
+change is a patch to a copy of the A0 sources, and the layout change makes
+the same logic from spare cells.
+
+==========================  ==================================================
+Signal                      B1 logic
+==========================  ==================================================
+``urgent``, each lane       ``head_ready & (head_fill <= 2)``
+``displace``, each lane     ``urgent & grant_read``
+``stall``                   OR of ``displace`` over the slice's lanes
+``visit_strobe``            ``strobe & ~stall``
+``start``                   ``sample & ~grant_valid`` (A0: ``& ~s1_valid``)
+``spare_out``               ``{0, OR of underrun over the slice's lanes}``
+``underrun_flag[s]``, top   ``spare_status[2s] | underrun_flag[s] & ~clear``
+==========================  ==================================================
+
+``head_fill`` is the registered fill level of the refill head's stream.
+With two words or fewer ``head_room`` holds, so an urgent head can always
+write. The clear of ``underrun_flag[s]`` is a ``STATUS`` write with bit
+``16 + 2s`` set, the core reset clears the flag, and ``STATUS`` reads it at
+bit ``16 + 2s`` in place of ``spare_status[2s]``.
+
+A stall takes one cycle. In it no lane reads and the urgent lane writes its
+head word. ``advance`` is low, so every lane's grant stage, the visit
+counter and the strobe register hold, and the first pipeline stage takes a
+cycle without a valid visit. The stage registers that load in every cycle
+carry the held visit with its valid low, and no stream state, record or
+output takes it. In the next cycle the displaced visit is granted again,
+the preparation of the visit after it is repeated from the stream state of
+that cycle, and its read goes ahead. The refill never writes the stream of
+the displaced visit, which the busy window of section 4.4 holds off. The
+grant stage's underrun register holds through the stall, which the sticky
+flag does not count twice.
+
+A0 also ignores a strobe while the last visit of a sample is in the first
+pipeline stage. With eight stalls the last visit is granted in the cycle
+before the next strobe reaches the visit counter, so B1 starts a sample on
+``grant_valid`` alone. The last visit of the old sample reads the centres
+and the scale two cycles before the first visit of the new sample loads
+them, so the samples do not mix.
+
+The spare cells that the B1 logic takes are estimated in the following
+table from the kit's x1 gates and the inverted outputs of the flops. The
+layout change's own count replaces these figures. The grant change alone
+(compare, displace term, stall OR and strobe gate) takes about 41 gates at
+five lanes and about 33 at four, above the 30 gates that the GIFU-FDG
+partition hand-off sheet allows.
+
+===============================================  =============  ======================
+Item                                             Slice          Top
+===============================================  =============  ======================
+Compare and displace term, each lane             about 7
+Stall OR over five lanes                         about 5
+Visit-strobe gate                                1
+Start term                                       about 2
+Underrun OR to ``spare_out[0]``                  about 5
+Underrun flags, set and clear terms                             8 flops, about 32
+``apb`` write data bits ``16 + 2s``                             8 flops, about 16
+Total                                            about 48       16 flops, about 48
+===============================================  =============  ======================
+
+The A0 bridge keeps no flop behind ``apb_pwdata[31:16]``, which A0 does not
+read, so each clear bit needs a spare flop of its own in the ``apb`` domain.
+
+The B1 testbench adds the checks given in the following table to the A0
+runs, where ``u`` is the cycle of a strobe and ``p`` a pair.
+
+==============  ==================================================================
+Run             B1 check
+==============  ==================================================================
+every run       pair ``p`` in the order of its sample, in one cycle from
+                ``u + 14 + p`` to ``u + 22 + p``, with the delays and weights
+                of A0
+``stall``       two dense lines near the port's rate, which stall the visits
+                in most samples, at least one sample with eight stalls
+``underrun``    each slice's flag set by its underruns and read through APB,
+                one slice's flag cleared alone, a write of 0 that keeps the
+                flags, every flag cleared, set again by underruns that go on
+                through a clear, and cleared by a core reset
+==============  ==================================================================
+
+The value of each flag that a read checks follows from the reference
+model's underruns, and a read is placed where no underrun can fall between
+it and the clear before it. An underrun in the very cycle of a clear cannot
+be made at the ports, because an underrun repeats in every sample while it
+lasts.
