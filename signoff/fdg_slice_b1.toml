@@ -17,12 +17,14 @@ gds   = "build/b1/fdg_slice/pnr/final.gds"
 
 # B1 rewires spare cells on the routed A0 slice: every cell stays in place
 # and the layers below M1 stay as they are. The A0 layout is given as its
-# DEF, which the sign-off sessions read.
+# DEF, which the sign-off sessions read. The stalled visit strobe reaches
+# every lane's registers and banks and the visit counter and stage valids,
+# so their next state changes; spare_out[0] takes the lanes' underrun OR.
 [frozen]
 start  = "build/fdg_slice/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "base_layers"]
-except = []
-reason = "the B1 refill priority and underrun output are spare gates wired into the A0 netlist"
+except = ["gen_lane*", "u_visit_control.*", "spare_out[0]"]
+reason = "the B1 refill priority stalls the visit strobe of every lane, and the underrun output leaves its tie"
 
 # ------------------------------------------------------------------------------
 # Modes

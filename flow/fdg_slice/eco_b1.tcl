@@ -117,6 +117,45 @@ set moved [move_loads [dict get $signals strobe_n] [dict get $signals visit_stro
                [list [$strobe_gate findITerm A1] [$strobe_gate findITerm A2]]]
 puts "eco: $moved loads of the visit strobe moved behind its gate"
 
+# Sample start: a strobe no longer waits for the first pipeline stage to
+# empty, start = sample & ~grant_valid, so that a sample with eight stalls
+# ends in time for the next strobe. A0 forms ~start in one OR3 of the
+# sample register's complement, s1_valid and grant_valid; its s1_valid pin
+# moves to grant_valid, and no gate is added.
+set sample_n    [register_output_n seq_sample_q]
+set s1_valid    [gate_after [register_output_n u_visit_control.s1_valid] INV* {}]
+set grant_valid [register_output_n u_visit_control.grant_valid]
+set start_gates {}
+foreach iterm [logic_loads $sample_n] {
+    set inst [$iterm getInst]
+    if {![string match OR3* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set s1_pin  NULL
+    set others  {}
+    foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || $pin eq $iterm} {
+            continue
+        }
+        if {[$pin getNet] eq $s1_valid} {
+            set s1_pin $pin
+        } else {
+            lappend others [$pin getNet]
+        }
+    }
+    set driver [driver_instance [lindex $others 0]]
+    if {$s1_pin ne "NULL" && [llength $others] == 1 && [string match INV* [[$driver getMaster] getName]] &&
+        [[$driver findITerm A] getNet] eq $grant_valid} {
+        lappend start_gates [list $s1_pin [lindex $others 0]]
+    }
+}
+if {[llength $start_gates] != 1} {
+    error "[llength $start_gates] start gates of the sample strobe"
+}
+lassign [lindex $start_gates 0] s1_pin grant_valid_net
+rewire $s1_pin $grant_valid_net
+puts "eco: [[$s1_pin getInst] getName]/[[$s1_pin getMTerm] getName] moves from s1_valid to grant_valid"
+
 # Underrun output: spare_out[0] = OR of the lanes' underrun registers. The
 # port keeps its A0 buffer, whose input leaves the tie.
 #
