@@ -19,11 +19,13 @@ gds   = "build/b1/fdg_slice/pnr/final.gds"
 # and the layers below M1 stay as they are. The A0 layout is given as its
 # DEF, which the sign-off sessions read. The stalled visit strobe reaches
 # every lane's registers and banks and the visit counter and stage valids,
-# so their next state changes; spare_out[0] takes the lanes' underrun OR.
+# so their next state changes. The sample snapshot loads on the start term,
+# which loses its s1_valid input, and spare_out[0] takes the lanes'
+# underrun OR.
 [frozen]
 start  = "build/fdg_slice/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "base_layers"]
-except = ["gen_lane*", "u_visit_control.*", "spare_out[0]"]
+except = ["gen_lane*", "u_visit_control.*", "sample_*", "spare_out[0]"]
 reason = "the B1 refill priority stalls the visit strobe of every lane, and the underrun output leaves its tie"
 
 # ------------------------------------------------------------------------------

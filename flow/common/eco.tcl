@@ -49,11 +49,33 @@ proc driver_instance {net} {
     return NULL
 }
 
+# A scan link: a scan input, or a buffer or hold cell whose loads are all
+# scan links.
+proc scan_link {iterm} {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+        return 1
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set output [[output_iterm $inst] getNet]
+    if {$output eq "NULL"} {
+        return 0
+    }
+    foreach load [$output getITerms] {
+        if {[$load isInputSignal] && ![scan_link $load]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # Logic loads of a net: its input pins less the scan links.
 proc logic_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+        if {[$iterm isInputSignal] && ![scan_link $iterm]} {
             lappend loads $iterm
         }
     }
