@@ -117,6 +117,59 @@ set moved [move_loads [dict get $signals strobe_n] [dict get $signals visit_stro
                [list [$strobe_gate findITerm A1] [$strobe_gate findITerm A2]]]
 puts "eco: $moved loads of the visit strobe moved behind its gate"
 
+# Strobe hold: A0 builds the strobe register's next state as
+# rst_n & advance & prep_valid, since strobe is low whenever advance is.
+# A stall now holds the strobe high with advance low, so its hold term
+# comes back: strobe_next = that | rst_n & ~advance & strobe. The
+# inverted advance is the AND2 of grant_valid and the gated strobe, and
+# rst_n the other input of the AND2 that gates advance into the old term.
+set strobe_flop [register_instance u_visit_control.strobe]
+set strobe_next [[$strobe_flop findITerm D] getNet]
+set held_gate   [driver_instance $strobe_next]
+set not_advance {}
+foreach iterm [logic_loads [dict get $signals visit_strobe_n]] {
+    if {[string match AND2* [[[$iterm getInst] getMaster] getName]]} {
+        lappend not_advance [[output_iterm [$iterm getInst]] getNet]
+    }
+}
+if {[llength $not_advance] != 1} {
+    error "[llength $not_advance] inverted advance terms behind the visit strobe"
+}
+set reset_terms {}
+foreach inverter [logic_loads [lindex $not_advance 0]] {
+    if {![string match INV* [[[$inverter getInst] getMaster] getName]]} {
+        continue
+    }
+    set candidate [[output_iterm [$inverter getInst]] getNet]
+    foreach iterm [logic_loads $candidate] {
+        set inst [$iterm getInst]
+        set net  [[output_iterm $inst] getNet]
+        if {[string match AND2* [[$inst getMaster] getName]] &&
+            [lsearch [lmap pin [$held_gate getITerms] {$pin getNet}] $net] >= 0} {
+            foreach pin [$inst getITerms] {
+                if {[$pin isInputSignal] && $pin ne $iterm} {
+                    lappend reset_terms [list $candidate [$pin getNet]]
+                }
+            }
+        }
+    }
+}
+if {[llength $reset_terms] != 1} {
+    error "[llength $reset_terms] reset terms of the strobe register"
+}
+lassign [lindex $reset_terms 0] advance reset_n
+dict set signals advance        $advance
+dict set signals rst_n          $reset_n
+dict set signals strobe_next_a0 $strobe_next
+
+#   group  role    function  output           inputs
+set hold_gates {
+    25     gate_6  NOR2      strobe_hold      {A advance B strobe_n}
+    26     mux     AO22      strobe_next      {A1 strobe_next_a0 A2 strobe_next_a0 B1 strobe_hold B2 rst_n}
+}
+incr gate_count [build_gates $spare_prefix $hold_gates signals]
+rewire [$strobe_flop findITerm D] [dict get $signals strobe_next]
+
 # Sample start: a strobe no longer waits for the first pipeline stage to
 # empty, start = sample & ~grant_valid, so that a sample with eight stalls
 # ends in time for the next strobe. A0 forms ~start in one OR3 of the
