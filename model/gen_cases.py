@@ -948,6 +948,49 @@ def run_line_edges():
     return scenario
 
 
+def run_record_clear():
+    scenario = Scenario("record_clear", samples=0)
+    lines = [scenario.add_line(15, 14, line_centres(410), angle=4.0),
+             scenario.add_line(29, 10, line_centres(460), angle=-8.0, depth=25.0)]
+
+    # Lane 0 of every slice only. Every stream but one jumps to its header at the start of
+    # line 0 and reads it, so the bank is free only at the grant of the stream that seeks.
+    # That grant is the write-back cycle of the target's visit three places before it.
+    streams = []
+    seeking = []
+    targets = []
+    for slice_index in range(SLICES):
+        target = 5 if slice_index < 4 else 11
+        targets.append(stream_index(slice_index, 0, target))
+        seeking.append(stream_index(slice_index, 0, target + 3))
+        streams += [stream_index(slice_index, 0, pair) for pair in range(STREAMS)]
+    scenario.add_profile_groups(lines[0], [stream for stream in streams if stream not in seeking])
+    scenario.add_profile_groups(lines[1], streams)
+
+    # The target's line 1 header is sent right behind the strobe that starts line 0 and
+    # reaches the lane during the visits, while the line 0 header is still recorded. The
+    # lane holds it until the target's visit has written back, and it waits as pending.
+    # The earlier target goes first, the eastern slices first within a target, so that
+    # every beat reaches its lane between the strobe and the target's write-back.
+    order = [3, 2, 1, 0, 7, 6, 5, 4]
+    for slice_index in order:
+        stream = targets[slice_index]
+        queue = scenario.queues[stream]
+        head = [word for word in queue if word.line == 1][:2]
+        if len(head) < 2:
+            head.append(Word(PAD_WORD, 1))
+        for word in head:
+            if word in queue:
+                queue.remove(word)
+        for word in queue:
+            if word.line == 1:
+                word.not_before = lines[0].start + 1
+        scenario.beat(lines[0].start, dest_of(*split_stream(stream)),
+                      head[0].value | (head[1].value << 64), words=head)
+    scenario.samples = lines[1].start + lines[1].length + 3
+    return scenario
+
+
 RUNS = {
     "workload": run_workload,
     "reset_core": lambda: run_reset("reset_core", RESET_CORE),
@@ -960,6 +1003,7 @@ RUNS = {
     "port_rate": run_port_rate,
     "registers": run_registers,
     "line_edges": run_line_edges,
+    "record_clear": run_record_clear,
 }
 
 
