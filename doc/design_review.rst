@@ -340,3 +340,58 @@ with the same columns.
        again from the first synthesis with an aspect that keeps the die near
        6:1, and is set at RTL freeze.
      - workload, port_rate, planned: floorplan check at RTL freeze
+
+4. Surviving mutants
+====================
+
+The mutant draw at the top left five survivors in the bench of eleven runs.
+Each was worked through the RTL to the ports. The results are given in the
+following table, with the run that now catches each one or the reason that
+none can.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - Case
+     - Mutant
+     - Outcome
+     - Reason
+     - Covered by
+   * - M1
+     - Slice 3, stream 5: every stream-busy term but the one of cycle 4
+       stuck at 0.
+     - caught
+     - A refill word may land in the write-back cycle of a visit that
+       clears the header record. A header written then is held as pending
+       while the record clears, so the next line seeks and loses its words.
+     - record_clear
+   * - M2
+     - Slice 7, stream 11: the stream-busy term of cycle 3 stuck at 0.
+     - caught
+     - As M1.
+     - record_clear
+   * - M3
+     - Slice 1, stream 6: the stream-busy term of cycle 0 compares with
+       stream 7.
+     - not caught
+     - A refill word of stream 6 may land in the grant cycle of a visit that
+       does not read. Nothing reads the stream's pointers or record in that
+       cycle, so only the credit, and with it ``rf_tready``, comes up to
+       five cycles earlier. The interface leaves that timing free.
+     - none
+   * - M4
+     - Bit 70 of the padded code window, a padding bit, inverted.
+     - equivalent
+     - The offset never exceeds 58, since every code that would pass 58
+       ends the word. Bit 70 then reaches only the word-end terms of the
+       12-bit and 7-bit codes, whose offset compare is already true.
+     - none
+   * - M5
+     - Slice 6, lane 1: the ``s3_valid`` term of stream 7's write-back
+       select stuck at 1.
+     - equivalent
+     - The visit index is nonzero only while a visit is granted, and the
+       stage indices follow it with their valids. Every clock gate is open
+       during reset, and a reset of four cycles clears the indices.
+     - none
