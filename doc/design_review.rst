@@ -377,8 +377,9 @@ none can.
      - not caught
      - A refill word of stream 6 may land in the grant cycle of a visit that
        does not read. Nothing reads the stream's pointers or record in that
-       cycle, so only the credit, and with it ``rf_tready``, comes up to
-       five cycles earlier. The interface leaves that timing free.
+       cycle, and the beat's second word still waits for cycle 5, so only
+       the credit, and with it ``rf_tready``, comes a cycle earlier. The
+       interface leaves that timing free.
      - none
    * - M4
      - Bit 70 of the padded code window, a padding bit, inverted.
