@@ -244,9 +244,10 @@ line's header in that time (GIFU-FDG Interface, section 5.2), and with one
 record it would be lost together with its line.
 
 A visit that drops words moves the read pointer to the write pointer as it
-stood at the visit's grant, so a word written between the grant and the
-write-back stays in the buffer, and a header among such words is recorded
-once the record is free.
+stood at the visit's grant. No word of the visited stream is written
+between the grant and the write-back (section 4.4), so no word is lost to
+such a drop, and a header written after the write-back is recorded once
+the record is free.
 
 An underrun therefore costs at most the rest of its own line: at the next
 line start the stream jumps to the next header, or seeks it until it
@@ -257,7 +258,11 @@ arrives.
 
 Each lane decides in one cycle whether its bank serves a read or a refill
 write. A visit that reads wins. A refill write takes any cycle in which the
-lane does not read. The fill level of the visited stream, whether it may
+lane does not read, except that a stream takes no refill write in cycles
+-1 to 4 of its visit (section 4.6), from the cycle before the grant to the
+cycle after the write-back. The stream's pointers and header record are
+then read and written by the visit alone, and the beat waits at the head
+of the landing buffer. The fill level of the visited stream, whether it may
 read, and its read slot (the recorded header at a line start) are prepared
 in registers one cycle ahead, including a refill write in that cycle. The
 same holds for the free slots of the refill head's stream, including a read
