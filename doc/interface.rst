@@ -371,9 +371,9 @@ ends with ``apb_pslverr`` and has no effect.
 ``DROP_LANE`` when the top drops a beat for a lane at or above ``LANES``.
 Each is set within 64 ``core`` cycles after the beat's transfer at the port
 when no beat ahead of it waits for a credit. ``SPARE`` shows ``spare_out`` of
-slice ``s`` in bits ``17 + 2s`` and ``16 + 2s``. It reads as zero in A0. In
-B1 bit ``16 + 2s`` holds the sticky underrun flag of slice ``s``
-(section 11.2).
+slice ``s`` in bits ``17 + 2s`` and ``16 + 2s``. It reads as zero in A0.
+Bits 15:2 read as zero in A0, and in B1 bits 15:8 hold the sticky underrun
+flags of the slices (section 11.2).
 
 A write to ``WINDOW`` has reached the table of every slice when its access
 ends, and all eight slices take it in the same cycle. A write to ``FNUM`` or
@@ -655,7 +655,8 @@ of all its lanes for that cycle, and the displaced visit runs in the next
 one. Each stall delays the slice's later pairs of the sample by one cycle,
 so an idle cycle appears among the 16 ``nb_valid`` cycles of that slice.
 The slices stall each on its own. A slice's visits take at most eight
-stalls in a sample period, so for a strobe in cycle ``u`` pair ``p`` is
+stalls in a sample period, and past the eighth, reads win for the rest of
+the sample as in A0, so for a strobe in cycle ``u`` pair ``p`` is
 valid in one cycle from ``u + 14 + p`` to ``u + 22 + p``, in the order of
 section 4. The delays and weights are those of A0, and the rules of
 section 5 are unchanged. A stall is seen at the refill port only as an
@@ -664,14 +665,15 @@ earlier credit return.
 11.2 Underrun flags
 -------------------
 
-In B1 the upper half of ``STATUS`` holds one sticky underrun flag for each
-slice, as given in the following table.
+In B1 bits 15:8 of ``STATUS`` hold one sticky underrun flag for each slice,
+as given in the following table.
 
 =============  ================  ======  =====  ================================================
 Bits           Field             Access  Reset  Meaning
 =============  ================  ======  =====  ================================================
-``16 + 2s``    ``UNDERRUN[s]``   RW1C    0      a visit of slice ``s`` counted as an underrun
-``17 + 2s``    reserved          RO      0      reads as zero
+``8 + s``      ``UNDERRUN[s]``   RW1C    0      a visit of slice ``s`` counted as an underrun
+``16 + 2s``    ``SPARE``         RO      0      slice ``s``'s underrun output, live
+``17 + 2s``    ``SPARE``         RO      0      reads as zero
 =============  ================  ======  =====  ================================================
 
 A visit counts as an underrun when it finds no recorded header at a line

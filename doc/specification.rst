@@ -349,8 +349,11 @@ lanes together about 80 beats against the 25 that the port carries.
 
 The spacing of seven cycles between beats to one slice lets a slice take at
 most four beats, or eight refill writes, in a sample period. The B1 refill
-priority stalls a slice's visits at most once for each such write, and the
-nine cycles of a sample period without visits absorb the eight stalls.
+priority stalls a slice's visits at most once for each refill write, but a
+beat that the busy window of section 4.4 holds at a lane's head can add its
+writes to those of the next sample period. B1 therefore caps the stalls at
+eight a sample (section 11.3), which the nine cycles of a sample period
+without visits absorb.
 
 6.2 Line sequencer
 ------------------
@@ -698,7 +701,9 @@ carries it through the status pipeline into the ``SPARE`` bits of the
 ``STATUS`` register, which read as zero in A0. In B1 the sticky
 refill-underrun flags are made from spare flops beside the register file at
 the west end, where the status register's write-one-to-clear decode already
-exists.
+exists. They take bits 15:8 of ``STATUS``, because the bridge holds only
+bits 15:0 of the write data (A0 reads no register wider than 16 bits) and
+A0 already has read data flops on those bits.
 
 The B1 logic is given in the following table, in the RTL's names. The
 change is a patch to a copy of the A0 sources, and the layout change makes
@@ -709,18 +714,28 @@ Signal                      B1 logic
 ==========================  ==================================================
 ``urgent``, each lane       ``head_ready & (head_fill <= 2)``
 ``displace``, each lane     ``urgent & grant_read``
-``stall``                   OR of ``displace`` over the slice's lanes
+``stall``                   OR of ``displace`` over the slice's lanes,
+                            while ``stall_count < 8``
+``stall_count``             4 bits, cleared at ``start``, plus one in each
+                            stall cycle
 ``visit_strobe``            ``strobe & ~stall``
 ``start``                   ``sample & ~grant_valid`` (A0: ``& ~s1_valid``)
 ``spare_out``               ``{0, OR of underrun over the slice's lanes}``
-``underrun_flag[s]``, top   ``spare_status[2s] | underrun_flag[s] & ~clear``
+``underrun_flag[s]``, top   ``spare_status[2s] | underrun_flag[s] & ~clear[s]``
 ==========================  ==================================================
 
 ``head_fill`` is the registered fill level of the refill head's stream.
 With two words or fewer ``head_room`` holds, so an urgent head can always
-write. The clear of ``underrun_flag[s]`` is a ``STATUS`` write with bit
-``16 + 2s`` set, the core reset clears the flag, and ``STATUS`` reads it at
-bit ``16 + 2s`` in place of ``spare_status[2s]``.
+write. ``clear[s]`` is a ``STATUS`` write with bit ``8 + s`` set, the core
+reset clears the flag, and ``STATUS`` reads it at bit ``8 + s``. The
+``SPARE`` bits keep showing ``spare_status``, the live underrun outputs.
+
+The busy window of section 4.4 can hold a beat that reaches a lane's head
+late in one sample until the next sample's visits, which then meet up to
+five beats of one slice, ten writes. Without a bound the visits of such a
+sample stall ten times and its last visits run into the next strobe, which
+is lost. ``stall_count`` therefore caps the stalls at eight a sample. Past
+the cap reads win, as in A0, for the rest of the sample.
 
 A stall takes one cycle. In it no lane reads and the urgent lane writes its
 head word. ``advance`` is low, so every lane's grant stage, the visit
@@ -754,15 +769,19 @@ Item                                             Slice          Top
 Compare and displace term, each lane             about 7
 Stall OR over five lanes                         about 5
 Visit-strobe gate                                1
+Stall count and cap                              4 flops,
+                                                 about 20
 Start term                                       about 2
 Underrun OR to ``spare_out[0]``                  about 5
-Underrun flags, set and clear terms                             8 flops, about 32
-``apb`` write data bits ``16 + 2s``                             8 flops, about 16
-Total                                            about 48       16 flops, about 48
+Underrun flags, set, clear and reset terms                      8 flops, about 32
+Read term on ``STATUS`` bits 15:8                               about 16
+Total                                            4 flops,       8 flops, about 48
+                                                 about 68
 ===============================================  =============  ======================
 
-The A0 bridge keeps no flop behind ``apb_pwdata[31:16]``, which A0 does not
-read, so each clear bit needs a spare flop of its own in the ``apb`` domain.
+The slice's change is over twice the 30 gates that the GIFU-FDG partition
+hand-off sheet allows, because the slice has five lanes, the spare flops
+give only an inverted output, and the stall count is added.
 
 The B1 testbench adds the checks given in the following table to the A0
 runs, where ``u`` is the cycle of a strobe and ``p`` a pair.
