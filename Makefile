@@ -320,6 +320,45 @@ $(addprefix base-layers-,$(LEVELS)): base-layers-%: $(B1_DIR)/%/pnr/final.gds sc
 	  $(LAYER_MAP) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# The top and its eight slice copies as one netlist, a session for each corner
+# and mode, two at a time, on the parasitics that the sign-off command
+# extracted at each level
+FLAT_SPEF_DIR_fdg_slice ?= build/signoff/fdg_slice/parasitics
+FLAT_SPEF_DIR_gifu_fdg  ?= build/signoff/gifu_fdg/parasitics
+FLAT_CORNERS             = SS FF
+FLAT_MODES               = func shift
+FLAT_THREADS             = 2
+FLAT_DIR                 = build/gifu_fdg/checks/flat
+FLAT_RUNS                = $(foreach corner,$(FLAT_CORNERS),$(addprefix flat-timing-$(corner)-,$(FLAT_MODES)))
+
+.PHONY: flat-timing $(FLAT_RUNS)
+
+flat-timing:
+	$(MAKE) --no-print-directory -j 2 -k $(FLAT_RUNS)
+
+$(FLAT_RUNS): FLAT_CORNER = $(word 3,$(subst -, ,$@))
+$(FLAT_RUNS): FLAT_MODE   = $(word 4,$(subst -, ,$@))
+$(FLAT_RUNS): FLAT_LOG    = $(FLAT_DIR)/$(FLAT_CORNER)_$(FLAT_MODE).log
+$(FLAT_RUNS): scripts/flat_timing.tcl
+	mkdir -p $(FLAT_DIR)
+	@echo "flat timing $(FLAT_CORNER) $(FLAT_MODE), log in $(FLAT_LOG)"
+	@CORNER=$(FLAT_CORNER) MODE=$(FLAT_MODE) \
+	LIBERTY_FILES="$(strip $(call cell_libs,$(FLAT_CORNER),$(LAYOUT_VTS)) $(MACRO_LIBS))" \
+	SLICE_NETLIST=build/fdg_slice/pnr/final.v \
+	TOP_NETLIST=build/gifu_fdg/pnr/final.v \
+	SLICE_SPEF=$(FLAT_SPEF_DIR_fdg_slice)/$(FLAT_CORNER).spef \
+	TOP_SPEF=$(FLAT_SPEF_DIR_gifu_fdg)/$(FLAT_CORNER).spef \
+	SDC_FILE=constraints/gifu_fdg/$(FLAT_MODE).sdc \
+	REPORT_DIR=$(FLAT_DIR) \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_LOG) 2>&1; \
+	status=$$?; \
+	grep -E '^(flat|Error)' $(FLAT_LOG) || tail -n 20 $(FLAT_LOG); \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
@@ -332,6 +371,7 @@ signoff:
 	status=0; \
 	signoff run signoff/fdg_slice.toml -j $(THREADS) || status=1; \
 	signoff run signoff/gifu_fdg.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory design-checks CHECK_STAGE=final || status=1; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory spare-check-$$level SPARE_STAGE=final || status=1; \
