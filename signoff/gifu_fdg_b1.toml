@@ -17,11 +17,18 @@ gds   = "build/b1/gifu_fdg/pnr/final.gds"
 
 # B1 rewires spare cells on the routed A0 top: every cell stays in place
 # and the layers below M1 stay as they are. The A0 layout is given as its
-# DEF, which the sign-off sessions read.
+# DEF, which the sign-off sessions read. The flags and their clear bits
+# are the spare flops of eight groups, and the STATUS read of bits 16 to 30
+# takes the flags in place of the raw status bits.
 [frozen]
 start  = "build/gifu_fdg/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "base_layers"]
-except = []
+except = ["spare_0_flop_*", "spare_1_flop_*", "spare_2_flop_*", "spare_3_flop_*",
+          "spare_64_flop_*", "spare_65_flop_*", "spare_66_flop_*", "spare_67_flop_*",
+          "u_apb_bridge.core_read_data[16]", "u_apb_bridge.core_read_data[18]",
+          "u_apb_bridge.core_read_data[20]", "u_apb_bridge.core_read_data[22]",
+          "u_apb_bridge.core_read_data[24]", "u_apb_bridge.core_read_data[26]",
+          "u_apb_bridge.core_read_data[28]", "u_apb_bridge.core_read_data[30]"]
 reason = "the B1 underrun flags are spare gates and flops wired into the A0 netlist"
 
 # ------------------------------------------------------------------------------
