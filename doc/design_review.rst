@@ -396,3 +396,119 @@ none can.
        stage indices follow it with their valids. Every clock gate is open
        during reset, and a reset of four cycles clears the indices.
      - none
+
+5. B1 review
+============
+
+The B1 provisions were reviewed against the requirements by reviewers who
+had no part in them. Each case was worked cycle by cycle from a strobe in
+port cycle ``u``, where the first visit is granted in ``u + 6`` and the next
+sample starts in ``u + 30``. The delays were recomputed from the kit's
+slow-corner Liberty for x1 LVT gates, with 0.17 fF and 32 ohm per um of wire.
+The fixes are proposed and not yet in the specification. The findings are
+given in the following table with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 36 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1-1
+     - Lane 2's head stream holds two words while visit 0 reads. The stall
+       runs from the ``head_fill`` flop through the compare, ``urgent`` and
+       ``displace`` (4 gates), about 80 um to the visit control, the OR of
+       five lanes (3 gates), the cap and the strobe gate: about 430 ps more
+       than the A0 strobe register's path, 455 ps with 5% OCV, against the
+       300 ps kept and the 255 ps planned.
+     - serious
+     - Proposed: register ``urgent`` in one spare flop a lane from the D
+       side of ``head_fill`` and keep 350 ps on the A0 visit-strobe path,
+       measured from the lanes' registers on the placed layout.
+     - planned: B1 testbench run stall, planned: B1 sign-off
+   * - B1-2
+     - A sample meets nine urgent writes. After the eighth stall
+       ``stall_count`` is 8, and in the ninth lane 0 has ``displace`` high
+       while ``stall`` is low. If lane 0's bank follows ``displace`` it
+       writes, the visit advances with its valid high and decodes a word
+       that was never read. If it follows ``stall`` the slice-wide OR
+       reaches every bank's pins in the grant cycle, later still than in
+       B1-1.
+     - serious
+     - Proposed: each lane's write select is ``displace & ~capped``, where
+       ``capped`` is bit 3 of ``stall_count`` taken from its flop to the
+       five lanes, 5 more gates.
+     - planned: B1 testbench run stall_cap
+   * - B1-3
+     - Line N ends and line N + 1 starts at strobe ``u + 25``. Sample u has
+       eight stalls, so visit 15 is granted in ``u + 29`` and decodes in
+       ``u + 32``, while the new start in ``u + 30`` loads the new tag and
+       line-start flag. Only the centres and the scale travel with a visit,
+       so stream 15 takes line N + 1's header as current, clears the
+       record, and its line start finds none: underrun and a lost line.
+     - serious
+     - Proposed: the tag and the line-start flag travel through the stages
+       with each visit, as the centres and the scale do, and the
+       specification says so.
+     - planned: B1 testbench run stall_line_edge
+   * - B1-4
+     - Synthesis merges the ``STATUS`` select into the clear gates of
+       ``DROP_FULL`` and ``DROP_LANE`` and the read multiplexer, and the
+       start term into the strobe logic. No net then carries the ``STATUS``
+       write strobe, its read select, ``grant_read`` or the start's
+       ``s1_valid`` input, and B1 must decode ``apb_paddr`` again from
+       spare gates, about 15 more.
+     - moderate
+     - Proposed: A0 synthesis keeps every net that B1 taps, named in the
+       specification, and the layout change lists them.
+     - planned: B1 testbench run underrun, planned: B1 equivalence
+   * - B1-5
+     - The slice's change counts about 68 gates and 4 flops against the 30
+       gates of the hand-off sheet. With flops that give only an inverted
+       output the capped counter takes about 24 gates, not 20, and B1-2
+       adds 5, about 77 in all. The content of a spare group is not given,
+       so the 4 flops at the visit control and the 8 at the west end
+       cannot be checked against the groups within reach.
+     - moderate
+     - Proposed: give each group's cells, count the groups within 15 um of
+       each B1 site, and have the figure of about 77 gates accepted
+       against the sheet's 30.
+     - planned: B1 testbench run stall, planned: spare check
+   * - B1-6
+     - In a stall cycle the text says no lane reads, but the logic table
+       gates only the visit strobe, so every other lane repeats its read.
+       Stopping those reads would take the stall to all five banks' pins
+       in the same cycle.
+     - minor
+     - Proposed: the text says that the other lanes read again and stage 1
+       discards the read with its valid low.
+     - planned: B1 testbench run stall
+   * - B1-7
+     - ``spare_out[0]`` is an OR of the lanes' underrun flops through
+       spare gates to the south pin, about 155 um from lane 2. It fits the
+       570 ps by estimate (about 400 ps), but breaks the rule that every
+       slice port is registered.
+     - minor
+     - Proposed: register it in a spare flop beside the south pins, or
+       name the exception in the slice port rules.
+     - planned: B1 testbench run underrun
+   * - B1-8
+     - The specification gives as the reason for bits 15:8 that A0 reads no
+       register wider than 16 bits, yet ``ID`` reads ``0x46440005`` and
+       ``STATUS`` reads ``SPARE`` in bits 31:16.
+     - minor
+     - Proposed: the reason is that A0 writes no field above bit 15.
+     - none
+   * - B1-9
+     - A beat lands between two visits of a stream that ran empty, so its
+       underrun happens once and does not repeat. A clear can meet it, and
+       a layout change in which the clear wins passes every planned run,
+       since the plan holds that such a case cannot be made at the ports.
+     - minor
+     - Proposed: with a single underrun, step the clear's APB start across
+       the core cycles until the clear meets the pulse, and check that the
+       flag stays set.
+     - planned: B1 testbench run clear_race
