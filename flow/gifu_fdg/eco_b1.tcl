@@ -46,7 +46,7 @@ set wires_before  [wire_signatures]
 # the access strobe, the held write bit and the address decode: the one of
 # those AND3s that feeds the DROP_FULL flag's next state, an AO331 behind
 # an inverter. The core reset is the register file's own reset register,
-# after its inverter.
+# whose complement reads high in reset.
 set access_valid [gate_after [register_output_n u_apb_bridge.access_valid] INV* {}]
 set hold_write   [gate_after [register_output_n u_apb_bridge.hold_write] INV* {}]
 set drop_next    [driver_instance [[[register_instance u_regfile.drop_full] findITerm D] getNet]]
@@ -68,7 +68,7 @@ if {[llength $status_clear] != 1} {
 
 set signals [dict create]
 dict set signals status_clear [lindex $status_clear 0]
-dict set signals reset_n      [gate_after [register_output_n u_regfile.reset_n] INV* {}]
+dict set signals in_reset     [register_output_n u_regfile.reset_n]
 
 # ------------------------------------------------------------------------------
 # Gate mapping
@@ -81,20 +81,28 @@ global_route -start_incremental
 # reset by the core reset; an event in the clearing cycle wins:
 #   flag_next = reset_n & (event | flag & ~(status_clear & write_bit)).
 # The clear bit is sampled from the APB write data in core by the group's
-# first flop, since A0 holds only the low half of the write data. The
-# second flop holds the flag; both keep their clock leaf and scan links.
+# first flop, since A0 holds only the low half of the write data; two
+# inverters stand between the port and the flop as its buffer. The second
+# flop holds the flag. Both keep their clock leaf and scan links.
 #
 #   role     function  output          inputs
 set flag_gates {
-    gate_0   INV       write_bit       {A write_bit_n}
-    mux      AO22      flag_kept_n     {A1 flag_n A2 flag_n B1 status_clear B2 write_bit}
-    gate_3   NAND2     flag_set        {A event_n B flag_kept_n}
-    gate_4   NAND2     flag_next_n     {A reset_n B flag_set}
-    gate_1   INV       flag_next       {A flag_next_n}
+    gate_0   INV       write_data_n    {A write_data}
+    gate_1   INV       write_bit_d     {A write_data_n}
+    gate_5   NOR2      flag_clear      {A status_clear_n B write_bit_n}
+    mux      AO22      flag_keep_n     {A1 event_n A2 flag_n B1 event_n B2 flag_clear}
+    gate_6   NOR2      flag_next       {A in_reset B flag_keep_n}
 }
 set flag_groups {2 66 3 67 1 65 0 64}
 
-set gate_count 0
+# The status write strobe's complement, shared by the flags
+#
+#   group  role    function  output          inputs
+set clear_gates {
+    2      gate_2  INV       status_clear_n  {A status_clear}
+}
+
+set gate_count [build_gates $spare_prefix $clear_gates signals]
 set flop_count 0
 for {set slice 0} {$slice < $slice_count} {incr slice} {
     set group [lindex $flag_groups $slice]
@@ -103,7 +111,7 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
     # Flops: the capture of the clear bit and the flag
     set capture [spare_cell $spare_prefix $group flop_0]
     set flag    [spare_cell $spare_prefix $group flop_1]
-    rewire [$capture findITerm D] [[[ord::get_db_block] findBTerm apb_pwdata\[$bit\]] getNet]
+    dict set signals flag$slice.write_data  [[[ord::get_db_block] findBTerm apb_pwdata\[$bit\]] getNet]
     dict set signals flag$slice.write_bit_n [[$capture findITerm QN] getNet]
     dict set signals flag$slice.flag_n      [[$flag findITerm QN] getNet]
     incr flop_count 2
@@ -125,6 +133,7 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
         lappend table $group $role $function flag$slice.$output $pins
     }
     incr gate_count [build_gates $spare_prefix $table signals]
+    rewire [$capture findITerm D] [dict get $signals flag$slice.write_bit_d]
     rewire [$flag findITerm D] [dict get $signals flag$slice.flag_next]
 }
 puts "eco: $gate_count spare gates and $flop_count spare flops in use"
