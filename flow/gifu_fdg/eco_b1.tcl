@@ -46,7 +46,7 @@ set wires_before  [wire_signatures]
 # the access strobe, the held write bit and the address decode: the one of
 # those AND3s that feeds the DROP_FULL flag's next state, an AO331 behind
 # an inverter. The core reset is the register file's own reset register,
-# whose complement reads high in reset.
+# after its inverter.
 set access_valid [gate_after [register_output_n u_apb_bridge.access_valid] INV* {}]
 set hold_write   [gate_after [register_output_n u_apb_bridge.hold_write] INV* {}]
 set drop_next    [driver_instance [[[register_instance u_regfile.drop_full] findITerm D] getNet]]
@@ -68,7 +68,7 @@ if {[llength $status_clear] != 1} {
 
 set signals [dict create]
 dict set signals status_clear [lindex $status_clear 0]
-dict set signals in_reset     [register_output_n u_regfile.reset_n]
+dict set signals reset_n      [gate_after [register_output_n u_regfile.reset_n] INV* {}]
 
 # ------------------------------------------------------------------------------
 # Gate mapping
@@ -83,15 +83,18 @@ global_route -start_incremental
 # The clear bit is sampled from the APB write data in core by the group's
 # first flop, since A0 holds only the low half of the write data; two
 # inverters stand between the port and the flop as its buffer. The second
-# flop holds the flag. Both keep their clock leaf and scan links.
+# flop holds the flag. Both keep their clock leaf and scan links. Each
+# group inverts the reset on its own: the reset register's complement is a
+# x1 output, which eight more loads took to 460 ps of slew.
 #
-#   role     function  output          inputs
+#   role        function  output          inputs
 set flag_gates {
-    gate_0   INV       write_data_n    {A write_data}
-    gate_1   INV       write_bit_d     {A write_data_n}
-    gate_5   NOR2      flag_clear      {A status_clear_n B write_bit_n}
-    mux      AO22      flag_keep_n     {A1 event_n A2 flag_n B1 event_n B2 flag_clear}
-    gate_6   NOR2      flag_next       {A in_reset B flag_keep_n}
+    gate_0      INV       write_data_n    {A write_data}
+    gate_1      INV       write_bit_d     {A write_data_n}
+    gate_5      NOR2      flag_clear      {A status_clear_n B write_bit_n}
+    mux         AO22      flag_keep_n     {A1 event_n A2 flag_n B1 event_n B2 flag_clear}
+    mux_select  INV       in_reset        {A reset_n}
+    gate_6      NOR2      flag_next       {A in_reset B flag_keep_n}
 }
 set flag_groups {2 66 3 67 1 65 0 64}
 
