@@ -60,7 +60,8 @@
       "+test=underrun",
       "+test=port_rate",
       "+test=registers",
-      "+test=line_edges"
+      "+test=line_edges",
+      "+test=record_clear"
     ]
   },
   "spec": "doc/specification.rst",
