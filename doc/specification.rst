@@ -400,7 +400,7 @@ three bands, given from north to south in the following table.
 Band                     Height              Contents
 =======================  ==================  ============================================
 North port-buffer rows   3.24 um             the top's buffers for the ``nb_`` ports
-Slice row                set at RTL freeze   eight slices, ``u_slice_0`` at the west end
+Slice row                147.42 um           eight slices, ``u_slice_0`` at the west end
 South strip              22.14 um            the top's logic, register stages and buses
 =======================  ==================  ============================================
 
@@ -516,7 +516,7 @@ The column of three banks needs 126 um of the slice's height. A slice of
 that height is about 136 um wide, and the die then comes to about 1,160 um
 by 154 um, 7.5:1. A slice of about 120 um by 145 um keeps the die at 6:1,
 with room above and below the column of three banks. The outline, the bank
-positions and the die are set at RTL freeze.
+positions and the die were set at RTL freeze (section 8.5).
 
 8.3 Strip, rows and channels
 ----------------------------
@@ -562,6 +562,29 @@ Beats a sample period over all lanes    25 at the port    about 80 by credit
 Setup slack kept on the grant paths     about 255 ps      300 ps
 Static IR drop a rail                   2.0% and 1.0%     3%
 ======================================  ================  ==================
+
+8.5 RTL freeze
+--------------
+
+The RTL is frozen at five lanes, as it stands at commit 7b6d4fd. A later
+change to it needs a reason from a sign-off report, a review or a failing
+test, and the B1 changes are made as a patch and a metal-only layout change
+on the frozen design (section 11.3). The outlines and the slice utilization
+were fixed at the freeze from the routed layouts, as the following table
+gives. The sign-off configuration of each level holds them as goals.
+
+===========  ========================  ========================  ============
+Level        Die                       Core                      Utilization
+===========  ========================  ========================  ============
+Slice        118.8 x 147.42 um,        118.8 x 146.34 um,        57.3%
+             17,513 um2                17,385 um2
+Top          1,021.68 x 173.88 um,     1,019.95 x 172.8 um,
+             177,650 um2               176,248 um2
+===========  ========================  ========================  ============
+
+The slice's utilization counts its cells and banks over its core in the
+routed layout. It grew from 53.9% after placement through the clock tree,
+the repairs and the spare cells.
 
 9. Power grid
 =============
