@@ -79,3 +79,22 @@ Its figures are setup +51.3 ps and hold +21.5 ps at the slow corner, hold
 +5.0 ps at the fast corner, 48.2 mW on the workload, 0.22% IR drop, clock
 latency 209 ps, skew 32 ps, clock slew 36 ps, 28 of 30 mutants (93.3%) and
 18 of 20 in control logic (90%), 100% of lines and 98.2% of branches.
+
+Whole Run at RTL Freeze
+=======================
+
+With the outline and utilization goals added to the slice's configuration
+and the ``record_clear`` run added to its bench, the slice was run whole
+once more on the same layout (run 5, commit e626279, 22 minutes, 10 jobs).
+It ended in SIGNOFF PASS, and every figure matched the record of run 4.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 781 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS fdg_slice: 29 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults
+
+The four mutant survivors of run 4 survived again, since ``record_clear``
+reaches another part of the lane.
