@@ -31,6 +31,10 @@ set report_dir     [env_or REPORT_DIR    build/gifu_fdg/checks/flat]
 set run_name       ${corner}_$mode
 set start_time     [clock seconds]
 
+# A report left by an earlier run would stand for this one.
+file mkdir $report_dir
+file delete {*}[glob -nocomplain $report_dir/${run_name}*.rpt]
+
 if {![llength $liberty_files]} {
     fail "LIBERTY_FILES names no Liberty for corner $corner"
 }
@@ -39,7 +43,6 @@ foreach file [concat $liberty_files $slice_netlist $top_netlist $slice_spef $top
         fail "missing input $file"
     }
 }
-file mkdir $report_dir
 
 # ------------------------------------------------------------------------------
 # Design
@@ -120,7 +123,8 @@ set_operating_conditions -analysis_type on_chip_variation
 
 # The port loads and drivers were set after the first reading, and are timed
 # only once the parasitics are read again. The top's file alone is not
-# enough, since its second reading drops the nets that cross into a slice.
+# enough, since a second reading of it leaves nets that cross into a slice
+# unannotated.
 read_parasitics
 
 # ------------------------------------------------------------------------------
