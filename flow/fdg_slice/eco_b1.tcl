@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_b1.tcl
-# Slice B1 refill priority and underrun output on spares
+# Slice B1 refill priority, stall cap and underrun output
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
@@ -96,19 +96,27 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     incr gate_count [build_gates $spare_prefix $table signals]
 }
 
-# Stall: any lane whose refill displaces its read. Lanes 0 and 1, and 3
-# and 4, pair in one gate beside them; lane 2 and both pairs meet in the
-# group beside the strobe register. That register passes through one gate
-# to its loads, which read its complement: visit_strobe_n = strobe_n | stall.
-#
+# Stall: any lane whose refill displaces its read, until the sample's
+# stall count reaches eight. Lanes 0 and 1, and 3 and 4, pair in one gate
+# beside them; lane 2 and both pairs meet in the group beside the strobe
+# register. That register passes through one gate to its loads, which read
+# its complement: visit_strobe_n = strobe_n | displace_any & ~stall_count[3].
+# The cap joins in that gate, so the stall path gains no stage.
+set count_flops {25 flop_0 25 flop_1 26 flop_0 26 flop_1}
+foreach {group role} $count_flops bit {0 1 2 3} {
+    set flop [spare_cell $spare_prefix $group $role]
+    dict set signals count_n$bit [[$flop findITerm QN] getNet]
+    lappend count_registers $flop
+}
+
 #   group  role    function  output                  inputs
 set stall_gates {
     24     mux     AO22      displace_lanes01        {A1 lane0.head_ready A2 lane0.low_fill_read B1 lane1.head_ready B2 lane1.low_fill_read}
     34     mux     AO22      displace_lanes34        {A1 lane3.head_ready A2 lane3.low_fill_read B1 lane4.head_ready B2 lane4.low_fill_read}
     38     gate_4  NAND2     displace_lane2_n        {A lane2.head_ready B lane2.low_fill_read}
     25     gate_5  NOR2      displace_lanes0134_n    {A displace_lanes01 B displace_lanes34}
-    25     gate_3  NAND2     stall                   {A displace_lanes0134_n B displace_lane2_n}
-    25     mux     AO22      visit_strobe_n          {A1 strobe_n A2 strobe_n B1 stall B2 stall}
+    25     gate_3  NAND2     displace_any            {A displace_lanes0134_n B displace_lane2_n}
+    25     mux     AO22      visit_strobe_n          {A1 strobe_n A2 strobe_n B1 displace_any B2 count_n3}
 }
 set strobe_gate [spare_cell $spare_prefix 25 mux]
 incr gate_count [build_gates $spare_prefix $stall_gates signals]
@@ -207,19 +215,57 @@ if {[llength $start_gates] != 1} {
 }
 lassign [lindex $start_gates 0] s1_pin grant_valid_net
 rewire $s1_pin $grant_valid_net
+dict set signals start_n [[output_iterm [$s1_pin getInst]] getNet]
 puts "eco: [[$s1_pin getInst] getName]/[[$s1_pin getMTerm] getName] moves from s1_valid to grant_valid"
 
-# Underrun output: spare_out[0] = OR of the lanes' underrun registers. The
-# port keeps its A0 buffer, whose input leaves the tie.
+# Stall count: cleared by the reset and at start, plus one in each stall.
+# The flops give only their complement. Each bit's next state chooses the
+# count plus one in a stall and the count otherwise, both gated by
+# clear_n = rst_n & start_n; a stall implies bit 3 low, so the carry into
+# it is the AND of the lower three bits.
+#
+#   group  role        function  output          inputs
+set count_gates {
+    25     gate_4      NAND2     stall_n         {A displace_any B count_n3}
+    25     gate_0      INV       stall           {A stall_n}
+    26     gate_3      NAND2     clear           {A rst_n B start_n}
+    26     gate_5      NOR2      count_step      {A stall_n B clear}
+    26     gate_6      NOR2      count_hold      {A stall B clear}
+    25     gate_1      INV       count0          {A count_n0}
+    25     gate_2      INV       count1          {A count_n1}
+    26     gate_0      INV       count2          {A count_n2}
+    26     gate_1      INV       count3          {A count_n3}
+    26     gate_4      NAND2     carry01_n       {A count0 B count1}
+    33     gate_5      NOR2      carry01         {A count_n0 B count_n1}
+    33     gate_6      NOR2      count_plus3     {A carry01_n B count_n2}
+    27     mux         AO22      count_plus1     {A1 count0 A2 count_n1 B1 count_n0 B2 count1}
+    23     mux         AO22      count_plus2     {A1 count2 A2 carry01_n B1 count_n2 B2 carry01}
+    18     mux         AO22      count_next0     {A1 count_step A2 count_n0 B1 count_hold B2 count0}
+    19     mux         AO22      count_next1     {A1 count_step A2 count_plus1 B1 count_hold B2 count1}
+    32     mux         AO22      count_next2     {A1 count_step A2 count_plus2 B1 count_hold B2 count2}
+    33     mux         AO22      count_next3     {A1 count_step A2 count_plus3 B1 count_hold B2 count3}
+}
+incr gate_count [build_gates $spare_prefix $count_gates signals]
+foreach flop $count_registers bit {0 1 2 3} {
+    rewire [$flop findITerm D] [dict get $signals count_next$bit]
+}
+
+# Underrun output: spare_out[0] is the OR of the lanes' underrun registers,
+# registered in a spare flop beside the port buffer. The buffer's input
+# leaves its tie for the register's output.
 #
 #   group  role    function  output                  inputs
 set underrun_gates {
     38     gate_3  NAND2     underrun_lanes12        {A lane1.underrun_n B lane2.underrun_n}
     34     gate_3  NAND2     underrun_lanes34        {A lane3.underrun_n B lane4.underrun_n}
     32     gate_5  NOR2      underrun_lanes1234_n    {A underrun_lanes12 B underrun_lanes34}
-    6      gate_3  NAND2     underrun_any            {A underrun_lanes1234_n B lane0.underrun_n}
+    6      gate_3  NAND2     underrun_lanes          {A underrun_lanes1234_n B lane0.underrun_n}
+    6      gate_0  INV       underrun_any            {A underrun_any_n}
 }
+set underrun_register [spare_cell $spare_prefix 6 flop_0]
+dict set signals underrun_any_n [[$underrun_register findITerm QN] getNet]
 incr gate_count [build_gates $spare_prefix $underrun_gates signals]
+rewire [$underrun_register findITerm D] [dict get $signals underrun_lanes]
 
 set port_buffer [driver_instance [[[ord::get_db_block] findBTerm spare_out\[0\]] getNet]]
 set port_input  [$port_buffer findITerm A]
@@ -228,7 +274,7 @@ if {![string match BUF* [[$port_buffer getMaster] getName]] ||
     error "spare_out\[0\] is not a buffered tie"
 }
 rewire $port_input [dict get $signals underrun_any]
-puts "eco: $gate_count spare gates in use"
+puts "eco: $gate_count spare gates and [expr {[llength $count_registers] + 1}] spare flops in use"
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -318,11 +364,11 @@ read_spef $results_dir/final.spef
 
 report_stage final
 report_clock_skew -digits 1 >> $results_dir/reports/final.rpt
-report_checks -through [dict get $signals stall] -path_delay max -format full_clock_expanded \
+report_checks -through [dict get $signals displace_any] -path_delay max -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $results_dir/reports/eco_b1_stall.rpt
 
 puts "eco: B1 grant, visit strobe and worst setup slack: [worst_slack_to $grant_ends]\
       [worst_slack_from $visit_registers] [format %.1f [worst_slack -max -scene slow]] ps"
 write_stage_summary final [list router_markers $router_markers antenna_faults $antenna_faults \
-    spare_gates $gate_count other_nets_rerouted [llength $moved_nets] \
+    spare_gates $gate_count spare_flops [expr {[llength $count_registers] + 1}] other_nets_rerouted [llength $moved_nets] \
     a0_grant_slack_ps [lindex $slack_before 0] a0_visit_slack_ps [lindex $slack_before 1]]
