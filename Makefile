@@ -308,8 +308,7 @@ $(B1_DIR)/fdg_slice/pnr/fdg_slice.lef: $(B1_DIR)/fdg_slice/pnr/fdg_slice_SS.lib
 	cmp build/fdg_slice/pnr/fdg_slice.lef $@
 
 $(B1_DIR)/gifu_fdg/pnr/final.def: private THREADS = $(B1_THREADS)
-$(B1_DIR)/gifu_fdg/pnr/final.def: flow/gifu_fdg/eco_b1.tcl constraints/gifu_fdg/status_b1.sdc $(B1_SOURCES) \
-                                  $(b1_slice_views) $(call layout_hook_files,gifu_fdg)
+$(B1_DIR)/gifu_fdg/pnr/final.def: flow/gifu_fdg/eco_b1.tcl $(B1_SOURCES) $(b1_slice_views) $(call layout_hook_files,gifu_fdg)
 	$(call layout_step,gifu_fdg,eco_b1,START_DIR=build/gifu_fdg/pnr SLICE_DIR=$(B1_DIR)/fdg_slice/pnr,,$(B1_DIR)/gifu_fdg/pnr)
 
 $(B1_DIR)/%/pnr/final.gds $(B1_DIR)/%/pnr/final.v $(B1_DIR)/%/pnr/final.spef: $(B1_DIR)/%/pnr/final.def ;

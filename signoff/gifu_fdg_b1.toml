@@ -17,18 +17,17 @@ gds   = "build/b1/gifu_fdg/pnr/final.gds"
 
 # B1 rewires spare cells on the routed A0 top: every cell stays in place
 # and the layers below M1 stay as they are. The A0 layout is given as its
-# DEF, which the sign-off sessions read. The flags and their clear bits
-# are the spare flops of eight groups, and the STATUS read of bits 16 to 30
-# takes the flags in place of the raw status bits.
+# DEF, which the sign-off sessions read. The flags are the first spare flop
+# of eight groups, and the read data of STATUS bits 8 to 15 gains them.
 [frozen]
 start  = "build/gifu_fdg/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "base_layers"]
-except = ["spare_0_flop_*", "spare_1_flop_*", "spare_2_flop_*", "spare_3_flop_*",
-          "spare_64_flop_*", "spare_65_flop_*", "spare_66_flop_*", "spare_67_flop_*",
-          "u_apb_bridge.core_read_data[16]", "u_apb_bridge.core_read_data[18]",
-          "u_apb_bridge.core_read_data[20]", "u_apb_bridge.core_read_data[22]",
-          "u_apb_bridge.core_read_data[24]", "u_apb_bridge.core_read_data[26]",
-          "u_apb_bridge.core_read_data[28]", "u_apb_bridge.core_read_data[30]"]
+except = ["spare_0_flop_0", "spare_1_flop_0", "spare_2_flop_0", "spare_3_flop_0",
+          "spare_64_flop_0", "spare_65_flop_0", "spare_66_flop_0", "spare_67_flop_0",
+          "u_apb_bridge.core_read_data[8]", "u_apb_bridge.core_read_data[9]",
+          "u_apb_bridge.core_read_data[10]", "u_apb_bridge.core_read_data[11]",
+          "u_apb_bridge.core_read_data[12]", "u_apb_bridge.core_read_data[13]",
+          "u_apb_bridge.core_read_data[14]", "u_apb_bridge.core_read_data[15]"]
 reason = "the B1 underrun flags are spare gates and flops wired into the A0 netlist"
 
 # ------------------------------------------------------------------------------
@@ -37,11 +36,11 @@ reason = "the B1 underrun flags are spare gates and flops wired into the A0 netl
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/gifu_fdg/func.sdc", "constraints/gifu_fdg/status_b1.sdc"]
+sdc  = ["constraints/gifu_fdg/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/gifu_fdg/shift.sdc", "constraints/gifu_fdg/status_b1.sdc"]
+sdc  = ["constraints/gifu_fdg/shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Port budgets
@@ -89,8 +88,8 @@ reason = "the bridge starts an access at its setup phase and ends it with pready
 
 [[allow]]
 what   = "unread_input"
-names  = ["apb_pwdata[17]", "apb_pwdata[19]", "apb_pwdata[21]", "apb_pwdata[23]", "apb_pwdata[25]", "apb_pwdata[27]", "apb_pwdata[29]", "apb_pwdata[31]"]
-reason = "no register holds more than 16 bits and only the even bits 16 to 30 clear the B1 underrun flags, so the other upper write data bits are ignored, as the register map says"
+names  = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register holds more than 16 bits, so the upper write data bits are ignored, as the register map says"
 
 [[allow]]
 what   = "unread_input"
@@ -111,11 +110,6 @@ reason = "asynchronous reset pins into two-flop reset synchronizers, the core pi
 scheme = "synchroniser"
 from   = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*"]
 reason = "the APB bridge's four-phase request and acknowledge, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from   = ["apb_pwdata[16]", "apb_pwdata[18]", "apb_pwdata[20]", "apb_pwdata[22]", "apb_pwdata[24]", "apb_pwdata[26]", "apb_pwdata[28]", "apb_pwdata[30]"]
-reason = "the B1 flags' clear bits, sampled in core every cycle by one flop each; the APB holds the write data from the setup phase until pready, and the flags use a sample only with the access strobe, which follows the synchronized request"
 
 [[crossing]]
 scheme = "static"

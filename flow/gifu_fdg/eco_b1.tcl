@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco_b1.tcl
-# Top B1 sticky underrun flags on spares
+# Top B1 sticky underrun flags in STATUS on spares
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. common setup.tcl]
@@ -13,7 +13,6 @@ source $flow_dir/common/eco.tcl
 # ------------------------------------------------------------------------------
 
 set start_dir           [env_or START_DIR $project_dir/build/$design/pnr]
-set eco_sdc_file        [env_or ECO_SDC_FILE $project_dir/constraints/$design/status_b1.sdc]
 set filler_cells        {FILLER FILLERxp5}
 set extraction_rules    $platform_dir/rcx_patterns.rules
 set slice_count         8
@@ -29,7 +28,6 @@ file mkdir $results_dir/reports
 load_fast_corner
 read_db $start_dir/final.odb
 read_built_constraints
-read_sdc $eco_sdc_file
 
 read_spef $start_dir/final.spef
 set slack_before [format "%.1f" [worst_slack -max -scene slow]]
@@ -70,62 +68,82 @@ set signals [dict create]
 dict set signals status_clear [lindex $status_clear 0]
 dict set signals reset_n      [gate_after [register_output_n u_regfile.reset_n] INV* {}]
 
+# Each read data register takes the read data through an AO32,
+# load & (request & ~hold_write & select) & data | ~load & held. Bit 16
+# reads the live spare status, and its select term is the STATUS read;
+# the load term is the input that bits 8 and 16 share.
+proc read_data_gate {bit} {
+    set gate [driver_instance [[[register_instance u_apb_bridge.core_read_data\[$bit\]] findITerm D] getNet]]
+    if {![string match AO32* [[$gate getMaster] getName]]} {
+        error "core_read_data\[$bit\] is not loaded through an AO32"
+    }
+    return $gate
+}
+set spare_read  [read_data_gate 16]
+set shared      [lmap pin {A1 A2 A3} {[[read_data_gate 8] findITerm $pin] getNet}]
+set read_load   {}
+foreach pin {A1 A2 A3} {
+    set net [[$spare_read findITerm $pin] getNet]
+    if {$net in $shared} {
+        lappend read_load $net
+    } elseif {[string match AND2* [[[driver_instance $net] getMaster] getName]]} {
+        dict set signals status_read $net
+    }
+}
+if {[llength $read_load] != 1 || ![dict exists $signals status_read]} {
+    error "no load and STATUS read terms in the read data of bit 16"
+}
+dict set signals read_load [lindex $read_load 0]
+
 # ------------------------------------------------------------------------------
 # Gate mapping
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
 
-# One group a flag, west of the status pipeline's first stage. Flag s is
-# set by spare_status[2s], cleared by a STATUS write with bit 16+2s set and
-# reset by the core reset; an event in the clearing cycle wins:
-#   flag_next = reset_n & (event | flag & ~(status_clear & write_bit)).
-# The clear bit is sampled from the APB write data in core by the group's
-# first flop, since A0 holds only the low half of the write data; two
-# inverters stand between the port and the flop as its buffer. The second
-# flop holds the flag. Both keep their clock leaf and scan links. Each
-# group inverts the reset on its own: the reset register's complement is a
-# x1 output, which eight more loads took to 460 ps of slew.
+# One group a flag beside the register file, whose first flop holds the
+# flag of slice s. Its event is spare_status[2s], a STATUS write with held
+# write data bit 8+s clears it, the core reset clears it, and an event in
+# the clearing cycle wins:
+#   flag_next = reset_n & (event | flag & ~(status_clear & write_data)).
+# The read data register of bit 8+s gains the STATUS read of the flag:
+#   read_next = read_next_a0 | status_capture & flag.
 #
 #   role        function  output          inputs
 set flag_gates {
-    gate_0      INV       write_data_n    {A write_data}
-    gate_1      INV       write_bit_d     {A write_data_n}
-    gate_5      NOR2      flag_clear      {A status_clear_n B write_bit_n}
-    mux         AO22      flag_keep_n     {A1 event_n A2 flag_n B1 event_n B2 flag_clear}
-    mux_select  INV       in_reset        {A reset_n}
-    gate_6      NOR2      flag_next       {A in_reset B flag_keep_n}
+    gate_5      NOR2      clear           {A status_clear_n B write_data_n}
+    gate_6      NOR2      keep            {A flag_n B clear}
+    gate_0      INV       keep_n          {A keep}
+    gate_3      NAND2     flag_set        {A event_n B keep_n}
+    gate_4      NAND2     flag_next_n     {A reset_n B flag_set}
+    gate_1      INV       flag_next       {A flag_next_n}
+    mux_select  INV       flag            {A flag_n}
+    mux         AO22      read_next       {A1 read_next_a0 A2 read_next_a0 B1 status_capture B2 flag}
 }
-set flag_groups {2 66 3 67 1 65 0 64}
+set flag_groups {65 1 66 2 64 0 67 3}
 
-# The status write strobe's complement, shared by the flags
+# Terms shared by the flags: the STATUS write strobe's complement, and the
+# STATUS read capture, its load and select together
 #
-#   group  role    function  output          inputs
-set clear_gates {
-    2      gate_2  INV       status_clear_n  {A status_clear}
+#   group  role    function  output              inputs
+set shared_gates {
+    65     gate_2  INV       status_clear_n      {A status_clear}
+    68     gate_3  NAND2     status_capture_n    {A read_load B status_read}
+    68     gate_0  INV       status_capture      {A status_capture_n}
 }
-
-set gate_count [build_gates $spare_prefix $clear_gates signals]
+set gate_count [build_gates $spare_prefix $shared_gates signals]
 set flop_count 0
 for {set slice 0} {$slice < $slice_count} {incr slice} {
     set group [lindex $flag_groups $slice]
-    set bit   [expr {16 + 2 * $slice}]
+    set bit   [expr {8 + $slice}]
 
-    # Flops: the capture of the clear bit and the flag
-    set capture [spare_cell $spare_prefix $group flop_0]
-    set flag    [spare_cell $spare_prefix $group flop_1]
-    dict set signals flag$slice.write_data  [[[ord::get_db_block] findBTerm apb_pwdata\[$bit\]] getNet]
-    dict set signals flag$slice.write_bit_n [[$capture findITerm QN] getNet]
-    dict set signals flag$slice.flag_n      [[$flag findITerm QN] getNet]
-    incr flop_count 2
-
-    # The read of STATUS bit 16+2s takes the flag in place of the event.
-    set event_n [register_output_n gen_strip\[0\].u_strip_stage.spare_out\[[expr {2 * $slice}]\]]
-    set moved [move_loads $event_n [dict get $signals flag$slice.flag_n] {}]
-    if {$moved != 1} {
-        error "spare_status\[[expr {2 * $slice}]\] has $moved logic loads, not only the STATUS read"
-    }
-    dict set signals flag$slice.event_n $event_n
+    set flag [spare_cell $spare_prefix $group flop_0]
+    set read [register_instance u_apb_bridge.core_read_data\[$bit\]]
+    dict set signals flag$slice.flag_n       [[$flag findITerm QN] getNet]
+    dict set signals flag$slice.write_data_n [register_output_n u_apb_bridge.hold_write_data\[$bit\]]
+    dict set signals flag$slice.event_n      [register_output_n gen_strip\[0\].u_strip_stage.spare_out\[[expr {2 * $slice}]\]]
+    dict set signals flag$slice.read_next_a0 [[$read findITerm D] getNet]
+    incr flop_count
 
     set table {}
     foreach {role function output inputs} $flag_gates {
@@ -136,8 +154,8 @@ for {set slice 0} {$slice < $slice_count} {incr slice} {
         lappend table $group $role $function flag$slice.$output $pins
     }
     incr gate_count [build_gates $spare_prefix $table signals]
-    rewire [$capture findITerm D] [dict get $signals flag$slice.write_bit_d]
     rewire [$flag findITerm D] [dict get $signals flag$slice.flag_next]
+    rewire [$read findITerm D] [dict get $signals flag$slice.read_next]
 }
 puts "eco: $gate_count spare gates and $flop_count spare flops in use"
 
@@ -231,7 +249,7 @@ read_spef $results_dir/final.spef
 
 report_stage final
 report_clock_skew -digits 1 >> $results_dir/reports/final.rpt
-set flag_pins [lmap group $flag_groups {get_pins ${spare_prefix}_${group}_flop_1/D}]
+set flag_pins [lmap group $flag_groups {get_pins ${spare_prefix}_${group}_flop_0/D}]
 report_checks -to $flag_pins -path_delay max -group_path_count 8 -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $results_dir/reports/eco_b1_flags.rpt
 
