@@ -987,7 +987,29 @@ def run_record_clear():
                 word.not_before = lines[0].start + 1
         scenario.beat(lines[0].start, dest_of(*split_stream(stream)),
                       head[0].value | (head[1].value << 64), words=head)
-    scenario.samples = lines[1].start + lines[1].length + 3
+
+    # Lines 2 and 3 for pair 9 of lanes 0 and 4 of slice 0 only, so that both banks are
+    # free while line 2 starts. The line 3 header is sent with the strobe that starts
+    # line 2 and lands before pair 9's visit clears the record, so it waits as pending
+    # and line 3 starts at its slot.
+    lines += [scenario.add_line(39, 8, line_centres(380), angle=6.0, depth=35.0),
+              scenario.add_line(47, 8, line_centres(430), angle=-4.0, depth=30.0)]
+    pending = [stream_index(0, 0, 9), stream_index(0, 4, 9)]
+    scenario.add_profile_groups(lines[0], pending[1:])
+    scenario.add_profile_groups(lines[1], pending[1:])
+    scenario.add_profile_groups(lines[2], pending)
+    scenario.add_profile_groups(lines[3], pending)
+    for stream in pending:
+        queue = scenario.queues[stream]
+        head = [word for word in queue if word.line == 3][:2]
+        for word in head:
+            queue.remove(word)
+        for word in queue:
+            if word.line == 3:
+                word.not_before = lines[2].start + 1
+        scenario.beat(lines[2].start, dest_of(*split_stream(stream)),
+                      head[0].value | (head[1].value << 64), words=head)
+    scenario.samples = lines[3].start + lines[3].length + 3
     return scenario
 
 
