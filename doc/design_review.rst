@@ -397,6 +397,76 @@ none can.
        during reset, and a reset of four cycles clears the indices.
      - none
 
+The slice's draw, which mutates slice 0 in the top's bench of twelve runs,
+left four survivors, and the top's draw two more. A header is held as
+pending only when it lands between the strobe that starts a line and the
+write-back of its stream's visit, since the fabric sends no word of the
+next line before that strobe. A beat sent with the strobe in port cycle
+``u`` is written in slice ``s`` from cycle ``u + 6 + s``, while stream
+``q`` takes no refill write from cycle ``u + 5 + q``, so at a line start
+only a stream with ``q`` of at least ``s + 2`` can hold a pending header.
+A late header followed by the next line's header within one visit gap also
+leaves one pending, but the delays then depend on the refill latency, which
+the interface leaves free, and the bench cannot check them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - Case
+     - Mutant
+     - Outcome
+     - Reason
+     - Covered by
+   * - M6
+     - Slice 0: the write valid of the window entry decode stuck at 1.
+     - equivalent
+     - The entry at the held address takes the held data in every cycle.
+       The register file changes both only with a window write, so the
+       entry already holds them. A core reset of its minimum length clears
+       the register file's copy and every broadcast stage with the table,
+       so the held pair is zero and so is entry 0. Only a reset of a few
+       cycles lets the old pair reach the cleared table.
+     - none
+   * - M7
+     - Slice 0, lane 3, stream 1: the pending valid term of the pending
+       select inverted.
+     - not caught
+     - The header of the next line is lost only if it pends, and stream 1
+       of slice 0 cannot hold a pending header at a line start. The other
+       change, a third header that replaces the pending one, needs a word
+       of line ``N + 2`` before the strobe that starts line ``N + 1``.
+     - none
+   * - M8
+     - Slice 0, lane 0, stream 9: the header valid term of the pending
+       select stuck at 0.
+     - caught
+     - The line 3 header is sent with the strobe that starts line 2 and
+       pends. Without the pending select it is lost, and line 3 seeks.
+     - record_clear
+   * - M9
+     - Slice 0, lane 4, stream 9: the pending slot's clock gate enabled in
+       every cycle out of reset.
+     - caught
+     - The pending slot follows the refill write pointer, so the promoted
+       record points past the header and the next line starts at the wrong
+       word.
+     - record_clear
+   * - M10
+     - Slice 4, lane 0, stream 4: the pending slot's clock gate enable
+       stuck at 1.
+     - not caught
+     - As M9, but stream 4 of slice 4 cannot hold a pending header at a
+       line start.
+     - none
+   * - M11
+     - Slice 5, lane 3, stream 0: the header term of the pending select
+       stuck at 0.
+     - not caught
+     - As M8, but stream 0 of slice 5 cannot hold a pending header at a
+       line start.
+     - none
+
 5. B1 review
 ============
 
