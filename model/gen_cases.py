@@ -160,6 +160,7 @@ class Scenario:
         self.extra_beats = {}
         self.apb_ops = []
         self.resets = {}
+        self.unchecked = set()
         self.strobes = {}
         self.actions = {}
         self.per_sample = SAMPLE_CYCLES - 3
@@ -410,7 +411,7 @@ class Scenario:
         line_at = {line.start: line for line in self.lines}
         epoch = 0
         blackout = set()
-        unchecked = set()
+        unchecked = set(self.unchecked)
         for sample, kind in self.resets.items():
             if kind & RESET_CORE:
                 blackout.update((sample, sample + 1))
@@ -486,7 +487,8 @@ class Scenario:
                 bound.strobe()
             busy = {stream_index(*split_dest(dest)) for _, dest, _, _ in in_flight
                     if split_dest(dest)[1] < LANES}
-            for index in range(STREAM_COUNT):
+            # The outputs of an unchecked sample may depend on the refill latency
+            for index in range(STREAM_COUNT if sample not in unchecked else 0):
                 mine = main.streams[index]
                 for bound in bounds:
                     other = bound.streams[index]
@@ -1009,7 +1011,38 @@ def run_record_clear():
                 word.not_before = lines[2].start + 1
         scenario.beat(lines[2].start, dest_of(*split_stream(stream)),
                       head[0].value | (head[1].value << 64), words=head)
-    scenario.samples = lines[3].start + lines[3].length + 3
+
+    # Lines 4 and 5 for three streams whose visit comes too early in the sample for a header
+    # sent with the strobe to pend. Each misses its line 4 header at the line start and seeks.
+    # A sample later the late line 4 headers go out, then the line 5 headers, the eastern
+    # slices first since their beats travel longest. Both land between two visits of their
+    # stream, so the second pends behind the first. Line 4 is then decoded from a sample that
+    # the refill latency sets, so its outputs are not checked.
+    lines += [scenario.add_line(58, 8, line_centres(400), angle=2.0, depth=28.0),
+              scenario.add_line(66, 8, line_centres(440), angle=-6.0, depth=32.0)]
+    late = [stream_index(5, 3, 0), stream_index(4, 0, 4), stream_index(0, 3, 1)]
+    sent = lines[4].start + 1
+    scenario.add_profile_groups(lines[5], late)
+    following = []
+    for stream in late:
+        delays, steer = scenario.profile(lines[4], stream, 1)
+        header = pack_codes([header_code(lines[4].tag, delays[0], steer), end_of_line_code()])
+        queue = scenario.queues[stream]
+        head = [word for word in queue if word.line == 5][:2]
+        for word in head:
+            queue.remove(word)
+        if len(head) < 2:
+            head.append(Word(PAD_WORD, 5))
+        for word in queue:
+            word.not_before = sent + 1
+        words = [Word(header[0], 4), Word(PAD_WORD, 4)]
+        dest = dest_of(*split_stream(stream))
+        scenario.beat(sent, dest, words[0].value | (words[1].value << 64), words=words)
+        following.append((dest, head))
+    for dest, head in following:
+        scenario.beat(sent, dest, head[0].value | (head[1].value << 64), words=head)
+    scenario.unchecked.update(range(sent, lines[5].start))
+    scenario.samples = lines[5].start + lines[5].length + 3
     return scenario
 
 
