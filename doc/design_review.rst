@@ -398,16 +398,18 @@ none can.
      - none
 
 The slice's draw, which mutates slice 0 in the top's bench of twelve runs,
-left four survivors, and the top's draw two more. A header is held as
-pending only when it lands between the strobe that starts a line and the
-write-back of its stream's visit, since the fabric sends no word of the
-next line before that strobe. A beat sent with the strobe in port cycle
-``u`` is written in slice ``s`` from cycle ``u + 6 + s``, while stream
-``q`` takes no refill write from cycle ``u + 5 + q``, so at a line start
-only a stream with ``q`` of at least ``s + 2`` can hold a pending header.
-A late header followed by the next line's header within one visit gap also
-leaves one pending, but the delays then depend on the refill latency, which
-the interface leaves free, and the bench cannot check them.
+left four survivors, and the top's draw two more. When the line's header is
+on time, the next line's header is held as pending only when it lands
+between the strobe that starts the line and the write-back of its stream's
+visit, since the fabric sends no word of the next line before that strobe.
+A beat sent with the strobe in port cycle ``u`` is written in slice ``s``
+in cycle ``u + 6 + s`` at the earliest, while stream ``q`` takes no refill
+write from cycle ``u + 5 + q``, so only a stream with ``q`` of at least
+``s + 2`` can hold a pending header there. An earlier stream holds one when
+its line's header comes late and the next line's header lands behind it
+before the stream's next visit. The line is then decoded from a sample that
+the refill latency sets, so the bench leaves that line's outputs unchecked
+and checks the next line.
 
 .. list-table::
    :header-rows: 1
@@ -431,12 +433,12 @@ the interface leaves free, and the bench cannot check them.
    * - M7
      - Slice 0, lane 3, stream 1: the pending valid term of the pending
        select inverted.
-     - not caught
-     - The header of the next line is lost only if it pends, and stream 1
-       of slice 0 cannot hold a pending header at a line start. The other
+     - caught
+     - The line 5 header lands behind the late line 4 header and pends.
+       Without the pending select it is lost, and line 5 seeks. The other
        change, a third header that replaces the pending one, needs a word
        of line ``N + 2`` before the strobe that starts line ``N + 1``.
-     - none
+     - record_clear
    * - M8
      - Slice 0, lane 0, stream 9: the header valid term of the pending
        select stuck at 0.
@@ -455,17 +457,15 @@ the interface leaves free, and the bench cannot check them.
    * - M10
      - Slice 4, lane 0, stream 4: the pending slot's clock gate enable
        stuck at 1.
-     - not caught
-     - As M9, but stream 4 of slice 4 cannot hold a pending header at a
-       line start.
-     - none
+     - caught
+     - As M9, with the pending header of M7.
+     - record_clear
    * - M11
      - Slice 5, lane 3, stream 0: the header term of the pending select
        stuck at 0.
-     - not caught
-     - As M8, but stream 0 of slice 5 cannot hold a pending header at a
-       line start.
-     - none
+     - caught
+     - As M7.
+     - record_clear
 
 5. B1 review
 ============
