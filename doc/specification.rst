@@ -241,7 +241,9 @@ stream consumes the recorded header or drops the word.
 The pending header covers the cycles between a line start and the visit
 that consumes the new line's header. The memory fabric may send the next
 line's header in that time (GIFU-FDG Interface, section 5.2), and with one
-record it would be lost together with its line.
+record it would be lost together with its line. A header that arrives late,
+after its line start, followed by the next line's header leaves a pending
+header in the same way.
 
 A visit that drops words moves the read pointer to the write pointer as it
 stood at the visit's grant. No word of the visited stream is written
