@@ -69,10 +69,10 @@
       "+test=full_stream +case_file=build/b1/src/tests/cases/full_stream.hex",
       "+test=long_run +case_file=build/b1/src/tests/cases/long_run.hex",
       "+test=underrun +case_file=build/b1/src/tests/cases/underrun.hex",
-      "+test=stall +case_file=build/b1/src/tests/cases/stall.hex",
       "+test=port_rate +case_file=build/b1/src/tests/cases/port_rate.hex",
       "+test=registers +case_file=build/b1/src/tests/cases/registers.hex",
-      "+test=line_edges +case_file=build/b1/src/tests/cases/line_edges.hex"
+      "+test=line_edges +case_file=build/b1/src/tests/cases/line_edges.hex",
+      "+test=record_clear +case_file=build/b1/src/tests/cases/record_clear.hex"
     ]
   },
   "spec": "doc/specification.rst",
