@@ -475,8 +475,9 @@ had no part in them. Each case was worked cycle by cycle from a strobe in
 port cycle ``u``, where the first visit is granted in ``u + 6`` and the next
 sample starts in ``u + 30``. The delays were recomputed from the kit's
 slow-corner Liberty for x1 LVT gates, with 0.17 fF and 32 ohm per um of wire.
-The fixes are proposed and not yet in the specification. The findings are
-given in the following table with the same columns.
+The fixes taken are in the specification and the B1 patch, and the runs
+named are those of the B1 testbench. The findings are given in the
+following table with the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -495,10 +496,10 @@ given in the following table with the same columns.
        than the A0 strobe register's path, 455 ps with 5% OCV, against the
        300 ps kept and the 255 ps planned.
      - serious
-     - Proposed: register ``urgent`` in one spare flop a lane from the D
-       side of ``head_fill`` and keep 350 ps on the A0 visit-strobe path,
-       measured from the lanes' registers on the placed layout.
-     - planned: B1 testbench run stall, planned: B1 sign-off
+     - Open: the stall path stays as the logic table gives it until the
+       routed layout measures it. If it misses, ``urgent`` is registered in
+       one spare flop a lane from the D side of ``head_fill``.
+     - B1 testbench run workload (function), planned: B1 sign-off timing
    * - B1-2
      - A sample meets nine urgent writes. After the eighth stall
        ``stall_count`` is 8, and in the ninth lane 0 has ``displace`` high
@@ -508,10 +509,11 @@ given in the following table with the same columns.
        reaches every bank's pins in the grant cycle, later still than in
        B1-1.
      - serious
-     - Proposed: each lane's write select is ``displace & ~capped``, where
-       ``capped`` is bit 3 of ``stall_count`` taken from its flop to the
-       five lanes, 5 more gates.
-     - planned: B1 testbench run stall_cap
+     - Fixed without a gate: each lane's bank read stays ``visit_strobe &
+       grant_read``. Past the cap the strobe stays high, so the read wins
+       and no refill writes in that lane.
+     - B1 testbench run workload reaches eight stalls in a sample. No run
+       yet asks for a ninth, so the capped cycle itself is not exercised
    * - B1-3
      - Line N ends and line N + 1 starts at strobe ``u + 25``. Sample u has
        eight stalls, so visit 15 is granted in ``u + 29`` and decodes in
@@ -520,10 +522,13 @@ given in the following table with the same columns.
        so stream 15 takes line N + 1's header as current, clears the
        record, and its line start finds none: underrun and a lost line.
      - serious
-     - Proposed: the tag and the line-start flag travel through the stages
-       with each visit, as the centres and the scale do, and the
-       specification says so.
-     - planned: B1 testbench run stall_line_edge
+     - No fault in the RTL. Decode reads ``line_tag``, which is loaded as
+       visit 0 enters cycle 2, not at the start. With eight stalls the old
+       visit 15 reads the tag, the centres and the scale two cycles before
+       the new sample's visit 0 replaces each, and its preparation precedes
+       the start. The specification gives the cycles.
+     - B1 testbench run workload, eight stalls in the last sample of a
+       line
    * - B1-4
      - Synthesis merges the ``STATUS`` select into the clear gates of
        ``DROP_FULL`` and ``DROP_LANE`` and the read multiplexer, and the
@@ -532,9 +537,12 @@ given in the following table with the same columns.
        ``s1_valid`` input, and B1 must decode ``apb_paddr`` again from
        spare gates, about 15 more.
      - moderate
-     - Proposed: A0 synthesis keeps every net that B1 taps, named in the
-       specification, and the layout change lists them.
-     - planned: B1 testbench run underrun, planned: B1 equivalence
+     - No change, since the A0 netlist is frozen. The layout change takes
+       the ``STATUS`` write strobe and read select from the terms that feed
+       the ``DROP`` bits and the read data registers, so no decode is
+       repeated, and equivalence with the B1 RTL shows that the taps are
+       right.
+     - B1 testbench run underrun, planned: B1 equivalence
    * - B1-5
      - The slice's change counts about 68 gates and 4 flops against the 30
        gates of the hand-off sheet. With flops that give only an inverted
@@ -543,34 +551,37 @@ given in the following table with the same columns.
        so the 4 flops at the visit control and the 8 at the west end
        cannot be checked against the groups within reach.
      - moderate
-     - Proposed: give each group's cells, count the groups within 15 um of
-       each B1 site, and have the figure of about 77 gates accepted
-       against the sheet's 30.
-     - planned: B1 testbench run stall, planned: spare check
+     - Counted again with inverted-output flops: about 73 gates and 5
+       flops in the slice, about 48 gates and 8 flops at the top. The cap
+       needs no lane gate and ``spare_out[0]`` adds one flop. The figure
+       stays over the sheet's 30 gates because of the five lanes and the
+       stall count. The layout change's own count replaces it.
+     - planned: spare check on the layout change
    * - B1-6
      - In a stall cycle the text says no lane reads, but the logic table
        gates only the visit strobe, so every other lane repeats its read.
        Stopping those reads would take the stall to all five banks' pins
        in the same cycle.
      - minor
-     - Proposed: the text says that the other lanes read again and stage 1
-       discards the read with its valid low.
-     - planned: B1 testbench run stall
+     - Text corrected to the logic: each lane's bank read takes the
+       slice-wide visit strobe, so no lane reads in a stall cycle, and the
+       stall reaches every bank's pins. That path is B1-1.
+     - B1 testbench run workload
    * - B1-7
      - ``spare_out[0]`` is an OR of the lanes' underrun flops through
        spare gates to the south pin, about 155 um from lane 2. It fits the
        570 ps by estimate (about 400 ps), but breaks the rule that every
        slice port is registered.
      - minor
-     - Proposed: register it in a spare flop beside the south pins, or
-       name the exception in the slice port rules.
-     - planned: B1 testbench run underrun
+     - Fixed: ``spare_out[0]`` is registered in one spare flop beside the
+       south pins.
+     - B1 testbench run underrun
    * - B1-8
      - The specification gives as the reason for bits 15:8 that A0 reads no
        register wider than 16 bits, yet ``ID`` reads ``0x46440005`` and
        ``STATUS`` reads ``SPARE`` in bits 31:16.
      - minor
-     - Proposed: the reason is that A0 writes no field above bit 15.
+     - Fixed: the reason given is that A0 writes no field above bit 15.
      - none
    * - B1-9
      - A beat lands between two visits of a stream that ran empty, so its
@@ -578,7 +589,7 @@ given in the following table with the same columns.
        a layout change in which the clear wins passes every planned run,
        since the plan holds that such a case cannot be made at the ports.
      - minor
-     - Proposed: with a single underrun, step the clear's APB start across
-       the core cycles until the clear meets the pulse, and check that the
-       flag stays set.
-     - planned: B1 testbench run clear_race
+     - Fixed in the testbench: single underruns step one cycle at a time
+       across a clear in every slice, and a flag must read set exactly when
+       its underrun reached it in or after the cycle of the clear.
+     - B1 testbench run underrun, clear sweep

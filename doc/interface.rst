@@ -679,7 +679,8 @@ Bits           Field             Access  Reset  Meaning
 A visit counts as an underrun when it finds no recorded header at a line
 start or in ``SEEK``, or when it finds its stream ``ACTIVE`` with run 0 and
 an empty buffer (GIFU-FDG Specification, section 4.2). The flag is set
-within 40 ``core`` cycles after the strobe of that visit's sample. Writing 1
+within 40 ``core`` cycles after the strobe of that visit's sample, and the
+``SPARE`` bit ``16 + 2s`` shows the same event without holding it. Writing 1
 to the bit clears it and writing 0 keeps it. An underrun in the cycle of a
 clear wins, as a drop does for ``DROP_FULL``, and a stream that keeps
 underrunning sets the flag again in each sample. A ``core`` reset clears

@@ -726,9 +726,10 @@ carries it through the status pipeline into the ``SPARE`` bits of the
 ``STATUS`` register, which read as zero in A0. In B1 the sticky
 refill-underrun flags are made from spare flops beside the register file at
 the west end, where the status register's write-one-to-clear decode already
-exists. They take bits 15:8 of ``STATUS``, because the bridge holds only
-bits 15:0 of the write data (A0 reads no register wider than 16 bits) and
-A0 already has read data flops on those bits.
+exists. They take bits 15:8 of ``STATUS``, because A0 writes no field above
+bit 15, so the bridge holds only bits 15:0 of the write data, and bits 15:8
+of ``STATUS`` read as zero in A0 through read data flops that already
+exist.
 
 The B1 logic is given in the following table, in the RTL's names. The
 change is a patch to a copy of the A0 sources, and the layout change makes
@@ -739,31 +740,44 @@ Signal                      B1 logic
 ==========================  ==================================================
 ``urgent``, each lane       ``head_ready & (head_fill <= 2)``
 ``displace``, each lane     ``urgent & grant_read``
-``stall``                   OR of ``displace`` over the slice's lanes,
-                            while ``stall_count < 8``
+``stall_cap``               ``stall_count[3]``, eight stalls taken
+``stall``                   OR of ``displace`` over the slice's lanes
+                            ``& ~stall_cap``
 ``stall_count``             4 bits, cleared at ``start``, plus one in each
                             stall cycle
 ``visit_strobe``            ``strobe & ~stall``
+``bank_read``, each lane    ``visit_strobe & grant_read``, as in A0
 ``start``                   ``sample & ~grant_valid`` (A0: ``& ~s1_valid``)
-``spare_out``               ``{0, OR of underrun over the slice's lanes}``
+``spare_out[0]``            a register of the OR of ``underrun`` over the
+                            slice's lanes
+``spare_out[1]``            0
 ``underrun_flag[s]``, top   ``spare_status[2s] | underrun_flag[s] & ~clear[s]``
 ==========================  ==================================================
 
 ``head_fill`` is the registered fill level of the refill head's stream.
 With two words or fewer ``head_room`` holds, so an urgent head can always
 write. ``clear[s]`` is a ``STATUS`` write with bit ``8 + s`` set, the core
-reset clears the flag, and ``STATUS`` reads it at bit ``8 + s``. The
-``SPARE`` bits keep showing ``spare_status``, the live underrun outputs.
+reset clears the flag, and ``STATUS`` reads it at bit ``8 + s``. An event in
+the cycle of a clear sets the flag. The ``SPARE`` bits 31:16 keep showing
+``spare_status``, the live underrun outputs. ``spare_out[0]`` takes one
+spare flop beside the south pins, so that every slice port stays
+registered.
 
 The busy window of section 4.4 can hold a beat that reaches a lane's head
 late in one sample until the next sample's visits, which then meet up to
 five beats of one slice, ten writes. Without a bound the visits of such a
 sample stall ten times and its last visits run into the next strobe, which
 is lost. ``stall_count`` therefore caps the stalls at eight a sample. Past
-the cap reads win, as in A0, for the rest of the sample.
+the cap the visit strobe stays high, so each lane's bank read follows
+``grant_read`` as in A0. The read then wins, no refill writes in that lane,
+and the visit goes ahead with the word it read. The urgent beat waits at the
+head for a free cycle. No gate beyond the cap term is needed for this.
 
-A stall takes one cycle. In it no lane reads and the urgent lane writes its
-head word. ``advance`` is low, so every lane's grant stage, the visit
+A stall takes one cycle. The visit strobe is low in every lane, so no lane
+reads, and each lane whose head is ready writes a head word, the urgent lane
+among them. The stall therefore reaches every bank's enable and address
+select in the grant cycle, which is the timing path that the layout change
+must meet. ``advance`` is low, so every lane's grant stage, the visit
 counter and the strobe register hold, and the first pipeline stage takes a
 cycle without a valid visit. The stage registers that load in every cycle
 carry the held visit with its valid low, and no stream state, record or
@@ -777,39 +791,63 @@ flag does not count twice.
 A0 also ignores a strobe while the last visit of a sample is in the first
 pipeline stage. With eight stalls the last visit is granted in the cycle
 before the next strobe reaches the visit counter, so B1 starts a sample on
-``grant_valid`` alone. The last visit of the old sample reads the centres
-and the scale two cycles before the first visit of the new sample loads
-them, so the samples do not mix.
+``grant_valid`` alone.
+
+The samples do not mix at that edge. With the start of a sample in cycle
+``T``, eight stalls grant its visit 15 in ``T + 24``, and the next start
+comes in ``T + 25``. That start loads the sample snapshot (line-start flag,
+tag, centres and scale), which only the preparation of the new sample's
+visits reads. Visit 15 of the old sample was prepared in ``T + 23``. The
+stages behind the grant read their own copies, each loaded when visit 0 of
+a sample enters the stage, as given in the following table.
+
+===============================  ==================  ====================
+Register, loaded by visit 0      Old visit 15 reads  New copy from
+===============================  ==================  ====================
+``line_tag``, cycle 2            ``T + 26``          ``T + 28``
+Line centres, cycle 4            ``T + 28``          ``T + 30``
+Aperture scale, cycle 5          ``T + 29``          ``T + 31``
+===============================  ==================  ====================
+
+Each copy is read by the old sample two cycles before the new sample
+replaces it, and stalls of the new sample only widen that margin. The old
+visit writes back stream 15 in ``T + 27``, long before the new sample's
+visit 15 is prepared, and the window table and the slice configuration do
+not change with a start.
 
 The spare cells that the B1 logic takes are estimated in the following
-table from the kit's x1 gates and the inverted outputs of the flops. The
-layout change's own count replaces these figures. The grant change alone
-(compare, displace term, stall OR and strobe gate) takes about 41 gates at
-five lanes and about 33 at four, above the 30 gates that the GIFU-FDG
-partition hand-off sheet allows.
+table from the kit's x1 gates. The spare flops give only an inverted output,
+so the stall count needs an inverter for each bit besides its 2:1
+multiplexer (an ``AO22`` with an inverter), clear gate and carry, about six
+cells a bit. The layout change's own count replaces these figures.
 
 ===============================================  =============  ======================
 Item                                             Slice          Top
 ===============================================  =============  ======================
 Compare and displace term, each lane             about 7
 Stall OR over five lanes                         about 5
-Visit-strobe gate                                1
-Stall count and cap                              4 flops,
-                                                 about 20
+Cap term and visit-strobe gate                   2
+Stall count, increment, hold and clear           4 flops,
+                                                 about 24
 Start term                                       about 2
-Underrun OR to ``spare_out[0]``                  about 5
+Underrun OR and register to ``spare_out[0]``     1 flop,
+                                                 about 5
 Underrun flags, set, clear and reset terms                      8 flops, about 32
 Read term on ``STATUS`` bits 15:8                               about 16
-Total                                            4 flops,       8 flops, about 48
-                                                 about 68
+Total                                            5 flops,       8 flops, about 48
+                                                 about 73
 ===============================================  =============  ======================
 
-The slice's change is over twice the 30 gates that the GIFU-FDG partition
-hand-off sheet allows, because the slice has five lanes, the spare flops
-give only an inverted output, and the stall count is added.
+The grant change alone (compare, displace term, stall OR, cap term and
+strobe gate) takes about 42 gates at five lanes and about 34 at four. The
+slice's change as a whole is over twice the 30 gates that the GIFU-FDG
+partition hand-off sheet allows, because the slice has five lanes and the
+stall count is added. The cap needs no gate in the lanes, since the read
+wins through the visit strobe.
 
 The B1 testbench adds the checks given in the following table to the A0
-runs, where ``u`` is the cycle of a strobe and ``p`` a pair.
+runs, where ``u`` is the cycle of a strobe and ``p`` a pair. The other runs
+are those of A0 with the B1 timing check.
 
 ==============  ==================================================================
 Run             B1 check
@@ -817,16 +855,24 @@ Run             B1 check
 every run       pair ``p`` in the order of its sample, in one cycle from
                 ``u + 14 + p`` to ``u + 22 + p``, with the delays and weights
                 of A0
-``stall``       two dense lines near the port's rate, which stall the visits
-                in most samples, at least one sample with eight stalls
+``workload``    dense lines near the port's rate, which stall the visits in
+                most samples, and four header beats to each of two slices in
+                the last sample of every line, so that eight stalls are
+                reached in a sample and in the last sample of a line
 ``underrun``    each slice's flag set by its underruns and read through APB,
                 one slice's flag cleared alone, a write of 0 that keeps the
                 flags, every flag cleared, set again by underruns that go on
-                through a clear, and cleared by a core reset
+                through a clear, cleared by a core reset, and the clear sweep
 ==============  ==================================================================
 
 The value of each flag that a read checks follows from the reference
 model's underruns, and a read is placed where no underrun can fall between
-it and the clear before it. An underrun in the very cycle of a clear cannot
-be made at the ports, because an underrun repeats in every sample while it
-lasts.
+it and the clear before it. An underrun that goes on repeats in every
+sample, so the clear sweep uses single underruns. In a line after the core
+reset, one stream of lane 0 in each slice runs empty once every sixth
+sample and gets its next beat in that sample, after its visit. The pair of
+that stream moves on by one at each step, so its underrun reaches the flag
+one cycle later, while the clear, written at the strobe, takes effect in
+the same cycle of each step. Over sixteen steps every slice's underrun
+crosses the clear, and each flag must read set exactly when its underrun
+reached it in or after the cycle of the clear.
