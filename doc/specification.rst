@@ -709,6 +709,15 @@ inverter as the 2:1 multiplexer (the kit has no mux cell), and scan flops
 with inputs tied, for about 2% of cell area. Spare flops are clocked from
 existing ungated clock leaves and stitched into the chains.
 
+At the top, groups in rows that hold no register take no flops. This leaves
+the north port-buffer rows with gates only: a change there can only touch
+the ``nb_`` port buffers, and a flop there would hang on a clock leaf of its
+own. The strip's groups keep two flops each. The tree builder clusters sinks
+by place, so strip groups away from the strip's registers first get leaves
+of spares alone; once the tree is built, their flops move to the nearest
+ungated ``core_clk`` leaf that clocks functional registers, that leaf's
+buffer takes the next larger size, and the emptied leaf buffers are removed.
+
 11.3 B1 provisions
 ------------------
 

@@ -105,8 +105,59 @@ foreach inst [$block getInsts] {
     }
 }
 
-set required {tie inverter nand nor and_or flop}
+# Rows in one stack: rows that abut or overlap in y and overlap in x.
+set rows      [$block getRows]
+set row_stack [lrepeat [llength $rows] -1]
+set stacks    0
+for {set seed 0} {$seed < [llength $rows]} {incr seed} {
+    if {[lindex $row_stack $seed] >= 0} {
+        continue
+    }
+    lset row_stack $seed $stacks
+    set queue [list $seed]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue current]
+        set box [[lindex $rows $current] getBBox]
+        for {set other 0} {$other < [llength $rows]} {incr other} {
+            set other_box [[lindex $rows $other] getBBox]
+            if {[lindex $row_stack $other] < 0 &&
+                [$other_box yMin] <= [$box yMax] && [$other_box yMax] >= [$box yMin] &&
+                [$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin]} {
+                lset row_stack $other $stacks
+                lappend queue $other
+            }
+        }
+    }
+    incr stacks
+}
+
+proc stack_at {x y} {
+    foreach row $::rows stack $::row_stack {
+        set box [$row getBBox]
+        if {$x >= [um [$box xMin]] && $x < [um [$box xMax]] && $y >= [um [$box yMin]] && $y < [um [$box yMax]]} {
+            return $stack
+        }
+    }
+    return -1
+}
+
+# Stacks that hold a register other than a spare flop
+set registered [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [regexp "^${spare_prefix}_\\d+_" [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict set registered [stack_at [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}] \
+                                  [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]] 1
+}
+
+# A group in rows without a register may go without flops: no change there
+# has a register to mend.
+set required   {tie inverter nand nor and_or flop}
 set incomplete {}
+set flopless   0
 set centres    {}
 set spread     0.0
 dict for {index cells} $groups {
@@ -119,13 +170,18 @@ dict for {index cells} $groups {
         set sum_x [expr {$sum_x + [um [$box xMin]] + [um [$box xMax]]}]
         set sum_y [expr {$sum_y + [um [$box yMin]] + [um [$box yMax]]}]
     }
+    set centre_x [expr {$sum_x / 2 / [llength $cells]}]
+    set centre_y [expr {$sum_y / 2 / [llength $cells]}]
+    set bare [expr {![dict exists $registered [stack_at $centre_x $centre_y]]}]
     foreach kind $required {
         if {$kind ni $kinds} {
+            if {$kind eq "flop" && $bare} {
+                incr flopless
+                continue
+            }
             lappend incomplete "${spare_prefix}_$index ($kind)"
         }
     }
-    set centre_x [expr {$sum_x / 2 / [llength $cells]}]
-    set centre_y [expr {$sum_y / 2 / [llength $cells]}]
     lappend centres [list $centre_x $centre_y]
     foreach inst $cells {
         set box [$inst getBBox]
@@ -136,7 +192,8 @@ dict for {index cells} $groups {
 }
 result groups [expr {[dict size $groups] > 0}] "[dict size $groups] groups of $spare_prefix"
 result kinds [expr {[llength $incomplete] == 0}] \
-    "[llength $incomplete] groups missing a kind of $required[expr {[llength $incomplete] ? ": [lrange $incomplete 0 4]" : ""}]"
+    "[llength $incomplete] groups missing a kind of $required[expr {[llength $incomplete] ? ": [lrange $incomplete 0 4]" : ""}],\
+ $flopless without flops in rows without registers"
 result compact [expr {$spread <= $spread_limit}] \
     [format "largest distance of a spare from its group's centre %.2f um, limit %.1f" $spread $spread_limit]
 

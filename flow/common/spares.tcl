@@ -72,7 +72,8 @@ proc tile_counts {width height reach} {
     return [lrange $best 0 1]
 }
 
-# Tile centres of every rectangle, in dbu.
+# Tile centres of every rectangle, in dbu, each with its rectangle:
+# {x y {lx ly ux uy}}.
 proc spare_anchors {block reach} {
     set dbu     [$block getDbUnitsPerMicron]
     set anchors {}
@@ -85,7 +86,7 @@ proc spare_anchors {block reach} {
             for {set column 0} {$column < $columns} {incr column} {
                 set x [expr {$lx + ($column + 0.5) * ($ux - $lx) / $columns}]
                 set y [expr {$ly + ($row + 0.5) * ($uy - $ly) / $rows}]
-                lappend anchors [list [expr {round($x)}] [expr {round($y)}]]
+                lappend anchors [list [expr {round($x)}] [expr {round($y)}] $rectangle]
             }
         }
         puts [format "spares: %.2f x %.2f um at (%.2f, %.2f), %d x %d groups" \
@@ -142,6 +143,22 @@ proc ungated_leaves {block clock_port} {
     return $leaves
 }
 
+# Whether a rectangle of rows holds a placed register that is not a spare.
+proc holds_registers {block rectangle prefix} {
+    lassign $rectangle lx ly ux uy
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || ![[$inst getMaster] isSequential] ||
+            [string match ${prefix}_* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= $lx && $x < $ux && $y >= $ly && $y < $uy} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc nearest_leaf {leaves x y} {
     set best ""
     set best_distance 0
@@ -153,6 +170,105 @@ proc nearest_leaf {leaves x y} {
         }
     }
     return [lindex $best 2]
+}
+
+# Once the tree is built, spare flops on a leaf of spares alone move to the
+# nearest leaf with functional flops, and the leaf buffers left without load
+# go, with any parent so emptied. The tree builder clusters sinks by place,
+# so spare groups away from the registers got leaves of their own. A leaf
+# that takes flops gets the next larger of the tree's buffers, for its slew.
+proc merge_spare_leaves {prefix clock_port buffers} {
+    set block   [ord::get_db_block]
+    set leaves  {}
+    set lonely  {}
+    foreach net [ungated_clock_nets $block $clock_port] {
+        set spares     {}
+        set functional {}
+        set others     0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] ne "CLK" || ![[$inst getMaster] isSequential]} {
+                incr others
+            } elseif {[string match ${prefix}_* [$inst getName]]} {
+                lappend spares $iterm
+            } else {
+                lappend functional $inst
+            }
+        }
+        foreach inst $functional {
+            lassign [$inst getLocation] x y
+            lappend leaves [list $x $y $net]
+        }
+        if {[llength $spares] > 0 && [llength $functional] == 0 && $others == 0} {
+            lappend lonely $net $spares
+        }
+    }
+    if {[llength $leaves] == 0} {
+        error "no functional leaf on $clock_port"
+    }
+
+    set moved   0
+    set removed 0
+    set targets [dict create]
+    foreach {net spares} $lonely {
+        foreach iterm $spares {
+            lassign [[$iterm getInst] getLocation] x y
+            set target [nearest_leaf $leaves $x $y]
+            $iterm disconnect
+            $iterm connect $target
+            dict set targets [$target getName] $target
+            incr moved
+        }
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+            set driver ""
+            set loads  0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads > 0 || $driver eq ""} {
+                break
+            }
+            set inst [$driver getInst]
+            if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                break
+            }
+            set parent "NULL"
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    set parent [$input getNet]
+                }
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set net $parent
+        }
+    }
+
+    set db      [ord::get_db]
+    set resized 0
+    foreach target [dict values $targets] {
+        foreach iterm [$target getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst  [$iterm getInst]
+            set index [lsearch -exact $buffers [[$inst getMaster] getName]]
+            if {$index >= 0 && $index < [llength $buffers] - 1} {
+                $inst swapMaster [$db findMaster [lindex $buffers [expr {$index + 1}]]]
+                incr resized
+            }
+        }
+    }
+    puts "spares: $moved flops moved from [expr {[llength $lonely] / 2}] leaves of spares alone\
+ to [dict size $targets], $resized of these upsized, $removed tree buffers removed"
 }
 
 # ------------------------------------------------------------------------------
@@ -276,17 +392,30 @@ proc join_fence {block cells x y} {
 
 # Spare groups over every row, after global placement and before the chains
 # are stitched, so that the spare flops join the chains of their domain.
-proc insert_spare_groups {prefix reach gates mux flop tie clock_port enable_port} {
+# Where bare_flops is given, groups in a rectangle of rows that holds no
+# register get that many flops instead: a change there has no register to
+# mend, and a flop there would sit on a clock leaf of its own.
+proc insert_spare_groups {prefix reach gates mux flop tie clock_port enable_port {bare_flops ""}} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set enable [[$block findBTerm $enable_port] getNet]
     set leaves [ungated_leaves $block $clock_port]
 
-    set count 0
-    set area  0.0
+    set count      0
+    set area       0.0
+    set registered [dict create]
     foreach anchor [spare_anchors $block $reach] {
-        lassign $anchor x y
-        set cells [create_spare_group $block ${prefix}_$count $gates $mux $flop $tie \
+        lassign $anchor x y rectangle
+        set group_flop $flop
+        if {$bare_flops ne ""} {
+            if {![dict exists $registered $rectangle]} {
+                dict set registered $rectangle [holds_registers $block $rectangle $prefix]
+            }
+            if {![dict get $registered $rectangle]} {
+                set group_flop [list [lindex $flop 0] $bare_flops]
+            }
+        }
+        set cells [create_spare_group $block ${prefix}_$count $gates $mux $group_flop $tie \
                        [nearest_leaf $leaves $x $y] $enable]
         place_spare_group $block $cells $x $y
         join_fence $block $cells $x $y
@@ -302,6 +431,13 @@ proc insert_spare_groups {prefix reach gates mux flop tie clock_port enable_port
         set master [$inst getMaster]
         if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
             set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+    dict for {rectangle held} $registered {
+        if {!$held} {
+            lassign $rectangle lx ly
+            puts [format "spares: no register in the rows at (%.2f, %.2f), %d flops a group" \
+                [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}] $bare_flops]
         }
     }
     puts [format "spares: %d groups, %.1f um2, %.2f%% of %.1f um2 of cells" \

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/report.tcl
 source $flow_dir/common/closure.tcl
+source $flow_dir/common/spares.tcl
 
 # ------------------------------------------------------------------------------
 # Tree settings
@@ -40,6 +41,9 @@ clock_tree_synthesis \
     -max_skew  $clock_max_skew \
     -max_slew  $clock_max_slew \
     -sink_clustering_size $clock_leaf_sinks
+
+# Spare flops onto functional leaves
+merge_spare_leaves $spare_prefix $spare_clock_port $clock_buffers
 
 # ------------------------------------------------------------------------------
 # Repair after the trees

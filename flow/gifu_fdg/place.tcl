@@ -92,7 +92,7 @@ global_placement -timing_driven -density $place_density
 # The groups go in on the global places, ahead of the chains, which then
 # take in their flops.
 insert_spare_groups $spare_prefix $spare_reach $spare_gates $spare_mux $spare_flops $spare_tie \
-    $spare_clock_port $scan_enable_port
+    $spare_clock_port $scan_enable_port $spare_bare_flops
 
 # ------------------------------------------------------------------------------
 # Scan chains

@@ -122,11 +122,13 @@ set port_buffer         BUFx2_ASAP7_75t_R
 # Every site lies within the reach of a group's centre along the wires; the
 # target is 15 um, less what the legalizer moves a group. Two flops a group
 # give the groups beside the register file the late change's sticky flags.
+# The north port-buffer rows hold no register, so their groups hold no flop.
 set spare_prefix        spare
 set spare_reach         13.5
 set spare_gates         {INVx1_ASAP7_75t_L 3 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2}
 set spare_mux           {AO22x1_ASAP7_75t_L INVx1_ASAP7_75t_L}
 set spare_flops         {SDFHx1_ASAP7_75t_L 2}
+set spare_bare_flops    0
 set spare_tie           TIELOx1_ASAP7_75t_L
 set spare_clock_port    core_clk
 
