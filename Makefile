@@ -84,7 +84,7 @@ $(addprefix cts-,$(LEVELS)):    cts-%:    build/%/pnr/cts.def
 $(addprefix route-,$(LEVELS)):  route-%:  build/%/pnr/route.def
 $(addprefix finish-,$(LEVELS)): finish-%: build/%/pnr/final.def
 
-build/%/pnr/cts.def: build/%/pnr/place.def flow/%/cts.tcl $(CLOSURE)
+build/%/pnr/cts.def: build/%/pnr/place.def flow/%/cts.tcl flow/common/spares.tcl $(CLOSURE)
 	$(call layout_step,$*,cts)
 
 build/%/pnr/groute.def: build/%/pnr/cts.def flow/%/groute.tcl $(CLOSURE)
