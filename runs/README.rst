@@ -30,6 +30,8 @@ c313c83  slice      finish       +68.3 ps   +7.9 ps   152        3        6,473 
 c1d03b4  slice      finish       +41.7 ps   +6.5 ps   298        0        6,444 um2   slice-signoff
 bf6cafb  top        finish       +1.5 ps    +7.5 ps   18         0        2,996 um2   top-routing
 c850195  top        finish       +78.9 ps   +10.1 ps  11         0        2,955 um2   top-routing
+8c2bfd8  top        finish       +80.2 ps   +10.1 ps  33         0        3,013 um2   top-signoff
+59f6a28  top        finish       +70.1 ps   +10.1 ps  3          0        2,781 um2   top-signoff
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The slice's global router keeps a

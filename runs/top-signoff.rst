@@ -105,3 +105,57 @@ Coverage                     pass                 100% lines, 98.6% branches
 The hold slack of 1.4 ps at the fast corner is the top's thinnest margin.
 The bench of this run had 11 runs, since the ``record_clear`` run was added
 to the design's bench list while the run was going.
+
+3. Second run on the same layout
+================================
+
+The row for the record removed and ``record_clear`` in the bench, the top
+was run whole again on the same layout (commit a1be0e7, 48 minutes, 12
+jobs). It ended in SIGNOFF PASS with the figures of run 2.
+
+::
+
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS gifu_fdg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record_clear`` caught two of the earlier mutant survivors. Three stayed,
+which the design review's section 4 gives as equivalent or beyond the
+ports' view.
+
+4. Spare flops on functional clock leaves
+=========================================
+
+The project's spare check on that layout failed one item::
+
+    FAIL  flop_clocks        342 spare flops, 0 not on an ungated core_clk net, 187 on a net of spares only
+
+Of the 187 flops, 86 stood in the north port-buffer rows, where the top has
+no register, and 101 in the strip, whose spare groups lie mostly between
+the strip's register clusters, so the tree builder gave them leaves of
+their own. The sign-off command does not judge this target of the
+requirements. A larger sink clustering diameter for the tree builder left
+68 such flops (51 with the default), so two changes were made (commit
+e1e1670). The north-row groups hold gates only, since an ECO there can
+only touch the port buffers. After the tree is built, every spare flop on
+a leaf of spares only moves to the nearest leaf that clocks functional
+flops, each receiving leaf buffer is upsized by one step, and the emptied
+buffers are removed. On the rebuilt layout (commit 59f6a28) the check
+passes, as the following table shows with the flow's figures.
+
+===========================  ==============  ==============
+Figure                       Layout 8c2bfd8  Layout 59f6a28
+===========================  ==============  ==============
+Spare flops on spare leaves  187             0
+Spare share, reach           2.14%, 13.65 um 2.10%, 13.65 um
+Setup slack, SS              +80.2 ps        +70.1 ps
+Hold slack, FF               +10.1 ps        +10.1 ps
+Worst clock-pin slew         65.9 ps         55.2 ps
+Leaf buffers                 317             257
+Cell area                    3,013 um2       2,781 um2
+===========================  ==============  ==============
+
+The receiving leaves drive up to 21 sinks against the tree builder's 16.
+The setup loss is on the input ``rf_tdata[59]``, where the hold repair
+placed a longer delay cell than before.
