@@ -7,8 +7,9 @@
 B1 Layout Change of Both Levels
 ======================================
 
-The B1 stepping was made on the routed A0 databases of both levels, those
-of the A0 sign-off runs, by rewiring spare cells, with the revised B1
+The B1 stepping was made on the routed A0 databases of both levels (the
+top's of commit 59f6a28, whose spare flops sit on functional clock leaves)
+by rewiring spare cells, with the revised B1
 logic of the specification (section 11.3): the stall count that caps the
 stalls at eight a sample, the registered underrun output of each slice,
 and the underrun flags in ``STATUS`` bits 15:8. The slice's change is
@@ -68,7 +69,8 @@ the 30 gates that the hand-off sheet allows, as the specification says.
 =====================
 
 The flow's own timing of the change at the slow corner, on the extracted
-A0 and B1 wires, is given in the following table.
+A0 and B1 wires, is given in the following table. The first change was
+made on the top's earlier A0 layout (commit 8c2bfd8), which read 80.2 ps.
 
 ==============================  =========  =========  ================
 Path                            A0         B1         First change
@@ -76,8 +78,8 @@ Path                            A0         B1         First change
 Slice bank grant                334.8 ps   63.8 ps    61.6 ps
 Slice visit-strobe registers    338.6 ps   283.0 ps   282.3 ps
 Slice worst setup               41.7 ps    41.6 ps    41.6 ps
-Top worst setup                 80.2 ps    79.8 ps    79.5 ps
-Top flag registers              none       275.9 ps   not read
+Top worst setup                 70.1 ps    70.1 ps    79.5 ps
+Top flag registers              none       271.8 ps   not read
 ==============================  =========  =========  ================
 
 The worst path through the stall starts at lane 3's ``grant_read``, runs
@@ -90,31 +92,34 @@ unregistered. The fallback is a spare flop a lane that registers
 (case B1-1).
 
 Besides the 136 nets whose pins changed at the slice and the 120 at the
-top, the router moved 43 other nets at the slice and 50 at the top, none by
-more than 2.6 um of wire. At the top five of them are clock leaves
-(``clknet_leaf_187``, ``192`` and ``196`` of ``core_clk``, ``clknet_leaf_2``
-and ``4`` of ``apb_pclk``), each within 0.2 um of its A0 length.
+top, the router moved 43 other nets at the slice and 52 at the top, none by
+more than 3.2 um of wire. At the top two of them are gated clock leaves
+(``clknet_leaf_6__03408_`` and ``clknet_leaf_2__03406_``), each within
+0.9 um of its A0 length, and no clock net moved at the slice.
 
 3. Sign-off
 ===========
 
 The sign-off command was run on both levels with the checks frozen, equiv,
 rtl, timing, structure and crossings, against the synthesis of the revised
-patch (commit df6f765), two jobs each. Every one of them passed at both
-levels (13 checks each, SIGNOFF PARTIAL). Its figures are given in the
-following table beside those of the A0 sign-off runs.
+patch (commit df6f765). Every one of them passed at both levels (13 checks
+each, SIGNOFF PARTIAL). Its figures are given in the following table
+beside those of the A0 sign-off runs. No A0 run has read the top's layout
+of commit 59f6a28 yet. The top's A0 figures are those of its earlier
+layout (commit 8c2bfd8), on which a first B1 top run also passed every
+check with 71.7 ps of setup and 1.4 ps of hold.
 
 =====================================  ==============  ==============
 Figure                                 Slice           Top
 =====================================  ==============  ==============
 Setup slack, A0                        51.3 ps         72.6 ps
-Setup slack, B1                        51.2 ps         71.7 ps
+Setup slack, B1                        51.2 ps         82.1 ps
 Hold slack, A0                         5.0 ps          1.4 ps
-Hold slack, B1                         5.9 ps          1.4 ps
+Hold slack, B1                         5.9 ps          3.3 ps
 Cells added, moved                     0, 0            0, 0
-Nets rerouted                          189             173
+Nets rerouted                          189             177
 Registers proved (equiv)               all             all
-Minutes                                20              10
+Minutes                                20              6
 =====================================  ==============  ==============
 
 The worst setup path of the slice is still the aperture's A0 path
