@@ -9,10 +9,10 @@ B1 Layout Change of Both Levels
 
 The B1 stepping was made on the routed A0 databases of both levels (the
 top's of commit 59f6a28, whose spare flops sit on functional clock leaves)
-by rewiring spare cells, with the revised B1
-logic of the specification (section 11.3): the stall count that caps the
-stalls at eight a sample, the registered underrun output of each slice,
-and the underrun flags in ``STATUS`` bits 15:8. The slice's change is
+by rewiring spare cells, with the revised B1 logic of the specification
+(section 11.3): the stall count that caps the stalls at eight a sample,
+the registered underrun output of each slice, and the underrun flags in
+``STATUS`` bits 15:8. The slice's change is
 commit ae4aad0 and the top's commit 84bfe13. Every cell stayed in place,
 both levels routed without router markers or antenna faults, and the XOR
 of the A0 and B1 streams is empty on the 17 layers below M1 at both levels.
