@@ -375,6 +375,20 @@ signoff:
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory spare-check-$$level SPARE_STAGE=final || status=1; \
 	done; \
+	$(MAKE) --no-print-directory signoff-b1 || status=1; \
+	exit $$status
+
+# The B1 respin on the A0 databases just built, its sign-off at each level
+# and the comparison of its base layers with A0's
+.PHONY: signoff-b1
+signoff-b1:
+	-$(MAKE) --no-print-directory $(addprefix synth-b1-,$(LEVELS)) eco-b1-fdg_slice views-b1-fdg_slice eco-b1-gifu_fdg
+	status=0; \
+	signoff run signoff/fdg_slice_b1.toml -j $(THREADS) || status=1; \
+	signoff run signoff/gifu_fdg_b1.toml -j $(THREADS) || status=1; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory base-layers-$$level || status=1; \
+	done; \
 	exit $$status
 
 clean:
