@@ -159,3 +159,32 @@ Cell area                    3,013 um2       2,781 um2
 The receiving leaves drive up to 21 sinks against the tree builder's 16.
 The setup loss is on the input ``rf_tdata[59]``, where the hold repair
 placed a longer delay cell than before.
+
+5. Run on the layout of commit 59f6a28
+======================================
+
+The layout with the spare flops on functional leaves was run whole with
+``--record`` (commit 59f6a28, 36 minutes, 12 jobs). It ended in SIGNOFF
+PASS, and its figures replaced those of run 2 in ``runs/signoff.csv``.
+
+::
+
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed, 889 s
+    PASS  drc          3 of 3 items passed, 2175 s
+    SIGNOFF PASS gifu_fdg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+===========================  ==============  ==============
+Figure                       Layout 8c2bfd8  Layout 59f6a28
+===========================  ==============  ==============
+Setup slack, SS              +72.6 ps        +83.0 ps
+Hold slack, SS               +32.7 ps        +28.4 ps
+Hold slack, FF               +1.4 ps         +3.3 ps
+Clock latency, SS            554 ps          497 ps
+Clock skew                   56 ps           41 ps
+Clock slew                   36.7 ps         43.2 ps
+Static drop, worst rail      0.64%           0.64%
+Power                        394.6 mW        393.9 mW
+Cell area                    2,952 um2       2,720 um2
+Mutants, all and control     93.3%, 95.0%    93.3%, 95.0%
+===========================  ==============  ==============
