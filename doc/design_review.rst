@@ -496,10 +496,13 @@ following table with the same columns.
        than the A0 strobe register's path, 455 ps with 5% OCV, against the
        300 ps kept and the 255 ps planned.
      - serious
-     - Open: the stall path stays as the logic table gives it until the
-       routed layout measures it. If it misses, ``urgent`` is registered in
-       one spare flop a lane from the D side of ``head_fill``.
-     - B1 testbench run workload (function), planned: B1 sign-off timing
+     - Measured on the routed B1 slice: the stall path keeps 59.9 ps at
+       the slow corner by the flow's timing, since the cap joins the
+       strobe gate and the compare reuses A0's ``head_ready`` gate. The
+       B1 slice's sign-off gives 51.2 ps of setup, on an A0 path. ``urgent``
+       stays unregistered; the spare flop a lane remains the fallback.
+     - B1 testbench run workload (function), the B1 slice's sign-off
+       (timing)
    * - B1-2
      - A sample meets nine urgent writes. After the eighth stall
        ``stall_count`` is 8, and in the ninth lane 0 has ``displace`` high
