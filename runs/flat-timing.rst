@@ -152,3 +152,45 @@ The typical corner is not run. Slew, capacitance, fanout and pulse width are
 left to each level's sign-off, and no coupling capacitance is read. The
 banks are timed by their single typical view with the 10% derate at both
 corners.
+
+6. Run on the top's layout of commit 59f6a28
+============================================
+
+After the top was rebuilt with its spare flops on functional leaves, the
+four sessions were run again on the parasitics of the top's passing
+sign-off run of that layout. Both fast-corner sessions failed on hold, on a
+port path of the top alone.
+
+::
+
+    flat SS func setup_wns +0.051 ns tns 0 hold_wns +0.015 ns unannotated 0 unconstrained 0 time 479 s
+    flat SS shift setup_wns +0.386 ns tns 0 hold_wns +0.015 ns unannotated 0 unconstrained 0 time 479 s
+    flat FF func setup_wns +0.243 ns tns 0 hold_wns -0.003 ns unannotated 0 unconstrained 0 time 495 s
+    flat FF func FAIL: hold slack below 0 (see build/gifu_fdg/checks/flat/FF_func.rpt)
+    flat FF shift setup_wns +0.707 ns tns 0 hold_wns -0.003 ns unannotated 0 unconstrained 0 time 486 s
+
+The slack by path kind at the fast corner, functional mode, was the
+following.
+
+::
+
+    kind      endpoints  setup_wns  setup_tns endpoints   hold_wns
+    slice        160984     +0.499      0.000    160976     +0.007
+    top            6919     +0.243      0.000      6895     -0.003
+    crossing       3877     +0.377      0.000      3905     +0.008
+
+The failing path runs from the input ``rf_tdata[67]`` through its port
+buffer and one AND2 to ``u_refill_scheduler.tail_beat[67]``, with -3.1 ps.
+The sign-off run of the same layout gives the top +3.3 ps of hold. The
+difference is the reference of the port budgets. The SDC takes the input
+delay from the mean clock arrival over the registers of its clock, which
+in a flat session are mostly the slices' (299.2 ps at the fast corner),
+while the sign-off command averages over the top's own registers, which
+the rebuilt tree clocks about 6 ps later than before. The interface
+document counts the budgets from the port registers, which both readings
+only approximate. Paths inside the slices and across their boundary pass
+with +7 ps and +8 ps.
+
+The miss stands in ``signoff/pending``. The fix is in the top's layout: its
+input hold is to be repaired with a margin that covers the flat
+reference, which needs a new run of the top and of its B1 respin.
