@@ -185,8 +185,9 @@ The sign-off run of the same layout gives the top +3.3 ps of hold. The
 difference is the reference of the port budgets. The SDC takes the input
 delay from the mean clock arrival over the registers of its clock, which
 in a flat session are mostly the slices' (299.2 ps at the fast corner),
-while the sign-off command averages over the top's own registers, which
-the rebuilt tree clocks about 6 ps later than before. The interface
+while the sign-off command averages over the top's own registers
+(304.7 ps). The input delays thus start 5.5 ps earlier flat, and the hold
+checks lose as much. The interface
 document counts the budgets from the port registers, which both readings
 only approximate. Paths inside the slices and across their boundary pass
 with +7 ps and +8 ps.
