@@ -17,8 +17,9 @@ set setup_entry_slack   -20
 set extraction_rules    $platform_dir/rcx_patterns.rules
 
 # Hold margin kept on the extracted routes, in ps. Sign-off timed the refill
-# inputs' hold some 7 ps below the router's own extraction.
-set routed_hold_margin  10
+# inputs' hold some 7 ps below the router's own extraction, and flat timing
+# counts their budgets from a reference 5.5 ps earlier at the fast corner.
+set routed_hold_margin  18
 
 # ------------------------------------------------------------------------------
 # Design
