@@ -32,9 +32,14 @@ bf6cafb  top        finish       +1.5 ps    +7.5 ps   18         0        2,996 
 c850195  top        finish       +78.9 ps   +10.1 ps  11         0        2,955 um2   top-routing
 8c2bfd8  top        finish       +80.2 ps   +10.1 ps  33         0        3,013 um2   top-signoff
 59f6a28  top        finish       +70.1 ps   +10.1 ps  3          0        2,781 um2   top-signoff
+1d62868  top        finish       +80.6 ps   +18.0 ps  3          0        2,940 um2   flat-timing
+ae4aad0  slice, B1  ECO          +41.6 ps   +6.6 ps   none       0        6,444 um2   b1-eco
+1d62868  top, B1    ECO          +80.5 ps   +18.0 ps  none       0        2,940 um2   b1-eco
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
-Every run is at five lanes but the first. The slice's global router keeps a
+Every run is at five lanes but the first. The B1 rows are the metal-only
+changes on the A0 databases of the rows above them, which run no global
+route. The slice's global router keeps a
 quarter of the tracks in reserve and the top's a quarter on M2 and a tenth
 above, so the overflow column counts tracks taken from that reserve; the
 run of commit c313c83 went over no real capacity, and the others were not
