@@ -13,6 +13,21 @@ fdg_slice,setup_slack_ns,0.051261
 fdg_slice,synth_cells,28574
 fdg_slice,timed_endpoints,41230
 fdg_slice,wire_length_um,332703
+fdg_slice_b1,bench_pairs_per_sample,160
+fdg_slice_b1,bench_read_latency_cycles,8
+fdg_slice_b1,bench_stall_cycles,8
+fdg_slice_b1,cell_area_um2,6384.95
+fdg_slice_b1,core_area_um2,17385.2
+fdg_slice_b1,die_area_um2,17513.5
+fdg_slice_b1,excepted_endpoints,0
+fdg_slice_b1,exceptions,1
+fdg_slice_b1,hold_slack_ns,0.005924
+fdg_slice_b1,period_ns,1
+fdg_slice_b1,power_mw,48.4725
+fdg_slice_b1,setup_slack_ns,0.051198
+fdg_slice_b1,synth_cells,28109
+fdg_slice_b1,timed_endpoints,41242
+fdg_slice_b1,wire_length_um,334220
 gifu_fdg,bench_pairs_per_sample,160
 gifu_fdg,bench_read_latency_cycles,8
 gifu_fdg,cell_area_um2,2719.99
