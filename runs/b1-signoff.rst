@@ -1,0 +1,54 @@
+.. ============================================================================
+.. b1-signoff.rst
+.. Whole sign-off runs of the B1 respin
+.. ============================================================================
+
+=====================
+B1 Sign-off Runs
+=====================
+
+1. Slice
+========
+
+The B1 slice (``signoff/fdg_slice_b1.toml``: the patched RTL and bench of
+``eco/b1``, the B1 layout of ``build/b1``, frozen on the A0 slice's DEF)
+was run whole twice on the same layout at commit 62437ee. The first run (
+8 jobs, 18 minutes) passed every check but ``record``, which had no row for
+the new configuration::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for fdg_slice_b1: run once with --record, and commit it
+
+The second run (12 jobs, 16 minutes, ``--record``) ended in
+SIGNOFF PASS.
+
+::
+
+    PASS  frozen       8 of 8 items passed, 203 s
+            note: logic: frozen.except allows 1422 changes
+    PASS  drc          3 of 3 items passed, 484 s
+    PASS  gatesim      24 of 24 items passed, 501 s
+    PASS  mutants      2 of 2 items passed, 568 s
+    PASS  ir           2 of 2 items passed, 927 s
+    SIGNOFF PASS fdg_slice_b1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures are given in the following table beside those of the A0 slice.
+
+===========================  ==============  ==============
+Figure                       A0 (e626279)    B1 (62437ee)
+===========================  ==============  ==============
+Setup slack, SS              +51.3 ps        +51.2 ps
+Hold slack, FF               +5.0 ps         +5.9 ps
+Synthesized cells            28,574          28,109
+Power                        48.2 mW         48.5 mW
+Stalls in a sample, most     none            8
+Pairs per sample             160             160
+===========================  ==============  ==============
+
+The frozen check holds the ports, pins, outline, clock tree and base
+layers of the A0 slice whole. Its logic part is excepted over the five
+lanes, the visit control and the underrun output, 1,422 changes, because
+every register behind the stalled visit strobe changes its next state. Two
+mutants of the B1 draw survived: the window write decode's valid of A0
+(equivalent, design review section 4) and ``prep_valid`` stuck at 1 in a
+lane's run term of the grant stage, which has not been looked at yet.
