@@ -12,8 +12,8 @@ B1 Sign-off Runs
 
 The B1 slice (``signoff/fdg_slice_b1.toml``: the patched RTL and bench of
 ``eco/b1``, the B1 layout of ``build/b1``, frozen on the A0 slice's DEF)
-was run whole twice on the same layout at commit 62437ee. The first run (
-8 jobs, 18 minutes) passed every check but ``record``, which had no row for
+was run whole twice on the same layout at commit 62437ee. The first run
+(8 jobs, 18 minutes) passed every check but ``record``, which had no row for
 the new configuration::
 
     ERROR record       0 of 1 items passed, 0 s
