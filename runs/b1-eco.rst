@@ -104,10 +104,9 @@ The sign-off command was run on both levels with the checks frozen, equiv,
 rtl, timing, structure and crossings, against the synthesis of the revised
 patch (commit df6f765). Every one of them passed at both levels (13 checks
 each, SIGNOFF PARTIAL). Its figures are given in the following table
-beside those of the A0 sign-off runs. No A0 run has read the top's layout
-of commit 59f6a28 yet. The top's A0 figures are those of its earlier
-layout (commit 8c2bfd8), on which a first B1 top run also passed every
-check with 71.7 ps of setup and 1.4 ps of hold.
+beside those of the A0 sign-off runs. The top's A0 figures are those of
+its earlier layout (commit 8c2bfd8), on which a first B1 top run also
+passed every check with 71.7 ps of setup and 1.4 ps of hold.
 
 =====================================  ==============  ==============
 Figure                                 Slice           Top
@@ -135,3 +134,13 @@ worst.
   run on the B1 databases.
 * In each group whose AO22 was taken, the select inverter now drives no
   load.
+
+5. Top Redone on the Layout of Commit 1d62868
+=============================================
+
+The top's A0 layout was rebuilt once more with 18 ps of hold kept on its
+extracted routes (commit 1d62868), and the top's B1 change was made again
+on it by the same script, in 10 seconds. The flow's timing of the B1 top
+gave 80.5 ps of setup and 18.0 ps of hold at the fast corner, the XOR of
+the A0 and B1 streams was again empty on all 17 layers below M1 at both
+levels, and no cell was added or moved.
