@@ -195,3 +195,20 @@ with +7 ps and +8 ps.
 The miss stands in ``signoff/pending``. The fix is in the top's layout: its
 input hold is to be repaired with a margin that covers the flat
 reference, which needs a new run of the top and of its B1 respin.
+
+7. Run on the top's layout of commit 1d62868
+============================================
+
+With 18 ps of hold kept on the top's extracted routes, the four sessions
+passed on the parasitics of the top's sign-off run of that layout (commit
+1b22d4c) and the slice's of run e626279.
+
+::
+
+    flat SS func setup_wns +0.051 ns tns 0 hold_wns +0.028 ns unannotated 0 unconstrained 0 time 533 s
+    flat SS shift setup_wns +0.387 ns tns 0 hold_wns +0.028 ns unannotated 0 unconstrained 0 time 523 s
+    flat FF func setup_wns +0.244 ns tns 0 hold_wns +0.007 ns unannotated 0 unconstrained 0 time 534 s
+    flat FF shift setup_wns +0.707 ns tns 0 hold_wns +0.007 ns unannotated 0 unconstrained 0 time 522 s
+
+The worst hold, +7 ps at the fast corner, is now inside a slice, as the
+slice's own sign-off gives it.

@@ -30,16 +30,16 @@ fdg_slice_b1,timed_endpoints,41242
 fdg_slice_b1,wire_length_um,334220
 gifu_fdg,bench_pairs_per_sample,160
 gifu_fdg,bench_read_latency_cycles,8
-gifu_fdg,cell_area_um2,2719.99
+gifu_fdg,cell_area_um2,2878.68
 gifu_fdg,core_area_um2,176248
 gifu_fdg,die_area_um2,177650
 gifu_fdg,excepted_endpoints,464
 gifu_fdg,exceptions,7
-gifu_fdg,hold_slack_ns,0.003295
+gifu_fdg,hold_slack_ns,0.011949
 gifu_fdg,max_delays_ns,1
 gifu_fdg,period_ns,1
-gifu_fdg,power_mw,393.903
-gifu_fdg,setup_slack_ns,0.082986
+gifu_fdg,power_mw,393.98
+gifu_fdg,setup_slack_ns,0.083043
 gifu_fdg,synth_cells,10186
 gifu_fdg,timed_endpoints,21628
-gifu_fdg,wire_length_um,560227
+gifu_fdg,wire_length_um,561530

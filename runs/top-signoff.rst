@@ -188,3 +188,29 @@ Power                        394.6 mW        393.9 mW
 Cell area                    2,952 um2       2,720 um2
 Mutants, all and control     93.3%, 95.0%    93.3%, 95.0%
 ===========================  ==============  ==============
+
+6. Run on the layout of commit 1d62868
+======================================
+
+Flat timing of the previous layout missed hold at the fast corner by
+3.1 ps on refill inputs (``runs/flat-timing.rst``), so the top was rebuilt
+with 18 ps of hold kept on its extracted routes, and run whole with
+``--record`` (commit 1b22d4c, 34 minutes, 12 jobs). It ended in SIGNOFF
+PASS.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 897 s
+    SIGNOFF PASS gifu_fdg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+===========================  ==============  ==============
+Figure                       Layout 59f6a28  Layout 1d62868
+===========================  ==============  ==============
+Setup slack, SS              +83.0 ps        +83.0 ps
+Hold slack, SS               +28.4 ps        +38.1 ps
+Hold slack, FF               +3.3 ps         +11.9 ps
+Clock latency, SS            497 ps          497 ps
+Clock skew                   41 ps           41 ps
+Cell area                    2,720 um2       2,879 um2
+Power                        393.9 mW        394.0 mW
+===========================  ==============  ==============
