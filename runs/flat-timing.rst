@@ -210,5 +210,5 @@ passed on the parasitics of the top's sign-off run of that layout (commit
     flat FF func setup_wns +0.244 ns tns 0 hold_wns +0.007 ns unannotated 0 unconstrained 0 time 534 s
     flat FF shift setup_wns +0.707 ns tns 0 hold_wns +0.007 ns unannotated 0 unconstrained 0 time 522 s
 
-The worst hold, +7 ps at the fast corner, is now inside a slice, as the
-slice's own sign-off gives it.
+At the fast corner the worst hold is +7 ps both inside the slices and in
+the top alone, and +21 ps across the boundary.
