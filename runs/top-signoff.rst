@@ -193,10 +193,10 @@ Mutants, all and control     93.3%, 95.0%    93.3%, 95.0%
 ======================================
 
 Flat timing of the previous layout missed hold at the fast corner by
-3.1 ps on refill inputs (``runs/flat-timing.rst``), so the top was rebuilt
-with 18 ps of hold kept on its extracted routes, and run whole with
-``--record`` (commit 1b22d4c, 34 minutes, 12 jobs). It ended in SIGNOFF
-PASS.
+3.1 ps on refill inputs (Flat Timing of the Top and Its Slices, section 6),
+so the top was rebuilt with 18 ps of hold kept on its extracted routes,
+and run whole with ``--record`` (commit 1b22d4c, 34 minutes, 12 jobs). It
+ended in SIGNOFF PASS.
 
 ::
 
