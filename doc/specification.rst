@@ -656,6 +656,10 @@ acknowledge. The address, the write data and the read data are held stable
 while they cross, and the synchronized request or acknowledge qualifies
 them, so the bound keeps every held bit ahead of its strobe.
 
+The constraints set no slew limit of their own on clock paths. The clock
+trees are held to Liberty's limits and to the 60 ps at the registers'
+clock pins that sign-off measures at the typical corner.
+
 10.2 Resets
 -----------
 
