@@ -52,3 +52,37 @@ every register behind the stalled visit strobe changes its next state. Two
 mutants of the B1 draw survived: the window write decode's valid of A0
 (equivalent, design review section 4) and ``prep_valid`` stuck at 1 in a
 lane's run term of the grant stage, which has not been looked at yet.
+
+2. Top
+======
+
+The B1 top (``signoff/gifu_fdg_b1.toml``, frozen on the A0 top's DEF of
+commit 1d62868, with the B1 slice's views and GDS) was run whole with
+``--record`` (commit 1b22d4c's layout, 39 minutes, 12 jobs). It ended in
+SIGNOFF PASS, with the B1 slice's passing run found by ``levels``.
+
+::
+
+    PASS  frozen       8 of 8 items passed, 207 s
+            note: logic: frozen.except allows 16 changes
+    PASS  mutants      2 of 2 items passed, 918 s
+    PASS  drc          3 of 3 items passed, 2311 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS gifu_fdg_b1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+===========================  ==============  ==============
+Figure                       A0 (1b22d4c)    B1
+===========================  ==============  ==============
+Setup slack, SS              +83.0 ps        +82.7 ps
+Hold slack, FF               +11.9 ps        +13.0 ps
+Synthesized cells            10,186          10,209
+Power                        394.0 mW        396.7 mW
+Stalls in a sample, most     none            8
+===========================  ==============  ==============
+
+The frozen check excepts the eight flag flops and the read data registers
+of ``STATUS`` bits 8 to 15, 16 changes. Three mutants of the B1 draw
+survived: the stream-busy term of the grant cycle and the one of the
+prepare cycle, which ``record_clear`` catches in A0 but not with the B1
+stalls, and a carry bit of an aperture product, which has not been looked
+at yet.

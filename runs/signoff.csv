@@ -43,3 +43,19 @@ gifu_fdg,setup_slack_ns,0.083043
 gifu_fdg,synth_cells,10186
 gifu_fdg,timed_endpoints,21628
 gifu_fdg,wire_length_um,561530
+gifu_fdg_b1,bench_pairs_per_sample,160
+gifu_fdg_b1,bench_read_latency_cycles,8
+gifu_fdg_b1,bench_stall_cycles,8
+gifu_fdg_b1,cell_area_um2,2878.68
+gifu_fdg_b1,core_area_um2,176248
+gifu_fdg_b1,die_area_um2,177650
+gifu_fdg_b1,excepted_endpoints,496
+gifu_fdg_b1,exceptions,7
+gifu_fdg_b1,hold_slack_ns,0.012951
+gifu_fdg_b1,max_delays_ns,1
+gifu_fdg_b1,period_ns,1
+gifu_fdg_b1,power_mw,396.711
+gifu_fdg_b1,setup_slack_ns,0.082738
+gifu_fdg_b1,synth_cells,10209
+gifu_fdg_b1,timed_endpoints,21644
+gifu_fdg_b1,wire_length_um,562748
