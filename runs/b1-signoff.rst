@@ -58,7 +58,7 @@ lane's run term of the grant stage, which has not been looked at yet.
 
 The B1 top (``signoff/gifu_fdg_b1.toml``, frozen on the A0 top's DEF of
 commit 1d62868, with the B1 slice's views and GDS) was run whole with
-``--record`` (commit 1b22d4c's layout, 39 minutes, 12 jobs). It ended in
+``--record`` (commit 9ecb5da, 39 minutes, 12 jobs). It ended in
 SIGNOFF PASS, with the B1 slice's passing run found by ``levels``.
 
 ::
