@@ -31,3 +31,13 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+# 118.8 x 147.42 um at 57.3% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 17513.0
+max    = 17514.0

@@ -86,3 +86,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_pairs_per_sample"
 min    = 128
+
+# Outline, fixed at RTL freeze: 1021.68 x 173.88 um
+[[goal]]
+figure = "die_area_um2"
+min    = 177649.0
+max    = 177650.0
