@@ -870,13 +870,31 @@ every run       pair ``p`` in the order of its sample, in one cycle from
                 of A0
 ``workload``    dense lines near the port's rate, which stall the visits in
                 most samples, and four header beats to each of two slices in
-                the last sample of every line, so that eight stalls are
-                reached in a sample and in the last sample of a line
+                the last sample of the first, third and fourth lines, so that
+                eight stalls are reached in a sample and in the last sample of
+                a line. In the last sample of the second line slice 2 meets
+                five beats and is refused a ninth stall. In the sample before,
+                slices 1 and 3 each take a beat in the busy window of a
+                stream that reads.
 ``underrun``    each slice's flag set by its underruns and read through APB,
                 one slice's flag cleared alone, a write of 0 that keeps the
                 flags, every flag cleared, set again by underruns that go on
                 through a clear, cleared by a core reset, and the clear sweep
 ==============  ==================================================================
+
+Beats reach one slice at most once in seven cycles, so the visits of a
+sample meet at most four beats that arrive while they run. The workload
+run therefore sends the fourth beat of the sample before into the busy
+window of stream 14, which holds it until the first visit of the capped
+sample. That sample then meets five beats, each with the next line's header
+for a stream that ended its line early, and the read of visit 15 must win
+against the ninth request. The pair of visit 15 must leave exactly eight
+cycles late, and every pair of the sample and of the next is checked. The
+refused beat carries the line-start header of pair 8, so it must be written
+before that pair's visit in the next sample. The two beats of slices 1 and 3
+reach their lanes in the busy window of pairs 12 and 5, whose streams read
+and hold two words or fewer. Such a beat may not take the bank before
+cycle 5 of its stream's visit, so no pair before ``p + 5`` may be late.
 
 The value of each flag that a read checks follows from the reference
 model's underruns, and a read is placed where no underrun can fall between
