@@ -372,15 +372,18 @@ none can.
      - As M1.
      - record_clear
    * - M3
-     - Slice 1, stream 6: the stream-busy term of cycle 0 compares with
-       stream 7.
-     - not caught
-     - A refill word of stream 6 may land in the grant cycle of a visit that
-       does not read. Nothing reads the stream's pointers or record in that
-       cycle, and the beat's second word still waits for cycle 5, so only
-       the credit, and with it ``rf_tready``, comes a cycle earlier. The
-       interface leaves that timing free.
-     - none
+     - Slice 1, stream 12: the stream-busy term of cycle 0 compares with
+       stream 13.
+     - caught
+     - A refill word of stream 12 may land in the grant cycle of a visit
+       that does not read. Nothing reads the stream's pointers or record in
+       that cycle, and the beat's second word still waits for cycle 5, so
+       only the credit, and with it ``rf_tready``, comes a cycle earlier.
+       The interface now fixes that timing (GIFU-FDG Interface, section 5.3),
+       and the credit rounds of ``record_clear`` hold a beat of every stream
+       of one lane in each slice through its busy window with the port full.
+       ``rf_tready`` then rises a cycle early.
+     - record_clear
    * - M4
      - Bit 70 of the padded code window, a padding bit, inverted.
      - equivalent
@@ -402,14 +405,18 @@ left four survivors, and the top's draw two more. When the line's header is
 on time, the next line's header is held as pending only when it lands
 between the strobe that starts the line and the write-back of its stream's
 visit, since the fabric sends no word of the next line before that strobe.
-A beat sent with the strobe in port cycle ``u`` is written in slice ``s``
-in cycle ``u + 6 + s`` at the earliest, while stream ``q`` takes no refill
-write from cycle ``u + 5 + q``, so only a stream with ``q`` of at least
-``s + 2`` can hold a pending header there. An earlier stream holds one when
+A beat transferred with the strobe in port cycle ``u`` is written in slice
+``s`` in cycle ``u + 5 + s`` at the earliest (GIFU-FDG Interface,
+section 5.3), while stream ``q`` takes no refill write from cycle
+``u + 5 + q``, so only a stream with ``q`` above ``s`` can hold a pending
+header there. An earlier stream holds one when
 its line's header comes late and the next line's header lands behind it
 before the stream's next visit. The line is then decoded from a sample that
-the refill latency sets, so the bench leaves that line's outputs unchecked
-and checks the next line.
+the refill timing sets. The case gives no checksum for that line, and the
+bench predicts the bank writes of the late streams' beats from their
+observed transfers by the credit timing of GIFU-FDG Interface, section 5.3,
+lands them in shadow copies of its model in those cycles, and checks every
+pair of the line against the one outcome that timing allows.
 
 .. list-table::
    :header-rows: 1

@@ -248,11 +248,11 @@ beats to one lane               two beats in one credit loop (about 23
 beats over all 40 lanes         one beat a cycle
 ==============================  ============================================
 
-A beat is in time for a visit of its stream when it has been written to the
-stream's buffer before the visit. The cycle from which a beat at the port is
-in time is not fixed, because the beat may wait for a credit, for the
-spacing to its slice and for a bank cycle without a read. The fabric keeps
-each stream ahead of its visits by the rules of section 5.2.
+A beat is in time for a visit of its stream when its words have been written
+to the stream's buffer by cycle -2 of the visit. The cycles of the writes
+follow from section 5.3, but they depend on the other beats in flight and on
+the visits that read, so the fabric keeps each stream ahead of its visits by
+the rules of section 5.2.
 
 5.2 Memory fabric rules
 -----------------------
@@ -291,6 +291,65 @@ underruns.
 A beat that breaks the first rule is dropped as section 8 gives. The delays
 of a stream whose beats break the other rules are undefined until its next
 line start that finds its header in the buffer.
+
+5.3 Credit timing
+-----------------
+
+The refill path has a fixed number of register stages, so the credit returns
+and ``rf_tready`` follow exactly from the transfers at the port, the strobes
+and the visits that read. For a strobe in cycle ``u``, visit ``k`` of every
+slice is granted in cycle ``u + 6 + k``, and cycle ``i`` of that visit is
+cycle ``u + 6 + k + i``. The steps of a beat for stream ``q`` of a lane of
+slice ``s`` are given in the following table, with every cycle counted at the
+ports.
+
+======================================  =====================================================
+Step                                    Cycle
+======================================  =====================================================
+Transfer at the port                    ``t``
+Moves on from the skid buffer           ``x``, the first cycle from ``t + 1`` in which the
+                                        beat is at the head, its lane holds a credit and no
+                                        beat has moved on to slice ``s`` in the six cycles
+                                        before
+Lane's credit count one lower           from ``x + 1``
+Ready at the head of the landing        ``h``, the later of ``x + 4 + s`` and ``p' + 2``,
+buffer                                  where ``p'`` is the cycle in which the lane's
+                                        previous beat left it
+First and second word written           the first two cycles from ``h`` in which the lane
+                                        may write stream ``q``
+Leaves the landing buffer               ``p``, the cycle of the second word
+Lane's credit count one higher          from ``p + 3 + s``
+======================================  =====================================================
+
+The lane may write a word of stream ``q`` in every cycle except the
+following, for every strobe in a cycle ``u``.
+
+* Cycle ``u + 5``, in which the slice prepares visit 0.
+* The grant cycle ``u + 6 + k`` of a visit ``k`` that reads, which is a line
+  start that finds its header or a read (GIFU-FDG Specification,
+  section 4.2).
+* Cycles ``u + 5 + q`` to ``u + 10 + q``, which are cycles -1 to 4 of the
+  stream's own visit (GIFU-FDG Specification, section 4.4).
+
+A beat whose stream has fewer than two free slots is dropped instead, in the
+first cycle from ``h`` outside cycles -1 to 4 of its stream's visits, and
+that cycle is ``p``. A beat for a lane at or above ``LANES`` leaves the skid
+buffer in the first cycle from ``t + 1`` in which it is at the head, and
+takes and returns no credit. ``rf_tready`` is high in a cycle exactly when
+the skid buffer holds fewer than two beats in that cycle, where a beat is
+held from the cycle after its transfer to the cycle in which it moves on.
+
+For example, with a strobe in cycle ``u``, a beat for stream 12 of slice 1
+transferred in cycle ``u + 11`` moves on in ``u + 12`` and is ready in
+``u + 17``, cycle -1 of its visit. If no visit of the lane reads, its words
+are written in ``u + 23`` and ``u + 24``, and its credit counts again from
+``u + 28``. When that beat and the next to the lane hold both credits and
+the skid buffer holds two more beats for the lane, the head moves on in
+``u + 28`` and ``rf_tready`` rises in ``u + 29``.
+
+In B1 a word may also take the grant cycle of a reading visit when its stream
+holds two words or fewer, and each stall moves the later grants of its slice
+by one cycle (section 11.1).
 
 6. APB
 ======
@@ -394,8 +453,9 @@ address or resource, and where the order between them is free.
    * - Refill write and a visit's read on one bank in the same cycle
      - The read wins and the write waits in the lane's landing buffer for a
        cycle without a read. The ports see only a later credit return and a
-       lower ``rf_tready``. In B1 the refill wins once its stream holds two
-       words or fewer, and the slice's visits stall for that cycle.
+       lower ``rf_tready``, as section 5.3 gives. In B1 the refill wins once
+       its stream holds two words or fewer, and the slice's visits stall for
+       that cycle.
    * - A beat to a stream with fewer than two free slots
      - The whole beat is dropped when it reaches the head of its lane's
        landing buffer, ``DROP_FULL`` is set and the lane's credit returns.
@@ -661,6 +721,12 @@ valid in one cycle from ``u + 14 + p`` to ``u + 22 + p``, in the order of
 section 4. The delays and weights are those of A0, and the rules of
 section 5 are unchanged. A stall is seen at the refill port only as an
 earlier credit return.
+
+A beat that meets the eighth stall waits in its lane's landing buffer and
+is written in a later cycle, in the visits of the next sample when no free
+cycle is left, where it may stall that sample. A beat whose stream is being
+visited is written only after that visit's write-back, so it delays no pair
+before ``p + 5`` when the visit is that of pair ``p``.
 
 11.2 Underrun flags
 -------------------

@@ -950,8 +950,26 @@ def run_line_edges():
     return scenario
 
 
+# Directed windows in which the testbench predicts the refill path cycle by cycle
+ACTION_PORT_TIMING = 9
+ACTION_TRACK = 10
+
+# Credit timing rounds: beats to one lane each, the first held through the busy window
+# of its stream's visit
+ROUND_BEATS = 5
+ROUND_SAMPLES = 3
+WORD_MASK = (1 << 64) - 1
+
+
+def credit_rounds():
+    """Every stream of one lane in each slice, lane s - 1 in slice s, slice 1 first."""
+    slices = [1] + [slice_index for slice_index in range(SLICES) if slice_index != 1]
+    return [(slice_index, (slice_index + LANES - 1) % LANES, pair)
+            for slice_index in slices for pair in range(STREAMS)]
+
+
 def run_record_clear():
-    scenario = Scenario("record_clear", samples=0)
+    scenario = Scenario("record_clear", samples=0, accept_deadline=3)
     lines = [scenario.add_line(15, 14, line_centres(410), angle=4.0),
              scenario.add_line(29, 10, line_centres(460), angle=-8.0, depth=25.0)]
 
@@ -1017,7 +1035,7 @@ def run_record_clear():
     # A sample later the late line 4 headers go out, then the line 5 headers, the eastern
     # slices first since their beats travel longest. Both land between two visits of their
     # stream, so the second pends behind the first. Line 4 is then decoded from a sample that
-    # the refill latency sets, so its outputs are not checked.
+    # the refill timing sets.
     lines += [scenario.add_line(58, 8, line_centres(400), angle=2.0, depth=28.0),
               scenario.add_line(66, 8, line_centres(440), angle=-6.0, depth=32.0)]
     late = [stream_index(5, 3, 0), stream_index(4, 0, 4), stream_index(0, 3, 1)]
@@ -1041,8 +1059,38 @@ def run_record_clear():
         following.append((dest, head))
     for dest, head in following:
         scenario.beat(sent, dest, head[0].value | (head[1].value << 64), words=head)
-    scenario.unchecked.update(range(sent, lines[5].start))
-    scenario.samples = lines[5].start + lines[5].length + 3
+
+    # The case gives no checksum for the samples of line 4, since the sample in which a
+    # stream finds its late header follows from the port timing that the beats meet. The
+    # testbench predicts each bank write from the observed transfers, lands the beats of the
+    # late streams in shadow copies of its model there, and checks every pair of these
+    # samples, those of the late streams against the shadows.
+    tracked = range(sent, lines[5].start)
+    scenario.unchecked.update(tracked)
+    actions = scenario.actions.setdefault(sent, [])
+    actions.append(ACTION_PORT_TIMING | ((len(tracked) + 2) << 8))
+    for stream in late:
+        actions.append(ACTION_TRACK | (dest_of(*split_stream(stream)) << 8) | (len(tracked) << 18))
+
+    # Credit timing rounds after the last line, in lanes whose streams all seek without a
+    # header, so that no visit reads. The first beat of a round, for stream q of slice s, is
+    # transferred in cycle u + q - s after a strobe in cycle u, which brings it to the head
+    # of its landing buffer in cycle -1 of the stream's visit, so that it waits out the busy
+    # window. The second waits for the spacing to its slice, and the third, with the fourth
+    # behind it, waits for the first beat's credit with rf_tready low. A credit a cycle
+    # early or late moves the rise of rf_tready by that cycle.
+    first = lines[5].start + lines[5].length + 3
+    junk = 0x5555555555555555 | (0x5555555555555555 << 64)
+    rounds = credit_rounds()
+    for number, (slice_index, lane, pair) in enumerate(rounds):
+        anchor = first + 1 + ROUND_SAMPLES * number
+        sample, offset = divmod(anchor * SAMPLE_CYCLES + pair - slice_index, SAMPLE_CYCLES)
+        for _ in range(ROUND_BEATS):
+            words = [Word(junk & WORD_MASK, lines[-1].index), Word(junk >> 64, lines[-1].index)]
+            scenario.beat(sample, dest_of(slice_index, lane, pair), junk, words=words, offset=offset)
+    scenario.actions.setdefault(first, []).append(
+        ACTION_PORT_TIMING | ((ROUND_SAMPLES * len(rounds) + 3) << 8))
+    scenario.samples = first + ROUND_SAMPLES * len(rounds) + 4
     return scenario
 
 

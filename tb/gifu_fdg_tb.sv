@@ -295,18 +295,23 @@ module gifu_fdg_tb;
     // Reference model: stream state
     // ------------------------------------------------------------------------
 
-    logic [12:0] model_delay       [STREAM_COUNT];
-    logic [12:0] model_steer       [STREAM_COUNT];
-    int          model_run         [STREAM_COUNT];
-    int          model_offset      [STREAM_COUNT];
-    int          model_read_ptr    [STREAM_COUNT];
-    int          model_write_ptr   [STREAM_COUNT];
-    bit          model_record      [STREAM_COUNT];
-    int          model_record_slot [STREAM_COUNT];
-    bit          model_pending      [STREAM_COUNT];
-    int          model_pending_slot [STREAM_COUNT];
-    int          model_mode        [STREAM_COUNT];
-    logic [63:0] model_slots       [STREAM_COUNT][16];
+    // The slots past the last stream hold copies of streams whose beats are
+    // landed by their bank write cycle (refill path timing, below)
+    localparam int SHADOWS     = 8;
+    localparam int MODEL_COUNT = STREAM_COUNT + SHADOWS;
+
+    logic [12:0] model_delay        [MODEL_COUNT];
+    logic [12:0] model_steer        [MODEL_COUNT];
+    int          model_run          [MODEL_COUNT];
+    int          model_offset       [MODEL_COUNT];
+    int          model_read_ptr     [MODEL_COUNT];
+    int          model_write_ptr    [MODEL_COUNT];
+    bit          model_record       [MODEL_COUNT];
+    int          model_record_slot  [MODEL_COUNT];
+    bit          model_pending      [MODEL_COUNT];
+    int          model_pending_slot [MODEL_COUNT];
+    int          model_mode         [MODEL_COUNT];
+    logic [63:0] model_slots        [MODEL_COUNT][16];
 
     function automatic int word_bits(input logic [63:0] word, input int offset, input int width);
         int value = 0;
@@ -640,6 +645,163 @@ module gifu_fdg_tb;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Refill path timing: state
+    // ------------------------------------------------------------------------
+
+    // A directed window follows the refill path cycle by cycle by the credit
+    // timing of GIFU-FDG Interface, section 5.3, and checks rf_tready in every
+    // cycle. The beats of a tracked stream land in a shadow copy of the model
+    // at their predicted bank writes, and its visits run in the cycle before
+    // their grant. The path must be empty when a window opens.
+    localparam int ACTION_PORT_TIMING = 9;
+    localparam int ACTION_TRACK       = 10;
+
+    localparam int     SKID_BEATS     = 2;
+    localparam int     LANE_CREDITS   = 2;
+    localparam longint SLICE_SPACING  = 7;
+    localparam longint START_CYCLE    = 5;
+    localparam longint BUSY_FIRST     = 5;
+    localparam longint BUSY_LAST      = 10;
+    localparam longint LANDING_CYCLES = 4;
+    localparam longint CREDIT_CYCLES  = 3;
+
+    typedef struct {
+        logic [9:0]   dest;
+        logic [127:0] data;
+        longint       ready;
+        int           written;
+        int           shadow;
+    } path_beat;
+
+    bit          path_on = 1'b0;
+    longint      path_until;
+    path_beat    path_skid [$];
+    path_beat    path_landing [$];
+    int          path_credit [SLICES * 8];
+    longint      path_sent [SLICES];
+    longint      path_pop_ready [SLICES * 8];
+    longint      path_return_cycle [$];
+    int          path_return_lane [$];
+    longint      path_strobe [RING];
+    int          path_sample_of [RING];
+    bit          path_line_start [RING];
+    logic [1:0]  path_tag [RING];
+    logic [15:0] path_reads [RING][SLICES][8];
+    int          path_cycles = 0;
+    int          path_beats = 0;
+    int          path_waits = 0;
+    int          path_failures = 0;
+
+    int          track_stream [SHADOWS];
+    int          track_first [SHADOWS];
+    int          track_last [SHADOWS];
+    int          track_count = 0;
+    logic [12:0] track_delay [RING][SHADOWS];
+    logic [12:0] track_steer [RING][SHADOWS];
+    bit          track_known [RING][SHADOWS];
+    int          track_words = 0;
+
+    initial begin
+        for (int ring = 0; ring < RING; ring++) begin
+            path_strobe[ring] = -1000;
+            path_sample_of[ring] = -1;
+        end
+    end
+
+    // Whether a visit reads the bank, from the model's state before it
+    function automatic bit model_reads(input int index, input bit line_start);
+        if (line_start || model_mode[index] == MODE_SEEK) begin
+            return model_record[index];
+        end
+        if (model_mode[index] == MODE_WAIT || model_run[index] > 0) begin
+            return 1'b0;
+        end
+        return ((model_write_ptr[index] - model_read_ptr[index]) & 31) != 0;
+    endfunction
+
+    function automatic void copy_stream(input int from, input int to);
+        model_delay[to] = model_delay[from];
+        model_steer[to] = model_steer[from];
+        model_run[to] = model_run[from];
+        model_offset[to] = model_offset[from];
+        model_read_ptr[to] = model_read_ptr[from];
+        model_write_ptr[to] = model_write_ptr[from];
+        model_record[to] = model_record[from];
+        model_record_slot[to] = model_record_slot[from];
+        model_pending[to] = model_pending[from];
+        model_pending_slot[to] = model_pending_slot[from];
+        model_mode[to] = model_mode[from];
+        model_slots[to] = model_slots[from];
+    endfunction
+
+    // Strobe, line start and reading visits of a sample, before its visits
+    function automatic void path_sample(input int sample);
+        int ring = sample % RING;
+        bit line_start = model_line_pending;
+        int index;
+
+        path_strobe[ring] = cycle;
+        path_sample_of[ring] = sample;
+        path_line_start[ring] = line_start;
+        path_tag[ring] = line_start ? model_line_params[TAG_LSB +: 2] : line_tag;
+        for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+            for (int lane = 0; lane < 8; lane++) begin
+                path_reads[ring][slice_index][lane] = '0;
+            end
+            for (int lane = 0; lane < LANES; lane++) begin
+                for (int pair = 0; pair < STREAMS; pair++) begin
+                    index = (slice_index * LANES + lane) * STREAMS + pair;
+                    path_reads[ring][slice_index][lane][pair] = model_reads(index, line_start);
+                end
+            end
+        end
+        for (int track = 0; track < track_count; track++) begin
+            track_known[ring][track] = 1'b0;
+            if (sample == track_first[track]) begin
+                copy_stream(track_stream[track], STREAM_COUNT + track);
+            end
+        end
+    endfunction
+
+    function automatic void start_port_timing(input int samples);
+        path_on = 1'b1;
+        path_until = cycle + longint'(samples) * SAMPLE_SPAN;
+        path_skid.delete();
+        path_landing.delete();
+        path_return_cycle.delete();
+        path_return_lane.delete();
+        for (int lane = 0; lane < SLICES * 8; lane++) begin
+            path_credit[lane] = LANE_CREDITS;
+            path_pop_ready[lane] = 0;
+        end
+        for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
+            path_sent[slice_index] = -100;
+        end
+    endfunction
+
+    function automatic void start_track(input int sample, input int argument);
+        logic [9:0] dest = 10'(argument >> 8);
+        if (track_count == SHADOWS) begin
+            fail("more tracked streams than shadow slots");
+            return;
+        end
+        track_stream[track_count] = (int'(dest[9:7]) * LANES + int'(dest[6:4])) * STREAMS + int'(dest[3:0]);
+        track_first[track_count] = sample;
+        track_last[track_count] = sample + ((argument >> 18) & 1023) - 1;
+        track_count++;
+    endfunction
+
+    function automatic int track_of(input logic [9:0] dest, input int sample);
+        int index = (int'(dest[9:7]) * LANES + int'(dest[6:4])) * STREAMS + int'(dest[3:0]);
+        for (int track = 0; track < track_count; track++) begin
+            if (track_stream[track] == index && sample >= track_first[track] && sample <= track_last[track]) begin
+                return track;
+            end
+        end
+        return -1;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Refill, line start and strobe drivers
     // ------------------------------------------------------------------------
 
@@ -754,8 +916,14 @@ module gifu_fdg_tb;
                         extra_strobe = cycle + longint'(data[7:0]);
                     end
                     OP_ACTION: begin
-                        directed_actions.push_back(op_argument(index));
-                        directed_samples.push_back(sample);
+                        if ((op_argument(index) & 255) == ACTION_PORT_TIMING) begin
+                            start_port_timing(op_argument(index) >> 8);
+                        end else if ((op_argument(index) & 255) == ACTION_TRACK) begin
+                            start_track(sample, op_argument(index));
+                        end else begin
+                            directed_actions.push_back(op_argument(index));
+                            directed_samples.push_back(sample);
+                        end
                     end
                     default: begin
                     end
@@ -804,6 +972,7 @@ module gifu_fdg_tb;
             end
         end
 
+        path_sample(sample);
         model_sample(sample, cycle, (sample < total_samples) ? check : 36'd0);
 
         if ((reset_kind & RESET_CORE) != 0) begin
@@ -974,6 +1143,7 @@ module gifu_fdg_tb;
                 for (int slice_index = 0; slice_index < SLICES; slice_index++) begin
                     if (nb_valid[slice_index] === 1'b1) begin
                         check_valid(slice_index);
+                        check_tracked(slice_index);
                     end
                 end
             end
@@ -1005,7 +1175,269 @@ module gifu_fdg_tb;
                 fail($sformatf("sq_line_ready low 4 cycles after the strobe in cycle %0d", line_applied_cycle));
             end
         end
+
+        path_step();
     end
+
+    // ------------------------------------------------------------------------
+    // Refill path timing: prediction and checks
+    // ------------------------------------------------------------------------
+
+    int track_pairs [SHADOWS];
+
+    // Cycles -1 to 4 of any visit of the stream
+    function automatic bit path_busy(input int stream, input longint at);
+        for (int ring = 0; ring < RING; ring++) begin
+            if (at >= path_strobe[ring] + BUSY_FIRST + longint'(stream) && at <= path_strobe[ring] + BUSY_LAST + longint'(stream)) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // No refill word in the first cycle of a sample or in the grant of a visit that reads
+    function automatic bit path_bank_free(input int slice_index, input int lane, input longint at);
+        longint visit;
+        for (int ring = 0; ring < RING; ring++) begin
+            visit = at - path_strobe[ring] - GRANT_DELAY;
+            if (at == path_strobe[ring] + START_CYCLE) begin
+                return 1'b0;
+            end
+            if (visit >= 0 && visit < STREAMS && path_reads[ring][slice_index][lane][int'(visit)]) begin
+                return 1'b0;
+            end
+        end
+        return 1'b1;
+    endfunction
+
+    function automatic void path_return(input int lane_id, input int slice_index);
+        path_return_cycle.push_back(cycle + CREDIT_CYCLES + longint'(slice_index));
+        path_return_lane.push_back(lane_id);
+        path_pop_ready[lane_id] = cycle + 2;
+    endfunction
+
+    // One cycle of the path, at the falling edge, where the port signals are stable
+    function automatic void path_step();
+        bit       ready;
+        bit       seen [SLICES * 8];
+        int       lane_id;
+        int       slice_index;
+        int       stream;
+        int       slot;
+        int       fill;
+        int       done [$];
+        path_beat beat;
+
+        if (!path_on) begin
+            return;
+        end
+        if (cycle > path_until) begin
+            path_on = 1'b0;
+            $display("refill path timing: %0d cycles, %0d beats, %0d cycles with the port's head held for a credit, %0d rf_tready misses",
+                     path_cycles, path_beats, path_waits, path_failures);
+            if (path_beats == 0) begin
+                fail("refill path timing window saw no beat");
+            end
+            for (int track = 0; track < track_count; track++) begin
+                if (track_pairs[track] == 0) begin
+                    fail($sformatf("tracked stream %0d: no pair checked", track_stream[track]));
+                end
+            end
+            if (track_count > 0) begin
+                $display("tracked streams: %0d shadowed words, %0d pairs of tracked streams checked", track_words, track_pairs.sum());
+            end
+            track_count = 0;
+            return;
+        end
+        path_cycles++;
+
+        // Port ready
+        ready = path_skid.size() < SKID_BEATS;
+        if (rf_tready !== ready) begin
+            path_failures++;
+            if (path_failures <= 5) begin
+                lane_id = (path_skid.size() > 0) ? int'(path_skid[0].dest[9:7]) * 8 + int'(path_skid[0].dest[6:4]) : 0;
+                fail($sformatf("rf_tready %b in cycle %0d, %b by the credit timing (skid buffer holding %0d, head %03h, its lane's credit %0d)",
+                               rf_tready, cycle, ready, path_skid.size(), (path_skid.size() > 0) ? path_skid[0].dest : 10'd0,
+                               path_credit[lane_id]));
+            end
+        end
+
+        // Credits back at the scheduler
+        for (int position = path_return_cycle.size() - 1; position >= 0; position--) begin
+            if (path_return_cycle[position] <= cycle) begin
+                path_credit[path_return_lane[position]]++;
+                path_return_cycle.delete(position);
+                path_return_lane.delete(position);
+            end
+        end
+
+        // Heads of the landing buffers
+        foreach (seen[lane]) begin
+            seen[lane] = 1'b0;
+        end
+        for (int position = 0; position < path_landing.size(); position++) begin
+            beat = path_landing[position];
+            slice_index = int'(beat.dest[9:7]);
+            lane_id = slice_index * 8 + int'(beat.dest[6:4]);
+            stream = int'(beat.dest[3:0]);
+            if (seen[lane_id]) begin
+                continue;
+            end
+            seen[lane_id] = 1'b1;
+            if (cycle < beat.ready || cycle < path_pop_ready[lane_id] || path_busy(stream, cycle)) begin
+                continue;
+            end
+            // Only a shadowed stream's fill is known, so only its beats can be dropped here
+            slot = STREAM_COUNT + beat.shadow;
+            if (beat.written == 0 && beat.shadow >= 0) begin
+                fill = (model_write_ptr[slot] - model_read_ptr[slot]) & 31;
+                if (16 - fill < 2) begin
+                    done.push_back(position);
+                    path_return(lane_id, slice_index);
+                    continue;
+                end
+            end
+            if (!path_bank_free(slice_index, int'(beat.dest[6:4]), cycle)) begin
+                continue;
+            end
+            if (beat.shadow >= 0) begin
+                model_write_word(slot, (beat.written == 0) ? beat.data[63:0] : beat.data[127:64]);
+                track_words++;
+            end
+            path_landing[position].written++;
+            if (beat.written == 1) begin
+                done.push_back(position);
+                path_return(lane_id, slice_index);
+            end
+        end
+        for (int position = done.size() - 1; position >= 0; position--) begin
+            path_landing.delete(done[position]);
+        end
+
+        // Head of the skid buffer
+        if (path_skid.size() > 0 && path_skid[0].ready <= cycle) begin
+            beat = path_skid[0];
+            slice_index = int'(beat.dest[9:7]);
+            lane_id = slice_index * 8 + int'(beat.dest[6:4]);
+            if (int'(beat.dest[6:4]) >= LANES) begin
+                void'(path_skid.pop_front());
+            end else if (path_credit[lane_id] > 0 && cycle - path_sent[slice_index] >= SLICE_SPACING) begin
+                void'(path_skid.pop_front());
+                path_credit[lane_id]--;
+                path_sent[slice_index] = cycle;
+                beat.ready = cycle + LANDING_CYCLES + longint'(slice_index);
+                path_landing.push_back(beat);
+            end else if (path_credit[lane_id] == 0) begin
+                path_waits++;
+            end
+        end
+
+        // Transfer at the end of this cycle
+        if (rf_tvalid === 1'b1 && rf_tready === 1'b1 && refill_queue.size() > 0) begin
+            beat.dest = refill_queue[0].dest;
+            beat.data = refill_queue[0].data;
+            beat.ready = cycle + 1;
+            beat.written = 0;
+            beat.shadow = track_of(refill_queue[0].dest, current_sample);
+            path_skid.push_back(beat);
+            path_beats++;
+        end
+
+        // Visits of tracked streams, in the cycle before their grant
+        for (int track = 0; track < track_count; track++) begin
+            stream = track_stream[track] % STREAMS;
+            for (int ring = 0; ring < RING; ring++) begin
+                if (path_sample_of[ring] >= track_first[track] && path_sample_of[ring] <= track_last[track] &&
+                    cycle == path_strobe[ring] + GRANT_DELAY - 1 + longint'(stream) && !track_known[ring][track]) begin
+                    model_visit(STREAM_COUNT + track, path_line_start[ring], path_tag[ring]);
+                    track_delay[ring][track] = model_delay[STREAM_COUNT + track];
+                    track_steer[ring][track] = model_steer[STREAM_COUNT + track];
+                    track_known[ring][track] = 1'b1;
+                end
+            end
+        end
+    endfunction
+
+    // Pairs of a tracked window: tracked streams from their shadows, and in a
+    // sample that the case leaves unchecked, every other word from the model
+    function automatic void check_tracked(input int slice_index);
+        int          ring = output_ring;
+        int          pair;
+        int          sample;
+        int          index;
+        int          track;
+        int          word;
+        bit          covered = 1'b0;
+        logic [12:0] delay;
+        logic [12:0] wanted;
+        logic [11:0] weight;
+        bit          matched;
+
+        if (ring < 0 || !ring_open[ring] || track_count == 0) begin
+            return;
+        end
+        pair = ring_count[ring][slice_index] - 1;
+        sample = ring_sample[ring];
+        if (pair < 0 || pair >= STREAMS) begin
+            return;
+        end
+        for (int candidate = 0; candidate < track_count; candidate++) begin
+            covered |= sample >= track_first[candidate] && sample <= track_last[candidate];
+        end
+        if (!covered) begin
+            return;
+        end
+
+        for (int lane = 0; lane < LANES; lane++) begin
+            index = (slice_index * LANES + lane) * STREAMS + pair;
+            track = -1;
+            for (int candidate = 0; candidate < track_count; candidate++) begin
+                if (track_stream[candidate] == index && sample >= track_first[candidate] && sample <= track_last[candidate]) begin
+                    track = candidate;
+                end
+            end
+            if (track < 0 && ring_checked[ring]) begin
+                continue;
+            end
+            if (track >= 0) begin
+                track_pairs[track]++;
+                if (!track_known[ring][track]) begin
+                    fail($sformatf("sample %0d slice %0d pair %0d: tracked stream not visited", sample, slice_index, pair));
+                    continue;
+                end
+            end
+            for (int side = 0; side < 2; side++) begin
+                word = 2 * lane + side;
+                delay = nb_delay[(slice_index * WORDS + word) * 13 +: 13];
+                if (track >= 0) begin
+                    wanted = track_delay[ring][track] + ((side != 0) ? track_steer[ring][track] : 13'd0);
+                end else begin
+                    wanted = expect_delay[ring][slice_index][pair][word];
+                end
+                if (delay !== wanted) begin
+                    fail($sformatf("sample %0d slice %0d pair %0d word %0d: delay %0d, expected %0d%s", sample, slice_index, pair,
+                                   word, delay, wanted, (track >= 0) ? " from the observed refill timing" : ""));
+                end
+                if (ring_checked[ring]) begin
+                    continue;
+                end
+                weight = nb_weight[(slice_index * WORDS + word) * 12 +: 12];
+                matched = 1'b0;
+                for (int scale_candidate = 0; scale_candidate < 2; scale_candidate++) begin
+                    for (int window_candidate = 0; window_candidate < 2; window_candidate++) begin
+                        if (weight === window_weight(int'(expect_index[ring][slice_index][pair][word][scale_candidate]), window_candidate)) begin
+                            matched = 1'b1;
+                        end
+                    end
+                end
+                if (!matched) begin
+                    fail($sformatf("sample %0d slice %0d pair %0d word %0d: weight %0d, expected %0d", sample, slice_index, pair,
+                                   word, weight, expect_weight[ring][slice_index][pair][word]));
+                end
+            end
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Resets
