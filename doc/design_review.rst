@@ -14,8 +14,9 @@ The plan of GIFU-FDG was reviewed before design work, first the architecture
 and then the specification. Each finding was shown by a concrete failing
 case, and the plan was changed to fix it. The findings are given in the
 following table with the test or run that covers each. Testbench runs are
-named by their ``+test=`` name in the top-level testbench, and covers that do
-not exist yet are marked as planned.
+named by their ``+test=`` name in the top-level testbench, the runs of the
+B1 testbench by ``B1`` and that name, and records of layout runs by their
+title. A cover that is still open says so.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +63,7 @@ not exist yet are marked as planned.
      - All lanes step on one slice-level visit strobe, which the output
        valid follows. B1 stalls every lane for the displaced cycle with one
        added gate, and the nine cycles without visits absorb the stalls.
-     - planned: B1 testbench run, planned: B1 sign-off
+     - B1 workload and underrun, B1 sign-off of both levels
    * - R5
      - The core acknowledged an APB read, and a ``core`` reset cleared the
        read data before the bridge sampled it. The read ended with zero data
@@ -83,7 +84,7 @@ not exist yet are marked as planned.
      - The B1 flags are spare flops on ungated leaves beside the register
        file, which clears them locally. Each slice's reserved ``spare_out``
        reaches them through the status pipeline, already in A0.
-     - planned: B1 testbench run, planned: B1 sign-off
+     - B1 underrun, B1 sign-off of both levels
    * - R7
      - The flop count had no landing buffers. Buffers that sustain one lane's
        full refill rate over the credit loop of about 23 cycles to slice 7
@@ -92,7 +93,8 @@ not exist yet are marked as planned.
      - Two beats for each lane (about 1,060 flops) carry 64 beats a sample
        period over 32 lanes against the port's 25. A burst to one lane runs
        at two beats a credit loop. The flop basis is 6,500.
-     - workload, port_rate, planned: first synthesis cell count
+     - workload, port_rate, synthesis cell count (Lane Count from the First
+       Synthesis)
    * - R8
      - The 150 ps of setup slack kept for the B1 grant logic is too little.
        Five levels of x1 spare gates with 15 um wires take about 170 ps at
@@ -101,8 +103,8 @@ not exist yet are marked as planned.
      - The A0 grant and visit-strobe paths keep 300 ps of setup slack at the
        slow corner. The figure is an estimate on the typical-only SRAM
        view.
-     - planned: placed timing report of the grant and visit-strobe paths,
-       planned: B1 sign-off
+     - grant and visit-strobe slack before and after the change (B1 Layout
+       Change of Both Levels), B1 sign-off of both levels
    * - R9
      - On a 20 um spare grid the centre of a square is 20 um of wire from
        the nearest group, beyond the 15 um reach, and the north port-buffer
@@ -117,8 +119,9 @@ not exist yet are marked as planned.
      - minor
      - The buses run on M4 and M6, and M5 and M7 carry the branches into the
        slices and the power straps.
-     - floorplan check (routing layers), planned: strip congestion map at
-       the top's global route
+     - floorplan check (routing layers). Open: no congestion map of the strip
+       was kept. The top's final global route has 3 tracks over the router's
+       reserve and routes with no DRC marker (Routing the Top Level)
    * - S1
      - After an underrun the fabric counts a word as free that the late
        stream has not read, so its next beat is dropped. When that beat held
@@ -136,7 +139,7 @@ not exist yet are marked as planned.
      - serious
      - The refill scheduler spaces beats to one slice at least seven cycles
        apart, so a slice takes at most eight refill writes a sample period.
-     - port_rate, planned: B1 testbench run
+     - port_rate, B1 port_rate
    * - S3
      - Visits delayed by B1 stalls run after the next strobe and would take
        that sample's aperture scale and line centres. At a line start, the
@@ -145,7 +148,7 @@ not exist yet are marked as planned.
      - serious
      - The scale, the centres and the line start of a sample travel with its
        first visit, and each stream handles the line start at its own visit.
-     - line_edges, planned: B1 testbench run
+     - line_edges, B1 line_edges
    * - S4
      - The plan did not say which two channels a stream drives, so the
        slice, the north neighbour and the testbench could each pair them
@@ -161,7 +164,7 @@ not exist yet are marked as planned.
      - serious
      - Every line group ends with an end-of-line code, and the pulse is
        raised only between a line start and that code.
-     - long_run, planned: B1 testbench run
+     - long_run, B1 long_run
 
 2. Later findings
 =================
@@ -227,7 +230,7 @@ findings are given in the following table with the same columns.
      - The free-slot rules keep two samples of margin (N3). The north-port
        timing of B1, with idle cycles between pairs and slices no longer in
        step, is stated with the B1 change.
-     - port_rate, planned: B1 testbench run
+     - port_rate, B1 port_rate and workload
    * - N6
      - The stream state holds 57 flops for each of 64 streams, 3,648 a slice
        against 2,800 in the flop basis. The slice outline of 104 um by
@@ -235,7 +238,8 @@ findings are given in the following table with the same columns.
        about 55%.
      - minor
      - The outline is set again from the cell count of the first synthesis.
-     - planned: first synthesis cell count
+     - synthesis cell count (Lane Count from the First Synthesis), outline
+       goals of both sign-off configurations
    * - N7
      - The pipeline table gave 9 cycles of read latency, which puts the
        first pair at the port 15 cycles after the strobe, against 14 in the
@@ -253,8 +257,8 @@ findings are given in the following table with the same columns.
      - The slice port budgets are derived from the top's register stage
        beside each slice. The insertion-delay budget of each port group is
        set with the clock tree.
-     - planned: slice timing at sign-off, planned: clock tree insertion
-       delay report
+     - slack and clocks checks of the slice and top sign-off, flat timing
+       (Flat Timing of the Top and Its Slices)
    * - N9
      - The address, data and read data that the APB bridge holds across the
        clock domains had no maximum delay, so nothing bounded them below the
@@ -262,7 +266,7 @@ findings are given in the following table with the same columns.
      - minor
      - The held buses get a maximum delay below the two synchronizer stages
        of the request.
-     - planned: crossing paths in the sign-off timing report
+     - constrained and crossings checks of the top's sign-off
    * - N10
      - A register behind a clock gate that is closed in reset never sees its
        synchronous reset, so stream state and window entries could start
@@ -339,7 +343,8 @@ with the same columns.
        four a slice, about 2,430 flops each. The slice outline is drawn
        again from the first synthesis with an aspect that keeps the die near
        6:1, and is set at RTL freeze.
-     - workload, port_rate, planned: floorplan check at RTL freeze
+     - workload, port_rate, floorplan check, outline goals of both sign-off
+       configurations
 
 4. Surviving mutants
 ====================
@@ -552,7 +557,7 @@ following table with the same columns.
        the ``DROP`` bits and the read data registers, so no decode is
        repeated, and equivalence with the B1 RTL shows that the taps are
        right.
-     - B1 testbench run underrun, planned: B1 equivalence
+     - B1 underrun, equiv and rtl checks of the B1 sign-off
    * - B1-5
      - The slice's change counts about 68 gates and 4 flops against the 30
        gates of the hand-off sheet. With flops that give only an inverted
