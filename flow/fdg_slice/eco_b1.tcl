@@ -40,10 +40,10 @@ set wires_before  [wire_signatures]
 # Signals
 # ------------------------------------------------------------------------------
 
-# Register outputs by their RTL names. The head's ready term and the
-# grant's read bit are taken where A0 already forms them: the AND3 of the
-# checked flag, the blocked flag's complement and the buffer's count, and
-# the inverter on the grant register.
+# Register outputs by their RTL names. The head's ready term, the grant's
+# read bit and the underrun bit are taken where A0 already forms them: the
+# AND3 of the checked flag, the blocked flag's complement and the buffer's
+# count, and the inverters on the grant and underrun registers.
 set signals [dict create]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set path gen_lane\[$lane\].u_lane
@@ -58,7 +58,7 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     set head_valid [gate_after [lindex $count_n 0] NAND2* [lrange $count_n 1 1]]
     dict set signals lane$lane.head_ready [gate_after $blocked_n AND3* [list $checked $head_valid]]
     dict set signals lane$lane.grant_read [gate_after [register_output_n $path.grant_read] INV* {}]
-    dict set signals lane$lane.underrun_n [register_output_n $path.underrun]
+    dict set signals lane$lane.underrun   [gate_after [register_output_n $path.underrun] INV* {}]
 }
 dict set signals strobe_n [register_output_n u_visit_control.strobe]
 
@@ -98,10 +98,14 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 
 # Stall: any lane whose refill displaces its read, until the sample's
 # stall count reaches eight. Lanes 0 and 1, and 3 and 4, pair in one gate
-# beside them; lane 2 and both pairs meet in the group beside the strobe
-# register. That register passes through one gate to its loads, which read
-# its complement: visit_strobe_n = strobe_n | displace_any & ~stall_count[3].
-# The cap joins in that gate, so the stall path gains no stage.
+# beside them. Lane 2, both pairs and the cap meet in the group beside the
+# strobe register, as stall_n = ~displace_any | stall_count[3].
+#
+# The RTL's strobe register equals grant_valid in every cycle, so the
+# visit strobe is built from grant_valid's true value, which A0 already
+# forms for its inverted advance term (grant_valid & ~strobe), as
+# visit_strobe_n = ~(grant_valid & stall_n). The strobe's loads move
+# behind that gate.
 set count_flops {25 flop_0 25 flop_1 26 flop_0 26 flop_1}
 foreach {group role} $count_flops bit {0 1 2 3} {
     set flop [spare_cell $spare_prefix $group $role]
@@ -109,28 +113,47 @@ foreach {group role} $count_flops bit {0 1 2 3} {
     lappend count_registers $flop
 }
 
+set not_advance_a0 {}
+foreach iterm [logic_loads [dict get $signals strobe_n]] {
+    if {[string match AND2* [[[$iterm getInst] getMaster] getName]]} {
+        foreach pin [[$iterm getInst] getITerms] {
+            if {[$pin isInputSignal] && $pin ne $iterm} {
+                lappend not_advance_a0 [$pin getNet]
+            }
+        }
+    }
+}
+if {[llength $not_advance_a0] != 1} {
+    error "[llength $not_advance_a0] inverted advance terms on the strobe register"
+}
+dict set signals grant_valid [lindex $not_advance_a0 0]
+
 #   group  role    function  output                  inputs
 set stall_gates {
     24     mux     AO22      displace_lanes01        {A1 lane0.head_ready A2 lane0.low_fill_read B1 lane1.head_ready B2 lane1.low_fill_read}
     34     mux     AO22      displace_lanes34        {A1 lane3.head_ready A2 lane3.low_fill_read B1 lane4.head_ready B2 lane4.low_fill_read}
     38     gate_4  NAND2     displace_lane2_n        {A lane2.head_ready B lane2.low_fill_read}
     25     gate_5  NOR2      displace_lanes0134_n    {A displace_lanes01 B displace_lanes34}
-    25     gate_3  NAND2     displace_any            {A displace_lanes0134_n B displace_lane2_n}
-    25     mux     AO22      visit_strobe_n          {A1 strobe_n A2 strobe_n B1 displace_any B2 count_n3}
+    26     gate_1  INV       count3                  {A count_n3}
+    25     mux     AO22      stall_n                 {A1 displace_lanes0134_n A2 displace_lane2_n B1 count3 B2 count3}
+    25     gate_3  NAND2     visit_strobe_n          {A grant_valid B stall_n}
 }
-set strobe_gate [spare_cell $spare_prefix 25 mux]
+set strobe_gate [spare_cell $spare_prefix 25 gate_3]
 incr gate_count [build_gates $spare_prefix $stall_gates signals]
 
-set moved [move_loads [dict get $signals strobe_n] [dict get $signals visit_strobe_n] \
-               [list [$strobe_gate findITerm A1] [$strobe_gate findITerm A2]]]
+set moved [move_loads [dict get $signals strobe_n] [dict get $signals visit_strobe_n] {}]
 puts "eco: $moved loads of the visit strobe moved behind its gate"
 
-# Strobe hold: A0 builds the strobe register's next state as
-# rst_n & advance & prep_valid, since strobe is low whenever advance is.
-# A stall now holds the strobe high with advance low, so its hold term
-# comes back: strobe_next = that | rst_n & ~advance & strobe. The
-# inverted advance is the AND2 of grant_valid and the gated strobe, and
-# rst_n the other input of the AND2 that gates advance into the old term.
+# Strobe next state: A0 builds it as rst_n & advance & prep_valid, since
+# strobe is low whenever advance is, and a stall now holds it with advance
+# low. The register drives no logic now, but its next state must still
+# match the RTL's, which equals grant_valid's (both clear in reset, load
+# prep_valid on advance and hold otherwise). Its D therefore moves to
+# grant_valid's next state, which A0 builds with the hold term.
+#
+# rst_n, which the stall count's clear needs, is found beside the old term:
+# the other input of the AND2 that gates advance into it, where the inverted
+# advance is the AND2 of grant_valid and the gated strobe.
 set strobe_flop [register_instance u_visit_control.strobe]
 set strobe_next [[$strobe_flop findITerm D] getNet]
 set held_gate   [driver_instance $strobe_next]
@@ -165,18 +188,11 @@ foreach inverter [logic_loads [lindex $not_advance 0]] {
 if {[llength $reset_terms] != 1} {
     error "[llength $reset_terms] reset terms of the strobe register"
 }
-lassign [lindex $reset_terms 0] advance reset_n
-dict set signals advance        $advance
-dict set signals rst_n          $reset_n
-dict set signals strobe_next_a0 $strobe_next
+dict set signals rst_n [lindex $reset_terms 0 1]
 
-#   group  role    function  output           inputs
-set hold_gates {
-    25     gate_6  NOR2      strobe_hold      {A advance B strobe_n}
-    26     mux     AO22      strobe_next      {A1 strobe_next_a0 A2 strobe_next_a0 B1 strobe_hold B2 rst_n}
-}
-incr gate_count [build_gates $spare_prefix $hold_gates signals]
-rewire [$strobe_flop findITerm D] [dict get $signals strobe_next]
+set grant_valid_next [[[register_instance u_visit_control.grant_valid] findITerm D] getNet]
+rewire [$strobe_flop findITerm D] $grant_valid_next
+puts "eco: [$strobe_flop getName]/D moves from [$strobe_next getName] to [$grant_valid_next getName]"
 
 # Sample start: a strobe no longer waits for the first pipeline stage to
 # empty, start = sample & ~grant_valid, so that a sample with eight stalls
@@ -219,31 +235,30 @@ dict set signals start_n [[output_iterm [$s1_pin getInst]] getNet]
 puts "eco: [[$s1_pin getInst] getName]/[[$s1_pin getMTerm] getName] moves from s1_valid to grant_valid"
 
 # Stall count: cleared by the reset and at start, plus one in each stall.
-# The flops give only their complement. Each bit's next state chooses the
-# count plus one in a stall and the count otherwise, both gated by
-# clear_n = rst_n & start_n; a stall implies bit 3 low, so the carry into
-# it is the AND of the lower three bits.
+# The flops give only their complement, and an inverter gives each bit's
+# true value. With clear_n = rst_n & start_n, each step term is
+# clear_n & carry, and its hold term clear_n & ~carry is one NOR2 of the
+# step and the clear. Bits 0 and 1 choose the count plus one or the count.
+# Bit 2 toggles on the carry into it (count_step & count[0] & count[1]),
+# an AO22 whose second product stays on the tie. A stall implies bit 3
+# low, so bit 3 takes that carry with count[2], or holds.
 #
 #   group  role        function  output          inputs
 set count_gates {
-    25     gate_4      NAND2     stall_n         {A displace_any B count_n3}
-    25     gate_0      INV       stall           {A stall_n}
     26     gate_3      NAND2     clear           {A rst_n B start_n}
     26     gate_5      NOR2      count_step      {A stall_n B clear}
-    26     gate_6      NOR2      count_hold      {A stall B clear}
+    26     gate_6      NOR2      count_hold      {A count_step B clear}
     25     gate_1      INV       count0          {A count_n0}
     25     gate_2      INV       count1          {A count_n1}
     26     gate_0      INV       count2          {A count_n2}
-    26     gate_1      INV       count3          {A count_n3}
-    26     gate_4      NAND2     carry01_n       {A count0 B count1}
-    33     gate_5      NOR2      carry01         {A count_n0 B count_n1}
-    33     gate_6      NOR2      count_plus3     {A carry01_n B count_n2}
     27     mux         AO22      count_plus1     {A1 count0 A2 count_n1 B1 count_n0 B2 count1}
-    23     mux         AO22      count_plus2     {A1 count2 A2 carry01_n B1 count_n2 B2 carry01}
     18     mux         AO22      count_next0     {A1 count_step A2 count_n0 B1 count_hold B2 count0}
     19     mux         AO22      count_next1     {A1 count_step A2 count_plus1 B1 count_hold B2 count1}
-    32     mux         AO22      count_next2     {A1 count_step A2 count_plus2 B1 count_hold B2 count2}
-    33     mux         AO22      count_next3     {A1 count_step A2 count_plus3 B1 count_hold B2 count3}
+    33     gate_5      NOR2      carry01         {A count_n0 B count_n1}
+    26     mux         AO22      carry2_step     {A1 count_step A2 carry01}
+    33     gate_6      NOR2      carry2_hold     {A carry2_step B clear}
+    32     mux         AO22      count_next2     {A1 carry2_step A2 count_n2 B1 carry2_hold B2 count2}
+    33     mux         AO22      count_next3     {A1 count_hold A2 count3 B1 carry2_step B2 count2}
 }
 incr gate_count [build_gates $spare_prefix $count_gates signals]
 foreach flop $count_registers bit {0 1 2 3} {
@@ -251,21 +266,22 @@ foreach flop $count_registers bit {0 1 2 3} {
 }
 
 # Underrun output: spare_out[0] is the OR of the lanes' underrun registers,
-# registered in a spare flop beside the port buffer. The buffer's input
-# leaves its tie for the register's output.
+# registered in a spare flop beside the port buffer. The flop stores the
+# NOR of the lanes' underrun bits, taken at the inverters that A0 puts on
+# their registers, so that its complement output drives the buffer without
+# an inverter. The buffer's input leaves its tie for it.
 #
 #   group  role    function  output                  inputs
 set underrun_gates {
-    38     gate_3  NAND2     underrun_lanes12        {A lane1.underrun_n B lane2.underrun_n}
-    34     gate_3  NAND2     underrun_lanes34        {A lane3.underrun_n B lane4.underrun_n}
-    32     gate_5  NOR2      underrun_lanes1234_n    {A underrun_lanes12 B underrun_lanes34}
-    6      gate_3  NAND2     underrun_lanes          {A underrun_lanes1234_n B lane0.underrun_n}
-    6      gate_0  INV       underrun_any            {A underrun_any_n}
+    38     gate_5  NOR2      underrun_lanes12_n      {A lane1.underrun B lane2.underrun}
+    34     gate_5  NOR2      underrun_lanes34_n      {A lane3.underrun B lane4.underrun}
+    32     gate_3  NAND2     underrun_lanes1234      {A underrun_lanes12_n B underrun_lanes34_n}
+    6      gate_5  NOR2      underrun_lanes_n        {A underrun_lanes1234 B lane0.underrun}
 }
 set underrun_register [spare_cell $spare_prefix 6 flop_0]
-dict set signals underrun_any_n [[$underrun_register findITerm QN] getNet]
+dict set signals underrun_any [[$underrun_register findITerm QN] getNet]
 incr gate_count [build_gates $spare_prefix $underrun_gates signals]
-rewire [$underrun_register findITerm D] [dict get $signals underrun_lanes]
+rewire [$underrun_register findITerm D] [dict get $signals underrun_lanes_n]
 
 set port_buffer [driver_instance [[[ord::get_db_block] findBTerm spare_out\[0\]] getNet]]
 set port_input  [$port_buffer findITerm A]
@@ -364,11 +380,15 @@ read_spef $results_dir/final.spef
 
 report_stage final
 report_clock_skew -digits 1 >> $results_dir/reports/final.rpt
-report_checks -through [dict get $signals displace_any] -path_delay max -format full_clock_expanded \
+report_checks -through [dict get $signals stall_n] -path_delay max -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $results_dir/reports/eco_b1_stall.rpt
 
+# The visit strobe now leaves grant_valid through its gate.
+set visit_paths [find_timing_paths -through [get_pins [$strobe_gate getName]/A] -path_delay max -group_path_count 1]
+set visit_slack [format %.1f [get_property [lindex $visit_paths 0] slack]]
 puts "eco: B1 grant, visit strobe and worst setup slack: [worst_slack_to $grant_ends]\
-      [worst_slack_from $visit_registers] [format %.1f [worst_slack -max -scene slow]] ps"
+      $visit_slack [format %.1f [worst_slack -max -scene slow]] ps"
 write_stage_summary final [list router_markers $router_markers antenna_faults $antenna_faults \
     spare_gates $gate_count spare_flops [expr {[llength $count_registers] + 1}] other_nets_rerouted [llength $moved_nets] \
-    a0_grant_slack_ps [lindex $slack_before 0] a0_visit_slack_ps [lindex $slack_before 1]]
+    a0_grant_slack_ps [lindex $slack_before 0] a0_visit_slack_ps [lindex $slack_before 1] \
+    visit_gate_slack_ps $visit_slack]
