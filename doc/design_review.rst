@@ -571,7 +571,9 @@ following table with the same columns.
        needs no lane gate and ``spare_out[0]`` adds one flop. The figure
        stays over the sheet's 30 gates because of the five lanes and the
        stall count. The layout change's own count replaces it.
-     - planned: spare check on the layout change
+     - spare count of the layout change (Spare Gates of the Slice's B1): 45
+       gates and 5 flops a slice. Open: over the sheet's 30 gates, row
+       ``b1_gate_count`` of the pending list
    * - B1-6
      - In a stall cycle the text says no lane reads, but the logic table
        gates only the visit strobe, so every other lane repeats its read.
