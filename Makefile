@@ -6,7 +6,10 @@
 SHELL   := /bin/bash
 THREADS  = 4
 # Jobs of the sign-off command; its verdicts and figures do not depend on them
-SIGNOFF_JOBS = 8
+SIGNOFF_JOBS  = 8
+# Further options of each whole sign-off run, such as --record after a change
+# that moves the recorded figures
+SIGNOFF_FLAGS =
 LEVELS   = fdg_slice gifu_fdg
 
 RTL_FILES     = $(sort $(wildcard rtl/*.v))
@@ -370,8 +373,8 @@ $(FLAT_RUNS): scripts/flat_timing.tcl
 signoff:
 	-$(MAKE) --no-print-directory synth finish-fdg_slice views-fdg_slice finish-gifu_fdg
 	status=0; \
-	signoff run signoff/fdg_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/gifu_fdg.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/fdg_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/gifu_fdg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory design-checks CHECK_STAGE=final || status=1; \
 	for level in $(LEVELS); do \
@@ -386,8 +389,8 @@ signoff:
 signoff-b1:
 	-$(MAKE) --no-print-directory $(addprefix synth-b1-,$(LEVELS)) eco-b1-fdg_slice views-b1-fdg_slice eco-b1-gifu_fdg
 	status=0; \
-	signoff run signoff/fdg_slice_b1.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/gifu_fdg_b1.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/fdg_slice_b1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/gifu_fdg_b1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory base-layers-$$level || status=1; \
 	done; \
