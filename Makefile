@@ -379,6 +379,7 @@ signoff:
 	$(MAKE) --no-print-directory design-checks CHECK_STAGE=final || status=1; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory spare-check-$$level SPARE_STAGE=final || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check-$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-b1 || status=1; \
 	exit $$status
@@ -395,6 +396,9 @@ signoff-b1:
 	  $(MAKE) --no-print-directory base-layers-$$level || status=1; \
 	done; \
 	exit $$status
+
+# Proofs that the mutants listed as equivalent in the design review are so
+include tb/proofs/proofs.mk
 
 clean:
 	rm -rf $(addprefix build/,$(LEVELS)) build/ci build/signoff build/handoff
