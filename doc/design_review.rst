@@ -390,12 +390,13 @@ none can.
        ``rf_tready`` then rises a cycle early.
      - record_clear
    * - M4
-     - Bit 70 of the padded code window, a padding bit, inverted.
+     - Slice 6, lane 3: bit 70 of the padded code window, a padding bit,
+       inverted.
      - equivalent
      - The offset never exceeds 58, since every code that would pass 58
        ends the word. Bit 70 then reaches only the word-end terms of the
        12-bit and 7-bit codes, whose offset compare is already true.
-     - none
+     - proof-m4_pad_bit
    * - M5
      - Slice 6, lane 1: the ``s3_valid`` term of stream 7's write-back
        select stuck at 1.
@@ -403,7 +404,7 @@ none can.
      - The visit index is nonzero only while a visit is granted, and the
        stage indices follow it with their valids. Every clock gate is open
        during reset, and a reset of four cycles clears the indices.
-     - none
+     - proof-m5_writeback_select
 
 The slice's draw, which mutates slice 0 in the top's bench of twelve runs,
 left four survivors, and the top's draw two more. When the line's header is
@@ -433,7 +434,7 @@ pair of the line against the one outcome that timing allows.
      - Reason
      - Covered by
    * - M6
-     - Slice 0: the write valid of the window entry decode stuck at 1.
+     - Slice 0: the write valid of entry 10's window decode stuck at 1.
      - equivalent
      - The entry at the held address takes the held data in every cycle.
        The register file changes both only with a window write, so the
@@ -441,7 +442,7 @@ pair of the line against the one outcome that timing allows.
        the register file's copy and every broadcast stage with the table,
        so the held pair is zero and so is entry 0. Only a reset of a few
        cycles lets the old pair reach the cleared table.
-     - none
+     - proof-m6_window_enable
    * - M7
      - Slice 0, lane 3, stream 1: the pending valid term of the pending
        select inverted.
@@ -478,6 +479,116 @@ pair of the line against the one outcome that timing allows.
      - caught
      - As M7.
      - record_clear
+
+The three equivalent survivors are proved on their own units by the jobs in
+``tb/proofs``, which ``make proofs`` runs. Each job plants its mutation in a
+copy of the RTL file made at run time, with the mutated line behind a
+define. The term proof shows, without a bound, that the mutated term equals
+the clean one in every state that the clean unit reaches after a reset of
+its minimum length. For M6 it shows instead that the write which the
+mutated enable adds leaves entry 10 as it was. The planted unit then
+follows the clean unit's trace in every cycle, so its outputs are those of
+the clean unit. Where the solver reaches far enough, a miter also runs the
+clean and planted units side by side and compares their outputs where
+their readers take them (the bank address with the enable, the write data
+with a write, the decoded pair with ``s4_valid``), since the landing
+buffer's data registers take no reset.
+
+The units and the input rules of each job are given in the following
+table. Inputs that the table does not name are left free, which covers
+every legal sequence of them.
+
+======  ===========================================  ==========================================
+Case    Unit                                         Input rules (GIFU-FDG Interface)
+======  ===========================================  ==========================================
+M4, M5  visit control and lane of one slice, behind  slice reset of at least 4 cycles
+        the slice's port and reset registers, with   (section 9.1), ``scan_en`` at 0
+        the bank data free                           (section 2.5), a beat to the lane only on
+                                                     a credit and 7 cycles after the last
+                                                     (section 10.2)
+M6      core reset synchronizer and distribution,    ``core_rst_n`` low for at least 32 cycles
+        register file, configuration stages to       (section 9.1), ``scan_en`` at 0
+        slice 0, and the slice's decode and window   (section 2.5)
+        table
+======  ===========================================  ==========================================
+
+The clock gates run on the kit cell's simulation model, a latch and a gate,
+so each cycle takes two solver steps. The M5 term is checked outside reset
+only. In reset the select reaches just the header slot's multiplexer, whose
+pending input is zero from the first reset edge on, so a difference that
+the first edge leaves is written over by the second. Every job holds tasks that must fail.
+A reset one edge short of the minimum must give a counterexample for M5 and
+M6, and so must a reset of one edge for M4. The M5 job also runs the clean
+lane against itself with that short reset, which must show no difference,
+so the miter's counterexample comes from the planted term. For M4 the term must also fail
+with pad bit 64 inverted instead of bit 70, which a run code read at an
+offset of 53 or more does reach. A reach task must find a trace to the case
+that each term proof guards, so the rules are seen to allow it. The results
+are given in the following table. Depths and cycles count from the first
+cycle of the reset.
+
+===================  ===================  =========  =================  ========
+Job                  Task                 Depth      Result             Time (s)
+===================  ===================  =========  =================  ========
+m4_pad_bit           term                 unbounded  proved             17
+m4_pad_bit           term_short_reset     unbounded  fails in cycle 1   20
+m4_pad_bit           bit64                90         fails in cycle 63  197
+m4_pad_bit           reach                40         found in cycle 27  53
+m5_writeback_select  term                 unbounded  proved             11
+m5_writeback_select  term_short_reset     unbounded  fails in cycle 3   17
+m5_writeback_select  miter                15         no difference      72
+m5_writeback_select  miter_short_reset    15         fails in cycle 6   33
+m5_writeback_select  control_short_reset  15         no difference      117
+m5_writeback_select  reach                25         found in cycle 15  38
+m6_window_enable     term                 unbounded  proved             44
+m6_window_enable     term_short_reset     unbounded  fails in cycle 6   8
+m6_window_enable     miter                80         no difference      225
+m6_window_enable     miter_short_reset    80         fails in cycle 7   30
+m6_window_enable     reach                55         found in cycle 43  16
+===================  ===================  =========  =================  ========
+
+The lane miters reach only 15 cycles within two minutes, the reset and the
+first ten cycles after it, so they check the harness and the planting and
+the term proofs carry the result. M4 has no miter, since a stream needs
+about 60 cycles to read a code past offset 52. An unbounded run of the M5
+miter as a whole did not finish in 20 minutes, nor one of the M6 miter in
+five, and neither is part of the jobs.
+
+The B1 draws left two more survivors besides M6, which the B1 slice's draw
+drew again. Neither is reached by a legal input, and neither has a proof of
+its own, so both stay listed with their reasons in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - Case
+     - Mutant
+     - Outcome
+     - Reason
+     - Covered by
+   * - M12
+     - B1 slice, lane 2: ``prep_valid`` of lane 0 stuck at 1 in the grant
+       stage's ``grant_run`` term.
+     - survives
+     - ``grant_run`` reaches only the stage copies of the run bit and from
+       them ``run_next``, which a stream takes only in a write-back cycle,
+       with ``s3_valid`` set, or in reset, when it is forced to 0. The
+       strobe loads ``prep_valid`` on the same advance as ``grant_run``, and
+       the valid travels with the run bit, so a ``grant_run`` that differs
+       always comes with ``s3_valid`` low and is never written. Only
+       ``scan_en`` high, which the functional mode holds at 0, reaches it.
+     - none; B1 bench passes on the mutant
+   * - M13
+     - B1 top, slice 3, product 7: bit 22 of ``carry_a`` stuck at 1 in
+       ``carry_a & row[3]`` of the aperture product.
+     - survives
+     - The stuck bit adds 2 to the power 23 to the product, which alters the
+       inside test only by wrapping a product of at least 58,720,256. Over
+       every distance (0 to 1,023) and scale the outcome changes only for
+       distances of 897 or more, and slice 3's word 7 never sees more than
+       828.
+     - none; B1 bench passes on the mutant
 
 5. B1 review
 ============
