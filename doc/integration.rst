@@ -10,12 +10,18 @@ GIFU-FDG Integration Notes
 1. Design
 =========
 
-GIFU-FDG is delivered as one hard block, ``gifu_fdg``, that holds eight
-placed copies of the hardened slice ``fdg_slice`` in one row above a strip
-of top-level logic. It sits between the beam-summing block to the north and
-the acquisition sequencer to the south, and has no pins on its east edge.
-Both levels are routed and streamed to GDS, but not yet signed off. The
-outline is set at RTL freeze, and pin positions can move until then.
+GIFU-FDG is the receive focusing-delay and aperture generator of a
+256-channel ultrasound beamformer, built in ASAP7 with a 1.0 GHz core clock.
+It is delivered as one hard block, ``gifu_fdg`` (1,021.68 x 173.88 um), that
+holds eight placed copies of the hardened slice ``fdg_slice`` (118.8 x
+147.42 um, ``u_slice_0`` to ``u_slice_7`` from west to east) in one row
+above a strip of top-level logic. The block sits between the beam-summing
+block to the north and the acquisition sequencer to the south, takes its
+refill stream and APB port on the west edge, and has no pins on its east
+edge. The A0 design is signed off at both levels by whole runs of the
+sign-off command, and so is the B1 stepping, a metal-only respin on the A0
+databases that keeps the A0 outline, pins and supply pins. The runs of
+record are named in the README.
 
 2. Views
 ========
@@ -103,84 +109,348 @@ Port                   Arc             SS (ps)   TT (ps)   FF (ps)
 ``apb_paddr[2]``       setup           99        64        46
 =====================  ==============  ========  ========  ========
 
-3. Clocks, resets and modes
-===========================
+3. Pin Map
+==========
 
-The clocks and resets that the chip provides are given in the following
-table.
+The signal pins lie on the die edge, each on a layer whose wires run
+straight out of that edge. The pins by edge are given in the following
+table, with positions in um along the edge from the south-west corner, as
+the LEF abstract and the routed DEF give them. The routed layout has tracks
+every 0.048 um on M4 and M5 and every 0.064 um on M6.
 
-================  =====================================================================
-Pin               Provide
-================  =====================================================================
-``core_clk``      1.0 GHz, 25 times the ADC sample clock and from the same PLL
-``apb_pclk``      100 MHz, asynchronous to ``core_clk``
-``core_rst_n``    low active, asynchronous, at least its minimum length
-``apb_presetn``   low active, asynchronous, at least its minimum length
-``scan_en``       0 in function and 1 in scan shift, constant in each mode
-================  =====================================================================
+=====  ===================================  =========  ======  ==================  ================================
+Edge   Ports                                Pins       Layer   Spacing             Span along the edge
+=====  ===================================  =========  ======  ==================  ================================
+North  ``nb_valid``, ``nb_delay``,          2,008      M5      0.432 or 0.48 um,   5.100 to 1,016.604, eight groups
+       ``nb_weight``                                           spread evenly       of 251, one above each slice
+South  ``sq_*``, ``core_clk``,              72         M5      0.096 um at least,  480.924 to 540.828
+       ``core_rst_n``, ``scan_out[34:32]``                     0.048 um beside
+                                                               ``core_clk``
+South  ``scan_in``, ``scan_out``            8 a slice  M5      0.096 um at least   60.156 to 73.884 for slice 0,
+       bits ``4s + 3`` to ``4s``                                                   repeated every 128.736
+South  ``scan_in[34:32]``, ``scan_en``      4          M5      0.096 um at least   0.732 to 14.460
+West   ``rf_*``, ``apb_*``                  223        M4, M6  0.096 um on M4,     0.732 to 22.620, the two
+                                                               0.128 um on M6      groups interleaved
+East   none                                 0
+=====  ===================================  =========  ======  ==================  ================================
 
-Both clocks run at 100 MHz in scan shift. ``core_clk`` and ``core_rst_n``
-enter at the centre of the south edge, beside the sequencer's pins, and
-``apb_pclk`` and ``apb_presetn`` on the west edge with the APB port. The
-minimum reset lengths, the cycle in which each port accepts again and the
-reset rules are given in GIFU-FDG Interface, section 9.
+The 251 ``nb_`` pins of slice ``s`` lie from 5.100 + 128.736 ``s`` to
+115.452 + 128.736 ``s`` um in word order (GIFU-FDG Interface, section 2.1),
+so the beam-summing block should take their positions from the LEF rather
+than from a fixed pitch. On the south edge ``core_clk`` lies at 510.828 um
+and ``core_rst_n`` at 490.716 um, and the eight scan pins of each slice lie
+under that slice. The west edge holds the 140 refill pins (78 on M4, 62 on
+M6) and the 83 APB pins (50 on M4, 33 on M6), with ``apb_pclk`` on M4 at
+16.860 um and ``apb_presetn`` on M6 at 15.312 um. A pin is 0.024 x 0.084 um
+on M5, 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6. The abstract
+blocks M1 to M9 over the whole die, so no chip wire may cross the block.
 
-4. Ports and budgets
-====================
-
-The ports are given in GIFU-FDG Interface, section 2, and their budgets in
-section 2.5 of that document. The block registers every port, so each
-budget leaves the rest of the period to the neighbour's side of the path.
-The sequencer must drive ``sq_sample`` as a one-cycle strobe every 25
-cycles (section 3.1), and the memory fabric must keep the rules of
-section 5.2.
-
-5. North port placement
-=======================
-
-Each ``nb_`` pin lies on M5 at the north edge, straight above the pin of the
-slice that drives it, so the ``25 x W + 1`` = 251 pins of slice ``s`` lie
-within that slice's footprint. Within a slice the pins follow the word
-order, spread evenly over the slice's width and kept 4 um from its corners.
-The beam-summing block should take the pin positions from the block's LEF
-rather than from a fixed pitch, since the slice outline is set at RTL freeze.
-
-6. Power
+4. Power
 ========
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
-straps of its M8 and M9 mesh. Below them, M7 straps run across the whole
-die and drop onto each slice's M6 straps, which are the slice's own supply
-pins. The block keeps its static IR drop within 3% a rail, 2.0% inside the
-slices and 1.0% at the top, from its M9 pins. The chip's grid above M9 is
-outside that budget. The 40 banks are counted at 5 mW each, 200 mW in all,
-an estimate on the bank's typical-only model.
+The block has one supply, ``VDD`` and ``VSS``, at 0.70 V typical (0.63 V at
+SS and 0.77 V at FF). Its supply pins are the M9 straps of its M8 and M9
+mesh, which run north and south over the whole height of the die. They are
+given in the following table.
 
-7. Scan
+=======  =====  ======  ======  =====  ==================  ===================
+Net      Layer  Straps  Width   Pitch  First strap, x      Extent, y
+=======  =====  ======  ======  =====  ==================  ===================
+``VDD``  M9     85      1.6 um  12 um  8.664 to 10.264 um  0.531 to 173.349 um
+``VSS``  M9     85      1.6 um  12 um  6.064 to 7.664 um   0.531 to 173.349 um
+=======  =====  ======  ======  =====  ==================  ===================
+
+Below M9 the current reaches the top's cells and the M6 supply pins of the
+slices through the M8 mesh and M7 straps across the whole die, as GIFU-FDG
+Specification, section 9 gives. The chip grid must reach all 85 M9 straps of
+both nets from above, because the drop of the block was analysed with an
+ideal supply on each of them. The block draws 394.0 mW on the testbench's
+workload at TT (396.7 mW in B1), about 563 mA at 0.70 V, spread along its
+length at about 69 mA a slice.
+
+The static IR-drop limit of 3% a rail is counted from the M9 pins and shared
+between the levels, since their drops add. The shares and the measured drops
+are given in the following table. The drop in the chip grid down to the M9
+straps lies outside this limit and belongs to the budget of the chip.
+
+=====  =====  =========================  =====  =============================
+Level  Share  A0, worst rail             B1     Measured from
+=====  =====  =========================  =====  =============================
+Slice  2.0%   0.22% (1.56 mV) at a bank  0.22%  the M6 pins of the slice
+Top    1.0%   0.64% (4.50 mV) in         0.65%  the M9 pins to the
+              slices 2 and 3                    slices' M6 pins and its cells
+=====  =====  =========================  =====  =============================
+
+The two drops add to about 0.86% from the M9 pins. The bank power, and so
+the drops, rest on the bank's typical-only model and are estimates (section
+11).
+
+5. Clocks
+=========
+
+The block has two clocks, given in the following table. ``core`` comes from
+the same PLL as the ADC sample clock, at 25 times its rate, and ``apb`` is
+asynchronous to it.
+
+========  ============  ==========================  ========  ==========
+Clock     Pin           Place                       Function  Scan shift
+========  ============  ==========================  ========  ==========
+``core``  ``core_clk``  south edge, 510.828 um, M5  1.0 GHz   100 MHz
+``apb``   ``apb_pclk``  west edge, 16.860 um, M4    100 MHz   100 MHz
+========  ============  ==========================  ========  ==========
+
+The insertion delay from the pin to the top's registers, given as their mean
+arrival, and the skew over those registers are given in the following table
+for each corner of the sign-off runs in the functional mode. The last column
+gives the largest distance of a port register from the mean arrival. B1
+differs from A0 by less than 0.5 ps.
+
+========  ======  ============  =======  ==============
+Clock     Corner  Mean arrival  Skew     Port registers
+========  ======  ============  =======  ==============
+``core``  SS      497.2 ps      41.2 ps  13.8 ps
+``core``  TT      375.1 ps      28.3 ps  7.7 ps
+``core``  FF      304.6 ps      21.3 ps  4.2 ps
+``apb``   SS      87.7 ps       2.7 ps   1.8 ps
+``apb``   TT      64.6 ps       1.6 ps   0.9 ps
+``apb``   FF      51.7 ps       2.0 ps   0.8 ps
+========  ======  ============  =======  ==============
+
+Each slice has a tree from its ``core_clk`` pin, which adds 208.9 ps at SS,
+153.2 ps at TT and 121.9 ps at FF, with 32.1, 27.0 and 25.9 ps of skew.
+Timed flat with its slices, the mean arrival over all the block's ``core``
+registers is 486.5 ps at SS and 299.2 ps at FF.
+
+The port budgets of section 7 count from the mean arrival at the top's
+registers, not from the clock pin (GIFU-FDG Interface, section 2.5). The
+chip clock tree must therefore clock the port registers of the neighbours at
+about the mean arrival of the block, 497 ps after the edge at ``core_clk``
+at SS and 305 ps at FF.
+
+6. Resets
+=========
+
+Each reset pin is asynchronous and enters a two-flop synchronizer of its own
+domain, behind which every flop has a synchronous reset. Both clocks must
+therefore run while a reset is asserted. The two resets need no order, and
+each keeps its own rules when both are applied. The minimum lengths and the
+first access after each reset are given in the following table, with edges
+counted from the rising edge of the reset pin (GIFU-FDG Interface, section
+9.1).
+
+===============  ===========================  ==================================================
+Reset            Minimum length               First access
+===============  ===========================  ==================================================
+``core_rst_n``   5 ``apb_pclk`` periods       ``rf_tready`` and ``sq_line_ready`` rise after the
+                 and 32 ``core_clk`` periods  6th ``core_clk`` edge, and a strobe after that
+                                              edge starts a sample. An APB access whose setup
+                                              phase follows the 4th ``apb_pclk`` edge ends
+                                              normally.
+``apb_presetn``  4 ``apb_pclk`` periods       An APB access whose setup phase follows the 3rd
+                                              ``apb_pclk`` edge ends normally. An access begun
+                                              earlier may never end.
+===============  ===========================  ==================================================
+
+Each edge count is one edge more when the pin changes within the setup
+window of the flop that first samples it. With both resets applied, an APB
+access ends normally once both allow it. A ``core`` reset clears the
+registers and every stream, after which the first line start may carry any
+tag. An ``apb`` reset clears only the APB side of the bridge, and the
+refill, sequencer and north traffic go on undisturbed. ``core_rst_n`` enters
+on the south edge at 490.716 um and ``apb_presetn`` on the west edge at
+15.312 um.
+
+7. Port Budgets
+===============
+
+The block registers all its ports, and each budget is the share of the
+period that the constraints leave to the side of the neighbour. Input
+budgets are input delays and output budgets output delays, both counted from
+the mean clock arrival of section 5. The minimum delays are 0, the inputs
+are driven by a ``BUFx4_ASAP7_75t_L`` and the outputs drive 4 fF. The
+constraints add 30 ps of setup and 10 ps of hold uncertainty and 5% derates.
+The budgets by mode are given in the following table.
+
+=========  ===============================================  ===  ========  =========  ========
+Group      Ports                                            Dir  ``func``  ``shift``  Clock
+=========  ===============================================  ===  ========  =========  ========
+North      ``nb_valid``, ``nb_delay``, ``nb_weight``        out  400 ps    3 ns       ``core``
+Refill     ``rf_tdata``, ``rf_tdest``, ``rf_tvalid``        in   550 ps    3 ns       ``core``
+Refill     ``rf_tready``                                    out  550 ps    3 ns       ``core``
+Sequencer  ``sq_sample``, ``sq_line_valid``,                in   450 ps    3 ns       ``core``
+           ``sq_line_params``
+Sequencer  ``sq_line_ready``                                out  450 ps    3 ns       ``core``
+APB        ``apb_psel``, ``apb_penable``, ``apb_pwrite``,   in   4 ns      3 ns       ``apb``
+           ``apb_paddr``, ``apb_pwdata``
+APB        ``apb_prdata``, ``apb_pready``, ``apb_pslverr``  out  4 ns      3 ns       ``apb``
+Scan       ``scan_in[33:0]``                                in   300 ps    3 ns       ``core``
+Scan       ``scan_out[33:0]``                               out  300 ps    3 ns       ``core``
+Scan       ``scan_in[34]``                                  in   3 ns      3 ns       ``apb``
+Scan       ``scan_out[34]``                                 out  3 ns      3 ns       ``apb``
+=========  ===============================================  ===  ========  =========  ========
+
+``scan_en`` is held constant in each mode and has no budget. The reset pins
+are asynchronous, and their paths are bounded to 1 ns from the pin to the
+first synchronizer stage inside the block. In ``func`` the scan ports keep
+30% of the period, so that the ends of the chains close in both modes.
+
+The worst port paths of the top's sign-off runs are given in the following
+table. Because the minimum delays are 0, a neighbour that launches an input
+earlier than the mean arrival has only the input hold slack as margin,
+besides its own clock-to-output delay.
+
+================  =================  =========  =========
+Check             Worst port         A0         B1
+================  =================  =========  =========
+Input setup, SS   ``rf_tvalid``      +83.0 ps   +82.7 ps
+Output setup, SS  ``nb_delay[148]``  +164.3 ps  +164.1 ps
+Input hold, FF    ``rf_tdata[0]``    +11.9 ps   +13.0 ps
+Output hold, FF   ``scan_out[32]``   +54.3 ps   +53.6 ps
+================  =================  =========  =========
+
+8. Scan
 =======
 
-The block has 35 chains on ``scan_in`` and ``scan_out``: four for each slice
-and three of the top's own, two ``core`` and one ``apb`` (GIFU-FDG
-Interface, section 2.4). A slice's chain is about 2,430 flops long. No chain
-mixes the clock domains, and every clock gate opens on ``scan_en``. The
-shift budgets are given in section 2.5 of that document.
+The block is full scan, with 35 chains on ``scan_in`` and ``scan_out`` and
+82,619 scan flops. Each slice has four chains and the top three of its own.
+The chains of a slice reach their ports through the top's port buffers, with
+no flop of the top added. The chains are given in the following table. The
+scan flops have only an inverted output, which drives the next scan input,
+so a chain of odd length delivers the complement of the data shifted in.
 
-8. B1 provisions
-================
+===================================  ============  =====  =========
+Bits of ``scan_in``, ``scan_out``    Clock         Flops  Inverting
+===================================  ============  =====  =========
+``4s`` and ``4s + 2`` (slice ``s``)  ``core_clk``  2,469  yes
+``4s + 1`` and ``4s + 3``            ``core_clk``  2,470  no
+32                                   ``core_clk``  1,763  yes
+33                                   ``core_clk``  1,762  no
+34                                   ``apb_pclk``  70     no
+===================================  ============  =====  =========
 
-The B1 stepping changes metal only. It adds no pin and moves no cell, so the
-block's LEF, its pin positions and its supply pins stay as in A0. Each slice
-has the reserved output ``spare_out[1:0]``, low in A0, which the top carries
-into the ``SPARE`` bits 31:16 of ``STATUS``. They read as zero in A0 and hold
-each slice's sticky refill-underrun flag in B1 (GIFU-FDG Interface,
-section 7). The spare cell groups that B1 uses, about 2% of cell area within
-15 um of every standard-cell site, are placed with the A0 layout.
+No chain mixes the two clock domains, so the chains need no lock-up latches,
+and the two flops of a synchronizer stand next to each other on their chain.
+To shift, ``scan_en`` is held at 1, which selects the scan input of each
+flop and opens all clock gates, and both clocks run at 100 MHz with the
+budgets of section 7. The longest chain shifts in about 24.7 us. The spare
+flops are stitched into the chains, in B1 as in A0. Shift through all 35
+chains was simulated on the routed netlists of both levels.
 
-9. Open items
+9. Spare Cells and B1
+=====================
+
+In the slices the spare groups stand on a grid of about 14 um aligned to the
+bank edges, and the strip and north rows of the top follow the same rule, so
+that every standard-cell site lies within 15 um of a group along the wires.
+A group holds three ``INVx1``, two ``NAND2x1``, two ``NOR2x1``, an
+``AO22x1`` with an ``INVx1`` on its select as the 2:1 multiplexer, a
+``TIELOx1`` and, in rows that hold registers, two ``SDFHx1`` scan flops with
+tied inputs. The spare flops are clocked from ungated ``core_clk`` leaves
+that also clock functional flops. The groups are given in the following
+table.
+
+===========================  ======  =============  ==================  =======
+Place                        Groups  Flops a group  Share of cell area  Reach
+===========================  ======  =============  ==================  =======
+Each slice                   80      2              1.79%               13.4 um
+Top, south strip             128     2
+Top, north port-buffer rows  43      none
+Block                        811                    2.09%               13.7 um
+===========================  ======  =============  ==================  =======
+
+The north rows hold no register, so a change there can only touch the
+``nb_`` port buffers, and their groups hold gates only. The B1 change
+(GIFU-FDG Specification, section 11.3) takes the spare cells given in the
+following table.
+
+=====  =====  =====  =======================================================
+Level  Gates  Flops  Use
+=====  =====  =====  =======================================================
+Slice  45     5      refill priority in every lane, stall OR with the cap of
+                     eight, visit-strobe gate and stall count (41 gates,
+                     4 flops), underrun register to ``spare_out[0]``
+                     (4 gates, 1 flop)
+Top    67     8      sticky underrun flags with their set, clear and read
+                     terms on ``STATUS`` bits 15:8, beside the register file
+=====  =====  =====  =======================================================
+
+B1 adds no pin, adds or moves no cell and leaves the clock tree as it is.
+Its LEF, pin positions and supply pins are those of A0, and the XOR of the
+A0 and B1 streams is empty on all 17 layers below M1 at both levels, so B1
+differs from A0 in metal and vias only. ``ID`` reads the same in both
+steppings. At the ports B1 changes two things. A slice may insert up to
+eight idle cycles among the 16 ``nb_valid`` cycles of a sample, so the
+beam-summing block must take words by ``nb_valid`` (GIFU-FDG Interface,
+section 11.1), and ``STATUS`` gains the underrun flags of section 10.
+
+10. B1 Underrun Flags
+=====================
+
+In B1, ``STATUS`` (address ``0x004``) holds one sticky underrun flag for
+each slice. Its bits are given in the following table (GIFU-FDG Interface,
+sections 7 and 11.2).
+
+===========  ===============  ======  ====================  ===============================
+Bits         Field            Access  A0                    B1
+===========  ===============  ======  ====================  ===============================
+0            ``DROP_FULL``    RW1C    sticky drop flag      as A0
+1            ``DROP_LANE``    RW1C    sticky drop flag      as A0
+7:2          none             RO      zero                  zero
+``8 + s``    ``UNDERRUN[s]``  RW1C    zero, writes ignored  underrun of slice ``s``, sticky
+``16 + 2s``  ``SPARE``        RO      zero                  underrun of slice ``s``, live
+``17 + 2s``  ``SPARE``        RO      zero                  zero
+===========  ===============  ======  ====================  ===============================
+
+A flag is set within 40 ``core`` cycles after the strobe of the sample in
+which a visit of its slice underran. Software reads ``STATUS`` and clears a
+flag by writing 1 to its bit, while a 0 keeps it. Writing ``0x0000FF00``
+clears all eight underrun flags and keeps ``DROP_FULL`` and ``DROP_LANE``,
+and on A0 the same write has no effect. An underrun in the ``core`` cycle of
+a clear wins and the flag stays set, so no underrun is lost. A stream that
+keeps underrunning sets its flag again in each sample. A ``core`` reset
+clears the flags, and an ``apb`` reset keeps them.
+
+11. Estimates
 =============
 
-The following items are not yet delivered:
+The banks have a single timing and power model, at the typical corner, which
+the sign-off applies at every corner. The figures that rest on it are
+estimates and are given in the following table.
 
-* sign-off of A0, and the B1 database with its equivalence proof and
-  base-layer comparison,
-* the outline of the slice and the block, set at RTL freeze.
+==========================  =====================================================
+Figure                      Value
+==========================  =====================================================
+Bank power, workload at TT  39.1 mW of a slice's 48.2 mW and about 313 mW of the
+                            block's 394.0 mW, with the 5 mW a bank that the
+                            requirements assume
+Static IR drop              0.22% in the slice and 0.64% at the top (section 4)
+Setup into the banks, SS    +187.5 ps in A0, +78.2 ps on the B1 stall path to the
+                            bank address
+Hold into the banks, FF     +25.0 ps
+Setup out of the banks, SS  +649.7 ps
+Hold out of the banks, SS   +138.7 ps
+==========================  =====================================================
+
+The worst setup and hold slacks of both levels lie on paths without a bank
+(slice +51.3 ps setup at SS and +5.0 ps hold at FF, top +83.0 ps and +11.9
+ps), so they do not rest on the model.
+
+12. Open Items
+==============
+
+The following items are open where they touch integration.
+
+* The modes that the timing views cover, what the SDC needs at hand, and the
+  accuracy of the abstract against flat timing are given in section 2.
+* The slice's B1 change was mapped again in 45 spare gates and 5 flops, from
+  the 51 gates of the whole B1 runs of record. The new mapping passed the
+  checks that a metal-only change can touch, the testbench, DRC, LVS and the
+  base-layer XOR, but its whole sign-off runs at both levels have not been
+  made.
+* The runs of record were made level by level on the databases as they were
+  built. A rebuild of every level from a clean checkout followed by sign-off
+  (``make signoff``) has not been completed.
+* The thinnest hold margins are at the fast corner: +5.0 ps inside the
+  slice, +7 ps in flat timing and +11.9 ps at the block's refill inputs.
+* The bank figures of section 11 stay estimates until a bank model for each
+  corner is available.
