@@ -101,13 +101,17 @@ build/%/pnr/final.def: build/%/pnr/route.def flow/%/finish.tcl $(CLOSURE) $$(cal
 
 build/%/pnr/final.gds build/%/pnr/final.v build/%/pnr/final.spef: build/%/pnr/final.def ;
 
-# Abstract and timing views of the routed slice, one corner a session, with
-# the tree's latency and the extracted wires
-SLICE_CORNERS = SS TT FF
-slice_views   = build/fdg_slice/pnr/fdg_slice.lef $(foreach corner,$(SLICE_CORNERS),build/fdg_slice/pnr/fdg_slice_$(corner).lib)
+# Abstract and timing views of the routed slice, one corner and mode a session,
+# with the tree's latency and the extracted wires. The functional views lie
+# beside the layout, where the top's flow reads them, and the shift views in
+# pnr/shift with their own copy of the abstract.
+SLICE_CORNERS     = SS TT FF
+slice_views       = build/fdg_slice/pnr/fdg_slice.lef $(foreach corner,$(SLICE_CORNERS),build/fdg_slice/pnr/fdg_slice_$(corner).lib)
+slice_shift_views = build/fdg_slice/pnr/shift/fdg_slice.lef \
+                    $(foreach corner,$(SLICE_CORNERS),build/fdg_slice/pnr/shift/fdg_slice_$(corner).lib)
 
 .PHONY: views-fdg_slice
-views-fdg_slice: $(slice_views)
+views-fdg_slice: $(slice_views) $(slice_shift_views)
 
 build/fdg_slice/pnr/fdg_slice_%.lib: build/fdg_slice/pnr/final.def flow/fdg_slice/abstract.tcl \
                                      $(wildcard constraints/fdg_slice/*.sdc)
@@ -115,16 +119,27 @@ build/fdg_slice/pnr/fdg_slice_%.lib: build/fdg_slice/pnr/final.def flow/fdg_slic
 
 build/fdg_slice/pnr/fdg_slice.lef: build/fdg_slice/pnr/fdg_slice_SS.lib
 
+build/fdg_slice/pnr/shift/fdg_slice_%.lib: build/fdg_slice/pnr/final.def flow/fdg_slice/abstract.tcl \
+                                           $(wildcard constraints/fdg_slice/*.sdc)
+	$(call layout_step,fdg_slice,abstract,CORNER=$* MODE=shift SDC_FILE=constraints/fdg_slice/views_shift.sdc \
+	  VIEW_DIR=build/fdg_slice/pnr/shift,_shift_$*)
+
+build/fdg_slice/pnr/shift/fdg_slice.lef: build/fdg_slice/pnr/shift/fdg_slice_SS.lib build/fdg_slice/pnr/fdg_slice.lef
+	cmp build/fdg_slice/pnr/fdg_slice.lef $@
+
 # The top places the slice by its views
 build/gifu_fdg/pnr/floorplan.def: $(slice_views)
 
-# Abstract and timing views of the routed top, one corner a session. Each
-# session reads the slices' views of its own corner alone.
-TOP_CORNERS = $(SLICE_CORNERS)
-top_views   = build/gifu_fdg/pnr/gifu_fdg.lef $(foreach corner,$(TOP_CORNERS),build/gifu_fdg/pnr/gifu_fdg_$(corner).lib)
+# Abstract and timing views of the routed top, one corner and mode a
+# session. Each session reads the slices' views of its own corner and mode
+# alone.
+TOP_CORNERS     = $(SLICE_CORNERS)
+top_views       = build/gifu_fdg/pnr/gifu_fdg.lef $(foreach corner,$(TOP_CORNERS),build/gifu_fdg/pnr/gifu_fdg_$(corner).lib)
+top_shift_views = build/gifu_fdg/pnr/shift/gifu_fdg.lef \
+                  $(foreach corner,$(TOP_CORNERS),build/gifu_fdg/pnr/shift/gifu_fdg_$(corner).lib)
 
 .PHONY: views-gifu_fdg views
-views-gifu_fdg: $(top_views)
+views-gifu_fdg: $(top_views) $(top_shift_views)
 views: views-fdg_slice views-gifu_fdg
 
 build/gifu_fdg/pnr/gifu_fdg_%.lib: build/gifu_fdg/pnr/final.def build/fdg_slice/pnr/fdg_slice_%.lib \
@@ -133,19 +148,14 @@ build/gifu_fdg/pnr/gifu_fdg_%.lib: build/gifu_fdg/pnr/final.def build/fdg_slice/
 
 build/gifu_fdg/pnr/gifu_fdg.lef: build/gifu_fdg/pnr/gifu_fdg_SS.lib
 
-# Hand-off set of each level in one folder: layout, abstract, timing views,
-# routed netlist, parasitics and the mode constraints with the files they
-# source
-.PHONY: handoff $(addprefix handoff-,$(LEVELS))
-handoff: $(addprefix handoff-,$(LEVELS))
+build/gifu_fdg/pnr/shift/gifu_fdg_%.lib: build/gifu_fdg/pnr/final.def build/fdg_slice/pnr/shift/fdg_slice_%.lib \
+                                         build/fdg_slice/pnr/shift/fdg_slice.lef \
+                                         flow/gifu_fdg/abstract.tcl $(wildcard constraints/gifu_fdg/*.sdc)
+	$(call layout_step,gifu_fdg,abstract,CORNER=$* MODE=shift SDC_FILE=constraints/gifu_fdg/views_shift.sdc \
+	  VIEW_DIR=build/gifu_fdg/pnr/shift SLICE_DIR=build/fdg_slice/pnr/shift,_shift_$*)
 
-$(addprefix handoff-,$(LEVELS)): handoff-%: views-%
-	rm -rf build/handoff/$* && mkdir -p build/handoff/$*/constraints
-	cp build/$*/pnr/final.gds  build/handoff/$*/$*.gds
-	cp build/$*/pnr/final.v    build/handoff/$*/$*.v
-	cp build/$*/pnr/final.spef build/handoff/$*/$*.spef
-	cp build/$*/pnr/$*.lef build/$*/pnr/$*_*.lib build/handoff/$*/
-	cp constraints/$*/*.sdc build/handoff/$*/constraints/
+build/gifu_fdg/pnr/shift/gifu_fdg.lef: build/gifu_fdg/pnr/shift/gifu_fdg_SS.lib build/gifu_fdg/pnr/gifu_fdg.lef
+	cmp build/gifu_fdg/pnr/gifu_fdg.lef $@
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -321,6 +331,133 @@ $(addprefix base-layers-,$(LEVELS)): base-layers-%: $(B1_DIR)/%/pnr/final.gds sc
 	  $(LAYER_MAP) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # ------------------------------------------------------------------------------
+# B1 views
+# ------------------------------------------------------------------------------
+
+# Shift views of the B1 slice and both modes of the B1 top, each top session
+# on the B1 slice's views. Their abstracts must equal A0's.
+b1_slice_shift_views = $(B1_DIR)/fdg_slice/pnr/shift/fdg_slice.lef \
+                       $(foreach corner,$(SLICE_CORNERS),$(B1_DIR)/fdg_slice/pnr/shift/fdg_slice_$(corner).lib)
+b1_top_views         = $(B1_DIR)/gifu_fdg/pnr/gifu_fdg.lef \
+                       $(foreach corner,$(TOP_CORNERS),$(B1_DIR)/gifu_fdg/pnr/gifu_fdg_$(corner).lib)
+b1_top_shift_views   = $(B1_DIR)/gifu_fdg/pnr/shift/gifu_fdg.lef \
+                       $(foreach corner,$(TOP_CORNERS),$(B1_DIR)/gifu_fdg/pnr/shift/gifu_fdg_$(corner).lib)
+
+.PHONY: views-b1-gifu_fdg views-b1
+views-b1-fdg_slice: $(b1_slice_shift_views)
+views-b1-gifu_fdg: $(b1_top_views) $(b1_top_shift_views)
+views-b1: views-b1-fdg_slice views-b1-gifu_fdg
+
+$(B1_DIR)/fdg_slice/pnr/shift/fdg_slice_%.lib: $(B1_DIR)/fdg_slice/pnr/final.def flow/fdg_slice/abstract.tcl \
+                                               $(wildcard constraints/fdg_slice/*.sdc)
+	$(call layout_step,fdg_slice,abstract,CORNER=$* MODE=shift SDC_FILE=constraints/fdg_slice/views_shift.sdc \
+	  VIEW_DIR=$(B1_DIR)/fdg_slice/pnr/shift,_shift_$*,$(B1_DIR)/fdg_slice/pnr)
+
+$(B1_DIR)/fdg_slice/pnr/shift/fdg_slice.lef: $(B1_DIR)/fdg_slice/pnr/shift/fdg_slice_SS.lib build/fdg_slice/pnr/fdg_slice.lef
+	cmp build/fdg_slice/pnr/fdg_slice.lef $@
+
+$(B1_DIR)/gifu_fdg/pnr/gifu_fdg_%.lib: $(B1_DIR)/gifu_fdg/pnr/final.def $(B1_DIR)/fdg_slice/pnr/fdg_slice_%.lib \
+                                       flow/gifu_fdg/abstract.tcl $(wildcard constraints/gifu_fdg/*.sdc)
+	$(call layout_step,gifu_fdg,abstract,CORNER=$* SDC_FILE=constraints/gifu_fdg/views.sdc \
+	  SLICE_DIR=$(B1_DIR)/fdg_slice/pnr,_$*,$(B1_DIR)/gifu_fdg/pnr)
+
+$(B1_DIR)/gifu_fdg/pnr/gifu_fdg.lef: $(B1_DIR)/gifu_fdg/pnr/gifu_fdg_SS.lib build/gifu_fdg/pnr/gifu_fdg.lef
+	cmp build/gifu_fdg/pnr/gifu_fdg.lef $@
+
+$(B1_DIR)/gifu_fdg/pnr/shift/gifu_fdg_%.lib: $(B1_DIR)/gifu_fdg/pnr/final.def \
+                                             $(B1_DIR)/fdg_slice/pnr/shift/fdg_slice_%.lib \
+                                             $(B1_DIR)/fdg_slice/pnr/shift/fdg_slice.lef \
+                                             flow/gifu_fdg/abstract.tcl $(wildcard constraints/gifu_fdg/*.sdc)
+	$(call layout_step,gifu_fdg,abstract,CORNER=$* MODE=shift SDC_FILE=constraints/gifu_fdg/views_shift.sdc \
+	  VIEW_DIR=$(B1_DIR)/gifu_fdg/pnr/shift SLICE_DIR=$(B1_DIR)/fdg_slice/pnr/shift,_shift_$*,$(B1_DIR)/gifu_fdg/pnr)
+
+$(B1_DIR)/gifu_fdg/pnr/shift/gifu_fdg.lef: $(B1_DIR)/gifu_fdg/pnr/shift/gifu_fdg_SS.lib build/gifu_fdg/pnr/gifu_fdg.lef
+	cmp build/gifu_fdg/pnr/gifu_fdg.lef $@
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# Each revision and level in build/handoff/REVISION/LEVEL: layout, abstract,
+# the Liberty of each corner and mode, routed netlist, the sign-off
+# extraction of each corner and the mode constraints, one file a corner, with
+# the port budgets written out. B1 adds its equivalence and base-layer
+# reports.
+HANDOFF_DIR     = build/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES   = func shift
+HANDOFF_THREADS = 1
+KIT_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach tag,L R SL,$(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_*.lef)) \
+                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: handoff handoff-b1 $(addprefix handoff-,$(LEVELS)) $(addprefix handoff-b1-,$(LEVELS))
+handoff: $(addprefix handoff-,$(LEVELS)) handoff-b1
+handoff-b1: $(addprefix handoff-b1-,$(LEVELS))
+
+# $(1): revision; $(2): level; $(3): its layout folder; $(4): the slice's
+# layout folder of that revision; $(5): sign-off configuration. The Liberty
+# views of a mode lie in $(3) for func and $(3)/shift for shift.
+define handoff_rules
+
+$(HANDOFF_DIR)/$(1)/sdc/$(2)_%.sdc: HANDOFF_MODE   = $$(firstword $$(subst _, ,$$*))
+$(HANDOFF_DIR)/$(1)/sdc/$(2)_%.sdc: HANDOFF_CORNER = $$(lastword $$(subst _, ,$$*))
+$(HANDOFF_DIR)/$(1)/sdc/$(2)_%.sdc: HANDOFF_ENV    = DESIGN=$(2) CORNER=$$(HANDOFF_CORNER) NETLIST=$(3)/final.v \
+  SPEF=build/signoff/$(5)/parasitics/$$(HANDOFF_CORNER).spef \
+  LEF_FILES="$(KIT_LEFS) $(if $(filter gifu_fdg,$(2)),$(4)/fdg_slice.lef)" \
+  LIBERTY_FILES="$$(strip $$(call cell_libs,$$(HANDOFF_CORNER),$(LAYOUT_VTS)) $(MACRO_LIBS) \
+    $(if $(filter gifu_fdg,$(2)),$(4)/$$(if $$(filter shift,$$(HANDOFF_MODE)),shift/)fdg_slice_$$(HANDOFF_CORNER).lib))"
+
+$(HANDOFF_DIR)/$(1)/sdc/$(2)_%.sdc: $(3)/final.v $(foreach corner,$(HANDOFF_CORNERS),build/signoff/$(5)/parasitics/$(corner).spef) \
+                                    $(if $(filter gifu_fdg,$(2)),$(4)/fdg_slice.lef \
+                                      $(foreach corner,$(HANDOFF_CORNERS),$(4)/fdg_slice_$(corner).lib $(4)/shift/fdg_slice_$(corner).lib)) \
+                                    scripts/write_handoff_sdc.tcl scripts/check_handoff_sdc.tcl scripts/timing_setup.tcl \
+                                    $(wildcard constraints/$(2)/*.sdc)
+	mkdir -p $$(@D)
+	$$(HANDOFF_ENV) SDC_FILE=constraints/$(2)/$$(HANDOFF_MODE).sdc OUTPUT=$$@.new SLACK_FILE=$$@.slack \
+	  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/write_handoff_sdc.tcl > $$@.log 2>&1 || \
+	  { tail -n 20 $$@.log; exit 1; }
+	$$(HANDOFF_ENV) SDC_FILE=$$@.new SLACK_FILE=$$@.slack \
+	  sta -no_splash -threads $(HANDOFF_THREADS) -exit scripts/check_handoff_sdc.tcl > $$@.check.log 2>&1 || \
+	  { tail -n 20 $$@.check.log; exit 1; }
+	@grep -hE '^handoff' $$@.log $$@.check.log
+	mv $$@.new $$@
+
+$(HANDOFF_DIR)/$(1)/$(2)/manifest.txt: $(3)/final.gds $(3)/final.v $(3)/$(2).lef $(3)/shift/$(2).lef \
+                                      $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(2)_$(corner).lib $(3)/shift/$(2)_$(corner).lib) \
+                                      $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/sdc/$(2)_$(mode)_$(corner).sdc)) \
+                                      scripts/signoff_record.py $(if $(filter b1,$(1)),scripts/check_base_layers.py)
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	$(PYTHON_EXE) scripts/signoff_record.py build/signoff/$(5)/report.json $(3)/final.def parasitics \
+	  > $$(@D)/$(2)_parasitics.rpt
+	cp $(3)/final.gds $$(@D)/$(2).gds
+	cp $(3)/final.v $$(@D)/$(2).v
+	cp $(3)/$(2).lef $$(@D)/$(2).lef
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(3)/$(2)_$$$$corner.lib $$(@D)/$(2)_func_$$$$corner.lib && \
+	  cp $(3)/shift/$(2)_$$$$corner.lib $$(@D)/$(2)_shift_$$$$corner.lib && \
+	  cp build/signoff/$(5)/parasitics/$$$$corner.spef $$(@D)/$(2)_$$$$corner.spef || exit 1; \
+	  for mode in $(HANDOFF_MODES); do \
+	    cp $(HANDOFF_DIR)/$(1)/sdc/$(2)_$$$${mode}_$$$$corner.sdc $$(@D)/ || exit 1; \
+	  done; \
+	done
+	$(if $(filter b1,$(1)),$(PYTHON_EXE) scripts/signoff_record.py build/signoff/$(5)/report.json $(3)/final.def \
+	  equiv rtl > $$(@D)/$(2)_equivalence.rpt)
+	$(if $(filter b1,$(1)),$(PYTHON_EXE) scripts/check_base_layers.py build/$(2)/pnr/final.gds $(3)/final.gds \
+	  $(LAYER_MAP) $(PLATFORM_DIR)/KLayout/asap7.lyt > $$(@D)/$(2)_base_layers.rpt)
+	cd $$(@D) && sha256sum $$$$(ls | grep -v manifest) > manifest.new && mv manifest.new manifest.txt
+
+endef
+
+$(eval $(call handoff_rules,a0,fdg_slice,build/fdg_slice/pnr,build/fdg_slice/pnr,fdg_slice))
+$(eval $(call handoff_rules,a0,gifu_fdg,build/gifu_fdg/pnr,build/fdg_slice/pnr,gifu_fdg))
+$(eval $(call handoff_rules,b1,fdg_slice,$(B1_DIR)/fdg_slice/pnr,$(B1_DIR)/fdg_slice/pnr,fdg_slice_b1))
+$(eval $(call handoff_rules,b1,gifu_fdg,$(B1_DIR)/gifu_fdg/pnr,$(B1_DIR)/fdg_slice/pnr,gifu_fdg_b1))
+
+$(addprefix handoff-,$(LEVELS)): handoff-%: $(HANDOFF_DIR)/a0/%/manifest.txt
+$(addprefix handoff-b1-,$(LEVELS)): handoff-b1-%: $(HANDOFF_DIR)/b1/%/manifest.txt
+
+# ------------------------------------------------------------------------------
 # Flat timing
 # ------------------------------------------------------------------------------
 
@@ -359,6 +496,43 @@ $(FLAT_RUNS): scripts/flat_timing.tcl
 	grep -E '^(flat|Error)' $(FLAT_LOG) || tail -n 20 $(FLAT_LOG); \
 	exit $$status
 
+# The top on the slice's Liberty views in place of its netlist, each mode
+# and corner, then a flat session of the same that compares the slack at the
+# top's pins on every slice net. Both read the top's hand-off constraints,
+# whose port budgets count from the register that the top's sign-off takes.
+# ABSTRACT_SLICE_DERATE sets the slice views' own derate in the abstract
+# sessions, which otherwise take the top's.
+ABSTRACT_DIR          = build/gifu_fdg/checks/abstract
+ABSTRACT_SLICE_DERATE =
+ABSTRACT_RUNS         = $(foreach mode,$(FLAT_MODES),$(addprefix $(mode)_,$(FLAT_CORNERS)))
+ABSTRACT_SCRIPTS      = scripts/abstract_timing.tcl scripts/timing_setup.tcl
+
+.PHONY: abstract-timing
+abstract-timing: $(foreach run,$(ABSTRACT_RUNS),$(ABSTRACT_DIR)/flat_$(run).rpt)
+
+$(ABSTRACT_DIR)/abstract_%.rpt $(ABSTRACT_DIR)/flat_%.rpt: ABSTRACT_MODE   = $(firstword $(subst _, ,$*))
+$(ABSTRACT_DIR)/abstract_%.rpt $(ABSTRACT_DIR)/flat_%.rpt: ABSTRACT_CORNER = $(lastword $(subst _, ,$*))
+$(ABSTRACT_DIR)/abstract_%.rpt $(ABSTRACT_DIR)/flat_%.rpt: ABSTRACT_ENV    = \
+  CORNER=$(ABSTRACT_CORNER) MODE=$(ABSTRACT_MODE) \
+  LIBERTY_FILES="$(strip $(call cell_libs,$(ABSTRACT_CORNER),$(LAYOUT_VTS)) $(MACRO_LIBS))" \
+  TOP_NETLIST=build/gifu_fdg/pnr/final.v TOP_SPEF=$(FLAT_SPEF_DIR_gifu_fdg)/$(ABSTRACT_CORNER).spef \
+  SDC_FILE=$(HANDOFF_DIR)/a0/sdc/gifu_fdg_$*.sdc REPORT_DIR=$(ABSTRACT_DIR)
+
+$(ABSTRACT_DIR)/abstract_%.rpt: $(HANDOFF_DIR)/a0/sdc/gifu_fdg_%.sdc $(slice_views) $(slice_shift_views) $(ABSTRACT_SCRIPTS)
+	mkdir -p $(@D)
+	$(ABSTRACT_ENV) VIEW=abstract SLICE_DERATE=$(ABSTRACT_SLICE_DERATE) \
+	SLICE_LIBERTY=build/fdg_slice/pnr/$(if $(filter shift,$(ABSTRACT_MODE)),shift/)fdg_slice_$(ABSTRACT_CORNER).lib \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/abstract_timing.tcl > $(@:.rpt=.log) 2>&1 || \
+	  { tail -n 20 $(@:.rpt=.log); exit 1; }
+	@grep -E '^abstract' $(@:.rpt=.log)
+
+$(ABSTRACT_DIR)/flat_%.rpt: $(ABSTRACT_DIR)/abstract_%.rpt $(ABSTRACT_SCRIPTS)
+	$(ABSTRACT_ENV) VIEW=flat SLICE_NETLIST=build/fdg_slice/pnr/final.v \
+	SLICE_SPEF=$(FLAT_SPEF_DIR_fdg_slice)/$(ABSTRACT_CORNER).spef \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/abstract_timing.tcl > $(@:.rpt=.log) 2>&1 || \
+	  { tail -n 20 $(@:.rpt=.log); exit 1; }
+	@grep -E '^flat' $(@:.rpt=.log)
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -394,4 +568,4 @@ signoff-b1:
 	exit $$status
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/ci build/signoff build/handoff
+	rm -rf $(addprefix build/,$(LEVELS)) build/ci build/signoff $(HANDOFF_DIR)

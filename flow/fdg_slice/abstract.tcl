@@ -5,6 +5,10 @@
 
 source [file join [file dirname [info script]] .. common setup.tcl]
 
+set mode      [env_or MODE     func]
+set view_dir  [env_or VIEW_DIR $results_dir]
+file mkdir $view_dir/reports
+
 # ------------------------------------------------------------------------------
 # Routed slice
 # ------------------------------------------------------------------------------
@@ -25,11 +29,14 @@ read_spef $results_dir/final.spef
 # Views
 # ------------------------------------------------------------------------------
 
-write_timing_model -library_name ${design}_$corner $results_dir/${design}_$corner.lib
+# Both modes keep the cell name fdg_slice, and the shift views take a library
+# name of their own so that a chip session can hold both.
+set library_name [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+write_timing_model -library_name $library_name $view_dir/${design}_$corner.lib
 
-report_clock_latency -digits 1 > $results_dir/reports/abstract_$corner.rpt
+report_clock_latency -digits 1 > $view_dir/reports/abstract_$corner.rpt
 
 # Every corner's session writes the same abstract; the rename keeps a reader
 # from seeing a half-written file while the sessions run side by side.
-write_abstract_lef -bloat_occupied_layers $results_dir/$design.$corner.lef
-file rename -force $results_dir/$design.$corner.lef $results_dir/$design.lef
+write_abstract_lef -bloat_occupied_layers $view_dir/$design.$corner.lef
+file rename -force $view_dir/$design.$corner.lef $view_dir/$design.lef
