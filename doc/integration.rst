@@ -147,7 +147,7 @@ the clock-domain crossings, which lie inside the block.
 
 The arcs count from the block's clock pins, so they hold the insertion
 delay of the block's trees. Each view also gives that delay as the clock
-pins' clock tree paths (470 to 580 ps on ``core_clk`` at SS), which a timer
+pins' clock tree paths (421 to 562 ps on ``core_clk`` at SS), which a timer
 with ideal clocks takes as the block's latency. The port budgets count from
 the mean arrival of that tree at the block's registers, so the chip's tree
 should reach the neighbours' port registers at about the same time. Clocked at the
@@ -520,17 +520,12 @@ ps), so they do not rest on the model.
 
 The following items are open where they touch integration.
 
-* The modes that the timing views cover, what the SDC needs at hand, and the
-  accuracy of the abstract against flat timing are given in section 2.
-* The slice's B1 change was mapped again in 45 spare gates and 5 flops, from
-  the 51 gates of the whole B1 runs of record. The new mapping passed the
-  checks that a metal-only change can touch, the testbench, DRC, LVS and the
-  base-layer XOR, but its whole sign-off runs at both levels have not been
-  made.
-* The runs of record were made level by level on the databases as they were
-  built. A rebuild of every level from a clean checkout followed by sign-off
-  (``make signoff``) has not been completed.
+* The top timed on the slice's views is up to 27 ps optimistic in hold at
+  SS and 18 ps at FF on paths out of a slice, as section 2.5 gives with the
+  margin to keep.
 * The thinnest hold margins are at the fast corner: +5.0 ps inside the
   slice, +7 ps in flat timing and +11.9 ps at the block's refill inputs.
+* The slice's B1 change takes 45 spare gates and 5 flops, over the 30 gates
+  of the requirements.
 * The bank figures of section 11 stay estimates until a bank model for each
   corner is available.
