@@ -638,8 +638,11 @@ following table with the same columns.
      - Fixed without a gate: each lane's bank read stays ``visit_strobe &
        grant_read``. Past the cap the strobe stays high, so the read wins
        and no refill writes in that lane.
-     - B1 testbench run workload reaches eight stalls in a sample. No run
-       yet asks for a ninth, so the capped cycle itself is not exercised
+     - B1 testbench run workload reaches eight stalls in a sample, and in
+       the last sample of its second line slice 2 meets five beats and asks
+       for a ninth. The read of visit 15 must win, so its pair leaves
+       exactly eight cycles late, and the refused beat must still reach
+       pair 8's line start in the next sample.
    * - B1-3
      - Line N ends and line N + 1 starts at strobe ``u + 25``. Sample u has
        eight stalls, so visit 15 is granted in ``u + 29`` and decodes in

@@ -35,6 +35,11 @@ c850195  top        finish       +78.9 ps   +10.1 ps  11         0        2,955 
 1d62868  top        finish       +80.6 ps   +18.0 ps  3          0        2,940 um2   flat-timing
 ae4aad0  slice, B1  ECO          +41.6 ps   +6.6 ps   none       0        6,444 um2   b1-eco
 1d62868  top, B1    ECO          +80.5 ps   +18.0 ps  none       0        2,940 um2   b1-eco
+974ad3e  slice, B1  ECO          +41.6 ps   +6.6 ps   none       0        6,444 um2   b1-gates
+3ac1df9  slice      finish       +41.7 ps   +6.5 ps   298        0        6,444 um2   clean-signoff
+3ac1df9  top        finish       +80.6 ps   +18.0 ps  3          0        2,940 um2   clean-signoff
+3ac1df9  slice, B1  ECO          +41.6 ps   +6.6 ps   none       0        6,444 um2   clean-signoff
+3ac1df9  top, B1    ECO          +80.5 ps   +18.0 ps  none       0        2,940 um2   clean-signoff
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The B1 rows are the metal-only
@@ -44,6 +49,11 @@ quarter of the tracks in reserve and the top's a quarter on M2 and a tenth
 above, so the overflow column counts tracks taken from that reserve; the
 run of commit c313c83 went over no real capacity, and the others were not
 read for it.
+
+The rows of commit 3ac1df9 are the clean ``make signoff`` run, whose A0
+layouts equal the databases of the level-by-level sign-off runs byte for
+byte. The top's view of the slice was also timed against
+flat timing (abstract-timing).
 
 Setup TNS and hold TNS were 0 in every run of the table. The sign-off
 command's own figures for a run stand in its record and in
