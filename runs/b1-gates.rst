@@ -196,7 +196,8 @@ values.
 
 Coverage, mutants, power, IR drop and the slice's crossings were not
 run on either attempt, and attempt 1 had no gatesim, DRC, LVS or XOR
-run. No whole sign-off run was made, so the whole B1 runs of record are
-still those of run b1-signoff, on the earlier mapping, and the top's
-levels check stays failed until the slice's B1 configuration passes a
-whole run on this GDS.
+run. The whole runs of attempt 2 were made afterwards by the clean
+``make signoff`` at commit 3ac1df9, which rebuilt the same B1 slice
+layout byte for byte and gave SIGNOFF PASS on both B1 configurations,
+the top's levels check included (record Sign-off of Every Level from a
+Clean Checkout).

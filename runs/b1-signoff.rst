@@ -7,6 +7,10 @@
 B1 Sign-off Runs
 =====================
 
+These runs judged the first B1 mapping of 51 spare gates. The mapping of
+45 gates that replaced it was signed off by the clean ``make signoff`` at
+commit 3ac1df9 (record Sign-off of Every Level from a Clean Checkout).
+
 1. Slice
 ========
 
