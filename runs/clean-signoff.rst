@@ -9,8 +9,11 @@ Sign-off of Every Level from a Clean Checkout
 
 ``make signoff`` was run twice from a fresh clone of the repository, each
 time with ``build`` linked to a new, empty folder, the layout's threads
-pinned (``THREADS=4``, eight for detailed routing) and eight sign-off jobs
-(``SIGNOFF_JOBS=8``). The
+pinned by ``THREADS=4`` on make's command line and eight sign-off jobs
+(``SIGNOFF_JOBS=8``). Given on the command line, ``THREADS`` also
+overrode the eight threads that the Makefile gives global and detailed
+routing, so every layout step ran on four. The layouts still came out
+equal to the earlier databases byte for byte. The
 second run, at commit 3ac1df9, is the run of record. It rebuilt both levels
 from the RTL to GDS, the views, both B1 layout changes, ran the sign-off
 command on all four configurations, flat timing and the project's checks,
