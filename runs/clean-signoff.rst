@@ -11,7 +11,7 @@ Sign-off of Every Level from a Clean Checkout
 time with ``build`` linked to a new, empty folder, the layout's threads
 pinned by ``THREADS=4`` on make's command line and eight sign-off jobs
 (``SIGNOFF_JOBS=8``). Given on the command line, ``THREADS`` also
-overrode the eight threads that the Makefile gives global and detailed
+overrode the eight threads that the Makefile gives detailed
 routing, so every layout step ran on four. The layouts still came out
 equal to the earlier databases byte for byte. The
 second run, at commit 3ac1df9, is the run of record. It rebuilt both levels
