@@ -147,7 +147,34 @@ Whole run                                02:23:22  05:22:28  179 min
 
 The DRC check took 3,010 s of the top's sign-off and most of the B1 top's.
 
-5. Not run and not checked
+5. Hand-off from the run's databases
+====================================
+
+After the run, the clone was brought to commit b8739bb, which adds the
+hand-off views and documents, and ``make handoff`` was run on the run's
+build folder (two calls, A0 and then B1, four jobs, 13 minutes). The newer
+view scripts and constraint files made make rebuild both A0 layouts, the
+views and the B1 top's layout change, and each came out equal to what the
+sign-off runs had judged: the hand-off target checks the SHA-256 of every
+``final.def`` against the run's report before it copies anything. All 24
+stand-alone SDC files matched the flow's constraints to 0.00 ps at every
+port. The sizes of the views of each set are given in the following table
+(MB; Liberty and SDC are a file for each mode and corner, SPEF a file for
+each corner).
+
+=========================  ==============  ==============  ==============  ==============
+View                       A0 slice        A0 top          B1 slice        B1 top
+=========================  ==============  ==============  ==============  ==============
+GDS                        78.8            167.9           78.9            168.1
+LEF                        0.1             0.4             0.1             0.4
+Netlist                    4.8             2.4             4.8             2.4
+SPEF, each corner          82.9            52.0            83.2            52.2
+Liberty, each              1.2             5.1 to 5.2      1.2             5.1 to 5.2
+SDC, each                  0.2             0.9 to 1.1      0.2             0.9 to 1.1
+Equivalence, base layers   none            none            under 0.1       under 0.1
+=========================  ==============  ==============  ==============  ==============
+
+6. Not run and not checked
 ==========================
 
 * The sign-off command's DRC ran its deck on 36 of the slice's 180 windows
