@@ -81,6 +81,11 @@ layout_step = mkdir -p $(call layout_dir,$(1),$(5)) && \
                 -log $(call layout_dir,$(1),$(5))/$(2)$(4).log flow/$(1)/$(2).tcl > /dev/null || \
               { tail -n 30 $(call layout_dir,$(1),$(5))/$(2)$(4).log; exit 1; }
 
+# $(1): script; $(2): log. A script outside the flow's steps, run in the
+# router on a database that it wrote, with its variables set ahead of the call
+layout_script = $(LAYOUT_TOOL) -no_init -no_splash -threads 1 -exit -log $(2) $(1) > /dev/null || \
+                { tail -n 20 $(2); exit 1; }
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
