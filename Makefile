@@ -537,6 +537,30 @@ $(ABSTRACT_DIR)/flat_%.rpt: $(ABSTRACT_DIR)/abstract_%.rpt $(ABSTRACT_SCRIPTS)
 	@grep -E '^flat' $(@:.rpt=.log)
 
 # ------------------------------------------------------------------------------
+# Congestion map
+# ------------------------------------------------------------------------------
+
+# Usage and capacity of the top's global route per gcell and layer, and their
+# picture, read from the database that the global-route step keeps
+CONGESTION_DIR = build/gifu_fdg/reports
+
+.PHONY: congestion-map
+congestion-map: $(CONGESTION_DIR)/congestion.csv doc/images/gifu_fdg_congestion.png
+
+build/gifu_fdg/pnr/groute.odb: build/gifu_fdg/pnr/groute.def ;
+
+$(CONGESTION_DIR)/congestion.csv: build/gifu_fdg/pnr/groute.odb scripts/congestion_map.tcl flow/gifu_fdg/settings.tcl
+	mkdir -p $(@D)
+	DESIGN_NAME=gifu_fdg ODB_FILE=$< CSV_FILE=$@ \
+	  $(call layout_script,scripts/congestion_map.tcl,$(@D)/congestion.log)
+	@grep '^congestion' $(@D)/congestion.log
+
+doc/images/gifu_fdg_congestion.png: $(CONGESTION_DIR)/congestion.csv scripts/congestion_map.py
+	$(PYTHON_EXE) scripts/congestion_map.py $< $@ > $(CONGESTION_DIR)/congestion_map.rpt || \
+	  { cat $(CONGESTION_DIR)/congestion_map.rpt; exit 1; }
+	@cat $(CONGESTION_DIR)/congestion_map.rpt
+
+# ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 

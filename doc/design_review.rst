@@ -119,9 +119,12 @@ title. A cover that is still open says so.
      - minor
      - The buses run on M4 and M6, and M5 and M7 carry the branches into the
        slices and the power straps.
-     - floorplan check (routing layers). Open: no congestion map of the strip
-       was kept. The top's final global route has 3 tracks over the router's
-       reserve and routes with no DRC marker (Routing the Top Level)
+     - floorplan check (routing layers) and ``make congestion-map``
+       (Congestion of the Top's Strip). The top's global route has 3 gcells
+       one track over the router's reserve, in the fences of strip stages 4
+       and 5, and routes with no DRC marker. Outside the fences at most 2.6%
+       of the strip's M2 and M4 gcells reach 90% of capacity, and the
+       vertical layers average 22% to 28% there.
    * - S1
      - After an underrun the fabric counts a word as free that the late
        stream has not read, so its next beat is dropped. When that beat held
@@ -169,9 +172,8 @@ title. A cover that is still open says so.
 2. Later findings
 =================
 
-A second review of the specification, by reviewers who had no part in it,
-worked the following cases through the refill, line-start, reset and budget
-rules. The specification and the interface document carry every fix, and the
+A second, independent review of the specification worked the following
+cases through the refill, line-start, reset and budget rules. The specification and the interface document carry every fix, and the
 findings are given in the following table with the same columns.
 
 .. list-table::
@@ -593,8 +595,8 @@ its own, so both stay listed with their reasons in the following table.
 5. B1 review
 ============
 
-The B1 provisions were reviewed against the requirements by reviewers who
-had no part in them. Each case was worked cycle by cycle from a strobe in
+The B1 provisions were checked against the requirements in an independent
+review of the plan. Each case was worked cycle by cycle from a strobe in
 port cycle ``u``, where the first visit is granted in ``u + 6`` and the next
 sample starts in ``u + 30``. The delays were recomputed from the kit's
 slow-corner Liberty for x1 LVT gates, with 0.17 fF and 32 ohm per um of wire.

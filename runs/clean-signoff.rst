@@ -33,7 +33,7 @@ configurations passed::
     01:20:42 SIGNOFF PASS fdg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     02:20:05 SIGNOFF PASS gifu_fdg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The run was stopped by hand during flat timing, before the B1 stages. By
+The run was stopped during flat timing, before the B1 stages. By
 then the testbench had gained the credit-timing and late-refill checks of
 ``record_clear``, the B1 testbench its stall-cap phase, and the B1 slice a
 new spare mapping, so every sign-off stage had to run again. The second run
