@@ -482,7 +482,7 @@ pair of the line against the one outcome that timing allows.
      - As M7.
      - record_clear
 
-The three equivalent survivors are proved on their own units by the jobs in
+The equivalent survivors M4 to M6 are proved on their own units by the jobs in
 ``tb/proofs``, which ``make proofs`` runs. Each job plants its mutation in a
 copy of the RTL file made at run time, with the mutated line behind a
 define. The term proof shows, without a bound, that the mutated term equals
@@ -557,8 +557,8 @@ miter as a whole did not finish in 20 minutes, nor one of the M6 miter in
 five, and neither is part of the jobs.
 
 The B1 draws left two more survivors besides M6, which the B1 slice's draw
-drew again. Neither is reached by a legal input, and neither has a proof of
-its own, so both stay listed with their reasons in the following table.
+drew again. Neither is reached by a legal input, and each is proved
+equivalent by a job of its own, as given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -570,9 +570,11 @@ its own, so both stay listed with their reasons in the following table.
      - Reason
      - Covered by
    * - M12
-     - B1 slice, lane 2: ``prep_valid`` of lane 0 stuck at 1 in the grant
-       stage's ``grant_run`` term.
-     - survives
+     - B1 slice, lane 2: ``prep_valid`` stuck at 1 in the grant stage's
+       ``grant_run`` term. The draw names the net by lane 0's port, since
+       one net of the visit control feeds every lane, and changes lane 2's
+       term alone.
+     - equivalent
      - ``grant_run`` reaches only the stage copies of the run bit and from
        them ``run_next``, which a stream takes only in a write-back cycle,
        with ``s3_valid`` set, or in reset, when it is forced to 0. The
@@ -580,17 +582,96 @@ its own, so both stay listed with their reasons in the following table.
        the valid travels with the run bit, so a ``grant_run`` that differs
        always comes with ``s3_valid`` low and is never written. Only
        ``scan_en`` high, which the functional mode holds at 0, reaches it.
-     - none; B1 bench passes on the mutant
+     - proof-m12_grant_run
    * - M13
      - B1 top, slice 3, product 7: bit 22 of ``carry_a`` stuck at 1 in
        ``carry_a & row[3]`` of the aperture product.
-     - survives
+     - equivalent
      - The stuck bit adds 2 to the power 23 to the product, which alters the
        inside test only by wrapping a product of at least 58,720,256. Over
        every distance (0 to 1,023) and scale the outcome changes only for
-       distances of 897 or more, and slice 3's word 7 never sees more than
-       828.
-     - none; B1 bench passes on the mutant
+       distances of 897 or more. Slice 3's word 7 never sees more than 828,
+       the mirror position of visit 0 less a centre of 0, since the slice
+       index is tied to 3 at the top.
+     - proof-m13_aperture_carry
+
+The B1 jobs read the checkout's RTL with the B1 patch applied, copied at
+run time in the same way as for the B1 flow. Every lane is an instance of
+the one unit, so the M12 job's single planted lane stands for lane 2. Its
+term proof feeds the planted grant stage from the clean lane's
+``prep_run`` and shows, without a bound, that the planted run bit of cycle
+3 (``s3_run``) equals the clean one in every cycle in which a stream takes
+it, that is with ``s3_valid`` outside reset. The run bit reaches no other
+state, so the planted lane follows the clean lane's trace. The M13 planted
+copy adds the stuck bit in word 7 of the product loop only. Its term tasks
+show that the clean and planted apertures give the same north words while
+word 7's distance stays at or below a limit, for any slice index, scale,
+centres and window table. The distance task shows that slice 3 never gives
+word 7 a distance above the limit. A miter compares every north output of
+slice 3's two apertures with no limit on the distance, which joins both
+parts in one check.
+
+In the M13 term and miter tasks the planted aperture reads the clean copy's
+held centres and scale. Its own registers take the same data on the same
+gated edges, so they equal the clean ones from the first load, before which
+no valid word reads them. The first cycle resets both copies and loads the
+scale. Past the held registers the aperture has no feedback, and the north
+words written in a cycle follow from the inputs four cycles earlier and
+from the held values, which a load sets to any value. The checks of cycles
+1 to 6 therefore cover every later cycle, so a depth of 7 cycles is
+complete. That argument, and the sharing of the held registers, are
+reasoned in the job file and not checked by the solver. The term tasks
+compare ``nb_valid`` and word 7's weight, since the other words and the
+delays come from the same logic in both copies. The window table holds
+free fixed contents, so an equal weight means an equal inside flag and,
+inside the window, an equal index. The units and input rules of the B1
+jobs are given in the following table.
+
+======  ===========================================  ==========================================
+Case    Unit                                         Input rules (GIFU-FDG Interface)
+======  ===========================================  ==========================================
+M12     B1 visit control and lane of one slice,      slice reset of at least 4 cycles
+        behind the slice's port and reset            (section 9.1), ``scan_en`` at 0
+        registers, with the bank data and the        (section 2.5), a beat to the lane only on
+        other lanes' ``displace`` free               a credit and 7 cycles after the last
+                                                     (section 10.2)
+M13     slice configuration register and aperture    ``cfg_slice_index`` tied to 3
+        of one slice, with a window table of free    (section 10.2), ``scan_en`` at 0
+        fixed contents                               (section 2.5)
+======  ===========================================  ==========================================
+
+The M12 term must fail with ``scan_en`` left free, since an open gate lets
+a stream take the run bit outside a write-back. Its reach task must find a
+trace in which the planted ``grant_run`` differs from the clean one, which
+happens when visit 15 advances while stream 0 holds a run. For M13 the term
+must fail with a limit of 897, and the distance task must fail with the
+slice index left free. Its reach task must find the distance 828, which
+visit 0 with a centre of 0 gives. The results are given in the following
+table, with depths and cycles counted from the first cycle of the reset
+(for M13, the first cycle of the run).
+
+===================  ===================  =========  =================  ========
+Job                  Task                 Depth      Result             Time (s)
+===================  ===================  =========  =================  ========
+m12_grant_run        term                 unbounded  proved             7
+m12_grant_run        term_scan            40         fails in cycle 24  25
+m12_grant_run        reach                40         found in cycle 25  14
+m12_grant_run        miter                15         no difference      119
+m13_aperture_carry   term                 7          no difference      160
+m13_aperture_carry   term_above           7          fails in cycle 4   219
+m13_aperture_carry   distance             unbounded  proved             1
+m13_aperture_carry   distance_any_slice   5          fails in cycle 1   2
+m13_aperture_carry   reach                5          found in cycle 1   2
+m13_aperture_carry   miter                7          no difference      385
+===================  ===================  =========  =================  ========
+
+The M12 miter ends before any ``grant_run`` differs, since the first such
+cycle is cycle 25, so it checks the harness and the planting and the term
+proof carries the result. The M13 counterexample above the limit has a
+distance of 897 and a scale of 65,520, whose product of 58,771,440 passes
+58,720,256, so the stuck bit wraps it to 51,184, inside the window.
+``make proofs`` ran all five jobs, four at a time, in 16 minutes, and
+every task gave the result of the tables.
 
 5. B1 review
 ============
