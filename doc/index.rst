@@ -13,7 +13,8 @@ The specification defines its function, floorplan and clocking, the interface
 document gives everything seen at its ports and registers, and the design
 review keeps the faults found in the plan with the tests that cover them.
 The integration notes list the views, clocks, power and provisions that the
-chip needs.
+chip needs, and the release notes say what each release holds and what is
+open in it.
 
 .. toctree::
    :maxdepth: 2
@@ -22,3 +23,4 @@ chip needs.
    interface
    design_review
    integration
+   release_notes

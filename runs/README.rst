@@ -54,7 +54,8 @@ The rows of commit 3ac1df9 are the clean ``make signoff`` run, whose A0
 layouts equal the databases of the level-by-level sign-off runs byte for
 byte. The top's view of the slice was also timed against
 flat timing (abstract-timing), and the top's global route of that run was
-mapped gcell by gcell (top-congestion).
+mapped gcell by gcell (top-congestion). The sign-off command's release
+runs on that run's databases are in release-runs.
 
 Setup TNS and hold TNS were 0 in every run of the table. The sign-off
 command's own figures for a run stand in its record and in

@@ -181,15 +181,11 @@ Equivalence, base layers   none            none            under 0.1       under
   and on 371 of the top's 1,854, drawn by the command; the other windows
   were not checked by this run. The markers of the rules that stock blocks
   break too (32,564 in the slice, 296,595 at the top) are not judged.
-* Of the sign-off command's release runs, only the slice's was made, after
-  the hand-off at commit 07f82ae on the same databases (``--release``,
-  8 jobs, 24 minutes). It ended in the same verdict::
-
-      SIGNOFF PASS fdg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-  The release runs of ``gifu_fdg``, ``fdg_slice_b1`` and ``gifu_fdg_b1``
-  were not made.
+* The sign-off command's release runs (``--release``) are not part of
+  ``make signoff``. They were made afterwards on the same databases, one at
+  a time, and are recorded in Release Runs.
 * ``make proofs`` is not part of ``make signoff``. It was run on its own at
-  commit 3ac1df9 and passed in 16 minutes.
+  commit 3ac1df9 and passed in 16 minutes, with the three jobs of that
+  commit.
 * The first run's flat timing, project checks and B1 stages were not run,
   since it was stopped.

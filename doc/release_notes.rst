@@ -1,0 +1,142 @@
+.. ============================================================================
+.. release_notes.rst
+.. Release 1.0 of A0 and B1
+.. ============================================================================
+
+=======================
+GIFU-FDG Release Notes
+=======================
+
+1. Release 1.0
+==============
+
+Release 1.0 delivers GIFU-FDG as a hard block in two revisions: A0, the
+first tape-out, and B1, a metal-only respin on the spare cells of the A0
+layouts. Each revision has two levels, the slice ``fdg_slice`` and the
+block ``gifu_fdg`` with its eight placed slices. The release is the commit
+that adds these notes, tagged ``v1.0``. Its RTL, constraints, flow and B1
+changes are those of commit 3ac1df9, from which one ``make signoff`` on a
+clean checkout built and signed off all four configurations. The later
+commits up to the release add the hand-off targets, the congestion map, the
+proofs of the B1 mutant survivors and documents. None of them changes an
+input of a layout or of the sign-off configurations, and the layouts that
+they build are equal byte for byte to those of that run.
+
+2. Signed Off
+=============
+
+Each configuration was judged twice by the sign-off command: in the clean
+``make signoff`` run at commit 3ac1df9, and in a release run
+(``--release``). The release runs of ``fdg_slice`` (commit 07f82ae),
+``gifu_fdg`` and ``fdg_slice_b1`` (commit 7796fd9) read the clean run's
+databases. Those were then lost with the machine that held them, and the
+layouts were rebuilt at commit 7796fd9, the A0 ones equal to the clean
+run's by SHA-256. The B1 release runs of record read the rebuilt folder:
+the B1 slice's again, then the B1 block's. A first release run of the B1
+block on that folder failed because no run of the B1 slice had been made
+there yet, so the slices counted no power; it is listed in Release Runs.
+The verdicts are given in the following table.
+
+================  ===================  ===================  ==================================
+Configuration     Clean run, 3ac1df9   Release run          Main figures (clean run)
+================  ===================  ===================  ==================================
+``fdg_slice``     PASS, 29 passed      PASS, 29 passed      setup +51.3 ps SS, hold +5.0 ps FF
+``gifu_fdg``      PASS, 30 passed      PASS, 30 passed      setup +83.0 ps SS, hold +11.9 ps FF
+``fdg_slice_b1``  PASS, 30 passed      PASS, 30 passed      setup +50.3 ps SS, hold +4.7 ps FF
+``gifu_fdg_b1``   PASS, 31 passed      PASS, 31 passed      setup +82.7 ps SS, hold +12.6 ps FF
+================  ===================  ===================  ==================================
+
+The project's own checks passed in the clean run: flat timing of the block
+with its eight slices at SS and FF in both modes (setup +51 ps, hold +7 ps
+at worst), scan shift through all 4 slice chains and 35 block chains, the
+four-state reset check on the RTL and the block's netlist, the SLVT share,
+the spare cells, the floorplan and scan targets, and the XOR of the A0 and
+B1 streams, which is empty on all 17 layers below M1 at both levels. The
+figures of each configuration are in the README (section 2) and in
+``runs/signoff.csv``. The runs are recorded in Sign-off of Every Level from
+a Clean Checkout and Release Runs, in ``runs/``.
+
+3. Open Items
+=============
+
+The following items are open in release 1.0. None of them fails a sign-off
+check, and each stands in the README's open items.
+
+=====================  ===============================  ==========================================
+Item                   Figure                           Cause
+=====================  ===============================  ==========================================
+B1 change size         45 gates and 5 flops a slice,    The stall count that caps a sample's
+                       67 gates and 8 flops at the      stalls takes 14 gates and 4 flops, and
+                       block, against 30 gates a slice  the compare terms of five lanes take 20.
+                                                        Listed in ``signoff/pending``.
+Thinnest hold          +4.7 ps in the B1 slice, +5.0    An input path from ``cfg_data[10]`` to
+                       ps in the A0 slice, +7 ps flat,  the window data register, which the B1
+                       all at FF                        reroute moved by 1.2 ps.
+Bounded proof          M13 proved equivalent to a       The aperture has no feedback past its
+                       depth of 7 cycles                held registers, a reasoned argument that
+                                                        the solver does not check (design
+                                                        review, section 4).
+Slice views            hold up to 27 ps (SS) and 18 ps  The top's derates apply to the views'
+                       (FF) optimistic out of a slice   arcs. Integration notes, section 2.5.
+DRC coverage           36 of 180 slice windows, 371 of  The sign-off command's DRC samples its
+                       1,854 block windows; further     windows. How far the draws overlap was
+                       draws reach at most 108 and 742  not computed (Release Runs, section 3).
+=====================  ===============================  ==========================================
+
+The banks' timing and power rest on their typical-only model, so the
+figures of paths through a bank and the power (48.2 mW a slice, 394.0 mW
+for the block) are estimates. ASAP7 has no LVS deck, so the layout's metal
+and vias were traced to the cells' pins and no device was extracted.
+
+4. Hand-off Set
+===============
+
+``make handoff`` builds the hand-off set of each revision and level in
+``build/handoff/REVISION/LEVEL`` from the databases of ``make signoff``.
+Each folder holds the GDS, the LEF abstract, Liberty for SS, TT and FF in
+the functional and scan shift modes, the routed netlist, the sign-off SPEF
+of each corner, a stand-alone SDC for each mode and corner, the sign-off
+verdict with its parasitic annotation and a manifest of SHA-256 sums. The
+B1 folders also hold the equivalence reports against the B1 RTL and the
+base-layer comparison. The sizes of the release's views are given in the
+following table (MB, a file for each corner or each mode and corner where
+so marked).
+
+=========================  ==============  ==============  ==============  ==============
+View                       A0 slice        A0 block        B1 slice        B1 block
+=========================  ==============  ==============  ==============  ==============
+GDS                        78.8            167.9           78.9            168.1
+LEF                        0.1             0.4             0.1             0.4
+Netlist                    4.8             2.4             4.8             2.4
+SPEF, each corner          82.9            52.0            83.2            52.2
+Liberty, each              1.2             5.1 to 5.2      1.2             5.1 to 5.2
+SDC, each                  0.2             0.9 to 1.1      0.2             0.9 to 1.1
+Equivalence, base layers   none            none            under 0.1       under 0.1
+=========================  ==============  ==============  ==============  ==============
+
+The use of each view is given in GIFU-FDG Integration Notes, section 2.
+
+5. Rebuilding
+=============
+
+The release is rebuilt from a clean checkout of its commit with the tools
+named in the README, section 4::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=8
+    make handoff-fdg_slice handoff-gifu_fdg
+    make handoff-b1
+
+The first line builds both levels of A0 and B1 to GDS and signs them off
+(about three hours), and the other two build the hand-off sets (about 13
+minutes). The two hand-off calls are made one after the other, because the
+B1 block's layout change reads the A0 block's database. Each release run is
+one sign-off run of a configuration with its own output folder::
+
+    signoff run signoff/CONFIGURATION.toml --release -j 8 --out build/signoff/CONFIGURATION.release
+
+A level's slice is run before its block, since the block's run needs a
+passing run of its slice on the same GDS under ``build/signoff``.
+
+The layouts repeat byte for byte with the thread count pinned, and
+``make handoff`` checks every layout against the one its sign-off run
+judged before it copies any view.
