@@ -63,8 +63,8 @@ ACTION_FIGURES = 4
 # core cycles, against 25 core cycles a sample period
 APB_ACCESS_CYCLES = 60
 
-# From a core reset's strobe to the first APB access after it: 8 cycles, 50 of reset
-# and four APB periods
+# From a core reset's strobe to the first APB access after it: 10 cycles to the pin's
+# fall, 50 of reset and four APB periods
 RESET_APB_CYCLES = 100
 SAMPLE_CYCLES = 25
 
@@ -640,14 +640,23 @@ def run_reset(name, kind):
     return scenario
 
 
+# Core cycles of an APB access that the aligned core resets sweep: five APB periods
+# of eleven core cycles at 1.1 GHz, and one more
+ALIGNED_CYCLES = 56
+
+# Samples between aligned core resets, enough at 1.1 GHz for the reset, the two
+# accesses after it, the two before the next and the offset of the next
+ALIGNED_SPACING = 18
+
+
 def run_apb_core_reset():
-    steps = 14
-    spacing = 16
-    scenario = Scenario("apb_core_reset", samples=12 + spacing * steps + 30)
-    for step in range(steps):
-        scenario.resets[12 + spacing * step] = RESET_CORE | RESET_ALIGNED | (step << 4)
+    steps = [(offset, write) for offset in range(ALIGNED_CYCLES) for write in (0, 1)]
+    scenario = Scenario("apb_core_reset", samples=12 + ALIGNED_SPACING * len(steps) + 30)
+    for number, (offset, write) in enumerate(steps):
+        scenario.resets[12 + ALIGNED_SPACING * number] = (RESET_CORE | RESET_ALIGNED | (write << 4) |
+                                                          (offset << 12))
     # A longer reset with accesses inside it
-    scenario.resets[12 + spacing * steps] = RESET_CORE | RESET_ALIGNED | (0xF << 8)
+    scenario.resets[12 + ALIGNED_SPACING * len(steps)] = RESET_CORE | RESET_ALIGNED | (0xF << 8)
     return scenario
 
 

@@ -80,6 +80,18 @@ module gifu_fdg_tb;
     localparam real APB_PERIOD = 10.0;
     localparam realtime HOLD_TIME = 0.1ns;
 
+    // APB schedule of the case, worked out from both clock periods: six APB
+    // periods for the longest access with the idle cycle before it, and from a
+    // core reset's strobe to the first access after it, ten core cycles for the
+    // pin's fall, the reset's length and four APB periods. At 1.0 GHz these
+    // give the deadlines that the case file carries.
+    localparam real APB_ACCESS_PERIODS    = 6.0;
+    localparam real RESET_FALL_CYCLES     = 10.0;
+    localparam real RESET_ACCESS_PERIODS  = 4.0;
+
+    // The long core reset of apb_core_reset, in core cycles
+    localparam real LONG_RESET_CYCLES = 300.0;
+
     // ------------------------------------------------------------------------
     // Ports and device
     // ------------------------------------------------------------------------
@@ -205,10 +217,6 @@ module gifu_fdg_tb;
         apb_edges <= apb_edges + 1;
     end
 
-    function automatic longint cycles_of(input real nanoseconds);
-        return longint'(nanoseconds / core_period + 0.999);
-    endfunction
-
     // ------------------------------------------------------------------------
     // Case file
     // ------------------------------------------------------------------------
@@ -220,6 +228,7 @@ module gifu_fdg_tb;
     int           apply_delay;
     int           accept_deadline;
     int           steady_start;
+    int           access_deadline [COMMAND_LIMIT];
     string        test_name;
     string        case_file;
 
@@ -288,6 +297,44 @@ module gifu_fdg_tb;
         while (sample < SAMPLE_LIMIT) begin
             sample++;
             sample_first[sample] = command_count;
+        end
+    endtask
+
+    // Deadline of every APB access of the case, in samples, from both periods
+    task automatic derive_deadlines();
+        real sample_time = real'(SAMPLE_SPAN) * core_period;
+        real reset_time = (5.0 * APB_PERIOD > 32.0 * core_period) ? 5.0 * APB_PERIOD : 32.0 * core_period;
+        real schedule_end = 0.0;
+        real hold = 0.0;
+        real begin_time;
+        int  sample;
+        int  code;
+        int  mismatches = 0;
+
+        for (int index = 1; index < command_count; index++) begin
+            code = op_code(index);
+            sample = op_sample(index);
+            access_deadline[index] = 0;
+            if (code == OP_RESET && (op_argument(index) & RESET_CORE) != 0) begin
+                begin_time = real'(sample) * sample_time + RESET_FALL_CYCLES * core_period + reset_time +
+                             RESET_ACCESS_PERIODS * APB_PERIOD;
+                hold = (begin_time > hold) ? begin_time : hold;
+            end
+            if (code != OP_WRITE && code != OP_READ) begin
+                continue;
+            end
+            begin_time = real'(sample) * sample_time;
+            begin_time = (schedule_end > begin_time) ? schedule_end : begin_time;
+            begin_time = (hold > begin_time) ? hold : begin_time;
+            schedule_end = begin_time + APB_ACCESS_PERIODS * APB_PERIOD;
+            access_deadline[index] = int'($ceil(schedule_end / sample_time - 1.0e-6));
+            if (core_period == 1.0 && access_deadline[index] != int'(op_data(index)[79:64])) begin
+                mismatches++;
+                if (mismatches <= 3) begin
+                    fail($sformatf("APB access to %03h in sample %0d: deadline %0d worked out, %0d in the case file",
+                                   op_argument(index), sample, access_deadline[index], op_data(index)[79:64]));
+                end
+            end
         end
     endtask
 
@@ -459,11 +506,16 @@ module gifu_fdg_tb;
     // Reference model: registers, sequencer and aperture
     // ------------------------------------------------------------------------
 
-    // Candidate 0 includes the APB write in progress, candidate 1 only the writes that ended
-    int          config_fnum   [2];
-    int          config_depth  [2];
-    logic [11:0] config_window [2][64];
-    int          next_scale    [2];
+    // Candidate 0 includes the APB write in progress, candidate 1 only the writes that ended.
+    // Candidate 2 takes each write of the case in the sample that lists it, as the reference
+    // model does, and gives the weights of the checksum, since at a faster core clock the
+    // writes end more samples after the deadlines that set the case's checksums.
+    localparam int LISTED = 2;
+
+    int          config_fnum   [3];
+    int          config_depth  [3];
+    logic [11:0] config_window [3][64];
+    int          next_scale    [3];
     int          line_sample;
     bit          line_known;
     logic [1:0]  line_tag;
@@ -486,7 +538,7 @@ module gifu_fdg_tb;
             model_pending_slot[index] = 0;
             model_mode[index] = MODE_WAIT;
         end
-        for (int candidate = 0; candidate < 2; candidate++) begin
+        for (int candidate = 0; candidate < 3; candidate++) begin
             next_scale[candidate] = 65535;
         end
         line_sample = 0;
@@ -499,8 +551,8 @@ module gifu_fdg_tb;
     endfunction
 
     // Registers, cleared when the reset pin falls, since the pairs before it still use them
-    function automatic void config_reset();
-        for (int candidate = 0; candidate < 2; candidate++) begin
+    function automatic void config_reset(input int first = 0, input int last = 1);
+        for (int candidate = first; candidate <= last; candidate++) begin
             config_fnum[candidate] = 0;
             config_depth[candidate] = 0;
             for (int entry = 0; entry < 64; entry++) begin
@@ -577,9 +629,10 @@ module gifu_fdg_tb;
     function automatic void model_sample(input int sample, input longint strobe_cycle, input logic [35:0] check);
         int ring = sample % RING;
         bit line_start = model_line_pending;
-        int scale [2];
+        int scale [3];
         int index;
         int channel;
+        logic [11:0] listed_weight [WORDS];
         logic [31:0] checksum = 32'h811C9DC5;
         bit with_weights = check[33] && !check[34];
 
@@ -593,14 +646,16 @@ module gifu_fdg_tb;
             line_known = 1'b1;
             scale[0] = 65535;
             scale[1] = 65535;
+            scale[LISTED] = 65535;
         end else begin
             if (line_known && line_sample < 16383) begin
                 line_sample++;
             end
             scale[0] = next_scale[0];
             scale[1] = next_scale[1];
+            scale[LISTED] = next_scale[LISTED];
         end
-        for (int candidate = 0; candidate < 2; candidate++) begin
+        for (int candidate = 0; candidate < 3; candidate++) begin
             next_scale[candidate] = aperture_scale((line_sample < 16383) ? line_sample + 1 : 16383,
                                                    config_fnum[candidate], config_depth[candidate]);
         end
@@ -620,12 +675,13 @@ module gifu_fdg_tb;
                         end
                         expect_weight[ring][slice_index][pair][2 * lane + side] =
                             window_weight(int'(expect_index[ring][slice_index][pair][2 * lane + side][0]), 0);
+                        listed_weight[2 * lane + side] = window_weight(window_index(channel, line_centre[lane], scale[LISTED]), LISTED);
                     end
                 end
                 for (int word = 0; word < WORDS; word++) begin
                     checksum = (checksum ^ 32'(expect_delay[ring][slice_index][pair][word])) * 32'h01000193;
                     if (with_weights) begin
-                        checksum = (checksum ^ 32'(expect_weight[ring][slice_index][pair][word])) * 32'h01000193;
+                        checksum = (checksum ^ 32'(listed_weight[word])) * 32'h01000193;
                     end
                 end
             end
@@ -900,10 +956,10 @@ module gifu_fdg_tb;
                         model_line_params = data[63:0];
                     end
                     OP_WRITE: begin
-                        queue_file_access(1'b1, 12'(op_argument(index)), data[31:0], '0, '0, data[80], int'(data[79:64]));
+                        queue_file_access(1'b1, 12'(op_argument(index)), data[31:0], '0, '0, data[80], access_deadline[index]);
                     end
                     OP_READ: begin
-                        queue_file_access(1'b0, 12'(op_argument(index)), '0, data[31:0], data[63:32], data[80], int'(data[79:64]));
+                        queue_file_access(1'b0, 12'(op_argument(index)), '0, data[31:0], data[63:32], data[80], access_deadline[index]);
                     end
                     OP_CHECK: begin
                         check = data[35:0];
@@ -978,6 +1034,7 @@ module gifu_fdg_tb;
         if ((reset_kind & RESET_CORE) != 0) begin
             last_core_reset_sample = sample;
             model_reset();
+            config_reset(LISTED, LISTED);
             if ((reset_kind & RESET_ALIGNED) == 0 || ((reset_argument >> 8) & 15) == 15) begin
                 reset_requests.push_back(reset_argument);
             end
@@ -1566,7 +1623,7 @@ module gifu_fdg_tb;
                 automatic int argument = reset_requests.pop_front();
                 automatic real length = core_reset_length;
                 if (((argument >> 8) & 15) == 15) begin
-                    length = 300.0;
+                    length = LONG_RESET_CYCLES * core_period;
                 end
                 repeat (8) @(posedge core_clk);
                 #(0.3 * core_period * 1ns);
@@ -1589,7 +1646,8 @@ module gifu_fdg_tb;
         bit          checked;
         bit          in_reset;
         int          deadline;
-        int          reset_cycle;
+        real         reset_delay;
+        int          reset_edges;
         int          reset_kind;
         int          id;
     } apb_request;
@@ -1610,7 +1668,8 @@ module gifu_fdg_tb;
     int         apb_longest = 0;
 
     function automatic int queue_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                        input int reset_cycle, input int reset_kind, input bit in_reset);
+                                        input real reset_delay, input int reset_kind, input bit in_reset,
+                                        input int reset_edges = -1);
         apb_request request;
         request.write = write;
         request.address = address;
@@ -1621,7 +1680,8 @@ module gifu_fdg_tb;
         request.checked = 1'b0;
         request.in_reset = in_reset;
         request.deadline = 1 << 30;
-        request.reset_cycle = reset_cycle;
+        request.reset_delay = reset_delay;
+        request.reset_edges = reset_edges;
         request.reset_kind = reset_kind;
         request.id = request_count % REQUEST_LIMIT;
         apb_done[request.id] = 1'b0;
@@ -1634,13 +1694,16 @@ module gifu_fdg_tb;
     function automatic void queue_file_access(input bit write, input logic [11:0] address, input logic [31:0] data,
                                               input logic [31:0] expected, input logic [31:0] mask, input bit expect_error,
                                               input int deadline);
-        int id = queue_access(write, address, data, -1, 0, 1'b0);
+        int id = queue_access(write, address, data, -1.0, 0, 1'b0);
         apb_queue[apb_queue.size() - 1].expected = expected;
         apb_queue[apb_queue.size() - 1].mask = mask;
         apb_queue[apb_queue.size() - 1].expect_error = expect_error;
         apb_queue[apb_queue.size() - 1].checked = 1'b1;
         apb_queue[apb_queue.size() - 1].deadline = deadline;
         apb_file_accesses++;
+        if (write && !expect_error) begin
+            config_write(LISTED, address, data);
+        end
     endfunction
 
     function automatic bit apb_may_start(input apb_request request);
@@ -1664,10 +1727,23 @@ module gifu_fdg_tb;
         if (request.write) begin
             config_write(0, request.address, request.data);
         end
-        if (request.reset_cycle >= 0) begin
+        if (request.reset_delay >= 0.0) begin
             fork
                 begin
-                    #((request.reset_cycle + 0.37) * APB_PERIOD * 1ns);
+                    #(request.reset_delay * 1ns);
+                    pulse_resets(request.reset_kind, core_reset_length);
+                end
+            join_none
+        end
+
+        // A core reset in a given core cycle falls 0.3 periods after its edge, as the
+        // case's resets do. At either clock ratio this never meets an apb_pclk edge,
+        // where the simulator would choose the order of the two events.
+        if (request.reset_edges >= 0) begin
+            fork
+                begin
+                    repeat (request.reset_edges + 1) @(posedge core_clk);
+                    #(0.3 * core_period * 1ns);
                     pulse_resets(request.reset_kind, core_reset_length);
                 end
             join_none
@@ -1717,7 +1793,7 @@ module gifu_fdg_tb;
         if (request.write && !aborted) begin
             config_settle(!apb_error[id]);
         end
-        if (!aborted && waits > apb_longest && core_rst_n === 1'b1 && request.reset_cycle < 0) begin
+        if (!aborted && waits > apb_longest && core_rst_n === 1'b1 && request.reset_delay < 0.0 && request.reset_edges < 0) begin
             apb_longest = waits;
         end
 
@@ -1753,9 +1829,9 @@ module gifu_fdg_tb;
 
     // One access from a directed sequence, waiting for its end
     task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_data,
-                          output bit error, output bit aborted, input int reset_cycle = -1, input int reset_kind = 0,
-                          input bit in_reset = 1'b0);
-        int id = queue_access(write, address, data, reset_cycle, reset_kind, in_reset);
+                          output bit error, output bit aborted, input real reset_delay = -1.0, input int reset_kind = 0,
+                          input bit in_reset = 1'b0, input int reset_edges = -1);
+        int id = queue_access(write, address, data, reset_delay, reset_kind, in_reset, reset_edges);
         wait (apb_done[id]);
         read_data = apb_data[id];
         error = apb_error[id];
@@ -1793,7 +1869,7 @@ module gifu_fdg_tb;
         length = int'(apb_end_edge[last_id] - apb_setup_edge[last_id]);
         for (int reset_cycle = 0; reset_cycle <= length; reset_cycle++) begin
             for (int write = 0; write < 2; write++) begin
-                access(write[0], REG_FNUM, fnum, read_data, error, aborted, reset_cycle, RESET_APB);
+                access(write[0], REG_FNUM, fnum, read_data, error, aborted, (reset_cycle + 0.37) * APB_PERIOD, RESET_APB);
                 if (!aborted && apb_end_edge[last_id] > apb_fall_edge + APB_OUTPUTS_LOW_EDGE && apb_fall_edge >= apb_setup_edge[last_id]) begin
                     fail($sformatf("APB access ended %0d edges after an APB reset fell", apb_end_edge[last_id] - apb_fall_edge));
                 end
@@ -1829,12 +1905,16 @@ module gifu_fdg_tb;
         beat.group = 0;
         beat.earliest = 0;
         beat.late_reported = 1'b0;
+
+        // The case's accesses end later at a faster core clock, and a drop of the sweep
+        // must not meet them
+        wait (apb_queue.size() == 0 && !apb_active);
         for (int offset = -75; offset <= 105; offset += 15) begin
             if (offset < 0) begin
                 refill_queue.push_back(beat);
                 repeat (-offset) @(posedge core_clk);
             end
-            id = queue_access(1'b1, REG_STATUS, 32'h2, -1, 0, 1'b0);
+            id = queue_access(1'b1, REG_STATUS, 32'h2, -1.0, 0, 1'b0);
             wait (apb_started[id]);
             if (offset >= 0) begin
                 repeat (offset) @(posedge core_clk);
@@ -1866,19 +1946,45 @@ module gifu_fdg_tb;
         $display("STATUS clear sweep: a drop from %0d cycles after the clear's setup phase stays set", flip);
     endtask
 
-    // Core reset in a given cycle of an APB access
+    // The aligned core resets sweep the core cycles of an APB access from the
+    // start of its setup phase. They must reach every core cycle of the longest
+    // uncut access at this clock ratio, for a read and for a write.
+    bit     sweep_covered [2][256];
+    int     sweep_transfer = 0;
+    longint sweep_margin = 1 << 30;
+
+    task automatic report_sweep();
+        int reached [2];
+        if (sweep_transfer == 0) begin
+            return;
+        end
+        for (int write = 0; write < 2; write++) begin
+            reached[write] = 0;
+            while (reached[write] < 256 && sweep_covered[write][reached[write]]) begin
+                reached[write]++;
+            end
+            if (reached[write] < sweep_transfer) begin
+                fail($sformatf("core reset sweep of %0s reached %0d core cycles of a %0d-cycle access",
+                               (write != 0) ? "writes" : "reads", reached[write], sweep_transfer));
+            end
+        end
+        $display("core reset sweep: %0d core cycles of reads and %0d of writes against a %0d-cycle access, setup done %0d cycles early at least",
+                 reached[0], reached[1], sweep_transfer, sweep_margin);
+    endtask
+
+    // Core reset in a given core cycle of an APB access
     task automatic aligned_reset(input int sample, input int argument);
         logic [31:0] read_data;
         bit error;
         bit aborted;
-        int step = (argument >> 4) & 15;
-        int reset_cycle = step >> 1;
-        bit write = step[0];
-        logic [31:0] fnum = 32'h30 + 32'(step);
+        int offset = (argument >> 12) & 255;
+        bit write = argument[4];
+        logic [31:0] fnum = 32'h30 + 32'((2 * offset + int'(write)) & 127);
         longint target = first_strobe + longint'(sample) * SAMPLE_SPAN + 6;
         longint start;
         int id;
         int falls;
+        int transfer;
 
         if (((argument >> 8) & 15) == 15) begin
             long_core_reset(sample);
@@ -1888,22 +1994,26 @@ module gifu_fdg_tb;
         // The read of FNUM leaves its value in the bridge, which the cut read of ID must not return
         expect_access(1'b1, REG_FNUM, fnum, '0, "setup before a core reset");
         expect_access(1'b0, REG_FNUM, '0, fnum, "setup before a core reset");
+        transfer = int'($ceil(real'(apb_end_edge[last_id] - apb_setup_edge[last_id]) * APB_PERIOD / core_period - 1.0e-6));
+        sweep_transfer = (transfer > sweep_transfer) ? transfer : sweep_transfer;
         // The start cycle is held in a variable, since Verilator fails to compile a function
         // call inside a wait once it splits the generated code
-        start = target - cycles_of((reset_cycle + 0.37) * APB_PERIOD);
+        start = target - longint'(offset) - 1;
         if (cycle > start) begin
             fail("aligned core reset: setup accesses too slow");
         end
+        sweep_margin = (start - cycle < sweep_margin) ? start - cycle : sweep_margin;
         wait (cycle >= start);
         falls = core_falls;
-        access(write, write ? REG_FNUM : REG_ID, ~fnum, read_data, error, aborted, reset_cycle, RESET_CORE, 1'b1);
+        access(write, write ? REG_FNUM : REG_ID, ~fnum, read_data, error, aborted, -1.0, RESET_CORE, 1'b1, offset);
         id = last_id;
+        sweep_covered[write][offset] = 1'b1;
         wait (core_falls > falls);
         if (aborted) begin
             fail("APB access abandoned at a core reset");
         end else if (!write && !error && read_data !== ID_VALUE) begin
-            fail($sformatf("read cut by a core reset in its cycle %0d ended normally with %08h, expected %08h or pslverr",
-                           reset_cycle, read_data, ID_VALUE));
+            fail($sformatf("read cut by a core reset in its core cycle %0d ended normally with %08h, expected %08h or pslverr",
+                           offset, read_data, ID_VALUE));
         end
         if (!aborted && apb_setup_edge[id] <= core_fall_apb_edge && apb_end_edge[id] > core_fall_apb_edge + CORE_APB_EDGE) begin
             fail($sformatf("APB access ended %0d edges after a core reset fell", apb_end_edge[id] - core_fall_apb_edge));
@@ -2033,9 +2143,10 @@ module gifu_fdg_tb;
         outcomes[0] = 0;
         outcomes[1] = 0;
         model_reset();
-        config_reset();
+        config_reset(0, LISTED);
         load_case();
         #(0.01ns);
+        derive_deadlines();
         core_reset_length = (5.0 * APB_PERIOD > 32.0 * core_period) ? 5.0 * APB_PERIOD : 32.0 * core_period;
         apb_reset_length = 4.0 * APB_PERIOD;
         $display("run %s: %0d samples, core period %0.3f ns, seed %0d", test_name, total_samples, core_period, seed);
@@ -2070,6 +2181,7 @@ module gifu_fdg_tb;
         wait (!directed_busy && directed_actions.size() == 0 && apb_queue.size() == 0 && !apb_active);
         repeat (2 * SAMPLE_CYCLES) @(posedge core_clk);
         report_port_rate();
+        report_sweep();
         if (outcomes[0] + outcomes[1] > 0) begin
             $display("core reset in an APB access: %0d ended with pslverr, %0d normally", outcomes[1], outcomes[0]);
         end
