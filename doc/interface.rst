@@ -391,7 +391,8 @@ least one cycle before its setup phase. An access whose setup phase follows
 the end of the previous access directly can find the previous acknowledge
 still falling through its synchronizer. It then starts one cycle later and
 has at most 4 wait states. These bounds hold while ``core_clk`` runs at
-1.0 GHz and neither domain is in reset. An access that a ``core`` reset meets
+1.0 GHz, or at the 1.1 GHz of the faster grade (GIFU-FDG Specification,
+section 10.4), and neither domain is in reset. An access that a ``core`` reset meets
 follows section 9.2.
 
 7. Registers
@@ -697,7 +698,8 @@ its pin to its port register and that register's setup, and a south output
 has the same for clock to Q and the wire to its pin. A ``nb_`` output has
 520 ps. In ``shift`` the delays are 40% of the 10 ns period, which covers the
 top's 30% scan budget and its wire to the slice. ``scan_en`` is constant in
-each mode and has no delay.
+each mode and has no delay. The delays of the 1.1 GHz grade are derived in
+GIFU-FDG Specification, section 10.4.
 
 11. B1 stepping
 ===============

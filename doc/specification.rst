@@ -33,7 +33,8 @@ The main parameters are given in the following table.
 ==========================  ==============  ====================================
 Parameter                   Value           Note
 ==========================  ==============  ====================================
-Core clock ``core``         1.0 GHz         port ``core_clk``
+Core clock ``core``         1.0 GHz         port ``core_clk``, 1.1 GHz in the
+                                            faster grade (section 10.4)
 APB clock ``apb``           100 MHz         port ``apb_pclk``, asynchronous
 Sample period               25 cycles       40 MS/s
 Slices                      8               32 channels each
@@ -684,6 +685,63 @@ Interface, section 9.
 In ``func`` ``scan_en`` is 0. In ``shift`` ``scan_en`` is 1 and both clocks
 run at 100 MHz. The constraints set each mode by case analysis on
 ``scan_en``.
+
+10.4 The 1.1 GHz grade
+----------------------
+
+The faster grade runs the frozen RTL of release 1.0 (A0's function, with its
+spare cells) with ``core`` at 1.1 GHz, a period of 909 ps, in the outline
+and pin map of release 1.0, so that it replaces A0 as it stands. The sample
+period stays 25 cycles, so the grade serves a 44 MS/s ADC clock. ``apb``
+stays at 100 MHz, and both clocks shift at 100 MHz. The port budgets of
+GIFU-FDG Interface, section 2.5, are the neighbours' and stay the same in
+nanoseconds. Each bank is taken at 5.5 mW, its 5 mW at 1.0 GHz scaled to the
+clock.
+
+The figures that follow from the core period are given for both clocks in
+the following table. Cycle counts of GIFU-FDG Interface that are given in
+``core_clk`` or ``apb_pclk`` edges hold unchanged in each grade.
+
+===========================================  ==================  ==================
+Figure                                       1.0 GHz             1.1 GHz
+===========================================  ==================  ==================
+Core period                                  1,000 ps            909 ps
+Sample rate, 25 core cycles a sample         40 MS/s, 25 ns      44 MS/s, 22.7 ns
+``core_rst_n`` minimum length, 5 ``apb``     50 ns, 50 core      50 ns, 55 core
+periods and 32 ``core`` periods              cycles              cycles
+``apb_presetn`` minimum length               40 ns, 40 core      40 ns, 44 core
+                                             cycles              cycles
+APB access, setup phase to its end           50 ns, 50 core      50 ns, 55 core
+(5 ``apb`` periods)                          cycles              cycles
+APB access with the idle cycle before it     60 ns, 60 core      60 ns, 66 core
+(6 ``apb`` periods)                          cycles, 2.4         cycles, 2.64
+                                             sample periods      sample periods
+Core side of an access, at most 8 cycles     8.0 ns              7.3 ns
+(GIFU-FDG Interface, section 6.2)
+Crossing bound, one ``core`` period          1,000 ps            909 ps
+Slice south port delay, 40% of the period    400 ps              364 ps
+Slice south port path after it and 30 ps     570 ps              515 ps
+Slice ``nb_`` output delay                   450 ps              450 ps
+Slice ``nb_`` path after it and 30 ps        520 ps              429 ps
+===========================================  ==================  ==================
+
+The core side of an access stays within one ``apb`` period at 1.1 GHz, so
+the wait states of GIFU-FDG Interface, section 6.2, hold in both grades. The
+crossing bound is one period of the faster clock, as at 1.0 GHz, and the
+two cycles that a held word's strobe takes through its synchronizer stay far
+above it. The top's side of a slice's south port needs about 143 ps for an
+input and 103 ps for an output (GIFU-FDG Interface, section 10.3), which
+the strip's 364 ps still covers. The ``nb_`` outputs keep the neighbour's
+400 ps and 50 ps for the top's buffer, so their path inside the slice loses
+the whole 91 ps of the shorter period.
+
+The constraints of the grade set these figures in files of their own beside
+A0's, whose clock, port and interface scripts they reuse. One set of
+testbench cases serves both clocks. The testbench works out the deadline of
+every APB access and the first access after a core reset from both periods,
+and its core reset sweep places a reset in each of the first 56 core cycles
+of an APB read and of an APB write, which covers the whole access at either
+clock ratio.
 
 11. Test and late-change provisions
 ===================================
