@@ -183,6 +183,13 @@ SIGNOFF_CHECKS_gifu_fdg  ?= lock,design,bench,coverage,mutants
 $(addprefix checks-,$(LEVELS)): checks-%:
 	signoff run signoff/$*.toml --only $(SIGNOFF_CHECKS_$*) --out build/ci/$*-checks -j $(THREADS)
 
+# The testbench at the 1.1 GHz grade's core period, which the sign-off
+# command takes from the grade's design file and passes to every run
+.PHONY: checks-gifu_fdg_1100
+SIGNOFF_CHECKS_gifu_fdg_1100 ?= lock,design,bench
+checks-gifu_fdg_1100:
+	signoff run signoff/gifu_fdg_1100.toml --only $(SIGNOFF_CHECKS_gifu_fdg_1100) --out build/ci/gifu_fdg_1100-checks -j $(THREADS)
+
 # Floorplan and scan targets on the placed design
 $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%: build/%/pnr/place.def
 	DESIGN_NAME=$* DEF_FILE=build/$*/pnr/place.def PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(LAYOUT_VTS)" \

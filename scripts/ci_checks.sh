@@ -17,6 +17,7 @@ checks=(
     synth-fdg_slice
     synth-gifu_fdg
     checks-fdg_slice
+    checks-gifu_fdg_1100
     place-fdg_slice
     floorplan-check-fdg_slice
     spare-check-fdg_slice
