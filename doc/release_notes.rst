@@ -13,8 +13,8 @@ GIFU-FDG Release Notes
 Release 1.0 delivers GIFU-FDG as a hard block in two revisions: A0, the
 first tape-out, and B1, a metal-only respin on the spare cells of the A0
 layouts. Each revision has two levels, the slice ``fdg_slice`` and the
-block ``gifu_fdg`` with its eight placed slices. The release is the commit
-that adds these notes, tagged ``v1.0``. Its RTL, constraints, flow and B1
+block ``gifu_fdg`` with its eight placed slices. The release is commit
+78a002d, which added these notes. Its RTL, constraints, flow and B1
 changes are those of commit 3ac1df9, from which one ``make signoff`` on a
 clean checkout built and signed off all four configurations. The later
 commits up to the release add the hand-off targets, the congestion map, the

@@ -736,7 +736,7 @@ the strip's 364 ps still covers. The ``nb_`` outputs keep the neighbour's
 the whole 91 ps of the shorter period.
 
 The constraints of the grade set these figures in files of their own beside
-A0's, whose clock, port and interface scripts they reuse. One set of
+A0's, whose clock and port scripts they reuse. One set of
 testbench cases serves both clocks. The testbench works out the deadline of
 every APB access and the first access after a core reset from both periods,
 and its core reset sweep places a reset in each of the first 56 core cycles
