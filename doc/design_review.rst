@@ -807,3 +807,51 @@ following table with the same columns.
        across a clear in every slice, and a flag must read set exactly when
        its underrun reached it in or after the cycle of the clear.
      - B1 testbench run underrun, clear sweep
+
+6. Review of the 1.1 GHz grade
+==============================
+
+The plan of the 1.1 GHz grade (GIFU-FDG Specification, section 10.4) was
+reviewed against the requirements and the locked limits of the grade, by
+recomputing its budgets at a period of 909 ps from the measured figures of
+the A0 sign-off runs. The review found the port budgets, the crossing
+bound, the reset lengths, the APB wait states at 11 core cycles an ``apb``
+period, the IR drop at 5.5 mW a bank and the throughput at 44 MS/s sound.
+Its findings are given in the following table with the same columns. Both
+are open until the grade's layout is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 36 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The slice's worst path, ``u_aperture.s5_distance[61]`` to
+       ``s6_carry_in[6]``, uses 918.7 ps of the 970 ps after uncertainty at
+       1.0 GHz (+51.3 ps). At 909 ps it has 879 ps, so A0's layout would
+       miss by about 40 ps. The top's worst path, a refill input into the
+       scheduler's head register, keeps its 550 ps outside and misses by
+       about 8 ps.
+     - serious
+     - The specification states the loss, and the grade's layout must
+       recover it with the RTL frozen and the outline fixed, by cell choice
+       (SLVT at 1.89% of the slice's cells against 25%) and placement.
+       Another aperture stage would change the RTL and the north timing, and
+       would need a review of its own.
+     - Open: setup sign-off of both grade configurations and flat timing at
+       909 ps, once the grade's layout is built
+   * - G2
+     - The grant and visit-strobe paths of A0's slice keep 334.8 ps and
+       338.6 ps of setup slack at 1.0 GHz. At 909 ps that is about 244 ps,
+       below the 255 ps that the B1 logic needs (GIFU-FDG Specification,
+       section 8.4), so the B1 change mapped on the A0 slice would miss by
+       about 37 ps on the grant path.
+     - serious
+     - The grade is planned as A0 only, without a B1 respin, as the
+       specification says. A B1 respin of the grade would need its own
+       reserve and review.
+     - Open: no B1 configuration of the grade exists

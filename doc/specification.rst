@@ -735,6 +735,19 @@ the strip's 364 ps still covers. The ``nb_`` outputs keep the neighbour's
 400 ps and 50 ps for the top's buffer, so their path inside the slice loses
 the whole 91 ps of the shorter period.
 
+Every path of one core period loses 91 ps of slack at 909 ps, since the
+uncertainty and the derates do not scale with the period, and so does every
+port path whose outside delay is fixed in nanoseconds. On A0's layouts the
+slice's worst path (the aperture's distance times scale, +51.3 ps at
+1.0 GHz) would end at about -40 ps and the top's (a refill input into the
+scheduler, +83.0 ps) at about -8 ps. The grade's layout must recover this
+with the RTL frozen and the outline fixed, by cell choice (SLVT stands at
+1.89% of the slice's cells against 25%) and placement. The 300 ps of
+setup slack kept for the B1 logic on the grant paths shrinks to about
+244 ps, below the 255 ps that the B1 logic needs (section 8.4), so the
+grade is planned as A0 only, without a B1 respin. Both findings are
+listed in GIFU-FDG Design Review, section 6.
+
 The constraints of the grade set these figures in files of their own beside
 A0's, whose clock and port scripts they reuse. One set of
 testbench cases serves both clocks. The testbench works out the deadline of
