@@ -40,6 +40,10 @@ ae4aad0  slice, B1  ECO          +41.6 ps   +6.6 ps   none       0        6,444 
 3ac1df9  top        finish       +80.6 ps   +18.0 ps  3          0        2,940 um2   clean-signoff
 3ac1df9  slice, B1  ECO          +41.6 ps   +6.6 ps   none       0        6,444 um2   clean-signoff
 3ac1df9  top, B1    ECO          +80.5 ps   +18.0 ps  none       0        2,940 um2   clean-signoff
+405a4c6  slice      finish       +41.7 ps   +6.5 ps   298        0        6,444 um2   bench-clocks
+405a4c6  top        finish       +80.6 ps   +18.0 ps  3          0        2,940 um2   bench-clocks
+405a4c6  slice, B1  ECO          +41.6 ps   +6.6 ps   none       0        6,444 um2   bench-clocks
+405a4c6  top, B1    ECO          +80.5 ps   +18.0 ps  none       0        2,940 um2   bench-clocks
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The B1 rows are the metal-only
@@ -52,7 +56,9 @@ read for it.
 
 The rows of commit 3ac1df9 are the clean ``make signoff`` run, whose A0
 layouts equal the databases of the level-by-level sign-off runs byte for
-byte. The top's view of the slice was also timed against
+byte. The rows of commit 405a4c6 are the clean run after the testbench was
+made to hold at 1.0 and 1.1 GHz (bench-clocks), whose A0 layouts equal
+those of commit 3ac1df9 by SHA-256. The top's view of the slice was also timed against
 flat timing (abstract-timing), and the top's global route of that run was
 mapped gcell by gcell (top-congestion). The sign-off command's release
 runs on that run's databases are in release-runs.
