@@ -140,3 +140,68 @@ passing run of its slice on the same GDS under ``build/signoff``.
 The layouts repeat byte for byte with the thread count pinned, and
 ``make handoff`` checks every layout against the one its sign-off run
 judged before it copies any view.
+
+6. Testbench at Both Core Clocks
+================================
+
+The testbench of release 1.0 is changed so that it judges the 1.1 GHz
+grade (GIFU-FDG Specification, section 10.4) exactly as it judges A0 and
+B1. The RTL, constraints, flow and layouts of A0 and B1 are unchanged, and
+the B1 patch is cut again against the new testbench, with its cases and
+its logic as they were. The grade gains its sign-off configurations,
+``fdg_slice_1100`` and ``gifu_fdg_1100``, its constraints and its locked
+limits, and no layout yet. The release is the commit that adds this
+section, which the README names.
+
+The testbench works out the deadline of every APB access from both clock
+periods, checks its model against the reference model with the register
+writes as the case lists them, and places a core reset in each of the first
+56 core cycles of an APB read and of an APB write. The changes, check by
+check, and the runs that show them are in Testbench at Both Core Clocks, in
+``runs/``. Its twelve runs pass at 1.0 and 0.909 ns, and the workload
+prints 160 pairs a sample and a read latency of 8 cycles at both.
+
+One ``make signoff`` from a clean checkout of commit 405a4c6, which holds
+the new testbench, gave the verdicts in the following table, with every
+project check passing, in 2 hours 36 minutes. The grade's configurations were run
+with the function checks alone, since the grade has no layout.
+
+==================  ==============================  ==================================
+Configuration       Verdict                         Figures
+==================  ==============================  ==================================
+``fdg_slice``       PASS, 29 passed (clean run)     as release 1.0; mutants 96.7% and
+                                                    100%, lines 100%, branches 98.2%
+``gifu_fdg``        PASS, 30 passed (clean run)     as release 1.0; mutants 96.7% and
+                                                    95.0%, lines 100%, branches 98.6%
+``fdg_slice_b1``    PASS, 30 passed (clean run)     as release 1.0
+``gifu_fdg_b1``     PASS, 31 passed (clean run)     as release 1.0
+``fdg_slice_1100``  lock, design, bench, coverage   mutants 96.7% and 100%, lines
+                    and mutants pass                100%, branches 98.2%
+``gifu_fdg_1100``   lock, design, bench, coverage   mutants 96.7% and 95.0%, lines
+                    and mutants pass; the planted   100%, branches 98.6%
+                    fault is caught
+==================  ==============================  ==================================
+
+The release runs (``--release``, each with its own output folder) read the
+clean run's databases, with the configurations of commit 405a4c6, which
+are those of the release commit. They gave the verdicts in the following
+table.
+
+================  ==========================================  ==========
+Configuration     Release run                                 Time
+================  ==========================================  ==========
+``fdg_slice``     SIGNOFF PASS, 29 passed                     18 min
+``gifu_fdg``      SIGNOFF PASS, 30 passed                     45 min
+``fdg_slice_b1``  SIGNOFF PASS, 30 passed                     18 min
+``gifu_fdg_b1``   not made                                    none
+================  ==========================================  ==========
+
+The release run of ``gifu_fdg_b1`` was not made. The four release runs
+take about two hours on top of the clean run's 2 hours 36 minutes, and
+only three fitted in the time available. Its clean-run verdict stands for
+it and is listed as open. A
+release run of the grade's configurations cannot pass before the grade has
+a layout, since a release run makes every check. ``make handoff`` built
+the hand-off sets of A0 and B1 again from the clean run's databases, and
+found every layout equal to the one its sign-off run judged.
+

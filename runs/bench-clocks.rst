@@ -222,6 +222,17 @@ mutant and coverage figures, which the file does not record, also equal
 those of release 1.0 (section 5), with the same survivors, so the file was
 not renewed.
 
+The release runs (``--release``, each with its own output folder) then
+read the clean run's databases::
+
+    18:47:38 to 19:05:54  SIGNOFF PASS fdg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    19:05:54 to 19:51:07  SIGNOFF PASS gifu_fdg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    19:51:24 to 20:09:01  SIGNOFF PASS fdg_slice_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run of ``gifu_fdg_b1`` was not made for lack of time.
+``make handoff`` on the same folder built the A0 and B1 hand-off sets and
+found every ``final.def`` equal to the one that its sign-off run judged.
+
 7. Open
 =======
 
