@@ -57,7 +57,8 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_sdc -read_dir /opt/signoff $sdc
+# The grade's constraints read the level's from the folder beside theirs.
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname [file normalize $sdc]]] $sdc
 
 # ------------------------------------------------------------------------------
 # Build and reports

@@ -38,10 +38,12 @@ FAST_LIBS     = $(strip $(call cell_libs,FF,$(CELL_VTS)) $(MACRO_LIBS))
 # ------------------------------------------------------------------------------
 
 # $(1): level; $(2): modules kept as black boxes; $(3): build folder, else
-# build/LEVEL; $(4): RTL folder, else rtl
+# build/LEVEL; $(4): RTL folder, else rtl; $(5): mode SDC, else
+# constraints/LEVEL/func.sdc; $(6): cell Vts, else CELL_VTS
 synthesize = mkdir -p $(or $(3),build/$(1)) && \
-             $(SYNTH_TOOL) tools/synth.tcl $(1) $(or $(3),build/$(1)) constraints/$(1)/func.sdc $(THREADS) \
-               $(or $(4),rtl) $(SLOW_LIBS) -- $(2) > $(or $(3),build/$(1))/synth.log 2>&1 || \
+             $(SYNTH_TOOL) tools/synth.tcl $(1) $(or $(3),build/$(1)) $(or $(5),constraints/$(1)/func.sdc) $(THREADS) \
+               $(or $(4),rtl) $(if $(6),$(strip $(call cell_libs,SS,$(6)) $(MACRO_LIBS)),$(SLOW_LIBS)) -- $(2) \
+               > $(or $(3),build/$(1))/synth.log 2>&1 || \
              { tail -n 30 $(or $(3),build/$(1))/synth.log; exit 1; }
 
 # ------------------------------------------------------------------------------
