@@ -8,8 +8,9 @@ THREADS  = 4
 # Jobs of the sign-off command; its verdicts and figures do not depend on them
 SIGNOFF_JOBS  = 8
 # Further options of each whole sign-off run, such as --record after a change
-# that moves the recorded figures
-SIGNOFF_FLAGS =
+# that moves the recorded figures, and of the 1.1 GHz grade's runs alone
+SIGNOFF_FLAGS      =
+SIGNOFF_FLAGS_1100 = $(SIGNOFF_FLAGS)
 LEVELS   = fdg_slice gifu_fdg
 
 RTL_FILES     = $(sort $(wildcard rtl/*.v))
@@ -385,6 +386,252 @@ $(B1_DIR)/gifu_fdg/pnr/shift/gifu_fdg.lef: $(B1_DIR)/gifu_fdg/pnr/shift/gifu_fdg
 	cmp build/gifu_fdg/pnr/gifu_fdg.lef $@
 
 # ------------------------------------------------------------------------------
+# 1.1 GHz grade
+# ------------------------------------------------------------------------------
+
+# The grade (GIFU-FDG Specification, section 10.4) builds A0's RTL with A0's
+# flow scripts, each configuration into build/CONFIG, with the grade's
+# constraints in constraints/CONFIG and the settings that differ from A0's
+# in flow/LEVEL/settings_1100.tcl. The grade's top is built on the grade's
+# slices. Each difference from A0 is given here or in those files with its
+# reason.
+GRADE_CONFIGS = fdg_slice_1100 gifu_fdg_1100
+grade_level   = $(patsubst %_1100,%,$(1))
+
+# Synthesis may also take SLVT where the 909 ps paths need it; it chooses by
+# delay and leakage, and gave the slice 2.3% SLVT cells against the 25%
+# allowed.
+GRADE_SYNTH_VTS = LVT RVT SLVT
+
+# The grade has no B1 respin (design review, case G2), so the slice's
+# placement and repairs keep no late-change reserve on the grant and
+# visit-strobe paths. The top is built on the grade's slice views.
+GRADE_VARS_fdg_slice = PRE_GLOBAL_PLACE_TCL= PRE_REPAIR_TCL= PRE_REPORT_TCL=
+GRADE_VARS_gifu_fdg  = SLICE_DIR=build/fdg_slice_1100/pnr
+
+# $(1): configuration; $(2): step; $(3): further variables; $(4): log name
+# suffix; $(5): results folder, build/CONFIG/pnr unless given
+grade_vars = NETLIST=build/$(1)/synth.v SDC_FILE=constraints/$(1)/func.sdc \
+             SHIFT_SDC_FILE=constraints/$(1)/shift.sdc \
+             CONFIG_SETTINGS=flow/$(call grade_level,$(1))/settings_1100.tcl \
+             $(GRADE_VARS_$(call grade_level,$(1)))
+grade_step = $(call layout_step,$(call grade_level,$(1)),$(2),$(call grade_vars,$(1)) $(3),$(4),$(or $(5),build/$(1)/pnr))
+
+.PHONY: $(addprefix synth-,$(GRADE_CONFIGS)) $(addprefix place-,$(GRADE_CONFIGS)) \
+        $(addprefix finish-,$(GRADE_CONFIGS)) $(addprefix picture-,$(GRADE_CONFIGS)) grade
+
+# $(1): configuration; $(2): its level
+define grade_rules
+
+synth-$(1): build/$(1)/synth.v
+floorplan-$(1): build/$(1)/pnr/floorplan.def
+place-$(1): build/$(1)/pnr/place.def
+cts-$(1): build/$(1)/pnr/cts.def
+route-$(1): build/$(1)/pnr/route.def
+finish-$(1): build/$(1)/pnr/final.def
+
+build/$(1)/synth.v: $(RTL_FILES) $(RTL_INCLUDES) $(wildcard constraints/$(1)/*.sdc constraints/$(2)/*.sdc) \
+                    tools/synth.tcl tools/tools.mk
+	$$(call synthesize,$(2),$(BLACK_BOXES_$(2)),build/$(1),,constraints/$(1)/func.sdc,$(GRADE_SYNTH_VTS))
+	@cat build/$(1)/synth_counts.rpt
+
+# A0's floorplan gives the grade's die and pin map.
+build/$(1)/pnr/floorplan.def: build/$(1)/synth.v build/$(2)/pnr/floorplan.def flow/$(2)/floorplan.tcl \
+                              flow/$(2)/settings.tcl flow/$(2)/settings_1100.tcl flow/$(2)/pdn.tcl \
+                              $(FLOORPLAN_SOURCES) $(wildcard constraints/$(1)/*.sdc constraints/$(2)/*.sdc)
+	$$(call grade_step,$(1),floorplan)
+
+build/$(1)/pnr/place.def: build/$(1)/pnr/floorplan.def flow/$(2)/place.tcl $(PLACE_SOURCES)
+	$$(call grade_step,$(1),place)
+
+build/$(1)/pnr/cts.def: build/$(1)/pnr/place.def flow/$(2)/cts.tcl flow/common/spares.tcl $(CLOSURE) \
+                        $(call layout_hook_files,$(2))
+	$$(call grade_step,$(1),cts)
+
+build/$(1)/pnr/groute.def: build/$(1)/pnr/cts.def flow/$(2)/groute.tcl $(CLOSURE)
+	$$(call grade_step,$(1),groute)
+
+build/$(1)/pnr/route.def: build/$(1)/pnr/groute.def flow/$(2)/route.tcl $(CLOSURE)
+	$$(call grade_step,$(1),route)
+
+build/$(1)/pnr/final.def: build/$(1)/pnr/route.def flow/$(2)/finish.tcl $(CLOSURE) $(call layout_hook_files,$(2))
+	$$(call grade_step,$(1),finish)
+
+picture-$(1): build/$(1)/pnr/place.def
+	QT_QPA_PLATFORM=offscreen DESIGN_NAME=$(2) ASAP7_USE_VT="$(LAYOUT_VTS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	RESULTS_DIR=build/$(1)/pnr IMAGE_FILE=$$(or $$(IMAGE_FILE),build/$(1)/reports/$(1)_placed.png) \
+	DEF_FILE=$$(or $$(DEF_FILE),build/$(1)/pnr/place.def) \
+	  openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+endef
+
+$(eval $(call grade_rules,fdg_slice_1100,fdg_slice))
+$(eval $(call grade_rules,gifu_fdg_1100,gifu_fdg))
+
+# The grade's slice takes a buffer by each scan output pin on its routed
+# layout, a stage of its own that the finish starts from.
+build/fdg_slice_1100/pnr/eco.def: build/fdg_slice_1100/pnr/route.def flow/fdg_slice/eco_ports.tcl \
+                                  flow/fdg_slice/settings_1100.tcl $(CLOSURE)
+	$(call grade_step,fdg_slice_1100,eco_ports)
+
+build/fdg_slice_1100/pnr/final.def: build/fdg_slice_1100/pnr/eco.def
+
+# The grade's views are written on the sign-off command's extraction of the
+# routed layout (its parasitics check alone, in build/CONFIG/extraction),
+# whose SPEF the hand-off takes, one corner and mode a session. The top
+# places the grade's slice by its views.
+grade_extraction = build/$(1)/extraction/parasitics
+
+$(foreach config,$(GRADE_CONFIGS),build/$(config)/extraction/report.json): build/%/extraction/report.json: \
+                                                                           build/%/pnr/final.def
+	signoff run signoff/$*.toml --only parasitics --out $(@D) -j $(THREADS) > $(@D).log 2>&1 || \
+	  { tail -n 20 $(@D).log; exit 1; }
+	@for corner in $(SLICE_CORNERS); do test -s $(@D)/parasitics/$$corner.spef || \
+	  { echo "no $$corner extraction in $(@D)"; exit 1; }; done
+
+grade_slice_views       = build/fdg_slice_1100/pnr/fdg_slice.lef \
+                          $(foreach corner,$(SLICE_CORNERS),build/fdg_slice_1100/pnr/fdg_slice_$(corner).lib)
+grade_slice_shift_views = build/fdg_slice_1100/pnr/shift/fdg_slice.lef \
+                          $(foreach corner,$(SLICE_CORNERS),build/fdg_slice_1100/pnr/shift/fdg_slice_$(corner).lib)
+grade_top_views         = build/gifu_fdg_1100/pnr/gifu_fdg.lef \
+                          $(foreach corner,$(TOP_CORNERS),build/gifu_fdg_1100/pnr/gifu_fdg_$(corner).lib)
+grade_top_shift_views   = build/gifu_fdg_1100/pnr/shift/gifu_fdg.lef \
+                          $(foreach corner,$(TOP_CORNERS),build/gifu_fdg_1100/pnr/shift/gifu_fdg_$(corner).lib)
+
+.PHONY: $(addprefix views-,$(GRADE_CONFIGS))
+views-fdg_slice_1100: $(grade_slice_views) $(grade_slice_shift_views)
+views-gifu_fdg_1100:  $(grade_top_views) $(grade_top_shift_views)
+
+build/fdg_slice_1100/pnr/fdg_slice_%.lib: build/fdg_slice_1100/pnr/final.def build/fdg_slice_1100/extraction/report.json \
+                                          flow/fdg_slice/abstract.tcl $(wildcard constraints/fdg_slice_1100/*.sdc)
+	$(call grade_step,fdg_slice_1100,abstract,CORNER=$* SDC_FILE=constraints/fdg_slice_1100/views.sdc \
+	  VIEW_SPEF=$(call grade_extraction,fdg_slice_1100)/$*.spef,_$*)
+
+build/fdg_slice_1100/pnr/fdg_slice.lef: build/fdg_slice_1100/pnr/fdg_slice_SS.lib
+
+build/fdg_slice_1100/pnr/shift/fdg_slice_%.lib: build/fdg_slice_1100/pnr/final.def build/fdg_slice_1100/extraction/report.json \
+                                                flow/fdg_slice/abstract.tcl $(wildcard constraints/fdg_slice_1100/*.sdc)
+	$(call grade_step,fdg_slice_1100,abstract,CORNER=$* MODE=shift SDC_FILE=constraints/fdg_slice_1100/views_shift.sdc \
+	  VIEW_SPEF=$(call grade_extraction,fdg_slice_1100)/$*.spef VIEW_DIR=build/fdg_slice_1100/pnr/shift,_shift_$*)
+
+build/fdg_slice_1100/pnr/shift/fdg_slice.lef: build/fdg_slice_1100/pnr/shift/fdg_slice_SS.lib build/fdg_slice_1100/pnr/fdg_slice.lef
+	cmp build/fdg_slice_1100/pnr/fdg_slice.lef $@
+
+build/gifu_fdg_1100/pnr/floorplan.def: $(grade_slice_views)
+
+build/gifu_fdg_1100/pnr/gifu_fdg_%.lib: build/gifu_fdg_1100/pnr/final.def build/gifu_fdg_1100/extraction/report.json \
+                                        build/fdg_slice_1100/pnr/fdg_slice_%.lib \
+                                        flow/gifu_fdg/abstract.tcl $(wildcard constraints/gifu_fdg_1100/*.sdc)
+	$(call grade_step,gifu_fdg_1100,abstract,CORNER=$* SDC_FILE=constraints/gifu_fdg_1100/views.sdc \
+	  VIEW_SPEF=$(call grade_extraction,gifu_fdg_1100)/$*.spef,_$*)
+
+build/gifu_fdg_1100/pnr/gifu_fdg.lef: build/gifu_fdg_1100/pnr/gifu_fdg_SS.lib
+
+build/gifu_fdg_1100/pnr/shift/gifu_fdg_%.lib: build/gifu_fdg_1100/pnr/final.def build/gifu_fdg_1100/extraction/report.json \
+                                              build/fdg_slice_1100/pnr/shift/fdg_slice_%.lib \
+                                              build/fdg_slice_1100/pnr/shift/fdg_slice.lef \
+                                              flow/gifu_fdg/abstract.tcl $(wildcard constraints/gifu_fdg_1100/*.sdc)
+	$(call grade_step,gifu_fdg_1100,abstract,CORNER=$* MODE=shift SDC_FILE=constraints/gifu_fdg_1100/views_shift.sdc \
+	  VIEW_SPEF=$(call grade_extraction,gifu_fdg_1100)/$*.spef VIEW_DIR=build/gifu_fdg_1100/pnr/shift \
+	  SLICE_DIR=build/fdg_slice_1100/pnr/shift,_shift_$*)
+
+build/gifu_fdg_1100/pnr/shift/gifu_fdg.lef: build/gifu_fdg_1100/pnr/shift/gifu_fdg_SS.lib build/gifu_fdg_1100/pnr/gifu_fdg.lef
+	cmp build/gifu_fdg_1100/pnr/gifu_fdg.lef $@
+
+# ------------------------------------------------------------------------------
+# Checks of the 1.1 GHz grade
+# ------------------------------------------------------------------------------
+
+# The project's checks of A0 on the grade's layouts, CHECK_STAGE and
+# SPARE_STAGE as for A0, and the drop-in check against A0's layouts
+GRADE_RESET_DIR = build/gifu_fdg_1100/checks/reset
+GRADE_FLAT_DIR  = build/gifu_fdg_1100/checks/flat
+GRADE_FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(addprefix flat-timing-1100-$(corner)-,$(FLAT_MODES)))
+
+.PHONY: grade-checks grade-design-checks reset-check-netlist-1100 flat-timing-1100 dropin-check $(GRADE_FLAT_RUNS) \
+        $(addprefix scan-shift-,$(GRADE_CONFIGS)) $(addprefix vt-share-,$(GRADE_CONFIGS)) \
+        $(addprefix spare-check-,$(GRADE_CONFIGS)) $(addprefix floorplan-check-,$(GRADE_CONFIGS))
+
+grade-design-checks: $(addprefix scan-shift-,$(GRADE_CONFIGS)) reset-check-netlist-1100 \
+                     $(addprefix vt-share-,$(GRADE_CONFIGS))
+
+$(addprefix scan-shift-,$(GRADE_CONFIGS)): scan-shift-%: build/%/pnr/$(CHECK_STAGE).def scripts/scan_shift.tcl
+	tclsh scripts/scan_shift.tcl $(call grade_level,$*) build/$*/pnr/$(CHECK_STAGE).v build/$*/checks/scan \
+	  $(CELL_MODEL_DIR) tb/models
+	$(call simulate_gate,build/$*/checks/scan/scan_shift.f,scan_shift_bench) > build/$*/checks/scan/shift.log 2>&1 || \
+	  { tail -n 20 build/$*/checks/scan/shift.log; exit 1; }
+	@grep '^scan' build/$*/checks/scan/shift.log
+
+reset-check-netlist-1100: scan-shift-gifu_fdg_1100 $(RESET_BENCH)
+	mkdir -p $(GRADE_RESET_DIR)
+	printf '%s\n' +incdir+rtl $(filter-out rtl/gifu_fdg.v,$(RTL_FILES)) $(MODEL_FILES) \
+	  $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) build/gifu_fdg_1100/checks/scan/cells.v \
+	  build/gifu_fdg_1100/pnr/$(CHECK_STAGE).v $(RESET_BENCH) > $(GRADE_RESET_DIR)/netlist.f
+	$(call simulate_gate,$(GRADE_RESET_DIR)/netlist.f,gifu_fdg_reset_tb) > $(GRADE_RESET_DIR)/netlist.log 2>&1 || \
+	  { tail -n 30 $(GRADE_RESET_DIR)/netlist.log; exit 1; }
+	@grep '^reset' $(GRADE_RESET_DIR)/netlist.log
+
+$(addprefix vt-share-,$(GRADE_CONFIGS)): vt-share-%: build/%/pnr/$(CHECK_STAGE).def scripts/check_vt_share.tcl
+	tclsh scripts/check_vt_share.tcl $< $(VT_SHARE_LIMIT)
+
+$(addprefix spare-check-,$(GRADE_CONFIGS)): spare-check-%: build/%/pnr/$(SPARE_STAGE).def
+	DESIGN_NAME=$(call grade_level,$*) DEF_FILE=build/$*/pnr/$(SPARE_STAGE).def RESULTS_DIR=build/$*/pnr \
+	SLICE_DEF=build/fdg_slice_1100/pnr/$(SPARE_STAGE).def PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(LAYOUT_VTS)" \
+	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
+$(addprefix floorplan-check-,$(GRADE_CONFIGS)): floorplan-check-%: build/%/pnr/place.def
+	DESIGN_NAME=$(call grade_level,$*) DEF_FILE=build/$*/pnr/place.def RESULTS_DIR=build/$*/pnr \
+	SLICE_DIR=build/fdg_slice_1100/pnr PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(LAYOUT_VTS)" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The grade's block timed flat at 909 ps, as A0's, on the parasitics that
+# the sign-off command extracted at each level
+flat-timing-1100:
+	$(MAKE) --no-print-directory -j 2 -k $(GRADE_FLAT_RUNS)
+
+$(GRADE_FLAT_RUNS): FLAT_CORNER = $(word 4,$(subst -, ,$@))
+$(GRADE_FLAT_RUNS): FLAT_MODE   = $(word 5,$(subst -, ,$@))
+$(GRADE_FLAT_RUNS): FLAT_LOG    = $(GRADE_FLAT_DIR)/$(FLAT_CORNER)_$(FLAT_MODE).log
+$(GRADE_FLAT_RUNS): scripts/flat_timing.tcl
+	mkdir -p $(GRADE_FLAT_DIR)
+	@echo "flat timing 1100 $(FLAT_CORNER) $(FLAT_MODE), log in $(FLAT_LOG)"
+	@CORNER=$(FLAT_CORNER) MODE=$(FLAT_MODE) \
+	LIBERTY_FILES="$(strip $(call cell_libs,$(FLAT_CORNER),$(LAYOUT_VTS)) $(MACRO_LIBS))" \
+	SLICE_NETLIST=build/fdg_slice_1100/pnr/final.v \
+	TOP_NETLIST=build/gifu_fdg_1100/pnr/final.v \
+	SLICE_SPEF=build/signoff/fdg_slice_1100/parasitics/$(FLAT_CORNER).spef \
+	TOP_SPEF=build/signoff/gifu_fdg_1100/parasitics/$(FLAT_CORNER).spef \
+	SDC_FILE=constraints/gifu_fdg_1100/$(FLAT_MODE).sdc \
+	REPORT_DIR=$(GRADE_FLAT_DIR) \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_LOG) 2>&1; \
+	status=$$?; \
+	grep -E '^(flat|Error)' $(FLAT_LOG) || tail -n 20 $(FLAT_LOG); \
+	exit $$status
+
+# The grade replaces A0 as it stands: the block's die and pin map, and the
+# slice's die, pin map, bank places and abstract, equal A0's.
+DROPIN_LAYOUT ?= build/gifu_fdg_1100/pnr/final.def
+
+dropin-check: build/gifu_fdg_1100/pnr/final.def build/fdg_slice_1100/pnr/final.def $(grade_slice_views) \
+              build/gifu_fdg_1100/pnr/gifu_fdg.lef build/gifu_fdg/pnr/final.def build/gifu_fdg/pnr/gifu_fdg.lef \
+              build/fdg_slice/pnr/final.def build/fdg_slice/pnr/fdg_slice.lef scripts/check_dropin.py
+	status=0; \
+	$(PYTHON_EXE) scripts/check_dropin.py gifu_fdg_1100 build/gifu_fdg/pnr/final.def $(DROPIN_LAYOUT) \
+	  build/gifu_fdg/pnr/gifu_fdg.lef build/gifu_fdg_1100/pnr/gifu_fdg.lef --macro fdg_slice || status=1; \
+	$(PYTHON_EXE) scripts/check_dropin.py fdg_slice_1100 build/fdg_slice/pnr/final.def build/fdg_slice_1100/pnr/final.def \
+	  build/fdg_slice/pnr/fdg_slice.lef build/fdg_slice_1100/pnr/fdg_slice.lef --macro fakeram_256x64 || status=1; \
+	exit $$status
+
+grade-checks: dropin-check flat-timing-1100
+	status=0; \
+	$(MAKE) --no-print-directory grade-design-checks CHECK_STAGE=final || status=1; \
+	for config in $(GRADE_CONFIGS); do \
+	  $(MAKE) --no-print-directory spare-check-$$config SPARE_STAGE=final || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check-$$config || status=1; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 
@@ -402,12 +649,27 @@ KIT_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: handoff handoff-b1 $(addprefix handoff-,$(LEVELS)) $(addprefix handoff-b1-,$(LEVELS))
-handoff: $(addprefix handoff-,$(LEVELS)) handoff-b1
+handoff: $(addprefix handoff-,$(LEVELS)) handoff-b1 handoff-1100
 handoff-b1: $(addprefix handoff-b1-,$(LEVELS))
 
+# The grade's hand-off, whose views were written on the extraction that its
+# sign-off runs made: each corner's SPEF of the views must equal the
+# hand-off's, apart from the date line.
+.PHONY: handoff-1100 handoff-1100-parasitics
+handoff-1100: $(HANDOFF_DIR)/1100/fdg_slice/manifest.txt $(HANDOFF_DIR)/1100/gifu_fdg/manifest.txt handoff-1100-parasitics
+
+handoff-1100-parasitics: $(foreach config,$(GRADE_CONFIGS),build/$(config)/extraction/report.json)
+	@for config in $(GRADE_CONFIGS); do for corner in $(HANDOFF_CORNERS); do \
+	  cmp <(grep -v '^\*DATE' build/$$config/extraction/parasitics/$$corner.spef) \
+	      <(grep -v '^\*DATE' build/signoff/$$config/parasitics/$$corner.spef) || \
+	    { echo "handoff: $$config views' $$corner parasitics differ from its sign-off run's"; exit 1; }; \
+	  echo "handoff: $$config views' $$corner parasitics equal its sign-off run's"; \
+	done; done
+
 # $(1): revision; $(2): level; $(3): its layout folder; $(4): the slice's
-# layout folder of that revision; $(5): sign-off configuration. The Liberty
-# views of a mode lie in $(3) for func and $(3)/shift for shift.
+# layout folder of that revision; $(5): sign-off configuration; $(6): its
+# constraints folder, else the level's. The Liberty views of a mode lie in
+# $(3) for func and $(3)/shift for shift.
 define handoff_rules
 
 $(HANDOFF_DIR)/$(1)/sdc/$(2)_%.sdc: HANDOFF_MODE   = $$(firstword $$(subst _, ,$$*))
@@ -422,9 +684,9 @@ $(HANDOFF_DIR)/$(1)/sdc/$(2)_%.sdc: $(3)/final.v $(foreach corner,$(HANDOFF_CORN
                                     $(if $(filter gifu_fdg,$(2)),$(4)/fdg_slice.lef \
                                       $(foreach corner,$(HANDOFF_CORNERS),$(4)/fdg_slice_$(corner).lib $(4)/shift/fdg_slice_$(corner).lib)) \
                                     scripts/write_handoff_sdc.tcl scripts/check_handoff_sdc.tcl scripts/timing_setup.tcl \
-                                    $(wildcard constraints/$(2)/*.sdc)
+                                    $(wildcard constraints/$(or $(6),$(2))/*.sdc)
 	mkdir -p $$(@D)
-	$$(HANDOFF_ENV) SDC_FILE=constraints/$(2)/$$(HANDOFF_MODE).sdc OUTPUT=$$@.new SLACK_FILE=$$@.slack \
+	$$(HANDOFF_ENV) SDC_FILE=constraints/$(or $(6),$(2))/$$(HANDOFF_MODE).sdc OUTPUT=$$@.new SLACK_FILE=$$@.slack \
 	  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/write_handoff_sdc.tcl > $$@.log 2>&1 || \
 	  { tail -n 20 $$@.log; exit 1; }
 	$$(HANDOFF_ENV) SDC_FILE=$$@.new SLACK_FILE=$$@.slack \
@@ -463,6 +725,9 @@ $(eval $(call handoff_rules,a0,fdg_slice,build/fdg_slice/pnr,build/fdg_slice/pnr
 $(eval $(call handoff_rules,a0,gifu_fdg,build/gifu_fdg/pnr,build/fdg_slice/pnr,gifu_fdg))
 $(eval $(call handoff_rules,b1,fdg_slice,$(B1_DIR)/fdg_slice/pnr,$(B1_DIR)/fdg_slice/pnr,fdg_slice_b1))
 $(eval $(call handoff_rules,b1,gifu_fdg,$(B1_DIR)/gifu_fdg/pnr,$(B1_DIR)/fdg_slice/pnr,gifu_fdg_b1))
+
+$(eval $(call handoff_rules,1100,fdg_slice,build/fdg_slice_1100/pnr,build/fdg_slice_1100/pnr,fdg_slice_1100,fdg_slice_1100))
+$(eval $(call handoff_rules,1100,gifu_fdg,build/gifu_fdg_1100/pnr,build/fdg_slice_1100/pnr,gifu_fdg_1100,gifu_fdg_1100))
 
 $(addprefix handoff-,$(LEVELS)): handoff-%: $(HANDOFF_DIR)/a0/%/manifest.txt
 $(addprefix handoff-b1-,$(LEVELS)): handoff-b1-%: $(HANDOFF_DIR)/b1/%/manifest.txt
@@ -512,36 +777,46 @@ $(FLAT_RUNS): scripts/flat_timing.tcl
 # whose port budgets count from the register that the top's sign-off takes.
 # ABSTRACT_SLICE_DERATE sets the slice views' own derate in the abstract
 # sessions, which otherwise take the top's.
-ABSTRACT_DIR          = build/gifu_fdg/checks/abstract
 ABSTRACT_SLICE_DERATE =
 ABSTRACT_RUNS         = $(foreach mode,$(FLAT_MODES),$(addprefix $(mode)_,$(FLAT_CORNERS)))
 ABSTRACT_SCRIPTS      = scripts/abstract_timing.tcl scripts/timing_setup.tcl
 
-.PHONY: abstract-timing
-abstract-timing: $(foreach run,$(ABSTRACT_RUNS),$(ABSTRACT_DIR)/flat_$(run).rpt)
+.PHONY: abstract-timing abstract-timing-1100
+abstract-timing:      $(foreach run,$(ABSTRACT_RUNS),build/gifu_fdg/checks/abstract/flat_$(run).rpt)
+abstract-timing-1100: $(foreach run,$(ABSTRACT_RUNS),build/gifu_fdg_1100/checks/abstract/flat_$(run).rpt)
 
-$(ABSTRACT_DIR)/abstract_%.rpt $(ABSTRACT_DIR)/flat_%.rpt: ABSTRACT_MODE   = $(firstword $(subst _, ,$*))
-$(ABSTRACT_DIR)/abstract_%.rpt $(ABSTRACT_DIR)/flat_%.rpt: ABSTRACT_CORNER = $(lastword $(subst _, ,$*))
-$(ABSTRACT_DIR)/abstract_%.rpt $(ABSTRACT_DIR)/flat_%.rpt: ABSTRACT_ENV    = \
-  CORNER=$(ABSTRACT_CORNER) MODE=$(ABSTRACT_MODE) \
-  LIBERTY_FILES="$(strip $(call cell_libs,$(ABSTRACT_CORNER),$(LAYOUT_VTS)) $(MACRO_LIBS))" \
-  TOP_NETLIST=build/gifu_fdg/pnr/final.v TOP_SPEF=$(FLAT_SPEF_DIR_gifu_fdg)/$(ABSTRACT_CORNER).spef \
-  SDC_FILE=$(HANDOFF_DIR)/a0/sdc/gifu_fdg_$*.sdc REPORT_DIR=$(ABSTRACT_DIR)
+# $(1): report folder; $(2): hand-off revision; $(3): the top's layout
+# folder; $(4): the slice's; $(5): the top's sign-off parasitics folder;
+# $(6): the slice's; $(7): the slice's views
+define abstract_rules
 
-$(ABSTRACT_DIR)/abstract_%.rpt: $(HANDOFF_DIR)/a0/sdc/gifu_fdg_%.sdc $(slice_views) $(slice_shift_views) $(ABSTRACT_SCRIPTS)
-	mkdir -p $(@D)
-	$(ABSTRACT_ENV) VIEW=abstract SLICE_DERATE=$(ABSTRACT_SLICE_DERATE) \
-	SLICE_LIBERTY=build/fdg_slice/pnr/$(if $(filter shift,$(ABSTRACT_MODE)),shift/)fdg_slice_$(ABSTRACT_CORNER).lib \
-	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/abstract_timing.tcl > $(@:.rpt=.log) 2>&1 || \
-	  { tail -n 20 $(@:.rpt=.log); exit 1; }
-	@grep -E '^abstract' $(@:.rpt=.log)
+$(1)/abstract_%.rpt $(1)/flat_%.rpt: ABSTRACT_MODE   = $$(firstword $$(subst _, ,$$*))
+$(1)/abstract_%.rpt $(1)/flat_%.rpt: ABSTRACT_CORNER = $$(lastword $$(subst _, ,$$*))
+$(1)/abstract_%.rpt $(1)/flat_%.rpt: ABSTRACT_ENV    = \
+  CORNER=$$(ABSTRACT_CORNER) MODE=$$(ABSTRACT_MODE) \
+  LIBERTY_FILES="$$(strip $$(call cell_libs,$$(ABSTRACT_CORNER),$(LAYOUT_VTS)) $(MACRO_LIBS))" \
+  TOP_NETLIST=$(3)/final.v TOP_SPEF=$(5)/$$(ABSTRACT_CORNER).spef \
+  SDC_FILE=$(HANDOFF_DIR)/$(2)/sdc/gifu_fdg_$$*.sdc REPORT_DIR=$(1)
 
-$(ABSTRACT_DIR)/flat_%.rpt: $(ABSTRACT_DIR)/abstract_%.rpt $(ABSTRACT_SCRIPTS)
-	$(ABSTRACT_ENV) VIEW=flat SLICE_NETLIST=build/fdg_slice/pnr/final.v \
-	SLICE_SPEF=$(FLAT_SPEF_DIR_fdg_slice)/$(ABSTRACT_CORNER).spef \
-	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/abstract_timing.tcl > $(@:.rpt=.log) 2>&1 || \
-	  { tail -n 20 $(@:.rpt=.log); exit 1; }
-	@grep -E '^flat' $(@:.rpt=.log)
+$(1)/abstract_%.rpt: $(HANDOFF_DIR)/$(2)/sdc/gifu_fdg_%.sdc $(7) $(ABSTRACT_SCRIPTS)
+	mkdir -p $$(@D)
+	$$(ABSTRACT_ENV) VIEW=abstract SLICE_DERATE=$(ABSTRACT_SLICE_DERATE) \
+	SLICE_LIBERTY=$(4)/$$(if $$(filter shift,$$(ABSTRACT_MODE)),shift/)fdg_slice_$$(ABSTRACT_CORNER).lib \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/abstract_timing.tcl > $$(@:.rpt=.log) 2>&1 || \
+	  { tail -n 20 $$(@:.rpt=.log); exit 1; }
+	@grep -E '^abstract' $$(@:.rpt=.log)
+
+$(1)/flat_%.rpt: $(1)/abstract_%.rpt $(ABSTRACT_SCRIPTS)
+	$$(ABSTRACT_ENV) VIEW=flat SLICE_NETLIST=$(4)/final.v \
+	SLICE_SPEF=$(6)/$$(ABSTRACT_CORNER).spef \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/abstract_timing.tcl > $$(@:.rpt=.log) 2>&1 || \
+	  { tail -n 20 $$(@:.rpt=.log); exit 1; }
+	@grep -E '^flat' $$(@:.rpt=.log)
+
+endef
+
+$(eval $(call abstract_rules,build/gifu_fdg/checks/abstract,a0,build/gifu_fdg/pnr,build/fdg_slice/pnr,$(FLAT_SPEF_DIR_gifu_fdg),$(FLAT_SPEF_DIR_fdg_slice),$(slice_views) $(slice_shift_views)))
+$(eval $(call abstract_rules,build/gifu_fdg_1100/checks/abstract,1100,build/gifu_fdg_1100/pnr,build/fdg_slice_1100/pnr,build/signoff/gifu_fdg_1100/parasitics,build/signoff/fdg_slice_1100/parasitics,$(grade_slice_views) $(grade_slice_shift_views)))
 
 # ------------------------------------------------------------------------------
 # Congestion map
@@ -573,8 +848,8 @@ doc/images/gifu_fdg_congestion.png: $(CONGESTION_DIR)/congestion.csv scripts/con
 
 # Every level from the checkout to GDS, the slice first, then the sign-off
 # command at each level and the project's own checks on the finished
-# layouts. A level whose layout stops short still gets its run, which then
-# fails the checks that need the layout.
+# layouts, then B1 and the 1.1 GHz grade. A level whose layout stops short
+# still gets its run, which then fails the checks that need the layout.
 signoff:
 	-$(MAKE) --no-print-directory synth finish-fdg_slice views-fdg_slice finish-gifu_fdg
 	status=0; \
@@ -587,6 +862,7 @@ signoff:
 	  $(MAKE) --no-print-directory floorplan-check-$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory signoff-b1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1100 || status=1; \
 	exit $$status
 
 # The B1 respin on the A0 databases just built, its sign-off at each level
@@ -602,8 +878,20 @@ signoff-b1:
 	done; \
 	exit $$status
 
+# The 1.1 GHz grade on A0's layouts just built, the slice first, its sign-off
+# at each level and the project's checks on its layouts
+.PHONY: signoff-1100
+signoff-1100:
+	-$(MAKE) --no-print-directory $(addprefix synth-,$(GRADE_CONFIGS)) finish-fdg_slice_1100 views-fdg_slice_1100 \
+	  finish-gifu_fdg_1100
+	status=0; \
+	signoff run signoff/fdg_slice_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_1100) || status=1; \
+	signoff run signoff/gifu_fdg_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_1100) || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+
 # Proofs that the mutants listed as equivalent in the design review are so
 include tb/proofs/proofs.mk
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS)) build/ci build/signoff $(HANDOFF_DIR)
+	rm -rf $(addprefix build/,$(LEVELS) $(GRADE_CONFIGS)) build/ci build/signoff $(HANDOFF_DIR)

@@ -178,3 +178,79 @@ proc fence_cells {name cells lx ly ux uy} {
     puts [format "floorplan: fence %s, %d cells, %.1f um2 in %.2f x %.2f um" $name \
         [llength $cells] [cells_area $cells] [expr {$ux - $lx}] [expr {$uy - $ly}]]
 }
+
+# ------------------------------------------------------------------------------
+# Outline and pin map of another layout
+# ------------------------------------------------------------------------------
+
+# Die area and signal pins of a DEF, as a dict: die {lx ly ux uy} in um, and
+# pins, each name with its layer and absolute rectangle in database units.
+# A pin of several shapes, or one in an orientation other than N, is refused.
+proc read_def_pin_map {def_file} {
+    set file   [open $def_file]
+    set text   [read $file]
+    close $file
+    set map    [dict create pins [dict create]]
+    set units  1000.0
+    if {[regexp {UNITS DISTANCE MICRONS (\d+)} $text -> value]} {
+        set units [expr {double($value)}]
+    }
+    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> lx ly ux uy]} {
+        error "pin map: no DIEAREA in $def_file"
+    }
+    dict set map die [lmap value [list $lx $ly $ux $uy] {expr {$value / $units}}]
+    dict set map units $units
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> section]} {
+        error "pin map: no PINS section in $def_file"
+    }
+    foreach entry [regexp -all -inline {\n\s*- [^;]*;} $section] {
+        if {![regexp {^\s*- (\S+) \+ NET} $entry -> name] || [string match "*+ SPECIAL*" $entry]} {
+            continue
+        }
+        set layers [regexp -all -inline {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry]
+        if {[llength $layers] != 6 ||
+            ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> x y orient]} {
+            error "pin map: pin $name of $def_file is not one placed shape"
+        }
+        if {$orient ne "N"} {
+            error "pin map: pin $name of $def_file stands in orientation $orient"
+        }
+        lassign [lrange $layers 1 end] layer x1 y1 x2 y2
+        dict set map pins $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] \
+                                             [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+    return $map
+}
+
+# Every signal pin of the block takes the layer and rectangle that the map
+# gives it. A pin that the map lacks, or a map pin that the block lacks,
+# stops the step.
+proc apply_pin_map {map} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set pins  [dict get $map pins]
+    set scale [expr {[$block getDbUnitsPerMicron] / [dict get $map units]}]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $pins $name]} {
+            error "pin map: no place for pin $name"
+        }
+        lassign [dict get $pins $name] layer_name x1 y1 x2 y2
+        lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $scale)}}] x1 y1 x2 y2
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer_name] $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus PLACED
+        incr moved
+    }
+    if {$moved != [dict size $pins]} {
+        error "pin map: $moved pins placed of [dict size $pins] in the map"
+    }
+    puts "pin map: $moved pins placed as the map gives them"
+}

@@ -31,6 +31,13 @@ set_thread_count $thread_count
 
 source $flow_dir/$design/settings.tcl
 
+# A configuration built beside the level's own, such as a speed grade, sets
+# some settings again from a file of its own (CONFIG_SETTINGS).
+set config_settings [env_or CONFIG_SETTINGS ""]
+if {$config_settings ne ""} {
+    source $config_settings
+}
+
 # ------------------------------------------------------------------------------
 # Kit views
 # ------------------------------------------------------------------------------

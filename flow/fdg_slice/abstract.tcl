@@ -23,7 +23,9 @@ set clock_tree_built 1
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $results_dir/final.spef
+# The parasitics default to the layout flow's extraction; a configuration may
+# give the sign-off extraction of the corner in hand (VIEW_SPEF).
+read_spef [env_or VIEW_SPEF $results_dir/final.spef]
 
 # ------------------------------------------------------------------------------
 # Views

@@ -43,11 +43,22 @@ foreach inst [$block getInsts] {
 }
 set banks [lsort -dictionary $banks]
 
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $width_grid) * $width_grid}]
-set core_height [expr {ceil($core_area / $core_width / $height_grid) * $height_grid}]
-
 lassign $core_margin margin_bottom margin_top margin_left margin_right
+
+# A configuration that replaces another layout as it stands takes that
+# layout's die from its floorplan (outline_def in its settings), and later
+# its pin map.
+if {[info exists outline_def]} {
+    set pin_map     [read_def_pin_map $outline_def]
+    lassign [dict get $pin_map die] die_lx die_ly die_ux die_uy
+    set core_width  [expr {$die_ux - $die_lx - $margin_left - $margin_right}]
+    set core_height [expr {$die_uy - $die_ly - $margin_bottom - $margin_top}]
+} else {
+    set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
+    set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $width_grid) * $width_grid}]
+    set core_height [expr {ceil($core_area / $core_width / $height_grid) * $height_grid}]
+}
+
 set die_width  [expr {$margin_left + $core_width + $margin_right}]
 set die_height [expr {$margin_bottom + $core_height + $margin_top}]
 set core_lx    $margin_left
@@ -186,6 +197,10 @@ place_pins \
     -exclude       left:* \
     -exclude       right:* \
     -exclude       top:*
+
+if {[info exists pin_map]} {
+    apply_pin_map $pin_map
+}
 
 # ------------------------------------------------------------------------------
 # Power grid

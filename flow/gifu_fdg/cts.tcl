@@ -35,6 +35,20 @@ set_wire_rc -clock -layer $clock_rc_layer
 # Clock trees
 # ------------------------------------------------------------------------------
 
+# Cells that the settings give another master of the same function and
+# footprint (swap_cells: instance, master), such as a faster Vt of a clock
+# gate, which no repair may change. A0 sets none.
+if {[info exists swap_cells]} {
+    foreach {name master} $swap_cells {
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            error "no instance $name to swap"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        puts "cells: $name now $master"
+    }
+}
+
 clock_tree_synthesis \
     -buf_list  $clock_buffers \
     -root_buf  $clock_root_buffer \

@@ -226,6 +226,19 @@ place_pins \
     -exclude       right:* \
     -exclude       top:*
 
+# A configuration that replaces another layout as it stands takes that
+# layout's pin map from its floorplan (outline_def in its settings); the die
+# follows from the slices.
+if {[info exists outline_def]} {
+    set pin_map [read_def_pin_map $outline_def]
+    foreach have [list 0.0 0.0 $die_width $die_height] want [dict get $pin_map die] {
+        if {abs($have - $want) > 0.0005} {
+            error "floorplan: die [list 0 0 $die_width $die_height] against [dict get $pin_map die] of $outline_def"
+        }
+    }
+    apply_pin_map $pin_map
+}
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------

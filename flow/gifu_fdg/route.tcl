@@ -11,8 +11,11 @@ source $flow_dir/common/closure.tcl
 # Route settings
 # ------------------------------------------------------------------------------
 
-# The router starts only on a design within this much of setup, in ps.
-set setup_entry_slack   -20
+# The router starts only on a design within this much of setup, in ps,
+# unless the settings give a bound of their own.
+if {![info exists setup_entry_slack]} {
+    set setup_entry_slack -20
+}
 
 set extraction_rules    $platform_dir/rcx_patterns.rules
 

@@ -1,0 +1,7 @@
+# ==============================================================================
+# views_shift.sdc
+# Slice, shift mode, for the timing views of the 1.1 GHz grade
+# ==============================================================================
+
+# The grade's shift mode is A0's.
+source [file join [file dirname [info script]] .. fdg_slice views_shift.sdc]

@@ -1,0 +1,19 @@
+# ==============================================================================
+# settings_1100.tcl
+# Slice settings of the 1.1 GHz grade that differ from A0's
+# ==============================================================================
+
+# The grade replaces A0 as it stands (GIFU-FDG Specification, section 10.4):
+# its die, bank places and pin map are those of A0's floorplan. The lane
+# fences are sized from the grade's own netlist.
+set outline_def [env_or OUTLINE_DEF $project_dir/build/fdg_slice/pnr/floorplan.def]
+
+# Each chain's scan output gets a buffer beside its pin on the south edge,
+# on the routed layout (eco_ports.tcl), and the finish starts from that
+# stage. The chains' output buffers stand by their last flops, in the north
+# rows, and drove 143 um of wire inside the slice, so that the pin's edge at
+# the top took 333 ps against the 320 ps limit. Placing those buffers by the
+# pins before the tree moved the whole placement and cost the worst setup
+# path 82 ps.
+set pin_buffers  {scan_out* BUFx4_ASAP7_75t_R}
+set finish_start eco

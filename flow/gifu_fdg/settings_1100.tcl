@@ -1,0 +1,34 @@
+# ==============================================================================
+# settings_1100.tcl
+# Top settings of the 1.1 GHz grade that differ from A0's
+# ==============================================================================
+
+# The grade replaces A0 as it stands (GIFU-FDG Specification, section 10.4):
+# its pin map is that of A0's floorplan, and its die, which follows from the
+# slices, must equal A0's.
+set outline_def [env_or OUTLINE_DEF $project_dir/build/gifu_fdg/pnr/floorplan.def]
+
+# The refill inputs keep their 550 ps outside the block (GIFU-FDG Interface,
+# section 2.5), which leaves 359 ps inside at 909 ps. With A0's settings the
+# enable of the scheduler's head clock gate, which rf_tvalid drives, missed
+# by 61 ps at global route, and the tail gate's by 24 ps.
+#
+# The port buffer stands on every input path and may not be resized by the
+# repairs: the LVT twin of A0's RVT buffer is faster, and LVT is not
+# limited. It alone took the worst slack at global route from -61 to +4 ps.
+set port_buffer BUFx2_ASAP7_75t_L
+
+# Both clock gates, which no repair may change, take their SLVT twin, whose
+# enable setup is 10 ps shorter at the slow corner.
+set swap_cells {
+    u_refill_scheduler.u_head_gate.u_icg ICGx2_ASAP7_75t_SL
+    u_refill_scheduler.u_tail_gate.u_icg ICGx2_ASAP7_75t_SL
+}
+
+# The router starts on a design within 40 ps of setup on the global routes,
+# not A0's 20 ps. The grade's worst paths are the refill inputs into the
+# scheduler, whose clock gates stand about 120 ps before the registers' mean
+# arrival, and the global-route estimate of that clock spread reads them low:
+# the head gate's enable read -23.3 ps there, +12.5 ps on the extracted
+# routes and +24.6 ps in sign-off's timing of the same layout.
+set setup_entry_slack -40
