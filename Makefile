@@ -539,99 +539,6 @@ build/gifu_fdg_1100/pnr/shift/gifu_fdg.lef: build/gifu_fdg_1100/pnr/shift/gifu_f
 	cmp build/gifu_fdg_1100/pnr/gifu_fdg.lef $@
 
 # ------------------------------------------------------------------------------
-# Checks of the 1.1 GHz grade
-# ------------------------------------------------------------------------------
-
-# The project's checks of A0 on the grade's layouts, CHECK_STAGE and
-# SPARE_STAGE as for A0, and the drop-in check against A0's layouts
-GRADE_RESET_DIR = build/gifu_fdg_1100/checks/reset
-GRADE_FLAT_DIR  = build/gifu_fdg_1100/checks/flat
-GRADE_FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(addprefix flat-timing-1100-$(corner)-,$(FLAT_MODES)))
-
-.PHONY: grade-checks grade-design-checks reset-check-netlist-1100 flat-timing-1100 dropin-check $(GRADE_FLAT_RUNS) \
-        $(addprefix scan-shift-,$(GRADE_CONFIGS)) $(addprefix vt-share-,$(GRADE_CONFIGS)) \
-        $(addprefix spare-check-,$(GRADE_CONFIGS)) $(addprefix floorplan-check-,$(GRADE_CONFIGS))
-
-grade-design-checks: $(addprefix scan-shift-,$(GRADE_CONFIGS)) reset-check-netlist-1100 \
-                     $(addprefix vt-share-,$(GRADE_CONFIGS))
-
-$(addprefix scan-shift-,$(GRADE_CONFIGS)): scan-shift-%: build/%/pnr/$(CHECK_STAGE).def scripts/scan_shift.tcl
-	tclsh scripts/scan_shift.tcl $(call grade_level,$*) build/$*/pnr/$(CHECK_STAGE).v build/$*/checks/scan \
-	  $(CELL_MODEL_DIR) tb/models
-	$(call simulate_gate,build/$*/checks/scan/scan_shift.f,scan_shift_bench) > build/$*/checks/scan/shift.log 2>&1 || \
-	  { tail -n 20 build/$*/checks/scan/shift.log; exit 1; }
-	@grep '^scan' build/$*/checks/scan/shift.log
-
-reset-check-netlist-1100: scan-shift-gifu_fdg_1100 $(RESET_BENCH)
-	mkdir -p $(GRADE_RESET_DIR)
-	printf '%s\n' +incdir+rtl $(filter-out rtl/gifu_fdg.v,$(RTL_FILES)) $(MODEL_FILES) \
-	  $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) build/gifu_fdg_1100/checks/scan/cells.v \
-	  build/gifu_fdg_1100/pnr/$(CHECK_STAGE).v $(RESET_BENCH) > $(GRADE_RESET_DIR)/netlist.f
-	$(call simulate_gate,$(GRADE_RESET_DIR)/netlist.f,gifu_fdg_reset_tb) > $(GRADE_RESET_DIR)/netlist.log 2>&1 || \
-	  { tail -n 30 $(GRADE_RESET_DIR)/netlist.log; exit 1; }
-	@grep '^reset' $(GRADE_RESET_DIR)/netlist.log
-
-$(addprefix vt-share-,$(GRADE_CONFIGS)): vt-share-%: build/%/pnr/$(CHECK_STAGE).def scripts/check_vt_share.tcl
-	tclsh scripts/check_vt_share.tcl $< $(VT_SHARE_LIMIT)
-
-$(addprefix spare-check-,$(GRADE_CONFIGS)): spare-check-%: build/%/pnr/$(SPARE_STAGE).def
-	DESIGN_NAME=$(call grade_level,$*) DEF_FILE=build/$*/pnr/$(SPARE_STAGE).def RESULTS_DIR=build/$*/pnr \
-	SLICE_DEF=build/fdg_slice_1100/pnr/$(SPARE_STAGE).def PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(LAYOUT_VTS)" \
-	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
-
-$(addprefix floorplan-check-,$(GRADE_CONFIGS)): floorplan-check-%: build/%/pnr/place.def
-	DESIGN_NAME=$(call grade_level,$*) DEF_FILE=build/$*/pnr/place.def RESULTS_DIR=build/$*/pnr \
-	SLICE_DIR=build/fdg_slice_1100/pnr PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(LAYOUT_VTS)" \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-
-# The grade's block timed flat at 909 ps, as A0's, on the parasitics that
-# the sign-off command extracted at each level
-flat-timing-1100:
-	$(MAKE) --no-print-directory -j 2 -k $(GRADE_FLAT_RUNS)
-
-$(GRADE_FLAT_RUNS): FLAT_CORNER = $(word 4,$(subst -, ,$@))
-$(GRADE_FLAT_RUNS): FLAT_MODE   = $(word 5,$(subst -, ,$@))
-$(GRADE_FLAT_RUNS): FLAT_LOG    = $(GRADE_FLAT_DIR)/$(FLAT_CORNER)_$(FLAT_MODE).log
-$(GRADE_FLAT_RUNS): scripts/flat_timing.tcl
-	mkdir -p $(GRADE_FLAT_DIR)
-	@echo "flat timing 1100 $(FLAT_CORNER) $(FLAT_MODE), log in $(FLAT_LOG)"
-	@CORNER=$(FLAT_CORNER) MODE=$(FLAT_MODE) \
-	LIBERTY_FILES="$(strip $(call cell_libs,$(FLAT_CORNER),$(LAYOUT_VTS)) $(MACRO_LIBS))" \
-	SLICE_NETLIST=build/fdg_slice_1100/pnr/final.v \
-	TOP_NETLIST=build/gifu_fdg_1100/pnr/final.v \
-	SLICE_SPEF=build/signoff/fdg_slice_1100/parasitics/$(FLAT_CORNER).spef \
-	TOP_SPEF=build/signoff/gifu_fdg_1100/parasitics/$(FLAT_CORNER).spef \
-	SDC_FILE=constraints/gifu_fdg_1100/$(FLAT_MODE).sdc \
-	REPORT_DIR=$(GRADE_FLAT_DIR) \
-	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_LOG) 2>&1; \
-	status=$$?; \
-	grep -E '^(flat|Error)' $(FLAT_LOG) || tail -n 20 $(FLAT_LOG); \
-	exit $$status
-
-# The grade replaces A0 as it stands: the block's die and pin map, and the
-# slice's die, pin map, bank places and abstract, equal A0's.
-DROPIN_LAYOUT ?= build/gifu_fdg_1100/pnr/final.def
-
-dropin-check: build/gifu_fdg_1100/pnr/final.def build/fdg_slice_1100/pnr/final.def $(grade_slice_views) \
-              build/gifu_fdg_1100/pnr/gifu_fdg.lef build/gifu_fdg/pnr/final.def build/gifu_fdg/pnr/gifu_fdg.lef \
-              build/fdg_slice/pnr/final.def build/fdg_slice/pnr/fdg_slice.lef scripts/check_dropin.py
-	status=0; \
-	$(PYTHON_EXE) scripts/check_dropin.py gifu_fdg_1100 build/gifu_fdg/pnr/final.def $(DROPIN_LAYOUT) \
-	  build/gifu_fdg/pnr/gifu_fdg.lef build/gifu_fdg_1100/pnr/gifu_fdg.lef --macro fdg_slice || status=1; \
-	$(PYTHON_EXE) scripts/check_dropin.py fdg_slice_1100 build/fdg_slice/pnr/final.def build/fdg_slice_1100/pnr/final.def \
-	  build/fdg_slice/pnr/fdg_slice.lef build/fdg_slice_1100/pnr/fdg_slice.lef --macro fakeram_256x64 || status=1; \
-	exit $$status
-
-grade-checks: dropin-check flat-timing-1100
-	status=0; \
-	$(MAKE) --no-print-directory grade-design-checks CHECK_STAGE=final || status=1; \
-	for config in $(GRADE_CONFIGS); do \
-	  $(MAKE) --no-print-directory spare-check-$$config SPARE_STAGE=final || status=1; \
-	  $(MAKE) --no-print-directory floorplan-check-$$config || status=1; \
-	done; \
-	exit $$status
-
-# ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 
@@ -817,6 +724,101 @@ endef
 
 $(eval $(call abstract_rules,build/gifu_fdg/checks/abstract,a0,build/gifu_fdg/pnr,build/fdg_slice/pnr,$(FLAT_SPEF_DIR_gifu_fdg),$(FLAT_SPEF_DIR_fdg_slice),$(slice_views) $(slice_shift_views)))
 $(eval $(call abstract_rules,build/gifu_fdg_1100/checks/abstract,1100,build/gifu_fdg_1100/pnr,build/fdg_slice_1100/pnr,build/signoff/gifu_fdg_1100/parasitics,build/signoff/fdg_slice_1100/parasitics,$(grade_slice_views) $(grade_slice_shift_views)))
+
+# ------------------------------------------------------------------------------
+# Checks of the 1.1 GHz grade
+# ------------------------------------------------------------------------------
+
+# The project's checks of A0 on the grade's layouts, CHECK_STAGE and
+# SPARE_STAGE as for A0, and the drop-in check against A0's layouts
+GRADE_RESET_DIR = build/gifu_fdg_1100/checks/reset
+GRADE_FLAT_DIR  = build/gifu_fdg_1100/checks/flat
+FLAT_SPEF_DIR_fdg_slice_1100 ?= build/signoff/fdg_slice_1100/parasitics
+FLAT_SPEF_DIR_gifu_fdg_1100  ?= build/signoff/gifu_fdg_1100/parasitics
+GRADE_FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(addprefix flat-timing-1100-$(corner)-,$(FLAT_MODES)))
+
+.PHONY: grade-checks grade-design-checks reset-check-netlist-1100 flat-timing-1100 dropin-check $(GRADE_FLAT_RUNS) \
+        $(addprefix scan-shift-,$(GRADE_CONFIGS)) $(addprefix vt-share-,$(GRADE_CONFIGS)) \
+        $(addprefix spare-check-,$(GRADE_CONFIGS)) $(addprefix floorplan-check-,$(GRADE_CONFIGS))
+
+grade-design-checks: $(addprefix scan-shift-,$(GRADE_CONFIGS)) reset-check-netlist-1100 \
+                     $(addprefix vt-share-,$(GRADE_CONFIGS))
+
+$(addprefix scan-shift-,$(GRADE_CONFIGS)): scan-shift-%: build/%/pnr/$(CHECK_STAGE).def scripts/scan_shift.tcl
+	tclsh scripts/scan_shift.tcl $(call grade_level,$*) build/$*/pnr/$(CHECK_STAGE).v build/$*/checks/scan \
+	  $(CELL_MODEL_DIR) tb/models
+	$(call simulate_gate,build/$*/checks/scan/scan_shift.f,scan_shift_bench) > build/$*/checks/scan/shift.log 2>&1 || \
+	  { tail -n 20 build/$*/checks/scan/shift.log; exit 1; }
+	@grep '^scan' build/$*/checks/scan/shift.log
+
+reset-check-netlist-1100: scan-shift-gifu_fdg_1100 $(RESET_BENCH)
+	mkdir -p $(GRADE_RESET_DIR)
+	printf '%s\n' +incdir+rtl $(filter-out rtl/gifu_fdg.v,$(RTL_FILES)) $(MODEL_FILES) \
+	  $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) build/gifu_fdg_1100/checks/scan/cells.v \
+	  build/gifu_fdg_1100/pnr/$(CHECK_STAGE).v $(RESET_BENCH) > $(GRADE_RESET_DIR)/netlist.f
+	$(call simulate_gate,$(GRADE_RESET_DIR)/netlist.f,gifu_fdg_reset_tb) > $(GRADE_RESET_DIR)/netlist.log 2>&1 || \
+	  { tail -n 30 $(GRADE_RESET_DIR)/netlist.log; exit 1; }
+	@grep '^reset' $(GRADE_RESET_DIR)/netlist.log
+
+$(addprefix vt-share-,$(GRADE_CONFIGS)): vt-share-%: build/%/pnr/$(CHECK_STAGE).def scripts/check_vt_share.tcl
+	tclsh scripts/check_vt_share.tcl $< $(VT_SHARE_LIMIT)
+
+$(addprefix spare-check-,$(GRADE_CONFIGS)): spare-check-%: build/%/pnr/$(SPARE_STAGE).def
+	DESIGN_NAME=$(call grade_level,$*) DEF_FILE=build/$*/pnr/$(SPARE_STAGE).def RESULTS_DIR=build/$*/pnr \
+	SLICE_DEF=build/fdg_slice_1100/pnr/$(SPARE_STAGE).def PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(LAYOUT_VTS)" \
+	  openroad -no_init -no_splash -exit scripts/check_spares.tcl
+
+$(addprefix floorplan-check-,$(GRADE_CONFIGS)): floorplan-check-%: build/%/pnr/place.def
+	DESIGN_NAME=$(call grade_level,$*) DEF_FILE=build/$*/pnr/place.def RESULTS_DIR=build/$*/pnr \
+	SLICE_DIR=build/fdg_slice_1100/pnr PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT="$(LAYOUT_VTS)" \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The grade's block timed flat at 909 ps, as A0's, on the parasitics that
+# the sign-off command extracted at each level
+flat-timing-1100:
+	$(MAKE) --no-print-directory -j 2 -k $(GRADE_FLAT_RUNS)
+
+$(GRADE_FLAT_RUNS): FLAT_CORNER = $(word 4,$(subst -, ,$@))
+$(GRADE_FLAT_RUNS): FLAT_MODE   = $(word 5,$(subst -, ,$@))
+$(GRADE_FLAT_RUNS): FLAT_LOG    = $(GRADE_FLAT_DIR)/$(FLAT_CORNER)_$(FLAT_MODE).log
+$(GRADE_FLAT_RUNS): scripts/flat_timing.tcl
+	mkdir -p $(GRADE_FLAT_DIR)
+	@echo "flat timing 1100 $(FLAT_CORNER) $(FLAT_MODE), log in $(FLAT_LOG)"
+	@CORNER=$(FLAT_CORNER) MODE=$(FLAT_MODE) \
+	LIBERTY_FILES="$(strip $(call cell_libs,$(FLAT_CORNER),$(LAYOUT_VTS)) $(MACRO_LIBS))" \
+	SLICE_NETLIST=build/fdg_slice_1100/pnr/final.v \
+	TOP_NETLIST=build/gifu_fdg_1100/pnr/final.v \
+	SLICE_SPEF=$(FLAT_SPEF_DIR_fdg_slice_1100)/$(FLAT_CORNER).spef \
+	TOP_SPEF=$(FLAT_SPEF_DIR_gifu_fdg_1100)/$(FLAT_CORNER).spef \
+	SDC_FILE=constraints/gifu_fdg_1100/$(FLAT_MODE).sdc \
+	REPORT_DIR=$(GRADE_FLAT_DIR) \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_LOG) 2>&1; \
+	status=$$?; \
+	grep -E '^(flat|Error)' $(FLAT_LOG) || tail -n 20 $(FLAT_LOG); \
+	exit $$status
+
+# The grade replaces A0 as it stands: the block's die and pin map, and the
+# slice's die, pin map, bank places and abstract, equal A0's.
+DROPIN_LAYOUT ?= build/gifu_fdg_1100/pnr/final.def
+
+dropin-check: build/gifu_fdg_1100/pnr/final.def build/fdg_slice_1100/pnr/final.def $(grade_slice_views) \
+              build/gifu_fdg_1100/pnr/gifu_fdg.lef build/gifu_fdg/pnr/final.def build/gifu_fdg/pnr/gifu_fdg.lef \
+              build/fdg_slice/pnr/final.def build/fdg_slice/pnr/fdg_slice.lef scripts/check_dropin.py
+	status=0; \
+	$(PYTHON_EXE) scripts/check_dropin.py gifu_fdg_1100 build/gifu_fdg/pnr/final.def $(DROPIN_LAYOUT) \
+	  build/gifu_fdg/pnr/gifu_fdg.lef build/gifu_fdg_1100/pnr/gifu_fdg.lef --macro fdg_slice || status=1; \
+	$(PYTHON_EXE) scripts/check_dropin.py fdg_slice_1100 build/fdg_slice/pnr/final.def build/fdg_slice_1100/pnr/final.def \
+	  build/fdg_slice/pnr/fdg_slice.lef build/fdg_slice_1100/pnr/fdg_slice.lef --macro fakeram_256x64 || status=1; \
+	exit $$status
+
+grade-checks: dropin-check flat-timing-1100
+	status=0; \
+	$(MAKE) --no-print-directory grade-design-checks CHECK_STAGE=final || status=1; \
+	for config in $(GRADE_CONFIGS); do \
+	  $(MAKE) --no-print-directory spare-check-$$config SPARE_STAGE=final || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check-$$config || status=1; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Congestion map

@@ -21,6 +21,8 @@ checks=(
     place-fdg_slice
     floorplan-check-fdg_slice
     spare-check-fdg_slice
+    synth-fdg_slice_1100
+    floorplan-check-fdg_slice_1100
     equiv-fdg_slice
     early-fdg_slice
     place-gifu_fdg

@@ -19,10 +19,13 @@ if {![info exists setup_entry_slack]} {
 
 set extraction_rules    $platform_dir/rcx_patterns.rules
 
-# Hold margin kept on the extracted routes, in ps. Sign-off timed the refill
-# inputs' hold some 7 ps below the router's own extraction, and flat timing
-# counts their budgets from a reference 5.5 ps earlier at the fast corner.
-set routed_hold_margin  18
+# Hold margin kept on the extracted routes, in ps, unless the settings give
+# their own. Sign-off timed the refill inputs' hold some 7 ps below the
+# router's own extraction, and flat timing counts their budgets from a
+# reference 5.5 ps earlier at the fast corner.
+if {![info exists routed_hold_margin]} {
+    set routed_hold_margin 18
+}
 
 # ------------------------------------------------------------------------------
 # Design

@@ -27,8 +27,15 @@ set swap_cells {
 
 # The router starts on a design within 40 ps of setup on the global routes,
 # not A0's 20 ps. The grade's worst paths are the refill inputs into the
-# scheduler, whose clock gates stand about 120 ps before the registers' mean
-# arrival, and the global-route estimate of that clock spread reads them low:
-# the head gate's enable read -23.3 ps there, +12.5 ps on the extracted
-# routes and +24.6 ps in sign-off's timing of the same layout.
+# scheduler, whose clock gates stand about 150 ps before the registers' mean
+# arrival, and the global-route estimate, which puts them 180 ps before it,
+# reads them low: the head gate's enable read -23.3 ps there, +12.5 ps on the
+# extracted routes and +24.6 ps in sign-off's timing of the same layout.
 set setup_entry_slack -40
+
+# Hold on the extracted routes is padded to 32 ps, not A0's 18 ps. Flat
+# timing counts the refill inputs' budgets from the mean arrival over all
+# the block's registers, 19.3 ps before the top's own at FF, where A0's was
+# 5.5 ps before; with 18 ps the refill inputs' hold read -3.0 ps flat at FF.
+# The 14 ps more took it to +4.5 ps and cost the same paths' setup 15 ps.
+set routed_hold_margin 32
