@@ -193,13 +193,14 @@ Configuration     Release run                                 Time
 ``fdg_slice``     SIGNOFF PASS, 29 passed                     18 min
 ``gifu_fdg``      SIGNOFF PASS, 30 passed                     45 min
 ``fdg_slice_b1``  SIGNOFF PASS, 30 passed                     18 min
-``gifu_fdg_b1``   not made                                    none
+``gifu_fdg_b1``   SIGNOFF PASS, 31 passed, made later         44 min
 ================  ==========================================  ==========
 
-The release run of ``gifu_fdg_b1`` was not made. The four release runs
-take about two hours on top of the clean run's 2 hours 36 minutes, and
-only three fitted in the time available. Its clean-run verdict stands for
-it and is listed as open. A
+The release run of ``gifu_fdg_b1`` was not made with the other three,
+since the four take about two hours on top of the clean run's 2 hours 36
+minutes. It was made later on the same databases, in a clone at commit
+addc910 whose inputs to this configuration equal those of the release
+commit, and passed (record Release Runs, section 5). A
 release run of the grade's configurations cannot pass before the grade has
 a layout, since a release run makes every check. ``make handoff`` built
 the hand-off sets of A0 and B1 again from the clean run's databases, and

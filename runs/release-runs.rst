@@ -136,3 +136,26 @@ not checked.
 * ``make proofs`` and the project's own checks are not part of a release
   run. The project's checks passed in the clean run, and ``make proofs``
   passed on its own at commit e98c939 (design review, section 4).
+
+5. Release run of ``gifu_fdg_b1`` with the testbench at both clocks
+===================================================================
+
+The release run of ``gifu_fdg_b1`` that the testbench change left out
+(record Testbench at Both Core Clocks) was made on the databases of the
+clean run of commit 405a4c6, in a clone at commit addc910, whose inputs to
+this configuration equal those of commit 405a4c6 (the testbench, cases, B1
+patch, RTL, constraints and configuration; only the grade's planted-fault
+patch was added beside the cases). The B1 layouts judged are those of
+release 1.0 (``final.def`` SHA-256 bcfe0d5e9331 for the slice and
+faa4c53a7e9d for the top). It ran alone, with eight jobs, into its own
+folder, and took 43 minutes 46 seconds::
+
+    PASS  bench        16 of 16 items passed, 434 s
+    PASS  drc          3 of 3 items passed, 2621 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_pairs_per_sample=160 bench_stall_cycles=8 bench_read_latency_cycles=8 synth_cells=10209 die_area_um2=1.7765e+05 core_area_um2=1.7625e+05 cell_area_um2=2878.7 wire_length_um=5.6275e+05 power_mw=396.7 period_ns=1 setup_slack_ns=0.082738 hold_slack_ns=0.012622 timed_endpoints=21644 exceptions=7 excepted_endpoints=496 max_delays_ns=1
+    SIGNOFF PASS gifu_fdg_b1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every configuration of release 1.0 now has a release run with the current
+testbench.
