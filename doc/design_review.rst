@@ -817,8 +817,7 @@ recomputing its budgets at a period of 909 ps from the measured figures of
 the A0 sign-off runs. The review found the port budgets, the crossing
 bound, the reset lengths, the APB wait states at 11 core cycles an ``apb``
 period, the IR drop at 5.5 mW a bank and the throughput at 44 MS/s sound.
-Its findings are given in the following table with the same columns. Both
-are open until the grade's layout is built.
+Its findings are given in the following table with the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -842,8 +841,13 @@ are open until the grade's layout is built.
        (SLVT at 1.89% of the slice's cells against 25%) and placement.
        Another aperture stage would change the RTL and the north timing, and
        would need a review of its own.
-     - Open: setup sign-off of both grade configurations and flat timing at
-       909 ps, once the grade's layout is built
+     - Closed in the grade's layouts (record Layouts of the 1.1 GHz Grade,
+       runs S3 and T6): the slice's sign-off gave +121.7 ps on the aperture
+       path, synthesized at 909 ps with SLVT allowed, and the top's
+       +8.3 ps on the refill inputs, with LVT port buffers, SLVT refill
+       clock gates and the hold padding that flat timing needs. Flat timing
+       of the block at 909 ps gave +46 ps of setup at SS and +4 ps of hold
+       at FF.
    * - G2
      - The grant and visit-strobe paths of A0's slice keep 334.8 ps and
        338.6 ps of setup slack at 1.0 GHz. At 909 ps that is about 244 ps,

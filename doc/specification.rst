@@ -748,6 +748,18 @@ setup slack kept for the B1 logic on the grant paths shrinks to about
 grade is planned as A0 only, without a B1 respin. Both findings are
 listed in GIFU-FDG Design Review, section 6.
 
+The grade's layouts recover the loss as follows (record Layouts of the
+1.1 GHz Grade, in ``runs/``). The slice is synthesized at 909 ps with SLVT
+allowed, and its placement and repairs keep no reserve for a B1 change. A
+buffer stands by each of the slice's scan output pins, added on the routed
+layout, so that the top sees a sharp edge there. At the top, the port
+buffers are LVT and the two clock gates of the refill scheduler SLVT, since
+the refill inputs' 550 ps outside the block leave 359 ps inside, and hold
+on the routes is padded to 32 ps, so that the refill inputs hold in flat
+timing too, whose budgets count from an earlier mean arrival. The die,
+the pin map, the slice's outline and its bank places are A0's, and a check
+compares them with A0's layouts. No slice pin moved.
+
 The constraints of the grade set these figures in files of their own beside
 A0's, whose clock and port scripts they reuse. One set of
 testbench cases serves both clocks. The testbench works out the deadline of

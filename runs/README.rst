@@ -44,6 +44,20 @@ ae4aad0  slice, B1  ECO          +41.6 ps   +6.6 ps   none       0        6,444 
 405a4c6  top        finish       +80.6 ps   +18.0 ps  3          0        2,940 um2   bench-clocks
 405a4c6  slice, B1  ECO          +41.6 ps   +6.6 ps   none       0        6,444 um2   bench-clocks
 405a4c6  top, B1    ECO          +80.5 ps   +18.0 ps  none       0        2,940 um2   bench-clocks
+addc910  slice,     finish       +101.8 ps  +7.8 ps   239        0        6,440 um2   grade-layouts (S1,
+         1100                                                                         S3 with its ECO)
+(work)   slice,     finish       +32.9 ps   +7.9 ps   118        0        6,497 um2   grade-layouts (S2)
+         1100
+(work)   top, 1100  global       -61.4 ps   -63.0 ps  21         not      2,708 um2   grade-layouts (T1)
+                    route                                        reached
+(work)   top, 1100  finish       +7.0 ps    +8.1 ps   30         0        3,111 um2   grade-layouts (T2)
+(work)   top, 1100  route        +21.3 ps   +18.1 ps  29         0        3,065 um2   grade-layouts (T3a)
+(work)   top, 1100  route        +4.1 ps    +17.6 ps  23         0        3,066 um2   grade-layouts (T3b)
+(work)   top, 1100  route        +17.5 ps   +18.0 ps  24         0        3,034 um2   grade-layouts (T4a)
+(work)   top, 1100  global       -50.6 ps   -51.4 ps  28         not      2,721 um2   grade-layouts (T4b)
+                    route                                        reached
+addc910  top, 1100  finish       +12.5 ps   +18.0 ps  38         0        3,080 um2   grade-layouts (T5)
+6181efc  top, 1100  finish       +1.9 ps    +29.7 ps  38         0        3,159 um2   grade-layouts (T6)
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The B1 rows are the metal-only
@@ -63,6 +77,10 @@ flat timing (abstract-timing), and the top's global route of that run was
 mapped gcell by gcell (top-congestion). The sign-off command's release
 runs on that run's databases are in release-runs.
 
-Setup TNS and hold TNS were 0 in every run of the table. The sign-off
+The rows of the 1.1 GHz grade (``1100``) are timed at 909 ps. Rows marked
+``(work)`` ran on the working tree between the commits named beside them,
+with the settings that their record gives, and were not kept; the others
+are rebuilt byte for byte by the commit named. Setup TNS and hold TNS were
+0 in every routed run of the table. The sign-off
 command's own figures for a run stand in its record and in
 ``runs/signoff.csv``.
