@@ -417,8 +417,7 @@ grade_vars = NETLIST=build/$(1)/synth.v SDC_FILE=constraints/$(1)/func.sdc \
              $(GRADE_VARS_$(call grade_level,$(1)))
 grade_step = $(call layout_step,$(call grade_level,$(1)),$(2),$(call grade_vars,$(1)) $(3),$(4),$(or $(5),build/$(1)/pnr))
 
-.PHONY: $(addprefix synth-,$(GRADE_CONFIGS)) $(addprefix place-,$(GRADE_CONFIGS)) \
-        $(addprefix finish-,$(GRADE_CONFIGS)) $(addprefix picture-,$(GRADE_CONFIGS)) grade
+.PHONY: $(foreach step,synth floorplan place cts route finish picture,$(addprefix $(step)-,$(GRADE_CONFIGS)))
 
 # $(1): configuration; $(2): its level
 define grade_rules

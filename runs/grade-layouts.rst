@@ -350,8 +350,10 @@ No slice pin moved.
 5. Project checks
 =================
 
-The project's checks on the grade's layouts S3 and T6 (``grade-checks``,
-run one by one at commit 6181efc) passed:
+The project's checks on the grade's layouts S3 and T6 passed, first one
+by one at commit 6181efc and then as one ``make grade-checks`` at commit
+d37577e, on the sign-off runs' parasitics (exit 0, in 23 minutes, flat
+timing giving the figures of section 3 again):
 
 =====================  ==================================================
 Check                  Result
@@ -417,5 +419,9 @@ The largest hold optimism fell from 27.2 to 8.2 ps at SS and from 18.2 to
 
 After each change of a shared script, both A0 layouts were rebuilt and
 compared with release 1.0's by SHA-256: the slice's final.def stayed
-``cb6d5460d7fc`` and the top's ``a965163b017f``. The grade's settings are
-read only where its configuration names them.
+``cb6d5460d7fc`` and the top's ``a965163b017f``. At commit d37577e both B1
+layout changes were rebuilt on them and equal release 1.0's too (slice
+``bcfe0d5e9331``, top ``faa4c53a7e9d``). The grade's settings are read
+only where its configuration names them. The clean ``make signoff`` that
+would judge all six configurations together from a fresh clone was not
+run in this work.
