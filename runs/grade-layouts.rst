@@ -352,7 +352,7 @@ No slice pin moved.
 
 The project's checks on the grade's layouts S3 and T6 passed, first one
 by one at commit 6181efc and then as one ``make grade-checks`` at commit
-d37577e, on the sign-off runs' parasitics (exit 0, in 23 minutes, flat
+d37577e, on the sign-off runs' parasitics (exit 0, in 16 minutes, flat
 timing giving the figures of section 3 again):
 
 =====================  ==================================================
