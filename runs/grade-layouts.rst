@@ -42,9 +42,9 @@ strip, as A0's:
 The grade's synthesis reads the grade's constraints and may use SLVT beside
 LVT and RVT, choosing by delay and leakage. It gave 28,391 cells, 646 of
 them SLVT (2.3%), and met its own estimate of 909 ps by 4 ps; with LVT and
-RVT alone it gave 28,661 cells, with the same estimate. The grade has no B1 respin
-(case G2), so the slice's placement and repairs keep no 300 ps reserve on
-the grant and visit-strobe paths. The die, the bank places and the 498
+RVT alone it gave 28,661 cells, with the same estimate. The grade has no
+B1 respin (case G2), so the slice's placement and repairs keep no 300 ps
+reserve on the grant and visit-strobe paths. The die, the bank places and the 498
 signal pins are taken from A0's floorplan.
 
 =======================  ==========  ==========  ==========  ==========
@@ -118,14 +118,14 @@ PASS with 28 passed (``frozen``, ``antenna``, ``rebuilt``, ``levels`` and
 Figure (sign-off)              Grade, S3       A0, at 1.0 GHz
 =============================  ==============  ==============
 Setup, SS                      +121.7 ps       +51.3 ps
-Setup, FF                      +294.1 ps
+Setup, FF                      +294.1 ps       not read here
 Hold, SS                       +28.5 ps        +21.5 ps
 Hold, FF                       +7.0 ps         +5.0 ps
 Cell area                      6,381.3 um2     6,384.95 um2
 Utilization                    57.24%          57.3%
 Power on the workload, TT      53.04 mW        48.2 mW
 Static IR drop                 0.29% (VDD)     0.22%
-Clock skew                     42.9 ps
+Clock skew, SS                 42.9 ps         32.1 ps
 =============================  ==============  ==============
 
 The project's checks on S3: the Vt check counted 4,291 LVT (11.90%),
@@ -254,7 +254,7 @@ Hold, FF, top sign-off timing                  +10.2 ps    +24.4 ps
 Hold, FF, flat, top paths                      -3.0 ps     +4.5 ps
 Setup (flow, routed)                           +12.5 ps    +1.9 ps
 Hold, FF (flow, routed)                        +18.0 ps    +29.7 ps
-Cell area (flow)                               3,110.9     3,158.9
+Cell area (flow)                               3,080.3     3,158.9
                                                um2         um2
 =============================================  ==========  ==========
 
