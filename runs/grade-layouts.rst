@@ -425,3 +425,28 @@ layout changes were rebuilt on them and equal release 1.0's too (slice
 only where its configuration names them. The clean ``make signoff`` that
 would judge all six configurations together from a fresh clone was not
 run in this work.
+
+8. The grade's sign-off from a fresh clone
+==========================================
+
+``make signoff-1100`` was run once in a fresh clone of commit 0a2e644 with
+``build/`` linked to an empty folder, from 00:36:43, alone on the machine
+after CI. It built A0's layouts where the grade needs them (both A0
+final.def equal to release 1.0's, ``cb6d5460d7fc`` and ``a965163b017f``),
+then the grade's, whose final.def equal the working build's by SHA-256
+(slice ``98783b77c7ff``, top ``5d75714bbddd``), and gave::
+
+    SIGNOFF PASS fdg_slice_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS gifu_fdg_1100: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Both record checks passed against the rows that the runs with
+``--record`` wrote. Its ``grade-checks`` then passed
+(flat timing with the figures of section 3, scan shift through 4 and 35
+chains, the reset check, the Vt shares of section 5, spares, floorplan and
+drop-in), and the whole call ended with exit 0 at 02:06:32, after 89
+minutes.
+
+This run covers the grade alone. The ``make signoff`` of all six
+configurations from a fresh clone, on whose databases release 1.1 is to be
+judged, was not run.
+
