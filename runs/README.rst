@@ -58,6 +58,13 @@ addc910  slice,     finish       +101.8 ps  +7.8 ps   239        0        6,440 
                     route                                        reached
 addc910  top, 1100  finish       +12.5 ps   +18.0 ps  38         0        3,080 um2   grade-layouts (T5)
 6181efc  top, 1100  finish       +1.9 ps    +29.7 ps  38         0        3,159 um2   grade-layouts (T6)
+86f87ca  slice      finish       +41.7 ps   +6.5 ps   298        0        6,444 um2   grade-layouts (9)
+86f87ca  top        finish       +80.6 ps   +18.0 ps  3          0        2,940 um2   grade-layouts (9)
+86f87ca  slice, B1  ECO          +41.6 ps   +6.6 ps   none       0        6,444 um2   grade-layouts (9)
+86f87ca  top, B1    ECO          +80.5 ps   +18.0 ps  none       0        2,940 um2   grade-layouts (9)
+86f87ca  slice,     finish       +101.8 ps  +7.8 ps   239        0        6,440 um2   grade-layouts (9)
+         1100
+86f87ca  top, 1100  finish       +1.9 ps    +29.7 ps  38         0        3,159 um2   grade-layouts (9)
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The B1 rows are the metal-only
@@ -76,6 +83,11 @@ those of commit 3ac1df9 by SHA-256. The top's view of the slice was also timed a
 flat timing (abstract-timing), and the top's global route of that run was
 mapped gcell by gcell (top-congestion). The sign-off command's release
 runs on that run's databases are in release-runs.
+
+The rows of commit 86f87ca are the clean ``make signoff`` of all six
+configurations (grade-layouts, section 9), whose A0 and B1 layouts equal
+release 1.0's and whose grade layouts equal those of the rows S3 and T6
+by SHA-256. The release runs of release 1.1 read that run's databases.
 
 The rows of the 1.1 GHz grade (``1100``) are timed at 909 ps. Rows marked
 ``(work)`` ran on the working tree between the commits named beside them,

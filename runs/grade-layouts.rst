@@ -423,8 +423,7 @@ compared with release 1.0's by SHA-256: the slice's final.def stayed
 layout changes were rebuilt on them and equal release 1.0's too (slice
 ``bcfe0d5e9331``, top ``faa4c53a7e9d``). The grade's settings are read
 only where its configuration names them. The clean ``make signoff`` that
-would judge all six configurations together from a fresh clone was not
-run in this work.
+judges all six configurations together from a fresh clone is section 9.
 
 8. The grade's sign-off from a fresh clone
 ==========================================
@@ -447,6 +446,122 @@ drop-in), and the whole call ended with exit 0 at 02:06:32, after 89
 minutes.
 
 This run covers the grade alone. The ``make signoff`` of all six
-configurations from a fresh clone, on whose databases release 1.1 is to be
-judged, was not run.
+configurations from a fresh clone, on whose databases release 1.1 was
+judged, is section 9.
 
+
+9. Sign-off of all six configurations and release 1.1
+=====================================================
+
+``make signoff`` was run once from a fresh clone of commit 86f87ca, with
+``build/`` linked to a new, empty folder and make's defaults
+(``THREADS=4``, ``SIGNOFF_JOBS=8``), and ``SIGNOFF_FLAGS_1100=--record`` so
+that the grade's runs write their rows of ``runs/signoff.csv`` again. It
+started at 02:25:55 and ended at 06:37:37 with exit status 0 (4 hours
+12 minutes). The hand-off sets of A0 and B1 were built beside it, once
+their sign-off runs had passed, and the release run of ``fdg_slice_1100``
+beside its last project checks. Its verdict lines, each with its run's
+start and end, are::
+
+    02:28:24 to 02:49:06  SIGNOFF PASS fdg_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    02:49:09 to 03:35:41  SIGNOFF PASS gifu_fdg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    03:54:38 to 04:13:30  SIGNOFF PASS fdg_slice_b1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    04:13:47 to 04:59:13  SIGNOFF PASS gifu_fdg_b1: 31 passed; not applicable: antenna, rebuilt, faults
+    05:08:34 to 05:26:49  SIGNOFF PASS fdg_slice_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    05:27:02 to 06:16:59  SIGNOFF PASS gifu_fdg_1100: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Every ``final.def`` equals by SHA-256 the one given below, which for A0 and
+B1 is release 1.0's and for the grade the working build's of section 8:
+
+==================  ==============
+Configuration       final.def
+==================  ==============
+``fdg_slice``       cb6d5460d7fc
+``gifu_fdg``        a965163b017f
+``fdg_slice_b1``    bcfe0d5e9331
+``gifu_fdg_b1``     faa4c53a7e9d
+``fdg_slice_1100``  98783b77c7ff
+``gifu_fdg_1100``   5d75714bbddd
+==================  ==============
+
+The project's checks passed in the same run, each with the figures of the
+earlier runs, as given in the following table.
+
+=====================  ==================================  ==================================
+Check                  A0 and B1                           1.1 GHz grade
+=====================  ==================================  ==================================
+Flat timing, ``func``  setup +51 ps SS, +244 ps FF; hold   setup +46 ps SS, +169 ps FF; hold
+                       +28 ps SS, +7 ps FF                 +26 ps SS, +4 ps FF
+Flat timing, shift     setup +387 ps SS; hold +28 ps SS,   setup +299 ps SS; hold +26 ps SS,
+                       +7 ps FF                            +4 ps FF
+Scan shift             4 slice chains, 35 block chains     4 slice chains, 35 block chains
+Four-state reset       1,858 checks, 0 unknown             1,858 checks, 0 unknown
+SLVT share             slice 1.89%, block 1.76%            slice 6.46% (LVT 11.90%), block
+                                                           4.40% (LVT 22.75%)
+Spare cells            slice 1.79%, 13.42 um; block        slice 1.79%, 13.52 um; block
+                       2.09%, 13.65 um                     2.08%, 13.68 um
+Floorplan and scan     passed at both levels               passed at both levels
+Base-layer XOR         empty on 17 layers at both levels   no B1
+Drop-in against A0     not applicable                      passed at both levels
+=====================  ==================================  ==================================
+
+The A0 and B1 runs made their record checks, which passed: every recorded
+figure equals its row of ``runs/signoff.csv``. The grade's runs, with
+``--record``, wrote their rows instead (the check then stands as not
+applicable), and the file came out unchanged, so every figure of the grade
+repeated to the last digit; the release runs below compared them again.
+
+The grade's release runs then read the clean run's databases, one at a
+time, each into its own folder (``build/signoff/CONFIG.release``, eight
+jobs)::
+
+    06:17:01 to 06:36:26  SIGNOFF PASS fdg_slice_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    06:36:40 to 07:27:18  SIGNOFF PASS gifu_fdg_1100: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Their record checks compared every recorded figure with
+``runs/signoff.csv`` and passed (16 and 17 items), and the block's run
+found the slice's run on the same GDS (``levels``). Excerpts of the
+block's run::
+
+    PASS  bench        16 of 16 items passed, 407 s
+    PASS  drc          3 of 3 items passed, 2854 s
+            note: the deck ran on 371 of the die's 1854 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_pairs_per_sample=160 bench_read_latency_cycles=8 synth_cells=10153 die_area_um2=1.7765e+05 core_area_um2=1.7625e+05 cell_area_um2=3097.6 wire_length_um=5.6366e+05 power_mw=433.91 period_ns=0.909 setup_slack_ns=0.008335 hold_slack_ns=0.024384 timed_endpoints=21628 exceptions=7 excepted_endpoints=464 max_delays_ns=0.909
+
+``make handoff`` built the three hand-off sets from the same databases:
+A0's and B1's beside the run (``make -j 4 handoff-fdg_slice
+handoff-gifu_fdg`` once A0's sign-off had passed, then ``make -j 4
+handoff-b1``), and the grade's after it (``make -j 4 handoff-1100``, 4.4
+minutes, beside the release run of ``gifu_fdg_1100``). Each target found
+every ``final.def`` equal to the one that its sign-off run judged, all 36
+stand-alone SDC files gave the flow constraints' slacks to 0.00 ps, and
+``handoff-1100`` found the SPEF of each corner under the grade's views
+equal to its sign-off run's, apart from the date line::
+
+    handoff: fdg_slice_1100 views' SS parasitics equal its sign-off run's
+    handoff: gifu_fdg_1100 views' FF parasitics equal its sign-off run's
+    handoff sdc check gifu_fdg_func_FF.sdc.new FF: 4742 slacks compared, largest difference 0.00 ps, 0 misses
+
+The sizes of the grade's views, in MiB as in GIFU-FDG Release Notes,
+section 4, are given in the following table.
+
+=================  ==============  ==============
+View               Grade slice     Grade block
+=================  ==============  ==============
+GDS                79.4            168.3
+LEF                0.1             0.4
+Netlist            4.8             2.5
+SPEF, each corner  83.8            53.4
+Liberty, each      1.2             5.1 to 5.3
+SDC, each          0.2             0.9
+=================  ==============  ==============
+
+Not run here: ``make proofs``, which is not part of ``make signoff``;
+further DRC draws (the release runs' DRC ran the deck on the command's
+default draw, 36 of the slice's 180 windows and 371 of the block's 1,854);
+and the top on the slice views against flat timing
+(``make abstract-timing-1100``). The grade's slice Liberty and LEF views
+and the block's FF view that this run wrote equal by SHA-256 those of the
+working build that section 6 timed, so its figures stand.

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release-runs.rst
-.. Run record: release runs of the four configurations
+.. Run record: release runs of A0 and B1, and where the grade's stand
 .. ============================================================================
 
 ============
@@ -159,3 +159,11 @@ folder, and took 43 minutes 46 seconds::
 
 Every configuration of release 1.0 now has a release run with the current
 testbench.
+
+6. Release runs of the 1.1 GHz grade
+====================================
+
+The release runs of ``fdg_slice_1100`` and ``gifu_fdg_1100`` for release
+1.1 read the databases of the clean ``make signoff`` of all six
+configurations at commit 86f87ca. They are recorded with that run in
+Layouts of the 1.1 GHz Grade, section 9.
