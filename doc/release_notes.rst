@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release_notes.rst
-.. Release 1.0 of A0 and B1
+.. Releases 1.0 of A0 and B1 and 1.1 of the 1.1 GHz grade
 .. ============================================================================
 
 =======================
@@ -206,3 +206,138 @@ a layout, since a release run makes every check. ``make handoff`` built
 the hand-off sets of A0 and B1 again from the clean run's databases, and
 found every layout equal to the one its sign-off run judged.
 
+
+7. Release 1.1: the 1.1 GHz Grade
+=================================
+
+Release 1.1 adds the 1.1 GHz grade of GIFU-FDG Specification, section
+10.4: A0's frozen RTL, spare cells included, with ``core`` at 909 ps, in
+A0's die and pin map, so that the block replaces A0 as it stands. Its two
+configurations are ``fdg_slice_1100`` and ``gifu_fdg_1100``, and their
+layouts are built by A0's flow scripts with the settings of
+``flow/LEVEL/settings_1100.tcl``, each with its reason there. The grade has
+no B1 respin (design review, case G2). A0 and B1 are unchanged: their
+layouts rebuild equal to release 1.0's by SHA-256, and only the
+``make signoff`` and ``make handoff`` targets grew to take in the grade.
+The release is the commit that adds this section, which the README names.
+
+7.1 Signed Off
+--------------
+
+One ``make signoff`` from a fresh clone of commit 86f87ca, with ``build/``
+linked to an empty folder, make's defaults (``THREADS=4``,
+``SIGNOFF_JOBS=8``) and ``SIGNOFF_FLAGS_1100=--record``, built all six
+configurations and gave the verdicts in the following table, with every
+project check passing, in 4 hours 12 minutes. The grade's release runs
+(``--release``, each with its own output folder) then read that run's
+databases.
+
+==================  ==================  ====================  =================================
+Configuration       Clean run, 86f87ca  Release run           Main figures (clean run)
+==================  ==================  ====================  =================================
+``fdg_slice``       PASS, 29 passed     PASS (section 6)      as release 1.0
+``gifu_fdg``        PASS, 30 passed     PASS (section 6)      as release 1.0
+``fdg_slice_b1``    PASS, 30 passed     PASS (section 6)      as release 1.0
+``gifu_fdg_b1``     PASS, 31 passed     PASS (section 6)      as release 1.0
+``fdg_slice_1100``  PASS, 28 passed     PASS, 29 passed       setup +121.7 ps SS, hold +7.0 ps
+                                                              FF, 53.0 mW
+``gifu_fdg_1100``   PASS, 30 passed     PASS, 31 passed       setup +8.3 ps SS, hold +24.4 ps
+                                                              FF, 433.9 mW
+==================  ==================  ====================  =================================
+
+The grade's runs in the clean run wrote their rows of ``runs/signoff.csv``
+(``--record``), so their record check stood as not applicable, and the file
+came out unchanged; the release runs compared every recorded figure again.
+A0 and B1 were not run again with ``--release``: their configurations,
+RTL, constraints, testbench and layouts equal those that their release
+runs of section 6 judged, with only the grade's rows of
+``runs/signoff.csv`` and the grade's planted-fault case added since.
+
+The layouts it built equal by SHA-256 those of release 1.0 for A0 (slice
+``cb6d5460d7fc``, block ``a965163b017f``) and B1 (``bcfe0d5e9331``,
+``faa4c53a7e9d``), and for the grade those of the record Layouts of the
+1.1 GHz Grade (slice ``98783b77c7ff``, block ``5d75714bbddd``). The
+project's checks on the grade's layouts passed in the same run: flat timing
+of the block at 909 ps at SS and FF in both modes (setup +46 ps at SS, hold
++4 ps at FF at worst), scan shift through all 4 slice chains and 35 block
+chains, the four-state reset check, the SLVT share (slice 6.46%, block
+4.40%), the spare cells (slice 1.79% and 13.52 um, block 2.08% and
+13.68 um), the floorplan and scan targets and the drop-in check against
+A0's die, pins, slice places and bank places. The project's checks on A0
+and B1 passed as in section 6, and their record checks found every figure
+equal to ``runs/signoff.csv``. The run is recorded in Layouts of the
+1.1 GHz Grade, section 9, in ``runs/``.
+
+7.2 Figures
+-----------
+
+The grade's figures against the requirements are in the README, section 2,
+beside A0's. Its thinnest margins are the refill inputs at the block: +8.3
+ps of setup at SS in the block's sign-off and +4.5 ps of hold at FF timed
+flat, since their 550 ps outside the block leave 359 ps inside at 909 ps.
+The power on the workload at TT is 53.0 mW a slice and 433.9 mW for the
+block, and the static IR drop 0.29% in the slice and 0.71% in the block.
+Synthesis at 909 ps with LVT and SLVT allowed closed the slice's aperture
+path (design review, case G1) with 121.7 ps to spare.
+
+7.3 Hand-off Set
+----------------
+
+``make handoff`` now also builds the grade's set in
+``build/handoff/1100/LEVEL``, with the same views as A0's (section 4) and
+the same check of every ``final.def`` against the one that its sign-off run
+judged. The grade's slice Liberty views are written on the sign-off
+command's extraction, the parasitics of the hand-off SPEF, whose SPEF of
+each corner the target finds equal to the sign-off run's. Timed on them,
+the grade's block is at most 8.2 ps optimistic in hold at SS and 4.1 ps at
+FF against flat timing, where A0's views, on the layout flow's extraction,
+are up to 27.2 and 18.2 ps optimistic. A0's and B1's views stay on the
+layout flow's extraction and did not change. The grade's clocks, sample
+rate, port budgets and power are given in GIFU-FDG Integration Notes,
+section 13.
+
+``make handoff`` built the grade's set from the clean run's databases,
+found both ``final.def`` files equal to those that the sign-off runs
+judged and each corner's SPEF under the views equal to the hand-off SPEF,
+and every stand-alone SDC gave the flow constraints' slacks to 0.00 ps.
+The sizes of the grade's views are given in the following table (MiB, as
+in section 4).
+
+=================  ==============  ==============
+View               Grade slice     Grade block
+=================  ==============  ==============
+GDS                79.4            168.3
+LEF                0.1             0.4
+Netlist            4.8             2.5
+SPEF, each corner  83.8            53.4
+Liberty, each      1.2             5.1 to 5.3
+SDC, each          0.2             0.9
+=================  ==============  ==============
+
+The release is rebuilt from a clean checkout of its commit as in section
+5, where ``make signoff`` now builds and judges the grade too (about four
+hours) and ``make handoff-1100`` builds the grade's set after it. The
+grade's release runs are::
+
+    signoff run signoff/fdg_slice_1100.toml --release -j 8 --out build/signoff/fdg_slice_1100.release
+    signoff run signoff/gifu_fdg_1100.toml --release -j 8 --out build/signoff/gifu_fdg_1100.release
+
+7.4 Open Items
+--------------
+
+=====================  ===============================  ==========================================
+Item                   Figure                           Cause
+=====================  ===============================  ==========================================
+Refill input margins   +8.3 ps setup at SS (block       The 550 ps budget outside the block leaves
+                       sign-off), +4.5 ps hold at FF    359 ps inside at 909 ps. The router's hold
+                       (flat)                           margin was raised from 18 to 32 ps for flat
+                                                        timing, which cost setup. Bringing the
+                                                        block's registers nearer the slices' clock
+                                                        arrival was not tried.
+No B1 of the grade     none                             The B1 logic's reserve does not hold at
+                                                        909 ps (design review, case G2).
+=====================  ===============================  ==========================================
+
+The open items of release 1.0 (section 3) stand for A0 and B1. The grade
+shares the bounded proof, the banks' typical-only model and the DRC
+sampling: its DRC ran the deck on the command's default draw of windows.
