@@ -1,6 +1,6 @@
 .. ============================================================================
 .. release_notes.rst
-.. Releases 1.0 of A0 and B1 and 1.1 of the 1.1 GHz grade
+.. Releases of A0, B1 and the 1.1 GHz grade
 .. ============================================================================
 
 =======================
@@ -22,20 +22,27 @@ proofs of the B1 mutant survivors and documents. None of them changes an
 input of a layout or of the sign-off configurations, and the layouts that
 they build are equal byte for byte to those of that run.
 
+The RTL was frozen at commit 7b6d4fd, with the outlines as sign-off goals
+of the locked limits. The B1 respin changes metal only. No cell is added or
+moved, and the XOR of the A0 and B1 streams is empty on every layer below
+M1 at both levels. The B1 logic is the patch in ``eco/b1``, which the
+sign-off command's equivalence checks prove equal to the B1 layouts.
+
 2. Signed Off
 =============
 
 Each configuration was judged twice by the sign-off command: in the clean
 ``make signoff`` run at commit 3ac1df9, and in a release run
-(``--release``). The release runs of ``fdg_slice`` (commit 07f82ae),
-``gifu_fdg`` and ``fdg_slice_b1`` (commit 7796fd9) read the clean run's
-databases. Those were then lost with the machine that held them, and the
-layouts were rebuilt at commit 7796fd9, the A0 ones equal to the clean
-run's by SHA-256. The B1 release runs of record read the rebuilt folder:
-the B1 slice's again, then the B1 block's. A first release run of the B1
-block on that folder failed because no run of the B1 slice had been made
-there yet, so the slices counted no power; it is listed in Release Runs.
-The verdicts are given in the following table.
+(``--release``). The clean run rebuilt both levels from the RTL to GDS,
+with the views and both B1 layout changes. The release runs of
+``fdg_slice`` (commit 07f82ae), ``gifu_fdg`` and ``fdg_slice_b1`` (commit
+7796fd9) read the clean run's databases. Those were then lost with the
+machine that held them, and the layouts were rebuilt at commit 7796fd9, the
+A0 ones equal to the clean run's by SHA-256. The B1 release runs of record
+read the rebuilt folder: the B1 slice's again, then the B1 block's. A first
+release run of the B1 block on that folder failed because no run of the B1
+slice had been made there yet, so the slices counted no power; it is listed
+in Release Runs. The verdicts are given in the following table.
 
 ================  ===================  ===================  ==================================
 Configuration     Clean run, 3ac1df9   Release run          Main figures (clean run)
@@ -52,9 +59,12 @@ at worst), scan shift through all 4 slice chains and 35 block chains, the
 four-state reset check on the RTL and the block's netlist, the SLVT share,
 the spare cells, the floorplan and scan targets, and the XOR of the A0 and
 B1 streams, which is empty on all 17 layers below M1 at both levels. The
-figures of each configuration are in the README (section 2) and in
-``runs/signoff.csv``. The runs are recorded in Sign-off of Every Level from
-a Clean Checkout and Release Runs, in ``runs/``.
+run's record checks found every main figure within 2% of
+``runs/signoff.csv``, and the A0 layouts that it built equal those of the
+earlier level-by-level runs byte for byte. The figures of each
+configuration are in the README (section 2) and in ``runs/signoff.csv``.
+The runs are recorded in Sign-off of Every Level from a Clean Checkout and
+Release Runs, in ``runs/``.
 
 3. Open Items
 =============
@@ -98,9 +108,11 @@ the functional and scan shift modes, the routed netlist, the sign-off SPEF
 of each corner, a stand-alone SDC for each mode and corner, the sign-off
 verdict with its parasitic annotation and a manifest of SHA-256 sums. The
 B1 folders also hold the equivalence reports against the B1 RTL and the
-base-layer comparison. The sizes of the release's views are given in the
-following table (MB, a file for each corner or each mode and corner where
-so marked).
+base-layer comparison. The release's sets of A0 and B1 at both levels were
+built at commit b8739bb from the databases of the clean run at commit
+3ac1df9, each layout checked against the one that its sign-off run judged.
+The sizes of the release's views are given in the following table (MB, a
+file for each corner or each mode and corner where so marked).
 
 =========================  ==============  ==============  ==============  ==============
 View                       A0 slice        A0 block        B1 slice        B1 block
@@ -144,27 +156,32 @@ judged before it copies any view.
 6. Testbench at Both Core Clocks
 ================================
 
-The testbench of release 1.0 is changed so that it judges the 1.1 GHz
-grade (GIFU-FDG Specification, section 10.4) exactly as it judges A0 and
-B1. The RTL, constraints, flow and layouts of A0 and B1 are unchanged, and
-the B1 patch is cut again against the new testbench, with its cases and
-its logic as they were. The grade gains its sign-off configurations,
-``fdg_slice_1100`` and ``gifu_fdg_1100``, its constraints and its locked
-limits, and no layout yet. The release is the commit that adds this
-section, which the README names.
+The testbench of release 1.0 is changed so that it judges the 1.1 GHz grade
+(GIFU-FDG Specification, section 10.4) exactly as it judges A0 and B1, with
+one set of cases. The RTL, constraints, flow and layouts of A0 and B1 are
+unchanged, and the B1 patch is cut again against the new testbench, with
+its cases and its logic as they were. The grade gains its sign-off
+configurations, ``fdg_slice_1100`` and ``gifu_fdg_1100``, its constraints
+and its locked limits, and no layout yet. The release is commit 38567ee,
+which added this section.
 
 The testbench works out the deadline of every APB access from both clock
 periods, checks its model against the reference model with the register
 writes as the case lists them, and places a core reset in each of the first
 56 core cycles of an APB read and of an APB write. The changes, check by
 check, and the runs that show them are in Testbench at Both Core Clocks, in
-``runs/``. Its twelve runs pass at 1.0 and 0.909 ns, and the workload
-prints 160 pairs a sample and a read latency of 8 cycles at both.
+``runs/``. Its twelve runs pass at ``+period_ns=1.0`` in the sign-off
+configurations of A0 and B1 and at ``+period_ns=0.909`` in those of the
+grade, and the workload prints 160 pairs a sample and a read latency of
+8 cycles at both. CI runs the testbench at both periods
+(``checks-gifu_fdg`` and ``checks-gifu_fdg_1100``).
 
 One ``make signoff`` from a clean checkout of commit 405a4c6, which holds
 the new testbench, gave the verdicts in the following table, with every
-project check passing, in 2 hours 36 minutes. The grade's configurations were run
-with the function checks alone, since the grade has no layout.
+project check passing, in 2 hours 36 minutes. The grade's configurations
+were run with the function checks alone, since the grade has no layout.
+Both A0 layouts equal those of release 1.0 by SHA-256, and every recorded
+figure, mutant score and coverage figure is unchanged.
 
 ==================  ==============================  ==================================
 Configuration       Verdict                         Figures
@@ -196,30 +213,32 @@ Configuration     Release run                                 Time
 ``gifu_fdg_b1``   SIGNOFF PASS, 31 passed, made later         44 min
 ================  ==========================================  ==========
 
-The release run of ``gifu_fdg_b1`` was not made with the other three,
-since the four take about two hours on top of the clean run's 2 hours 36
-minutes. It was made later on the same databases, in a clone at commit
-addc910 whose inputs to this configuration equal those of the release
-commit, and passed (record Release Runs, section 5). A
-release run of the grade's configurations cannot pass before the grade has
-a layout, since a release run makes every check. ``make handoff`` built
-the hand-off sets of A0 and B1 again from the clean run's databases, and
-found every layout equal to the one its sign-off run judged.
-
+The release run of ``gifu_fdg_b1`` was not made with the other three, since
+the four take about two hours on top of the clean run's 2 hours 36 minutes.
+It was made later on the same databases, in a clone at commit addc910 whose
+inputs to this configuration equal those of the release commit, and passed
+(record Release Runs, section 5). A release run of the grade's
+configurations cannot pass before the grade has a layout, since a release
+run makes every check. ``make handoff`` built the hand-off sets of A0 and
+B1 again from the clean run's databases, and found every layout equal to
+the one its sign-off run judged.
 
 7. Release 1.1: the 1.1 GHz Grade
 =================================
 
-Release 1.1 adds the 1.1 GHz grade of GIFU-FDG Specification, section
-10.4: A0's frozen RTL, spare cells included, with ``core`` at 909 ps, in
-A0's die and pin map, so that the block replaces A0 as it stands. Its two
+Release 1.1 adds the 1.1 GHz grade of GIFU-FDG Specification, section 10.4:
+A0's frozen RTL, spare cells included, with ``core`` at 909 ps, in A0's die
+and pin map, so that the block replaces A0 as it stands. Its two
 configurations are ``fdg_slice_1100`` and ``gifu_fdg_1100``, and their
 layouts are built by A0's flow scripts with the settings of
-``flow/LEVEL/settings_1100.tcl``, each with its reason there. The grade has
-no B1 respin (design review, case G2). A0 and B1 are unchanged: their
-layouts rebuild equal to release 1.0's by SHA-256, and only the
-``make signoff`` and ``make handoff`` targets grew to take in the grade.
-The release is the commit that adds this section, which the README names.
+``flow/LEVEL/settings_1100.tcl``, each with its reason there, as the flow
+stands at commit 6181efc (record Layouts of the 1.1 GHz Grade, in
+``runs/``). The grade has no B1 respin (design review, case G2). A0 and B1
+are unchanged: their layouts rebuild equal to release 1.0's by SHA-256, and
+only the ``make signoff`` and ``make handoff`` targets grew to take in the
+grade. The release is commit d6fae85, which added this section. It changes
+only documents and records after commit 86f87ca, the commit of its clean
+run.
 
 7.1 Signed Off
 --------------
@@ -296,12 +315,12 @@ layout flow's extraction and did not change. The grade's clocks, sample
 rate, port budgets and power are given in GIFU-FDG Integration Notes,
 section 13.
 
-``make handoff`` built the grade's set from the clean run's databases,
-found both ``final.def`` files equal to those that the sign-off runs
-judged and each corner's SPEF under the views equal to the hand-off SPEF,
-and every stand-alone SDC gave the flow constraints' slacks to 0.00 ps.
-The sizes of the grade's views are given in the following table (MiB, as
-in section 4).
+``make handoff`` built the grade's set from the clean run's databases
+(record Layouts of the 1.1 GHz Grade, section 9), found both ``final.def``
+files equal to those that the sign-off runs judged and each corner's SPEF
+under the views equal to the hand-off SPEF, and every stand-alone SDC gave
+the flow constraints' slacks to 0.00 ps. The sizes of the grade's views are
+given in the following table (MiB, as in section 4).
 
 =================  ==============  ==============
 View               Grade slice     Grade block
