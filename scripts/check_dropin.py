@@ -1,20 +1,10 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # check_dropin.py
-# A layout that replaces another as it stands: outline, pins and macros
+# Die, pins and macros against the replaced layout
 # ==============================================================================
-"""Compare a layout with the one that it replaces.
 
-Usage: check_dropin.py NAME REFERENCE.def LAYOUT.def [REFERENCE.lef LAYOUT.lef]
-                       [--macro MASTER ...]
-
-Both DEFs must give the same die, the same signal pins (name, direction,
-layer, side and rectangle) and, for each master named by --macro, the same
-instances at the same places and orientations. Two LEF abstracts, when
-given, must give the same size and the same pin shapes. Every difference is
-printed, and any difference, missing file or unread section fails (exit 1).
-The last line is 'dropin NAME: PASS ...' or 'dropin NAME: FAIL ...'.
-"""
+"""Usage: check_dropin.py NAME REFERENCE.def LAYOUT.def [REFERENCE.lef LAYOUT.lef] [--macro MASTER ...]"""
 
 import re
 import sys
