@@ -3,7 +3,8 @@
 # Late-change reserve on the grant paths
 # ==============================================================================
 
-# Placement and repair see the bank grant and the visit strobe 300 ps short,
-# so that the routed A0 keeps that much slack for the B1 spare-cell logic.
-set_path_margin -setup -comment "late-change reserve" -to $::grant_ends 300
-set_path_margin -setup -comment "late-change reserve" -from $::visit_registers 300
+# Placement and repair see the bank grant and the visit strobe short by the
+# level's reserve, so that the routed A0 keeps that much slack for the B1
+# spare-cell logic.
+set_path_margin -setup -comment "late-change reserve" -to $::grant_ends $::late_change_reserve
+set_path_margin -setup -comment "late-change reserve" -from $::visit_registers $::late_change_reserve
