@@ -82,11 +82,37 @@ proc logic_loads {net} {
     return $loads
 }
 
+# Logic loads of a net, with a buffer or hold cell that the repairs put in
+# replaced by its own loads
+proc loads_through_buffers {net} {
+    set loads {}
+    foreach iterm [logic_loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            lappend loads {*}[loads_through_buffers [[output_iterm $inst] getNet]]
+        } else {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+# The net that a chain of such buffers starts from
+proc source_net {net} {
+    set driver [driver_instance $net]
+    while {$driver ne "NULL" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        set net    [[$driver findITerm A] getNet]
+        set driver [driver_instance $net]
+    }
+    return $net
+}
+
 # The output net of the one load of a net whose cell matches a pattern and
 # whose other inputs are the given nets; an error unless exactly one does.
 proc gate_after {net master_pattern other_nets} {
     set found {}
-    foreach iterm [logic_loads $net] {
+    set wanted [lsort [lmap other $other_nets {source_net $other}]]
+    foreach iterm [loads_through_buffers $net] {
         set inst [$iterm getInst]
         if {![string match $master_pattern [[$inst getMaster] getName]]} {
             continue
@@ -94,10 +120,10 @@ proc gate_after {net master_pattern other_nets} {
         set inputs {}
         foreach pin [$inst getITerms] {
             if {[$pin isInputSignal] && $pin ne $iterm} {
-                lappend inputs [$pin getNet]
+                lappend inputs [source_net [$pin getNet]]
             }
         }
-        if {[lsort $inputs] eq [lsort $other_nets]} {
+        if {[lsort $inputs] eq $wanted} {
             lappend found [[output_iterm $inst] getNet]
         }
     }

@@ -114,7 +114,7 @@ foreach {group role} $count_flops bit {0 1 2 3} {
 }
 
 set not_advance_a0 {}
-foreach iterm [logic_loads [dict get $signals strobe_n]] {
+foreach iterm [loads_through_buffers [dict get $signals strobe_n]] {
     if {[string match AND2* [[[$iterm getInst] getMaster] getName]]} {
         foreach pin [[$iterm getInst] getITerms] {
             if {[$pin isInputSignal] && $pin ne $iterm} {
@@ -158,7 +158,7 @@ set strobe_flop [register_instance u_visit_control.strobe]
 set strobe_next [[$strobe_flop findITerm D] getNet]
 set held_gate   [driver_instance $strobe_next]
 set not_advance {}
-foreach iterm [logic_loads [dict get $signals visit_strobe_n]] {
+foreach iterm [loads_through_buffers [dict get $signals visit_strobe_n]] {
     if {[string match AND2* [[[$iterm getInst] getMaster] getName]]} {
         lappend not_advance [[output_iterm [$iterm getInst]] getNet]
     }
@@ -226,13 +226,17 @@ foreach iterm [logic_loads $sample_n] {
         lappend start_gates [list $s1_pin [lindex $others 0]]
     }
 }
-if {[llength $start_gates] != 1} {
-    error "[llength $start_gates] start gates of the sample strobe"
+if {[llength $start_gates] == 0} {
+    error "no start gate of the sample strobe"
 }
-lassign [lindex $start_gates 0] s1_pin grant_valid_net
-rewire $s1_pin $grant_valid_net
-dict set signals start_n [[output_iterm [$s1_pin getInst]] getNet]
-puts "eco: [[$s1_pin getInst] getName]/[[$s1_pin getMTerm] getName] moves from s1_valid to grant_valid"
+
+# The repairs may have copied the OR3 for its loads, and every copy changes.
+foreach gate $start_gates {
+    lassign $gate s1_pin grant_valid_net
+    rewire $s1_pin $grant_valid_net
+    puts "eco: [[$s1_pin getInst] getName]/[[$s1_pin getMTerm] getName] moves from s1_valid to grant_valid"
+}
+dict set signals start_n [[output_iterm [[lindex $start_gates 0 0] getInst]] getNet]
 
 # Stall count: cleared by the reset and at start, plus one in each stall.
 # The flops give only their complement, and an inverter gives each bit's

@@ -121,9 +121,10 @@ set place_density       0.62
 # netlist.
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 # Ends of the bank grant and start of the visit strobe, whose paths keep
-# setup slack for the late-change logic.
+# setup slack for the late-change logic, in ps.
 set grant_pins          {ce_in we_in addr_in*}
 set visit_pattern       *visit_control?strobe*
+set late_change_reserve 300
 
 # ------------------------------------------------------------------------------
 # Picture

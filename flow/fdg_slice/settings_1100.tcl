@@ -17,3 +17,17 @@ set outline_def [env_or OUTLINE_DEF $project_dir/build/fdg_slice/pnr/floorplan.d
 # path 82 ps.
 set pin_buffers  {scan_out* BUFx4_ASAP7_75t_R}
 set finish_start eco
+
+# The grade takes A0's B1 change (GIFU-FDG Specification, section 10.5). Its
+# spare gates are SLVT, whose stall path is about 36 ps shorter than with
+# LVT gates, so that the B1 logic keeps about 65 ps over its need at 909 ps.
+# The spare flops stay LVT.
+set spare_gates  {INVx1_ASAP7_75t_SL 3 NAND2x1_ASAP7_75t_SL 2 NOR2x1_ASAP7_75t_SL 2}
+set spare_mux    {AO22x1_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
+
+# On the grade's first layout with A0's 300 ps, the B1 change took 335 ps on
+# the bank grant and 338 ps on the visit strobe (flow, slow corner). Its
+# paths start at the lanes' head registers, whose A0 gates and wires to the
+# spare groups took about 45 ps more than in A0, against a strobe register
+# that the grade drives faster. The grade keeps 360 ps.
+set late_change_reserve 360
