@@ -5,8 +5,9 @@
 
 SHELL   := /bin/bash
 THREADS  = 4
-# Jobs of the sign-off command; its verdicts and figures do not depend on them
-SIGNOFF_JOBS  = 8
+# Jobs of the sign-off command; its verdicts and figures do not depend on
+# them. make signoff runs two jobs at a time.
+SIGNOFF_JOBS  = 7
 # Further options of each whole sign-off run, such as --record after a change
 # that moves the recorded figures, and of the 1.1 GHz grade's runs alone
 SIGNOFF_FLAGS      =
@@ -403,10 +404,11 @@ grade_level   = $(patsubst %_1100,%,$(1))
 # allowed.
 GRADE_SYNTH_VTS = LVT RVT SLVT
 
-# The grade has no B1 respin (design review, case G2), so the slice's
-# placement and repairs keep no late-change reserve on the grant and
-# visit-strobe paths. The top is built on the grade's slice views.
-GRADE_VARS_fdg_slice = PRE_GLOBAL_PLACE_TCL= PRE_REPAIR_TCL= PRE_REPORT_TCL=
+# The grade's slice keeps A0's late-change reserve on the grant and
+# visit-strobe paths through placement and every repair, since the grade
+# takes A0's B1 change (GIFU-FDG Specification, section 10.5). The top is
+# built on the grade's slice views.
+GRADE_VARS_fdg_slice =
 GRADE_VARS_gifu_fdg  = SLICE_DIR=build/fdg_slice_1100/pnr
 
 # $(1): configuration; $(2): step; $(3): further variables; $(4): log name
@@ -440,7 +442,8 @@ build/$(1)/pnr/floorplan.def: build/$(1)/synth.v build/$(2)/pnr/floorplan.def fl
                               $(FLOORPLAN_SOURCES) $(wildcard constraints/$(1)/*.sdc constraints/$(2)/*.sdc)
 	$$(call grade_step,$(1),floorplan)
 
-build/$(1)/pnr/place.def: build/$(1)/pnr/floorplan.def flow/$(2)/place.tcl $(PLACE_SOURCES)
+build/$(1)/pnr/place.def: build/$(1)/pnr/floorplan.def flow/$(2)/place.tcl $(PLACE_SOURCES) \
+                          $(call layout_hook_files,$(2))
 	$$(call grade_step,$(1),place)
 
 build/$(1)/pnr/cts.def: build/$(1)/pnr/place.def flow/$(2)/cts.tcl flow/common/spares.tcl $(CLOSURE) \
@@ -536,6 +539,113 @@ build/gifu_fdg_1100/pnr/shift/gifu_fdg_%.lib: build/gifu_fdg_1100/pnr/final.def 
 
 build/gifu_fdg_1100/pnr/shift/gifu_fdg.lef: build/gifu_fdg_1100/pnr/shift/gifu_fdg_SS.lib build/gifu_fdg_1100/pnr/gifu_fdg.lef
 	cmp build/gifu_fdg_1100/pnr/gifu_fdg.lef $@
+
+# ------------------------------------------------------------------------------
+# B1 of the 1.1 GHz grade
+# ------------------------------------------------------------------------------
+
+# The grade's B1 (GIFU-FDG Specification, section 10.5) is A0's B1 change on
+# the grade's routed layouts: the patched RTL synthesized as the grade's,
+# and the B1 layout scripts on the grade's databases, each configuration in
+# build/CONFIG. Its views are written on the sign-off command's extraction,
+# as the grade's are.
+GRADE_B1_CONFIGS = fdg_slice_1100_b1 gifu_fdg_1100_b1
+grade_b1_config  = $(patsubst %_b1,%,$(1))
+
+.PHONY: $(addprefix synth-,$(GRADE_B1_CONFIGS)) $(addprefix eco-,$(GRADE_B1_CONFIGS)) \
+        $(addprefix views-,$(GRADE_B1_CONFIGS))
+
+$(foreach config,$(GRADE_B1_CONFIGS),$(eval synth-$(config): build/$(config)/synth.v))
+$(foreach config,$(GRADE_B1_CONFIGS),$(eval eco-$(config): build/$(config)/pnr/final.def))
+
+$(foreach config,$(GRADE_B1_CONFIGS),build/$(config)/synth.v): build/%_1100_b1/synth.v: \
+  $(B1_SOURCE_DIR)/.patched $$(wildcard constraints/$$*/*.sdc constraints/$$*_1100/*.sdc) tools/synth.tcl tools/tools.mk
+	$(call synthesize,$*,$(BLACK_BOXES_$*),build/$*_1100_b1,$(B1_SOURCE_DIR)/rtl,constraints/$*_1100/func.sdc,$(GRADE_SYNTH_VTS))
+	@cat build/$*_1100_b1/synth_counts.rpt
+
+# Views of each corner and mode, whose abstracts must equal the grade's A0
+grade_b1_slice_views       = build/fdg_slice_1100_b1/pnr/fdg_slice.lef \
+                             $(foreach corner,$(SLICE_CORNERS),build/fdg_slice_1100_b1/pnr/fdg_slice_$(corner).lib)
+grade_b1_slice_shift_views = build/fdg_slice_1100_b1/pnr/shift/fdg_slice.lef \
+                             $(foreach corner,$(SLICE_CORNERS),build/fdg_slice_1100_b1/pnr/shift/fdg_slice_$(corner).lib)
+grade_b1_top_views         = build/gifu_fdg_1100_b1/pnr/gifu_fdg.lef \
+                             $(foreach corner,$(TOP_CORNERS),build/gifu_fdg_1100_b1/pnr/gifu_fdg_$(corner).lib)
+grade_b1_top_shift_views   = build/gifu_fdg_1100_b1/pnr/shift/gifu_fdg.lef \
+                             $(foreach corner,$(TOP_CORNERS),build/gifu_fdg_1100_b1/pnr/shift/gifu_fdg_$(corner).lib)
+
+build/fdg_slice_1100_b1/pnr/final.def: private THREADS = $(B1_THREADS)
+build/fdg_slice_1100_b1/pnr/final.def: build/fdg_slice_1100/pnr/final.def flow/fdg_slice/eco_b1.tcl \
+                                       flow/fdg_slice/settings_1100.tcl $(B1_SOURCES) $(call layout_hook_files,fdg_slice)
+	$(call grade_step,fdg_slice_1100,eco_b1,START_DIR=build/fdg_slice_1100/pnr,,build/fdg_slice_1100_b1/pnr)
+
+build/gifu_fdg_1100_b1/pnr/final.def: private THREADS = $(B1_THREADS)
+build/gifu_fdg_1100_b1/pnr/final.def: build/gifu_fdg_1100/pnr/final.def flow/gifu_fdg/eco_b1.tcl \
+                                      flow/gifu_fdg/settings_1100.tcl $(B1_SOURCES) $(call layout_hook_files,gifu_fdg) \
+                                      $(grade_b1_slice_views)
+	$(call grade_step,gifu_fdg_1100,eco_b1,START_DIR=build/gifu_fdg_1100/pnr \
+	  SLICE_DIR=build/fdg_slice_1100_b1/pnr,,build/gifu_fdg_1100_b1/pnr)
+
+$(foreach config,$(GRADE_B1_CONFIGS),build/$(config)/pnr/final.gds): build/%/pnr/final.gds: build/%/pnr/final.def ;
+$(foreach config,$(GRADE_B1_CONFIGS),build/$(config)/pnr/final.v):   build/%/pnr/final.v:   build/%/pnr/final.def ;
+
+$(foreach config,$(GRADE_B1_CONFIGS),build/$(config)/extraction/report.json): build/%/extraction/report.json: \
+                                                                              build/%/pnr/final.def
+	signoff run signoff/$*.toml --only parasitics --out $(@D) -j $(THREADS) > $(@D).log 2>&1 || \
+	  { tail -n 20 $(@D).log; exit 1; }
+	@for corner in $(SLICE_CORNERS); do test -s $(@D)/parasitics/$$corner.spef || \
+	  { echo "no $$corner extraction in $(@D)"; exit 1; }; done
+
+views-fdg_slice_1100_b1: $(grade_b1_slice_views) $(grade_b1_slice_shift_views)
+views-gifu_fdg_1100_b1:  $(grade_b1_top_views) $(grade_b1_top_shift_views)
+
+build/fdg_slice_1100_b1/pnr/fdg_slice_%.lib: build/fdg_slice_1100_b1/pnr/final.def \
+                                             build/fdg_slice_1100_b1/extraction/report.json \
+                                             flow/fdg_slice/abstract.tcl $(wildcard constraints/fdg_slice_1100/*.sdc)
+	$(call grade_step,fdg_slice_1100,abstract,CORNER=$* SDC_FILE=constraints/fdg_slice_1100/views.sdc \
+	  VIEW_SPEF=$(call grade_extraction,fdg_slice_1100_b1)/$*.spef,_$*,build/fdg_slice_1100_b1/pnr)
+
+build/fdg_slice_1100_b1/pnr/fdg_slice.lef: build/fdg_slice_1100_b1/pnr/fdg_slice_SS.lib build/fdg_slice_1100/pnr/fdg_slice.lef
+	cmp build/fdg_slice_1100/pnr/fdg_slice.lef $@
+
+build/fdg_slice_1100_b1/pnr/shift/fdg_slice_%.lib: build/fdg_slice_1100_b1/pnr/final.def \
+                                                   build/fdg_slice_1100_b1/extraction/report.json \
+                                                   flow/fdg_slice/abstract.tcl $(wildcard constraints/fdg_slice_1100/*.sdc)
+	$(call grade_step,fdg_slice_1100,abstract,CORNER=$* MODE=shift SDC_FILE=constraints/fdg_slice_1100/views_shift.sdc \
+	  VIEW_SPEF=$(call grade_extraction,fdg_slice_1100_b1)/$*.spef \
+	  VIEW_DIR=build/fdg_slice_1100_b1/pnr/shift,_shift_$*,build/fdg_slice_1100_b1/pnr)
+
+build/fdg_slice_1100_b1/pnr/shift/fdg_slice.lef: build/fdg_slice_1100_b1/pnr/shift/fdg_slice_SS.lib \
+                                                 build/fdg_slice_1100/pnr/fdg_slice.lef
+	cmp build/fdg_slice_1100/pnr/fdg_slice.lef $@
+
+build/gifu_fdg_1100_b1/pnr/gifu_fdg_%.lib: build/gifu_fdg_1100_b1/pnr/final.def build/gifu_fdg_1100_b1/extraction/report.json \
+                                           build/fdg_slice_1100_b1/pnr/fdg_slice_%.lib \
+                                           flow/gifu_fdg/abstract.tcl $(wildcard constraints/gifu_fdg_1100/*.sdc)
+	$(call grade_step,gifu_fdg_1100,abstract,CORNER=$* SDC_FILE=constraints/gifu_fdg_1100/views.sdc \
+	  VIEW_SPEF=$(call grade_extraction,gifu_fdg_1100_b1)/$*.spef \
+	  SLICE_DIR=build/fdg_slice_1100_b1/pnr,_$*,build/gifu_fdg_1100_b1/pnr)
+
+build/gifu_fdg_1100_b1/pnr/gifu_fdg.lef: build/gifu_fdg_1100_b1/pnr/gifu_fdg_SS.lib build/gifu_fdg_1100/pnr/gifu_fdg.lef
+	cmp build/gifu_fdg_1100/pnr/gifu_fdg.lef $@
+
+build/gifu_fdg_1100_b1/pnr/shift/gifu_fdg_%.lib: build/gifu_fdg_1100_b1/pnr/final.def \
+                                                 build/gifu_fdg_1100_b1/extraction/report.json \
+                                                 build/fdg_slice_1100_b1/pnr/shift/fdg_slice_%.lib \
+                                                 build/fdg_slice_1100_b1/pnr/shift/fdg_slice.lef \
+                                                 flow/gifu_fdg/abstract.tcl $(wildcard constraints/gifu_fdg_1100/*.sdc)
+	$(call grade_step,gifu_fdg_1100,abstract,CORNER=$* MODE=shift SDC_FILE=constraints/gifu_fdg_1100/views_shift.sdc \
+	  VIEW_SPEF=$(call grade_extraction,gifu_fdg_1100_b1)/$*.spef VIEW_DIR=build/gifu_fdg_1100_b1/pnr/shift \
+	  SLICE_DIR=build/fdg_slice_1100_b1/pnr/shift,_shift_$*,build/gifu_fdg_1100_b1/pnr)
+
+build/gifu_fdg_1100_b1/pnr/shift/gifu_fdg.lef: build/gifu_fdg_1100_b1/pnr/shift/gifu_fdg_SS.lib \
+                                               build/gifu_fdg_1100/pnr/gifu_fdg.lef
+	cmp build/gifu_fdg_1100/pnr/gifu_fdg.lef $@
+
+# Layers below M1 of the grade's A0 and B1 streams, by XOR
+.PHONY: $(addprefix base-layers-,$(GRADE_B1_CONFIGS))
+$(addprefix base-layers-,$(GRADE_B1_CONFIGS)): base-layers-%: build/%/pnr/final.gds scripts/check_base_layers.py
+	$(PYTHON_EXE) scripts/check_base_layers.py build/$(call grade_b1_config,$*)/pnr/final.gds build/$*/pnr/final.gds \
+	  $(LAYER_MAP) $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -820,6 +930,102 @@ grade-checks: dropin-check flat-timing-1100
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Checks of the grade's B1
+# ------------------------------------------------------------------------------
+
+# The project's checks of B1 on the grade's B1 layouts: flat timing of the
+# block at 909 ps, scan shift, the four-state reset with the B1 slices in
+# RTL, the SLVT share and the base layers of each level
+GRADE_B1_RESET_DIR = build/gifu_fdg_1100_b1/checks/reset
+GRADE_B1_FLAT_DIR  = build/gifu_fdg_1100_b1/checks/flat
+GRADE_B1_FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(addprefix flat-timing-1100-b1-$(corner)-,$(FLAT_MODES)))
+B1_RTL_FILES       = $(addprefix $(B1_SOURCE_DIR)/,$(RTL_FILES))
+config_level       = $(if $(findstring gifu_fdg,$(1)),gifu_fdg,fdg_slice)
+
+.PHONY: grade-b1-checks flat-timing-1100-b1 reset-check-netlist-1100-b1 $(GRADE_B1_FLAT_RUNS) \
+        $(addprefix scan-shift-,$(GRADE_B1_CONFIGS)) $(addprefix vt-share-,$(GRADE_B1_CONFIGS))
+
+$(addprefix scan-shift-,$(GRADE_B1_CONFIGS)): scan-shift-%: build/%/pnr/final.def scripts/scan_shift.tcl
+	tclsh scripts/scan_shift.tcl $(call config_level,$*) build/$*/pnr/final.v build/$*/checks/scan \
+	  $(CELL_MODEL_DIR) tb/models
+	$(call simulate_gate,build/$*/checks/scan/scan_shift.f,scan_shift_bench) > build/$*/checks/scan/shift.log 2>&1 || \
+	  { tail -n 20 build/$*/checks/scan/shift.log; exit 1; }
+	@grep '^scan' build/$*/checks/scan/shift.log
+
+reset-check-netlist-1100-b1: scan-shift-gifu_fdg_1100_b1 $(B1_SOURCE_DIR)/.patched $(RESET_BENCH)
+	mkdir -p $(GRADE_B1_RESET_DIR)
+	printf '%s\n' +incdir+$(B1_SOURCE_DIR)/rtl $(filter-out %/rtl/gifu_fdg.v,$(B1_RTL_FILES)) $(MODEL_FILES) \
+	  $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) build/gifu_fdg_1100_b1/checks/scan/cells.v \
+	  build/gifu_fdg_1100_b1/pnr/final.v $(RESET_BENCH) > $(GRADE_B1_RESET_DIR)/netlist.f
+	$(call simulate_gate,$(GRADE_B1_RESET_DIR)/netlist.f,gifu_fdg_reset_tb) > $(GRADE_B1_RESET_DIR)/netlist.log 2>&1 || \
+	  { tail -n 30 $(GRADE_B1_RESET_DIR)/netlist.log; exit 1; }
+	@grep '^reset' $(GRADE_B1_RESET_DIR)/netlist.log
+
+$(addprefix vt-share-,$(GRADE_B1_CONFIGS)): vt-share-%: build/%/pnr/final.def scripts/check_vt_share.tcl
+	tclsh scripts/check_vt_share.tcl $< $(VT_SHARE_LIMIT)
+
+flat-timing-1100-b1:
+	$(MAKE) --no-print-directory -j 2 -k $(GRADE_B1_FLAT_RUNS)
+
+$(GRADE_B1_FLAT_RUNS): FLAT_CORNER = $(word 5,$(subst -, ,$@))
+$(GRADE_B1_FLAT_RUNS): FLAT_MODE   = $(word 6,$(subst -, ,$@))
+$(GRADE_B1_FLAT_RUNS): FLAT_LOG    = $(GRADE_B1_FLAT_DIR)/$(FLAT_CORNER)_$(FLAT_MODE).log
+$(GRADE_B1_FLAT_RUNS): scripts/flat_timing.tcl
+	mkdir -p $(GRADE_B1_FLAT_DIR)
+	@echo "flat timing 1100 B1 $(FLAT_CORNER) $(FLAT_MODE), log in $(FLAT_LOG)"
+	@CORNER=$(FLAT_CORNER) MODE=$(FLAT_MODE) \
+	LIBERTY_FILES="$(strip $(call cell_libs,$(FLAT_CORNER),$(LAYOUT_VTS)) $(MACRO_LIBS))" \
+	SLICE_NETLIST=build/fdg_slice_1100_b1/pnr/final.v \
+	TOP_NETLIST=build/gifu_fdg_1100_b1/pnr/final.v \
+	SLICE_SPEF=build/signoff/fdg_slice_1100_b1/parasitics/$(FLAT_CORNER).spef \
+	TOP_SPEF=build/signoff/gifu_fdg_1100_b1/parasitics/$(FLAT_CORNER).spef \
+	SDC_FILE=constraints/gifu_fdg_1100/$(FLAT_MODE).sdc \
+	REPORT_DIR=$(GRADE_B1_FLAT_DIR) \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_LOG) 2>&1; \
+	status=$$?; \
+	grep -E '^(flat|Error)' $(FLAT_LOG) || tail -n 20 $(FLAT_LOG); \
+	exit $$status
+
+grade-b1-checks: flat-timing-1100-b1
+	status=0; \
+	for config in $(GRADE_B1_CONFIGS); do \
+	  $(MAKE) --no-print-directory scan-shift-$$config vt-share-$$config base-layers-$$config || status=1; \
+	done; \
+	$(MAKE) --no-print-directory reset-check-netlist-1100-b1 || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Late-change reserve
+# ------------------------------------------------------------------------------
+
+# Setup slack at the slow corner on the paths that the B1 logic lengthens,
+# on the parasitics of each configuration's sign-off run: the slice's bank
+# grant and visit strobe, and the top's STATUS bits 15:8. An A0 layout
+# keeps its reserve there (GIFU-FDG Specification, sections 10.5 and 11.3),
+# and a B1 layout keeps every such path at or above zero.
+LATE_CHANGE_CONFIGS = fdg_slice fdg_slice_b1 gifu_fdg gifu_fdg_b1 \
+                      fdg_slice_1100 fdg_slice_1100_b1 gifu_fdg_1100 gifu_fdg_1100_b1
+LATE_CHANGE_RESERVE_fdg_slice = 300
+LATE_CHANGE_RESERVE_gifu_fdg  = 280
+
+late_change_level  = $(if $(findstring gifu_fdg,$(1)),gifu_fdg,fdg_slice)
+late_change_layout = $(if $(filter fdg_slice_b1 gifu_fdg_b1,$(1)),build/b1/$(call late_change_level,$(1))/pnr,build/$(1)/pnr)
+late_change_sdc    = constraints/$(call late_change_level,$(1))$(if $(findstring 1100,$(1)),_1100)/func.sdc
+late_change_slice  = $(call late_change_layout,$(subst gifu_fdg,fdg_slice,$(1)))/fdg_slice_SS.lib
+
+.PHONY: $(addprefix late-change-,$(LATE_CHANGE_CONFIGS))
+$(addprefix late-change-,$(LATE_CHANGE_CONFIGS)): late-change-%: scripts/late_change_slack.tcl scripts/timing_setup.tcl
+	mkdir -p build/checks/late_change
+	LEVEL=$(call late_change_level,$*) NETLIST=$(call late_change_layout,$*)/final.v \
+	LIBERTY_FILES="$(LAYOUT_LIBS) $(if $(findstring gifu_fdg,$*),$(call late_change_slice,$*))" \
+	SPEF=build/signoff/$*/parasitics/SS.spef SDC_FILE=$(call late_change_sdc,$*) \
+	REPORT=build/checks/late_change/$*.rpt RESERVE_PS=$(LATE_CHANGE_RESERVE_$(call late_change_level,$*)) \
+	  sta -no_splash -threads 2 -exit scripts/late_change_slack.tcl > build/checks/late_change/$*.log 2>&1; \
+	status=$$?; \
+	grep -E '^(late_change|Error)' build/checks/late_change/$*.log || tail -n 20 build/checks/late_change/$*.log; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Congestion map
 # ------------------------------------------------------------------------------
 
@@ -847,52 +1053,90 @@ doc/images/gifu_fdg_congestion.png: $(CONGESTION_DIR)/congestion.csv scripts/con
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every level from the checkout to GDS, the slice first, then the sign-off
-# command at each level and the project's own checks on the finished
-# layouts, then B1 and the 1.1 GHz grade. A level whose layout stops short
-# still gets its run, which then fails the checks that need the layout.
-signoff:
-	-$(MAKE) --no-print-directory synth finish-fdg_slice views-fdg_slice finish-gifu_fdg
+# Every configuration from the checkout to GDS, then the sign-off command on
+# each and the project's own checks on its layouts. The tops' runs follow
+# one another, since a top's run takes most of the machine's memory, each
+# after its own slice's run, which its levels check reads. The slices' runs
+# and the checks of a finished configuration go beside them, two jobs at a
+# time. A configuration whose layout stops short still gets its run, which
+# then fails the checks that need the layout. Each run's log and exit code
+# stand in build/signoff-runs.
+SIGNOFF_CONFIGS = fdg_slice gifu_fdg fdg_slice_b1 gifu_fdg_b1 \
+                  fdg_slice_1100 gifu_fdg_1100 fdg_slice_1100_b1 gifu_fdg_1100_b1
+SIGNOFF_RUN_DIR = build/signoff-runs
+signoff_flags   = $(if $(findstring 1100,$(1)),$(SIGNOFF_FLAGS_1100),$(SIGNOFF_FLAGS))
+
+.PHONY: layouts layouts-a0 layouts-b1 layouts-1100 layouts-1100-b1
+
+layouts-a0:      synth finish-fdg_slice views-fdg_slice finish-gifu_fdg
+layouts-b1:      layouts-a0 $(addprefix synth-b1-,$(LEVELS)) eco-b1-fdg_slice views-b1-fdg_slice eco-b1-gifu_fdg
+layouts-1100:    $(addprefix synth-,$(GRADE_CONFIGS)) finish-fdg_slice_1100 views-fdg_slice_1100 finish-gifu_fdg_1100
+layouts-1100-b1: layouts-1100 $(addprefix synth-,$(GRADE_B1_CONFIGS)) eco-fdg_slice_1100_b1 views-fdg_slice_1100_b1 \
+                 eco-gifu_fdg_1100_b1
+layouts:         layouts-b1 layouts-1100-b1
+
+$(SIGNOFF_RUN_DIR)/%.rc:
+	mkdir -p $(@D)
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(call signoff_flags,$*) > $(@D)/$*.log 2>&1; echo $$? > $@
+	@tail -n 14 $(@D)/$*.log
+
+$(SIGNOFF_RUN_DIR)/gifu_fdg.rc:          $(SIGNOFF_RUN_DIR)/fdg_slice.rc
+$(SIGNOFF_RUN_DIR)/gifu_fdg_b1.rc:       $(SIGNOFF_RUN_DIR)/fdg_slice_b1.rc $(SIGNOFF_RUN_DIR)/gifu_fdg.rc
+$(SIGNOFF_RUN_DIR)/gifu_fdg_1100.rc:     $(SIGNOFF_RUN_DIR)/fdg_slice_1100.rc $(SIGNOFF_RUN_DIR)/gifu_fdg_b1.rc
+$(SIGNOFF_RUN_DIR)/gifu_fdg_1100_b1.rc:  $(SIGNOFF_RUN_DIR)/fdg_slice_1100_b1.rc $(SIGNOFF_RUN_DIR)/gifu_fdg_1100.rc
+
+# The project's checks of each configuration pair, once its top has run
+$(SIGNOFF_RUN_DIR)/checks-a0.rc: $(SIGNOFF_RUN_DIR)/gifu_fdg.rc
 	status=0; \
-	signoff run signoff/fdg_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/gifu_fdg.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory flat-timing || status=1; \
 	$(MAKE) --no-print-directory design-checks CHECK_STAGE=final || status=1; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory spare-check-$$level SPARE_STAGE=final || status=1; \
-	  $(MAKE) --no-print-directory floorplan-check-$$level || status=1; \
+	  $(MAKE) --no-print-directory floorplan-check-$$level late-change-$$level || status=1; \
 	done; \
-	$(MAKE) --no-print-directory signoff-b1 || status=1; \
-	$(MAKE) --no-print-directory signoff-1100 || status=1; \
-	exit $$status
+	echo $$status > $@
 
-# The B1 respin on the A0 databases just built, its sign-off at each level
-# and the comparison of its base layers with A0's
-.PHONY: signoff-b1
-signoff-b1:
-	-$(MAKE) --no-print-directory $(addprefix synth-b1-,$(LEVELS)) eco-b1-fdg_slice views-b1-fdg_slice eco-b1-gifu_fdg
+$(SIGNOFF_RUN_DIR)/checks-b1.rc: $(SIGNOFF_RUN_DIR)/gifu_fdg_b1.rc
 	status=0; \
-	signoff run signoff/fdg_slice_b1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/gifu_fdg_b1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory base-layers-$$level || status=1; \
+	  $(MAKE) --no-print-directory base-layers-$$level late-change-$${level}_b1 || status=1; \
 	done; \
-	exit $$status
+	echo $$status > $@
 
-# The 1.1 GHz grade on A0's layouts just built, the slice first, its sign-off
-# at each level and the project's checks on its layouts
-.PHONY: signoff-1100
-signoff-1100:
-	-$(MAKE) --no-print-directory $(addprefix synth-,$(GRADE_CONFIGS)) finish-fdg_slice_1100 views-fdg_slice_1100 \
-	  finish-gifu_fdg_1100
+$(SIGNOFF_RUN_DIR)/checks-1100.rc: $(SIGNOFF_RUN_DIR)/gifu_fdg_1100.rc
 	status=0; \
-	signoff run signoff/fdg_slice_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_1100) || status=1; \
-	signoff run signoff/gifu_fdg_1100.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS_1100) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	for config in $(GRADE_CONFIGS); do \
+	  $(MAKE) --no-print-directory late-change-$$config || status=1; \
+	done; \
+	echo $$status > $@
+
+$(SIGNOFF_RUN_DIR)/checks-1100-b1.rc: $(SIGNOFF_RUN_DIR)/gifu_fdg_1100_b1.rc
+	status=0; \
+	$(MAKE) --no-print-directory grade-b1-checks || status=1; \
+	for config in $(GRADE_B1_CONFIGS); do \
+	  $(MAKE) --no-print-directory late-change-$$config || status=1; \
+	done; \
+	echo $$status > $@
+
+SIGNOFF_RESULTS = $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_RUN_DIR)/$(config).rc) \
+                  $(foreach checks,a0 b1 1100 1100-b1,$(SIGNOFF_RUN_DIR)/checks-$(checks).rc)
+
+signoff:
+	-$(MAKE) --no-print-directory -j 2 layouts
+	rm -rf $(SIGNOFF_RUN_DIR)
+	-$(MAKE) --no-print-directory -j 2 --output-sync=target $(SIGNOFF_RESULTS)
+	@status=0; \
+	for result in $(SIGNOFF_RESULTS); do \
+	  code=$$(cat $$result 2>/dev/null || echo missing); \
+	  echo "signoff: $$(basename $$result .rc) exit $$code"; \
+	  test "$$code" = 0 || status=1; \
+	done; \
 	exit $$status
 
 # Proofs that the mutants listed as equivalent in the design review are so
 include tb/proofs/proofs.mk
 
 clean:
-	rm -rf $(addprefix build/,$(LEVELS) $(GRADE_CONFIGS)) build/ci build/signoff $(HANDOFF_DIR)
+	rm -rf $(addprefix build/,$(LEVELS) $(GRADE_CONFIGS) $(GRADE_B1_CONFIGS)) build/b1 build/ci build/signoff \
+	  build/checks $(SIGNOFF_RUN_DIR) $(HANDOFF_DIR)
