@@ -1005,8 +1005,9 @@ grade-b1-checks: flat-timing-1100-b1
 # and a B1 layout keeps every such path at or above zero.
 LATE_CHANGE_CONFIGS = fdg_slice fdg_slice_b1 gifu_fdg gifu_fdg_b1 \
                       fdg_slice_1100 fdg_slice_1100_b1 gifu_fdg_1100 gifu_fdg_1100_b1
-LATE_CHANGE_RESERVE_fdg_slice = 300
-LATE_CHANGE_RESERVE_gifu_fdg  = 280
+LATE_CHANGE_RESERVE_fdg_slice      = 300
+LATE_CHANGE_RESERVE_fdg_slice_1100 = 360
+LATE_CHANGE_RESERVE_gifu_fdg       = 280
 
 late_change_level  = $(if $(findstring gifu_fdg,$(1)),gifu_fdg,fdg_slice)
 late_change_layout = $(if $(filter fdg_slice_b1 gifu_fdg_b1,$(1)),build/b1/$(call late_change_level,$(1))/pnr,build/$(1)/pnr)
@@ -1019,7 +1020,8 @@ $(addprefix late-change-,$(LATE_CHANGE_CONFIGS)): late-change-%: scripts/late_ch
 	LEVEL=$(call late_change_level,$*) NETLIST=$(call late_change_layout,$*)/final.v \
 	LIBERTY_FILES="$(LAYOUT_LIBS) $(if $(findstring gifu_fdg,$*),$(call late_change_slice,$*))" \
 	SPEF=build/signoff/$*/parasitics/SS.spef SDC_FILE=$(call late_change_sdc,$*) \
-	REPORT=build/checks/late_change/$*.rpt RESERVE_PS=$(LATE_CHANGE_RESERVE_$(call late_change_level,$*)) \
+	REPORT=build/checks/late_change/$*.rpt \
+	RESERVE_PS=$(or $(LATE_CHANGE_RESERVE_$*),$(LATE_CHANGE_RESERVE_$(call late_change_level,$*))) \
 	  sta -no_splash -threads 2 -exit scripts/late_change_slack.tcl > build/checks/late_change/$*.log 2>&1; \
 	status=$$?; \
 	grep -E '^(late_change|Error)' build/checks/late_change/$*.log || tail -n 20 build/checks/late_change/$*.log; \

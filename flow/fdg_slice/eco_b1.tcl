@@ -203,7 +203,7 @@ set sample_n    [register_output_n seq_sample_q]
 set s1_valid    [gate_after [register_output_n u_visit_control.s1_valid] INV* {}]
 set grant_valid [register_output_n u_visit_control.grant_valid]
 set start_gates {}
-foreach iterm [logic_loads $sample_n] {
+foreach iterm [loads_through_buffers $sample_n] {
     set inst [$iterm getInst]
     if {![string match OR3* [[$inst getMaster] getName]]} {
         continue
@@ -214,13 +214,13 @@ foreach iterm [logic_loads $sample_n] {
         if {![$pin isInputSignal] || $pin eq $iterm} {
             continue
         }
-        if {[$pin getNet] eq $s1_valid} {
+        if {[source_net [$pin getNet]] eq $s1_valid} {
             set s1_pin $pin
         } else {
             lappend others [$pin getNet]
         }
     }
-    set driver [driver_instance [lindex $others 0]]
+    set driver [driver_instance [source_net [lindex $others 0]]]
     if {$s1_pin ne "NULL" && [llength $others] == 1 && [string match INV* [[$driver getMaster] getName]] &&
         [[$driver findITerm A] getNet] eq $grant_valid} {
         lappend start_gates [list $s1_pin [lindex $others 0]]
@@ -230,7 +230,8 @@ if {[llength $start_gates] == 0} {
     error "no start gate of the sample strobe"
 }
 
-# The repairs may have copied the OR3 for its loads, and every copy changes.
+# The repairs may have copied the OR3 for its loads, some with a hold cell
+# on an input, and every copy changes.
 foreach gate $start_gates {
     lassign $gate s1_pin grant_valid_net
     rewire $s1_pin $grant_valid_net
