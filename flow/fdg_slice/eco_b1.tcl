@@ -294,7 +294,20 @@ if {![string match BUF* [[$port_buffer getMaster] getName]] ||
     ![string match TIELO* [[[driver_instance [$port_input getNet]] getMaster] getName]]} {
     error "spare_out\[0\] is not a buffered tie"
 }
-rewire $port_input [dict get $signals underrun_any]
+# A level whose settings ask for it puts an inverter pair of the same group
+# between the register and the buffer, as hold on the top's capture of the
+# port: on the 1.1 GHz grade the top's strip stage read -0.6 ps at FF
+# without it.
+set port_signal underrun_any
+if {[info exists b1_underrun_inverters] && $b1_underrun_inverters} {
+    set delay_gates {
+        6      gate_0  INV       underrun_any_n          {A underrun_any}
+        6      gate_1  INV       underrun_port           {A underrun_any_n}
+    }
+    incr gate_count [build_gates $spare_prefix $delay_gates signals]
+    set port_signal underrun_port
+}
+rewire $port_input [dict get $signals $port_signal]
 puts "eco: $gate_count spare gates and [expr {[llength $count_registers] + 1}] spare flops in use"
 
 # ------------------------------------------------------------------------------
