@@ -574,9 +574,12 @@ grade_b1_top_shift_views   = build/gifu_fdg_1100_b1/pnr/shift/gifu_fdg.lef \
                              $(foreach corner,$(TOP_CORNERS),build/gifu_fdg_1100_b1/pnr/shift/gifu_fdg_$(corner).lib)
 
 build/fdg_slice_1100_b1/pnr/final.def: private THREADS = $(B1_THREADS)
+# The B1 change reads the grade's settings and its own beside them.
 build/fdg_slice_1100_b1/pnr/final.def: build/fdg_slice_1100/pnr/final.def flow/fdg_slice/eco_b1.tcl \
-                                       flow/fdg_slice/settings_1100.tcl $(B1_SOURCES) $(call layout_hook_files,fdg_slice)
-	$(call grade_step,fdg_slice_1100,eco_b1,START_DIR=build/fdg_slice_1100/pnr,,build/fdg_slice_1100_b1/pnr)
+                                       flow/fdg_slice/settings_1100.tcl flow/fdg_slice/settings_1100_b1.tcl \
+                                       $(B1_SOURCES) $(call layout_hook_files,fdg_slice)
+	$(call grade_step,fdg_slice_1100,eco_b1,START_DIR=build/fdg_slice_1100/pnr \
+	  CONFIG_SETTINGS=flow/fdg_slice/settings_1100_b1.tcl,,build/fdg_slice_1100_b1/pnr)
 
 build/gifu_fdg_1100_b1/pnr/final.def: private THREADS = $(B1_THREADS)
 build/gifu_fdg_1100_b1/pnr/final.def: build/gifu_fdg_1100/pnr/final.def flow/gifu_fdg/eco_b1.tcl \
@@ -665,17 +668,23 @@ KIT_LEFS        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                   $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 .PHONY: handoff handoff-b1 $(addprefix handoff-,$(LEVELS)) $(addprefix handoff-b1-,$(LEVELS))
-handoff: $(addprefix handoff-,$(LEVELS)) handoff-b1 handoff-1100
+handoff: $(addprefix handoff-,$(LEVELS)) handoff-b1 handoff-1100 handoff-1100-b1
 handoff-b1: $(addprefix handoff-b1-,$(LEVELS))
 
 # The grade's hand-off, whose views were written on the extraction that its
 # sign-off runs made: each corner's SPEF of the views must equal the
 # hand-off's, apart from the date line.
-.PHONY: handoff-1100 handoff-1100-parasitics
-handoff-1100: $(HANDOFF_DIR)/1100/fdg_slice/manifest.txt $(HANDOFF_DIR)/1100/gifu_fdg/manifest.txt handoff-1100-parasitics
+.PHONY: handoff-1100 handoff-1100-b1 handoff-1100-parasitics handoff-1100-b1-parasitics
+handoff-1100:    $(HANDOFF_DIR)/1100/fdg_slice/manifest.txt $(HANDOFF_DIR)/1100/gifu_fdg/manifest.txt \
+                 handoff-1100-parasitics
+handoff-1100-b1: $(HANDOFF_DIR)/1100_b1/fdg_slice/manifest.txt $(HANDOFF_DIR)/1100_b1/gifu_fdg/manifest.txt \
+                 handoff-1100-b1-parasitics
 
-handoff-1100-parasitics: $(foreach config,$(GRADE_CONFIGS),build/$(config)/extraction/report.json)
-	@for config in $(GRADE_CONFIGS); do for corner in $(HANDOFF_CORNERS); do \
+handoff-1100-parasitics:    HANDOFF_CONFIGS = $(GRADE_CONFIGS)
+handoff-1100-b1-parasitics: HANDOFF_CONFIGS = $(GRADE_B1_CONFIGS)
+handoff-1100-parasitics handoff-1100-b1-parasitics: handoff-%-parasitics: \
+  $$(foreach config,$$(HANDOFF_CONFIGS),build/$$(config)/extraction/report.json)
+	@for config in $(HANDOFF_CONFIGS); do for corner in $(HANDOFF_CORNERS); do \
 	  cmp <(grep -v '^\*DATE' build/$$config/extraction/parasitics/$$corner.spef) \
 	      <(grep -v '^\*DATE' build/signoff/$$config/parasitics/$$corner.spef) || \
 	    { echo "handoff: $$config views' $$corner parasitics differ from its sign-off run's"; exit 1; }; \
@@ -684,8 +693,9 @@ handoff-1100-parasitics: $(foreach config,$(GRADE_CONFIGS),build/$(config)/extra
 
 # $(1): revision; $(2): level; $(3): its layout folder; $(4): the slice's
 # layout folder of that revision; $(5): sign-off configuration; $(6): its
-# constraints folder, else the level's. The Liberty views of a mode lie in
-# $(3) for func and $(3)/shift for shift.
+# constraints folder, else the level's; $(7): for a B1 revision, the A0
+# layout folder whose stream the base layers are compared with. The Liberty
+# views of a mode lie in $(3) for func and $(3)/shift for shift.
 define handoff_rules
 
 $(HANDOFF_DIR)/$(1)/sdc/$(2)_%.sdc: HANDOFF_MODE   = $$(firstword $$(subst _, ,$$*))
@@ -714,7 +724,7 @@ $(HANDOFF_DIR)/$(1)/sdc/$(2)_%.sdc: $(3)/final.v $(foreach corner,$(HANDOFF_CORN
 $(HANDOFF_DIR)/$(1)/$(2)/manifest.txt: $(3)/final.gds $(3)/final.v $(3)/$(2).lef $(3)/shift/$(2).lef \
                                       $(foreach corner,$(HANDOFF_CORNERS),$(3)/$(2)_$(corner).lib $(3)/shift/$(2)_$(corner).lib) \
                                       $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/sdc/$(2)_$(mode)_$(corner).sdc)) \
-                                      scripts/signoff_record.py $(if $(filter b1,$(1)),scripts/check_base_layers.py)
+                                      scripts/signoff_record.py $(if $(7),scripts/check_base_layers.py)
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	$(PYTHON_EXE) scripts/signoff_record.py build/signoff/$(5)/report.json $(3)/final.def parasitics \
 	  > $$(@D)/$(2)_parasitics.rpt
@@ -729,9 +739,9 @@ $(HANDOFF_DIR)/$(1)/$(2)/manifest.txt: $(3)/final.gds $(3)/final.v $(3)/$(2).lef
 	    cp $(HANDOFF_DIR)/$(1)/sdc/$(2)_$$$${mode}_$$$$corner.sdc $$(@D)/ || exit 1; \
 	  done; \
 	done
-	$(if $(filter b1,$(1)),$(PYTHON_EXE) scripts/signoff_record.py build/signoff/$(5)/report.json $(3)/final.def \
+	$(if $(7),$(PYTHON_EXE) scripts/signoff_record.py build/signoff/$(5)/report.json $(3)/final.def \
 	  equiv rtl > $$(@D)/$(2)_equivalence.rpt)
-	$(if $(filter b1,$(1)),$(PYTHON_EXE) scripts/check_base_layers.py build/$(2)/pnr/final.gds $(3)/final.gds \
+	$(if $(7),$(PYTHON_EXE) scripts/check_base_layers.py $(7)/final.gds $(3)/final.gds \
 	  $(LAYER_MAP) $(PLATFORM_DIR)/KLayout/asap7.lyt > $$(@D)/$(2)_base_layers.rpt)
 	cd $$(@D) && sha256sum $$$$(ls | grep -v manifest) > manifest.new && mv manifest.new manifest.txt
 
@@ -739,11 +749,15 @@ endef
 
 $(eval $(call handoff_rules,a0,fdg_slice,build/fdg_slice/pnr,build/fdg_slice/pnr,fdg_slice))
 $(eval $(call handoff_rules,a0,gifu_fdg,build/gifu_fdg/pnr,build/fdg_slice/pnr,gifu_fdg))
-$(eval $(call handoff_rules,b1,fdg_slice,$(B1_DIR)/fdg_slice/pnr,$(B1_DIR)/fdg_slice/pnr,fdg_slice_b1))
-$(eval $(call handoff_rules,b1,gifu_fdg,$(B1_DIR)/gifu_fdg/pnr,$(B1_DIR)/fdg_slice/pnr,gifu_fdg_b1))
+$(eval $(call handoff_rules,b1,fdg_slice,$(B1_DIR)/fdg_slice/pnr,$(B1_DIR)/fdg_slice/pnr,fdg_slice_b1,,build/fdg_slice/pnr))
+$(eval $(call handoff_rules,b1,gifu_fdg,$(B1_DIR)/gifu_fdg/pnr,$(B1_DIR)/fdg_slice/pnr,gifu_fdg_b1,,build/gifu_fdg/pnr))
 
 $(eval $(call handoff_rules,1100,fdg_slice,build/fdg_slice_1100/pnr,build/fdg_slice_1100/pnr,fdg_slice_1100,fdg_slice_1100))
 $(eval $(call handoff_rules,1100,gifu_fdg,build/gifu_fdg_1100/pnr,build/fdg_slice_1100/pnr,gifu_fdg_1100,gifu_fdg_1100))
+$(eval $(call handoff_rules,1100_b1,fdg_slice,build/fdg_slice_1100_b1/pnr,build/fdg_slice_1100_b1/pnr,fdg_slice_1100_b1,\
+  fdg_slice_1100,build/fdg_slice_1100/pnr))
+$(eval $(call handoff_rules,1100_b1,gifu_fdg,build/gifu_fdg_1100_b1/pnr,build/fdg_slice_1100_b1/pnr,gifu_fdg_1100_b1,\
+  gifu_fdg_1100,build/gifu_fdg_1100/pnr))
 
 $(addprefix handoff-,$(LEVELS)): handoff-%: $(HANDOFF_DIR)/a0/%/manifest.txt
 $(addprefix handoff-b1-,$(LEVELS)): handoff-b1-%: $(HANDOFF_DIR)/b1/%/manifest.txt

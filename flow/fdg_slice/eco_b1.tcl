@@ -294,15 +294,17 @@ if {![string match BUF* [[$port_buffer getMaster] getName]] ||
     ![string match TIELO* [[[driver_instance [$port_input getNet]] getMaster] getName]]} {
     error "spare_out\[0\] is not a buffered tie"
 }
-# A level whose settings ask for it puts an inverter pair of the same group
-# between the register and the buffer, as hold on the top's capture of the
-# port: on the 1.1 GHz grade the top's strip stage read -0.6 ps at FF
-# without it.
+# A level whose settings ask for it puts two inverters of the same group,
+# with the group's AO22 between them as a buffer, between the register and
+# the port buffer, as hold on the top's capture of the port: on the 1.1 GHz
+# grade the top's strip stage read -0.6 ps at FF without them, and +4.8 ps
+# with the two inverters alone.
 set port_signal underrun_any
 if {[info exists b1_underrun_inverters] && $b1_underrun_inverters} {
     set delay_gates {
         6      gate_0  INV       underrun_any_n          {A underrun_any}
-        6      gate_1  INV       underrun_port           {A underrun_any_n}
+        6      mux     AO22      underrun_delayed_n      {A1 underrun_any_n A2 underrun_any_n}
+        6      gate_1  INV       underrun_port           {A underrun_delayed_n}
     }
     incr gate_count [build_gates $spare_prefix $delay_gates signals]
     set port_signal underrun_port

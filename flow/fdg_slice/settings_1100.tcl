@@ -31,7 +31,3 @@ set spare_mux    {AO22x1_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
 # spare groups took about 45 ps more than in A0, against a strobe register
 # that the grade drives faster. The grade keeps 360 ps.
 set late_change_reserve 360
-
-# The B1 underrun register drives spare_out[0] through two spare inverters,
-# since the top's strip stage missed hold on that port by 0.6 ps at FF.
-set b1_underrun_inverters 1
