@@ -953,6 +953,8 @@ grade-checks: dropin-check flat-timing-1100
 GRADE_B1_RESET_DIR = build/gifu_fdg_1100_b1/checks/reset
 GRADE_B1_FLAT_DIR  = build/gifu_fdg_1100_b1/checks/flat
 GRADE_B1_FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(addprefix flat-timing-1100-b1-$(corner)-,$(FLAT_MODES)))
+FLAT_SPEF_DIR_fdg_slice_1100_b1 ?= build/signoff/fdg_slice_1100_b1/parasitics
+FLAT_SPEF_DIR_gifu_fdg_1100_b1  ?= build/signoff/gifu_fdg_1100_b1/parasitics
 B1_RTL_FILES       = $(addprefix $(B1_SOURCE_DIR)/,$(RTL_FILES))
 config_level       = $(if $(findstring gifu_fdg,$(1)),gifu_fdg,fdg_slice)
 
@@ -991,8 +993,8 @@ $(GRADE_B1_FLAT_RUNS): scripts/flat_timing.tcl
 	LIBERTY_FILES="$(strip $(call cell_libs,$(FLAT_CORNER),$(LAYOUT_VTS)) $(MACRO_LIBS))" \
 	SLICE_NETLIST=build/fdg_slice_1100_b1/pnr/final.v \
 	TOP_NETLIST=build/gifu_fdg_1100_b1/pnr/final.v \
-	SLICE_SPEF=build/signoff/fdg_slice_1100_b1/parasitics/$(FLAT_CORNER).spef \
-	TOP_SPEF=build/signoff/gifu_fdg_1100_b1/parasitics/$(FLAT_CORNER).spef \
+	SLICE_SPEF=$(FLAT_SPEF_DIR_fdg_slice_1100_b1)/$(FLAT_CORNER).spef \
+	TOP_SPEF=$(FLAT_SPEF_DIR_gifu_fdg_1100_b1)/$(FLAT_CORNER).spef \
 	SDC_FILE=constraints/gifu_fdg_1100/$(FLAT_MODE).sdc \
 	REPORT_DIR=$(GRADE_B1_FLAT_DIR) \
 	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_LOG) 2>&1; \

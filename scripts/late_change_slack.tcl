@@ -39,7 +39,8 @@ set_operating_conditions -analysis_type on_chip_variation
 # ------------------------------------------------------------------------------
 
 # B1 logic: every spare cell output that drives a load. The visit strobe
-# gate is the one spare gate whose loads are not spare cells.
+# gate is the one spare gate whose loads are not spare cells and reach
+# registers, where a gate that drives a port buffer reaches only the port.
 set spare_outputs {}
 set visit_gates   {}
 foreach pin [get_pins -hierarchical spare_*/Y] {
@@ -48,7 +49,9 @@ foreach pin [get_pins -hierarchical spare_*/Y] {
         continue
     }
     lappend spare_outputs $pin
-    if {[llength [lsearch -all -inline -not [lmap load $loads {get_full_name $load}] spare_*]]} {
+    set ends [get_fanout -from $pin -flat -endpoints_only]
+    if {[llength [lsearch -all -inline -not [lmap load $loads {get_full_name $load}] spare_*]] &&
+        [llength [lsearch -all -inline [lmap end $ends {get_full_name $end}] */*]]} {
         lappend visit_gates $pin
     }
 }
