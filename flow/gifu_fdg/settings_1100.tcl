@@ -33,9 +33,10 @@ set swap_cells {
 # extracted routes and +24.6 ps in sign-off's timing of the same layout.
 set setup_entry_slack -40
 
-# Hold on the extracted routes is padded to 32 ps, not A0's 18 ps. Flat
-# timing counts the refill inputs' budgets from the mean arrival over all
-# the block's registers, 19.3 ps before the top's own at FF, where A0's was
-# 5.5 ps before; with 18 ps the refill inputs' hold read -3.0 ps flat at FF.
-# The 14 ps more took it to +4.5 ps and cost the same paths' setup 15 ps.
-set routed_hold_margin 32
+# Hold on the extracted routes is padded to A0's 18 ps. Flat timing counts
+# the refill inputs' budgets from the mean arrival over all the block's
+# registers, which the slice's later tree (late-change reserve) moved to
+# 6.8 ps before the top's own at FF, from 19.3 ps, for which release 1.1
+# padded 32 ps. With 32 or 24 ps the routed repair now stopped at its cap
+# of hold cells and left the refill inputs about 10 ps short.
+set routed_hold_margin 18
