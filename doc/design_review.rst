@@ -855,7 +855,132 @@ Its findings are given in the following table with the same columns.
        section 8.4), so the B1 change mapped on the A0 slice would miss by
        about 37 ps on the grant path.
      - serious
-     - The grade is planned as A0 only, without a B1 respin, as the
-       specification says. A B1 respin of the grade would need its own
-       reserve and review.
-     - Open: no B1 configuration of the grade exists
+     - The grade was first planned as A0 only. Its B1 (GIFU-FDG
+       Specification, section 10.5) rebuilds the slice with a reserve of
+       360 ps and SLVT spare gates, reviewed in section 7.
+     - Closed in the grade's B1 (record Layouts of the Grade's B1): the
+       slice keeps 390.6 ps and 386.5 ps on the bank grant and the visit
+       strobe (run G6), and the B1 change leaves them at 103.1 ps and
+       85.0 ps, timed at SS on the sign-off parasitics; the configurations
+       ``fdg_slice_1100_b1`` and ``gifu_fdg_1100_b1`` and their sign-off
+       runs
+
+7. Review of the grade's B1
+===========================
+
+The plan of the grade's B1 (GIFU-FDG Specification, section 10.5) was
+reviewed against the requirements by timing the release databases at SS
+and FF on their sign-off parasitics, and by parsing the netlists and
+layouts of the A0, B1 and grade slices. The review found the hold of the
+stall count's loops (52.1 to 95.0 ps at FF in release 1.0's B1) and of the
+underrun register (68.6 ps) sound, and the spare grid, its 80 groups,
+1.79% of cell area and 13.52 um reach the same in the grade, so that the
+frozen lists of the B1 configurations carry over. The B1 testbench checks
+its port timing in cycles and takes the period at run time. Its findings
+are given in the following table with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 36 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - The grade's slice and top are built again, with SLVT spare gates,
+       so their base layers differ from release 1.1's. The grade's B1 is
+       metal-only against the new A0 layouts, not against release 1.1's.
+     - serious
+     - Release 1.1's layouts cannot take the change (section 10.5), so
+       release 1.2 replaces them. The release notes say so, and the base
+       layers of the grade's B1 are compared with those of release 1.2's
+       grade.
+     - The base-layer XOR of each level of the grade's B1 against its A0,
+       and GIFU-FDG Release Notes
+   * - H2
+     - A reserve of 300 ps at 909 ps was not shown to be reachable. A0's
+       slice with the same reserve ends at about 244 ps and 248 ps at
+       909 ps, and release 1.1's keeps 235.4 ps and 173.3 ps, while the
+       aperture path keeps +101.8 ps (flow).
+     - serious
+     - The slice was placed and globally routed with the reserve before it
+       was routed. With 300 ps it kept 321.3 ps and 314.4 ps at global
+       route (run G5), and with 360 ps 374.7 ps and 382.2 ps (run G6),
+       with the worst path at +19.4 ps there.
+     - Runs G5 and G6 (record Layouts of the Grade's B1), and the
+       late-change check on the routed slice
+   * - H3
+     - The B1 layout script stops on release 1.1's slice: the repairs put
+       a buffer behind the strobe register, so the script finds no
+       ``AND2`` on its output.
+     - serious
+     - The script follows buffers and hold cells that the repairs added
+       when it looks for A0's gates, and changes every copy of the start
+       term's ``OR3`` that the repairs made. The A0 slice has neither, and
+       its B1 layout is unchanged.
+     - The B1 layout change of runs G5 and G6, and the byte-for-byte
+       rebuild of release 1.0's B1
+   * - H4
+     - The spare groups of the B1 change are fixed numbers. In release
+       1.1's slice lane 4's head registers lie 14.7 um from group 42 (5.3 um
+       in A0), and its ``AND3`` to group 34 takes 41.1 um of wire against
+       24.8 um in A0.
+     - minor
+     - The groups stay those of A0, which the frozen lists name. The need
+       was measured again on the grade's own layout, and the reserve was
+       raised to cover it (run G6).
+     - The late-change check of the grade's B1
+   * - H5
+     - The top's hold padding of 32 ps was set from the mean clock arrival
+       of release 1.1's slice. A new slice moves that mean, while flat hold
+       at FF is +4.5 ps.
+     - serious
+     - Flat timing of the rebuilt grade is read before its B1 change, and
+       the padding is set again if the flat hold falls below zero.
+     - Flat timing of the grade and of its B1 at FF and SS
+   * - H6
+     - B1 configurations copied from A0's would keep the slice's port
+       budgets of 0.40 ns, a design file at 1.0 ns and the 1.0 GHz B1 slice
+       views.
+     - serious
+     - The configurations take the grade's port budgets of 0.3636 ns, B1
+       design files at 0.909 ns and the grade's B1 slice views.
+     - The lock and design checks of both configurations
+   * - H7
+     - At 909 ps six sample periods are not a whole number of ``apb``
+       periods, so the underrun clear's cycle moves between the steps of
+       the clear sweep. Its expected flags, worked out for 1.0 GHz, failed
+       9 of 16 steps, and with a strobe on core cycle 0 the offsets of -1
+       and -6 cycles from the clear are never met, so slices 0 and 5 see
+       no underrun one cycle before it.
+     - minor
+     - The bench now works out each step's clear cycle from the core edges
+       after that step's setup edge, which passes at both periods. The
+       missing offsets stay a listed weakness of the bench at 909 ps.
+     - The B1 bench's ``underrun`` run at both periods
+   * - H8
+     - A ``make signoff`` of eight configurations, each run after the
+       other, takes about 5.4 hours. No memory figure shows that a slice's
+       run fits beside a top's.
+     - serious
+     - ``make signoff`` runs two jobs at a time with the tops one after
+       another. A top's run beside a slice's took at most 34 GiB of the
+       machine's 47 GiB, sampled every 15 seconds, and the grade's top took
+       65 minutes with other runs beside it, so the whole run is planned at
+       four and a half to five hours.
+     - The clean ``make signoff`` of eight configurations, timed
+   * - H9
+     - The late-change check covered the slice only, so the top's 280 ps
+       could not be checked, and it gave no visit-strobe figure in B1.
+     - minor
+     - The check covers both levels, and in B1 it times the visit strobe
+       through the spare gate that drives the strobe's loads.
+     - The late-change check of all eight configurations
+   * - H10
+     - The 720 SLVT spare gates are 2.0% of the 36,044 cells that the SLVT
+       share counts, not 2.5%.
+     - minor
+     - Corrected in the specification.
+     - The SLVT share check

@@ -536,12 +536,21 @@ The following items are open where they touch integration.
 The 1.1 GHz grade (GIFU-FDG Specification, section 10.4) is A0 with
 ``core`` at 909 ps. It has A0's function, ports, die, pin map and supply
 pins, so sections 3, 4 (grid), 6 and 8 to 10 hold for it unchanged, and it
-replaces A0 as it stands. It has no B1 respin: the late-change reserve that
-the B1 logic needs does not hold at 909 ps (GIFU-FDG Design Review, case
-G2), so the spare cells of section 9 serve only other metal changes. Its
-views and hand-off set are built by ``make handoff`` in
-``build/handoff/1100``, and its slice views are written on the sign-off
-command's extraction, the parasitics of the hand-off SPEF.
+replaces A0 as it stands. Its slice keeps a late-change reserve of 360 ps,
+and its spare gates are SLVT cells of the same footprints as A0's
+(GIFU-FDG Specification, section 10.5). Its views and hand-off set are
+built by ``make handoff`` in ``build/handoff/1100``, and its slice views
+are written on the sign-off command's extraction, the parasitics of the
+hand-off SPEF.
+
+The grade has a B1 stepping of its own, A0's B1 change mapped on the
+grade's layouts by the same scripts, with the spare cells of section 9.
+At the ports and registers it changes what A0's B1 changes (section 9 and
+section 10), with the cycle counts of GIFU-FDG Interface in ``core_clk``
+edges, so a slice may insert up to eight idle cycles among the 16
+``nb_valid`` cycles of a sample, and ``STATUS`` gains the underrun flags.
+Its hand-off set is built in ``build/handoff/1100_b1``, with the
+equivalence and base-layer reports of A0's B1.
 
 The grade's clocks and rates are given in the following table.
 
@@ -560,39 +569,41 @@ nanoseconds: 0.400 ns at the north outputs, 0.550 ns at the refill ports,
 0.450 ns at the sequencer ports and 4 ns at the APB ports, counted from the
 mean arrival at the top's registers. The core scan ports keep 30% of the
 period in ``func``, 0.273 ns. The mean arrival of ``core`` at the top's
-registers in the grade's sign-off is 539.1 ps at SS, 405.6 ps at TT and
-329.0 ps at FF, with 31.6 ps of skew and every port register within
-13.9 ps of the mean; each slice's tree adds 209.0 ps at SS, 153.3 ps at TT
-and 122.1 ps at FF, with 42.9 ps of skew. Timed flat, the mean over all
-the block's ``core`` registers is 500.3 ps at SS and 309.6 ps at FF, 19.3
-ps before the top's own at FF, where A0's was 5.5 ps before.
+port registers in the grade's sign-off is 564.9 ps at SS, 424.5 ps at TT
+and 343.6 ps at FF, with every port register within 21.1 ps of the mean;
+each slice's tree adds 245.7 ps at SS, 181.6 ps at TT and 145.4 ps at FF
+at its port registers. Timed flat, the mean over all the block's ``core``
+registers is 545.4 ps at SS and 336.8 ps at FF, 6.8 ps before the top's
+own at FF, where release 1.1's was 19.3 ps before and A0's 5.5 ps.
 
 The worst port paths of the grade's top are given in the following table,
 from the top's sign-off timing and, for input hold, from flat timing, which
 counts from the earlier mean.
 The refill inputs take most of their 359 ps inside the block, so the
-grade's input setup margin is far below A0's, and the neighbour's
+grade's input margins are far below A0's, and the neighbour's
 clock-to-output and wires must fit the 550 ps as they stand.
 
-================  ====================  =========  ==========
-Check             Worst port            Grade      A0
-================  ====================  =========  ==========
-Input setup, SS   ``rf_tdata[118]``     +8.3 ps    +83.0 ps
-Output setup, SS  ``rf_tready``         +135.1 ps  +164.3 ps
-Input hold, FF,   ``rf_tdata[13]``      +4.5 ps    +7 ps
+================  ==========================  =========  ==========
+Check             Worst port                  Grade      A0
+================  ==========================  =========  ==========
+Input setup, SS   ``rf_tvalid``, to the       +16.5 ps   +83.0 ps
+                  refill head gate
+Output setup, SS  ``rf_tready``               +147.9 ps  +164.3 ps
+Input hold, FF,   ``rf_tdata[13]``            +1 ps      +7 ps
 flat
-Output hold, FF   ``sq_line_ready``     +49.3 ps   +54.3 ps
-================  ====================  =========  ==========
+Output hold, FF   ``sq_line_ready``           +64.0 ps   +54.3 ps
+================  ==========================  =========  ==========
 
-The power on the testbench's workload at TT is 433.9 mW for the
-block and 53.0 mW a slice, with the 5.5 mW a bank that the grade's limits
+The power on the testbench's workload at TT is 436.3 mW for the
+block and 53.3 mW a slice, with the 5.5 mW a bank that the grade's limits
 take (the 5 mW of the requirements scaled to the clock), so the bank power
-stays an estimate as in section 11. The static IR drop is 0.29% in the
+stays an estimate as in section 11. The static IR drop is 0.24% in the
 slice against its 2.0% share and 0.71% in the top against its 1.0%.
 
 The grade's slice views are written on the sign-off command's extraction,
-the parasitics of the hand-off SPEF. Timed on them, the grade's top is at
-most 8.2 ps optimistic in hold at SS and 4.1 ps at FF against flat timing,
-on nets out of a slice, where A0's views are up to 27 ps optimistic
-(section 2.5), and at most 1.9 ps optimistic in setup (record Layouts of
-the 1.1 GHz Grade, section 6).
+the parasitics of the hand-off SPEF. Timed on them, release 1.1's grade
+top was at most 8.2 ps optimistic in hold at SS and 4.1 ps at FF against
+flat timing, on nets out of a slice, where A0's views are up to 27 ps
+optimistic (section 2.5), and at most 1.9 ps optimistic in setup (record
+Layouts of the 1.1 GHz Grade, section 6). That comparison has not been
+made again on the rebuilt layouts.

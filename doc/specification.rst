@@ -745,8 +745,9 @@ with the RTL frozen and the outline fixed, by cell choice (SLVT stands at
 1.89% of the slice's cells against 25%) and placement. The 300 ps of
 setup slack kept for the B1 logic on the grant paths shrinks to about
 244 ps, below the 255 ps that the B1 logic needs (section 8.4), so the
-grade is planned as A0 only, without a B1 respin. Both findings are
-listed in GIFU-FDG Design Review, section 6.
+grade was first planned as A0 only, without a B1 respin. Both findings are
+listed in GIFU-FDG Design Review, section 6. Section 10.5 gives the grade
+its B1 respin.
 
 The grade's layouts recover the loss as follows (record Layouts of the
 1.1 GHz Grade, in ``runs/``). The slice is synthesized at 909 ps with SLVT
@@ -767,6 +768,108 @@ every APB access and the first access after a core reset from both periods,
 and its core reset sweep places a reset in each of the first 56 core cycles
 of an APB read and of an APB write, which covers the whole access at either
 clock ratio.
+
+10.5 B1 of the 1.1 GHz grade
+----------------------------
+
+The grade takes the B1 respin of A0 unchanged: the patch of release 1.0 on
+the frozen RTL, mapped on spare cells of the grade's routed layouts by the
+B1 layout scripts of A0, and signed off at 909 ps. Its configurations are
+``fdg_slice_1100_b1`` and ``gifu_fdg_1100_b1``, frozen on the grade's A0
+layouts. The B1 testbench runs at 0.909 ns.
+
+The B1 logic lengthens two path groups of the slice. The stall reaches
+every bank's address and enables (the bank grant), and the visit strobe
+now leaves a spare gate behind the stall term, so every register that the
+strobe reaches (the visit strobe group) sees the stall's delay too. At the
+top the underrun flags join the ``STATUS`` read data of bits 15:8 in one
+``AO22`` a bit. The logic's need on each group was measured as the
+difference between the A0 and B1 slack of release 1.0's layouts, timed at
+the slow corner on the sign-off parasitics. With the grade's spare gates
+the need was timed on the same B1 netlist and parasitics with the masters
+swapped, which makes it an estimate. The needs and the slack kept are
+given in the following table, in ps at SS.
+
+=========================  =========  =========  ==========  ==========  ===========
+Path group                 Need,      Need,      A0,         Grade,      Grade,
+                           LVT        SLVT       1.0 GHz     release     reserve
+                           spares     spares                 1.1         kept
+=========================  =========  =========  ==========  ==========  ===========
+Slice bank grant           266        230        343.7       235.4       360
+Slice visit strobe         271        235        349.3       173.3       360
+Top ``STATUS`` bits 15:8   254                   473.3       391.6       none, 280
+                                                                         checked
+=========================  =========  =========  ==========  ==========  ===========
+
+The grade's rebuilt layouts keep and leave the slack given in the
+following table, in ps at SS on the sign-off parasitics (record Layouts of
+the Grade's B1).
+
+=========================  ==========  ==========  ==========
+Path group                 Grade's A0  Grade's B1  B1 logic
+=========================  ==========  ==========  ==========
+Slice bank grant           390.6       103.1       287.5
+Slice visit strobe         386.5       85.0        301.5
+Top ``STATUS`` bits 15:8   369.2       121.4       247.8
+=========================  ==========  ==========  ==========
+
+Release 1.1's slice cannot take the change. Its bank grant would end at
+about -31 ps and its visit strobe at about -98 ps, so the grade's slice is
+built again and its release 1.1 layouts are replaced. The new slice keeps
+a reserve on both groups through placement and every repair, as A0's
+slice does, and takes it back before its reports. Its spare gates
+(inverters, ``NAND2``, ``NOR2`` and ``AO22``) are SLVT x1 cells, which cut
+the need by about 36 ps. The spare flops stay LVT. The spare gates add
+720 SLVT cells, 2.0% of the slice's 36,524 cells that the SLVT share
+counts, whose share stands at 6.81% against 6.46% in release 1.1 and the
+25% allowed. The spare masters are base layers and are fixed with this
+build.
+
+The need measured on A0's layout did not carry over. On the grade's first
+layout with A0's reserve of 300 ps (record Layouts of the Grade's B1, run
+G5) the B1 change took 335 ps on the bank grant and 338 ps on the visit
+strobe in the flow's timing, and missed by 28.4 ps. Its paths start at the
+lanes' head registers, and their A0 gates, hold cells and wires to the
+spare groups took about 45 ps more than in A0, while the grade drives its
+strobe register faster. The grade's slice therefore keeps 360 ps on both
+groups. The spare groups stay those of A0, which the frozen lists of the
+B1 configurations name.
+
+The top needs no reserve of its own. Its read-data paths keep 391.6 ps in
+release 1.1, over 130 ps above the need, and the rebuilt top must keep at
+least 280 ps there, which the late-change check measures. The top is
+rebuilt on the new slice's views, whose registers take their clock about
+27 ps later at FF than release 1.1's. This moved the block's flat mean
+arrival, from which flat timing counts the refill inputs' budgets, to
+6.8 ps before the top's own at FF, against 19.3 ps in release 1.1, so the
+top pads hold on its extracted routes to A0's 18 ps again, not 32 ps. The
+refill registers take their clock through the refill gates and two buffer
+levels, about 60 ps after the mean, and moving them nearer it would give
+the inputs' hold what it takes from the same inputs' setup, so they stay.
+
+The reroute of the B1 nets cost the A0 slice at most 1.2 ps of hold at FF
+(record Spare Gates of the Slice's B1), and the grade's B1 must keep hold
+at FF at or above zero at each level and in flat timing. The SLVT spare
+gates shorten the stall count's own loop, a flop, an inverter and an
+``AO22``, whose hold is read at FF in the B1 sign-off.
+
+The B1 layout scripts find A0's gates from the registers' outputs. On the
+grade's layouts they follow the buffers and hold cells that the repairs
+added, and change every copy that the repairs made of the start term's
+``OR3``. The B1 testbench works out the cycle in which an ``UNDERRUN``
+clear takes effect from the core edges after the access's setup edge, so
+that its clear sweep holds at both periods.
+
+``make signoff`` builds and signs off the eight configurations of A0, B1,
+the grade and the grade's B1. Every layout is built first. The tops'
+sign-off runs then follow one another, since a top's run alone may take
+most of the machine's memory, and each slice's run and the project's
+checks of a configuration run beside them, each at a fixed count of jobs.
+The runs of release 1.1 took about 20 minutes for a slice and 50 minutes
+for a top alone. With other runs beside it the grade's top took 65 minutes
+(record Layouts of the Grade's B1), so the four tops set the whole run at
+about four and a half to five hours, and the peak memory of a top's run
+beside a slice's was 34 GiB of the machine's 47 GiB.
 
 11. Test and late-change provisions
 ===================================

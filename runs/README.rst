@@ -65,6 +65,19 @@ addc910  top, 1100  finish       +12.5 ps   +18.0 ps  38         0        3,080 
 86f87ca  slice,     finish       +101.8 ps  +7.8 ps   239        0        6,440 um2   grade-layouts (9)
          1100
 86f87ca  top, 1100  finish       +1.9 ps    +29.7 ps  38         0        3,159 um2   grade-layouts (9)
+(work)   slice,     finish       +38.2 ps   +6.9 ps   127        0        6,480 um2   grade-b1 (G5)
+         1100
+(work)   slice,     ECO          -28.4 ps   +6.9 ps   none       0        6,480 um2   grade-b1 (G5)
+         1100, B1
+320ef68  slice,     finish       +36.4 ps   +9.1 ps   162        0        6,482 um2   grade-b1 (G6)
+         1100
+(work)   top, 1100  finish       +0.7 ps    -10.4 ps  20         0        3,025 um2   grade-b1 (T7)
+320ef68  top, 1100  finish       +6.6 ps    +17.0 ps  20         0        2,982 um2   grade-b1 (T7b)
+(work)   top, 1100  finish       +2.1 ps    -10.3 ps  20         0        2,993 um2   grade-b1 (T7c)
+320ef68  slice,     ECO          +34.7 ps   +9.0 ps   none       0        6,482 um2   grade-b1 (4)
+         1100, B1
+320ef68  top, 1100, ECO          +7.8 ps    +14.9 ps  none       0        2,982 um2   grade-b1 (4)
+         B1
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The B1 rows are the metal-only
@@ -89,10 +102,15 @@ configurations (grade-layouts, section 9), whose A0 and B1 layouts equal
 release 1.0's and whose grade layouts equal those of the rows S3 and T6
 by SHA-256. The release runs of release 1.1 read that run's databases.
 
+The grade's rows from G5 on rebuilt its slice with a late-change reserve
+for the grade's B1, and its top on that slice (grade-b1). Rows G6 and T7b
+replace S3 and T6 as the grade's layouts.
+
 The rows of the 1.1 GHz grade (``1100``) are timed at 909 ps. Rows marked
 ``(work)`` ran on the working tree between the commits named beside them,
 with the settings that their record gives, and were not kept; the others
 are rebuilt byte for byte by the commit named. Setup TNS and hold TNS were
-0 in every routed run of the table. The sign-off
+0 in every routed run of the table but T7 and T7c, whose hold TNS was
+-54.0 ps and -10.3 ps. The sign-off
 command's own figures for a run stand in its record and in
 ``runs/signoff.csv``.

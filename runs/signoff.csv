@@ -15,18 +15,33 @@ fdg_slice,timed_endpoints,41230
 fdg_slice,wire_length_um,332703
 fdg_slice_1100,bench_pairs_per_sample,160
 fdg_slice_1100,bench_read_latency_cycles,8
-fdg_slice_1100,cell_area_um2,6381.29
+fdg_slice_1100,cell_area_um2,6423.2
 fdg_slice_1100,core_area_um2,17385.2
 fdg_slice_1100,die_area_um2,17513.5
 fdg_slice_1100,excepted_endpoints,0
 fdg_slice_1100,exceptions,1
-fdg_slice_1100,hold_slack_ns,0.00702
+fdg_slice_1100,hold_slack_ns,0.008478
 fdg_slice_1100,period_ns,0.909
-fdg_slice_1100,power_mw,53.0391
-fdg_slice_1100,setup_slack_ns,0.121656
+fdg_slice_1100,power_mw,53.3489
+fdg_slice_1100,setup_slack_ns,0.048198
 fdg_slice_1100,synth_cells,28386
 fdg_slice_1100,timed_endpoints,41230
-fdg_slice_1100,wire_length_um,335371
+fdg_slice_1100,wire_length_um,338754
+fdg_slice_1100_b1,bench_pairs_per_sample,160
+fdg_slice_1100_b1,bench_read_latency_cycles,8
+fdg_slice_1100_b1,bench_stall_cycles,8
+fdg_slice_1100_b1,cell_area_um2,6423.2
+fdg_slice_1100_b1,core_area_um2,17385.2
+fdg_slice_1100_b1,die_area_um2,17513.5
+fdg_slice_1100_b1,excepted_endpoints,0
+fdg_slice_1100_b1,exceptions,1
+fdg_slice_1100_b1,hold_slack_ns,0.008615
+fdg_slice_1100_b1,period_ns,0.909
+fdg_slice_1100_b1,power_mw,53.6405
+fdg_slice_1100_b1,setup_slack_ns,0.048184
+fdg_slice_1100_b1,synth_cells,28280
+fdg_slice_1100_b1,timed_endpoints,41242
+fdg_slice_1100_b1,wire_length_um,340096
 fdg_slice_b1,bench_pairs_per_sample,160
 fdg_slice_b1,bench_read_latency_cycles,8
 fdg_slice_b1,bench_stall_cycles,8
@@ -59,19 +74,35 @@ gifu_fdg,timed_endpoints,21628
 gifu_fdg,wire_length_um,561530
 gifu_fdg_1100,bench_pairs_per_sample,160
 gifu_fdg_1100,bench_read_latency_cycles,8
-gifu_fdg_1100,cell_area_um2,3097.56
+gifu_fdg_1100,cell_area_um2,2920.84
 gifu_fdg_1100,core_area_um2,176248
 gifu_fdg_1100,die_area_um2,177650
 gifu_fdg_1100,excepted_endpoints,464
 gifu_fdg_1100,exceptions,7
-gifu_fdg_1100,hold_slack_ns,0.024384
+gifu_fdg_1100,hold_slack_ns,0.008952
 gifu_fdg_1100,max_delays_ns,0.909
 gifu_fdg_1100,period_ns,0.909
-gifu_fdg_1100,power_mw,433.905
-gifu_fdg_1100,setup_slack_ns,0.008335
+gifu_fdg_1100,power_mw,436.275
+gifu_fdg_1100,setup_slack_ns,0.016501
 gifu_fdg_1100,synth_cells,10153
 gifu_fdg_1100,timed_endpoints,21628
-gifu_fdg_1100,wire_length_um,563662
+gifu_fdg_1100,wire_length_um,560657
+gifu_fdg_1100_b1,bench_pairs_per_sample,160
+gifu_fdg_1100_b1,bench_read_latency_cycles,8
+gifu_fdg_1100_b1,bench_stall_cycles,8
+gifu_fdg_1100_b1,cell_area_um2,2920.84
+gifu_fdg_1100_b1,core_area_um2,176248
+gifu_fdg_1100_b1,die_area_um2,177650
+gifu_fdg_1100_b1,excepted_endpoints,496
+gifu_fdg_1100_b1,exceptions,7
+gifu_fdg_1100_b1,hold_slack_ns,0.009425
+gifu_fdg_1100_b1,max_delays_ns,0.909
+gifu_fdg_1100_b1,period_ns,0.909
+gifu_fdg_1100_b1,power_mw,439.234
+gifu_fdg_1100_b1,setup_slack_ns,0.016583
+gifu_fdg_1100_b1,synth_cells,10228
+gifu_fdg_1100_b1,timed_endpoints,21644
+gifu_fdg_1100_b1,wire_length_um,561893
 gifu_fdg_b1,bench_pairs_per_sample,160
 gifu_fdg_b1,bench_read_latency_cycles,8
 gifu_fdg_b1,bench_stall_cycles,8
