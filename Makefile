@@ -754,10 +754,9 @@ $(eval $(call handoff_rules,b1,gifu_fdg,$(B1_DIR)/gifu_fdg/pnr,$(B1_DIR)/fdg_sli
 
 $(eval $(call handoff_rules,1100,fdg_slice,build/fdg_slice_1100/pnr,build/fdg_slice_1100/pnr,fdg_slice_1100,fdg_slice_1100))
 $(eval $(call handoff_rules,1100,gifu_fdg,build/gifu_fdg_1100/pnr,build/fdg_slice_1100/pnr,gifu_fdg_1100,gifu_fdg_1100))
-$(eval $(call handoff_rules,1100_b1,fdg_slice,build/fdg_slice_1100_b1/pnr,build/fdg_slice_1100_b1/pnr,fdg_slice_1100_b1,\
-  fdg_slice_1100,build/fdg_slice_1100/pnr))
-$(eval $(call handoff_rules,1100_b1,gifu_fdg,build/gifu_fdg_1100_b1/pnr,build/fdg_slice_1100_b1/pnr,gifu_fdg_1100_b1,\
-  gifu_fdg_1100,build/gifu_fdg_1100/pnr))
+GRADE_B1_SLICE = build/fdg_slice_1100_b1/pnr
+$(eval $(call handoff_rules,1100_b1,fdg_slice,$(GRADE_B1_SLICE),$(GRADE_B1_SLICE),fdg_slice_1100_b1,fdg_slice_1100,build/fdg_slice_1100/pnr))
+$(eval $(call handoff_rules,1100_b1,gifu_fdg,build/gifu_fdg_1100_b1/pnr,$(GRADE_B1_SLICE),gifu_fdg_1100_b1,gifu_fdg_1100,build/gifu_fdg_1100/pnr))
 
 $(addprefix handoff-,$(LEVELS)): handoff-%: $(HANDOFF_DIR)/a0/%/manifest.txt
 $(addprefix handoff-b1-,$(LEVELS)): handoff-b1-%: $(HANDOFF_DIR)/b1/%/manifest.txt
