@@ -209,8 +209,13 @@ The worst flat hold path is ``rf_tdata[13]`` to ``head_beat[13]``,
 head and tail registers take their clock through the refill gates and two
 more buffer levels, about 63 ps after the flat reference register at FF.
 Bringing them nearer the mean would give the inputs' hold what it takes
-from the same inputs' setup, which T7b keeps at +6.6 ps (flow), so it was
-not tried as a run. T7b is the grade's top.
+from the same inputs' setup: the top's sign-off run gave the refill data
+inputs +18.7 ps of setup at SS (``rf_tdata[33]``) against +0.85 ps of flat
+hold at FF, so moving the registers about 9 ps earlier would leave both
+near +9 ps, and the gate enable path from ``rf_tvalid`` (+16.5 ps) would
+not move. This was reasoned about from those figures and not run, since
+it would not cost the B1 paths anything but would gain them nothing
+either. T7b is the grade's top.
 
 4. B1 Change
 ============
@@ -306,9 +311,27 @@ check (1,858 checks, none unknown), the SLVT share (slice 6.81%, top
 4.06%), the spare, floorplan and drop-in checks passed on the grade, and
 scan shift, reset, SLVT share and the base-layer XOR on its B1.
 
-6. Not Run
+6. Hand-off
+===========
+
+``make handoff-1100 handoff-1100-b1`` built the hand-off sets of the grade
+and of its B1 from these databases, in 7.7 minutes with four jobs: every
+final.def equal to the one that its sign-off run judged (grade slice
+``fa11133858d1``, top ``18016d06c364``, B1 slice ``3c45868dd0d3``, B1 top
+``0e7b9cd27fd7``), 12 stand-alone SDCs a set (two levels, two modes,
+three corners), each timed against its mode's constraints with no slack
+difference, the views' parasitics equal to the sign-off runs' at each
+corner, and the B1 sets' base-layer reports with 17 layers
+equal at each level. A0's and B1's sets were not built in this working
+folder, which holds no sign-off runs of them; their layouts rebuilt equal
+to release 1.0's (final.def ``cb6d5460d7fc``, ``a965163b017f``,
+``bcfe0d5e9331`` and ``faa4c53a7e9d``) after each change to the flow.
+
+7. Not Run
 ==========
 
 Bringing the top's refill registers nearer the mean arrival was reasoned
 about, not run (section 3). The spare groups of the B1 change were kept as
-A0's and not chosen again from the grade's placement.
+A0's and not chosen again from the grade's placement. The grade's top on
+its slice views was not compared with flat timing again. No clean
+``make signoff`` of the eight configurations and no release run was made.
