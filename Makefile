@@ -9,7 +9,8 @@ THREADS  = 4
 # them. make signoff runs two jobs at a time.
 SIGNOFF_JOBS  = 7
 # Further options of each whole sign-off run, such as --record after a change
-# that moves the recorded figures, and of the 1.1 GHz grade's runs alone
+# that moves the recorded figures, of the 1.1 GHz grade's runs alone, or of
+# one configuration's run (SIGNOFF_FLAGS_CONFIG)
 SIGNOFF_FLAGS      =
 SIGNOFF_FLAGS_1100 = $(SIGNOFF_FLAGS)
 LEVELS   = fdg_slice gifu_fdg
@@ -1081,7 +1082,7 @@ doc/images/gifu_fdg_congestion.png: $(CONGESTION_DIR)/congestion.csv scripts/con
 SIGNOFF_CONFIGS = fdg_slice gifu_fdg fdg_slice_b1 gifu_fdg_b1 \
                   fdg_slice_1100 gifu_fdg_1100 fdg_slice_1100_b1 gifu_fdg_1100_b1
 SIGNOFF_RUN_DIR = build/signoff-runs
-signoff_flags   = $(if $(findstring 1100,$(1)),$(SIGNOFF_FLAGS_1100),$(SIGNOFF_FLAGS))
+signoff_flags   = $(or $(SIGNOFF_FLAGS_$(1)),$(if $(findstring 1100,$(1)),$(SIGNOFF_FLAGS_1100),$(SIGNOFF_FLAGS)))
 
 .PHONY: layouts layouts-a0 layouts-b1 layouts-1100 layouts-1100-b1
 
