@@ -549,8 +549,11 @@ At the ports and registers it changes what A0's B1 changes (section 9 and
 section 10), with the cycle counts of GIFU-FDG Interface in ``core_clk``
 edges, so a slice may insert up to eight idle cycles among the 16
 ``nb_valid`` cycles of a sample, and ``STATUS`` gains the underrun flags.
-Its hand-off set is built in ``build/handoff/1100_b1``, with the
-equivalence and base-layer reports of A0's B1.
+Its slice change takes 48 spare gates and 5 flops, three gates more than
+A0's, which delay ``spare_out[0]`` for hold at the top's strip stage, and
+its top change 67 gates and 8 flops. Its hand-off set is built in
+``build/handoff/1100_b1``, with the equivalence and base-layer reports of
+A0's B1.
 
 The grade's clocks and rates are given in the following table.
 

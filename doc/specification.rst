@@ -856,9 +856,13 @@ gates shorten the stall count's own loop, a flop, an inverter and an
 The B1 layout scripts find A0's gates from the registers' outputs. On the
 grade's layouts they follow the buffers and hold cells that the repairs
 added, and change every copy that the repairs made of the start term's
-``OR3``. The B1 testbench works out the cycle in which an ``UNDERRUN``
-clear takes effect from the core edges after the access's setup edge, so
-that its clear sweep holds at both periods.
+``OR3``. In the grade the underrun register drives ``spare_out[0]`` through
+two inverters of its group with the group's ``AO22`` between them as a
+buffer, since the top's strip stage missed hold on that port by 0.6 ps at
+FF without them, so the grade's slice change takes 48 spare gates and 5
+spare flops, three gates more than A0's. The B1 testbench works out the
+cycle in which an ``UNDERRUN`` clear takes effect from the core edges after
+the access's setup edge, so that its clear sweep holds at both periods.
 
 ``make signoff`` builds and signs off the eight configurations of A0, B1,
 the grade and the grade's B1. Every layout is built first. The tops'

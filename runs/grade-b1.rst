@@ -286,6 +286,11 @@ Configuration           Verdict                     Setup, SS   Hold, FF    Minu
 ``gifu_fdg_1100_b1``    PASS, 30 passed             +16.6 ps    +9.4 ps     59
 ======================  ==========================  ==========  ==========  ==========
 
+The B1 configurations of release 1.0 were run whole again with the changed
+B1 testbench, on their layouts of release 1.0, without ``--record``:
+``fdg_slice_b1`` gave SIGNOFF PASS, 30 passed, with its record check
+passing 17 of 17 figures, in 22 minutes, and ``gifu_fdg_b1`` @B1A0TOP@.
+
 The top's run of the grade took longer than release 1.1's 50 minutes
 because a slice's run went beside it. The first whole run of the grade's
 B1 slice, on the B1 change that left a copy of the start term, and the
