@@ -289,7 +289,9 @@ Configuration           Verdict                     Setup, SS   Hold, FF    Minu
 The B1 configurations of release 1.0 were run whole again with the changed
 B1 testbench, on their layouts of release 1.0, without ``--record``:
 ``fdg_slice_b1`` gave SIGNOFF PASS, 30 passed, with its record check
-passing 17 of 17 figures, in 22 minutes, and ``gifu_fdg_b1`` @B1A0TOP@.
+passing 17 of 17 figures, in 22 minutes, and ``gifu_fdg_b1`` SIGNOFF PASS,
+31 passed, with 18 of 18 record figures, in 46 minutes. Its underrun clear
+sweep again kept 107 flags, 7 in the clear's cycle.
 
 The top's run of the grade took longer than release 1.1's 50 minutes
 because a slice's run went beside it. The first whole run of the grade's
