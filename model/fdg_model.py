@@ -101,6 +101,10 @@ class Stream:
             elif not self.pend_valid:
                 self.pend_valid = True
                 self.pend_slot = slot
+            else:
+                # A third header drops the oldest, whose line has ended
+                self.hdr_slot = self.pend_slot
+                self.pend_slot = slot
         self.wr_ptr = (self.wr_ptr + 1) & 31
 
     def _clear_record(self):

@@ -136,9 +136,10 @@ module fdg_lane (
                 wr <= refill_wr;
             end
 
-            // A clear promotes the pending header to the record.
+            // A clear, or a third header, promotes the pending header to the
+            // record.
             always @(posedge record_clk) begin
-                header_slot <= clear_select[q] ? pending_slot : refill_slot;
+                header_slot <= (clear_select[q] | stream_pending_valid[q]) ? pending_slot : refill_slot;
             end
 
             always @(posedge pending_clk) begin
@@ -161,7 +162,9 @@ module fdg_lane (
     //
     // The next line's header may land after the strobe that starts a line
     // but before the visit that consumes this line's header, so a second
-    // header waits as pending until the record is cleared.
+    // header waits as pending until the record is cleared. A third header
+    // can only come after the oldest one's line has ended, so it drops that
+    // one.
     always @(posedge clk) begin
         if (!rst_n) begin
             stream_header_valid  <= 16'd0;
@@ -344,8 +347,8 @@ module fdg_lane (
     generate
         for (q = 0; q < 16; q = q + 1) begin : gen_refill_select
             assign refill_select[q] = refill_write & (head_stream == q);
-            assign record_select[q]  = refill_select[q] & head_is_header & ~stream_header_valid[q];
-            assign pending_select[q] = refill_select[q] & head_is_header & stream_header_valid[q] & ~stream_pending_valid[q];
+            assign record_select[q]  = refill_select[q] & head_is_header & (~stream_header_valid[q] | stream_pending_valid[q]);
+            assign pending_select[q] = refill_select[q] & head_is_header & stream_header_valid[q];
         end
     endgenerate
 

@@ -379,6 +379,10 @@ module gifu_fdg_tb;
         end else if (word[4:0] == 5'b01111 && !model_pending[index]) begin
             model_pending[index] = 1'b1;
             model_pending_slot[index] = slot;
+        end else if (word[4:0] == 5'b01111) begin
+            // A third header drops the oldest, whose line has ended
+            model_record_slot[index] = model_pending_slot[index];
+            model_pending_slot[index] = slot;
         end
         model_write_ptr[index] = (model_write_ptr[index] + 1) & 31;
     endfunction
