@@ -470,8 +470,9 @@ address or resource, and where the order between them is free.
    * - A ``FNUM`` or ``DEPTH_STEP`` write during a line
      - The divider takes the new value at its next start. A write whose
        access ends before the strobe of sample ``n`` sets ``A(n + 1)`` and
-       later scales. One that ends after it sets ``A(n + 1)`` or
-       ``A(n + 2)``, and which of the two is free.
+       later scales. One whose setup phase ends after the strobe of sample
+       ``n`` sets no scale before ``A(n + 2)``. Between the two, the first
+       scale that it sets is free.
    * - A ``WINDOW`` write during a line
      - A table read of the same entry in the same cycle gets the old value.
        The weights of the sample in which the write lands can mix old and
