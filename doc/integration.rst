@@ -322,10 +322,10 @@ counted from the rising edge of the reset pin (GIFU-FDG Interface, section
 Reset            Minimum length               First access
 ===============  ===========================  ==================================================
 ``core_rst_n``   5 ``apb_pclk`` periods       ``rf_tready`` and ``sq_line_ready`` rise after the
-                 and 32 ``core_clk`` periods  6th ``core_clk`` edge, and a strobe after that
-                                              edge starts a sample. An APB access whose setup
-                                              phase follows the 4th ``apb_pclk`` edge ends
-                                              normally.
+                 and 32 ``core_clk`` periods  6th ``core_clk`` edge. A strobe after that edge
+                                              starts a sample, and one up to that edge may or
+                                              may not. An APB access whose setup phase follows
+                                              the 4th ``apb_pclk`` edge ends normally.
 ``apb_presetn``  4 ``apb_pclk`` periods       An APB access whose setup phase follows the 3rd
                                               ``apb_pclk`` edge ends normally. An access begun
                                               earlier may never end.

@@ -137,13 +137,14 @@ block.
 3.1 Sample strobe
 -----------------
 
-``sq_sample`` must be high for exactly one cycle in every 25. A strobe in
-cycle ``u`` starts one sample, in which every slice emits its 16 pairs on the
-north port (section 4). A strobe that comes less than 25 cycles after the
-last strobe that started a sample is ignored. It starts no visits, the sample
-count does not advance, and a pending line start waits for the next strobe.
-Elsewhere in this document a strobe is one that starts a sample, and samples
-are counted by such strobes.
+``sq_sample`` must be high for exactly one cycle in every 25. The strobes
+may pause, for example between acquisitions, and the first strobe after a
+pause starts a sample. A strobe in cycle ``u`` starts one sample, in which
+every slice emits its 16 pairs on the north port (section 4). A strobe that
+comes less than 25 cycles after the last strobe that started a sample is
+ignored. It starts no visits, the sample count does not advance, and a
+pending line start waits for the next strobe. Elsewhere in this document a
+strobe is one that starts a sample, and samples are counted by such strobes.
 
 3.2 Line start
 --------------
@@ -264,8 +265,8 @@ after the strobe that starts the line, even when a later line has started
 by then.
 
 * A word whose last code the stream consumes in sample ``j`` counts as free
-  from the strobe of sample ``j + 2``. An end-of-word code is consumed in the
-  same sample as the code before it.
+  from the cycle of the strobe of sample ``j + 2``. An end-of-word code is
+  consumed in the same sample as the code before it.
 * A word that the start of line ``N + 1`` drops counts as free from the
   strobe of sample 2 of line ``N + 1``.
 * A word of line ``N`` is late when its beat is transferred at or after the
@@ -278,6 +279,7 @@ the B1 refill priority. The fabric
 * sends a beat only into two free slots,
 * sends no word of line ``N + 2`` before the strobe that starts line
   ``N + 1``,
+* sends no word of line ``N`` after the strobe that starts line ``N + 1``,
 * starts every line group of a stream on a new word with a header, which may
   be either word of a beat.
 
@@ -363,7 +365,8 @@ follows with ``apb_penable`` high until ``apb_pready`` is high at a rising
 edge. ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` must stay unchanged
 through both phases. ``apb_prdata`` and ``apb_pslverr`` are valid only in the
 cycle in which ``apb_pready`` is high. A read that ends with ``apb_pslverr``
-carries no data.
+carries no data. Outside a reset, ``apb_pclk`` may stop while no access is
+in progress.
 
 6.2 Wait states
 ---------------
@@ -528,9 +531,10 @@ Reset               Minimum length                  Ports accept again
 ==================  ==============================  ==============================================
 ``core_rst_n``      5 ``apb_pclk`` periods and      ``rf_tready`` and ``sq_line_ready`` high after
                     32 ``core_clk`` periods         the 6th ``core_clk`` edge, a strobe after that
-                                                    edge starts a sample, and an APB access whose
-                                                    setup phase follows the 4th ``apb_pclk`` edge
-                                                    ends normally
+                                                    edge starts a sample and one up to that edge
+                                                    may or may not, and an APB access whose setup
+                                                    phase follows the 4th ``apb_pclk`` edge ends
+                                                    normally
 ``apb_presetn``     4 ``apb_pclk`` periods          an APB access whose setup phase follows the 3rd
                                                     ``apb_pclk`` edge ends normally
 ==================  ==============================  ==============================================
@@ -554,7 +558,8 @@ reads them. The ``apb`` side keeps running.
 after ``core_rst_n`` falls at the latest, and ``nb_valid`` from the 10th.
 A beat or line start transferred in between is lost, and a sample that is
 running is cut short. After the reset ``nb_valid`` stays low until the first
-sample that a strobe starts.
+sample that a strobe starts. Until the first line start the delays are 0 and
+the weights are free.
 
 An APB access meets a ``core`` reset as the following table gives. Edges are
 ``apb_pclk`` edges counted from the falling or the rising edge of
@@ -573,10 +578,11 @@ after the 4th edge after the rise                 normal
 
 An access in progress when ``core_rst_n`` falls ends no later than the 4th
 ``apb_pclk`` edge after the fall, or earlier within its bound of
-section 6.2. A read that ends normally carries the value that the ``core``
-side read before the reset reached it, never stale data or data that the
-reset cleared. A write that ends with ``apb_pslverr`` may have reached its
-register before the reset, which then clears it.
+section 6.2. An access whose setup phase follows the fall ends within the
+bound of section 6.2. A read that ends normally carries the value that the
+``core`` side read before the reset reached it, never stale data or data
+that the reset cleared. A write that ends with ``apb_pslverr`` may have
+reached its register before the reset, which then clears it.
 
 9.3 APB reset
 -------------
@@ -714,16 +720,16 @@ changes the bank grant of every lane and the upper half of ``STATUS``.
 
 In B1 a refill write takes a lane's bank from a visit's read when the
 refill's stream holds two words or fewer. The slice then stalls the visits
-of all its lanes for that cycle, and the displaced visit runs in the next
-one. Each stall delays the slice's later pairs of the sample by one cycle,
-so an idle cycle appears among the 16 ``nb_valid`` cycles of that slice.
-The slices stall each on its own. A slice's visits take at most eight
-stalls in a sample period, and past the eighth, reads win for the rest of
-the sample as in A0, so for a strobe in cycle ``u`` pair ``p`` is
-valid in one cycle from ``u + 14 + p`` to ``u + 22 + p``, in the order of
-section 4. The delays and weights are those of A0, and the rules of
-section 5 are unchanged. A stall is seen at the refill port only as an
-earlier credit return.
+of all its lanes for that cycle, and the displaced visit is granted again in
+the next cycle, where another such write can displace it again. Each stall
+delays the slice's later pairs of the sample by one cycle, so an idle cycle
+appears among the 16 ``nb_valid`` cycles of that slice. The slices stall
+each on its own. A slice's visits take at most eight stalls in a sample
+period, and past the eighth, reads win for the rest of the sample as in
+A0, so for a strobe in cycle ``u`` pair ``p`` is valid in one cycle from
+``u + 14 + p`` to ``u + 22 + p``, in the order of section 4. The delays and
+weights are those of A0, and the rules of section 5 are unchanged. A stall
+is seen at the refill port only as an earlier credit return.
 
 A beat that meets the eighth stall waits in its lane's landing buffer and
 is written in a later cycle, in the visits of the next sample when no free

@@ -985,11 +985,11 @@ counter and the strobe register hold, and the first pipeline stage takes a
 cycle without a valid visit. The stage registers that load in every cycle
 carry the held visit with its valid low, and no stream state, record or
 output takes it. In the next cycle the displaced visit is granted again,
-the preparation of the visit after it is repeated from the stream state of
-that cycle, and its read goes ahead. The refill never writes the stream of
-the displaced visit, which the busy window of section 4.4 holds off. The
-grant stage's underrun register holds through the stall, which the sticky
-flag does not count twice.
+where another urgent write can displace it again, and the preparation of
+the visit after it is repeated from the stream state of that cycle. The
+refill never writes the stream of the displaced visit, which the busy
+window of section 4.4 holds off. The grant stage's underrun register holds
+through the stall, which the sticky flag does not count twice.
 
 A0 also ignores a strobe while the last visit of a sample is in the first
 pipeline stage. With eight stalls the last visit is granted in the cycle
