@@ -849,6 +849,70 @@ $(eval $(call abstract_rules,build/gifu_fdg/checks/abstract,a0,build/gifu_fdg/pn
 $(eval $(call abstract_rules,build/gifu_fdg_1100/checks/abstract,1100,build/gifu_fdg_1100/pnr,build/fdg_slice_1100/pnr,build/signoff/gifu_fdg_1100/parasitics,build/signoff/fdg_slice_1100/parasitics,$(grade_slice_views) $(grade_slice_shift_views)))
 
 # ------------------------------------------------------------------------------
+# Checks of B1
+# ------------------------------------------------------------------------------
+
+# The project's checks of B1 on the B1 layouts, as on A0's: flat timing of the
+# block, scan shift through every chain of each level, the four-state reset
+# on the B1 top's netlist with the B1 slices in RTL, and the SLVT share
+B1_RESET_DIR = $(B1_DIR)/gifu_fdg/checks/reset
+B1_FLAT_DIR  = $(B1_DIR)/gifu_fdg/checks/flat
+B1_FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(addprefix flat-timing-b1-$(corner)-,$(FLAT_MODES)))
+FLAT_SPEF_DIR_fdg_slice_b1 ?= build/signoff/fdg_slice_b1/parasitics
+FLAT_SPEF_DIR_gifu_fdg_b1  ?= build/signoff/gifu_fdg_b1/parasitics
+
+.PHONY: b1-checks flat-timing-b1 reset-check-netlist-b1 $(B1_FLAT_RUNS) \
+        $(addprefix scan-shift-b1-,$(LEVELS)) $(addprefix vt-share-b1-,$(LEVELS))
+
+$(addprefix scan-shift-b1-,$(LEVELS)): scan-shift-b1-%: $(B1_DIR)/%/pnr/final.def scripts/scan_shift.tcl
+	tclsh scripts/scan_shift.tcl $* $(B1_DIR)/$*/pnr/final.v $(B1_DIR)/$*/checks/scan $(CELL_MODEL_DIR) tb/models
+	$(call simulate_gate,$(B1_DIR)/$*/checks/scan/scan_shift.f,scan_shift_bench) > $(B1_DIR)/$*/checks/scan/shift.log 2>&1 || \
+	  { tail -n 20 $(B1_DIR)/$*/checks/scan/shift.log; exit 1; }
+	@grep '^scan' $(B1_DIR)/$*/checks/scan/shift.log
+
+reset-check-netlist-b1: scan-shift-b1-gifu_fdg $(B1_SOURCE_DIR)/.patched $(RESET_BENCH)
+	mkdir -p $(B1_RESET_DIR)
+	printf '%s\n' +incdir+$(B1_SOURCE_DIR)/rtl $(filter-out %/rtl/gifu_fdg.v,$(addprefix $(B1_SOURCE_DIR)/,$(RTL_FILES))) \
+	  $(MODEL_FILES) $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(B1_DIR)/gifu_fdg/checks/scan/cells.v \
+	  $(B1_DIR)/gifu_fdg/pnr/final.v $(RESET_BENCH) > $(B1_RESET_DIR)/netlist.f
+	$(call simulate_gate,$(B1_RESET_DIR)/netlist.f,gifu_fdg_reset_tb) > $(B1_RESET_DIR)/netlist.log 2>&1 || \
+	  { tail -n 30 $(B1_RESET_DIR)/netlist.log; exit 1; }
+	@grep '^reset' $(B1_RESET_DIR)/netlist.log
+
+$(addprefix vt-share-b1-,$(LEVELS)): vt-share-b1-%: $(B1_DIR)/%/pnr/final.def scripts/check_vt_share.tcl
+	tclsh scripts/check_vt_share.tcl $< $(VT_SHARE_LIMIT)
+
+flat-timing-b1:
+	$(MAKE) --no-print-directory -j 2 -k $(B1_FLAT_RUNS)
+
+$(B1_FLAT_RUNS): FLAT_CORNER = $(word 4,$(subst -, ,$@))
+$(B1_FLAT_RUNS): FLAT_MODE   = $(word 5,$(subst -, ,$@))
+$(B1_FLAT_RUNS): FLAT_LOG    = $(B1_FLAT_DIR)/$(FLAT_CORNER)_$(FLAT_MODE).log
+$(B1_FLAT_RUNS): scripts/flat_timing.tcl
+	mkdir -p $(B1_FLAT_DIR)
+	@echo "flat timing B1 $(FLAT_CORNER) $(FLAT_MODE), log in $(FLAT_LOG)"
+	@CORNER=$(FLAT_CORNER) MODE=$(FLAT_MODE) \
+	LIBERTY_FILES="$(strip $(call cell_libs,$(FLAT_CORNER),$(LAYOUT_VTS)) $(MACRO_LIBS))" \
+	SLICE_NETLIST=$(B1_DIR)/fdg_slice/pnr/final.v \
+	TOP_NETLIST=$(B1_DIR)/gifu_fdg/pnr/final.v \
+	SLICE_SPEF=$(FLAT_SPEF_DIR_fdg_slice_b1)/$(FLAT_CORNER).spef \
+	TOP_SPEF=$(FLAT_SPEF_DIR_gifu_fdg_b1)/$(FLAT_CORNER).spef \
+	SDC_FILE=constraints/gifu_fdg/$(FLAT_MODE).sdc \
+	REPORT_DIR=$(B1_FLAT_DIR) \
+	  sta -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_LOG) 2>&1; \
+	status=$$?; \
+	grep -E '^(flat|Error)' $(FLAT_LOG) || tail -n 20 $(FLAT_LOG); \
+	exit $$status
+
+b1-checks: flat-timing-b1
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory scan-shift-b1-$$level vt-share-b1-$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory reset-check-netlist-b1 || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # Checks of the 1.1 GHz grade
 # ------------------------------------------------------------------------------
 
@@ -1116,6 +1180,7 @@ $(SIGNOFF_RUN_DIR)/checks-a0.rc: $(SIGNOFF_RUN_DIR)/gifu_fdg.rc
 
 $(SIGNOFF_RUN_DIR)/checks-b1.rc: $(SIGNOFF_RUN_DIR)/gifu_fdg_b1.rc
 	status=0; \
+	$(MAKE) --no-print-directory b1-checks || status=1; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory base-layers-$$level late-change-$${level}_b1 || status=1; \
 	done; \
@@ -1140,8 +1205,10 @@ $(SIGNOFF_RUN_DIR)/checks-1100-b1.rc: $(SIGNOFF_RUN_DIR)/gifu_fdg_1100_b1.rc
 SIGNOFF_RESULTS = $(foreach config,$(SIGNOFF_CONFIGS),$(SIGNOFF_RUN_DIR)/$(config).rc) \
                   $(foreach checks,a0 b1 1100 1100-b1,$(SIGNOFF_RUN_DIR)/checks-$(checks).rc)
 
+# A layout step that fails stops the run, so that no earlier layout left in
+# build/ is judged in its place.
 signoff:
-	-$(MAKE) --no-print-directory -j 2 layouts
+	$(MAKE) --no-print-directory -j 2 layouts
 	rm -rf $(SIGNOFF_RUN_DIR)
 	-$(MAKE) --no-print-directory -j 2 --output-sync=target $(SIGNOFF_RESULTS)
 	@status=0; \

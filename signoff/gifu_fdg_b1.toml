@@ -113,8 +113,8 @@ reason = "the APB bridge's four-phase request and acknowledge, each through a tw
 
 [[crossing]]
 scheme = "static"
-from   = ["u_slice_*.spare_out"]
-reason = "the slices' reserved spare outputs are tied low in A0 and carry the B1 underrun flags only after the respin"
+from   = ["u_slice_*.spare_out[1]"]
+reason = "the upper bit of each slice's reserved spare output stays tied low in B1 (GIFU-FDG Specification, section 11.3)"
 
 [[crossing]]
 scheme = "qualified"
