@@ -322,6 +322,12 @@ module fdg_lane (
     wire [4:0] head_rd_now = stream_rd[head_stream*5 +: 5];
     wire [4:0] head_wr_now = stream_wr[head_stream*5 +: 5];
 
+    // The visit after the prepared one is in cycle -1 from the next cycle,
+    // so the head's stream is then busy. The term is kept as one net, so
+    // that a late change can gate it.
+    (* keep *)
+    wire head_after = prep_valid & (prep_index != 4'd15) & (prep_index + 4'd1 == head_stream);
+
     always @(posedge clk) begin
         if (!rst_n) begin
             head_checked <= 1'b0;
@@ -334,7 +340,7 @@ module fdg_lane (
             head_upper   <= ~refill_pop & (head_upper ^ refill_write);
             head_fill    <= head_wr_now - head_rd_now;
             head_base    <= head_checked ? head_base : head_wr_now;
-            head_blocked <= stream_busy_next[head_stream];
+            head_blocked <= stream_busy_next[head_stream] | head_after;
         end
     end
 

@@ -80,17 +80,14 @@ module fdg_visit_control (
         s4_index <= s3_index;
     end
 
-    // Streams in cycles -1 to 4 of a visit in the next cycle take no refill write
-    wire       prep_more  = prep_valid & (prep_index != 4'd15);
-    wire [3:0] prep_after = prep_index + 4'd1;
-
+    // Streams in cycles 0 to 4 of a visit in the next cycle take no refill
+    // write. Each lane adds the visit after the prepared one, in cycle -1.
     genvar n;
     generate
         for (n = 0; n < 16; n = n + 1) begin : gen_busy
             localparam [3:0] STREAM = n;
 
-            assign stream_busy_next[n] = (prep_more & (prep_after == STREAM))
-                                       | (prep_valid & (prep_index == STREAM))
+            assign stream_busy_next[n] = (prep_valid & (prep_index == STREAM))
                                        | (grant_valid & (grant_index == STREAM))
                                        | (s1_valid & (s1_index == STREAM))
                                        | (s2_valid & (s2_index == STREAM))
