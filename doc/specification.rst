@@ -236,15 +236,20 @@ When a refill writes a header word (section 3.1) into a stream's buffer
 while no header is recorded, its slot is recorded. A header word written
 while one is recorded is held as pending (4-bit slot and a valid bit), and
 becomes the record when the record clears. A header word written while one
-is recorded and one is pending is neither. The record is cleared when the
-stream consumes the recorded header or drops the word.
+is recorded and one is pending moves the pending header to the record and
+becomes the pending one. The header that it drops belongs to a line that has
+ended, since the memory fabric sends no word of line ``N + 2`` before line
+``N + 1`` starts. The record is cleared when the stream consumes the
+recorded header or drops the word.
 
 The pending header covers the cycles between a line start and the visit
 that consumes the new line's header. The memory fabric may send the next
 line's header in that time (GIFU-FDG Interface, section 5.2), and with one
 record it would be lost together with its line. A header that arrives late,
 after its line start, followed by the next line's header leaves a pending
-header in the same way.
+header in the same way. The two headers held are the newest, so a third one
+that follows a late header still finds its own line's header recorded at
+that line's start.
 
 A visit that drops words moves the read pointer to the write pointer as it
 stood at the visit's grant. No word of the visited stream is written
@@ -271,6 +276,9 @@ in registers one cycle ahead, including a refill write in that cycle. The
 same holds for the free slots of the refill head's stream, including a read
 pointer advance and the head's own first word. The grant is then a few gates
 and a 2:1 address multiplexer in front of the bank, whose pins capture it.
+The visit control marks the streams of cycles 0 to 4 busy for the next
+cycle, and each lane adds the stream of the visit after the prepared one,
+which enters cycle -1 then (``head_after``).
 
 4.5 Refill
 ----------
@@ -917,9 +925,11 @@ buffer takes the next larger size, and the emptied leaf buffers are removed.
 
 The B1 changes must fit in metal. The grant stage therefore already holds
 the registered fill level of the refill head's stream and the underrun
-pulse of each lane. The B1 priority adds a compare and a grant term in each
-lane, and one gate on the slice-level visit strobe that stalls every lane
-for the cycle in which a refill displaces a read. The A0 grant and
+pulse of each lane, and each lane's ``head_after`` term is one net into its
+``head_blocked`` register. The B1 priority adds a compare, a grant term and
+a gate on ``head_after`` in each lane, and one gate on the slice-level
+visit strobe that stalls every lane for the cycle in which a refill
+displaces a read. The A0 grant and
 visit-strobe paths keep at least 300 ps of setup slack at the slow corner
 for this logic. The figure is an estimate that rests on the typical-only
 bank model and x1 spare gates.
@@ -941,7 +951,15 @@ the same logic from spare cells.
 ==========================  ==================================================
 Signal                      B1 logic
 ==========================  ==================================================
-``urgent``, each lane       ``head_ready & (head_fill <= 2)``
+``urgent``, each lane       ``head_ready & (head_fill + first <= 2)``, where
+                            ``first`` is a head word written in the cycle
+                            before
+``head_low``, each lane     a register of ``~head_fill[0]`` and ``~first``,
+                            from their next states, so that ``urgent`` is
+                            ``head_ready & ~|head_fill[4:2] &``
+                            ``(~head_fill[1] | head_low)``
+``head_blocked``, each      ``stream_busy_next[head_stream] |``
+lane                        ``head_after & advance`` (A0: ``| head_after``)
 ``displace``, each lane     ``urgent & grant_read``
 ``stall_cap``               ``stall_count[3]``, eight stalls taken
 ``stall``                   OR of ``displace`` over the slice's lanes
@@ -957,9 +975,11 @@ Signal                      B1 logic
 ``underrun_flag[s]``, top   ``spare_status[2s] | underrun_flag[s] & ~clear[s]``
 ==========================  ==================================================
 
-``head_fill`` is the registered fill level of the refill head's stream.
-With two words or fewer ``head_room`` holds, so an urgent head can always
-write. ``clear[s]`` is a ``STATUS`` write with bit ``8 + s`` set, the core
+``head_fill`` is the registered fill level of the refill head's stream. It
+misses the head's first word for one cycle, which ``head_low`` counts, so
+the beat's second word is urgent only if the stream held one word or none
+before the first. With two words or fewer ``head_room`` holds, so an
+urgent head can always write. ``clear[s]`` is a ``STATUS`` write with bit ``8 + s`` set, the core
 reset clears the flag, and ``STATUS`` reads it at bit ``8 + s``. An event in
 the cycle of a clear sets the flag. The ``SPARE`` bits 31:16 keep showing
 ``spare_status``, the live underrun outputs. ``spare_out[0]`` takes one
@@ -987,6 +1007,9 @@ carry the held visit with its valid low, and no stream state, record or
 output takes it. In the next cycle the displaced visit is granted again,
 where another urgent write can displace it again, and the preparation of
 the visit after it is repeated from the stream state of that cycle. The
+visit after that one enters cycle -1 a cycle later, so in a stall cycle
+``advance`` keeps ``head_after`` out of ``head_blocked``, and a refill may
+write that stream in the next cycle. The
 refill never writes the stream of the displaced visit, which the busy
 window of section 4.4 holds off. The grant stage's underrun register holds
 through the stall, which the sticky flag does not count twice.

@@ -22,12 +22,13 @@ gds   = "build/b1/fdg_slice/pnr/final.gds"
 # so their next state changes. The sample snapshot loads on the start term,
 # which loses its s1_valid input. The stall count is four spare flops of
 # two groups, and spare_out[0] takes the spare flop that registers the
-# lanes' underrun OR.
+# lanes' underrun OR. Each lane's group gives a spare flop to head_low.
 [frozen]
 start  = "build/fdg_slice/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "base_layers"]
 except = ["gen_lane*", "u_visit_control.*", "sample_*", "spare_out[0]",
-          "spare_25_flop_*", "spare_26_flop_*", "spare_6_flop_0"]
+          "spare_25_flop_*", "spare_26_flop_*", "spare_6_flop_0",
+          "spare_17_flop_0", "spare_31_flop_0", "spare_45_flop_0", "spare_35_flop_0", "spare_42_flop_0"]
 reason = "the B1 refill priority stalls the visit strobe of every lane up to its cap, and the underrun output leaves its tie for a register"
 
 # ------------------------------------------------------------------------------

@@ -31,6 +31,25 @@ proc register_output_n {rtl_name} {
     return [[[register_instance $rtl_name] findITerm QN] getNet]
 }
 
+# An instance or net by its RTL name, with the brackets unescaped
+proc instance_by_name {rtl_name} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string map {\\ ""} [$inst getName]] eq $rtl_name} {
+            return $inst
+        }
+    }
+    error "no instance $rtl_name"
+}
+
+proc net_by_name {rtl_name} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string map {\\ ""} [$net getName]] eq $rtl_name} {
+            return $net
+        }
+    }
+    error "no net $rtl_name"
+}
+
 proc output_iterm {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -97,6 +116,25 @@ proc loads_through_buffers {net} {
     return $loads
 }
 
+# The same, with the loads behind a pair of inverters that the repairs put
+# in for drive added, since they see the net's own value
+proc loads_through_pairs {net} {
+    set loads {}
+    foreach iterm [loads_through_buffers $net] {
+        lappend loads $iterm
+        set inst [$iterm getInst]
+        if {![string match INV* [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach second [loads_through_buffers [[output_iterm $inst] getNet]] {
+            if {[string match INV* [[[$second getInst] getMaster] getName]]} {
+                lappend loads {*}[loads_through_pairs [[output_iterm [$second getInst]] getNet]]
+            }
+        }
+    }
+    return $loads
+}
+
 # The net that a chain of such buffers starts from
 proc source_net {net} {
     set driver [driver_instance $net]
@@ -107,8 +145,14 @@ proc source_net {net} {
     return $net
 }
 
-# The output net of the one load of a net whose cell matches a pattern and
-# whose other inputs are the given nets; an error unless exactly one does.
+proc compare_net_names {first second} {
+    return [string compare [$first getName] [$second getName]]
+}
+
+# The output net of the load of a net whose cell matches a pattern and whose
+# other inputs are the given nets; an error if none does. Copies that the
+# repairs made of such a gate compute the same, and the first by net name
+# is taken.
 proc gate_after {net master_pattern other_nets} {
     set found {}
     set wanted [lsort [lmap other $other_nets {source_net $other}]]
@@ -127,8 +171,12 @@ proc gate_after {net master_pattern other_nets} {
             lappend found [[output_iterm $inst] getNet]
         }
     }
-    if {[llength [lsort -unique $found]] != 1} {
-        error "[llength $found] gates $master_pattern after [$net getName]"
+    set found [lsort -unique -command compare_net_names $found]
+    if {[llength $found] == 0} {
+        error "no gate $master_pattern after [$net getName]"
+    }
+    if {[llength $found] > 1} {
+        puts "eco: [llength $found] copies of $master_pattern after [$net getName], [[lindex $found 0] getName] taken"
     }
     return [lindex $found 0]
 }
@@ -156,6 +204,32 @@ proc spare_cell {prefix group role} {
         }
     }
     return $inst
+}
+
+# Group and role of the nearest spare cell of the given roles that is still
+# free, by the distance between cell origins
+proc nearest_free_spare {prefix roles inst} {
+    lassign [$inst getLocation] x y
+    set best  {}
+    set reach ""
+    foreach cell [[ord::get_db_block] getInsts] {
+        if {![regexp "^${prefix}_(\\d+)_(\\w+)\$" [$cell getName] -> group role] || $role ni $roles} {
+            continue
+        }
+        if {[catch {spare_cell $prefix $group $role}]} {
+            continue
+        }
+        lassign [$cell getLocation] cell_x cell_y
+        set distance [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+        if {$reach eq "" || $distance < $reach} {
+            set best  [list $group $role]
+            set reach $distance
+        }
+    }
+    if {$best eq {}} {
+        error "no free spare of $roles"
+    }
+    return $best
 }
 
 # ------------------------------------------------------------------------------

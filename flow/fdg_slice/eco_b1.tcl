@@ -59,6 +59,14 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     dict set signals lane$lane.head_ready [gate_after $blocked_n AND3* [list $checked $head_valid]]
     dict set signals lane$lane.grant_read [gate_after [register_output_n $path.grant_read] INV* {}]
     dict set signals lane$lane.underrun   [gate_after [register_output_n $path.underrun] INV* {}]
+    dict set signals lane$lane.upper_n    [register_output_n $path.head_upper]
+    dict set signals lane$lane.head_after [net_by_name $path.head_after]
+    set fill_low_register [register_instance $path.head_fill\[0\]]
+    dict set signals lane$lane.fill_low_next [source_net [[$fill_low_register findITerm D] getNet]]
+
+    # The bank's write enable is the lane's refill write.
+    set bank_enable [[instance_by_name gen_lane\[$lane\].u_bank.u_ram] findITerm we_in]
+    dict set signals lane$lane.refill_write [source_net [$bank_enable getNet]]
 }
 dict set signals strobe_n [register_output_n u_visit_control.strobe]
 
@@ -69,14 +77,17 @@ dict set signals strobe_n [register_output_n u_visit_control.strobe]
 global_route -start_incremental
 
 # Refill priority in each lane, one group beside the lane's head registers.
-# Each lane forms low_fill_read = grant_read & (head_fill <= 2) from early
-# registers, where head_fill <= 2 is ~f4 & ~f3 & ~f2 | ~f4 & ~f3 & ~f1 & ~f0.
-# Its late head_ready term joins only at the stall logic, so that
+# Each lane forms low_fill_read = grant_read & (head_fill + first <= 2) from
+# early registers, where first is a word written in the cycle before, which
+# head_fill misses. A spare flop of the group registers head_low, the
+# fill's low bit clear with no such word (its next state follows below),
+# and the sum is at most 2 when ~f4 & ~f3 & (~f2 & ~f1 | ~f2 & head_low).
+# The late head_ready term joins only at the stall logic, so that
 # displace = head_ready & low_fill_read.
 #
 #   role     function  output           inputs
 set lane_gates {
-    mux      AO22      fill_low         {A1 fill_n2 A2 fill_n1 B1 fill_n2 B2 fill_n0}
+    mux      AO22      fill_low         {A1 fill_n2 A2 fill_n1 B1 fill_n2 B2 head_low}
     gate_3   NAND2     fill_high_n      {A fill_n4 B fill_n3}
     gate_4   NAND2     read_low_n       {A grant_read B fill_low}
     gate_5   NOR2      low_fill_read    {A read_low_n B fill_high_n}
@@ -84,14 +95,20 @@ set lane_gates {
 set lane_groups {17 31 45 35 42}
 
 set gate_count 0
+set low_registers {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set group [lindex $lane_groups $lane]
+    set low_register [spare_cell $spare_prefix $group flop_0]
+    dict set signals lane$lane.head_low [[$low_register findITerm QN] getNet]
+    lappend low_registers $low_register
+
     set table {}
     foreach {role function output inputs} $lane_gates {
         set pins {}
         foreach {pin signal} $inputs {
             lappend pins $pin lane$lane.$signal
         }
-        lappend table [lindex $lane_groups $lane] $role $function lane$lane.$output $pins
+        lappend table $group $role $function lane$lane.$output $pins
     }
     incr gate_count [build_gates $spare_prefix $table signals]
 }
@@ -114,7 +131,7 @@ foreach {group role} $count_flops bit {0 1 2 3} {
 }
 
 set not_advance_a0 {}
-foreach iterm [loads_through_buffers [dict get $signals strobe_n]] {
+foreach iterm [loads_through_pairs [dict get $signals strobe_n]] {
     if {[string match AND2* [[[$iterm getInst] getMaster] getName]]} {
         foreach pin [[$iterm getInst] getITerms] {
             if {[$pin isInputSignal] && $pin ne $iterm} {
@@ -158,7 +175,7 @@ set strobe_flop [register_instance u_visit_control.strobe]
 set strobe_next [[$strobe_flop findITerm D] getNet]
 set held_gate   [driver_instance $strobe_next]
 set not_advance {}
-foreach iterm [loads_through_buffers [dict get $signals visit_strobe_n]] {
+foreach iterm [loads_through_pairs [dict get $signals visit_strobe_n]] {
     if {[string match AND2* [[[$iterm getInst] getMaster] getName]]} {
         lappend not_advance [[output_iterm [$iterm getInst]] getNet]
     }
@@ -310,7 +327,56 @@ if {[info exists b1_underrun_inverters] && $b1_underrun_inverters} {
     set port_signal underrun_port
 }
 rewire $port_input [dict get $signals $port_signal]
-puts "eco: $gate_count spare gates and [expr {[llength $count_registers] + 1}] spare flops in use"
+
+# The cells below take the nearest free spare, so they come after every
+# fixed group above.
+#
+# head_low: the spare flop of each lane's group stores its complement, so
+# that its output gives head_low. Its next state is
+# ~(~fill_low_next & ~(refill_write & ~head_upper)), where fill_low_next is
+# the next state of head_fill[0], from an inverter of the group and two
+# NAND2 nearest the head_upper register.
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set group [lindex $lane_groups $lane]
+    set upper_register [register_instance gen_lane\[$lane\].u_lane.head_upper]
+    set low_gates [list $group gate_0 INV lane$lane.fill_low_next_n [list A lane$lane.fill_low_next]]
+    incr gate_count [build_gates $spare_prefix $low_gates signals]
+    foreach {output inputs} {
+        first_next_n {A refill_write B upper_n}
+        low_next_n   {A fill_low_next_n B first_next_n}
+    } {
+        lassign [nearest_free_spare $spare_prefix {gate_3 gate_4} $upper_register] near_group near_role
+        set pins {}
+        foreach {pin signal} $inputs {
+            lappend pins $pin lane$lane.$signal
+        }
+        incr gate_count [build_gates $spare_prefix [list $near_group $near_role NAND2 lane$lane.$output $pins] signals]
+    }
+    rewire [[lindex $low_registers $lane] findITerm D] [dict get $signals lane$lane.low_next_n]
+}
+
+# Busy window in a stall: each lane's head_after term, a kept net into its
+# head_blocked register, passes through the AO22 of the nearest group with
+# one free, as head_after & advance, its B terms on the group's tie. A0's
+# own advance net comes from a small inverter on the stall path, which five
+# more loads would slow, so a spare inverter of the inverted advance term
+# nearest to it drives them.
+set not_advance_gate [driver_instance [lindex $not_advance 0]]
+lassign [nearest_free_spare $spare_prefix {gate_0 gate_1 gate_2} $not_advance_gate] group role
+dict set signals not_advance [lindex $not_advance 0]
+incr gate_count [build_gates $spare_prefix [list $group $role INV advance_lanes {A not_advance}] signals]
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+    set blocked_register [register_instance gen_lane\[$lane\].u_lane.head_blocked]
+    set group [lindex [nearest_free_spare $spare_prefix mux $blocked_register] 0]
+    set after_gates [list $group mux AO22 lane$lane.after_held \
+                         [list A1 lane$lane.head_after A2 advance_lanes]]
+    incr gate_count [build_gates $spare_prefix $after_gates signals]
+    set kept [[[ord::get_db_block] findInst ${spare_prefix}_${group}_mux] findITerm A1]
+    set moved [move_loads [dict get $signals lane$lane.head_after] [dict get $signals lane$lane.after_held] [list $kept]]
+    puts "eco: $moved loads of lane $lane's head_after moved behind its gate"
+}
+set flop_count [expr {[llength $count_registers] + [llength $low_registers] + 1}]
+puts "eco: $gate_count spare gates and $flop_count spare flops in use"
 
 # ------------------------------------------------------------------------------
 # Routing
@@ -409,6 +475,6 @@ set visit_slack [format %.1f [get_property [lindex $visit_paths 0] slack]]
 puts "eco: B1 grant, visit strobe and worst setup slack: [worst_slack_to $grant_ends]\
       $visit_slack [format %.1f [worst_slack -max -scene slow]] ps"
 write_stage_summary final [list router_markers $router_markers antenna_faults $antenna_faults \
-    spare_gates $gate_count spare_flops [expr {[llength $count_registers] + 1}] other_nets_rerouted [llength $moved_nets] \
+    spare_gates $gate_count spare_flops $flop_count other_nets_rerouted [llength $moved_nets] \
     a0_grant_slack_ps [lindex $slack_before 0] a0_visit_slack_ps [lindex $slack_before 1] \
     visit_gate_slack_ps $visit_slack]
