@@ -1099,7 +1099,54 @@ def run_record_clear():
             scenario.beat(sample, dest_of(slice_index, lane, pair), junk, words=words, offset=offset)
     scenario.actions.setdefault(first, []).append(
         ACTION_PORT_TIMING | ((ROUND_SAMPLES * len(rounds) + 3) << 8))
-    scenario.samples = first + ROUND_SAMPLES * len(rounds) + 4
+
+    # Lines 6 to 8 for pair 15 of lane 0 of slice 0, which has no header at the start of
+    # line 6 and seeks. With u the strobe that starts line 7, the line 6 header goes out in
+    # cycle u - 5 and the line 7 header in u - 4, both written after the stream's visit in
+    # the last sample of line 6. The line 8 header goes out in u + 1 and is written before
+    # the line-start visit of line 7, while the line 6 header is recorded and the line 7
+    # one pending. The stream must then start line 7 and line 8 at their headers.
+    start = first + ROUND_SAMPLES * len(rounds) + 4
+    lines += [scenario.add_line(start, 5, line_centres(470), angle=8.0, depth=35.0),
+              scenario.add_line(start + 5, 10, line_centres(390), angle=-6.0, depth=25.0),
+              scenario.add_line(start + 15, 30, line_centres(430), angle=3.0, depth=25.0)]
+    stream = stream_index(0, 0, 15)
+    dest = dest_of(*split_stream(stream))
+    scenario.add_profile_groups(lines[6], [stream])
+    scenario.add_profile_groups(lines[7], [stream])
+    scenario.add_profile_groups(lines[8], [stream])
+    queue = scenario.queues[stream]
+    last = lines[7].start - 1
+    # Each header beat holds the first two words of its group, and all of lines 6 and 7
+    heads = []
+    for line in lines[6:]:
+        head = [word for word in queue if word.line == line.index][:2]
+        if len(head) < 2:
+            head.append(Word(PAD_WORD, line.index))
+        heads.append(head)
+    for head in heads:
+        for word in head:
+            if word in queue:
+                queue.remove(word)
+    if any(word.line in (lines[6].index, lines[7].index) for word in queue):
+        raise ValueError("a group of lines 6 and 7 does not fit in its header beat")
+    for word in queue:
+        if word.line == lines[8].index:
+            word.not_before = lines[7].start + 1
+    for sample, offset, head in ((last, 20, heads[0]), (last, 21, heads[1]),
+                                 (lines[7].start, 1, heads[2])):
+        scenario.beat(sample, dest, head[0].value | (head[1].value << 64), words=head,
+                      offset=offset)
+
+    # The model lands these beats samples later than the bank writes, so the case gives no
+    # checksum from the last sample of line 6 to the end of line 7. The testbench tracks the
+    # stream there from the observed transfers. Line 8 is checked against the model.
+    tracked = range(last, lines[8].start)
+    scenario.unchecked.update(tracked)
+    scenario.actions.setdefault(last, []).extend([
+        ACTION_PORT_TIMING | ((len(tracked) + 2) << 8),
+        ACTION_TRACK | (dest << 8) | (len(tracked) << 18)])
+    scenario.samples = lines[8].start + lines[8].length + 4
     return scenario
 
 
