@@ -1061,7 +1061,8 @@ def run_record_clear():
         if len(head) < 2:
             head.append(Word(PAD_WORD, 5))
         for word in queue:
-            word.not_before = sent + 1
+            if word.line == 5:
+                word.not_before = sent + 1
         words = [Word(header[0], 4), Word(PAD_WORD, 4)]
         dest = dest_of(*split_stream(stream))
         scenario.beat(sent, dest, words[0].value | (words[1].value << 64), words=words)
