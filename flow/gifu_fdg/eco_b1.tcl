@@ -71,22 +71,25 @@ dict set signals reset_n      [gate_after [register_output_n u_regfile.reset_n] 
 # Each read data register takes the read data through an AO32,
 # load & (request & ~hold_write & select) & data | ~load & held. Bit 16
 # reads the live spare status, and its select term is the STATUS read;
-# the load term is the input that bits 8 and 16 share.
+# the load term is the input that bits 8 and 16 share. The terms are
+# compared and found behind any hold cells or buffers that the repairs put
+# on them, and each new gate takes the net that bit 16's AO32 takes.
 proc read_data_gate {bit} {
-    set gate [driver_instance [[[register_instance u_apb_bridge.core_read_data\[$bit\]] findITerm D] getNet]]
+    set gate [driver_instance [source_net [[[register_instance u_apb_bridge.core_read_data\[$bit\]] findITerm D] getNet]]]
     if {![string match AO32* [[$gate getMaster] getName]]} {
         error "core_read_data\[$bit\] is not loaded through an AO32"
     }
     return $gate
 }
 set spare_read  [read_data_gate 16]
-set shared      [lmap pin {A1 A2 A3} {[[read_data_gate 8] findITerm $pin] getNet}]
+set shared      [lmap pin {A1 A2 A3} {source_net [[[read_data_gate 8] findITerm $pin] getNet]}]
 set read_load   {}
 foreach pin {A1 A2 A3} {
-    set net [[$spare_read findITerm $pin] getNet]
-    if {$net in $shared} {
+    set net  [[$spare_read findITerm $pin] getNet]
+    set root [source_net $net]
+    if {$root in $shared} {
         lappend read_load $net
-    } elseif {[string match AND2* [[[driver_instance $net] getMaster] getName]]} {
+    } elseif {[string match AND2* [[[driver_instance $root] getMaster] getName]]} {
         dict set signals status_read $net
     }
 }

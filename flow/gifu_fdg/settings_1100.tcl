@@ -33,10 +33,10 @@ set swap_cells {
 # extracted routes and +24.6 ps in sign-off's timing of the same layout.
 set setup_entry_slack -40
 
-# Hold on the extracted routes is padded to A0's 18 ps. Flat timing counts
-# the refill inputs' budgets from the mean arrival over all the block's
-# registers, which the slice's later tree (late-change reserve) moved to
-# 6.8 ps before the top's own at FF, from 19.3 ps, for which release 1.1
-# padded 32 ps. With 32 or 24 ps the routed repair now stopped at its cap
-# of hold cells and left the refill inputs about 10 ps short.
-set routed_hold_margin 18
+# Hold on the extracted routes is padded to 14 ps, the 7 ps by which
+# sign-off times the refill inputs below the router's extraction and the
+# 6.8 ps by which flat timing counts their budgets from an earlier mean.
+# The slice's later tree asks for more hold at every slice input, and with
+# 18 ps the routed repair stopped at its cap of hold cells and left a refill
+# input at -4.5 ps, while a higher cap spent the refill inputs' setup.
+set routed_hold_margin 14
