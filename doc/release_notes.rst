@@ -360,3 +360,41 @@ No B1 of the grade     none                             The B1 logic's reserve d
 The open items of release 1.0 (section 3) stand for A0 and B1. The grade
 shares the bounded proof, the banks' typical-only model and the DRC
 sampling: its DRC ran the deck on the command's default draw of windows.
+
+8. Release 1.1.1: Interface and Specification
+=============================================
+
+Release 1.1.1 changes documents only. GIFU-FDG Interface, GIFU-FDG
+Specification and GIFU-FDG Integration Notes correct one rule that the
+design did not keep and close eight points that they left open or stated
+two ways. Each rule given is what the released designs of releases 1.0 and
+1.1 do, so the documents serve those releases as they stand. No RTL,
+constraint, flow or sign-off configuration changed with them, and no
+configuration was judged again. The release is the commit that added this
+section, and its documents are those of commit 2a1064b.
+
+The changes are given in the following table.
+
+==========================  ==============================================
+Section                     Change
+==========================  ==============================================
+Interface 8, ``FNUM`` or    A write whose setup phase ends after the
+``DEPTH_STEP`` write        strobe of sample ``n`` sets no scale before
+during a line               ``A(n + 2)``, in place of a bound counted
+                            from the end of the access
+Interface 11.1,             A displaced visit is granted again in the next
+Specification 11.3          cycle, where another urgent write can displace
+                            it again
+Interface 5.2               The fabric sends no word of line ``N`` after the
+                            strobe that starts line ``N + 1``, and a free
+                            slot counts from the cycle of the strobe
+Interface 9.1, Integration  A strobe up to the 6th ``core_clk`` edge after
+Notes 6                     a ``core`` reset may or may not start a sample
+Interface 6.1               ``apb_pclk`` may stop outside a reset while no
+                            access is in progress
+Interface 9.2               Delays are 0 and weights free until the first
+                            line start, and an access set up after the fall
+                            of ``core_rst_n`` ends within the bound of 6.2
+Interface 3.1               Strobes may pause, and the first strobe after a
+                            pause starts a sample
+==========================  ==============================================
