@@ -53,6 +53,10 @@ if {[info exists outline_def]} {
     lassign [dict get $pin_map die] die_lx die_ly die_ux die_uy
     set core_width  [expr {$die_ux - $die_lx - $margin_left - $margin_right}]
     set core_height [expr {$die_uy - $die_ly - $margin_bottom - $margin_top}]
+} elseif {[info exists die_size]} {
+    lassign $die_size fixed_width fixed_height
+    set core_width  [expr {round(($fixed_width - $margin_left - $margin_right) / $width_grid) * $width_grid}]
+    set core_height [expr {round(($fixed_height - $margin_bottom - $margin_top) / $height_grid) * $height_grid}]
 } else {
     set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
     set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $width_grid) * $width_grid}]

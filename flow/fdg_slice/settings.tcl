@@ -29,6 +29,10 @@ set core_margin         {0.54 0.54 0.0 0.0}
 set width_grid          0.432
 set height_grid         0.54
 
+# The die that the rule above gave at RTL freeze, in um. It stays when the
+# cells change, since the top's slice places and pins are built on it.
+set die_size            {118.8 147.42}
+
 # ------------------------------------------------------------------------------
 # Banks and keep-outs
 # ------------------------------------------------------------------------------
