@@ -247,9 +247,16 @@ that consumes the new line's header. The memory fabric may send the next
 line's header in that time (GIFU-FDG Interface, section 5.2), and with one
 record it would be lost together with its line. A header that arrives late,
 after its line start, followed by the next line's header leaves a pending
-header in the same way. The two headers held are the newest, so a third one
-that follows a late header still finds its own line's header recorded at
-that line's start.
+header in the same way.
+
+No word of line ``N + 2`` is sent before the strobe that starts line
+``N + 1``, so a stream that holds two headers at that strobe holds a stale
+record, the header of a line that has ended. The stream is marked stale
+then (one bit a stream). Its line-start visit jumps past the stale record to
+the pending header and clears both, and a header written in between moves
+the pending header to the record and clears the mark. The line therefore
+starts at its own header from sample 0 whenever that header is in the
+buffer at the line start.
 
 A visit that drops words moves the read pointer to the write pointer as it
 stood at the visit's grant. No word of the visited stream is written
@@ -273,8 +280,11 @@ then read and written by the visit alone, and the beat waits at the head
 of the landing buffer. The fill level of the visited stream, whether it may
 read, and its read slot (the recorded header at a line start) are prepared
 in registers one cycle ahead, including a refill write in that cycle. The
-same holds for the free slots of the refill head's stream, including a read
-pointer advance and the head's own first word. The grant is then a few gates
+fill of the refill head's stream is registered a cycle ahead from the
+pointers. A read pointer advance of that stream cannot meet it, since the
+busy window holds the head off the stream, and it misses the head's own
+first word for a cycle, which the drop check reads only before that word.
+The grant is then a few gates
 and a 2:1 address multiplexer in front of the bank, whose pins capture it.
 The visit control marks the streams of cycles 0 to 4 busy for the next
 cycle, and each lane adds the stream of the visit after the prepared one,
@@ -861,16 +871,19 @@ at FF at or above zero at each level and in flat timing. The SLVT spare
 gates shorten the stall count's own loop, a flop, an inverter and an
 ``AO22``, whose hold is read at FF in the B1 sign-off.
 
-The B1 layout scripts find A0's gates from the registers' outputs. On the
-grade's layouts they follow the buffers and hold cells that the repairs
-added, and change every copy that the repairs made of the start term's
-``OR3``. In the grade the underrun register drives ``spare_out[0]`` through
-two inverters of its group with the group's ``AO22`` between them as a
-buffer, since the top's strip stage missed hold on that port by 0.6 ps at
-FF without them, so the grade's slice change takes 48 spare gates and 5
-spare flops, three gates more than A0's. The B1 testbench works out the
-cycle in which an ``UNDERRUN`` clear takes effect from the core edges after
-the access's setup edge, so that its clear sweep holds at both periods.
+The B1 layout scripts find A0's gates from the registers' outputs. They
+follow the buffers, hold cells and inverter pairs that the repairs added,
+take the first of the copies that the repairs made of a gate they read, and
+change every copy of the start term's ``OR3``. The cells that each lane's
+``head_low`` and ``head_after`` gate take come from the nearest groups with
+one free, after the fixed groups. In the grade the underrun register drives
+``spare_out[0]`` through two inverters of its group with the group's
+``AO22`` between them as a buffer, since the top's strip stage missed hold
+on that port by 0.6 ps at FF without them, so the grade's slice change takes
+69 spare gates and 10 spare flops, three gates more than A0's. The B1
+testbench works out the cycle in which an ``UNDERRUN`` clear takes effect
+from the core edges after the access's setup edge, so that its clear sweep
+holds at both periods.
 
 ``make signoff`` builds and signs off the eight configurations of A0, B1,
 the grade and the grade's B1. Every layout is built first. The tops'

@@ -58,9 +58,11 @@ module fdg_lane (
     wire [16*2-1:0]  stream_mode;
     wire [16*5-1:0]  stream_wr;
     wire [16*4-1:0]  stream_header_slot;
+    wire [16*4-1:0]  stream_pending_slot;
     wire [15:0]      stream_run_zero;
     reg  [15:0]      stream_header_valid;
     reg  [15:0]      stream_pending_valid;
+    reg  [15:0]      stream_stale;
 
     wire [12:0]      writeback_delay;
     wire [12:0]      writeback_steer;
@@ -154,6 +156,7 @@ module fdg_lane (
             assign stream_mode[q*2 +: 2]         = mode;
             assign stream_wr[q*5 +: 5]           = wr;
             assign stream_header_slot[q*4 +: 4]  = header_slot;
+            assign stream_pending_slot[q*4 +: 4] = pending_slot;
             assign stream_run_zero[q]            = run == 8'd0;
         end
     endgenerate
@@ -165,13 +168,24 @@ module fdg_lane (
     // header waits as pending until the record is cleared. A third header
     // can only come after the oldest one's line has ended, so it drops that
     // one.
+    //
+    // No word of the line after a new one is sent before the new line's
+    // strobe, so a stream that holds two headers when a line starts holds a
+    // stale record. It is marked then, and the stream's line-start visit
+    // jumps to the pending header and clears both.
+    wire line_begins = start & prep_line_start;
+    reg  s3_skip;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             stream_header_valid  <= 16'd0;
             stream_pending_valid <= 16'd0;
+            stream_stale         <= 16'd0;
         end else begin
-            stream_header_valid  <= record_select | (clear_select & stream_pending_valid) | (~clear_select & stream_header_valid);
+            stream_header_valid  <= record_select | (clear_select & stream_pending_valid & {16{~s3_skip}}) | (~clear_select & stream_header_valid);
             stream_pending_valid <= pending_select | (stream_pending_valid & ~clear_select);
+            stream_stale         <= ({16{line_begins}} & stream_header_valid & stream_pending_valid & ~clear_select)
+                                  | (stream_stale & ~clear_select & ~record_select);
         end
     end
 
@@ -182,6 +196,7 @@ module fdg_lane (
     wire [4:0] prep_rd          = stream_rd[prep_index*5 +: 5];
     wire [4:0] prep_wr          = stream_wr[prep_index*5 +: 5];
     wire [3:0] prep_header_slot = stream_header_slot[prep_index*4 +: 4];
+    wire [3:0] prep_pending_slot = stream_pending_slot[prep_index*4 +: 4];
     wire [1:0] prep_mode        = stream_mode[prep_index*2 +: 2];
     wire       prep_header      = stream_header_valid[prep_index];
     wire       prep_run_zero    = stream_run_zero[prep_index];
@@ -196,9 +211,12 @@ module fdg_lane (
     wire prep_read    = prep_active & prep_run_zero & ~prep_empty;
     wire prep_starved = prep_active & prep_run_zero & prep_empty;
 
-    // A jump to the recorded header drops the words before it.
-    wire       prep_wraps   = prep_header_slot < prep_rd[3:0];
-    wire [4:0] prep_jump_rd = {prep_rd[4] ^ prep_wraps, prep_header_slot};
+    // A jump to the recorded header, or past a stale record to the pending
+    // one, drops the words before it.
+    wire       prep_skip    = prep_line_start & stream_stale[prep_index];
+    wire [3:0] prep_target  = prep_skip ? prep_pending_slot : prep_header_slot;
+    wire       prep_wraps   = prep_target < prep_rd[3:0];
+    wire [4:0] prep_jump_rd = {prep_rd[4] ^ prep_wraps, prep_target};
 
     reg  [4:0] prep_rd_base;
     reg  [1:0] prep_mode_hold;
@@ -220,7 +238,7 @@ module fdg_lane (
     end
 
     wire       prep_at_record = prep_jump | (prep_header & (prep_header_slot == prep_rd[3:0]));
-    wire [3:0] prep_slot      = prep_jump ? prep_header_slot : prep_rd[3:0];
+    wire [3:0] prep_slot      = prep_jump ? prep_target : prep_rd[3:0];
 
     // Grant stage registers
     reg       grant_read;
@@ -230,6 +248,7 @@ module fdg_lane (
     reg [4:0] grant_rd_base;
     reg [1:0] grant_mode_hold;
     reg       grant_at_record;
+    reg       grant_skip;
 
     // Kept for the metal-only underrun flag, which has no load in this
     // revision
@@ -247,6 +266,7 @@ module fdg_lane (
             grant_rd_base   <= 5'd0;
             grant_mode_hold <= MODE_WAIT;
             grant_at_record <= 1'b0;
+            grant_skip      <= 1'b0;
             underrun        <= 1'b0;
         end else if (advance) begin
             grant_read      <= prep_valid & (prep_jump | prep_read);
@@ -256,6 +276,7 @@ module fdg_lane (
             grant_rd_base   <= prep_rd_base;
             grant_mode_hold <= prep_mode_hold;
             grant_at_record <= prep_at_record;
+            grant_skip      <= prep_jump & prep_skip;
             underrun        <= prep_valid & (prep_seek | prep_starved);
         end
     end
@@ -368,6 +389,7 @@ module fdg_lane (
     reg [4:0] s1_rd_base;
     reg [1:0] s1_mode_hold;
     reg       s1_at_record;
+    reg       s1_skip;
 
     always @(posedge clk) begin
         s1_read      <= grant_read;
@@ -376,6 +398,7 @@ module fdg_lane (
         s1_rd_base   <= grant_rd_base;
         s1_mode_hold <= grant_mode_hold;
         s1_at_record <= grant_at_record;
+        s1_skip      <= grant_skip;
     end
 
     reg [63:0] s2_word;
@@ -385,6 +408,7 @@ module fdg_lane (
     reg [4:0]  s2_rd_base;
     reg [1:0]  s2_mode_hold;
     reg        s2_at_record;
+    reg        s2_skip;
 
     always @(posedge clk) begin
         s2_word      <= bank_rdata;
@@ -394,6 +418,7 @@ module fdg_lane (
         s2_rd_base   <= s1_rd_base;
         s2_mode_hold <= s1_mode_hold;
         s2_at_record <= s1_at_record;
+        s2_skip      <= s1_skip;
     end
 
     // ========================================================================
@@ -462,6 +487,7 @@ module fdg_lane (
         s3_ends           <= s2_ends;
         s3_mode_hold      <= s2_mode_hold;
         s3_at_record      <= s2_at_record;
+        s3_skip           <= s2_skip;
         s3_header_current <= s2_load;
         s3_header_next    <= s2_header & s2_tag_next;
         s3_header_other   <= s2_header & ~s2_tag_current & ~s2_tag_next;
