@@ -731,6 +731,12 @@ A0, so for a strobe in cycle ``u`` pair ``p`` is valid in one cycle from
 weights are those of A0, and the rules of section 5 are unchanged. A stall
 is seen at the refill port only as an earlier credit return.
 
+A stall in cycle ``c`` moves the grant of the displaced visit and of every
+later visit of the slice one cycle later, and cycles -1 to 4 of section 5.3
+with them. The stream of the visit prepared in cycle ``c`` stays busy in
+cycle ``c`` as well, although its cycle -1 moves to ``c + 1``, because the
+stall is decided only in cycle ``c``.
+
 A beat that meets the eighth stall waits in its lane's landing buffer and
 is written in a later cycle, in the visits of the next sample when no free
 cycle is left, where it may stall that sample. A beat whose stream is being
