@@ -301,9 +301,8 @@ build/b1/%/synth.v: $(B1_SOURCE_DIR)/.patched $$(wildcard constraints/$$*/*.sdc)
 # ------------------------------------------------------------------------------
 
 # The B1 stepping rewires spares on the routed A0 databases, the slice first,
-# into build/b1. The A0 layouts are inputs taken as they stand, not rebuilt
-# here, since a change anywhere in the flow's sources would redo them:
-# finish-LEVEL builds them, and B1 follows once its own folder is cleared.
+# into build/b1. Each follows its A0 layout, so that make -j never starts it
+# on an earlier database or before that layout exists.
 B1_DIR      = build/b1
 B1_THREADS  = 4
 B1_SOURCES  = flow/common/eco.tcl $(CLOSURE)
@@ -316,7 +315,8 @@ eco-b1-fdg_slice: $(B1_DIR)/fdg_slice/pnr/final.def
 eco-b1-gifu_fdg:  $(B1_DIR)/gifu_fdg/pnr/final.def
 
 $(B1_DIR)/fdg_slice/pnr/final.def: private THREADS = $(B1_THREADS)
-$(B1_DIR)/fdg_slice/pnr/final.def: flow/fdg_slice/eco_b1.tcl $(B1_SOURCES) $(call layout_hook_files,fdg_slice)
+$(B1_DIR)/fdg_slice/pnr/final.def: build/fdg_slice/pnr/final.def flow/fdg_slice/eco_b1.tcl $(B1_SOURCES) \
+                                    $(call layout_hook_files,fdg_slice)
 	$(call layout_step,fdg_slice,eco_b1,START_DIR=build/fdg_slice/pnr,,$(B1_DIR)/fdg_slice/pnr)
 
 # Liberty of each corner from the B1 slice; its abstract must equal A0's.
@@ -329,11 +329,12 @@ $(B1_DIR)/fdg_slice/pnr/fdg_slice_%.lib: $(B1_DIR)/fdg_slice/pnr/final.def flow/
                                          $(wildcard constraints/fdg_slice/*.sdc)
 	$(call layout_step,fdg_slice,abstract,CORNER=$* SDC_FILE=constraints/fdg_slice/views.sdc,_$*,$(B1_DIR)/fdg_slice/pnr)
 
-$(B1_DIR)/fdg_slice/pnr/fdg_slice.lef: $(B1_DIR)/fdg_slice/pnr/fdg_slice_SS.lib
+$(B1_DIR)/fdg_slice/pnr/fdg_slice.lef: $(B1_DIR)/fdg_slice/pnr/fdg_slice_SS.lib build/fdg_slice/pnr/fdg_slice.lef
 	cmp build/fdg_slice/pnr/fdg_slice.lef $@
 
 $(B1_DIR)/gifu_fdg/pnr/final.def: private THREADS = $(B1_THREADS)
-$(B1_DIR)/gifu_fdg/pnr/final.def: flow/gifu_fdg/eco_b1.tcl $(B1_SOURCES) $(b1_slice_views) $(call layout_hook_files,gifu_fdg)
+$(B1_DIR)/gifu_fdg/pnr/final.def: build/gifu_fdg/pnr/final.def flow/gifu_fdg/eco_b1.tcl $(B1_SOURCES) $(b1_slice_views) \
+                                   $(call layout_hook_files,gifu_fdg)
 	$(call layout_step,gifu_fdg,eco_b1,START_DIR=build/gifu_fdg/pnr SLICE_DIR=$(B1_DIR)/fdg_slice/pnr,,$(B1_DIR)/gifu_fdg/pnr)
 
 $(B1_DIR)/%/pnr/final.gds $(B1_DIR)/%/pnr/final.v $(B1_DIR)/%/pnr/final.spef: $(B1_DIR)/%/pnr/final.def ;
