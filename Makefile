@@ -315,9 +315,9 @@ eco-b1-fdg_slice: $(B1_DIR)/fdg_slice/pnr/final.def
 eco-b1-gifu_fdg:  $(B1_DIR)/gifu_fdg/pnr/final.def
 
 $(B1_DIR)/fdg_slice/pnr/final.def: private THREADS = $(B1_THREADS)
-$(B1_DIR)/fdg_slice/pnr/final.def: build/fdg_slice/pnr/final.def flow/fdg_slice/eco_b1.tcl $(B1_SOURCES) \
-                                    $(call layout_hook_files,fdg_slice)
-	$(call layout_step,fdg_slice,eco_b1,START_DIR=build/fdg_slice/pnr,,$(B1_DIR)/fdg_slice/pnr)
+$(B1_DIR)/fdg_slice/pnr/final.def: build/fdg_slice/pnr/final.def flow/fdg_slice/eco_b1.tcl flow/fdg_slice/settings_b1.tcl \
+                                    $(B1_SOURCES) $(call layout_hook_files,fdg_slice)
+	$(call layout_step,fdg_slice,eco_b1,START_DIR=build/fdg_slice/pnr CONFIG_SETTINGS=flow/fdg_slice/settings_b1.tcl,,$(B1_DIR)/fdg_slice/pnr)
 
 # Liberty of each corner from the B1 slice; its abstract must equal A0's.
 b1_slice_views = $(B1_DIR)/fdg_slice/pnr/fdg_slice.lef \
