@@ -876,14 +876,14 @@ follow the buffers, hold cells and inverter pairs that the repairs added,
 take the first of the copies that the repairs made of a gate they read, and
 change every copy of the start term's ``OR3``. The cells that each lane's
 ``head_low`` and ``head_after`` gate take come from the nearest groups with
-one free, after the fixed groups. In the grade the underrun register drives
+one free, after the fixed groups. The underrun register drives
 ``spare_out[0]`` through two inverters of its group with the group's
-``AO22`` between them as a buffer, since the top's strip stage missed hold
-on that port by 0.6 ps at FF without them, so the grade's slice change takes
-69 spare gates and 10 spare flops, three gates more than A0's. The B1
-testbench works out the cycle in which an ``UNDERRUN`` clear takes effect
-from the core edges after the access's setup edge, so that its clear sweep
-holds at both periods.
+``AO22`` between them as a buffer, since the top's strip stage held only
++3.0 ps of hold on that port at FF without them on the slice's views (the
+grade missed by 0.6 ps), so the slice change takes 69 spare gates and 10
+spare flops in A0's B1 and in the grade's. The B1 testbench works out the
+cycle in which an ``UNDERRUN`` clear takes effect from the core edges after
+the access's setup edge, so that its clear sweep holds at both periods.
 
 ``make signoff`` builds and signs off the eight configurations of A0, B1,
 the grade and the grade's B1. Every layout is built first. The tops'
