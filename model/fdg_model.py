@@ -82,6 +82,7 @@ class Stream:
         self.hdr_slot = 0
         self.pend_valid = False
         self.pend_slot = 0
+        self.stale = False
         self.mode = WAIT
         self.slots = [0] * SLOTS
 
@@ -98,6 +99,7 @@ class Stream:
             if not self.hdr_valid:
                 self.hdr_valid = True
                 self.hdr_slot = slot
+                self.stale = False
             elif not self.pend_valid:
                 self.pend_valid = True
                 self.pend_slot = slot
@@ -105,13 +107,20 @@ class Stream:
                 # A third header drops the oldest, whose line has ended
                 self.hdr_slot = self.pend_slot
                 self.pend_slot = slot
+                self.stale = False
         self.wr_ptr = (self.wr_ptr + 1) & 31
 
-    def _clear_record(self):
-        """The pending header, if any, becomes the record."""
-        self.hdr_valid = self.pend_valid
+    def _clear_record(self, skip=False):
+        """The pending header, if any, becomes the record. A skip clears both."""
+        self.hdr_valid = self.pend_valid and not skip
         self.hdr_slot = self.pend_slot
         self.pend_valid = False
+        self.stale = False
+
+    def mark_stale(self):
+        """At a line start, two headers held mean a record of a line that has ended."""
+        if self.hdr_valid and self.pend_valid:
+            self.stale = True
 
     def write_beat(self, words):
         """Write a beat, or drop it when fewer than two slots are free."""
@@ -131,13 +140,15 @@ class Stream:
         start_rd = self.rd_ptr
         if line_start or self.mode == SEEK:
             if self.hdr_valid:
-                skip = (self.hdr_slot - self.rd_ptr) & 15
-                self.rd_ptr = (self.rd_ptr + skip) & 31
+                # A stale record is passed over for the pending header
+                skip = line_start and self.stale
+                target = self.pend_slot if skip else self.hdr_slot
+                self.rd_ptr = (self.rd_ptr + ((target - self.rd_ptr) & 15)) & 31
                 self.offset = 0
                 self.mode = ACTIVE
                 self.run = 0
                 event["kind"] = "jump"
-                self._read(tag, event)
+                self._read(tag, event, skip)
             else:
                 self.rd_ptr = self.wr_ptr
                 self.offset = 0
@@ -159,7 +170,7 @@ class Stream:
         event["freed"] = (self.rd_ptr - start_rd) & 31
         return event
 
-    def _read(self, tag, event):
+    def _read(self, tag, event, skip=False):
         word = self.slots[self.rd_ptr & 15]
         kind, value, length = decode_code(word, self.offset)
         event["code"] = kind
@@ -174,13 +185,13 @@ class Stream:
             if header_tag == tag:
                 self.delay = delay
                 self.steer = steer
-                self._clear_record()
+                self._clear_record(skip)
                 self.run = 0
             elif header_tag == (tag + 1) & 3:
                 self.mode = WAIT
                 return
             else:
-                self._clear_record()
+                self._clear_record(skip)
                 self.mode = SEEK
                 self._advance()
                 return
@@ -246,6 +257,11 @@ class Block:
 
     def line_transfer(self, params):
         self.pending_line = params
+
+    def mark_stale(self):
+        """Line start mark, before the beats that land after the strobe."""
+        for stream in self.streams:
+            stream.mark_stale()
 
     def write_register(self, address, value):
         if address == 0x008:

@@ -11,10 +11,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from fdg_codes import (PAD_WORD, Code, delta_code, end_of_line_code, end_of_word_code,
-                       encode_line_group, header_code, line_group_codes, pack_codes, run_code,
-                       word_due_samples)
-from fdg_model import (LANES, SLICES, STREAMS, TAG_LSB, Block, pair_channels,
+from fdg_codes import (DELAY_MASK, PAD_WORD, Code, delta_code, end_of_line_code,
+                       end_of_word_code, encode_line_group, header_code, line_group_codes,
+                       pack_codes, run_code, word_due_samples)
+from fdg_model import (LANES, SLICES, STREAMS, TAG_LSB, Block, Stream, pair_channels,
                        sample_checksum, split_dest, stream_index)
 from fdg_profiles import focusing_profile
 
@@ -33,6 +33,7 @@ OP_CHECK = 0x5
 OP_RESET = 0x6
 OP_STROBE = 0x7
 OP_ACTION = 0x8
+OP_EXACT = 0x9
 OP_HEADER = 0xE
 OP_END = 0xF
 
@@ -158,6 +159,8 @@ class Scenario:
         self.lines = []
         self.queues = [[] for _ in range(STREAM_COUNT)]
         self.extra_beats = {}
+        # Delay and mirror delay of single streams, checked against their line's codes
+        self.exact = {}
         self.apb_ops = []
         self.resets = {}
         self.unchecked = set()
@@ -432,6 +435,12 @@ class Scenario:
         beats_total = 0
 
         for sample in range(self.samples):
+            # The device marks stale records in the first cycle of a line start, so beats that
+            # land in that sample come after the mark
+            if sample in line_at:
+                for model in models:
+                    model.mark_stale()
+
             kind = self.resets.get(sample, 0)
             if kind:
                 commands.append(command(OP_RESET, sample, kind, 8))
@@ -516,6 +525,8 @@ class Scenario:
             with_weights = weights_checked and sample not in alternate
             checksum = sample_checksum(result["outputs"], with_weights) if outputs_checked else 0
             commands.append(command(OP_CHECK, sample, 0, flags | checksum))
+            for dest, delay, mirror in self.exact.get(sample, []):
+                commands.append(command(OP_EXACT, sample, dest, delay | (mirror << 13)))
 
             # A core reset clears the model after this sample's visits
             if kind & RESET_CORE:
@@ -1147,7 +1158,71 @@ def run_record_clear():
     scenario.actions.setdefault(last, []).extend([
         ACTION_PORT_TIMING | ((len(tracked) + 2) << 8),
         ACTION_TRACK | (dest << 8) | (len(tracked) << 18)])
-    scenario.samples = lines[8].start + lines[8].length + 4
+
+    # Lines 9 to 11 for pair 4 of lane 2 of slice 5, which has no header at the start of
+    # line 9 and seeks. With u the strobe that starts line 10, the line 9 header goes out in
+    # cycle u - 23 and reaches the lane in the busy window of the stream's visit in the last
+    # sample of line 9, so it is recorded after that visit. The line 10 header goes out in
+    # u - 22 and is written before the line start, where it is pending, so the record is
+    # stale. The line 11 header goes out in u + 16 and is written after the line-start visit
+    # of line 10, so no third header moves the record. The stream must start line 10 at its
+    # header, exact from sample 0.
+    start = lines[8].start + lines[8].length
+    lines += [scenario.add_line(start, 5, line_centres(450), angle=-5.0, depth=35.0),
+              scenario.add_line(start + 5, 10, line_centres(410), angle=7.0, depth=25.0),
+              scenario.add_line(start + 15, 12, line_centres(470), angle=-2.0, depth=25.0)]
+    stream = stream_index(5, 2, 4)
+    dest = dest_of(*split_stream(stream))
+    for line in lines[9:]:
+        scenario.add_profile_groups(line, [stream])
+    queue = scenario.queues[stream]
+    heads = []
+    for line in lines[9:]:
+        head = [word for word in queue if word.line == line.index][:2]
+        if len(head) < 2:
+            head.append(Word(PAD_WORD, line.index))
+        for word in head:
+            if word in queue:
+                queue.remove(word)
+        heads.append(head)
+    if any(word.line in (lines[9].index, lines[10].index) for word in queue):
+        raise ValueError("a group of lines 9 and 10 does not fit in its header beat")
+    for word in queue:
+        word.not_before = lines[10].start + 1
+    last = lines[10].start - 1
+    for sample, offset, head in ((last, 2, heads[0]), (last, 3, heads[1]),
+                                 (lines[10].start, 16, heads[2])):
+        scenario.beat(sample, dest, head[0].value | (head[1].value << 64), words=head,
+                      offset=offset)
+
+    # Line 10 is checked against its codes. The model, given the headers in the device's
+    # order, must decode the same delays.
+    delays, steer = scenario.profile(lines[10], stream)
+    wanted = [(delay, (delay + steer) & DELAY_MASK) for delay in delays]
+    replay = Stream()
+    for word in heads[0] + heads[1]:
+        replay.write_word(word.value)
+    replay.mark_stale()
+    decoded = []
+    for number in range(lines[10].length):
+        replay.visit(number == 0, lines[10].tag)
+        decoded.append(replay.outputs())
+        if number == 0:
+            for word in heads[2]:
+                replay.write_word(word.value)
+    if decoded != wanted:
+        raise ValueError("the model does not start line 10 at its header")
+    for number, (delay, mirror) in enumerate(wanted):
+        scenario.exact.setdefault(lines[10].start + number, []).append((dest, delay, mirror))
+
+    # As for lines 6 to 8, the model lands the beats late, so the samples from the last of
+    # line 9 to the end of line 10 are tracked from the observed transfers
+    tracked = range(last, lines[11].start)
+    scenario.unchecked.update(tracked)
+    scenario.actions.setdefault(last, []).extend([
+        ACTION_PORT_TIMING | ((len(tracked) + 2) << 8),
+        ACTION_TRACK | (dest << 8) | (len(tracked) << 18)])
+    scenario.samples = lines[11].start + lines[11].length + 4
     return scenario
 
 

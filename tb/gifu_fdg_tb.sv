@@ -35,6 +35,7 @@ module gifu_fdg_tb;
     localparam int OP_RESET  = 6;
     localparam int OP_STROBE = 7;
     localparam int OP_ACTION = 8;
+    localparam int OP_EXACT  = 9;
     localparam int OP_HEADER = 14;
     localparam int OP_END    = 15;
 
@@ -357,6 +358,7 @@ module gifu_fdg_tb;
     int          model_record_slot  [MODEL_COUNT];
     bit          model_pending      [MODEL_COUNT];
     int          model_pending_slot [MODEL_COUNT];
+    bit          model_stale        [MODEL_COUNT];
     int          model_mode         [MODEL_COUNT];
     logic [63:0] model_slots        [MODEL_COUNT][16];
 
@@ -376,6 +378,7 @@ module gifu_fdg_tb;
         if (word[4:0] == 5'b01111 && !model_record[index]) begin
             model_record[index] = 1'b1;
             model_record_slot[index] = slot;
+            model_stale[index] = 1'b0;
         end else if (word[4:0] == 5'b01111 && !model_pending[index]) begin
             model_pending[index] = 1'b1;
             model_pending_slot[index] = slot;
@@ -383,6 +386,7 @@ module gifu_fdg_tb;
             // A third header drops the oldest, whose line has ended
             model_record_slot[index] = model_pending_slot[index];
             model_pending_slot[index] = slot;
+            model_stale[index] = 1'b0;
         end
         model_write_ptr[index] = (model_write_ptr[index] + 1) & 31;
     endfunction
@@ -402,11 +406,20 @@ module gifu_fdg_tb;
         model_write_word(index, data[127:64]);
     endfunction
 
-    // The pending header, if any, becomes the record
-    function automatic void model_clear_record(input int index);
-        model_record[index] = model_pending[index];
+    // The pending header, if any, becomes the record. A visit that passed over
+    // a stale record clears both.
+    function automatic void model_clear_record(input int index, input bit skip = 1'b0);
+        model_record[index] = model_pending[index] && !skip;
         model_record_slot[index] = model_pending_slot[index];
         model_pending[index] = 1'b0;
+        model_stale[index] = 1'b0;
+    endfunction
+
+    // Two headers held at a line start mean a record of a line that has ended
+    function automatic void model_mark_stale(input int index);
+        if (model_record[index] && model_pending[index]) begin
+            model_stale[index] = 1'b1;
+        end
     endfunction
 
     function automatic void model_advance(input int index);
@@ -414,7 +427,7 @@ module gifu_fdg_tb;
         model_offset[index] = 0;
     endfunction
 
-    function automatic void model_read(input int index, input logic [1:0] tag);
+    function automatic void model_read(input int index, input logic [1:0] tag, input bit skip = 1'b0);
         logic [63:0] word = model_slots[index][model_read_ptr[index] & 15];
         int offset = model_offset[index];
         int ones = 0;
@@ -451,13 +464,13 @@ module gifu_fdg_tb;
                     length = 33;
                     model_delay[index] = 13'(word_bits(word, offset + 7, 13));
                     model_steer[index] = 13'(word_bits(word, offset + 20, 13));
-                    model_clear_record(index);
+                    model_clear_record(index, skip);
                     model_run[index] = 0;
                 end else if (header_tag == tag + 2'd1) begin
                     model_mode[index] = MODE_WAIT;
                     return;
                 end else begin
-                    model_clear_record(index);
+                    model_clear_record(index, skip);
                     model_mode[index] = MODE_SEEK;
                     model_advance(index);
                     return;
@@ -489,7 +502,12 @@ module gifu_fdg_tb;
         if (line_start || model_mode[index] == MODE_SEEK) begin
             model_offset[index] = 0;
             model_run[index] = 0;
-            if (model_record[index]) begin
+            if (model_record[index] && line_start && model_stale[index]) begin
+                // A stale record is passed over for the pending header
+                model_read_ptr[index] = (model_read_ptr[index] + ((model_pending_slot[index] - model_read_ptr[index]) & 15)) & 31;
+                model_mode[index] = MODE_ACTIVE;
+                model_read(index, tag, 1'b1);
+            end else if (model_record[index]) begin
                 model_read_ptr[index] = (model_read_ptr[index] + ((model_record_slot[index] - model_read_ptr[index]) & 15)) & 31;
                 model_mode[index] = MODE_ACTIVE;
                 model_read(index, tag);
@@ -540,6 +558,7 @@ module gifu_fdg_tb;
             model_record_slot[index] = 0;
             model_pending[index] = 1'b0;
             model_pending_slot[index] = 0;
+            model_stale[index] = 1'b0;
             model_mode[index] = MODE_WAIT;
         end
         for (int candidate = 0; candidate < 3; candidate++) begin
@@ -790,6 +809,7 @@ module gifu_fdg_tb;
         model_record_slot[to] = model_record_slot[from];
         model_pending[to] = model_pending[from];
         model_pending_slot[to] = model_pending_slot[from];
+        model_stale[to] = model_stale[from];
         model_mode[to] = model_mode[from];
         model_slots[to] = model_slots[from];
     endfunction
@@ -859,6 +879,63 @@ module gifu_fdg_tb;
             end
         end
         return -1;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Exact streams
+    // ------------------------------------------------------------------------
+
+    // A case may give a stream's delay and mirror delay in a sample from the
+    // codes of its line, independent of the model's header record
+    logic [25:0] exact_delays [int];
+    int          exact_wanted = 0;
+    int          exact_pairs = 0;
+
+    function automatic void expect_exact(input int sample, input logic [9:0] dest, input logic [25:0] delays);
+        int index = (int'(dest[9:7]) * LANES + int'(dest[6:4])) * STREAMS + int'(dest[3:0]);
+        exact_delays[sample * STREAM_COUNT + index] = delays;
+        exact_wanted++;
+    endfunction
+
+    function automatic void check_exact(input int slice_index);
+        int          ring = output_ring;
+        int          pair;
+        int          key;
+        logic [12:0] delay;
+        logic [12:0] wanted;
+
+        if (ring < 0 || !ring_open[ring] || exact_wanted == 0) begin
+            return;
+        end
+        pair = ring_count[ring][slice_index] - 1;
+        if (pair < 0 || pair >= STREAMS) begin
+            return;
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+            key = ring_sample[ring] * STREAM_COUNT + (slice_index * LANES + lane) * STREAMS + pair;
+            if (!exact_delays.exists(key)) begin
+                continue;
+            end
+            exact_pairs++;
+            for (int side = 0; side < 2; side++) begin
+                delay = nb_delay[(slice_index * WORDS + 2 * lane + side) * 13 +: 13];
+                wanted = exact_delays[key][13 * side +: 13];
+                if (delay !== wanted) begin
+                    fail($sformatf("sample %0d slice %0d pair %0d word %0d: delay %0d, expected %0d from the line's codes",
+                                   ring_sample[ring], slice_index, pair, 2 * lane + side, delay, wanted));
+                end
+            end
+        end
+    endfunction
+
+    function automatic void report_exact();
+        if (exact_wanted == 0) begin
+            return;
+        end
+        $display("exact streams: %0d pairs checked against their line's codes, %0d wanted", exact_pairs, exact_wanted);
+        if (exact_pairs != exact_wanted) begin
+            fail($sformatf("exact streams: %0d pairs checked, %0d wanted", exact_pairs, exact_wanted));
+        end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -975,6 +1052,9 @@ module gifu_fdg_tb;
                     OP_STROBE: begin
                         extra_strobe = cycle + longint'(data[7:0]);
                     end
+                    OP_EXACT: begin
+                        expect_exact(sample, 10'(op_argument(index)), data[25:0]);
+                    end
                     OP_ACTION: begin
                         if ((op_argument(index) & 255) == ACTION_PORT_TIMING) begin
                             start_port_timing(op_argument(index) >> 8);
@@ -1010,6 +1090,14 @@ module gifu_fdg_tb;
                     directed_actions.push_back(ACTION_ALIGNED_RESET | (op_argument(index) << 8));
                     directed_samples.push_back(sample + 10);
                 end
+            end
+        end
+
+        // The device marks stale records in the first cycle of a line start, so the beats
+        // that land in this sample come after the mark
+        if (model_line_pending) begin
+            for (int index = 0; index < STREAM_COUNT; index++) begin
+                model_mark_stale(index);
             end
         end
 
@@ -1205,6 +1293,7 @@ module gifu_fdg_tb;
                     if (nb_valid[slice_index] === 1'b1) begin
                         check_valid(slice_index);
                         check_tracked(slice_index);
+                        check_exact(slice_index);
                     end
                 end
             end
@@ -1403,6 +1492,17 @@ module gifu_fdg_tb;
             beat.shadow = track_of(refill_queue[0].dest, current_sample);
             path_skid.push_back(beat);
             path_beats++;
+        end
+
+        // Line start mark of tracked streams, in the first cycle of the sample
+        for (int ring = 0; ring < RING; ring++) begin
+            if (path_line_start[ring] && cycle == path_strobe[ring] + START_CYCLE) begin
+                for (int track = 0; track < track_count; track++) begin
+                    if (path_sample_of[ring] >= track_first[track] && path_sample_of[ring] <= track_last[track]) begin
+                        model_mark_stale(STREAM_COUNT + track);
+                    end
+                end
+            end
         end
 
         // Visits of tracked streams, in the cycle before their grant
@@ -2192,6 +2292,7 @@ module gifu_fdg_tb;
         if (first_cycle_accesses > 0) begin
             $display("accesses in the first cycle after a core reset: %0d", first_cycle_accesses);
         end
+        report_exact();
         $display("APB: %0d accesses from the case, longest %0d wait states", apb_file_accesses, apb_longest);
         finish_run();
     end
