@@ -172,9 +172,11 @@ module fdg_lane (
     // No word of the line after a new one is sent before the new line's
     // strobe, so a stream that holds two headers when a line starts holds a
     // stale record. It is marked then, and the stream's line-start visit
-    // jumps to the pending header and clears both.
-    wire line_begins = start & prep_line_start;
-    reg  s3_skip;
+    // jumps to the pending header and clears both. Visit 0 is prepared in
+    // that same cycle, so it takes the mark before it is stored.
+    wire        line_begins = start & prep_line_start;
+    wire [15:0] stale_mark  = {16{line_begins}} & stream_header_valid & stream_pending_valid & ~clear_select;
+    reg         s3_skip;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -184,8 +186,7 @@ module fdg_lane (
         end else begin
             stream_header_valid  <= record_select | (clear_select & stream_pending_valid & {16{~s3_skip}}) | (~clear_select & stream_header_valid);
             stream_pending_valid <= pending_select | (stream_pending_valid & ~clear_select);
-            stream_stale         <= ({16{line_begins}} & stream_header_valid & stream_pending_valid & ~clear_select)
-                                  | (stream_stale & ~clear_select & ~record_select);
+            stream_stale         <= stale_mark | (stream_stale & ~clear_select & ~record_select);
         end
     end
 
@@ -213,7 +214,7 @@ module fdg_lane (
 
     // A jump to the recorded header, or past a stale record to the pending
     // one, drops the words before it.
-    wire       prep_skip    = prep_line_start & stream_stale[prep_index];
+    wire       prep_skip    = prep_line_start & (stream_stale[prep_index] | stale_mark[prep_index]);
     wire [3:0] prep_target  = prep_skip ? prep_pending_slot : prep_header_slot;
     wire       prep_wraps   = prep_target < prep_rd[3:0];
     wire [4:0] prep_jump_rd = {prep_rd[4] ^ prep_wraps, prep_target};
