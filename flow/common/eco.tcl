@@ -149,13 +149,49 @@ proc compare_net_names {first second} {
     return [string compare [$first getName] [$second getName]]
 }
 
+proc cell_function {inst} {
+    set function ""
+    regexp {^([A-Z0-9]+?)x} [[$inst getMaster] getName] -> function
+    return $function
+}
+
+proc gate_inputs {inst} {
+    set inputs {}
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend inputs [source_net [$pin getNet]]
+        }
+    }
+    return [lsort $inputs]
+}
+
+# The net that stands for a gate's output and every copy that the repairs
+# made of that gate (same function, same inputs): the first by name
+proc copy_root {net} {
+    set net    [source_net $net]
+    set driver [driver_instance $net]
+    if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [cell_function $driver] eq ""} {
+        return $net
+    }
+    set function [cell_function $driver]
+    set inputs   [gate_inputs $driver]
+    set copies   [list $net]
+    foreach iterm [loads_through_buffers [lindex $inputs 0]] {
+        set inst [$iterm getInst]
+        if {$inst ne $driver && [cell_function $inst] eq $function && [gate_inputs $inst] eq $inputs} {
+            lappend copies [[output_iterm $inst] getNet]
+        }
+    }
+    return [lindex [lsort -command compare_net_names $copies] 0]
+}
+
 # The output net of the load of a net whose cell matches a pattern and whose
 # other inputs are the given nets; an error if none does. Copies that the
 # repairs made of such a gate compute the same, and the first by net name
 # is taken.
 proc gate_after {net master_pattern other_nets} {
     set found {}
-    set wanted [lsort [lmap other $other_nets {source_net $other}]]
+    set wanted [lsort [lmap other $other_nets {copy_root $other}]]
     foreach iterm [loads_through_buffers $net] {
         set inst [$iterm getInst]
         if {![string match $master_pattern [[$inst getMaster] getName]]} {
@@ -164,7 +200,7 @@ proc gate_after {net master_pattern other_nets} {
         set inputs {}
         foreach pin [$inst getITerms] {
             if {[$pin isInputSignal] && $pin ne $iterm} {
-                lappend inputs [source_net [$pin getNet]]
+                lappend inputs [copy_root [$pin getNet]]
             }
         }
         if {[lsort $inputs] eq $wanted} {

@@ -173,7 +173,7 @@ puts "eco: $moved loads of the visit strobe moved behind its gate"
 # advance is the AND2 of grant_valid and the gated strobe.
 set strobe_flop [register_instance u_visit_control.strobe]
 set strobe_next [[$strobe_flop findITerm D] getNet]
-set held_gate   [driver_instance $strobe_next]
+set held_gate   [driver_instance [source_net $strobe_next]]
 set not_advance {}
 foreach iterm [loads_through_pairs [dict get $signals visit_strobe_n]] {
     if {[string match AND2* [[[$iterm getInst] getMaster] getName]]} {
