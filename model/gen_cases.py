@@ -988,6 +988,83 @@ def credit_rounds():
             for slice_index in slices for pair in range(STREAMS)]
 
 
+def stale_record_lines(scenario, lines, start, stream, shapes):
+    """Three lines for one stream, whose second line starts past a stale header record."""
+    first = len(lines)
+    lengths = (5, 10, 12)
+    offsets = (0, 5, 15)
+    for (centre, angle, depth), length, offset in zip(shapes, lengths, offsets):
+        lines.append(scenario.add_line(start + offset, length, line_centres(centre),
+                                       angle=angle, depth=depth))
+    ending, line, following = lines[first:]
+    dest = dest_of(*split_stream(stream))
+    slice_index, _, pair = split_stream(stream)
+    for each in (ending, line, following):
+        scenario.add_profile_groups(each, [stream])
+    queue = scenario.queues[stream]
+    heads = []
+    for each in (ending, line, following):
+        head = [word for word in queue if word.line == each.index][:2]
+        if len(head) < 2:
+            head.append(Word(PAD_WORD, each.index))
+        for word in head:
+            if word in queue:
+                queue.remove(word)
+        heads.append(head)
+    if any(word.line in (ending.index, line.index) for word in queue):
+        raise ValueError(f"a group of lines {ending.index} and {line.index} "
+                         "does not fit in its header beat")
+    for word in queue:
+        word.not_before = line.start + 1
+
+    # The stream has no header at the start of the first line and seeks. With u the strobe
+    # that starts the second line, the first line's header goes out in cycle u - 22 + q - s
+    # for pair q of slice s. It reaches the lane in cycle 2 of the stream's visit in the last
+    # sample of the first line, in its busy window, so it is recorded after that visit. The
+    # second line's header goes out a cycle later and is written before the line start,
+    # where it is pending, so the record is stale. The third line's header goes out in
+    # u + 16 and is written after the line-start visit of the second line, so no third header
+    # moves the record. The stream must start the second line at its header, exact from its
+    # sample 0.
+    strobe = line.start * SAMPLE_CYCLES
+    sent = []
+    for cycle, head in ((strobe - 22 + pair - slice_index, heads[0]),
+                        (strobe - 21 + pair - slice_index, heads[1]),
+                        (strobe + 16, heads[2])):
+        sample, offset = divmod(cycle, SAMPLE_CYCLES)
+        scenario.beat(sample, dest, head[0].value | (head[1].value << 64), words=head,
+                      offset=offset)
+        sent.append(sample)
+
+    # The second line is checked against its codes. The model, given the headers in the
+    # device's order, must decode the same delays.
+    delays, steer = scenario.profile(line, stream)
+    wanted = [(delay, (delay + steer) & DELAY_MASK) for delay in delays]
+    replay = Stream()
+    for word in heads[0] + heads[1]:
+        replay.write_word(word.value)
+    replay.mark_stale()
+    decoded = []
+    for number in range(line.length):
+        replay.visit(number == 0, line.tag)
+        decoded.append(replay.outputs())
+        if number == 0:
+            for word in heads[2]:
+                replay.write_word(word.value)
+    if decoded != wanted:
+        raise ValueError(f"the model does not start line {line.index} at its header")
+    for number, (delay, mirror) in enumerate(wanted):
+        scenario.exact.setdefault(line.start + number, []).append((dest, delay, mirror))
+
+    # As for lines 6 to 8, the model lands the beats late, so the samples from the first
+    # header beat to the end of the second line are tracked from the observed transfers
+    tracked = range(sent[0], following.start)
+    scenario.unchecked.update(tracked)
+    scenario.actions.setdefault(sent[0], []).extend([
+        ACTION_PORT_TIMING | ((len(tracked) + 2) << 8),
+        ACTION_TRACK | (dest << 8) | (len(tracked) << 18)])
+
+
 def run_record_clear():
     scenario = Scenario("record_clear", samples=0, accept_deadline=3)
     lines = [scenario.add_line(15, 14, line_centres(410), angle=4.0),
@@ -1159,70 +1236,15 @@ def run_record_clear():
         ACTION_PORT_TIMING | ((len(tracked) + 2) << 8),
         ACTION_TRACK | (dest << 8) | (len(tracked) << 18)])
 
-    # Lines 9 to 11 for pair 4 of lane 2 of slice 5, which has no header at the start of
-    # line 9 and seeks. With u the strobe that starts line 10, the line 9 header goes out in
-    # cycle u - 23 and reaches the lane in the busy window of the stream's visit in the last
-    # sample of line 9, so it is recorded after that visit. The line 10 header goes out in
-    # u - 22 and is written before the line start, where it is pending, so the record is
-    # stale. The line 11 header goes out in u + 16 and is written after the line-start visit
-    # of line 10, so no third header moves the record. The stream must start line 10 at its
-    # header, exact from sample 0.
+    # Lines 9 to 11 for pair 4 of lane 2 of slice 5, then lines 12 to 14 for pair 0 of lane 1
+    # of slice 5, whose line-start visit is prepared in the cycle that marks the record stale
     start = lines[8].start + lines[8].length
-    lines += [scenario.add_line(start, 5, line_centres(450), angle=-5.0, depth=35.0),
-              scenario.add_line(start + 5, 10, line_centres(410), angle=7.0, depth=25.0),
-              scenario.add_line(start + 15, 12, line_centres(470), angle=-2.0, depth=25.0)]
-    stream = stream_index(5, 2, 4)
-    dest = dest_of(*split_stream(stream))
-    for line in lines[9:]:
-        scenario.add_profile_groups(line, [stream])
-    queue = scenario.queues[stream]
-    heads = []
-    for line in lines[9:]:
-        head = [word for word in queue if word.line == line.index][:2]
-        if len(head) < 2:
-            head.append(Word(PAD_WORD, line.index))
-        for word in head:
-            if word in queue:
-                queue.remove(word)
-        heads.append(head)
-    if any(word.line in (lines[9].index, lines[10].index) for word in queue):
-        raise ValueError("a group of lines 9 and 10 does not fit in its header beat")
-    for word in queue:
-        word.not_before = lines[10].start + 1
-    last = lines[10].start - 1
-    for sample, offset, head in ((last, 2, heads[0]), (last, 3, heads[1]),
-                                 (lines[10].start, 16, heads[2])):
-        scenario.beat(sample, dest, head[0].value | (head[1].value << 64), words=head,
-                      offset=offset)
-
-    # Line 10 is checked against its codes. The model, given the headers in the device's
-    # order, must decode the same delays.
-    delays, steer = scenario.profile(lines[10], stream)
-    wanted = [(delay, (delay + steer) & DELAY_MASK) for delay in delays]
-    replay = Stream()
-    for word in heads[0] + heads[1]:
-        replay.write_word(word.value)
-    replay.mark_stale()
-    decoded = []
-    for number in range(lines[10].length):
-        replay.visit(number == 0, lines[10].tag)
-        decoded.append(replay.outputs())
-        if number == 0:
-            for word in heads[2]:
-                replay.write_word(word.value)
-    if decoded != wanted:
-        raise ValueError("the model does not start line 10 at its header")
-    for number, (delay, mirror) in enumerate(wanted):
-        scenario.exact.setdefault(lines[10].start + number, []).append((dest, delay, mirror))
-
-    # As for lines 6 to 8, the model lands the beats late, so the samples from the last of
-    # line 9 to the end of line 10 are tracked from the observed transfers
-    tracked = range(last, lines[11].start)
-    scenario.unchecked.update(tracked)
-    scenario.actions.setdefault(last, []).extend([
-        ACTION_PORT_TIMING | ((len(tracked) + 2) << 8),
-        ACTION_TRACK | (dest << 8) | (len(tracked) << 18)])
-    scenario.samples = lines[11].start + lines[11].length + 4
+    stale_record_lines(scenario, lines, start, stream_index(5, 2, 4),
+                       ((450, -5.0, 35.0), (410, 7.0, 25.0), (470, -2.0, 25.0)))
+    start = lines[11].start + lines[11].length
+    stale_record_lines(scenario, lines, start, stream_index(5, 1, 0),
+                       ((430, 6.0, 35.0), (460, -7.0, 25.0), (400, 3.0, 25.0)))
+    scenario.samples = lines[14].start + lines[14].length + 4
     return scenario
 
 
