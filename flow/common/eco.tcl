@@ -244,12 +244,13 @@ proc spare_cell {prefix group role} {
 
 # Group and role of the nearest spare cell of the given roles that is still
 # free, by the distance between cell origins
-proc nearest_free_spare {prefix roles inst} {
+proc nearest_free_spare {prefix roles inst {excluded {}}} {
     lassign [$inst getLocation] x y
     set best  {}
     set reach ""
     foreach cell [[ord::get_db_block] getInsts] {
-        if {![regexp "^${prefix}_(\\d+)_(\\w+)\$" [$cell getName] -> group role] || $role ni $roles} {
+        if {![regexp "^${prefix}_(\\d+)_(\\w+)\$" [$cell getName] -> group role] || $role ni $roles ||
+            $group in $excluded} {
             continue
         }
         if {[catch {spare_cell $prefix $group $role}]} {

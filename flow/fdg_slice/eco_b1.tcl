@@ -45,6 +45,7 @@ set wires_before  [wire_signatures]
 # AND3 of the checked flag, the blocked flag's complement and the buffer's
 # count, and the inverters on the grant and underrun registers.
 set signals [dict create]
+set missing_ready {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set path gen_lane\[$lane\].u_lane
     for {set bit 0} {$bit < 5} {incr bit} {
@@ -56,7 +57,15 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
                          [register_output_n $path.u_refill_buffer.count\[1\]]]
     set checked    [gate_after $checked_n INV* {}]
     set head_valid [gate_after [lindex $count_n 0] NAND2* [lrange $count_n 1 1]]
-    dict set signals lane$lane.head_ready [gate_after $blocked_n AND3* [list $checked $head_valid]]
+    dict set signals lane$lane.checked    $checked
+    dict set signals lane$lane.head_valid $head_valid
+    dict set signals lane$lane.blocked_n  $blocked_n
+    if {[catch {gate_after $blocked_n AND3* [list $checked $head_valid]} head_ready]} {
+        puts "eco: lane $lane has no head_ready gate; spares form it"
+        lappend missing_ready $lane
+    } else {
+        dict set signals lane$lane.head_ready $head_ready
+    }
     dict set signals lane$lane.grant_read [gate_after [register_output_n $path.grant_read] INV* {}]
     dict set signals lane$lane.underrun   [gate_after [register_output_n $path.underrun] INV* {}]
     dict set signals lane$lane.upper_n    [register_output_n $path.head_upper]
@@ -76,6 +85,25 @@ dict set signals strobe_n [register_output_n u_visit_control.strobe]
 
 global_route -start_incremental
 
+set gate_count 0
+
+# Where the repairs merged a lane's head_ready AND3 into a larger gate, the
+# lane's group forms it from the head_valid NAND2 through an inverter, a
+# NAND2 of the checked flag and the blocked flag's complement from the
+# nearest group that the fixed tables below leave alone, and the group's
+# spare NOR2: head_ready = ~(~(checked & ~blocked) | ~head_valid).
+set fixed_groups {17 31 45 35 42 24 34 38 25 26 27 18 19 33 32 6}
+foreach lane $missing_ready {
+    set group [lindex {17 31 45 35 42} $lane]
+    set checked_register [register_instance gen_lane\[$lane\].u_lane.head_checked]
+    lassign [nearest_free_spare $spare_prefix {gate_3 gate_4} $checked_register $fixed_groups] near_group near_role
+    set ready_gates [list \
+        $group      gate_1     INV   lane$lane.head_valid_n [list A lane$lane.head_valid] \
+        $near_group $near_role NAND2 lane$lane.ready_n      [list A lane$lane.checked B lane$lane.blocked_n] \
+        $group      gate_6     NOR2  lane$lane.head_ready   [list A lane$lane.ready_n B lane$lane.head_valid_n]]
+    incr gate_count [build_gates $spare_prefix $ready_gates signals]
+}
+
 # Refill priority in each lane, one group beside the lane's head registers.
 # Each lane forms low_fill_read = grant_read & (head_fill + first <= 2) from
 # early registers, where first is a word written in the cycle before, which
@@ -94,7 +122,6 @@ set lane_gates {
 }
 set lane_groups {17 31 45 35 42}
 
-set gate_count 0
 set low_registers {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set group [lindex $lane_groups $lane]
@@ -118,11 +145,12 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # beside them. Lane 2, both pairs and the cap meet in the group beside the
 # strobe register, as stall_n = ~displace_any | stall_count[3].
 #
-# The RTL's strobe register equals grant_valid in every cycle, so the
-# visit strobe is built from grant_valid's true value, which A0 already
-# forms for its inverted advance term (grant_valid & ~strobe), as
-# visit_strobe_n = ~(grant_valid & stall_n). The strobe's loads move
-# behind that gate.
+# The visit strobe is built from the strobe register, through a spare
+# inverter, as visit_strobe_n = ~(strobe & stall_n), and every other load
+# of the register, true and inverted, moves behind that gate. The register
+# then loads grant_valid's next state (below), so it equals grant_valid in
+# every cycle as the RTL's does, and A0's grant_valid loads are left as
+# they are.
 set count_flops {25 flop_0 25 flop_1 26 flop_0 26 flop_1}
 foreach {group role} $count_flops bit {0 1 2 3} {
     set flop [spare_cell $spare_prefix $group $role]
@@ -130,20 +158,10 @@ foreach {group role} $count_flops bit {0 1 2 3} {
     lappend count_registers $flop
 }
 
-set not_advance_a0 {}
-foreach iterm [loads_through_pairs [dict get $signals strobe_n]] {
-    if {[string match AND2* [[[$iterm getInst] getMaster] getName]]} {
-        foreach pin [[$iterm getInst] getITerms] {
-            if {[$pin isInputSignal] && $pin ne $iterm} {
-                lappend not_advance_a0 [$pin getNet]
-            }
-        }
-    }
-}
-if {[llength $not_advance_a0] != 1} {
-    error "[llength $not_advance_a0] inverted advance terms on the strobe register"
-}
-dict set signals grant_valid [lindex $not_advance_a0 0]
+set strobe_register [register_instance u_visit_control.strobe]
+lassign [nearest_free_spare $spare_prefix {gate_0 gate_1 gate_2} $strobe_register $fixed_groups] group role
+incr gate_count [build_gates $spare_prefix [list $group $role INV strobe {A strobe_n}] signals]
+set strobe_input [[[ord::get_db_block] findInst ${spare_prefix}_${group}_$role] findITerm A]
 
 #   group  role    function  output                  inputs
 set stall_gates {
@@ -153,12 +171,12 @@ set stall_gates {
     25     gate_5  NOR2      displace_lanes0134_n    {A displace_lanes01 B displace_lanes34}
     26     gate_1  INV       count3                  {A count_n3}
     25     mux     AO22      stall_n                 {A1 displace_lanes0134_n A2 displace_lane2_n B1 count3 B2 count3}
-    25     gate_3  NAND2     visit_strobe_n          {A grant_valid B stall_n}
+    25     gate_3  NAND2     visit_strobe_n          {A strobe B stall_n}
 }
 set strobe_gate [spare_cell $spare_prefix 25 gate_3]
 incr gate_count [build_gates $spare_prefix $stall_gates signals]
 
-set moved [move_loads [dict get $signals strobe_n] [dict get $signals visit_strobe_n] {}]
+set moved [move_loads [dict get $signals strobe_n] [dict get $signals visit_strobe_n] [list $strobe_input]]
 puts "eco: $moved loads of the visit strobe moved behind its gate"
 
 # Strobe next state: A0 builds it as rst_n & advance & prep_valid, since
@@ -168,44 +186,11 @@ puts "eco: $moved loads of the visit strobe moved behind its gate"
 # prep_valid on advance and hold otherwise). Its D therefore moves to
 # grant_valid's next state, which A0 builds with the hold term.
 #
-# rst_n, which the stall count's clear needs, is found beside the old term:
-# the other input of the AND2 that gates advance into it, where the inverted
-# advance is the AND2 of grant_valid and the gated strobe.
+# The stall count's clear takes the slice's registered reset, at the
+# inverter on its register.
 set strobe_flop [register_instance u_visit_control.strobe]
 set strobe_next [[$strobe_flop findITerm D] getNet]
-set held_gate   [driver_instance [source_net $strobe_next]]
-set not_advance {}
-foreach iterm [loads_through_pairs [dict get $signals visit_strobe_n]] {
-    if {[string match AND2* [[[$iterm getInst] getMaster] getName]]} {
-        lappend not_advance [[output_iterm [$iterm getInst]] getNet]
-    }
-}
-if {[llength $not_advance] != 1} {
-    error "[llength $not_advance] inverted advance terms behind the visit strobe"
-}
-set reset_terms {}
-foreach inverter [logic_loads [lindex $not_advance 0]] {
-    if {![string match INV* [[[$inverter getInst] getMaster] getName]]} {
-        continue
-    }
-    set candidate [[output_iterm [$inverter getInst]] getNet]
-    foreach iterm [logic_loads $candidate] {
-        set inst [$iterm getInst]
-        set net  [[output_iterm $inst] getNet]
-        if {[string match AND2* [[$inst getMaster] getName]] &&
-            [lsearch [lmap pin [$held_gate getITerms] {$pin getNet}] $net] >= 0} {
-            foreach pin [$inst getITerms] {
-                if {[$pin isInputSignal] && $pin ne $iterm} {
-                    lappend reset_terms [list $candidate [$pin getNet]]
-                }
-            }
-        }
-    }
-}
-if {[llength $reset_terms] != 1} {
-    error "[llength $reset_terms] reset terms of the strobe register"
-}
-dict set signals rst_n [lindex $reset_terms 0 1]
+dict set signals rst_n [gate_after [register_output_n reset_n] INV* {}]
 
 set grant_valid_next [[[register_instance u_visit_control.grant_valid] findITerm D] getNet]
 rewire [$strobe_flop findITerm D] $grant_valid_next
@@ -358,13 +343,11 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # Busy window in a stall: each lane's head_after term, a kept net into its
 # head_blocked register, passes through the AO22 of the nearest group with
 # one free, as head_after & advance, its B terms on the group's tie. A0's
-# own advance net comes from a small inverter on the stall path, which five
-# more loads would slow, so a spare inverter of the inverted advance term
-# nearest to it drives them.
-set not_advance_gate [driver_instance [lindex $not_advance 0]]
-lassign [nearest_free_spare $spare_prefix {gate_0 gate_1 gate_2} $not_advance_gate] group role
-dict set signals not_advance [lindex $not_advance 0]
-incr gate_count [build_gates $spare_prefix [list $group $role INV advance_lanes {A not_advance}] signals]
+# own advance term sits on the stall path, which five more loads would
+# slow, so a spare NAND2 nearest the strobe gate forms a copy,
+# advance = ~(strobe & visit_strobe_n), for them.
+lassign [nearest_free_spare $spare_prefix {gate_3 gate_4} $strobe_gate] group role
+incr gate_count [build_gates $spare_prefix [list $group $role NAND2 advance_lanes {A strobe B visit_strobe_n}] signals]
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set blocked_register [register_instance gen_lane\[$lane\].u_lane.head_blocked]
     set group [lindex [nearest_free_spare $spare_prefix mux $blocked_register] 0]
