@@ -90,6 +90,46 @@ proc scan_link {iterm} {
     return 1
 }
 
+# A buffer, hold cell or inverter whose every load is a scan input or such
+# a cell
+proc scan_only {inst} {
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set output [[output_iterm $inst] getNet]
+    if {$output eq "NULL"} {
+        return 0
+    }
+    foreach load [$output getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        if {[[$load getMTerm] getName] ne "SI" && ![scan_only [$load getInst]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The inputs of scan-only cells behind the buffers and inverters of a net,
+# each with its polarity against the net (0 same, 1 inverted)
+proc scan_taps {net {polarity 0}} {
+    set taps {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[scan_only $inst]} {
+            lappend taps [list $iterm $polarity]
+        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
+            set next [expr {$kind eq "INV" ? 1 - $polarity : $polarity}]
+            lappend taps {*}[scan_taps [[output_iterm $inst] getNet] $next]
+        }
+    }
+    return $taps
+}
+
 # Logic loads of a net: its input pins less the scan links.
 proc logic_loads {net} {
     set loads {}
