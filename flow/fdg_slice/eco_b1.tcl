@@ -253,6 +253,34 @@ foreach gate $start_gates {
 }
 dict set signals start_n [[output_iterm [[lindex $start_gates 0 0] getInst]] getNet]
 
+# A copy that the repairs formed as OR2(NAND2(~grant_valid, ~s1_valid),
+# ~sample) changes at its NAND2, whose s1_valid pin moves to ~grant_valid,
+# when the OR2 is the NAND2's only load.
+set s1_valid_n [register_output_n u_visit_control.s1_valid]
+foreach iterm [loads_through_buffers $sample_n] {
+    set inst [$iterm getInst]
+    if {![string match OR2* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || $pin eq $iterm} {
+            continue
+        }
+        set nand [driver_instance [source_net [$pin getNet]]]
+        if {$nand eq "NULL" || ![string match NAND2* [[$nand getMaster] getName]] ||
+            [gate_inputs $nand] ne [lsort [list $grant_valid $s1_valid_n]] ||
+            [llength [logic_loads [[output_iterm $nand] getNet]]] != 1} {
+            continue
+        }
+        foreach input [$nand getITerms] {
+            if {[$input isInputSignal] && [source_net [$input getNet]] eq $s1_valid_n} {
+                rewire $input $grant_valid
+                puts "eco: [$nand getName]/[[$input getMTerm] getName] moves from s1_valid to grant_valid"
+            }
+        }
+    }
+}
+
 # Stall count: cleared by the reset and at start, plus one in each stall.
 # The flops give only their complement, and an inverter gives each bit's
 # true value. With clear_n = rst_n & start_n, each step term is
