@@ -525,7 +525,7 @@ The following items are open where they touch integration.
   margin to keep.
 * The thinnest hold margins are at the fast corner: +5.0 ps inside the
   slice, +7 ps in flat timing and +11.9 ps at the block's refill inputs.
-* The slice's B1 change takes 69 spare gates and 10 flops, over the 30 gates
+* The slice's B1 change takes 70 spare gates and 10 flops, over the 30 gates
   of the requirements.
 * The bank figures of section 11 stay estimates until a bank model for each
   corner is available.
@@ -549,9 +549,9 @@ At the ports and registers it changes what A0's B1 changes (section 9 and
 section 10), with the cycle counts of GIFU-FDG Interface in ``core_clk``
 edges, so a slice may insert up to eight idle cycles among the 16
 ``nb_valid`` cycles of a sample, and ``STATUS`` gains the underrun flags.
-Its slice change takes 69 spare gates and 10 flops, as A0's, three of which
-delay ``spare_out[0]`` for hold at the top's strip stage, and its top change
-67 gates and 8 flops. Its hand-off set is built in
+Its slice change takes 76 spare gates and 10 flops, six more than A0's,
+since two lanes form ``head_ready`` from spares where the repairs merged its
+gate, and its top change 67 gates and 8 flops. Its hand-off set is built in
 ``build/handoff/1100_b1``, with the equivalence and base-layer reports of
 A0's B1.
 

@@ -873,17 +873,22 @@ gates shorten the stall count's own loop, a flop, an inverter and an
 
 The B1 layout scripts find A0's gates from the registers' outputs. They
 follow the buffers, hold cells and inverter pairs that the repairs added,
-take the first of the copies that the repairs made of a gate they read, and
-change every copy of the start term's ``OR3``. The cells that each lane's
-``head_low`` and ``head_after`` gate take come from the nearest groups with
-one free, after the fixed groups. The underrun register drives
-``spare_out[0]`` through two inverters of its group with the group's
-``AO22`` between them as a buffer, since the top's strip stage held only
-+3.0 ps of hold on that port at FF without them on the slice's views (the
-grade missed by 0.6 ps), so the slice change takes 69 spare gates and 10
-spare flops in A0's B1 and in the grade's. The B1 testbench works out the
-cycle in which an ``UNDERRUN`` clear takes effect from the core edges after
-the access's setup edge, so that its clear sweep holds at both periods.
+treat the copies that the repairs made of a gate as one, and change every
+copy of the start term, whether an ``OR3`` or a ``NAND2`` into an ``OR2``. A
+lane whose ``head_ready`` gate the repairs merged into a larger one forms it
+from three spares. The visit-strobe gate takes the strobe register through a
+spare inverter, so that A0's ``grant_valid`` inverter keeps only A0's loads,
+and a scan link that the stitching ran through the strobe's buffers stays on
+the register. The cells that each lane's ``head_low`` and ``head_after``
+gate take come from the nearest groups with one free, after the fixed
+groups. The underrun register drives ``spare_out[0]`` through two inverters
+of its group with the group's ``AO22`` between them as a buffer, since the
+top's strip stage held only +3.0 ps of hold on that port at FF without them
+on the slice's views (the grade missed by 0.6 ps). The slice change takes 70
+spare gates and 10 spare flops in A0's B1, and 76 and 10 in the grade's,
+where two lanes form ``head_ready``. The B1 testbench works out the cycle in
+which an ``UNDERRUN`` clear takes effect from the core edges after the
+access's setup edge, so that its clear sweep holds at both periods.
 
 ``make signoff`` builds and signs off the eight configurations of A0, B1,
 the grade and the grade's B1. Every layout is built first. The tops'
