@@ -984,3 +984,75 @@ are given in the following table with the same columns.
      - minor
      - Corrected in the specification.
      - The SLVT share check
+
+8. Review of the header record and B1 grant repairs
+===================================================
+
+The repairs of the header record (GIFU-FDG Specification, section 4.3) and
+of the B1 grant (section 11.3), with the spare-cell mapping of the B1
+slice, were reviewed against the requirements and GIFU-FDG Interface by
+working cases cycle by cycle in directed and random simulations of the
+slice, and by a gate-level comparison of both routed B1 slices with the B1
+RTL (0 mismatches in five runs of 7,939 to 19,939 cycles with 89 to 254
+stalls each, against 83 on release 1.0's B1 RTL). The third-header rule,
+``head_low`` against the fill with its first word for every fill from 0 to
+16, ``head_after`` gated by ``advance`` in single and double stalls, at the
+start cycle, at visits 14 and 15 and past the stall cap, the polarity of
+the spare flop, the tied B terms of each ``AO22`` and the order of the
+nearest-free search were found sound, and a formal comparison of the A0
+slice before and after the move of ``head_after`` proved 32,468 of 32,468
+points equal. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 36 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - J1
+     - Line ``N``'s header is recorded after line ``N``'s last visit, and
+       line ``N + 1``'s header is pending at its strobe ``u``, with line
+       ``N + 2``'s beat sent at ``u + 16``. The line-start visit of
+       ``N + 1`` jumps to the stale record, drops it and seeks, and line
+       ``N + 1`` is one sample late (delay 0 at its sample 0, then 2000 to
+       2008).
+     - serious
+     - A stale bit for each stream, set at the start cycle of a line start
+       where the stream holds two headers. The line-start visit jumps to
+       the pending header and clears both (section 4.3).
+     - The directed stale-record cases of ``record_clear``, for pair 4
+       and for pair 0, whose visit is prepared in the start cycle
+   * - J2
+     - A stall in cycle ``c`` keeps the stream of the visit prepared in
+       ``c`` busy in ``c``, although the stall moves its cycle -1 to
+       ``c + 1``. A waiting beat of another lane for that stream is written
+       a cycle later than a literal reading of the interface gives, and its
+       credit returns later (once in about 30,000 cycles of random
+       traffic).
+     - minor
+     - The stall is decided only in cycle ``c``, a cycle after the busy
+       window for ``c`` is set, so no logic can keep the literal rule.
+       GIFU-FDG Interface, section 11.1, now states the rule that the
+       grant keeps.
+     - No directed test of a second lane's beat across a stall was
+       written; the review's random runs saw the stated rule kept
+   * - J3
+     - Specification 4.4 said that the head's free slots are prepared with
+       a read pointer advance and the head's own first word. A0's
+       ``head_fill`` counts neither.
+     - note
+     - Section 4.4 says what ``head_fill`` counts and why neither is
+       needed in A0.
+     - None, a document
+   * - J4
+     - The testbench's model and the reference model follow the RTL's
+       header rule, so a fault of that rule is seen only where the rule's
+       outcome differs from the interface's.
+     - note
+     - The directed stale-record cases also check every sample of the
+       line against delays taken from the line's own codes, which follow
+       GIFU-FDG Interface, section 8, and not the record rule.
+     - ``record_clear``
