@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] .. common setup.tcl]
 source $flow_dir/common/report.tcl
 source $flow_dir/common/closure.tcl
+source $flow_dir/common/spares.tcl
 
 # ------------------------------------------------------------------------------
 # Tree settings
@@ -54,6 +55,9 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_leaf_sinks
 
 attach_bank_clocks $detached_banks $bank_clock_buffer
+
+# Spare flops onto functional leaves
+merge_spare_leaves $spare_prefix $spare_clock_port $clock_buffers
 
 # ------------------------------------------------------------------------------
 # Repair after the tree
