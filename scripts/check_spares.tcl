@@ -399,7 +399,7 @@ proc source_port {net} {
             return ""
         }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             return ""
         }
         set net ""
@@ -440,7 +440,7 @@ proc chained_flops {block} {
                     lappend queue [[$inst findITerm QN] getNet]
                 } elseif {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
                     lappend queue [[$inst findITerm "scan_out\[$bit\]"] getNet]
-                } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+                } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal]} {
                             lappend queue [$output getNet]

@@ -271,7 +271,7 @@ proc next_stops {net} {
                 lappend stops [list block [list $name $bit] $inverted]
             } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
                 lappend queue [list [pin_net $name Y] $inverted]
-            } elseif {[regexp {^INV} $master] && $pin eq "A"} {
+            } elseif {[regexp {^(INV|CKINV)} $master] && $pin eq "A"} {
                 lappend queue [list [pin_net $name Y] [expr {$inverted + 1}]]
             }
         }
@@ -293,7 +293,7 @@ proc clock_root {net} {
         set master [master_of $name]
         if {[string match ICG* $master]} {
             set net [pin_net $name CLK]
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set net [pin_net $name A]
         } else {
             return ""

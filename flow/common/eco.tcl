@@ -93,7 +93,7 @@ proc scan_link {iterm} {
 # A buffer, hold cell or inverter whose every load is a scan input or such
 # a cell
 proc scan_only {inst} {
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
         return 0
     }
     set output [[output_iterm $inst] getNet]
@@ -122,8 +122,8 @@ proc scan_taps {net {polarity 0}} {
         set inst [$iterm getInst]
         if {[scan_only $inst]} {
             lappend taps [list $iterm $polarity]
-        } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
-            set next [expr {$kind eq "INV" ? 1 - $polarity : $polarity}]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName] -> kind]} {
+            set next [expr {[string match *INV $kind] ? 1 - $polarity : $polarity}]
             lappend taps {*}[scan_taps [[output_iterm $inst] getNet] $next]
         }
     }
