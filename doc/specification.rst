@@ -790,9 +790,9 @@ clock ratio.
 10.5 B1 of the 1.1 GHz grade
 ----------------------------
 
-The grade takes the B1 respin of A0 unchanged: the patch of release 1.0 on
-the frozen RTL, mapped on spare cells of the grade's routed layouts by the
-B1 layout scripts of A0, and signed off at 909 ps. Its configurations are
+The grade takes the B1 respin of A0 unchanged: the patch of ``eco/b1`` on
+A0's RTL, mapped on spare cells of the grade's routed layouts by the B1
+layout scripts of A0, and signed off at 909 ps. Its configurations are
 ``fdg_slice_1100_b1`` and ``gifu_fdg_1100_b1``, frozen on the grade's A0
 layouts. The B1 testbench runs at 0.909 ns.
 
@@ -860,7 +860,9 @@ rebuilt on the new slice's views, whose registers take their clock about
 27 ps later at FF than release 1.1's. This moved the block's flat mean
 arrival, from which flat timing counts the refill inputs' budgets, to
 6.8 ps before the top's own at FF, against 19.3 ps in release 1.1, so the
-top pads hold on its extracted routes to A0's 18 ps again, not 32 ps. The
+top pads hold on its extracted routes to 14 ps, not 32 ps. Later trees of
+the slice ask every slice input for more hold at the top, and at 18 ps the
+routed repair of the rebuilt top stopped at its cap of hold cells. The
 refill registers take their clock through the refill gates and two buffer
 levels, about 60 ps after the mean, and moving them nearer it would give
 the inputs' hold what it takes from the same inputs' setup, so they stay.

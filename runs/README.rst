@@ -78,6 +78,18 @@ addc910  top, 1100  finish       +12.5 ps   +18.0 ps  38         0        3,080 
          1100, B1
 320ef68  top, 1100, ECO          +7.8 ps    +14.9 ps  none       0        2,982 um2   grade-b1 (4)
          B1
+(work)   top, 1100  finish       +4.1 ps    -4.5 ps   not read   0        3,017 um2   release-repairs (3)
+c8a8366  slice      finish       +48.1 ps   +7.7 ps   165        0        6,542 um2   release-repairs (3)
+c8a8366  top        finish       +86.5 ps   +18.0 ps  26         0        3,073 um2   release-repairs (3)
+c8a8366  slice, B1  ECO          +41.5 ps   +7.7 ps   none       0        6,542 um2   release-repairs (4)
+c8a8366  top, B1    ECO          +86.7 ps   +17.6 ps  none       0        3,073 um2   release-repairs (4)
+c8a8366  slice,     finish       +35.9 ps   +7.7 ps   82         0        6,578 um2   release-repairs (3)
+         1100
+c8a8366  top, 1100  finish       +0.5 ps    +14.0 ps  19         0        3,027 um2   release-repairs (3)
+c8a8366  slice,     ECO          +30.1 ps   +7.6 ps   none       0        6,578 um2   release-repairs (4)
+         1100, B1
+c8a8366  top, 1100, ECO          +0.5 ps    +14.0 ps  none       0        3,027 um2   release-repairs (4)
+         B1
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The B1 rows are the metal-only
@@ -105,6 +117,11 @@ by SHA-256. The release runs of release 1.1 read that run's databases.
 The grade's rows from G5 on rebuilt its slice with a late-change reserve
 for the grade's B1, and its top on that slice (grade-b1). Rows G6 and T7b
 replace S3 and T6 as the grade's layouts.
+
+The rows of commit c8a8366 are the layouts of the repaired header record
+and B1 grant (release-repairs), built anew from A0's changed RTL; the first
+row of that record is the grade's top at 18 ps of routed hold margin on an
+earlier slice.
 
 The rows of the 1.1 GHz grade (``1100``) are timed at 909 ps. Rows marked
 ``(work)`` ran on the working tree between the commits named beside them,
