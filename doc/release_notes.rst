@@ -398,3 +398,25 @@ Interface 9.2               Delays are 0 and weights free until the first
 Interface 3.1               Strobes may pause, and the first strobe after a
                             pause starts a sample
 ==========================  ==============================================
+
+9. Faults of Releases 1.0 and 1.1
+=================================
+
+The faults of the following table were found in the designs of releases
+1.0 and 1.1 after release 1.1.1, and are mended in the RTL and layouts
+that are to be released as 1.2 (GIFU-FDG Design Review, section 8). Until
+then the released layouts hold them.
+
+==========================  ===============  ==========================================
+Fault                       Revisions        Effect at the ports
+==========================  ===============  ==========================================
+A header that lands while   A0, B1, grade,   The stream drops the line's header, seeks,
+two are held sets neither   grade's B1       and every delay of that line is the last
+record nor pending                           line's held delay
+A stale record is taken at  A0, B1, grade,   The line starts one sample late although
+the next line start         grade's B1       its header is in the buffer at its start
+The urgent compare misses   B1, grade's B1   A stall where none is due, and pairs and
+the head's first word                        credit returns one cycle off
+In a stall the stream two   B1, grade's B1   An urgent write waits past its cycle, so
+visits ahead stays busy                      pairs and credit returns move
+==========================  ===============  ==========================================
