@@ -673,6 +673,44 @@ distance of 897 and a scale of 65,520, whose product of 58,771,440 passes
 ``make proofs`` ran all five jobs, four at a time, in 16 minutes, and
 every task gave the result of the tables.
 
+The draws on the RTL with the third-header rule and the stale-record jump
+(GIFU-FDG Specification, section 4.3) left two more survivors that a legal
+input reaches. Each is now caught by a directed case of ``record_clear``,
+as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - Case
+     - Mutant
+     - Outcome
+     - Reason
+     - Covered by
+   * - M14
+     - Slice 2, lane 4, stream 7: the pending valid term of the record
+       select (``~stream_header_valid[q] | stream_pending_valid[q]``) stuck
+       at 1.
+     - caught
+     - The stream seeks through lines 0 and 1 and waits at its recorded
+       line 2 header. The line 3 header is sent first with the strobe that
+       starts line 2 and is written five cycles before the stream's
+       line-start visit is prepared. The mutant records it over the line 2
+       header, so line 2 starts at the line 3 header and the stream waits
+       (delay 0 from sample 39).
+     - record_clear
+   * - M15
+     - Slice 0, lane 1, stream 15: bit 3 of the stream's pending slot
+       inverted in the pending slot select of the visit preparation.
+     - caught
+     - Only a line-start jump past a stale record reads that select. Pair
+       15's last visit of a line ends six cycles before the next line
+       starts, too close for two beats, so the headers of lines 15 and 16
+       share one beat. The pending header sits in slot 1, and the mutant
+       jumps to slot 9, which the stream never wrote (delay 0 from
+       sample 569).
+     - The stale-record case of ``record_clear`` for pair 15
+
 5. B1 review
 ============
 

@@ -988,7 +988,7 @@ def credit_rounds():
             for slice_index in slices for pair in range(STREAMS)]
 
 
-def stale_record_lines(scenario, lines, start, stream, shapes):
+def stale_record_lines(scenario, lines, start, stream, shapes, shared_beat=False):
     """Three lines for one stream, whose second line starts past a stale header record."""
     first = len(lines)
     lengths = (5, 10, 12)
@@ -1026,11 +1026,22 @@ def stale_record_lines(scenario, lines, start, stream, shapes):
     # u + 16 and is written after the line-start visit of the second line, so no third header
     # moves the record. The stream must start the second line at its header, exact from its
     # sample 0.
+    #
+    # For a late pair the last visit ends too close to the line start for two beats, which
+    # land five cycles apart. There the first two groups must be one word each, and both
+    # headers go out together in the first beat.
     strobe = line.start * SAMPLE_CYCLES
+    early = strobe - 22 + pair - slice_index
+    if shared_beat:
+        if any(word.value != PAD_WORD for word in heads[0][1:] + heads[1][1:]):
+            raise ValueError(f"a group of lines {ending.index} and {line.index} "
+                             "takes more than one word")
+        heads[:2] = [[heads[0][0], heads[1][0]]]
+        beats = ((early, heads[0]), (strobe + 16, heads[1]))
+    else:
+        beats = ((early, heads[0]), (early + 1, heads[1]), (strobe + 16, heads[2]))
     sent = []
-    for cycle, head in ((strobe - 22 + pair - slice_index, heads[0]),
-                        (strobe - 21 + pair - slice_index, heads[1]),
-                        (strobe + 16, heads[2])):
+    for cycle, head in beats:
         sample, offset = divmod(cycle, SAMPLE_CYCLES)
         scenario.beat(sample, dest, head[0].value | (head[1].value << 64), words=head,
                       offset=offset)
@@ -1041,7 +1052,7 @@ def stale_record_lines(scenario, lines, start, stream, shapes):
     delays, steer = scenario.profile(line, stream)
     wanted = [(delay, (delay + steer) & DELAY_MASK) for delay in delays]
     replay = Stream()
-    for word in heads[0] + heads[1]:
+    for word in [word for head in heads[:-1] for word in head]:
         replay.write_word(word.value)
     replay.mark_stale()
     decoded = []
@@ -1049,7 +1060,7 @@ def stale_record_lines(scenario, lines, start, stream, shapes):
         replay.visit(number == 0, line.tag)
         decoded.append(replay.outputs())
         if number == 0:
-            for word in heads[2]:
+            for word in heads[-1]:
                 replay.write_word(word.value)
     if decoded != wanted:
         raise ValueError(f"the model does not start line {line.index} at its header")
@@ -1105,15 +1116,18 @@ def run_record_clear():
         scenario.beat(lines[0].start, dest_of(*split_stream(stream)),
                       head[0].value | (head[1].value << 64), words=head)
 
-    # Lines 2 and 3 for pair 9 of lanes 0 and 4 of slice 0 only, so that both banks are
-    # free while line 2 starts. The line 3 header is sent with the strobe that starts
-    # line 2 and lands before pair 9's visit clears the record, so it waits as pending
-    # and line 3 starts at its slot.
+    # Lines 2 and 3 for pair 9 of lanes 0 and 4 of slice 0 and pair 7 of lane 4 of slice 2
+    # only, so that their banks are free while line 2 starts. The line 3 header is sent with
+    # the strobe that starts line 2 and lands before the stream's line-start visit clears
+    # the record, so it waits as pending and line 3 starts at its slot. Pair 7 of slice 2
+    # seeks through lines 0 and 1 and waits at its recorded line 2 header. Its visit comes
+    # first, so its beat goes first and lands before that visit is prepared. A record
+    # overwritten by the line 3 header would start line 2 there.
     lines += [scenario.add_line(39, 8, line_centres(380), angle=6.0, depth=35.0),
               scenario.add_line(47, 8, line_centres(430), angle=-4.0, depth=30.0)]
-    pending = [stream_index(0, 0, 9), stream_index(0, 4, 9)]
-    scenario.add_profile_groups(lines[0], pending[1:])
-    scenario.add_profile_groups(lines[1], pending[1:])
+    pending = [stream_index(2, 4, 7), stream_index(0, 0, 9), stream_index(0, 4, 9)]
+    scenario.add_profile_groups(lines[0], pending[2:])
+    scenario.add_profile_groups(lines[1], pending[2:])
     scenario.add_profile_groups(lines[2], pending)
     scenario.add_profile_groups(lines[3], pending)
     for stream in pending:
@@ -1121,6 +1135,8 @@ def run_record_clear():
         head = [word for word in queue if word.line == 3][:2]
         for word in head:
             queue.remove(word)
+        if len(head) < 2:
+            head.append(Word(PAD_WORD, 3))
         for word in queue:
             if word.line == 3:
                 word.not_before = lines[2].start + 1
@@ -1244,7 +1260,15 @@ def run_record_clear():
     start = lines[11].start + lines[11].length
     stale_record_lines(scenario, lines, start, stream_index(5, 1, 0),
                        ((430, 6.0, 35.0), (460, -7.0, 25.0), (400, 3.0, 25.0)))
-    scenario.samples = lines[14].start + lines[14].length + 4
+
+    # Lines 15 to 17 for pair 15 of lane 1 of slice 0, the last pair of a sample, whose two
+    # headers share a beat. The pending header lands in slot 1, so a jump that took slot 9
+    # for it would read a word that the stream never wrote.
+    start = lines[14].start + lines[14].length
+    stale_record_lines(scenario, lines, start, stream_index(0, 1, 15),
+                       ((440, 8.0, 25.0), (390, -4.0, 35.0), (410, -3.0, 25.0)),
+                       shared_beat=True)
+    scenario.samples = lines[17].start + lines[17].length + 4
     return scenario
 
 
