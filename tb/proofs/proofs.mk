@@ -19,12 +19,12 @@ proofs: $(addprefix proof-,$(PROOF_NAMES))
 # above the part select that the draw names.
 $(PROOF_DIR)/m4_pad_bit/src/fdg_lane_planted.v: rtl/fdg_lane.v tb/proofs/plant.py
 	@mkdir -p $(@D)
-	python3 tb/proofs/plant.py $< $@ --define PLANT --line 395 \
+	python3 tb/proofs/plant.py $< $@ --define PLANT --line 430 \
 	  --old "18'h3ffff" --new '`PLANT_PAD'
 
 $(PROOF_DIR)/m5_writeback_select/src/fdg_lane_planted.v: rtl/fdg_lane.v tb/proofs/plant.py
 	@mkdir -p $(@D)
-	python3 tb/proofs/plant.py $< $@ --define PLANT --line 558 \
+	python3 tb/proofs/plant.py $< $@ --define PLANT --line 594 \
 	  --old "s3_valid & (s3_index == q)" --new "((q == 7) | s3_valid) & (s3_index == q)"
 
 $(PROOF_DIR)/m6_window_enable/src/fdg_slice_config_planted.v: rtl/fdg_slice_config.v tb/proofs/plant.py
@@ -52,7 +52,7 @@ $(PROOF_B1_DIR)/.patched: $(B1_PATCH) $(B1_ORIGINALS)
 # instance of the one unit, so the job's single planted lane stands for lane 2.
 $(PROOF_DIR)/m12_grant_run/src/fdg_lane_planted.v: $(PROOF_B1_DIR)/.patched tb/proofs/plant.py
 	@mkdir -p $(@D)
-	python3 tb/proofs/plant.py $(PROOF_B1_DIR)/rtl/fdg_lane.v $@ --define PLANT --line 248 \
+	python3 tb/proofs/plant.py $(PROOF_B1_DIR)/rtl/fdg_lane.v $@ --define PLANT --line 272 \
 	  --old "prep_valid & prep_run" --new "1'b1 & prep_run"
 
 # M13 sits in product 7 of slice 3 alone, so the stuck bit is added in word 7
