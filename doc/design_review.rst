@@ -1061,8 +1061,8 @@ points equal. The findings are given in the following table.
      - A stale bit for each stream, set at the start cycle of a line start
        where the stream holds two headers. The line-start visit jumps to
        the pending header and clears both (section 4.3).
-     - The directed stale-record cases of ``record_clear``, for pair 4
-       and for pair 0, whose visit is prepared in the start cycle
+     - The directed stale-record cases of ``record_clear``, for pairs 4,
+       0 (whose visit is prepared in the start cycle) and 15
    * - J2
      - A stall in cycle ``c`` keeps the stream of the visit prepared in
        ``c`` busy in ``c``, although the stall moves its cycle -1 to
