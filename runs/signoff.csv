@@ -1,32 +1,32 @@
 name,figure,value
 fdg_slice,bench_pairs_per_sample,160
 fdg_slice,bench_read_latency_cycles,8
-fdg_slice,cell_area_um2,6384.95
+fdg_slice,cell_area_um2,6482.81
 fdg_slice,core_area_um2,17385.2
 fdg_slice,die_area_um2,17513.5
 fdg_slice,excepted_endpoints,0
 fdg_slice,exceptions,1
-fdg_slice,hold_slack_ns,0.004983
+fdg_slice,hold_slack_ns,0.007453
 fdg_slice,period_ns,1
-fdg_slice,power_mw,48.2004
-fdg_slice,setup_slack_ns,0.051261
-fdg_slice,synth_cells,28574
-fdg_slice,timed_endpoints,41230
-fdg_slice,wire_length_um,332703
+fdg_slice,power_mw,48.462
+fdg_slice,setup_slack_ns,0.055403
+fdg_slice,synth_cells,29024
+fdg_slice,timed_endpoints,41630
+fdg_slice,wire_length_um,335880
 fdg_slice_1100,bench_pairs_per_sample,160
 fdg_slice_1100,bench_read_latency_cycles,8
-fdg_slice_1100,cell_area_um2,6423.2
+fdg_slice_1100,cell_area_um2,6519.34
 fdg_slice_1100,core_area_um2,17385.2
 fdg_slice_1100,die_area_um2,17513.5
 fdg_slice_1100,excepted_endpoints,0
 fdg_slice_1100,exceptions,1
-fdg_slice_1100,hold_slack_ns,0.008478
+fdg_slice_1100,hold_slack_ns,0.006866
 fdg_slice_1100,period_ns,0.909
-fdg_slice_1100,power_mw,53.3489
-fdg_slice_1100,setup_slack_ns,0.048198
-fdg_slice_1100,synth_cells,28386
-fdg_slice_1100,timed_endpoints,41230
-fdg_slice_1100,wire_length_um,338754
+fdg_slice_1100,power_mw,53.7108
+fdg_slice_1100,setup_slack_ns,0.04212
+fdg_slice_1100,synth_cells,29100
+fdg_slice_1100,timed_endpoints,41630
+fdg_slice_1100,wire_length_um,335926
 fdg_slice_1100_b1,bench_pairs_per_sample,160
 fdg_slice_1100_b1,bench_read_latency_cycles,8
 fdg_slice_1100_b1,bench_stall_cycles,8
