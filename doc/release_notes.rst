@@ -375,29 +375,26 @@ section, and its documents are those of commit 2a1064b.
 
 The changes are given in the following table.
 
-==========================  ==============================================
-Section                     Change
-==========================  ==============================================
-Interface 8, ``FNUM`` or    A write whose setup phase ends after the
-``DEPTH_STEP`` write        strobe of sample ``n`` sets no scale before
-during a line               ``A(n + 2)``, in place of a bound counted
-                            from the end of the access
-Interface 11.1,             A displaced visit is granted again in the next
-Specification 11.3          cycle, where another urgent write can displace
-                            it again
-Interface 5.2               The fabric sends no word of line ``N`` after the
-                            strobe that starts line ``N + 1``, and a free
-                            slot counts from the cycle of the strobe
-Interface 9.1, Integration  A strobe up to the 6th ``core_clk`` edge after
-Notes 6                     a ``core`` reset may or may not start a sample
-Interface 6.1               ``apb_pclk`` may stop outside a reset while no
-                            access is in progress
-Interface 9.2               Delays are 0 and weights free until the first
-                            line start, and an access set up after the fall
-                            of ``core_rst_n`` ends within the bound of 6.2
-Interface 3.1               Strobes may pause, and the first strobe after a
-                            pause starts a sample
-==========================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Section
+     - Change
+   * - Interface 8, ``FNUM`` or ``DEPTH_STEP`` write during a line
+     - A write whose setup phase ends after the strobe of sample ``n`` sets no scale before ``A(n + 2)``, in place of a bound counted from the end of the access
+   * - Interface 11.1, Specification 11.3
+     - A displaced visit is granted again in the next cycle, where another urgent write can displace it again
+   * - Interface 5.2
+     - The fabric sends no word of line ``N`` after the strobe that starts line ``N + 1``, and a free slot counts from the cycle of the strobe
+   * - Interface 9.1, Integration Notes 6
+     - A strobe up to the 6th ``core_clk`` edge after a ``core`` reset may or may not start a sample
+   * - Interface 6.1
+     - ``apb_pclk`` may stop outside a reset while no access is in progress
+   * - Interface 9.2
+     - Delays are 0 and weights free until the first line start, and an access set up after the fall of ``core_rst_n`` ends within the bound of 6.2
+   * - Interface 3.1
+     - Strobes may pause, and the first strobe after a pause starts a sample
 
 9. Faults of Releases 1.0 and 1.1
 =================================
@@ -407,16 +404,22 @@ The faults of the following table were found in the designs of releases
 that are to be released as 1.2 (GIFU-FDG Design Review, section 8). Until
 then the released layouts hold them.
 
-==========================  ===============  ==========================================
-Fault                       Revisions        Effect at the ports
-==========================  ===============  ==========================================
-A header that lands while   A0, B1, grade,   The stream drops the line's header, seeks,
-two are held sets neither   grade's B1       and every delay of that line is the last
-record nor pending                           line's held delay
-A stale record is taken at  A0, B1, grade,   The line starts one sample late although
-the next line start         grade's B1       its header is in the buffer at its start
-The urgent compare misses   B1, grade's B1   A stall where none is due, and pairs and
-the head's first word                        credit returns one cycle off
-In a stall the stream two   B1, grade's B1   An urgent write waits past its cycle, so
-visits ahead stays busy                      pairs and credit returns move
-==========================  ===============  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Fault
+     - Revisions
+     - Effect at the ports
+   * - A header that lands while two are held sets neither record nor pending
+     - A0, B1, grade, grade's B1
+     - The stream drops the line's header, seeks, and every delay of that line is the last line's held delay
+   * - A stale record is taken at the next line start
+     - A0, B1, grade, grade's B1
+     - The line starts one sample late although its header is in the buffer at its start
+   * - The urgent compare misses the head's first word
+     - B1, grade's B1
+     - A stall where none is due, and pairs and credit returns one cycle off
+   * - In a stall the stream two visits ahead stays busy
+     - B1, grade's B1
+     - An urgent write waits past its cycle, so pairs and credit returns move

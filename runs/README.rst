@@ -76,8 +76,8 @@ addc910  top, 1100  finish       +12.5 ps   +18.0 ps  38         0        3,080 
 (work)   top, 1100  finish       +2.1 ps    -10.3 ps  20         0        2,993 um2   grade-b1 (T7c)
 320ef68  slice,     ECO          +34.7 ps   +9.0 ps   none       0        6,482 um2   grade-b1 (4)
          1100, B1
-320ef68  top, 1100, ECO          +7.8 ps    +14.9 ps  none       0        2,982 um2   grade-b1 (4)
-         B1
+320ef68  top,       ECO          +7.8 ps    +14.9 ps  none       0        2,982 um2   grade-b1 (4)
+         1100, B1
 (work)   top, 1100  finish       +4.1 ps    -4.5 ps   not read   0        3,017 um2   release-repairs (3)
 c8a8366  slice      finish       +48.1 ps   +7.7 ps   165        0        6,542 um2   release-repairs (3)
 c8a8366  top        finish       +86.5 ps   +18.0 ps  26         0        3,073 um2   release-repairs (3)
@@ -88,8 +88,8 @@ c8a8366  slice,     finish       +35.9 ps   +7.7 ps   82         0        6,578 
 c8a8366  top, 1100  finish       +0.5 ps    +14.0 ps  19         0        3,027 um2   release-repairs (3)
 c8a8366  slice,     ECO          +30.1 ps   +7.6 ps   none       0        6,578 um2   release-repairs (4)
          1100, B1
-c8a8366  top, 1100, ECO          +0.5 ps    +14.0 ps  none       0        3,027 um2   release-repairs (4)
-         B1
+c8a8366  top,       ECO          +0.5 ps    +14.0 ps  none       0        3,027 um2   release-repairs (4)
+         1100, B1
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The B1 rows are the metal-only

@@ -28,24 +28,25 @@ before the mend and passes after it, at both core periods. The tests live
 in existing runs, since the sign-off command allows twelve and the bench
 has twelve.
 
-=========================  =====================  ==========================================
-Fault                      Test (run)             Failure before the mend
-=========================  =====================  ==========================================
-Third header set neither   lines 6 to 8 of        ``sample 470 slice 0 pair 15 word 0:
-record nor pending (A0)    ``record_clear``       delay 2585, expected 1979 from the
-                                                  observed refill timing`` (32 errors;
-                                                  all 30 samples of line 8 wrong)
-Stale record taken at the  directed line start    see section 2
-next line start (A0)       in ``record_clear``
-Urgent compare missed the  sample 383 of the B1   ``sample 383 slice 0 pair 10 valid in
-head's first word (B1)     ``underrun``           cycle 9659, 25 after its strobe; 24
-                                                  expected with no stall`` (6 errors)
-Stream two ahead busy in   sample 399 of the B1   ``sample 399 slice 0 pair 3 valid in
-a stall (B1)               ``underrun``           cycle 10052, 18 after its strobe; 19
-                                                  expected with stalls 9, 10 cycles after
-                                                  it`` and ``rf_tready`` one cycle late
-                                                  (8 errors)
-=========================  =====================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Fault
+     - Test (run)
+     - Failure before the mend
+   * - Third header set neither record nor pending (A0)
+     - lines 6 to 8 of ``record_clear``
+     - sample 470 slice 0 pair 15 word 0: delay 2585, expected 1979 from the observed refill timing (32 errors; all 30 samples of line 8 wrong)
+   * - Stale record taken at the next line start (A0)
+     - directed line start in ``record_clear``
+     - see section 2
+   * - Urgent compare missed the head's first word (B1)
+     - sample 383 of the B1 ``underrun``
+     - sample 383 slice 0 pair 10 valid in cycle 9659, 25 after its strobe; 24 expected with no stall (6 errors)
+   * - Stream two ahead busy in a stall (B1)
+     - sample 399 of the B1 ``underrun``
+     - sample 399 slice 0 pair 3 valid in cycle 10052, 18 after its strobe; 19 expected with stalls 9, 10 cycles after it, and ``rf_tready`` one cycle late (8 errors)
 
 The third-header case gave the models' new rule a case that the fabric may
 not send: the generator held back words of lines 0 and 1 of three streams
@@ -65,6 +66,17 @@ header and seeked, and line ``N + 1`` came out a sample late (delay 0 at
 its sample 0, then 2000 to 2008 where 2000 to 2009 were due). Each stream
 now has a stale bit, set at the start cycle of a line start in a stream
 that holds two headers (GIFU-FDG Specification, section 4.3).
+
+The directed stale-record cases of ``record_clear`` check the line from its
+sample 0 against the observed refill timing and against delays taken from
+the line's own codes. On the lane without the stale bit the case of pair 4
+failed (``sample 515 slice 5 pair 4 word 4: delay 0, expected 539``, 8
+errors). Visit 0 is prepared in the start cycle itself, and the case moved
+to pair 0 then failed on the first stale-bit lane (``sample 542 slice 5
+pair 0 word 2: delay 0, expected 454``, 16 errors), which the lane now
+passes by reading the mark's set term beside the stored bit. Two mutant
+survivors of the new logic got cases of their own (design review, M14 and
+M15), each seen to fail the bench with its mutant planted.
 
 3. A0 Layouts
 =============
@@ -123,23 +135,35 @@ stall would have crossed seven more gate levels to every lane's register.
 The mappings tried on the first rebuilt A0 slice are given in the following
 table (flow).
 
-==========================================  ============  ============  ===========
-Mapping                                     B1 grant      Worst setup   Kept
-==========================================  ============  ============  ===========
-First word counted by an INV and NOR2 in    -59.0 ps      -78.5 ps      no
-the compare, ``head_after`` gated by
-``stall_n`` (AO22, seven loads, 382 ps
-slew)
-``head_after`` gated by A0's ``advance``    -22.8 ps      -22.8 ps      no
-(one INVx1, five more loads)
-``head_after & (visit_strobe |              -7.1 ps       -97.7 ps      no
-~grant_valid)`` from the ``grant_valid``
-register, which also moved a pin onto the
-gate's own output
-``head_low`` register from next-state       +80.0 ps      +55.5 ps      yes
-values; ``head_after`` gated by a spare
-inverter's copy of ``advance``
-==========================================  ============  ============  ===========
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Mapping
+     - B1 grant
+     - Worst setup
+     - Kept
+   * - First word counted by an INV and a NOR2 in the compare;
+       ``head_after`` gated by ``stall_n`` (AO22, seven loads, 382 ps of
+       slew)
+     - -59.0 ps
+     - -78.5 ps
+     - no
+   * - ``head_after`` gated by A0's ``advance`` (one INVx1, five more loads)
+     - -22.8 ps
+     - -22.8 ps
+     - no
+   * - ``head_after`` gated by ``visit_strobe | ~grant_valid`` from the
+       ``grant_valid`` register, which also moved a pin onto the gate's own
+       output
+     - -7.1 ps
+     - -97.7 ps
+     - no
+   * - ``head_low`` register from next-state values; ``head_after`` gated
+       by a spare inverter's copy of ``advance``
+     - +80.0 ps
+     - +55.5 ps
+     - yes
 
 The later layouts needed more of the scripts, each found by a failed
 search, a failed check or a thin path:
