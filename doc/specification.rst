@@ -978,8 +978,8 @@ Signal                      B1 logic
                             from their next states, so that ``urgent`` is
                             ``head_ready & ~|head_fill[4:2] &``
                             ``(~head_fill[1] | head_low)``
-``head_blocked``, each      ``stream_busy_next[head_stream] |``
-lane                        ``head_after & advance`` (A0: ``| head_after``)
+``head_blocked``, a lane    ``stream_busy_next[head_stream] |``
+                            ``head_after & advance`` (A0: ``| head_after``)
 ``displace``, each lane     ``urgent & grant_read``
 ``stall_cap``               ``stall_count[3]``, eight stalls taken
 ``stall``                   OR of ``displace`` over the slice's lanes
