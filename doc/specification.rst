@@ -819,17 +819,19 @@ Top ``STATUS`` bits 15:8   254                   473.3       391.6       none, 2
                                                                          checked
 =========================  =========  =========  ==========  ==========  ===========
 
-The grade's rebuilt layouts keep and leave the slack given in the
-following table, in ps at SS on the sign-off parasitics (record Layouts of
-the Grade's B1).
+The grade's layouts of the repaired header record keep the slack given in
+the following table, in ps at SS on the sign-off parasitics (record
+Repairs of the Header Record and B1 Grant). The B1 figures are the layout
+flow's own, since the B1 configurations' sign-off runs were not made on
+these layouts.
 
-=========================  ==========  ==========  ==========
-Path group                 Grade's A0  Grade's B1  B1 logic
-=========================  ==========  ==========  ==========
-Slice bank grant           390.6       103.1       287.5
-Slice visit strobe         386.5       85.0        301.5
-Top ``STATUS`` bits 15:8   369.2       121.4       247.8
-=========================  ==========  ==========  ==========
+=========================  ==========  ==============
+Path group                 Grade's A0  Grade's B1
+=========================  ==========  ==============
+Slice bank grant           394.0       111.3 (flow)
+Slice visit strobe         392.1       230.8 (flow)
+Top ``STATUS`` bits 15:8   375.9       not timed
+=========================  ==========  ==============
 
 Release 1.1's slice cannot take the change. Its bank grant would end at
 about -31 ps and its visit strobe at about -98 ps, so the grade's slice is

@@ -74,19 +74,19 @@ gifu_fdg,timed_endpoints,21628
 gifu_fdg,wire_length_um,561530
 gifu_fdg_1100,bench_pairs_per_sample,160
 gifu_fdg_1100,bench_read_latency_cycles,8
-gifu_fdg_1100,cell_area_um2,2920.84
+gifu_fdg_1100,cell_area_um2,2965.43
 gifu_fdg_1100,core_area_um2,176248
 gifu_fdg_1100,die_area_um2,177650
 gifu_fdg_1100,excepted_endpoints,464
 gifu_fdg_1100,exceptions,7
-gifu_fdg_1100,hold_slack_ns,0.008952
+gifu_fdg_1100,hold_slack_ns,0.004862
 gifu_fdg_1100,max_delays_ns,0.909
 gifu_fdg_1100,period_ns,0.909
-gifu_fdg_1100,power_mw,436.275
-gifu_fdg_1100,setup_slack_ns,0.016501
+gifu_fdg_1100,power_mw,439.165
+gifu_fdg_1100,setup_slack_ns,0.012398
 gifu_fdg_1100,synth_cells,10153
 gifu_fdg_1100,timed_endpoints,21628
-gifu_fdg_1100,wire_length_um,560657
+gifu_fdg_1100,wire_length_um,559071
 gifu_fdg_1100_b1,bench_pairs_per_sample,160
 gifu_fdg_1100_b1,bench_read_latency_cycles,8
 gifu_fdg_1100_b1,bench_stall_cycles,8
