@@ -199,3 +199,75 @@ section 3 it leaves +45.7 ps of the bank grant's 364.8 ps in A0's B1 and
 +111.3 ps of 386.6 ps in the grade's (flow). The equivalence, frozen and
 design checks of both B1 slice configurations passed on the layouts of
 commit 96a47ed, whose grade B1 slice is the final one.
+
+5. Sign-off Runs
+================
+
+The sign-off command judged the layouts of section 3 in whole runs with
+``--record``, several beside each other on one machine, with the verdicts
+of the following table. The first run of ``fdg_slice`` was stopped by the
+machine's memory running out with five runs at once, and ran again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``fdg_slice``
+     - SIGNOFF PASS, 28 passed
+     - setup +55.4 ps, hold +26.8 ps SS and +7.5 ps FF, 48.5 mW
+   * - ``gifu_fdg``
+     - every check passed but levels (``no run of its own has judged this
+       GDS``), which ran before the slice's second run ended; levels then
+       passed alone
+     - setup +85.7 ps, hold +48.3 ps SS and +11.4 ps FF; its power left
+       out the slices
+   * - ``fdg_slice_b1``
+     - stopped after 16 checks to map an advance copy that was then
+       reverted: electrical failed (slew 331 ps at ``spare_41_mux/A2`` and
+       ``spare_44_mux/A2``, limit 320 ps), the other 15 passed
+     - slack 36 of 36 items
+   * - ``fdg_slice_1100``
+     - SIGNOFF PASS, 28 passed
+     - setup +42.1 ps, hold +33.8 ps SS and +6.9 ps FF, 53.7 mW
+   * - ``gifu_fdg_1100``
+     - SIGNOFF PASS, 30 passed
+     - setup +12.4 ps, hold +28.4 ps SS and +4.9 ps FF, 439.2 mW
+   * - ``fdg_slice_1100_b1``
+     - parasitics, electrical and slack only: slew 321 ps at
+       ``spare_44_mux/A2``
+     - setup +41.6 ps, hold +6.8 ps
+
+Flat timing of the A0 block (``make flat-timing``) gave::
+
+    flat SS func setup_wns +0.055 ns tns 0 hold_wns +0.014 ns unannotated 0 unconstrained 0 time 530 s
+    flat FF func setup_wns +0.253 ns tns 0 hold_wns -0.004 ns unannotated 0 unconstrained 0 time 575 s
+    flat FF func FAIL: hold slack below 0 (see build/gifu_fdg/checks/flat/FF_func.rpt)
+
+The miss is ``rf_tdata[70]`` to ``head_beat[70]``, -3.7 ps: flat timing
+counts the refill inputs' budgets from the block's mean clock arrival
+(321.3 ps at FF) and the refill registers take their clock after it. It
+stands in ``signoff/pending``. The grade's block (``make flat-timing-1100``)
+gave::
+
+    flat SS func setup_wns +0.034 ns tns 0 hold_wns +0.005 ns unannotated 0 unconstrained 0 time 651 s
+    flat FF func setup_wns +0.152 ns tns 0 hold_wns -0.007 ns unannotated 0 unconstrained 0 time 565 s
+
+its miss is ``rf_tdata[32]`` to ``tail_beat[32]``, -6.6 ps, with its routed
+hold margin of 14 ps.
+
+The project's other checks passed on all eight layouts: scan shift (4 and
+35 chains), the four-state reset (1,858 checks, 0 unknown), the SLVT share,
+spares, floorplan, drop-in, the base-layer XOR of both B1 revisions (17
+layers equal at both levels) and the late-change check of A0 and the grade.
+
+6. Not Run
+==========
+
+Whole runs of ``gifu_fdg_b1``, ``fdg_slice_1100_b1`` and
+``gifu_fdg_1100_b1``, the rest of ``fdg_slice_b1``'s run, flat timing and
+the late-change check of the B1 blocks, the comparison of the tops on
+their slice views with flat timing, and a ``make signoff`` from a clean
+checkout were not run in this work.
