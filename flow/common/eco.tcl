@@ -283,9 +283,14 @@ proc spare_cell {prefix group role} {
 }
 
 # Group and role of the nearest spare cell of the given roles that is still
-# free, by the distance between cell origins
+# free, by the distance between cell origins; the place is a cell or a point
+# {x y} in database units.
 proc nearest_free_spare {prefix roles inst {excluded {}}} {
-    lassign [$inst getLocation] x y
+    if {[llength $inst] == 2} {
+        lassign $inst x y
+    } else {
+        lassign [$inst getLocation] x y
+    }
     set best  {}
     set reach ""
     foreach cell [[ord::get_db_block] getInsts] {

@@ -385,18 +385,46 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
 # one free, as head_after & advance, its B terms on the group's tie. A0's
 # own advance term sits on the stall path, which five more loads would
 # slow, so a spare NAND2 nearest the strobe gate forms a copy,
-# advance = ~(strobe & visit_strobe_n), for them.
+# advance = ~(strobe & visit_strobe_n). One NAND2 across the slice to five
+# lanes broke the slew limit, and a second NAND2 would load the visit
+# strobe again, so the copy drives only one inverter pair for each side of
+# the slice, nearest the middle of that side's AO22s, and each pair drives
+# its side's lanes.
 lassign [nearest_free_spare $spare_prefix {gate_3 gate_4} $strobe_gate] group role
 incr gate_count [build_gates $spare_prefix [list $group $role NAND2 advance_lanes {A strobe B visit_strobe_n}] signals]
+set copy_x [lindex [[[ord::get_db_block] findInst ${spare_prefix}_${group}_$role] getLocation] 0]
+set sides  [dict create]
+set chosen {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set blocked_register [register_instance gen_lane\[$lane\].u_lane.head_blocked]
-    set group [lindex [nearest_free_spare $spare_prefix mux $blocked_register] 0]
-    set after_gates [list $group mux AO22 lane$lane.after_held \
-                         [list A1 lane$lane.head_after A2 advance_lanes]]
-    incr gate_count [build_gates $spare_prefix $after_gates signals]
-    set kept [[[ord::get_db_block] findInst ${spare_prefix}_${group}_mux] findITerm A1]
-    set moved [move_loads [dict get $signals lane$lane.head_after] [dict get $signals lane$lane.after_held] [list $kept]]
-    puts "eco: $moved loads of lane $lane's head_after moved behind its gate"
+    set group [lindex [nearest_free_spare $spare_prefix mux $blocked_register $chosen] 0]
+    lappend chosen $group
+    set mux [[ord::get_db_block] findInst ${spare_prefix}_${group}_mux]
+    set side [expr {[lindex [$mux getLocation] 0] < $copy_x ? "west" : "east"}]
+    dict lappend sides $side $lane $group $mux
+}
+dict for {side members} $sides {
+    set sum_x 0
+    set sum_y 0
+    foreach {lane group mux} $members {
+        lassign [$mux getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count  [expr {[llength $members] / 3}]
+    set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    foreach {output input} [list advance_${side}_n advance_lanes advance_$side advance_${side}_n] {
+        lassign [nearest_free_spare $spare_prefix {gate_0 gate_1 gate_2} $middle] inverter_group inverter_role
+        incr gate_count [build_gates $spare_prefix [list $inverter_group $inverter_role INV $output [list A $input]] signals]
+    }
+    foreach {lane group mux} $members {
+        set after_gates [list $group mux AO22 lane$lane.after_held \
+                             [list A1 lane$lane.head_after A2 advance_$side]]
+        incr gate_count [build_gates $spare_prefix $after_gates signals]
+        set kept [$mux findITerm A1]
+        set moved [move_loads [dict get $signals lane$lane.head_after] [dict get $signals lane$lane.after_held] [list $kept]]
+        puts "eco: $moved loads of lane $lane's head_after moved behind its gate"
+    }
 }
 set flop_count [expr {[llength $count_registers] + [llength $low_registers] + 1}]
 puts "eco: $gate_count spare gates and $flop_count spare flops in use"
@@ -492,6 +520,15 @@ report_clock_skew -digits 1 >> $results_dir/reports/final.rpt
 report_checks -through [dict get $signals stall_n] -path_delay max -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $results_dir/reports/eco_b1_stall.rpt
 
+# The lanes' copy of advance and its inverter pairs, to the head_blocked
+# registers.
+set advance_nets [get_nets [list b1_advance_lanes b1_advance_west_n b1_advance_west b1_advance_east_n b1_advance_east]]
+report_checks -through $advance_nets -path_delay max -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $results_dir/reports/eco_b1_advance.rpt
+set advance_paths [find_timing_paths -through $advance_nets -path_delay max -group_path_count 1]
+set advance_slack [format %.1f [get_property [lindex $advance_paths 0] slack]]
+puts "eco: worst setup slack through the lanes' copy of advance: $advance_slack ps"
+
 # The visit strobe now leaves grant_valid through its gate.
 set visit_paths [find_timing_paths -through [get_pins [$strobe_gate getName]/A] -path_delay max -group_path_count 1]
 set visit_slack [format %.1f [get_property [lindex $visit_paths 0] slack]]
@@ -500,4 +537,4 @@ puts "eco: B1 grant, visit strobe and worst setup slack: [worst_slack_to $grant_
 write_stage_summary final [list router_markers $router_markers antenna_faults $antenna_faults \
     spare_gates $gate_count spare_flops $flop_count other_nets_rerouted [llength $moved_nets] \
     a0_grant_slack_ps [lindex $slack_before 0] a0_visit_slack_ps [lindex $slack_before 1] \
-    visit_gate_slack_ps $visit_slack]
+    visit_gate_slack_ps $visit_slack advance_copy_slack_ps $advance_slack]
