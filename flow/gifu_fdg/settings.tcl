@@ -115,6 +115,11 @@ set scan_buffer_master  BUFx2_ASAP7_75t_R
 # Buffer between each port that switches and the logic behind it
 set port_buffer         BUFx2_ASAP7_75t_R
 
+# Hold padding of the refill beat inputs beyond their budget, in ps, read by
+# the constraints: the top alone timed the refill inputs' hold 15.1 ps (A0)
+# and 11.5 ps (the 1.1 GHz grade) above flat timing of the same layouts.
+set refill_hold_allowance 20
+
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
