@@ -116,9 +116,10 @@ set scan_buffer_master  BUFx2_ASAP7_75t_R
 set port_buffer         BUFx2_ASAP7_75t_R
 
 # Hold padding of the refill beat inputs beyond their budget, in ps, read by
-# the constraints: the top alone timed the refill inputs' hold 15.1 ps (A0)
-# and 11.5 ps (the 1.1 GHz grade) above flat timing of the same layouts.
-set refill_hold_allowance 20
+# the constraints. Flat timing counted their hold 21.7 ps below the routed
+# repair's (A0, -3.7 ps flat at the routed margin of 18 ps); each ps more at
+# FF costs these paths some 2.7 ps of setup at SS.
+set refill_hold_allowance 10
 
 # ------------------------------------------------------------------------------
 # Spare cells
