@@ -21,19 +21,9 @@ set_output_delay {*}$core_outside -min 0.0 $north_outputs
 # ------------------------------------------------------------------------------
 
 set refill_inputs  [get_ports {rf_tdata* rf_tdest* rf_tvalid}]
-set refill_beat    [get_ports {rf_tdata* rf_tdest*}]
 set refill_outputs [get_ports rf_tready]
 set_input_delay  {*}$core_outside -max $refill_delay $refill_inputs
 set_input_delay  {*}$core_outside -min 0.0 $refill_inputs
-
-# The layout flow pads the beat inputs' hold beyond their budget by
-# refill_hold_allowance (ps), since the top alone counts the budget from a
-# later mean clock arrival than the flat design, whose slice registers
-# count one by one. These inputs load only the beat registers. Sign-off
-# sets no allowance and times the budget as it stands.
-if {[info exists ::refill_hold_allowance]} {
-    set_input_delay {*}$core_outside -min [expr {-$::refill_hold_allowance}] $refill_beat
-}
 set_output_delay {*}$core_outside -max $refill_delay $refill_outputs
 set_output_delay {*}$core_outside -min 0.0 $refill_outputs
 
@@ -79,3 +69,17 @@ set_input_delay  {*}$apb_outside -max $apb_scan_delay $apb_scan_inputs
 set_input_delay  {*}$apb_outside -min 0.0 $apb_scan_inputs
 set_output_delay {*}$apb_outside -max $apb_scan_delay $apb_scan_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_scan_outputs
+
+# ------------------------------------------------------------------------------
+# Hold allowance of the layout flow
+# ------------------------------------------------------------------------------
+
+# The layout flow pads the core clock's inputs' hold beyond their budget by
+# input_hold_allowance (ps), since the top alone counts the budget from a
+# later mean clock arrival than the flat design, whose slice registers
+# count one by one. Sign-off sets no allowance and times the budgets as
+# they stand.
+if {[info exists ::input_hold_allowance]} {
+    set core_inputs [concat $refill_inputs $sequencer_inputs $core_scan_inputs]
+    set_input_delay {*}$core_outside -min [expr {-$::input_hold_allowance}] $core_inputs
+}

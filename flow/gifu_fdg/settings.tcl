@@ -115,11 +115,12 @@ set scan_buffer_master  BUFx2_ASAP7_75t_R
 # Buffer between each port that switches and the logic behind it
 set port_buffer         BUFx2_ASAP7_75t_R
 
-# Hold padding of the refill beat inputs beyond their budget, in ps, read by
-# the constraints. Flat timing counted their hold 21.7 ps below the routed
-# repair's (A0, -3.7 ps flat at the routed margin of 18 ps); each ps more at
-# FF costs these paths some 2.7 ps of setup at SS.
-set refill_hold_allowance 10
+# Hold padding of the core clock's inputs beyond their budgets, in ps, read
+# by the constraints. Flat timing counted the refill inputs' hold 21.7 ps
+# below the routed repair's (A0, -3.7 ps flat at the routed margin of
+# 18 ps), and the sequencer inputs' as much once those were padded; each ps
+# more at FF costs these paths some 2.7 ps of setup at SS.
+set input_hold_allowance 10
 
 # ------------------------------------------------------------------------------
 # Spare cells

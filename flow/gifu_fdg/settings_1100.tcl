@@ -41,7 +41,7 @@ set setup_entry_slack -40
 # input at -4.5 ps, while a higher cap spent the refill inputs' setup.
 set routed_hold_margin 14
 
-# No hold padding of the refill beat inputs: their setup at SS is the
-# grade's worst, and the padding that flat timing asks at FF costs about 2.7
-# times as much of it.
-unset refill_hold_allowance
+# No hold padding of the inputs: the refill inputs' setup at SS is the
+# grade's worst but for the head gate's enable, and the padding that flat
+# timing asks at FF costs about 2.7 times as much of it.
+unset input_hold_allowance
