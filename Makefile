@@ -905,8 +905,9 @@ $(B1_FLAT_RUNS): scripts/flat_timing.tcl
 	grep -E '^(flat|Error)' $(FLAT_LOG) || tail -n 20 $(FLAT_LOG); \
 	exit $$status
 
-b1-checks: flat-timing-b1
+b1-checks:
 	status=0; \
+	$(MAKE) --no-print-directory flat-timing-b1 || status=1; \
 	for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory scan-shift-b1-$$level vt-share-b1-$$level || status=1; \
 	done; \
@@ -999,8 +1000,10 @@ dropin-check: build/gifu_fdg_1100/pnr/final.def build/fdg_slice_1100/pnr/final.d
 	  build/fdg_slice/pnr/fdg_slice.lef build/fdg_slice_1100/pnr/fdg_slice.lef --macro fakeram_256x64 || status=1; \
 	exit $$status
 
-grade-checks: dropin-check flat-timing-1100
+grade-checks:
 	status=0; \
+	$(MAKE) --no-print-directory dropin-check || status=1; \
+	$(MAKE) --no-print-directory flat-timing-1100 || status=1; \
 	$(MAKE) --no-print-directory grade-design-checks CHECK_STAGE=final || status=1; \
 	for config in $(GRADE_CONFIGS); do \
 	  $(MAKE) --no-print-directory spare-check-$$config SPARE_STAGE=final || status=1; \
@@ -1067,8 +1070,9 @@ $(GRADE_B1_FLAT_RUNS): scripts/flat_timing.tcl
 	grep -E '^(flat|Error)' $(FLAT_LOG) || tail -n 20 $(FLAT_LOG); \
 	exit $$status
 
-grade-b1-checks: flat-timing-1100-b1
+grade-b1-checks:
 	status=0; \
+	$(MAKE) --no-print-directory flat-timing-1100-b1 || status=1; \
 	for config in $(GRADE_B1_CONFIGS); do \
 	  $(MAKE) --no-print-directory scan-shift-$$config vt-share-$$config base-layers-$$config || status=1; \
 	done; \

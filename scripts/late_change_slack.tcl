@@ -39,8 +39,11 @@ set_operating_conditions -analysis_type on_chip_variation
 # ------------------------------------------------------------------------------
 
 # B1 logic: every spare cell output that drives a load. The visit strobe
-# gate is the one spare gate whose loads are not spare cells and reach
-# registers, where a gate that drives a port buffer reaches only the port.
+# gate is the one spare gate whose loads are not spare cells and reach more
+# than one register, and which drives no other such gate: a gate that
+# drives a port buffer reaches only the port, each lane's head_after gate
+# only its head_blocked register, and the strobe's inverter, whose scan
+# link reaches the chain, drives the visit strobe gate.
 set spare_outputs {}
 set visit_gates   {}
 foreach pin [get_pins -hierarchical spare_*/Y] {
@@ -51,10 +54,23 @@ foreach pin [get_pins -hierarchical spare_*/Y] {
     lappend spare_outputs $pin
     set ends [get_fanout -from $pin -flat -endpoints_only]
     if {[llength [lsearch -all -inline -not [lmap load $loads {get_full_name $load}] spare_*]] &&
-        [llength [lsearch -all -inline [lmap end $ends {get_full_name $end}] */*]]} {
+        [llength [lsearch -all -inline [lmap end $ends {get_full_name $end}] */*]] > 1} {
         lappend visit_gates $pin
     }
 }
+proc pin_cell {pin} {
+    return [regsub {/[^/]*$} [get_full_name $pin] {}]
+}
+set visit_cells [lmap pin $visit_gates {pin_cell $pin}]
+set visit_gates [lmap pin $visit_gates {
+    set drives_gate 0
+    foreach load [get_fanout -from $pin -flat -pin_levels 1] {
+        if {$load ne $pin && [pin_cell $load] in $visit_cells} {
+            set drives_gate 1
+        }
+    }
+    expr {$drives_gate ? [continue] : $pin}
+}]
 set b1 [expr {[llength $spare_outputs] > 0}]
 
 proc register_cells {pattern} {
