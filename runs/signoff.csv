@@ -30,48 +30,48 @@ fdg_slice_1100,wire_length_um,335926
 fdg_slice_1100_b1,bench_pairs_per_sample,160
 fdg_slice_1100_b1,bench_read_latency_cycles,8
 fdg_slice_1100_b1,bench_stall_cycles,8
-fdg_slice_1100_b1,cell_area_um2,6423.2
+fdg_slice_1100_b1,cell_area_um2,6519.34
 fdg_slice_1100_b1,core_area_um2,17385.2
 fdg_slice_1100_b1,die_area_um2,17513.5
 fdg_slice_1100_b1,excepted_endpoints,0
 fdg_slice_1100_b1,exceptions,1
-fdg_slice_1100_b1,hold_slack_ns,0.008615
+fdg_slice_1100_b1,hold_slack_ns,0.006781
 fdg_slice_1100_b1,period_ns,0.909
-fdg_slice_1100_b1,power_mw,53.6405
-fdg_slice_1100_b1,setup_slack_ns,0.048184
-fdg_slice_1100_b1,synth_cells,28280
-fdg_slice_1100_b1,timed_endpoints,41242
-fdg_slice_1100_b1,wire_length_um,340096
+fdg_slice_1100_b1,power_mw,54.0075
+fdg_slice_1100_b1,setup_slack_ns,0.041867
+fdg_slice_1100_b1,synth_cells,29190
+fdg_slice_1100_b1,timed_endpoints,41652
+fdg_slice_1100_b1,wire_length_um,338089
 fdg_slice_b1,bench_pairs_per_sample,160
 fdg_slice_b1,bench_read_latency_cycles,8
 fdg_slice_b1,bench_stall_cycles,8
-fdg_slice_b1,cell_area_um2,6384.95
+fdg_slice_b1,cell_area_um2,6482.81
 fdg_slice_b1,core_area_um2,17385.2
 fdg_slice_b1,die_area_um2,17513.5
 fdg_slice_b1,excepted_endpoints,0
 fdg_slice_b1,exceptions,1
-fdg_slice_b1,hold_slack_ns,0.005924
+fdg_slice_b1,hold_slack_ns,0.007354
 fdg_slice_b1,period_ns,1
-fdg_slice_b1,power_mw,48.4725
-fdg_slice_b1,setup_slack_ns,0.051198
-fdg_slice_b1,synth_cells,28109
-fdg_slice_b1,timed_endpoints,41242
-fdg_slice_b1,wire_length_um,334220
+fdg_slice_b1,power_mw,48.7293
+fdg_slice_b1,setup_slack_ns,0.052276
+fdg_slice_b1,synth_cells,29335
+fdg_slice_b1,timed_endpoints,41652
+fdg_slice_b1,wire_length_um,337876
 gifu_fdg,bench_pairs_per_sample,160
 gifu_fdg,bench_read_latency_cycles,8
-gifu_fdg,cell_area_um2,2878.68
+gifu_fdg,cell_area_um2,3005.81
 gifu_fdg,core_area_um2,176248
 gifu_fdg,die_area_um2,177650
 gifu_fdg,excepted_endpoints,464
 gifu_fdg,exceptions,7
-gifu_fdg,hold_slack_ns,0.011949
+gifu_fdg,hold_slack_ns,0.009396
 gifu_fdg,max_delays_ns,1
 gifu_fdg,period_ns,1
-gifu_fdg,power_mw,393.98
-gifu_fdg,setup_slack_ns,0.083043
+gifu_fdg,power_mw,396.317
+gifu_fdg,setup_slack_ns,0.050168
 gifu_fdg,synth_cells,10186
 gifu_fdg,timed_endpoints,21628
-gifu_fdg,wire_length_um,561530
+gifu_fdg,wire_length_um,568952
 gifu_fdg_1100,bench_pairs_per_sample,160
 gifu_fdg_1100,bench_read_latency_cycles,8
 gifu_fdg_1100,cell_area_um2,2965.43
@@ -90,32 +90,32 @@ gifu_fdg_1100,wire_length_um,559071
 gifu_fdg_1100_b1,bench_pairs_per_sample,160
 gifu_fdg_1100_b1,bench_read_latency_cycles,8
 gifu_fdg_1100_b1,bench_stall_cycles,8
-gifu_fdg_1100_b1,cell_area_um2,2920.84
+gifu_fdg_1100_b1,cell_area_um2,2965.43
 gifu_fdg_1100_b1,core_area_um2,176248
 gifu_fdg_1100_b1,die_area_um2,177650
 gifu_fdg_1100_b1,excepted_endpoints,496
 gifu_fdg_1100_b1,exceptions,7
-gifu_fdg_1100_b1,hold_slack_ns,0.009425
+gifu_fdg_1100_b1,hold_slack_ns,0.004992
 gifu_fdg_1100_b1,max_delays_ns,0.909
 gifu_fdg_1100_b1,period_ns,0.909
-gifu_fdg_1100_b1,power_mw,439.234
-gifu_fdg_1100_b1,setup_slack_ns,0.016583
+gifu_fdg_1100_b1,power_mw,442.176
+gifu_fdg_1100_b1,setup_slack_ns,0.01219
 gifu_fdg_1100_b1,synth_cells,10228
 gifu_fdg_1100_b1,timed_endpoints,21644
-gifu_fdg_1100_b1,wire_length_um,561893
+gifu_fdg_1100_b1,wire_length_um,560261
 gifu_fdg_b1,bench_pairs_per_sample,160
 gifu_fdg_b1,bench_read_latency_cycles,8
 gifu_fdg_b1,bench_stall_cycles,8
-gifu_fdg_b1,cell_area_um2,2878.68
+gifu_fdg_b1,cell_area_um2,3005.81
 gifu_fdg_b1,core_area_um2,176248
 gifu_fdg_b1,die_area_um2,177650
 gifu_fdg_b1,excepted_endpoints,496
 gifu_fdg_b1,exceptions,7
-gifu_fdg_b1,hold_slack_ns,0.012951
+gifu_fdg_b1,hold_slack_ns,0.009396
 gifu_fdg_b1,max_delays_ns,1
 gifu_fdg_b1,period_ns,1
-gifu_fdg_b1,power_mw,396.711
-gifu_fdg_b1,setup_slack_ns,0.082738
+gifu_fdg_b1,power_mw,399.031
+gifu_fdg_b1,setup_slack_ns,0.050137
 gifu_fdg_b1,synth_cells,10209
 gifu_fdg_b1,timed_endpoints,21644
-gifu_fdg_b1,wire_length_um,562748
+gifu_fdg_b1,wire_length_um,570160
