@@ -446,10 +446,12 @@ following table.
 =====  =====  =====  =======================================================
 Level  Gates  Flops  Use
 =====  =====  =====  =======================================================
-Slice  45     5      refill priority in every lane, stall OR with the cap of
-                     eight, visit-strobe gate and stall count (41 gates,
-                     4 flops), underrun register to ``spare_out[0]``
-                     (4 gates, 1 flop)
+Slice  74     10     refill priority in every lane with its ``head_low``
+                     register, stall OR with the cap of eight, visit-strobe
+                     gate, stall count and the busy-window gates of
+                     ``head_after`` with their copy of ``advance`` (67
+                     gates, 9 flops), underrun register to ``spare_out[0]``
+                     with a delay for hold at the top (7 gates, 1 flop)
 Top    67     8      sticky underrun flags with their set, clear and read
                      terms on ``STATUS`` bits 15:8, beside the register file
 =====  =====  =====  =======================================================
@@ -523,9 +525,11 @@ The following items are open where they touch integration.
 * The top timed on the slice's views is up to 27 ps optimistic in hold at
   SS and 18 ps at FF on paths out of a slice, as section 2.5 gives with the
   margin to keep.
-* The thinnest hold margins are at the fast corner: +5.0 ps inside the
-  slice, +7 ps in flat timing and +11.9 ps at the block's refill inputs.
-* The slice's B1 change takes 70 spare gates and 10 flops, over the 30 gates
+* The thinnest hold margins are at the fast corner: +7.5 ps inside the
+  slice, +4 ps in flat timing and +9.4 ps in the block's own timing (A0,
+  release 1.2's layouts). Flat timing of the 1.1 GHz grade misses by
+  6.6 ps at the refill inputs (section 13).
+* The slice's B1 change takes 74 spare gates and 10 flops, over the 30 gates
   of the requirements.
 * The bank figures of section 11 stay estimates until a bank model for each
   corner is available.
@@ -549,7 +553,7 @@ At the ports and registers it changes what A0's B1 changes (section 9 and
 section 10), with the cycle counts of GIFU-FDG Interface in ``core_clk``
 edges, so a slice may insert up to eight idle cycles among the 16
 ``nb_valid`` cycles of a sample, and ``STATUS`` gains the underrun flags.
-Its slice change takes 76 spare gates and 10 flops, six more than A0's,
+Its slice change takes 80 spare gates and 10 flops, six more than A0's,
 since two lanes form ``head_ready`` from spares where the repairs merged its
 gate, and its top change 67 gates and 8 flops. Its hand-off set is built in
 ``build/handoff/1100_b1``, with the equivalence and base-layer reports of
@@ -592,8 +596,8 @@ Check             Worst port                  Grade      A0
 Input setup, SS   ``rf_tvalid``, to the       +16.5 ps   +83.0 ps
                   refill head gate
 Output setup, SS  ``rf_tready``               +147.9 ps  +164.3 ps
-Input hold, FF,   ``rf_tdata[13]``            +1 ps      +7 ps
-flat
+Input hold, FF,   ``rf_tdata[32]`` (grade),   -6.6 ps    +4 ps
+flat              ``rf_tdata[107]`` (A0)      (open)
 Output hold, FF   ``sq_line_ready``           +64.0 ps   +54.3 ps
 ================  ==========================  =========  ==========
 

@@ -774,8 +774,8 @@ buffer stands by each of the slice's scan output pins, added on the routed
 layout, so that the top sees a sharp edge there. At the top, the port
 buffers are LVT and the two clock gates of the refill scheduler SLVT, since
 the refill inputs' 550 ps outside the block leave 359 ps inside, and hold
-on the routes is padded to 32 ps, so that the refill inputs hold in flat
-timing too, whose budgets count from an earlier mean arrival. The die,
+on the routes is padded beyond the uncertainty, by the margin that section
+10.5 gives with what flat timing reads. The die,
 the pin map, the slice's outline and its bank places are A0's, and a check
 compares them with A0's layouts. No slice pin moved.
 
@@ -868,6 +868,13 @@ routed repair of the rebuilt top stopped at its cap of hold cells. The
 refill registers take their clock through the refill gates and two buffer
 levels, about 60 ps after the mean, and moving them nearer it would give
 the inputs' hold what it takes from the same inputs' setup, so they stay.
+Flat timing of the rebuilt grade reads every ``core`` input about 21 ps
+lower in hold at FF than the top's routed repair does, and misses by
+6.6 ps at ``rf_tdata[32]``. A0's top pads those inputs 10 ps beyond the
+routed margin in its layout flow and holds in flat timing; at the grade
+each ps of that padding at FF costs the refill inputs about 2.7 ps of
+setup at SS, where they hold the grade's worst setup after the head gate's
+enable, so the grade's miss stays open.
 
 The reroute of the B1 nets cost the A0 slice at most 1.2 ps of hold at FF
 (record Spare Gates of the Slice's B1), and the grade's B1 must keep hold
@@ -885,11 +892,14 @@ spare inverter, so that A0's ``grant_valid`` inverter keeps only A0's loads,
 and a scan link that the stitching ran through the strobe's buffers stays on
 the register. The cells that each lane's ``head_low`` and ``head_after``
 gate take come from the nearest groups with one free, after the fixed
-groups. The underrun register drives ``spare_out[0]`` through two inverters
+groups. The ``head_after`` gates take ``advance`` from a spare ``NAND2``
+beside the visit-strobe gate, which drives one inverter pair for each side
+of the slice, so that the copy keeps the slew limit and the visit strobe a
+single extra load. The underrun register drives ``spare_out[0]`` through two inverters
 of its group with the group's ``AO22`` between them as a buffer, since the
 top's strip stage held only +3.0 ps of hold on that port at FF without them
-on the slice's views (the grade missed by 0.6 ps). The slice change takes 70
-spare gates and 10 spare flops in A0's B1, and 76 and 10 in the grade's,
+on the slice's views (the grade missed by 0.6 ps). The slice change takes 74
+spare gates and 10 spare flops in A0's B1, and 80 and 10 in the grade's,
 where two lanes form ``head_ready``. The B1 testbench works out the cycle in
 which an ``UNDERRUN`` clear takes effect from the core edges after the
 access's setup edge, so that its clear sweep holds at both periods.

@@ -90,6 +90,14 @@ c8a8366  slice,     ECO          +30.1 ps   +7.6 ps   none       0        6,578 
          1100, B1
 c8a8366  top,       ECO          +0.5 ps    +14.0 ps  none       0        3,027 um2   release-repairs (4)
          1100, B1
+(work)   top        finish       +29.7 ps   +18.0 ps  not read   0        3,100 um2   release-repairs (6)
+(work)   top        finish       +65.3 ps   +18.0 ps  not read   0        3,065 um2   release-repairs (6)
+(work)   top        finish       +58.0 ps   +18.0 ps  not read   0        3,070 um2   release-repairs (6)
+3db76ad  top        finish       +48.7 ps   +18.0 ps  29         0        3,067 um2   release-repairs (6)
+3db76ad  slice, B1  ECO          +34.3 ps   +7.7 ps   none       0        6,542 um2   release-repairs (6)
+3db76ad  top, B1    ECO          +48.7 ps   +17.9 ps  none       0        3,067 um2   release-repairs (6)
+3db76ad  slice,     ECO          +29.0 ps   +7.7 ps   none       0        6,578 um2   release-repairs (6)
+         1100, B1
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The B1 rows are the metal-only
@@ -122,6 +130,13 @@ The rows of commit c8a8366 are the layouts of the repaired header record
 and B1 grant (release-repairs), built anew from A0's changed RTL; the first
 row of that record is the grade's top at 18 ps of routed hold margin on an
 earlier slice.
+The rows of commit 3db76ad are the final layouts of that work: the B1
+slices with the copy of ``advance`` through inverter pairs, and A0's top
+with its inputs' hold padded 10 ps in the flow; the three rows before them
+are the tries of that padding. Of the layouts of commit c8a8366 not
+listed again, the grade's top and the grade's B1 top were built again by
+commit 3db76ad's flow and came out equal by SHA-256, and the inputs of
+A0's and the grade's slices did not change.
 
 The rows of the 1.1 GHz grade (``1100``) are timed at 909 ps. Rows marked
 ``(work)`` ran on the working tree between the commits named beside them,

@@ -17,8 +17,9 @@ change mapped anew on them, and the runs that judged the result, failed
 ones too.
 
 Figures marked *flow* are the layout flow's own timing at SS for setup and
-FF for hold, with four threads. The runs were made on the working tree
-between commits 1e9c04f and the commit that adds this record.
+FF for hold, with four threads. The runs of sections 1 to 5 were made on
+the working tree between commits 1e9c04f and d7f7c02, and those of sections
+6 and 7 between commits d7f7c02 and the commit that adds them.
 
 1. Faults and Tests
 ===================
@@ -263,11 +264,215 @@ The project's other checks passed on all eight layouts: scan shift (4 and
 spares, floorplan, drop-in, the base-layer XOR of both B1 revisions (17
 layers equal at both levels) and the late-change check of A0 and the grade.
 
-6. Not Run
+6. Advance Copy and Input Hold
+==============================
+
+Two misses of section 5 were mended on the layouts, after commit d7f7c02.
+
+The B1 slice's spare NAND2 that copies ``advance`` for the five lanes'
+``head_after`` gates stood beside the strobe gate and drove the five AO22
+inputs across the slice, at 331 ps of slew. It now drives one inverter
+pair for each side of the slice, placed nearest the middle of that side's
+AO22s, and each pair drives its side's lanes (lanes 0 to 2 west of the
+copy, 3 and 4 east of it in both B1 slices), so the visit strobe keeps its
+single extra load. In the flow's timing the slew at the farthest AO22 input
+fell to 111.8 ps, the setup slack through the copy is 182.6 ps (167.8 ps in
+the grade's B1) and the B1 grant keeps 41.5 ps (112.1 ps). The change takes
+four more gates: 74 in A0's B1 slice, 80 in the grade's (commit d1537ca).
+
+Flat timing of the A0 block at FF missed hold on ``rf_tdata[70]`` by 3.7 ps
+with the top's routed hold margin of 18 ps: flat timing reads the block's
+inputs some 21 ps lower in hold than the top's routed repair, since it
+counts their budgets from the mean arrival of every register, the slices'
+among them. The top's flow now times the inputs with a minimum input delay
+of minus an allowance, so that hold repair pads them, while sign-off sets
+none. The tries on the A0 top are given in the following table (flow, and
+flat timing at FF in ``func`` on the sign-off command's extraction of each
+top, ``--only parasitics``, with the slice's whole-run parasitics).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 12 12 20
+
+   * - Allowance
+     - Inputs
+     - Setup
+     - Hold, FF
+     - Cell area
+     - Flat hold, FF
+   * - none
+     - (c8a8366)
+     - +86.5 ps
+     - +18.0 ps
+     - 3,073 um2
+     - -3.7 ps, ``rf_tdata[70]``
+   * - 20 ps
+     - ``rf_tdata``, ``rf_tdest``
+     - +29.7 ps
+     - +18.0 ps
+     - 3,100 um2
+     - not run
+   * - 10 ps
+     - ``rf_tdata``, ``rf_tdest``
+     - +65.3 ps
+     - +18.0 ps
+     - 3,065 um2
+     - -1.2 ps, ``rf_tvalid`` to ``tail_valid``
+   * - 10 ps
+     - the refill inputs
+     - +58.0 ps
+     - +18.0 ps
+     - 3,070 um2
+     - -1.5 ps, ``sq_line_params[6]`` to ``centre_in[6]``
+   * - 10 ps
+     - the refill, sequencer and core scan inputs (commit 3db76ad)
+     - +48.7 ps
+     - +18.0 ps
+     - 3,067 um2
+     - +3.9 ps, ``rf_tdata[107]``; slice paths +7.5 ps, crossings +18.1 ps
+
+At 20 ps the refill inputs held 39 ps of hold at FF in the top's own
+timing, and their setup fell by 57 ps: each ps of hold at FF cost about
+2.7 ps of setup at SS. The grade's top at 20 ps ended its routed repair at
+-31.9 ps of hold, the first round undone for setup (-1.5 ps). The grade's
+refill inputs hold its worst setup after the head gate's enable (+4.2 ps
+on ``rf_tdest[2]`` to ``head_beat[130]``, flow), and the 6.6 ps of hold
+that flat timing asks would cost them some 18 ps, so the grade takes no
+allowance and its top rebuilds equal to ``3c3b4dbb35ca``. Its miss stays in
+``signoff/pending``.
+
+The final layouts, those of commit 3db76ad's flow, are given in the
+following table by their ``final.def`` SHA-256.
+
+======================  ============  ======================  ============
+Layout                  final.def     Layout                  final.def
+======================  ============  ======================  ============
+``fdg_slice``           55c7ae213401  ``fdg_slice_1100``      414afbaf75a7
+``gifu_fdg``            cf64c5b5d297  ``gifu_fdg_1100``       3c3b4dbb35ca
+B1 slice                2d4f4891de18  Grade's B1 slice        dcac6e6d91dd
+B1 top                  71d03c4945bc  Grade's B1 top          58ff09cc0ed8
+======================  ============  ======================  ============
+
+7. Sign-off Runs on the Final Layouts
+=====================================
+
+The sign-off command judged the changed layouts in whole runs with
+``--record``, at most two beside each other, with the verdicts of the
+following table; the runs of ``fdg_slice``, ``fdg_slice_1100`` and
+``gifu_fdg_1100`` of section 5 judged layouts that did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Configuration
+     - Verdict
+     - Figures
+   * - ``fdg_slice``
+     - SIGNOFF PASS, 28 passed (section 5)
+     - setup +55.4 ps, hold +26.8 ps SS and +7.5 ps FF, 48.5 mW
+   * - ``gifu_fdg``
+     - SIGNOFF PASS, 29 passed
+     - setup +50.2 ps, hold +48.1 ps SS and +9.4 ps FF, 396.3 mW, mutants
+       93.3% and 95.0%
+   * - ``fdg_slice_b1``
+     - SIGNOFF PASS, 29 passed
+     - setup +52.3 ps, hold +26.8 ps SS and +7.4 ps FF, 48.7 mW, worst
+       slew 294.4 ps (a hold buffer)
+   * - ``gifu_fdg_b1``
+     - SIGNOFF PASS, 30 passed
+     - setup +50.1 ps, hold +48.4 ps SS and +9.4 ps FF, 399.0 mW, mutants
+       96.7% and 100%
+   * - ``fdg_slice_1100``
+     - SIGNOFF PASS, 28 passed (section 5)
+     - setup +42.1 ps, hold +33.8 ps SS and +6.9 ps FF, 53.7 mW
+   * - ``gifu_fdg_1100``
+     - SIGNOFF PASS, 30 passed (section 5)
+     - setup +12.4 ps, hold +28.4 ps SS and +4.9 ps FF, 439.2 mW
+   * - ``fdg_slice_1100_b1``
+     - SIGNOFF PASS, 29 passed
+     - setup +41.9 ps, hold +33.8 ps SS and +6.8 ps FF, 54.0 mW, worst
+       slew 272.8 ps
+   * - ``gifu_fdg_1100_b1``
+     - SIGNOFF PASS, 30 passed
+     - setup +12.2 ps, hold +27.6 ps SS and +5.0 ps FF, 442.2 mW, mutants
+       96.7% and 100%, worst slew 312.8 ps (``spare_0_mux/B1``)
+
+The late-change check of the B1 slices stopped before it gave a figure
+(``found 6 spare gates that drive the visit strobe's loads`` in the
+grade's B1, ``found 2`` in A0's), since the ``head_after`` gates and A0's
+strobe inverter, with its scan link, also drive loads outside the spares
+that reach registers. It now takes the gate that reaches more than one
+register and drives no other such gate (commit 4a642ef), and passed: A0's
+B1 slice grant 58.8 ps, visit strobe 52.3 ps; the grade's 133.4 ps and
+126.0 ps (bar 0 ps).
+
+The project's checks on the final layouts (the recipes of ``make
+signoff``'s checks, run by hand after each top's run) gave the following.
+
+* Flat timing of A0's block: SS setup +55 ps and hold +27 ps, FF hold
+  +4 ps in both modes; of A0's B1 block: SS setup +52 ps, hold +27 ps, FF
+  hold +4 ps::
+
+      flat FF func setup_wns +0.250 ns tns 0 hold_wns +0.004 ns unannotated 0 unconstrained 0 time 540 s
+      flat FF shift setup_wns +0.700 ns tns 0 hold_wns +0.004 ns unannotated 0 unconstrained 0 time 526 s
+
+* Flat timing of the grade's B1 block at 909 ps: SS setup +34 ps, hold
+  +6 ps; FF hold -6.0 ps in both modes, on ``rf_tdata[45]`` to
+  ``tail_beat[45]`` (``signoff/pending``, row ``flat_hold_refill``)::
+
+      flat FF func setup_wns +0.152 ns tns 0 hold_wns -0.006 ns unannotated 0 unconstrained 0 time 666 s
+      flat FF func FAIL: hold slack below 0 (see build/gifu_fdg_1100_b1/checks/flat/FF_func.rpt)
+
+  ``grade-b1-checks`` then left its other checks unrun, since flat timing
+  was a prerequisite of the target; they were run by hand, and the three
+  check targets now run flat timing beside the others (commit 4a642ef).
+* Scan shift of 4 and 35 chains, the four-state reset (1,858 checks, 0
+  unknown) and the SLVT share (A0 1.75% and 0.73%, the grade's B1 4.71% and
+  8.03%) pass at A0, A0's B1 and the grade's B1; the base-layer XOR gives 17
+  layers equal at both levels of both B1 revisions.
+* Spares (A0: slice 1.76% and 13.41 um, block 2.05% and 13.64 um) and the
+  floorplan checks pass at both A0 levels.
+* Late-change paths: A0's slice grant 371.8 ps and visit strobe 385.7 ps,
+  top ``STATUS`` 464.1 ps (reserves 300 ps and 280 ps); A0's B1 top
+  ``STATUS`` 228.0 ps and the grade's B1 top 127.8 ps (bar 0 ps).
+
+The sign-off command's release runs (``--release``, each in
+``build/signoff/CONFIGURATION.release``) on the final layouts gave the
+verdicts of the following table. They read the testbench of this work, so
+they also judge ``fdg_slice``, ``fdg_slice_1100`` and ``gifu_fdg_1100``
+with the directed cases of M14 and M15, which their runs of section 5
+predate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Configuration
+     - Release run
+     - Figures
+   * - ``fdg_slice``
+     - SIGNOFF PASS, 29 passed
+     - mutants 96.7% and 100% (M15's survivor now caught); every recorded
+       figure within 2% of section 5's
+   * - ``fdg_slice_1100``
+     - SIGNOFF PASS, 29 passed
+     - mutants 96.7% and 100%
+   * - ``gifu_fdg_1100``
+     - SIGNOFF PASS, 31 passed, with the planted fault caught
+     - mutants 93.3% and 95.0%; M14's survivor now caught, and the three
+       left are those that ``make proofs`` proves equivalent
+   * - ``fdg_slice_b1``
+     - SIGNOFF PASS, 30 passed
+     - mutants 93.3% and 100%
+   * - ``fdg_slice_1100_b1``
+     - SIGNOFF PASS, 30 passed
+     - mutants 93.3% and 100%
+
+
+8. Not Run
 ==========
 
-Whole runs of ``gifu_fdg_b1``, ``fdg_slice_1100_b1`` and
-``gifu_fdg_1100_b1``, the rest of ``fdg_slice_b1``'s run, flat timing and
-the late-change check of the B1 blocks, the comparison of the tops on
-their slice views with flat timing, and a ``make signoff`` from a clean
-checkout were not run in this work.
+Release runs of ``gifu_fdg``, ``gifu_fdg_b1`` and ``gifu_fdg_1100_b1``, ``make handoff`` on the final
+layouts, a ``make signoff`` from a clean checkout, and the comparison of
+the tops on their slice views with flat timing were not run in this work.
