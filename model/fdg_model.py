@@ -80,9 +80,10 @@ class Stream:
         self.wr_ptr = 0
         self.hdr_valid = False
         self.hdr_slot = 0
+        self.hdr_tag = 0
         self.pend_valid = False
         self.pend_slot = 0
-        self.stale = False
+        self.pend_tag = 0
         self.mode = WAIT
         self.slots = [0] * SLOTS
 
@@ -96,31 +97,31 @@ class Stream:
         slot = self.wr_ptr & 15
         self.slots[slot] = word
         if is_header_word(word):
+            # Each slot keeps the low bit of its header's tag
+            tag = (word >> 5) & 1
             if not self.hdr_valid:
                 self.hdr_valid = True
                 self.hdr_slot = slot
-                self.stale = False
+                self.hdr_tag = tag
             elif not self.pend_valid:
                 self.pend_valid = True
                 self.pend_slot = slot
+                self.pend_tag = tag
             else:
                 # A third header drops the oldest, whose line has ended
                 self.hdr_slot = self.pend_slot
+                self.hdr_tag = self.pend_tag
                 self.pend_slot = slot
-                self.stale = False
+                self.pend_tag = tag
         self.wr_ptr = (self.wr_ptr + 1) & 31
 
     def _clear_record(self, skip=False):
-        """The pending header, if any, becomes the record. A skip clears both."""
+        """The pending header, if any, becomes the record. A skip clears both, unless
+        it finds the next line's header, which then becomes the record."""
         self.hdr_valid = self.pend_valid and not skip
         self.hdr_slot = self.pend_slot
+        self.hdr_tag = self.pend_tag
         self.pend_valid = False
-        self.stale = False
-
-    def mark_stale(self):
-        """At a line start, two headers held mean a record of a line that has ended."""
-        if self.hdr_valid and self.pend_valid:
-            self.stale = True
 
     def write_beat(self, words):
         """Write a beat, or drop it when fewer than two slots are free."""
@@ -140,8 +141,10 @@ class Stream:
         start_rd = self.rd_ptr
         if line_start or self.mode == SEEK:
             if self.hdr_valid:
-                # A stale record is passed over for the pending header
-                skip = line_start and self.stale
+                # At a line start a record with a pending header behind it and a tag
+                # whose low bit is not the line's belongs to the line before and is
+                # passed over for the pending header
+                skip = line_start and self.pend_valid and self.hdr_tag != tag & 1
                 target = self.pend_slot if skip else self.hdr_slot
                 self.rd_ptr = (self.rd_ptr + ((target - self.rd_ptr) & 15)) & 31
                 self.offset = 0
@@ -188,6 +191,8 @@ class Stream:
                 self._clear_record(skip)
                 self.run = 0
             elif header_tag == (tag + 1) & 3:
+                if skip:
+                    self._clear_record()
                 self.mode = WAIT
                 return
             else:
@@ -215,8 +220,10 @@ class Stream:
         fields = dict(vars(self))
         if not self.hdr_valid:
             fields["hdr_slot"] = None
+            fields["hdr_tag"] = None
         if not self.pend_valid:
             fields["pend_slot"] = None
+            fields["pend_tag"] = None
         return fields
 
 
@@ -257,11 +264,6 @@ class Block:
 
     def line_transfer(self, params):
         self.pending_line = params
-
-    def mark_stale(self):
-        """Line start mark, before the beats that land after the strobe."""
-        for stream in self.streams:
-            stream.mark_stale()
 
     def write_register(self, address, value):
         if address == 0x008:

@@ -435,12 +435,6 @@ class Scenario:
         beats_total = 0
 
         for sample in range(self.samples):
-            # The device marks stale records in the first cycle of a line start, so beats that
-            # land in that sample come after the mark
-            if sample in line_at:
-                for model in models:
-                    model.mark_stale()
-
             kind = self.resets.get(sample, 0)
             if kind:
                 commands.append(command(OP_RESET, sample, kind, 8))
@@ -988,7 +982,8 @@ def credit_rounds():
             for slice_index in slices for pair in range(STREAMS)]
 
 
-def stale_record_lines(scenario, lines, start, stream, shapes, shared_beat=False):
+def stale_record_lines(scenario, lines, start, stream, shapes, shared_beat=False,
+                       late_pending=False):
     """Three lines for one stream, whose second line starts past a stale header record."""
     first = len(lines)
     lengths = (5, 10, 12)
@@ -1030,9 +1025,21 @@ def stale_record_lines(scenario, lines, start, stream, shapes, shared_beat=False
     # For a late pair the last visit ends too close to the line start for two beats, which
     # land five cycles apart. There the first two groups must be one word each, and both
     # headers go out together in the first beat.
+    #
+    # With late_pending the record is the only header held in the slice's start cycle, five
+    # cycles after u. The first line's header goes out in cycle u - 19 + q - s and is written
+    # right after the busy window of the stream's last visit of the first line. The second
+    # line's header goes out in u + 1 and is written after the start cycle and before the
+    # line-start visit is prepared in u + 5 + q, which needs a pair q of at least s + 3.
     strobe = line.start * SAMPLE_CYCLES
     early = strobe - 22 + pair - slice_index
-    if shared_beat:
+    if late_pending:
+        if pair < slice_index + 3:
+            raise ValueError(f"pair {pair} of slice {slice_index} is prepared before a header "
+                             "sent after the strobe is written")
+        beats = ((strobe - 19 + pair - slice_index, heads[0]), (strobe + 1, heads[1]),
+                 (strobe + 16, heads[2]))
+    elif shared_beat:
         if any(word.value != PAD_WORD for word in heads[0][1:] + heads[1][1:]):
             raise ValueError(f"a group of lines {ending.index} and {line.index} "
                              "takes more than one word")
@@ -1054,7 +1061,6 @@ def stale_record_lines(scenario, lines, start, stream, shapes, shared_beat=False
     replay = Stream()
     for word in [word for head in heads[:-1] for word in head]:
         replay.write_word(word.value)
-    replay.mark_stale()
     decoded = []
     for number in range(line.length):
         replay.visit(number == 0, line.tag)
@@ -1070,6 +1076,147 @@ def stale_record_lines(scenario, lines, start, stream, shapes, shared_beat=False
     # As for lines 6 to 8, the model lands the beats late, so the samples from the first
     # header beat to the end of the second line are tracked from the observed transfers
     tracked = range(sent[0], following.start)
+    scenario.unchecked.update(tracked)
+    scenario.actions.setdefault(sent[0], []).extend([
+        ACTION_PORT_TIMING | ((len(tracked) + 2) << 8),
+        ACTION_TRACK | (dest << 8) | (len(tracked) << 18)])
+
+
+def empty_line_lines(scenario, lines, start, stream, shapes):
+    """Three lines for one stream that has no group in the second, past a stale record."""
+    first = len(lines)
+    lengths = (5, 6, 8)
+    offsets = (0, 5, 11)
+    for (centre, angle, depth), length, offset in zip(shapes, lengths, offsets):
+        lines.append(scenario.add_line(start + offset, length, line_centres(centre),
+                                       angle=angle, depth=depth))
+    before = lines[first - 1]
+    ending, line, following = lines[first:]
+    dest = dest_of(*split_stream(stream))
+    slice_index, _, pair = split_stream(stream)
+    for each in (before, ending, following):
+        scenario.add_profile_groups(each, [stream])
+    queue = scenario.queues[stream]
+    heads = []
+    for each in (ending, following):
+        head = [word for word in queue if word.line == each.index][:2]
+        if len(head) < 2:
+            head.append(Word(PAD_WORD, each.index))
+        for word in head:
+            if word in queue:
+                queue.remove(word)
+        heads.append(head)
+    if any(word.line == ending.index for word in queue):
+        raise ValueError(f"the group of line {ending.index} does not fit in its header beat")
+    rest = [word for word in queue if word.line == following.index]
+    for word in rest:
+        word.not_before = line.start + 1
+
+    # The stream decodes the line before the first and holds its last pair, then seeks
+    # through the first line. With u the strobe that starts the second line, the first
+    # line's header goes out in u - 19 + q - s and is recorded after the stream's last
+    # visit of the first line. The third line's header goes out in u + 1 and pends before
+    # the line-start visit of the second line, which needs a pair q of at least s + 3.
+    # That visit passes over the stale record, finds the third line's header and waits
+    # there. The third line shares the low bit of its tag with the first, so the stale
+    # record must be gone by its line start.
+    if pair < slice_index + 3:
+        raise ValueError(f"pair {pair} of slice {slice_index} is prepared before a header "
+                         "sent after the strobe is written")
+    strobe = line.start * SAMPLE_CYCLES
+    beats = ((strobe - 19 + pair - slice_index, heads[0]), (strobe + 1, heads[1]))
+    sent = []
+    for cycle, head in beats:
+        sample, offset = divmod(cycle, SAMPLE_CYCLES)
+        scenario.beat(sample, dest, head[0].value | (head[1].value << 64), words=head,
+                      offset=offset)
+        sent.append(sample)
+
+    # The second line holds the last pair of the line before, and the third is decoded
+    # from its header. The model, given the words in the device's order, must agree.
+    delays, steer = scenario.profile(before, stream)
+    replay = Stream()
+    replay.delay = delays[-1]
+    replay.steer = steer
+    wanted = [replay.outputs()] * line.length
+    delays, steer = scenario.profile(following, stream)
+    wanted += [(delay, (delay + steer) & DELAY_MASK) for delay in delays]
+    for word in heads[0] + heads[1]:
+        replay.write_word(word.value)
+    decoded = []
+    for number in range(line.length):
+        replay.visit(number == 0, line.tag)
+        decoded.append(replay.outputs())
+    for word in rest:
+        replay.write_word(word.value)
+    for number in range(following.length):
+        replay.visit(number == 0, following.tag)
+        decoded.append(replay.outputs())
+    if wanted[line.length] == wanted[0]:
+        raise ValueError(f"line {following.index} starts at the pair held from "
+                         f"line {before.index}")
+    if decoded != wanted:
+        raise ValueError(f"the model does not start line {following.index} at its header")
+    for number, (delay, mirror) in enumerate(wanted):
+        scenario.exact.setdefault(line.start + number, []).append((dest, delay, mirror))
+
+    tracked = range(sent[0], following.start + following.length)
+    scenario.unchecked.update(tracked)
+    scenario.actions.setdefault(sent[0], []).extend([
+        ACTION_PORT_TIMING | ((len(tracked) + 2) << 8),
+        ACTION_TRACK | (dest << 8) | (len(tracked) << 18)])
+
+
+def promoted_record_lines(scenario, lines, start, stream, shapes):
+    """Three lines for one stream whose records are promoted pending headers."""
+    first = len(lines)
+    lengths = (6, 6, 8)
+    offsets = (0, 6, 12)
+    for (centre, angle, depth), length, offset in zip(shapes, lengths, offsets):
+        lines.append(scenario.add_line(start + offset, length, line_centres(centre),
+                                       angle=angle, depth=depth))
+    ending, line, following = lines[first:]
+    dest = dest_of(*split_stream(stream))
+    for each in (ending, line, following):
+        scenario.add_profile_groups(each, [stream])
+    queue = scenario.queues[stream]
+    heads = []
+    for each in (ending, line, following):
+        head = [word for word in queue if word.line == each.index][:2]
+        if len(head) < 2:
+            head.append(Word(PAD_WORD, each.index))
+        for word in head:
+            if word in queue:
+                queue.remove(word)
+        heads.append(head)
+    if any(word.line in (ending.index, line.index) for word in queue):
+        raise ValueError(f"a group of lines {ending.index} and {line.index} "
+                         "does not fit in its header beat")
+    for word in queue:
+        word.not_before = line.start + 1
+
+    # The first line's header lands a sample before its line start. The second line's
+    # header goes out with the strobe that starts the first line and pends behind the
+    # record, and the third line's header goes out a cycle after the strobe that starts
+    # the second line and pends behind the second line's. Each line-start visit consumes
+    # the record and promotes the pending header, and the next line start reads the
+    # promoted tag, so a wrong one passes over the second line's header.
+    beats = (((ending.start - 1) * SAMPLE_CYCLES, heads[0]),
+             (ending.start * SAMPLE_CYCLES, heads[1]),
+             (line.start * SAMPLE_CYCLES + 1, heads[2]))
+    sent = []
+    for cycle, head in beats:
+        sample, offset = divmod(cycle, SAMPLE_CYCLES)
+        scenario.beat(sample, dest, head[0].value | (head[1].value << 64), words=head,
+                      offset=offset)
+        sent.append(sample)
+    for each in (ending, line, following):
+        delays, steer = scenario.profile(each, stream)
+        for number, delay in enumerate(delays):
+            scenario.exact.setdefault(each.start + number, []).append(
+                (dest, delay, (delay + steer) & DELAY_MASK))
+
+    tracked = range(sent[0], following.start + following.length)
     scenario.unchecked.update(tracked)
     scenario.actions.setdefault(sent[0], []).extend([
         ACTION_PORT_TIMING | ((len(tracked) + 2) << 8),
@@ -1253,7 +1400,7 @@ def run_record_clear():
         ACTION_TRACK | (dest << 8) | (len(tracked) << 18)])
 
     # Lines 9 to 11 for pair 4 of lane 2 of slice 5, then lines 12 to 14 for pair 0 of lane 1
-    # of slice 5, whose line-start visit is prepared in the cycle that marks the record stale
+    # of slice 5, whose line-start visit is prepared in the slice's start cycle
     start = lines[8].start + lines[8].length
     stale_record_lines(scenario, lines, start, stream_index(5, 2, 4),
                        ((450, -5.0, 35.0), (410, 7.0, 25.0), (470, -2.0, 25.0)))
@@ -1268,7 +1415,32 @@ def run_record_clear():
     stale_record_lines(scenario, lines, start, stream_index(0, 1, 15),
                        ((440, 8.0, 25.0), (390, -4.0, 35.0), (410, -3.0, 25.0)),
                        shared_beat=True)
-    scenario.samples = lines[17].start + lines[17].length + 4
+
+    # Lines 18 to 20 for pair 10 of lane 3 of slice 3, whose line 19 header lands after the
+    # start cycle of line 19 and before the stream's line-start visit. Only the line 18 header
+    # is held in the start cycle, so the record is told stale by its tag alone.
+    start = lines[17].start + lines[17].length
+    stale_record_lines(scenario, lines, start, stream_index(3, 3, 10),
+                       ((420, 5.0, 35.0), (450, -6.0, 25.0), (400, 4.0, 25.0)),
+                       late_pending=True)
+
+    # Lines 21 to 23 for pair 12 of lane 2 of slice 6, which decodes line 20 and has no
+    # group in line 22. Its line-start visit of line 22 passes over the stale line 21
+    # record and waits at the line 23 header, which must then be the record.
+    start = lines[20].start + lines[20].length
+    empty_line_lines(scenario, lines, start, stream_index(6, 2, 12),
+                     ((420, 5.0, 35.0), (450, -6.0, 25.0), (470, -2.0, 25.0)))
+
+    # Lines 24 to 26 for pair 12 of lane 1 of slice 4, then lines 27 to 29 for pair 13 of
+    # lane 2 of slice 6, so that the promoted tags of lines 25 and 28 take both low bits.
+    # Each starts past the refill timing window of the lines before.
+    start = lines[23].start + lines[23].length + 4
+    promoted_record_lines(scenario, lines, start, stream_index(4, 1, 12),
+                          ((420, 5.0, 35.0), (450, -6.0, 25.0), (400, 4.0, 25.0)))
+    start = lines[26].start + lines[26].length + 4
+    promoted_record_lines(scenario, lines, start, stream_index(6, 2, 13),
+                          ((430, 4.0, 35.0), (460, -5.0, 25.0), (410, 3.0, 25.0)))
+    scenario.samples = lines[29].start + lines[29].length + 4
     return scenario
 
 

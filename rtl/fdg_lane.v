@@ -21,6 +21,7 @@ module fdg_lane (
     input  wire         s3_valid,
     input  wire [3:0]   s3_index,
     input  wire [1:0]   line_tag,
+    input  wire         prep_tag,
     input  wire [15:0]  stream_busy_next,
 
     // Refill beats
@@ -39,7 +40,10 @@ module fdg_lane (
 
     // Decoded pair
     output reg  [12:0]  decoded_delay,
-    output reg  [12:0]  decoded_steer
+    output reg  [12:0]  decoded_steer,
+
+    // Underrun, read only by the B1 change
+    output reg          underrun
 );
 
     localparam [1:0] MODE_WAIT   = 2'd0;
@@ -59,10 +63,10 @@ module fdg_lane (
     wire [16*5-1:0]  stream_wr;
     wire [16*4-1:0]  stream_header_slot;
     wire [16*4-1:0]  stream_pending_slot;
+    wire [15:0]      stream_header_tag;
     wire [15:0]      stream_run_zero;
     reg  [15:0]      stream_header_valid;
     reg  [15:0]      stream_pending_valid;
-    reg  [15:0]      stream_stale;
 
     wire [12:0]      writeback_delay;
     wire [12:0]      writeback_steer;
@@ -75,6 +79,7 @@ module fdg_lane (
 
     wire [4:0]       refill_wr;
     wire [3:0]       refill_slot;
+    wire             refill_tag;
     wire [15:0]      refill_select;
     wire [15:0]      record_select;
     wire [15:0]      pending_select;
@@ -96,6 +101,8 @@ module fdg_lane (
             reg [4:0]  wr;
             reg [3:0]  header_slot;
             reg [3:0]  pending_slot;
+            reg        header_tag;
+            reg        pending_tag;
 
             fdg_clock_gate u_decode_gate (
                 .clk         (clk),
@@ -142,10 +149,12 @@ module fdg_lane (
             // record.
             always @(posedge record_clk) begin
                 header_slot <= (clear_select[q] | stream_pending_valid[q]) ? pending_slot : refill_slot;
+                header_tag  <= (clear_select[q] | stream_pending_valid[q]) ? pending_tag : refill_tag;
             end
 
             always @(posedge pending_clk) begin
                 pending_slot <= refill_slot;
+                pending_tag  <= refill_tag;
             end
 
             assign stream_delay[q*13 +: 13]      = delay;
@@ -157,6 +166,7 @@ module fdg_lane (
             assign stream_wr[q*5 +: 5]           = wr;
             assign stream_header_slot[q*4 +: 4]  = header_slot;
             assign stream_pending_slot[q*4 +: 4] = pending_slot;
+            assign stream_header_tag[q]          = header_tag;
             assign stream_run_zero[q]            = run == 8'd0;
         end
     endgenerate
@@ -167,26 +177,21 @@ module fdg_lane (
     // but before the visit that consumes this line's header, so a second
     // header waits as pending until the record is cleared. A third header
     // can only come after the oldest one's line has ended, so it drops that
-    // one.
+    // one. Each slot keeps the low bit of its header's tag.
     //
-    // No word of the line after a new one is sent before the new line's
-    // strobe, so a stream that holds two headers when a line starts holds a
-    // stale record. It is marked then, and the stream's line-start visit
-    // jumps to the pending header and clears both. Visit 0 is prepared in
-    // that same cycle, so it takes the mark before it is stored.
-    wire        line_begins = start & prep_line_start;
-    wire [15:0] stale_mark  = {16{line_begins}} & stream_header_valid & stream_pending_valid & ~clear_select;
-    reg         s3_skip;
+    // A visit that jumps past a stale record clears both headers, unless it
+    // finds the next line's header, which then becomes the record, so that
+    // the stale one is gone by that line's start.
+    reg  s3_skip;
+    wire s3_drop_both;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             stream_header_valid  <= 16'd0;
             stream_pending_valid <= 16'd0;
-            stream_stale         <= 16'd0;
         end else begin
-            stream_header_valid  <= record_select | (clear_select & stream_pending_valid & {16{~s3_skip}}) | (~clear_select & stream_header_valid);
+            stream_header_valid  <= record_select | (clear_select & stream_pending_valid & {16{~s3_drop_both}}) | (~clear_select & stream_header_valid);
             stream_pending_valid <= pending_select | (stream_pending_valid & ~clear_select);
-            stream_stale         <= stale_mark | (stream_stale & ~clear_select & ~record_select);
         end
     end
 
@@ -198,6 +203,8 @@ module fdg_lane (
     wire [4:0] prep_wr          = stream_wr[prep_index*5 +: 5];
     wire [3:0] prep_header_slot = stream_header_slot[prep_index*4 +: 4];
     wire [3:0] prep_pending_slot = stream_pending_slot[prep_index*4 +: 4];
+    wire       prep_header_tag  = stream_header_tag[prep_index];
+    wire       prep_pending     = stream_pending_valid[prep_index];
     wire [1:0] prep_mode        = stream_mode[prep_index*2 +: 2];
     wire       prep_header      = stream_header_valid[prep_index];
     wire       prep_run_zero    = stream_run_zero[prep_index];
@@ -212,9 +219,11 @@ module fdg_lane (
     wire prep_read    = prep_active & prep_run_zero & ~prep_empty;
     wire prep_starved = prep_active & prep_run_zero & prep_empty;
 
-    // A jump to the recorded header, or past a stale record to the pending
-    // one, drops the words before it.
-    wire       prep_skip    = prep_line_start & (stream_stale[prep_index] | stale_mark[prep_index]);
+    // At a line start a record with a pending header behind it and a tag
+    // other than the line's belongs to the line before, so the visit jumps
+    // past it to the pending header. A jump drops the words before its
+    // target.
+    wire       prep_skip    = prep_line_start & prep_pending & (prep_header_tag != prep_tag);
     wire [3:0] prep_target  = prep_skip ? prep_pending_slot : prep_header_slot;
     wire       prep_wraps   = prep_target < prep_rd[3:0];
     wire [4:0] prep_jump_rd = {prep_rd[4] ^ prep_wraps, prep_target};
@@ -250,13 +259,6 @@ module fdg_lane (
     reg [1:0] grant_mode_hold;
     reg       grant_at_record;
     reg       grant_skip;
-
-    // Kept for the metal-only underrun flag, which has no load in this
-    // revision
-    /* verilator lint_off UNUSEDSIGNAL */
-    (* keep *)
-    reg       underrun;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -317,9 +319,26 @@ module fdg_lane (
     // ========================================================================
 
     wire head_room    = ~head_fill[4] & ~&head_fill[3:0];
+    (* keep *)
     wire head_ready   = head_valid & head_checked & ~head_blocked;
     wire refill_ready = head_ready & (head_upper | head_room);
     wire bank_read    = visit_strobe & grant_read;
+
+    // Refill urgency of the B1 bank grant
+    //
+    // A refill to a stream that holds two words or fewer is urgent. head_fill
+    // misses a first word written in the cycle before, which must count, so
+    // head_low registers the fill's low bit clear with no such word. The fill
+    // with that word is then at most 2 when head_fill[4:2] is clear and
+    // head_fill[1] is clear or head_low is set. The B1 change joins the later
+    // head_ready term last, so both nets are kept, and this one has no load
+    // in this revision.
+    reg  head_low;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    (* keep *)
+    wire low_fill_read = grant_read & ~|head_fill[4:2] & (~head_fill[1] | head_low);
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // The first cycle of a sample prepares visit 0, so no refill may land then.
     wire refill_write = refill_ready & ~bank_read & ~start;
@@ -345,9 +364,7 @@ module fdg_lane (
     wire [4:0] head_wr_now = stream_wr[head_stream*5 +: 5];
 
     // The visit after the prepared one is in cycle -1 from the next cycle,
-    // so the head's stream is then busy. The term is kept as one net, so
-    // that a late change can gate it.
-    (* keep *)
+    // so the head's stream is then busy, unless a B1 stall holds the visits.
     wire head_after = prep_valid & (prep_index != 4'd15) & (prep_index + 4'd1 == head_stream);
 
     always @(posedge clk) begin
@@ -362,8 +379,14 @@ module fdg_lane (
             head_upper   <= ~refill_pop & (head_upper ^ refill_write);
             head_fill    <= head_wr_now - head_rd_now;
             head_base    <= head_checked ? head_base : head_wr_now;
-            head_blocked <= stream_busy_next[head_stream] | head_after;
+            head_blocked <= stream_busy_next[head_stream] | (head_after & advance);
         end
+    end
+
+    wire head_fill_low_next = rst_n & (head_wr_now[0] ^ head_rd_now[0]);
+
+    always @(posedge clk) begin
+        head_low <= ~head_fill_low_next & ~(refill_write & ~head_upper);
     end
 
     // Refill state updates
@@ -371,6 +394,7 @@ module fdg_lane (
 
     assign refill_wr   = rst_n ? head_wptr + 5'd1 : 5'd0;
     assign refill_slot = rst_n ? head_wptr[3:0] : 4'd0;
+    assign refill_tag  = rst_n & head_word[5];
 
     generate
         for (q = 0; q < 16; q = q + 1) begin : gen_refill_select
@@ -580,7 +604,9 @@ module fdg_lane (
 
     wire [12:0] delay_next = s3_delay_base + code_delta;
     wire [4:0]  rd_next    = word_end ? s3_rd_after : s3_rd_base;
-    wire        clear      = s3_at_record & (s3_header_current | s3_header_other);
+    wire        clear      = s3_at_record & (s3_header_current | s3_header_other | s3_skip);
+
+    assign s3_drop_both = s3_skip & ~s3_header_next;
 
     assign writeback_delay  = rst_n ? delay_next  : 13'd0;
     assign writeback_steer  = rst_n ? s3_steer    : 13'd0;

@@ -89,6 +89,8 @@ module fdg_slice #(
     // Visit schedule
     // ========================================================================
 
+    // Kept as one net for the B1 change
+    (* keep *)
     wire        start;
     wire        prep_valid;
     wire [3:0]  prep_index;
@@ -151,6 +153,9 @@ module fdg_slice #(
         sample_scale      <= seq_scale_q;
     end
 
+    // Tag of the sample whose visit is prepared, for the header record
+    wire prep_tag = start ? seq_line_tag_q[0] : sample_tag[0];
+
     // Line tag for decode, taken as visit 0 enters cycle 2
     always @(posedge clk) begin
         if (s1_valid & (s1_index == 4'd0)) begin
@@ -185,6 +190,7 @@ module fdg_slice #(
     wire [LANES*13-1:0] decoded_delay;
     wire [LANES*13-1:0] decoded_steer;
     wire [LANES-1:0]    fill_drop;
+    wire [LANES-1:0]    underrun;
 
     genvar l;
     generate
@@ -211,6 +217,7 @@ module fdg_slice #(
                 .s3_valid         (s3_valid),
                 .s3_index         (s3_index),
                 .line_tag         (line_tag),
+                .prep_tag         (prep_tag),
                 .stream_busy_next (stream_busy_next),
                 .fill_push        (fill_valid_q & (fill_lane_q == l)),
                 .fill_stream      (fill_stream_q),
@@ -223,7 +230,8 @@ module fdg_slice #(
                 .bank_wdata       (bank_wdata),
                 .bank_rdata       (bank_rdata),
                 .decoded_delay    (decoded_delay[l*13 +: 13]),
-                .decoded_steer    (decoded_steer[l*13 +: 13])
+                .decoded_steer    (decoded_steer[l*13 +: 13]),
+                .underrun         (underrun[l])
             );
 
             fdg_bank u_bank (
@@ -288,6 +296,17 @@ module fdg_slice #(
         end else begin
             stat_drop_full <= |fill_drop;
         end
+    end
+
+    // Underrun of any lane, registered like every other slice port. It has
+    // no load in this revision and is kept for the B1 change.
+    /* verilator lint_off UNUSEDSIGNAL */
+    (* keep *)
+    reg underrun_any;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @(posedge clk) begin
+        underrun_any <= |underrun;
     end
 
     // Scan chains are stitched in the layout.

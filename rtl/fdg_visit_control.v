@@ -33,8 +33,12 @@ module fdg_visit_control (
     reg strobe;
 
     // A strobe is ignored if a visit is granted in the cycle it reaches the
-    // port or in the next one.
-    assign start = sample & ~grant_valid & ~s1_valid;
+    // port or in the next one. The B1 change drops the second term, so both
+    // are kept as one net.
+    (* keep *)
+    wire strobe_blocked = grant_valid | s1_valid;
+
+    assign start = sample & ~strobe_blocked;
 
     // Every lane's grant and pipeline follow this one strobe. It is a
     // register of its own, equal to grant_valid in this revision, so that a

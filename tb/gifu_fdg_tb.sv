@@ -358,7 +358,8 @@ module gifu_fdg_tb;
     int          model_record_slot  [MODEL_COUNT];
     bit          model_pending      [MODEL_COUNT];
     int          model_pending_slot [MODEL_COUNT];
-    bit          model_stale        [MODEL_COUNT];
+    bit          model_record_tag   [MODEL_COUNT];
+    bit          model_pending_tag  [MODEL_COUNT];
     int          model_mode         [MODEL_COUNT];
     logic [63:0] model_slots        [MODEL_COUNT][16];
 
@@ -372,21 +373,24 @@ module gifu_fdg_tb;
         return value;
     endfunction
 
+    // Each slot keeps the low bit of its header's tag
     function automatic void model_write_word(input int index, input logic [63:0] word);
         int slot = model_write_ptr[index] & 15;
         model_slots[index][slot] = word;
         if (word[4:0] == 5'b01111 && !model_record[index]) begin
             model_record[index] = 1'b1;
             model_record_slot[index] = slot;
-            model_stale[index] = 1'b0;
+            model_record_tag[index] = word[5];
         end else if (word[4:0] == 5'b01111 && !model_pending[index]) begin
             model_pending[index] = 1'b1;
             model_pending_slot[index] = slot;
+            model_pending_tag[index] = word[5];
         end else if (word[4:0] == 5'b01111) begin
             // A third header drops the oldest, whose line has ended
             model_record_slot[index] = model_pending_slot[index];
+            model_record_tag[index] = model_pending_tag[index];
             model_pending_slot[index] = slot;
-            model_stale[index] = 1'b0;
+            model_pending_tag[index] = word[5];
         end
         model_write_ptr[index] = (model_write_ptr[index] + 1) & 31;
     endfunction
@@ -407,19 +411,13 @@ module gifu_fdg_tb;
     endfunction
 
     // The pending header, if any, becomes the record. A visit that passed over
-    // a stale record clears both.
+    // a stale record clears both, unless it found the next line's header, which
+    // then becomes the record.
     function automatic void model_clear_record(input int index, input bit skip = 1'b0);
         model_record[index] = model_pending[index] && !skip;
         model_record_slot[index] = model_pending_slot[index];
+        model_record_tag[index] = model_pending_tag[index];
         model_pending[index] = 1'b0;
-        model_stale[index] = 1'b0;
-    endfunction
-
-    // Two headers held at a line start mean a record of a line that has ended
-    function automatic void model_mark_stale(input int index);
-        if (model_record[index] && model_pending[index]) begin
-            model_stale[index] = 1'b1;
-        end
     endfunction
 
     function automatic void model_advance(input int index);
@@ -467,6 +465,9 @@ module gifu_fdg_tb;
                     model_clear_record(index, skip);
                     model_run[index] = 0;
                 end else if (header_tag == tag + 2'd1) begin
+                    if (skip) begin
+                        model_clear_record(index);
+                    end
                     model_mode[index] = MODE_WAIT;
                     return;
                 end else begin
@@ -502,8 +503,9 @@ module gifu_fdg_tb;
         if (line_start || model_mode[index] == MODE_SEEK) begin
             model_offset[index] = 0;
             model_run[index] = 0;
-            if (model_record[index] && line_start && model_stale[index]) begin
-                // A stale record is passed over for the pending header
+            if (model_record[index] && line_start && model_pending[index] && model_record_tag[index] != tag[0]) begin
+                // A record with a pending header behind it and a tag whose low bit is not
+                // the line's belongs to the line before and is passed over
                 model_read_ptr[index] = (model_read_ptr[index] + ((model_pending_slot[index] - model_read_ptr[index]) & 15)) & 31;
                 model_mode[index] = MODE_ACTIVE;
                 model_read(index, tag, 1'b1);
@@ -558,7 +560,8 @@ module gifu_fdg_tb;
             model_record_slot[index] = 0;
             model_pending[index] = 1'b0;
             model_pending_slot[index] = 0;
-            model_stale[index] = 1'b0;
+            model_record_tag[index] = 1'b0;
+            model_pending_tag[index] = 1'b0;
             model_mode[index] = MODE_WAIT;
         end
         for (int candidate = 0; candidate < 3; candidate++) begin
@@ -809,7 +812,8 @@ module gifu_fdg_tb;
         model_record_slot[to] = model_record_slot[from];
         model_pending[to] = model_pending[from];
         model_pending_slot[to] = model_pending_slot[from];
-        model_stale[to] = model_stale[from];
+        model_record_tag[to] = model_record_tag[from];
+        model_pending_tag[to] = model_pending_tag[from];
         model_mode[to] = model_mode[from];
         model_slots[to] = model_slots[from];
     endfunction
@@ -1090,14 +1094,6 @@ module gifu_fdg_tb;
                     directed_actions.push_back(ACTION_ALIGNED_RESET | (op_argument(index) << 8));
                     directed_samples.push_back(sample + 10);
                 end
-            end
-        end
-
-        // The device marks stale records in the first cycle of a line start, so the beats
-        // that land in this sample come after the mark
-        if (model_line_pending) begin
-            for (int index = 0; index < STREAM_COUNT; index++) begin
-                model_mark_stale(index);
             end
         end
 
@@ -1492,17 +1488,6 @@ module gifu_fdg_tb;
             beat.shadow = track_of(refill_queue[0].dest, current_sample);
             path_skid.push_back(beat);
             path_beats++;
-        end
-
-        // Line start mark of tracked streams, in the first cycle of the sample
-        for (int ring = 0; ring < RING; ring++) begin
-            if (path_line_start[ring] && cycle == path_strobe[ring] + START_CYCLE) begin
-                for (int track = 0; track < track_count; track++) begin
-                    if (path_sample_of[ring] >= track_first[track] && path_sample_of[ring] <= track_last[track]) begin
-                        model_mark_stale(STREAM_COUNT + track);
-                    end
-                end
-            end
         end
 
         // Visits of tracked streams, in the cycle before their grant
