@@ -107,6 +107,14 @@ build/%/pnr/final.def: build/%/pnr/route.def flow/%/finish.tcl $(CLOSURE) $$(cal
 
 build/%/pnr/final.gds build/%/pnr/final.v build/%/pnr/final.spef: build/%/pnr/final.def ;
 
+# The slice takes a buffer by each scan output pin on its routed layout, a
+# stage of its own that the finish starts from.
+build/fdg_slice/pnr/eco.def: build/fdg_slice/pnr/route.def flow/fdg_slice/eco_ports.tcl flow/fdg_slice/settings.tcl \
+                             $(CLOSURE)
+	$(call layout_step,fdg_slice,eco_ports)
+
+build/fdg_slice/pnr/final.def: build/fdg_slice/pnr/eco.def
+
 # Abstract and timing views of the routed slice, one corner and mode a session,
 # with the tree's latency and the extracted wires. The functional views lie
 # beside the layout, where the top's flow reads them, and the shift views in
@@ -472,8 +480,8 @@ endef
 $(eval $(call grade_rules,fdg_slice_1100,fdg_slice))
 $(eval $(call grade_rules,gifu_fdg_1100,gifu_fdg))
 
-# The grade's slice takes a buffer by each scan output pin on its routed
-# layout, a stage of its own that the finish starts from.
+# The grade's slice, as A0's, takes a buffer by each scan output pin on its
+# routed layout, a stage of its own that the finish starts from.
 build/fdg_slice_1100/pnr/eco.def: build/fdg_slice_1100/pnr/route.def flow/fdg_slice/eco_ports.tcl \
                                   flow/fdg_slice/settings_1100.tcl $(CLOSURE)
 	$(call grade_step,fdg_slice_1100,eco_ports)

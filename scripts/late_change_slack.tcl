@@ -41,9 +41,8 @@ set_operating_conditions -analysis_type on_chip_variation
 # B1 logic: every spare cell output that drives a load. The visit strobe
 # gate is the one spare gate whose loads are not spare cells and reach more
 # than one register, and which drives no other such gate: a gate that
-# drives a port buffer reaches only the port, each lane's head_after gate
-# only its head_blocked register, and the strobe's inverter, whose scan
-# link reaches the chain, drives the visit strobe gate.
+# drives a port buffer reaches only the port, and the strobe's inverter,
+# whose scan link reaches the chain, drives the visit strobe gate.
 set spare_outputs {}
 set visit_gates   {}
 foreach pin [get_pins -hierarchical spare_*/Y] {

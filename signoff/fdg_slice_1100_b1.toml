@@ -17,18 +17,17 @@ gds   = "build/fdg_slice_1100_b1/pnr/final.gds"
 
 # B1 rewires spare cells on the grade's routed A0 slice, as on A0's: every
 # cell stays in place and the layers below M1 stay as they are. The A0
-# layout is given as its DEF, which the sign-off sessions read. The stalled visit strobe reaches
-# every lane's registers and banks and the visit counter and stage valids,
-# so their next state changes. The sample snapshot loads on the start term,
-# which loses its s1_valid input. The stall count is four spare flops of
-# two groups, and spare_out[0] takes the spare flop that registers the
-# lanes' underrun OR. Each lane's group gives a spare flop to head_low.
+# layout is given as its DEF, which the sign-off sessions read. The stalled visit
+# strobe reaches every lane's registers and banks and the visit counter and
+# stage valids, so their next state changes. The sample snapshot loads on
+# the start term, which loses its s1_valid input. The stall count is four
+# spare flops of two groups, and spare_out[0] leaves its tie for A0's
+# underrun register.
 [frozen]
 start  = "build/fdg_slice_1100/pnr/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree", "base_layers"]
 except = ["gen_lane*", "u_visit_control.*", "sample_*", "spare_out[0]",
-          "spare_25_flop_*", "spare_26_flop_*", "spare_6_flop_0",
-          "spare_17_flop_0", "spare_31_flop_0", "spare_45_flop_0", "spare_35_flop_0", "spare_42_flop_0"]
+          "spare_25_flop_*", "spare_26_flop_*"]
 reason = "the B1 refill priority stalls the visit strobe of every lane up to its cap, and the underrun output leaves its tie for a register"
 
 # ------------------------------------------------------------------------------

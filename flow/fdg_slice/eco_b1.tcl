@@ -40,44 +40,17 @@ set wires_before  [wire_signatures]
 # Signals
 # ------------------------------------------------------------------------------
 
-# Register outputs by their RTL names. The head's ready term, the grant's
-# read bit and the underrun bit are taken where A0 already forms them: the
-# AND3 of the checked flag, the blocked flag's complement and the buffer's
-# count, and the inverters on the grant and underrun registers.
+# Each lane's head_ready and low_fill_read terms and the slice's underrun
+# register are kept in A0 for this change. The register gives only its
+# complement.
 set signals [dict create]
-set missing_ready {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
     set path gen_lane\[$lane\].u_lane
-    for {set bit 0} {$bit < 5} {incr bit} {
-        dict set signals lane$lane.fill_n$bit [register_output_n $path.head_fill\[$bit\]]
-    }
-    set checked_n  [register_output_n $path.head_checked]
-    set blocked_n  [register_output_n $path.head_blocked]
-    set count_n    [list [register_output_n $path.u_refill_buffer.count\[0\]] \
-                         [register_output_n $path.u_refill_buffer.count\[1\]]]
-    set checked    [gate_after $checked_n INV* {}]
-    set head_valid [gate_after [lindex $count_n 0] NAND2* [lrange $count_n 1 1]]
-    dict set signals lane$lane.checked    $checked
-    dict set signals lane$lane.head_valid $head_valid
-    dict set signals lane$lane.blocked_n  $blocked_n
-    if {[catch {gate_after $blocked_n AND3* [list $checked $head_valid]} head_ready]} {
-        puts "eco: lane $lane has no head_ready gate; spares form it"
-        lappend missing_ready $lane
-    } else {
-        dict set signals lane$lane.head_ready $head_ready
-    }
-    dict set signals lane$lane.grant_read [gate_after [register_output_n $path.grant_read] INV* {}]
-    dict set signals lane$lane.underrun   [gate_after [register_output_n $path.underrun] INV* {}]
-    dict set signals lane$lane.upper_n    [register_output_n $path.head_upper]
-    dict set signals lane$lane.head_after [net_by_name $path.head_after]
-    set fill_low_register [register_instance $path.head_fill\[0\]]
-    dict set signals lane$lane.fill_low_next [source_net [[$fill_low_register findITerm D] getNet]]
-
-    # The bank's write enable is the lane's refill write.
-    set bank_enable [[instance_by_name gen_lane\[$lane\].u_bank.u_ram] findITerm we_in]
-    dict set signals lane$lane.refill_write [source_net [$bank_enable getNet]]
+    dict set signals lane$lane.head_ready    [net_by_name $path.head_ready]
+    dict set signals lane$lane.low_fill_read [net_by_name $path.low_fill_read]
 }
-dict set signals strobe_n [register_output_n u_visit_control.strobe]
+dict set signals strobe_n     [register_output_n u_visit_control.strobe]
+dict set signals underrun_any_n [register_output_n underrun_any]
 
 # ------------------------------------------------------------------------------
 # Gate mapping
@@ -87,71 +60,21 @@ global_route -start_incremental
 
 set gate_count 0
 
-# Where the repairs merged a lane's head_ready AND3 into a larger gate, the
-# lane's group forms it from the head_valid NAND2 through an inverter, a
-# NAND2 of the checked flag and the blocked flag's complement from the
-# nearest group that the fixed tables below leave alone, and the group's
-# spare NOR2: head_ready = ~(~(checked & ~blocked) | ~head_valid).
-set fixed_groups {17 31 45 35 42 24 34 38 25 26 27 18 19 33 32 6}
-foreach lane $missing_ready {
-    set group [lindex {17 31 45 35 42} $lane]
-    set checked_register [register_instance gen_lane\[$lane\].u_lane.head_checked]
-    lassign [nearest_free_spare $spare_prefix {gate_3 gate_4} $checked_register $fixed_groups] near_group near_role
-    set ready_gates [list \
-        $group      gate_1     INV   lane$lane.head_valid_n [list A lane$lane.head_valid] \
-        $near_group $near_role NAND2 lane$lane.ready_n      [list A lane$lane.checked B lane$lane.blocked_n] \
-        $group      gate_6     NOR2  lane$lane.head_ready   [list A lane$lane.ready_n B lane$lane.head_valid_n]]
-    incr gate_count [build_gates $spare_prefix $ready_gates signals]
-}
-
-# Refill priority in each lane, one group beside the lane's head registers.
-# Each lane forms low_fill_read = grant_read & (head_fill + first <= 2) from
-# early registers, where first is a word written in the cycle before, which
-# head_fill misses. A spare flop of the group registers head_low, the
-# fill's low bit clear with no such word (its next state follows below),
-# and the sum is at most 2 when ~f4 & ~f3 & (~f2 & ~f1 | ~f2 & head_low).
-# The late head_ready term joins only at the stall logic, so that
-# displace = head_ready & low_fill_read.
-#
-#   role     function  output           inputs
-set lane_gates {
-    mux      AO22      fill_low         {A1 fill_n2 A2 fill_n1 B1 fill_n2 B2 head_low}
-    gate_3   NAND2     fill_high_n      {A fill_n4 B fill_n3}
-    gate_4   NAND2     read_low_n       {A grant_read B fill_low}
-    gate_5   NOR2      low_fill_read    {A read_low_n B fill_high_n}
-}
-set lane_groups {17 31 45 35 42}
-
-set low_registers {}
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set group [lindex $lane_groups $lane]
-    set low_register [spare_cell $spare_prefix $group flop_0]
-    dict set signals lane$lane.head_low [[$low_register findITerm QN] getNet]
-    lappend low_registers $low_register
-
-    set table {}
-    foreach {role function output inputs} $lane_gates {
-        set pins {}
-        foreach {pin signal} $inputs {
-            lappend pins $pin lane$lane.$signal
-        }
-        lappend table $group $role $function lane$lane.$output $pins
-    }
-    incr gate_count [build_gates $spare_prefix $table signals]
-}
-
-# Stall: any lane whose refill displaces its read, until the sample's
-# stall count reaches eight. Lanes 0 and 1, and 3 and 4, pair in one gate
-# beside them. Lane 2, both pairs and the cap meet in the group beside the
-# strobe register, as stall_n = ~displace_any | stall_count[3].
+# Stall: any lane whose refill displaces its read, displace = head_ready &
+# low_fill_read, until the sample's stall count reaches eight. Lanes 0 and 1,
+# and 3 and 4, pair in one gate beside them. Lane 2, both pairs and the cap
+# meet in the group beside the strobe register, as
+# stall_n = ~displace_any | stall_count[3].
 #
 # The visit strobe is built from the strobe register, through a spare
 # inverter, as visit_strobe_n = ~(strobe & stall_n), and every other load
-# of the register, true and inverted, moves behind that gate. The register
-# then loads grant_valid's next state (below), so it equals grant_valid in
-# every cycle as the RTL's does, and A0's grant_valid loads are left as
-# they are.
-set count_flops {25 flop_0 25 flop_1 26 flop_0 26 flop_1}
+# of the register, true and inverted, moves behind that gate. A0's advance
+# term, and with it each lane's head_after term, follows the gate. The
+# register then loads grant_valid's next state (below), so it equals
+# grant_valid in every cycle as the RTL's does, and A0's grant_valid loads
+# are left as they are.
+set fixed_groups {24 34 38 25 26 27 18 19 33 32}
+set count_flops  {25 flop_0 25 flop_1 26 flop_0 26 flop_1}
 foreach {group role} $count_flops bit {0 1 2 3} {
     set flop [spare_cell $spare_prefix $group $role]
     dict set signals count_n$bit [[$flop findITerm QN] getNet]
@@ -197,12 +120,8 @@ foreach tap $taps {
 # match the RTL's, which equals grant_valid's (both clear in reset, load
 # prep_valid on advance and hold otherwise). Its D therefore moves to
 # grant_valid's next state, which A0 builds with the hold term.
-#
-# The stall count's clear takes the slice's registered reset, at the
-# inverter on its register.
 set strobe_flop [register_instance u_visit_control.strobe]
 set strobe_next [[$strobe_flop findITerm D] getNet]
-dict set signals rst_n [gate_after [register_output_n reset_n] INV* {}]
 
 set grant_valid_next [[[register_instance u_visit_control.grant_valid] findITerm D] getNet]
 rewire [$strobe_flop findITerm D] $grant_valid_next
@@ -210,89 +129,66 @@ puts "eco: [$strobe_flop getName]/D moves from [$strobe_next getName] to [$grant
 
 # Sample start: a strobe no longer waits for the first pipeline stage to
 # empty, start = sample & ~grant_valid, so that a sample with eight stalls
-# ends in time for the next strobe. A0 forms ~start in one OR3 of the
-# sample register's complement, s1_valid and grant_valid; its s1_valid pin
-# moves to grant_valid, and no gate is added.
-set sample_n    [register_output_n seq_sample_q]
-set s1_valid    [gate_after [register_output_n u_visit_control.s1_valid] INV* {}]
-set grant_valid [register_output_n u_visit_control.grant_valid]
-set start_gates {}
-foreach iterm [loads_through_buffers $sample_n] {
-    set inst [$iterm getInst]
-    if {![string match OR3* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set s1_pin  NULL
-    set others  {}
-    foreach pin [$inst getITerms] {
-        if {![$pin isInputSignal] || $pin eq $iterm} {
-            continue
+# ends in time for the next strobe. A0 keeps strobe_blocked =
+# grant_valid | s1_valid as one net. The input of its gate that follows
+# s1_valid moves to the net on its other input, which follows grant_valid
+# with the same polarity, and no gate is added.
+proc register_behind {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [driver_instance $net]
+        if {$driver eq "NULL"} {
+            break
         }
-        if {[source_net [$pin getNet]] eq $s1_valid} {
-            set s1_pin $pin
-        } else {
-            lappend others [$pin getNet]
+        if {[[$driver getMaster] isSequential]} {
+            return [list [string map {\\ ""} [lindex [split [$driver getName] \$] 0]] $inversions]
         }
+        set master [[$driver getMaster] getName]
+        if {[string match INV* $master]} {
+            incr inversions
+        } elseif {![regexp {^(BUF|HB)} $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    set driver [driver_instance [source_net [lindex $others 0]]]
-    if {$s1_pin ne "NULL" && [llength $others] == 1 && [string match INV* [[$driver getMaster] getName]] &&
-        [[$driver findITerm A] getNet] eq $grant_valid} {
-        lappend start_gates [list $s1_pin [lindex $others 0]]
-    }
-}
-if {[llength $start_gates] == 0} {
-    error "no start gate of the sample strobe"
+    return {}
 }
 
-# The repairs may have copied the OR3 for its loads, some with a hold cell
-# on an input, and every copy changes.
-foreach gate $start_gates {
-    lassign $gate s1_pin grant_valid_net
-    rewire $s1_pin $grant_valid_net
-    puts "eco: [[$s1_pin getInst] getName]/[[$s1_pin getMTerm] getName] moves from s1_valid to grant_valid"
-}
-dict set signals start_n [[output_iterm [[lindex $start_gates 0 0] getInst]] getNet]
-
-# A copy that the repairs formed as OR2(NAND2(~grant_valid, ~s1_valid),
-# ~sample) changes at its NAND2, whose s1_valid pin moves to ~grant_valid,
-# when the OR2 is the NAND2's only load.
-set s1_valid_n [register_output_n u_visit_control.s1_valid]
-foreach iterm [loads_through_buffers $sample_n] {
-    set inst [$iterm getInst]
-    if {![string match OR2* [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach pin [$inst getITerms] {
-        if {![$pin isInputSignal] || $pin eq $iterm} {
-            continue
-        }
-        set nand [driver_instance [source_net [$pin getNet]]]
-        if {$nand eq "NULL" || ![string match NAND2* [[$nand getMaster] getName]] ||
-            [gate_inputs $nand] ne [lsort [list $grant_valid $s1_valid_n]] ||
-            [llength [logic_loads [[output_iterm $nand] getNet]]] != 1} {
-            continue
-        }
-        foreach input [$nand getITerms] {
-            if {[$input isInputSignal] && [source_net [$input getNet]] eq $s1_valid_n} {
-                rewire $input $grant_valid
-                puts "eco: [$nand getName]/[[$input getMTerm] getName] moves from s1_valid to grant_valid"
-            }
-        }
+set blocked_gate [driver_instance [source_net [net_by_name u_visit_control.strobe_blocked]]]
+set blocked_inputs [dict create]
+foreach pin [$blocked_gate getITerms] {
+    if {[$pin isInputSignal]} {
+        dict set blocked_inputs [lindex [register_behind [$pin getNet]] 0] [list $pin [register_behind [$pin getNet]]]
     }
 }
+if {[lsort [dict keys $blocked_inputs]] ne {u_visit_control.grant_valid u_visit_control.s1_valid}} {
+    error "[$blocked_gate getName] is not the gate of grant_valid and s1_valid"
+}
+lassign [dict get $blocked_inputs u_visit_control.s1_valid] s1_pin s1_source
+lassign [dict get $blocked_inputs u_visit_control.grant_valid] grant_pin grant_source
+if {[lindex $s1_source 1] % 2 != [lindex $grant_source 1] % 2} {
+    error "[$blocked_gate getName] takes grant_valid and s1_valid with unlike polarity"
+}
+rewire $s1_pin [$grant_pin getNet]
+puts "eco: [$blocked_gate getName]/[[$s1_pin getMTerm] getName] moves from s1_valid to grant_valid"
 
 # Stall count: cleared by the reset and at start, plus one in each stall.
 # The flops give only their complement, and an inverter gives each bit's
-# true value. With clear_n = rst_n & start_n, each step term is
-# clear_n & carry, and its hold term clear_n & ~carry is one NOR2 of the
-# step and the clear. Bits 0 and 1 choose the count plus one or the count.
+# true value. The clear is ~rst_n | start, from the complement of the
+# slice's reset register and A0's kept start net, in the AO22 of the group
+# nearest the count's first gates. Each step term is ~clear & carry, and
+# its hold term ~clear & ~carry is one NOR2 of the step and the clear. Bits 0 and 1 choose the count plus one or the count.
 # Bit 2 toggles on the carry into it (count_step & count[0] & count[1]),
 # an AO22 whose second product stays on the tie. A stall implies bit 3
 # low, so bit 3 takes that carry with count[2], or holds.
 #
+dict set signals rst_n_n [register_output_n reset_n]
+dict set signals start   [net_by_name start]
+set group [lindex [nearest_free_spare $spare_prefix mux [spare_cell $spare_prefix 26 gate_5] $fixed_groups] 0]
+incr gate_count [build_gates $spare_prefix [list $group mux AO22 clear {A1 rst_n_n A2 rst_n_n B1 start B2 start}] signals]
+
 #   group  role        function  output          inputs
 set count_gates {
-    26     gate_3      NAND2     clear           {A rst_n B start_n}
     26     gate_5      NOR2      count_step      {A stall_n B clear}
     26     gate_6      NOR2      count_hold      {A count_step B clear}
     25     gate_1      INV       count0          {A count_n0}
@@ -312,121 +208,29 @@ foreach flop $count_registers bit {0 1 2 3} {
     rewire [$flop findITerm D] [dict get $signals count_next$bit]
 }
 
-# Underrun output: spare_out[0] is the OR of the lanes' underrun registers,
-# registered in a spare flop beside the port buffer. The flop stores the
-# NOR of the lanes' underrun bits, taken at the inverters that A0 puts on
-# their registers, so that its complement output drives the buffer without
-# an inverter. The buffer's input leaves its tie for it.
-#
-#   group  role    function  output                  inputs
-set underrun_gates {
-    38     gate_5  NOR2      underrun_lanes12_n      {A lane1.underrun B lane2.underrun}
-    34     gate_5  NOR2      underrun_lanes34_n      {A lane3.underrun B lane4.underrun}
-    32     gate_3  NAND2     underrun_lanes1234      {A underrun_lanes12_n B underrun_lanes34_n}
-    6      gate_5  NOR2      underrun_lanes_n        {A underrun_lanes1234 B lane0.underrun}
-}
-set underrun_register [spare_cell $spare_prefix 6 flop_0]
-dict set signals underrun_any [[$underrun_register findITerm QN] getNet]
-incr gate_count [build_gates $spare_prefix $underrun_gates signals]
-rewire [$underrun_register findITerm D] [dict get $signals underrun_lanes_n]
-
+# Underrun output: spare_out[0] is A0's underrun register, the OR of the
+# lanes' underrun registers, through a spare inverter of the group nearest
+# the port buffer, whose input leaves its tie for it.
 set port_buffer [driver_instance [[[ord::get_db_block] findBTerm spare_out\[0\]] getNet]]
 set port_input  [$port_buffer findITerm A]
 if {![string match BUF* [[$port_buffer getMaster] getName]] ||
     ![string match TIELO* [[[driver_instance [$port_input getNet]] getMaster] getName]]} {
     error "spare_out\[0\] is not a buffered tie"
 }
-# A level whose settings ask for it puts two inverters of the same group,
-# with the group's AO22 between them as a buffer, between the register and
-# the port buffer, as hold on the top's capture of the port: on the 1.1 GHz
-# grade the top's strip stage read -0.6 ps at FF without them, and +4.8 ps
-# with the two inverters alone.
-set port_signal underrun_any
-if {[info exists b1_underrun_inverters] && $b1_underrun_inverters} {
-    set delay_gates {
-        6      gate_0  INV       underrun_any_n          {A underrun_any}
-        6      mux     AO22      underrun_delayed_n      {A1 underrun_any_n A2 underrun_any_n}
-        6      gate_1  INV       underrun_port           {A underrun_delayed_n}
-    }
-    incr gate_count [build_gates $spare_prefix $delay_gates signals]
-    set port_signal underrun_port
-}
-rewire $port_input [dict get $signals $port_signal]
 
-# The cells below take the nearest free spare, so they come after every
-# fixed group above.
-#
-# head_low: the spare flop of each lane's group stores its complement, so
-# that its output gives head_low. Its next state is
-# ~(~fill_low_next & ~(refill_write & ~head_upper)), where fill_low_next is
-# the next state of head_fill[0], from an inverter of the group and two
-# NAND2 nearest the head_upper register.
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set group [lindex $lane_groups $lane]
-    set upper_register [register_instance gen_lane\[$lane\].u_lane.head_upper]
-    set low_gates [list $group gate_0 INV lane$lane.fill_low_next_n [list A lane$lane.fill_low_next]]
-    incr gate_count [build_gates $spare_prefix $low_gates signals]
-    foreach {output inputs} {
-        first_next_n {A refill_write B upper_n}
-        low_next_n   {A fill_low_next_n B first_next_n}
-    } {
-        lassign [nearest_free_spare $spare_prefix {gate_3 gate_4} $upper_register] near_group near_role
-        set pins {}
-        foreach {pin signal} $inputs {
-            lappend pins $pin lane$lane.$signal
-        }
-        incr gate_count [build_gates $spare_prefix [list $near_group $near_role NAND2 lane$lane.$output $pins] signals]
-    }
-    rewire [[lindex $low_registers $lane] findITerm D] [dict get $signals lane$lane.low_next_n]
+# A level whose settings ask for it puts the group's AO22 before the
+# inverter as a buffer, as hold on the top's capture of the port.
+set group [lindex [nearest_free_spare $spare_prefix mux $port_buffer $fixed_groups] 0]
+set inverter_input underrun_any_n
+if {[info exists b1_underrun_delay] && $b1_underrun_delay} {
+    incr gate_count [build_gates $spare_prefix [list $group mux AO22 underrun_delayed_n \
+        {A1 underrun_any_n A2 underrun_any_n}] signals]
+    set inverter_input underrun_delayed_n
 }
+incr gate_count [build_gates $spare_prefix [list $group gate_0 INV underrun_port [list A $inverter_input]] signals]
+rewire $port_input [dict get $signals underrun_port]
 
-# Busy window in a stall: each lane's head_after term, a kept net into its
-# head_blocked register, passes through the AO22 of the nearest group with
-# one free, as head_after & advance, its B terms on the group's tie. A0's
-# own advance term sits on the stall path, which five more loads would
-# slow, so a spare NAND2 nearest the strobe gate forms a copy,
-# advance = ~(strobe & visit_strobe_n). One NAND2 across the slice to five
-# lanes broke the slew limit, and a second NAND2 would load the visit
-# strobe again, so the copy drives only one inverter pair for each side of
-# the slice, nearest the middle of that side's AO22s, and each pair drives
-# its side's lanes.
-lassign [nearest_free_spare $spare_prefix {gate_3 gate_4} $strobe_gate] group role
-incr gate_count [build_gates $spare_prefix [list $group $role NAND2 advance_lanes {A strobe B visit_strobe_n}] signals]
-set copy_x [lindex [[[ord::get_db_block] findInst ${spare_prefix}_${group}_$role] getLocation] 0]
-set sides  [dict create]
-set chosen {}
-for {set lane 0} {$lane < $lane_count} {incr lane} {
-    set blocked_register [register_instance gen_lane\[$lane\].u_lane.head_blocked]
-    set group [lindex [nearest_free_spare $spare_prefix mux $blocked_register $chosen] 0]
-    lappend chosen $group
-    set mux [[ord::get_db_block] findInst ${spare_prefix}_${group}_mux]
-    set side [expr {[lindex [$mux getLocation] 0] < $copy_x ? "west" : "east"}]
-    dict lappend sides $side $lane $group $mux
-}
-dict for {side members} $sides {
-    set sum_x 0
-    set sum_y 0
-    foreach {lane group mux} $members {
-        lassign [$mux getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set count  [expr {[llength $members] / 3}]
-    set middle [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-    foreach {output input} [list advance_${side}_n advance_lanes advance_$side advance_${side}_n] {
-        lassign [nearest_free_spare $spare_prefix {gate_0 gate_1 gate_2} $middle] inverter_group inverter_role
-        incr gate_count [build_gates $spare_prefix [list $inverter_group $inverter_role INV $output [list A $input]] signals]
-    }
-    foreach {lane group mux} $members {
-        set after_gates [list $group mux AO22 lane$lane.after_held \
-                             [list A1 lane$lane.head_after A2 advance_$side]]
-        incr gate_count [build_gates $spare_prefix $after_gates signals]
-        set kept [$mux findITerm A1]
-        set moved [move_loads [dict get $signals lane$lane.head_after] [dict get $signals lane$lane.after_held] [list $kept]]
-        puts "eco: $moved loads of lane $lane's head_after moved behind its gate"
-    }
-}
-set flop_count [expr {[llength $count_registers] + [llength $low_registers] + 1}]
+set flop_count [llength $count_registers]
 puts "eco: $gate_count spare gates and $flop_count spare flops in use"
 
 # ------------------------------------------------------------------------------
@@ -520,15 +324,6 @@ report_clock_skew -digits 1 >> $results_dir/reports/final.rpt
 report_checks -through [dict get $signals stall_n] -path_delay max -format full_clock_expanded \
     -fields {slew cap input_pins fanout} -digits 1 > $results_dir/reports/eco_b1_stall.rpt
 
-# The lanes' copy of advance and its inverter pairs, to the head_blocked
-# registers.
-set advance_nets [get_nets [list b1_advance_lanes b1_advance_west_n b1_advance_west b1_advance_east_n b1_advance_east]]
-report_checks -through $advance_nets -path_delay max -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 1 > $results_dir/reports/eco_b1_advance.rpt
-set advance_paths [find_timing_paths -through $advance_nets -path_delay max -group_path_count 1]
-set advance_slack [format %.1f [get_property [lindex $advance_paths 0] slack]]
-puts "eco: worst setup slack through the lanes' copy of advance: $advance_slack ps"
-
 # The visit strobe now leaves grant_valid through its gate.
 set visit_paths [find_timing_paths -through [get_pins [$strobe_gate getName]/A] -path_delay max -group_path_count 1]
 set visit_slack [format %.1f [get_property [lindex $visit_paths 0] slack]]
@@ -537,4 +332,4 @@ puts "eco: B1 grant, visit strobe and worst setup slack: [worst_slack_to $grant_
 write_stage_summary final [list router_markers $router_markers antenna_faults $antenna_faults \
     spare_gates $gate_count spare_flops $flop_count other_nets_rerouted [llength $moved_nets] \
     a0_grant_slack_ps [lindex $slack_before 0] a0_visit_slack_ps [lindex $slack_before 1] \
-    visit_gate_slack_ps $visit_slack advance_copy_slack_ps $advance_slack]
+    visit_gate_slack_ps $visit_slack]

@@ -15,6 +15,45 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
+# Late-change nets
+# ------------------------------------------------------------------------------
+
+# A kept net that A0 leaves without a load gets the x2 LVT twin of its
+# gate, held through the repairs, since the late change adds a wire across
+# the slice to it and the repairs size a gate that drives nothing down.
+foreach pattern $late_change_nets {
+    set found 0
+    foreach net [$block getNets] {
+        if {![string match $pattern [string map {\\ ""} [$net getName]]]} {
+            continue
+        }
+        $net setDoNotTouch 1
+        incr found
+        set driver NULL
+        set loads  0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$driver eq "NULL" || $loads > 0 ||
+            ![regexp {^([A-Z0-9]+)x[0-9a-z]+_ASAP7_75t_[A-Z]+$} [[$driver getMaster] getName] -> function]} {
+            continue
+        }
+        set twin [[ord::get_db] findMaster ${function}x2_ASAP7_75t_L]
+        if {$twin ne "NULL"} {
+            $driver swapMaster $twin
+            $driver setDoNotTouch 1
+        }
+    }
+    if {$found == 0} {
+        error "no net $pattern"
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Scan flops
 # ------------------------------------------------------------------------------
 

@@ -101,6 +101,16 @@ set scan_chains         {{core_clk {scan_in[0] scan_out[0]} {scan_in[1] scan_out
 set scan_band           5.0
 set scan_buffer_master  BUFx2_ASAP7_75t_R
 
+# Each chain's scan output gets a buffer beside its pin on the south edge,
+# on the routed layout (eco_ports.tcl), and the finish starts from that
+# stage. The chains' output buffers stand by their last flops, in the north
+# rows, and drove 143 um of wire inside the slice, so that the pin's edge at
+# the top took up to 366 ps against the 320 ps limit. Placing those buffers
+# by the pins before the tree moved the whole placement and cost the worst
+# setup path 82 ps at the 1.1 GHz grade.
+set pin_buffers         {scan_out* BUFx4_ASAP7_75t_R}
+set finish_start        eco
+
 # ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
@@ -129,6 +139,10 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 set grant_pins          {ce_in we_in addr_in*}
 set visit_pattern       *visit_control?strobe*
 set late_change_reserve 300
+# Nets kept by the RTL that the late change loads or rewires. The repairs
+# leave them, and so their gates, as they are.
+set late_change_nets    {start u_visit_control.strobe_blocked gen_lane*.u_lane.head_ready
+                         gen_lane*.u_lane.low_fill_read}
 
 # ------------------------------------------------------------------------------
 # Picture

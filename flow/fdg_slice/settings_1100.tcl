@@ -8,16 +8,6 @@
 # fences are sized from the grade's own netlist.
 set outline_def [env_or OUTLINE_DEF $project_dir/build/fdg_slice/pnr/floorplan.def]
 
-# Each chain's scan output gets a buffer beside its pin on the south edge,
-# on the routed layout (eco_ports.tcl), and the finish starts from that
-# stage. The chains' output buffers stand by their last flops, in the north
-# rows, and drove 143 um of wire inside the slice, so that the pin's edge at
-# the top took 333 ps against the 320 ps limit. Placing those buffers by the
-# pins before the tree moved the whole placement and cost the worst setup
-# path 82 ps.
-set pin_buffers  {scan_out* BUFx4_ASAP7_75t_R}
-set finish_start eco
-
 # The grade takes A0's B1 change (GIFU-FDG Specification, section 10.5). Its
 # spare gates are SLVT, whose stall path is about 36 ps shorter than with
 # LVT gates, so that the B1 logic keeps about 65 ps over its need at 909 ps.
@@ -29,5 +19,7 @@ set spare_mux    {AO22x1_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
 # the bank grant and 338 ps on the visit strobe (flow, slow corner). Its
 # paths start at the lanes' head registers, whose A0 gates and wires to the
 # spare groups took about 45 ps more than in A0, against a strobe register
-# that the grade drives faster. The grade keeps 360 ps.
-set late_change_reserve 360
+# that the grade drives faster. With the lanes' read terms formed in A0, the
+# stall path reached a head_blocked register through advance 2.6 ps late
+# with 360 ps kept. The grade keeps 400 ps.
+set late_change_reserve 400

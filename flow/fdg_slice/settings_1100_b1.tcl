@@ -5,7 +5,6 @@
 
 source [file join [file dirname [info script]] settings_1100.tcl]
 
-# The B1 underrun register drives spare_out[0] through two spare inverters
-# and a spare AO22, since the top's strip stage missed hold on that port by
-# 0.6 ps at FF.
-set b1_underrun_inverters 1
+# The B1 underrun register drives spare_out[0] through a spare AO22 as a
+# buffer before its inverter, as hold on the top's capture of the port.
+set b1_underrun_delay 1
