@@ -59,6 +59,23 @@ clock_tree_synthesis \
 # Spare flops onto functional leaves
 merge_spare_leaves $spare_prefix $spare_clock_port $clock_buffers
 
+# A configuration may clock the slices later than the tree's balance on
+# their views' latency, by one more buffer (slice_clock_buffer) beside the
+# tree's buffer that drives each slice's clock pin. A0 sets none.
+if {[info exists slice_clock_buffer]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $slice_master"] -filter "lib_pin_name == core_clk"] {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        lassign [iterm_centre [$block findITerm [get_full_name $driver]]] x y
+        set buffer [insert_buffer -buffer_cell $slice_clock_buffer -load_pins $pin \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name slice_clock -net_name slice_clock]
+        $buffer setDoNotTouch 1
+        puts "clock: [get_full_name $pin] through [$buffer getName]"
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Repair after the trees
 # ------------------------------------------------------------------------------

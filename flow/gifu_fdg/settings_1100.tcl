@@ -45,3 +45,13 @@ set routed_hold_margin 14
 # grade's worst but for the head gate's enable, and the padding that flat
 # timing asks at FF costs about 2.7 times as much of it.
 unset input_hold_allowance
+
+# The tree balances each slice's clock pin on the latest register of its
+# view, so the slices' registers took the edge 22 ps (SS) and 11 ps (FF)
+# before the mean of the top's own registers. Flat timing counts the port
+# budgets from the mean over all registers, and so read the refill inputs'
+# hold 11 ps below the top's sign-off. One more tree buffer ahead of each
+# slice's pin adds 21 ps at SS and 12 ps at FF on the routes, and the flat
+# mean then stands within 3 ps of the top's at both corners. A BUFx4 there
+# added 37 ps at SS on the placement's estimate, past that corner's gap.
+set slice_clock_buffer BUFx12_ASAP7_75t_L
