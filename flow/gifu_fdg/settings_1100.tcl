@@ -31,7 +31,10 @@ set swap_cells {
 # arrival, and the global-route estimate, which puts them 180 ps before it,
 # reads them low: the head gate's enable read -23.3 ps there, +12.5 ps on the
 # extracted routes and +24.6 ps in sign-off's timing of the same layout.
-set setup_entry_slack -40
+# With the slices' clock buffer below, which moves the mean that the input
+# budgets count from by about 14 ps at SS, the same enable read -45.8 ps on
+# the global routes of the rebuilt slice, so the router starts within 50 ps.
+set setup_entry_slack -50
 
 # Hold on the extracted routes is padded to 14 ps, the 7 ps by which
 # sign-off times the refill inputs below the router's extraction and the
