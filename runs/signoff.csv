@@ -1,18 +1,18 @@
 name,figure,value
 fdg_slice,bench_pairs_per_sample,160
 fdg_slice,bench_read_latency_cycles,8
-fdg_slice,cell_area_um2,6482.81
+fdg_slice,cell_area_um2,6516.71
 fdg_slice,core_area_um2,17385.2
 fdg_slice,die_area_um2,17513.5
 fdg_slice,excepted_endpoints,0
 fdg_slice,exceptions,1
-fdg_slice,hold_slack_ns,0.007453
+fdg_slice,hold_slack_ns,0.003379
 fdg_slice,period_ns,1
-fdg_slice,power_mw,48.462
-fdg_slice,setup_slack_ns,0.055403
-fdg_slice,synth_cells,29024
-fdg_slice,timed_endpoints,41630
-fdg_slice,wire_length_um,335880
+fdg_slice,power_mw,48.3463
+fdg_slice,setup_slack_ns,0.082708
+fdg_slice,synth_cells,29039
+fdg_slice,timed_endpoints,41974
+fdg_slice,wire_length_um,340154
 fdg_slice_1100,bench_pairs_per_sample,160
 fdg_slice_1100,bench_read_latency_cycles,8
 fdg_slice_1100,cell_area_um2,6519.34
@@ -45,33 +45,33 @@ fdg_slice_1100_b1,wire_length_um,338089
 fdg_slice_b1,bench_pairs_per_sample,160
 fdg_slice_b1,bench_read_latency_cycles,8
 fdg_slice_b1,bench_stall_cycles,8
-fdg_slice_b1,cell_area_um2,6482.81
+fdg_slice_b1,cell_area_um2,6516.71
 fdg_slice_b1,core_area_um2,17385.2
 fdg_slice_b1,die_area_um2,17513.5
 fdg_slice_b1,excepted_endpoints,0
 fdg_slice_b1,exceptions,1
-fdg_slice_b1,hold_slack_ns,0.007354
+fdg_slice_b1,hold_slack_ns,0.002918
 fdg_slice_b1,period_ns,1
-fdg_slice_b1,power_mw,48.7293
-fdg_slice_b1,setup_slack_ns,0.052276
-fdg_slice_b1,synth_cells,29335
-fdg_slice_b1,timed_endpoints,41652
-fdg_slice_b1,wire_length_um,337876
+fdg_slice_b1,power_mw,48.6149
+fdg_slice_b1,setup_slack_ns,0.079443
+fdg_slice_b1,synth_cells,29309
+fdg_slice_b1,timed_endpoints,41984
+fdg_slice_b1,wire_length_um,341183
 gifu_fdg,bench_pairs_per_sample,160
 gifu_fdg,bench_read_latency_cycles,8
-gifu_fdg,cell_area_um2,3005.81
+gifu_fdg,cell_area_um2,2935.14
 gifu_fdg,core_area_um2,176248
 gifu_fdg,die_area_um2,177650
 gifu_fdg,excepted_endpoints,464
 gifu_fdg,exceptions,7
-gifu_fdg,hold_slack_ns,0.009396
+gifu_fdg,hold_slack_ns,0.016358
 gifu_fdg,max_delays_ns,1
 gifu_fdg,period_ns,1
-gifu_fdg,power_mw,396.317
-gifu_fdg,setup_slack_ns,0.050168
+gifu_fdg,power_mw,395.251
+gifu_fdg,setup_slack_ns,0.062745
 gifu_fdg,synth_cells,10186
 gifu_fdg,timed_endpoints,21628
-gifu_fdg,wire_length_um,568952
+gifu_fdg,wire_length_um,560476
 gifu_fdg_1100,bench_pairs_per_sample,160
 gifu_fdg_1100,bench_read_latency_cycles,8
 gifu_fdg_1100,cell_area_um2,2965.43
@@ -106,16 +106,16 @@ gifu_fdg_1100_b1,wire_length_um,560261
 gifu_fdg_b1,bench_pairs_per_sample,160
 gifu_fdg_b1,bench_read_latency_cycles,8
 gifu_fdg_b1,bench_stall_cycles,8
-gifu_fdg_b1,cell_area_um2,3005.81
+gifu_fdg_b1,cell_area_um2,2935.14
 gifu_fdg_b1,core_area_um2,176248
 gifu_fdg_b1,die_area_um2,177650
 gifu_fdg_b1,excepted_endpoints,496
 gifu_fdg_b1,exceptions,7
-gifu_fdg_b1,hold_slack_ns,0.009396
+gifu_fdg_b1,hold_slack_ns,0.01625
 gifu_fdg_b1,max_delays_ns,1
 gifu_fdg_b1,period_ns,1
-gifu_fdg_b1,power_mw,399.031
-gifu_fdg_b1,setup_slack_ns,0.050137
+gifu_fdg_b1,power_mw,397.952
+gifu_fdg_b1,setup_slack_ns,0.062745
 gifu_fdg_b1,synth_cells,10209
 gifu_fdg_b1,timed_endpoints,21644
-gifu_fdg_b1,wire_length_um,570160
+gifu_fdg_b1,wire_length_um,561733
