@@ -1440,7 +1440,14 @@ def run_record_clear():
     start = lines[26].start + lines[26].length + 4
     promoted_record_lines(scenario, lines, start, stream_index(6, 2, 13),
                           ((430, 4.0, 35.0), (460, -5.0, 25.0), (410, 3.0, 25.0)))
-    scenario.samples = lines[29].start + lines[29].length + 4
+
+    # Lines 30 to 32 for pair 6 of lane 2 of slice 1. Pair 2 of the lane, whose index
+    # differs in bit 2 only, holds no header then, so the jump past the stale line 30
+    # record rests on the stream's own pending header.
+    start = lines[29].start + lines[29].length + 4
+    stale_record_lines(scenario, lines, start, stream_index(1, 2, 6),
+                       ((440, -4.0, 35.0), (400, 6.0, 25.0), (460, -3.0, 25.0)))
+    scenario.samples = lines[32].start + lines[32].length + 4
     return scenario
 
 

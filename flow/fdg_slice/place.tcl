@@ -55,6 +55,12 @@ stitch_scan_chains $scan_chains $scan_flop_pattern $first_stage_pattern $scan_ba
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
+# A level whose settings ask for it caps the fanout of every net, so that
+# the scan enable's tree keeps its buffers at the floorplan check's 64.
+if {[info exists scan_enable_fanout]} {
+    set_max_fanout $scan_enable_fanout [current_design]
+}
+
 estimate_parasitics -placement
 repair_design_unheld [list $scan_enable_port 0]
 repair_timing -setup

@@ -23,3 +23,8 @@ set spare_mux    {AO22x1_ASAP7_75t_SL INVx1_ASAP7_75t_SL}
 # stall path reached a head_blocked register through advance 2.6 ps late
 # with 360 ps kept. The grade keeps 400 ps.
 set late_change_reserve 400
+
+# The repairs, which no limit holds to a fanout, gave the scan enable's tree
+# on the placed slice one net of 110 loads against the floorplan check's
+# 64 once the reserve above rose to 400 ps.
+set scan_enable_fanout 64
