@@ -1058,9 +1058,10 @@ points equal. The findings are given in the following table.
        ``N + 1`` is one sample late (delay 0 at its sample 0, then 2000 to
        2008).
      - serious
-     - A stale bit for each stream, set at the start cycle of a line start
-       where the stream holds two headers. The line-start visit jumps to
-       the pending header and clears both (section 4.3).
+     - The record and the pending header keep the low bit of their tag.
+       A line-start visit that finds a record with a tag other than the
+       line's and a pending header jumps to the pending header (section
+       4.3, and case K1 of section 9).
      - The directed stale-record cases of ``record_clear``, for pairs 4,
        0 (whose visit is prepared in the start cycle) and 15
    * - J2
@@ -1094,3 +1095,78 @@ points equal. The findings are given in the following table.
        line against delays taken from the line's own codes, which follow
        GIFU-FDG Interface, section 8, and not the record rule.
      - ``record_clear``
+
+9. Review of the header tag and of the B1 terms in A0
+=====================================================
+
+The tag rule of the header record (GIFU-FDG Specification, section 4.3)
+and the B1 terms that A0 now forms (section 11.3), with the B1 slice's
+spare-cell script, were reviewed against the requirements and GIFU-FDG
+Interface by a reviewer who had no part in them. The review worked cases
+cycle by cycle in directed simulations of the slice, compared the routed
+B1 slices of both grades and the routed A0 slices with their RTL at gate
+level (0 mismatches in runs of 839 to 9,939 cycles with up to 1,276 stalls
+and 92 samples at the stall cap), and proved with SBY (k-induction, depth
+4) that ``advance`` is high and ``start & s1_valid`` low in every cycle of
+A0 after reset, so that A0's outputs do not change. The stale-record case
+in sixteen arrangements and tag offsets, lines of one sample, the landing
+time of the new line's header across the visit's window, stalls that
+repeat a line-start preparation and the B1 mapping by hand were found
+sound. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 36 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K0
+     - A stream with no group in line ``N + 1`` holds line ``N``'s stale
+       record and line ``N + 2``'s header as pending at the line start of
+       ``N + 1``. A jump past the record that cleared both headers found
+       line ``N + 2``'s header, waited and kept the stale record, whose tag
+       shares its low bit with line ``N + 2``'s. At that line's start the
+       visit jumped back to it, and the read pointer ran a lap ahead.
+     - serious
+     - A jump that finds the next line's header makes the pending header
+       the record (section 4.3). Found in the working tree before any
+       layout.
+     - The no-group case of ``record_clear``, pair 12 of lane 2 of
+       slice 6
+   * - K1
+     - Line ``N``'s late header is sent after line ``N + 1``'s header,
+       before the strobe of ``N + 1``. Line ``N + 1`` consumes its own
+       record, line ``N``'s header becomes the record, and at the line
+       start of ``N + 2`` its tag shares the low bit with the line's, so
+       line ``N + 2`` starts one sample late.
+     - note
+     - Open. GIFU-FDG Interface, section 5.2, does not state that a
+       stream's groups are sent in line order. Either that rule or both
+       tag bits in each slot (32 flops a lane) closes the case.
+     - None yet
+   * - K2
+     - The testbench's model and the reference model followed the stale
+       mark, so no case could show the fault or its mend.
+     - minor
+     - Both models follow the tag rule, and ``record_clear`` holds the
+       cases of record Header Tag, B1 Terms in A0 and the Grade's Flat
+       Hold, section 1.
+     - ``record_clear``
+   * - K3
+     - Specification 4.1, 4.3, 11.3 and case J1 of section 8 still gave
+       the stale mark and ``head_low`` as a spare flop.
+     - note
+     - The documents give the tag rule and the terms in A0.
+     - None, a document
+   * - K4
+     - The B1 script checks the two inputs of the ``strobe_blocked`` gate,
+       but not that ``s1_valid`` reaches ``start`` by no other path, and
+       ``head_low`` is kept only as the driver of ``low_fill_read``.
+     - note
+     - In both B1 netlists ``s1_valid`` reaches no load of ``start``, and
+       the sign-off command's equivalence check of each B1 slice compares
+       every register with the B1 RTL.
+     - Equivalence check of ``fdg_slice_b1`` and ``fdg_slice_1100_b1``

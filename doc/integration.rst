@@ -446,12 +446,11 @@ following table.
 =====  =====  =====  =======================================================
 Level  Gates  Flops  Use
 =====  =====  =====  =======================================================
-Slice  74     10     refill priority in every lane with its ``head_low``
-                     register, stall OR with the cap of eight, visit-strobe
-                     gate, stall count and the busy-window gates of
-                     ``head_after`` with their copy of ``advance`` (67
-                     gates, 9 flops), underrun register to ``spare_out[0]``
-                     with a delay for hold at the top (7 gates, 1 flop)
+Slice  24     4      stall OR over the lanes' displace terms with the cap
+                     of eight, visit-strobe gate and stall count (22 gates,
+                     4 flops), A0's underrun register to ``spare_out[0]``
+                     through an inverter with a delay for hold at the top
+                     (2 gates); A0 forms the lanes' terms
 Top    67     8      sticky underrun flags with their set, clear and read
                      terms on ``STATUS`` bits 15:8, beside the register file
 =====  =====  =====  =======================================================

@@ -482,8 +482,10 @@ address or resource, and where the order between them is free.
        new values, so the table is written between lines.
    * - Line start against a late stream
      - A stream that has not reached its end-of-line code drops the rest of
-       the old group. If the new line's header is in its buffer, the stream
-       starts at the header and is exact from sample 0.
+       the old group. If the new line's header is written into its buffer
+       before cycle -1 of the stream's first visit of the line (section
+       5.3), the stream starts at the header and is exact from sample 0,
+       whatever header of the old line it still holds.
    * - Line start against an underrun
      - If the header has not arrived, the stream drops its buffer and emits
        its held delay until the header arrives. It then follows the line

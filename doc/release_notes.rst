@@ -401,8 +401,8 @@ The changes are given in the following table.
 
 The faults of the following table were found in the designs of releases
 1.0 and 1.1 after release 1.1.1, and are mended in the RTL and layouts
-that are to be released as 1.2 (GIFU-FDG Design Review, section 8). Until
-then the released layouts hold them.
+that are to be released as 1.2 (GIFU-FDG Design Review, sections 8 and
+9). Until then the released layouts hold them.
 
 .. list-table::
    :header-rows: 1
@@ -416,7 +416,7 @@ then the released layouts hold them.
      - The stream drops the line's header, seeks, and every delay of that line is the last line's held delay
    * - A stale record is taken at the next line start
      - A0, B1, grade, grade's B1
-     - The line starts one sample late although its header is in the buffer at its start
+     - The line starts one sample late although its header is in the buffer at the stream's first visit of the line
    * - The urgent compare misses the head's first word
      - B1, grade's B1
      - A stall where none is due, and pairs and credit returns one cycle off

@@ -168,10 +168,12 @@ Field             Bits    Meaning
 ``hdr_slot``      4       slot of the recorded header word
 ``pend_valid``    1       a second header word is pending
 ``pend_slot``     4       slot of the pending header word
+``hdr_tag``       1       low bit of the recorded header's tag
+``pend_tag``      1       low bit of the pending header's tag
 ``mode``          2       ``WAIT``, ``ACTIVE`` or ``SEEK``
 ================  ======  ===============================================
 
-A stream holds 57 bits of state, so the 80 streams of a slice hold 4,560.
+A stream holds 64 bits of state, so the 80 streams of a slice hold 5,120.
 
 The fill level is ``wr_ptr - rd_ptr`` (0 to 16) and the free slots are
 ``16 - fill``. The buffer of stream ``p`` lies at bank addresses
@@ -249,14 +251,21 @@ record it would be lost together with its line. A header that arrives late,
 after its line start, followed by the next line's header leaves a pending
 header in the same way.
 
-No word of line ``N + 2`` is sent before the strobe that starts line
-``N + 1``, so a stream that holds two headers at that strobe holds a stale
-record, the header of a line that has ended. The stream is marked stale
-then (one bit a stream). Its line-start visit jumps past the stale record to
-the pending header and clears both, and a header written in between moves
-the pending header to the record and clears the mark. The line therefore
-starts at its own header from sample 0 whenever that header is in the
-buffer at the line start.
+Each record and pending slot also keeps the low bit of its header's tag
+(section 3.1), taken as the word is written. No word of line ``N`` is sent
+after the strobe that starts line ``N + 1``, and no word of line ``N + 2``
+before it, so at the line-start visit of line ``N + 1`` a stream holds
+headers of lines ``N``, ``N + 1`` and ``N + 2`` at most, in that order. A
+recorded header with a pending one behind it and a tag other than the
+line's is then the stale header of line ``N``. The line-start visit jumps
+past it to the pending header and clears both. Where the stream has no
+group in line ``N + 1``, the pending header is line ``N + 2``'s, and the
+visit makes it the record and waits there, so that the stale record is gone
+by the next line start. The tag is the one of the sample whose visit is
+prepared, so the rule holds for a header that lands at any time before the
+visit's preparation, also after the strobe and after the slice's start
+cycle. The line therefore starts at its own header from sample 0 whenever
+that header is in the buffer at the stream's line-start visit.
 
 A visit that drops words moves the read pointer to the write pointer as it
 stood at the visit's grant. No word of the visited stream is written
@@ -769,9 +778,9 @@ its B1 respin.
 
 The grade's layouts recover the loss as follows (record Layouts of the
 1.1 GHz Grade, in ``runs/``). The slice is synthesized at 909 ps with SLVT
-allowed, and its placement and repairs keep no reserve for a B1 change. A
-buffer stands by each of the slice's scan output pins, added on the routed
-layout, so that the top sees a sharp edge there. At the top, the port
+allowed, and its placement and repairs keep no reserve for a B1 change. As
+in A0, a buffer stands by each of the slice's scan output pins (section
+11.1). At the top, the port
 buffers are LVT and the two clock gates of the refill scheduler SLVT, since
 the refill inputs' 550 ps outside the block leave 359 ps inside, and hold
 on the routes is padded beyond the uncertainty, by the margin that section
@@ -819,18 +828,14 @@ Top ``STATUS`` bits 15:8   254                   473.3       391.6       none, 2
                                                                          checked
 =========================  =========  =========  ==========  ==========  ===========
 
-The grade's layouts of the repaired header record keep the slack given in
-the following table, in ps at SS on the sign-off parasitics (record
-Repairs of the Header Record and B1 Grant). The B1 figures are the layout
-flow's own, since the B1 configurations' sign-off runs were not made on
-these layouts.
+The grade's layouts of this commit keep the slack given in the following
+table, in ps at SS in the layout flow's own timing.
 
 =========================  ==========  ==============
 Path group                 Grade's A0  Grade's B1
 =========================  ==========  ==============
-Slice bank grant           394.0       111.3 (flow)
-Slice visit strobe         392.1       230.8 (flow)
-Top ``STATUS`` bits 15:8   375.9       not timed
+Slice bank grant           429.8       62.8
+Slice visit strobe         422.0       311.6
 =========================  ==========  ==============
 
 Release 1.1's slice cannot take the change. Its bank grant would end at
@@ -851,8 +856,9 @@ G5) the B1 change took 335 ps on the bank grant and 338 ps on the visit
 strobe in the flow's timing, and missed by 28.4 ps. Its paths start at the
 lanes' head registers, and their A0 gates, hold cells and wires to the
 spare groups took about 45 ps more than in A0, while the grade drives its
-strobe register faster. The grade's slice therefore keeps 360 ps on both
-groups. The spare groups stay those of A0, which the frozen lists of the
+strobe register faster. The grade's slice therefore kept 360 ps on both
+groups, and keeps 400 ps since A0 forms the lanes' read terms (see
+below). The spare groups stay those of A0, which the frozen lists of the
 B1 configurations name.
 
 The top needs no reserve of its own. Its read-data paths keep 391.6 ps in
@@ -865,16 +871,24 @@ arrival, from which flat timing counts the refill inputs' budgets, to
 top pads hold on its extracted routes to 14 ps, not 32 ps. Later trees of
 the slice ask every slice input for more hold at the top, and at 18 ps the
 routed repair of the rebuilt top stopped at its cap of hold cells. The
-refill registers take their clock through the refill gates and two buffer
-levels, about 60 ps after the mean, and moving them nearer it would give
-the inputs' hold what it takes from the same inputs' setup, so they stay.
-Flat timing of the rebuilt grade reads every ``core`` input about 21 ps
-lower in hold at FF than the top's routed repair does, and misses by
-6.6 ps at ``rf_tdata[32]``. A0's top pads those inputs 10 ps beyond the
-routed margin in its layout flow and holds in flat timing; at the grade
-each ps of that padding at FF costs the refill inputs about 2.7 ps of
-setup at SS, where they hold the grade's worst setup after the head gate's
-enable, so the grade's miss stays open.
+tree balances each slice's clock pin on the latest register of its view,
+so the slices' registers take the edge about 22 ps (SS) and 11 ps (FF)
+before the mean of the top's own registers, and flat timing, which counts
+the port budgets from the mean over all registers, reads the refill
+inputs' hold that much lower than the top's own sign-off. The grade's top
+therefore puts one more clock buffer (a BUFx12) ahead of each slice's
+clock pin after the tree, held through the repairs, which brings the flat
+mean within 3 ps of the top's. The buffer also moves the mean that the
+input budgets count from, so the refill head gate's enable read up to
+46 ps short of setup on the global routes of one grade slice, some 35 ps
+below the extracted routes, and the router starts within 50 ps. On the
+layouts of commit 152ad56 the buffer gave +7 ps of flat hold at FF, and
+on this commit's +6 ps, but flat setup at SS in func mode misses by 2.2 ps
+on a refill input, whose budget the later mean moves too, and stays
+open. A0's top pads its inputs 10 ps beyond
+the routed margin in its layout flow instead; at the grade each ps of that
+padding at FF costs the refill inputs about 2.7 ps of setup at SS, where
+they hold the grade's worst setup after the head gate's enable.
 
 The reroute of the B1 nets cost the A0 slice at most 1.2 ps of hold at FF
 (record Spare Gates of the Slice's B1), and the grade's B1 must keep hold
@@ -882,27 +896,25 @@ at FF at or above zero at each level and in flat timing. The SLVT spare
 gates shorten the stall count's own loop, a flop, an inverter and an
 ``AO22``, whose hold is read at FF in the B1 sign-off.
 
-The B1 layout scripts find A0's gates from the registers' outputs. They
-follow the buffers, hold cells and inverter pairs that the repairs added,
-treat the copies that the repairs made of a gate as one, and change every
-copy of the start term, whether an ``OR3`` or a ``NAND2`` into an ``OR2``. A
-lane whose ``head_ready`` gate the repairs merged into a larger one forms it
-from three spares. The visit-strobe gate takes the strobe register through a
-spare inverter, so that A0's ``grant_valid`` inverter keeps only A0's loads,
-and a scan link that the stitching ran through the strobe's buffers stays on
-the register. The cells that each lane's ``head_low`` and ``head_after``
-gate take come from the nearest groups with one free, after the fixed
-groups. The ``head_after`` gates take ``advance`` from a spare ``NAND2``
-beside the visit-strobe gate, which drives one inverter pair for each side
-of the slice, so that the copy keeps the slew limit and the visit strobe a
-single extra load. The underrun register drives ``spare_out[0]`` through two inverters
-of its group with the group's ``AO22`` between them as a buffer, since the
-top's strip stage held only +3.0 ps of hold on that port at FF without them
-on the slice's views (the grade missed by 0.6 ps). The slice change takes 74
-spare gates and 10 spare flops in A0's B1, and 80 and 10 in the grade's,
-where two lanes form ``head_ready``. The B1 testbench works out the cycle in
-which an ``UNDERRUN`` clear takes effect from the core edges after the
-access's setup edge, so that its clear sweep holds at both periods.
+The B1 layout scripts take A0's kept nets and registers by their RTL
+names: each lane's ``head_ready`` and ``low_fill_read``, ``start``,
+``strobe_blocked`` and the ``underrun_any`` register. A0's floorplan step
+marks the kept nets do-not-touch, so that the repairs neither remove nor
+rebuild their gates, and gives each kept gate that A0 leaves without a
+load its x2 LVT twin, held through the repairs, since the change adds a
+wire across the slice to it. The visit-strobe gate takes the strobe
+register through a spare inverter, and a scan link that the stitching ran
+through the strobe's buffers stays on the register. The start term's gate
+keeps its cell, and its ``s1_valid`` input moves to the net on its
+``grant_valid`` input, both traced back to their registers. The underrun
+register drives ``spare_out[0]`` through a spare inverter with the group's
+``AO22`` before it as a buffer, as hold on the top's capture of the port.
+The slice change takes 24 spare gates and 4 spare flops in both B1
+slices. The grade keeps 400 ps of late-change reserve, since with 360 ps
+the stall reached a ``head_blocked`` register through ``advance`` 2.6 ps
+late in the flow's timing. The B1 testbench works out the cycle in which
+an ``UNDERRUN`` clear takes effect from the core edges after the access's
+setup edge, so that its clear sweep holds at both periods.
 
 ``make signoff`` builds and signs off the eight configurations of A0, B1,
 the grade and the grade's B1. Every layout is built first. The tops'
@@ -930,7 +942,10 @@ Each slice has four chains of about 2,430 flops at five lanes. The first
 plan of 1,600 flops a chain assumed 6,500 flops a slice. The count of
 chains is kept, so a chain shifts in about 24 us at 100 MHz. The top has two
 ``core`` chains and one ``apb`` chain of its own, which gives 35 scan inputs
-and 35 scan outputs in all.
+and 35 scan outputs in all. Each chain of a slice ends at a buffer beside
+its scan output pin, added on the routed layout, since a chain's last flop
+stands in the north rows and its wire to the south pin took the pin's edge
+past the slew limit at the top.
 
 11.2 Spare cells
 ----------------
@@ -955,16 +970,22 @@ buffer takes the next larger size, and the emptied leaf buffers are removed.
 11.3 B1 provisions
 ------------------
 
-The B1 changes must fit in metal. The grant stage therefore already holds
-the registered fill level of the refill head's stream and the underrun
-pulse of each lane, and each lane's ``head_after`` term is one net into its
-``head_blocked`` register. The B1 priority adds a compare, a grant term and
-a gate on ``head_after`` in each lane, and one gate on the slice-level
-visit strobe that stalls every lane for the cycle in which a refill
-displaces a read. The A0 grant and
-visit-strobe paths keep at least 300 ps of setup slack at the slow corner
-for this logic. The figure is an estimate that rests on the typical-only
-bank model and x1 spare gates.
+The B1 changes must fit in metal. A0 therefore already forms every term of
+the B1 priority that has a lane's registers behind it, and keeps it as a
+net of its own where A0 does not read it: in each lane the registered fill
+level of the refill head's stream, the ``head_low`` register, the read
+term ``low_fill_read`` and ``head_ready``, and ``head_blocked`` takes
+``head_after & advance``, where ``advance`` is always high in A0. The slice
+keeps ``start`` and the visit control's ``strobe_blocked`` as nets, and
+registers the OR of the lanes' underrun pulses in ``underrun_any``. These
+terms change no output of A0. The layout flow leaves the kept nets and
+their gates as they are. The layout change then adds the displace term of
+each lane, the OR over the lanes, the stall count with its cap and one gate
+on the slice-level visit strobe, which stalls every lane for the cycle in
+which a refill displaces a read. The A0 grant and visit-strobe paths keep
+at least 300 ps of setup slack at the slow corner for this logic. The
+figure is an estimate that rests on the typical-only bank model and x1
+spare gates.
 
 Each slice has the reserved port ``spare_out[1:0]``, tied low in A0. The top
 carries it through the status pipeline into the ``SPARE`` bits of the
@@ -978,34 +999,35 @@ exist.
 
 The B1 logic is given in the following table, in the RTL's names. The
 change is a patch to a copy of the A0 sources, and the layout change makes
-the same logic from spare cells.
+the terms marked B1 from spare cells.
 
-==========================  ==================================================
-Signal                      B1 logic
-==========================  ==================================================
-``urgent``, each lane       ``head_ready & (head_fill + first <= 2)``, where
-                            ``first`` is a head word written in the cycle
-                            before
-``head_low``, each lane     a register of ``~head_fill[0]`` and ``~first``,
-                            from their next states, so that ``urgent`` is
-                            ``head_ready & ~|head_fill[4:2] &``
-                            ``(~head_fill[1] | head_low)``
-``head_blocked``, a lane    ``stream_busy_next[head_stream] |``
-                            ``head_after & advance`` (A0: ``| head_after``)
-``displace``, each lane     ``urgent & grant_read``
-``stall_cap``               ``stall_count[3]``, eight stalls taken
-``stall``                   OR of ``displace`` over the slice's lanes
+==========================  ==============================================  =====
+Signal                      Logic                                           Where
+==========================  ==============================================  =====
+``head_low``, each lane     a register of ``~head_fill[0]`` and ``~first``  A0
+                            from their next states, where ``first`` is a
+                            head word written in the cycle before
+``low_fill_read``, a lane   ``grant_read & ~|head_fill[4:2] &``             A0
+                            ``(~head_fill[1] | head_low)``, a read while
+                            ``head_fill + first <= 2``
+``head_blocked``, a lane    ``stream_busy_next[head_stream] |``             A0
+                            ``head_after & advance``
+``displace``, each lane     ``head_ready & low_fill_read``                  B1
+``stall_cap``               ``stall_count[3]``, eight stalls taken          B1
+``stall``                   OR of ``displace`` over the slice's lanes       B1
                             ``& ~stall_cap``
-``stall_count``             4 bits, cleared at ``start``, plus one in each
+``stall_count``             4 bits, cleared at ``start``, plus one in each  B1
                             stall cycle
-``visit_strobe``            ``strobe & ~stall``
-``bank_read``, each lane    ``visit_strobe & grant_read``, as in A0
-``start``                   ``sample & ~grant_valid`` (A0: ``& ~s1_valid``)
-``spare_out[0]``            a register of the OR of ``underrun`` over the
-                            slice's lanes
-``spare_out[1]``            0
-``underrun_flag[s]``, top   ``spare_status[2s] | underrun_flag[s] & ~clear[s]``
-==========================  ==================================================
+``visit_strobe``            ``strobe & ~stall``                             B1
+``bank_read``, each lane    ``visit_strobe & grant_read``, as in A0         A0
+``start``                   ``sample & ~grant_valid`` (A0:                  B1
+                            ``& ~s1_valid``)
+``spare_out[0]``            ``underrun_any``, a register of the OR of       B1
+                            ``underrun`` over the slice's lanes
+``spare_out[1]``            0                                               A0
+``underrun_flag[s]``, top   ``spare_status[2s] | underrun_flag[s] &``       B1
+                            ``~clear[s]``
+==========================  ==============================================  =====
 
 ``head_fill`` is the registered fill level of the refill head's stream. It
 misses the head's first word for one cycle, which ``head_low`` counts, so
@@ -1014,9 +1036,8 @@ before the first. With two words or fewer ``head_room`` holds, so an
 urgent head can always write. ``clear[s]`` is a ``STATUS`` write with bit ``8 + s`` set, the core
 reset clears the flag, and ``STATUS`` reads it at bit ``8 + s``. An event in
 the cycle of a clear sets the flag. The ``SPARE`` bits 31:16 keep showing
-``spare_status``, the live underrun outputs. ``spare_out[0]`` takes one
-spare flop beside the south pins, so that every slice port stays
-registered.
+``spare_status``, the live underrun outputs. ``spare_out[0]`` takes A0's
+``underrun_any`` register, so that every slice port stays registered.
 
 The busy window of section 4.4 can hold a beat that reaches a lane's head
 late in one sample until the next sample's visits, which then meet up to
@@ -1073,34 +1094,25 @@ visit writes back stream 15 in ``T + 27``, long before the new sample's
 visit 15 is prepared, and the window table and the slice configuration do
 not change with a start.
 
-The spare cells that the B1 logic takes are estimated in the following
-table from the kit's x1 gates. The spare flops give only an inverted output,
-so the stall count needs an inverter for each bit besides its 2:1
-multiplexer (an ``AO22`` with an inverter), clear gate and carry, about six
-cells a bit. The layout change's own count replaces these figures.
+The spare cells that the layout change takes in each slice and at the top
+are given in the following table.
 
-===============================================  =============  ======================
+===============================================  =============  ==================
 Item                                             Slice          Top
-===============================================  =============  ======================
-Compare and displace term, each lane             about 7
-Stall OR over five lanes                         about 5
-Cap term and visit-strobe gate                   2
-Stall count, increment, hold and clear           4 flops,
-                                                 about 24
-Start term                                       about 2
-Underrun OR and register to ``spare_out[0]``     1 flop,
-                                                 about 5
-Underrun flags, set, clear and reset terms                      8 flops, about 32
-Read term on ``STATUS`` bits 15:8                               about 16
-Total                                            5 flops,       8 flops, about 48
-                                                 about 73
-===============================================  =============  ======================
+===============================================  =============  ==================
+Displace terms and OR over five lanes            4
+Cap inverter and stall term                      2
+Visit-strobe gate and the strobe's inverter      2
+Stall count, increment, hold and clear           4 flops, 14
+Start term                                       none, a pin
+                                                 moves
+``spare_out[0]``, inverter and delay             2
+Underrun flags and ``STATUS`` bits 15:8                         8 flops, 67
+Total                                            4 flops, 24    8 flops, 67
+===============================================  =============  ==================
 
-The grant change alone (compare, displace term, stall OR, cap term and
-strobe gate) takes about 42 gates at five lanes and about 34 at four. The
-slice's change as a whole is over twice the 30 gates that the GIFU-FDG
-partition hand-off sheet allows, because the slice has five lanes and the
-stall count is added. The cap needs no gate in the lanes, since the read
+The slice's change stays under the 30 gates that the GIFU-FDG partition
+hand-off sheet allows. The cap needs no gate in the lanes, since the read
 wins through the visit strobe.
 
 The B1 testbench adds the checks given in the following table to the A0

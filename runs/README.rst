@@ -98,6 +98,19 @@ c8a8366  top,       ECO          +0.5 ps    +14.0 ps  none       0        3,027 
 3db76ad  top, B1    ECO          +48.7 ps   +17.9 ps  none       0        3,067 um2   release-repairs (6)
 3db76ad  slice,     ECO          +29.0 ps   +7.7 ps   none       0        6,578 um2   release-repairs (6)
          1100, B1
+a968ebe  slice      finish       +66.9 ps   +6.7 ps   82         0        6,576 um2   record-tag (2)
+a968ebe  top        finish       +55.9 ps   +18.1 ps  48         0        2,997 um2   record-tag (2)
+a968ebe  slice, B1  ECO          +65.9 ps   +6.6 ps   none       0        6,576 um2   record-tag (2)
+a968ebe  top, B1    ECO          +55.9 ps   +17.7 ps  none       0        2,997 um2   record-tag (2)
+32f8f20  slice,     finish       +37.7 ps   +6.2 ps   190        0        6,569 um2   record-tag (2)
+         1100
+(work)   top, 1100  global       -45.8 ps   -69.1 ps  36         not      2,686 um2   record-tag (3)
+                    route                                        reached
+32f8f20  top, 1100  finish       +5.9 ps    +14.2 ps  21         0        2,943 um2   record-tag (3)
+32f8f20  slice,     ECO          +22.0 ps   +6.2 ps   none       0        6,569 um2   record-tag (2)
+         1100, B1
+32f8f20  top,       ECO          +4.6 ps    +14.2 ps  none       0        2,943 um2   record-tag (3)
+         1100, B1
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The B1 rows are the metal-only
@@ -137,6 +150,11 @@ are the tries of that padding. Of the layouts of commit c8a8366 not
 listed again, the grade's top and the grade's B1 top were built again by
 commit 3db76ad's flow and came out equal by SHA-256, and the inputs of
 A0's and the grade's slices did not change.
+The rows of commits a968ebe and 32f8f20 are the layouts of the header
+tag, with the B1 terms formed in A0 and the grade's clock buffer ahead of
+each slice (record-tag), all eight built anew; commit 32f8f20 leaves A0's
+and B1's as they are and caps the grade slice's fanout, and the ``(work)``
+row before it is the grade's top on the grade slice of commit a968ebe.
 
 The rows of the 1.1 GHz grade (``1100``) are timed at 909 ps. Rows marked
 ``(work)`` ran on the working tree between the commits named beside them,

@@ -15,33 +15,33 @@ fdg_slice,timed_endpoints,41974
 fdg_slice,wire_length_um,340154
 fdg_slice_1100,bench_pairs_per_sample,160
 fdg_slice_1100,bench_read_latency_cycles,8
-fdg_slice_1100,cell_area_um2,6519.34
+fdg_slice_1100,cell_area_um2,6510.07
 fdg_slice_1100,core_area_um2,17385.2
 fdg_slice_1100,die_area_um2,17513.5
 fdg_slice_1100,excepted_endpoints,0
 fdg_slice_1100,exceptions,1
-fdg_slice_1100,hold_slack_ns,0.006866
+fdg_slice_1100,hold_slack_ns,0.006274
 fdg_slice_1100,period_ns,0.909
-fdg_slice_1100,power_mw,53.7108
-fdg_slice_1100,setup_slack_ns,0.04212
-fdg_slice_1100,synth_cells,29100
-fdg_slice_1100,timed_endpoints,41630
-fdg_slice_1100,wire_length_um,335926
+fdg_slice_1100,power_mw,53.0702
+fdg_slice_1100,setup_slack_ns,0.05048
+fdg_slice_1100,synth_cells,29032
+fdg_slice_1100,timed_endpoints,41974
+fdg_slice_1100,wire_length_um,335993
 fdg_slice_1100_b1,bench_pairs_per_sample,160
 fdg_slice_1100_b1,bench_read_latency_cycles,8
 fdg_slice_1100_b1,bench_stall_cycles,8
-fdg_slice_1100_b1,cell_area_um2,6519.34
+fdg_slice_1100_b1,cell_area_um2,6510.07
 fdg_slice_1100_b1,core_area_um2,17385.2
 fdg_slice_1100_b1,die_area_um2,17513.5
 fdg_slice_1100_b1,excepted_endpoints,0
 fdg_slice_1100_b1,exceptions,1
-fdg_slice_1100_b1,hold_slack_ns,0.006781
+fdg_slice_1100_b1,hold_slack_ns,0.006274
 fdg_slice_1100_b1,period_ns,0.909
-fdg_slice_1100_b1,power_mw,54.0075
-fdg_slice_1100_b1,setup_slack_ns,0.041867
-fdg_slice_1100_b1,synth_cells,29190
-fdg_slice_1100_b1,timed_endpoints,41652
-fdg_slice_1100_b1,wire_length_um,338089
+fdg_slice_1100_b1,power_mw,53.3567
+fdg_slice_1100_b1,setup_slack_ns,0.038232
+fdg_slice_1100_b1,synth_cells,29257
+fdg_slice_1100_b1,timed_endpoints,41984
+fdg_slice_1100_b1,wire_length_um,337004
 fdg_slice_b1,bench_pairs_per_sample,160
 fdg_slice_b1,bench_read_latency_cycles,8
 fdg_slice_b1,bench_stall_cycles,8
