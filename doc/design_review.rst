@@ -1102,7 +1102,7 @@ points equal. The findings are given in the following table.
 The tag rule of the header record (GIFU-FDG Specification, section 4.3)
 and the B1 terms that A0 now forms (section 11.3), with the B1 slice's
 spare-cell script, were reviewed against the requirements and GIFU-FDG
-Interface by a reviewer who had no part in them. The review worked cases
+Interface apart from their design. The review worked cases
 cycle by cycle in directed simulations of the slice, compared the routed
 B1 slices of both grades and the routed A0 slices with their RTL at gate
 level (0 mismatches in runs of 839 to 9,939 cycles with up to 1,276 stalls
