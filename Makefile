@@ -488,6 +488,14 @@ build/fdg_slice_1100/pnr/eco.def: build/fdg_slice_1100/pnr/route.def flow/fdg_sl
 
 build/fdg_slice_1100/pnr/final.def: build/fdg_slice_1100/pnr/eco.def
 
+# The grade's top takes faster Vt on the input paths short of a setup margin
+# on its routed layout, a stage of its own that the finish starts from.
+build/gifu_fdg_1100/pnr/eco.def: build/gifu_fdg_1100/pnr/route.def flow/gifu_fdg/eco_inputs.tcl \
+                                 flow/gifu_fdg/settings_1100.tcl $(CLOSURE)
+	$(call grade_step,gifu_fdg_1100,eco_inputs)
+
+build/gifu_fdg_1100/pnr/final.def: build/gifu_fdg_1100/pnr/eco.def
+
 # The grade's views are written on the sign-off command's extraction of the
 # routed layout (its parasitics check alone, in build/CONFIG/extraction),
 # whose SPEF the hand-off takes, one corner and mode a session. The top

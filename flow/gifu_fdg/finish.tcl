@@ -19,7 +19,8 @@ set extraction_rules    $platform_dir/rcx_patterns.rules
 # ------------------------------------------------------------------------------
 
 load_fast_corner
-load_stage route
+# A configuration may finish from a later stage than routing (finish_start).
+load_stage [expr {[info exists finish_start] ? $finish_start : "route"}]
 read_built_constraints
 
 # ------------------------------------------------------------------------------

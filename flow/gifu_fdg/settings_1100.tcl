@@ -58,3 +58,13 @@ unset input_hold_allowance
 # mean then stands within 3 ps of the top's at both corners. A BUFx4 there
 # added 37 ps at SS on the placement's estimate, past that corner's gap.
 set slice_clock_buffer BUFx12_ASAP7_75t_L
+
+# Flat timing counts the input budgets from the mean over every register,
+# the slices' too, which the buffer above makes later than the top's own
+# mean: the refill input rf_tdata[47] met setup by 5.9 ps on the router's
+# extraction and missed by 2.2 ps in flat timing at SS. The routed top
+# therefore gives the logic cells of each core input path within 12 ps of
+# setup their LVT twin (eco_inputs.tcl), and finishes from that stage.
+set input_setup_ports  {rf_t* sq_*}
+set input_setup_margin 12
+set finish_start       eco
