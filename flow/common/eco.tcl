@@ -111,8 +111,9 @@ proc scan_only {inst} {
     return 1
 }
 
-# The inputs of scan-only cells behind the buffers and inverters of a net,
-# each with its polarity against the net (0 same, 1 inverted)
+# The scan inputs and the inputs of scan-only cells behind the buffers and
+# inverters of a net, each with its polarity against the net (0 same,
+# 1 inverted)
 proc scan_taps {net {polarity 0}} {
     set taps {}
     foreach iterm [$net getITerms] {
@@ -120,7 +121,7 @@ proc scan_taps {net {polarity 0}} {
             continue
         }
         set inst [$iterm getInst]
-        if {[scan_only $inst]} {
+        if {[[$iterm getMTerm] getName] eq "SI" || [scan_only $inst]} {
             lappend taps [list $iterm $polarity]
         } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName] -> kind]} {
             set next [expr {[string match *INV $kind] ? 1 - $polarity : $polarity}]

@@ -100,8 +100,8 @@ set strobe_gate [spare_cell $spare_prefix 25 gate_3]
 incr gate_count [build_gates $spare_prefix $stall_gates signals]
 
 # A scan chain that the stitching ran through the strobe's buffers keeps
-# the register's value: each scan-only cell there goes back onto strobe_n or
-# strobe, by its polarity.
+# the register's value: each scan input and scan-only cell there goes back
+# onto strobe_n or strobe, by its polarity.
 set taps [scan_taps [dict get $signals strobe_n]]
 set moved [move_loads [dict get $signals strobe_n] [dict get $signals visit_strobe_n] [list $strobe_input]]
 puts "eco: $moved loads of the visit strobe moved behind its gate"
