@@ -37,11 +37,11 @@ fdg_slice_1100_b1,excepted_endpoints,0
 fdg_slice_1100_b1,exceptions,1
 fdg_slice_1100_b1,hold_slack_ns,0.006274
 fdg_slice_1100_b1,period_ns,0.909
-fdg_slice_1100_b1,power_mw,53.3567
-fdg_slice_1100_b1,setup_slack_ns,0.038232
+fdg_slice_1100_b1,power_mw,53.3566
+fdg_slice_1100_b1,setup_slack_ns,0.038739
 fdg_slice_1100_b1,synth_cells,29257
 fdg_slice_1100_b1,timed_endpoints,41984
-fdg_slice_1100_b1,wire_length_um,337004
+fdg_slice_1100_b1,wire_length_um,337005
 fdg_slice_b1,bench_pairs_per_sample,160
 fdg_slice_b1,bench_read_latency_cycles,8
 fdg_slice_b1,bench_stall_cycles,8
@@ -74,19 +74,19 @@ gifu_fdg,timed_endpoints,21628
 gifu_fdg,wire_length_um,560476
 gifu_fdg_1100,bench_pairs_per_sample,160
 gifu_fdg_1100,bench_read_latency_cycles,8
-gifu_fdg_1100,cell_area_um2,2965.43
+gifu_fdg_1100,cell_area_um2,2881.5
 gifu_fdg_1100,core_area_um2,176248
 gifu_fdg_1100,die_area_um2,177650
 gifu_fdg_1100,excepted_endpoints,464
 gifu_fdg_1100,exceptions,7
-gifu_fdg_1100,hold_slack_ns,0.004862
+gifu_fdg_1100,hold_slack_ns,0.006909
 gifu_fdg_1100,max_delays_ns,0.909
 gifu_fdg_1100,period_ns,0.909
-gifu_fdg_1100,power_mw,439.165
-gifu_fdg_1100,setup_slack_ns,0.012398
+gifu_fdg_1100,power_mw,433.946
+gifu_fdg_1100,setup_slack_ns,0.005744
 gifu_fdg_1100,synth_cells,10153
 gifu_fdg_1100,timed_endpoints,21628
-gifu_fdg_1100,wire_length_um,559071
+gifu_fdg_1100,wire_length_um,557651
 gifu_fdg_1100_b1,bench_pairs_per_sample,160
 gifu_fdg_1100_b1,bench_read_latency_cycles,8
 gifu_fdg_1100_b1,bench_stall_cycles,8
