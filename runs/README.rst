@@ -111,6 +111,12 @@ a968ebe  top, B1    ECO          +55.9 ps   +17.7 ps  none       0        2,997 
          1100, B1
 32f8f20  top,       ECO          +4.6 ps    +14.2 ps  none       0        2,943 um2   record-tag (3)
          1100, B1
+e091f1b  top, 1100  ECO (input   +14.3 ps   +14.2 ps  none       0        2,943 um2   release-1-2 (1)
+                    Vt)
+e091f1b  top,       ECO          +14.4 ps   +14.2 ps  none       0        2,943 um2   release-1-2 (1)
+         1100, B1
+40e288d  slice,     ECO          +23.4 ps   +6.2 ps   none       0        6,569 um2   release-1-2 (2)
+         1100, B1
 =======  =========  ===========  =========  ========  =========  =======  ==========  ====================
 
 Every run is at five lanes but the first. The B1 rows are the metal-only
@@ -155,6 +161,11 @@ tag, with the B1 terms formed in A0 and the grade's clock buffer ahead of
 each slice (record-tag), all eight built anew; commit 32f8f20 leaves A0's
 and B1's as they are and caps the grade slice's fanout, and the ``(work)``
 row before it is the grade's top on the grade slice of commit a968ebe.
+
+The rows of commits e091f1b and 40e288d are the grade's top with faster
+Vt on its input paths, the grade's B1 top on it, and the grade's B1 slice
+with its scan input kept on the strobe register (release-1-2); the other
+layouts of those commits equal those of commits a968ebe and 32f8f20.
 
 The rows of the 1.1 GHz grade (``1100``) are timed at 909 ps. Rows marked
 ``(work)`` ran on the working tree between the commits named beside them,

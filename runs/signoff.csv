@@ -90,19 +90,19 @@ gifu_fdg_1100,wire_length_um,557651
 gifu_fdg_1100_b1,bench_pairs_per_sample,160
 gifu_fdg_1100_b1,bench_read_latency_cycles,8
 gifu_fdg_1100_b1,bench_stall_cycles,8
-gifu_fdg_1100_b1,cell_area_um2,2965.43
+gifu_fdg_1100_b1,cell_area_um2,2881.5
 gifu_fdg_1100_b1,core_area_um2,176248
 gifu_fdg_1100_b1,die_area_um2,177650
 gifu_fdg_1100_b1,excepted_endpoints,496
 gifu_fdg_1100_b1,exceptions,7
-gifu_fdg_1100_b1,hold_slack_ns,0.004992
+gifu_fdg_1100_b1,hold_slack_ns,0.006908
 gifu_fdg_1100_b1,max_delays_ns,0.909
 gifu_fdg_1100_b1,period_ns,0.909
-gifu_fdg_1100_b1,power_mw,442.176
-gifu_fdg_1100_b1,setup_slack_ns,0.01219
+gifu_fdg_1100_b1,power_mw,436.857
+gifu_fdg_1100_b1,setup_slack_ns,0.006589
 gifu_fdg_1100_b1,synth_cells,10228
 gifu_fdg_1100_b1,timed_endpoints,21644
-gifu_fdg_1100_b1,wire_length_um,560261
+gifu_fdg_1100_b1,wire_length_um,558832
 gifu_fdg_b1,bench_pairs_per_sample,160
 gifu_fdg_b1,bench_read_latency_cycles,8
 gifu_fdg_b1,bench_stall_cycles,8
